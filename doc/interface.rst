@@ -1,0 +1,259 @@
+Fairview-BCR interface
+======================
+
+This page gives what you see at the ports and registers of bcr, fully enough to verify the block from.
+The behaviour behind it (warp, correlation, fit, latency) is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 12 54
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 100 MHz
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously, released through a two-flop synchronizer
+   * - pix_valid
+     - in
+     - 1
+     - clk
+     - a pixel is presented in this cycle
+   * - pix_sol
+     - in
+     - 1
+     - clk
+     - start of line, with pixel 0 (band 0, column 0)
+   * - pix_band
+     - in
+     - 2
+     - clk
+     - band tag
+   * - pix_data
+     - in
+     - 12
+     - clk
+     - pixel value
+   * - out_valid
+     - out
+     - 1
+     - clk
+     - one output beat in this cycle
+   * - out_sol
+     - out
+     - 1
+     - clk
+     - beat 0 of an output line
+   * - out_data
+     - out
+     - 48
+     - clk
+     - {band 3, band 2, band 1, band 0}, 12 bits each; zero when out_valid is low
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 25 MHz, asynchronous to clk
+   * - presetn
+     - in
+     - 1
+     - async
+     - APB reset, active low, asserted asynchronously, released through a two-flop synchronizer
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1
+     - pclk
+     - APB control
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - byte address
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - read data, valid in the access phase, zero otherwise
+   * - apb_pready
+     - out
+     - 1
+     - pclk
+     - always high: no wait states
+   * - apb_pslverr
+     - out
+     - 1
+     - pclk
+     - error response in the access phase, zero otherwise
+   * - scan_en
+     - in
+     - 1
+     - shift
+     - scan shift enable, 0 in mode func
+   * - test_mode
+     - in
+     - 1
+     - static
+     - 0 in mode func, 1 in test
+   * - scan_in
+     - in
+     - 8
+     - shift
+     - scan chain inputs (seven chains on clk, chain 7 on pclk)
+   * - scan_out
+     - out
+     - 8
+     - shift
+     - scan chain outputs
+
+Pixel stream
+------------
+
+A pixel is taken at every rising clk edge where pix_valid is high and the core is out of reset. The
+ingest locks to the first pixel with pix_sol high and pix_band = 0 and counts from there. When locked,
+the k-th pixel of a line (k = 0 to 4,095) is band k mod 4 of column k div 4, whatever its tags say.
+A tag that disagrees with the count adds one to an error count (see ERRORS) and changes nothing else.
+Gaps (pix_valid low) may fall anywhere. At LANES of 7 or more lines may follow each other with no gap
+(4,096 cycles a line). At LANES = 6 pixel 0 of consecutive lines must be at least 4,608 cycles apart.
+
+The core is in reset from rst_n falling until the second rising clk edge after rst_n rises. Pixels
+presented in that time, including the cycle in which the synchronizer releases, are not taken.
+
+Output stream
+-------------
+
+If pixel 0 of input line n is taken at edge E, output line n - 7 (for n >= 7) has its beat i at edge
+E + 64 + 4i or later (E + 64 + floor(9i / 2) at LANES = 6), and before beat 0 of the next output line.
+Each beat is one cycle of out_valid. out_sol is high with beat 0. There is no back-pressure. The data
+of every beat is given by the specification and the reference model.
+
+APB
+---
+
+The register file is an APB3 slave with no wait states. A transfer has a setup phase (apb_psel high,
+apb_penable low) and an access phase (both high). A write takes effect at the rising pclk edge that
+ends the access phase. Read data and apb_pslverr are driven combinationally in the access phase.
+Addresses are byte addresses. An address that is not listed, an address with apb_paddr[1:0] other than
+0, or a write to a read-only register gives apb_pslverr = 1 and changes nothing, and such a read
+returns zero. While presetn is low or its synchronizer has not released, no transfer is taken,
+apb_prdata is zero and apb_pslverr is zero.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 14 54
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x4243_5201
+     - block identifier and revision
+   * - 0x004
+     - CONFIG
+     - RW
+     - 0x0000_00C0
+     - [7:0] decay, the fit's along-track decay in 1/256 (192 keeps three quarters of the old weight);
+       [15:8] conf_min, confidences below 128 x conf_min count as zero; [31:16] read as zero, written
+       bits ignored
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - [15:0] output lines started since the core reset, modulo 65,536; [16] ingest locked; [31:17] zero
+   * - 0x00C
+     - ERRORS
+     - RO
+     - 0
+     - [7:0] band tag errors; [15:8] start-of-line errors; both saturate at 255; [31:16] zero
+   * - 0x010
+     - ACTIVE
+     - RO
+     - 0
+     - [15:0] the configuration that the core reports in use ({conf_min, decay}), as last sent with the
+       status; [31:16] zero
+   * - 0x014
+     - SCRATCH
+     - RW
+     - 0
+     - [31:0] free for software, no effect on the core
+
+STATUS, ERRORS and ACTIVE show the status that the core last sent. The core sends at the start of
+every output line and once after its reset, so they lag the core by up to one line period plus the
+synchronizer (three pclk cycles).
+
+Shared resources and their outcomes
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests that meet
+     - outcome
+   * - ring write against tracker read, same macro, same cycle
+     - The write is granted. The tracker stalls for the cycle and repeats its whole step in the next
+       one. The output data is unchanged; the beat may leave later than its slot only if the queue
+       runs empty.
+   * - band 0 write against the reference read
+     - The write is granted and the reference read waits a cycle in its prefetch buffer. No beat is
+       delayed.
+   * - accumulator read-add-write against hand-over
+     - They are one operation: on line 0 of a tile row the read of a word returns the finished tile-row
+       sum, which is handed over, and the write replaces it with the new segment sum.
+   * - warp against fit on the fit macro
+     - The warp's shift read has priority. The fit's read-modify-write waits, and the fit always
+       finishes a tile row's updates long before the warp reads them (15 line periods of margin).
+   * - APB write of CONFIG against the core taking the configuration
+     - Free. The core takes every write within four clk cycles of the pclk edge that ends the access
+       phase, and the last write wins. Writes closer than two pclk periods cannot occur on APB.
+   * - APB read of STATUS, ERRORS or ACTIVE against the core's send
+     - Free. The read returns either the previous or the new status, never a mix.
+   * - rst_n against presetn
+     - Free. Whichever reset came last, the core uses the configuration that CONFIG reads back once
+       both sides are out of reset and the handshake has settled (at most 200 ns).
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it clears
+     - afterwards
+   * - rst_n alone
+     - 160 ns (four pclk periods) while pclk runs, and two clk periods
+     - every core register, the ingest lock, the line and error counts, the accumulator's validity,
+       the fit's parity; the fit then clears its 192 words
+     - the core takes CONFIG as last written; the first output line is 7 lines after the ingest locks
+       again; STATUS counts from zero
+   * - presetn alone
+     - 80 ns (two pclk periods)
+     - CONFIG and SCRATCH to their reset values, the APB side of both handshakes
+     - the core takes the default CONFIG; STATUS shows the core's current status once it has sent
+       (at once, by the take after reset)
+   * - both
+     - as above, in any order and overlap
+     - both sides
+     - as after each alone; the core runs on the default CONFIG

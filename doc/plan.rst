@@ -1,0 +1,571 @@
+Fairview-BCR specification
+==========================
+
+Fairview-BCR co-registers the four bands of one 1,024-pixel detector segment of a pushbroom imager.
+It takes the detector's band-interleaved pixel stream, measures in every 16 x 16 tile how far each of
+bands 1 to 3 lies from band 0, smooths those measurements, and resamples bands 1 to 3 onto band 0's
+grid. One output beat per ground pixel carries all four bands. The block is built flat in IHP SG13G2
+with a 100 MHz core clock, 14 single-port SRAM macros and about 32,000 standard cells at eight
+correlation lanes.
+
+This document is the specification. Every number that verification needs is given here once. The
+ports and registers are specified in the interface description, which also states the outcome
+wherever two requests meet on one address or resource.
+
+Geometry and data flow
+----------------------
+
+Band 0 is the reference. Its detector row sees a ground line first, and band k sees the same ground
+line k line periods later. Input line n therefore carries ground line n of band 0 and ground line
+n - k of band k. Ground line numbers are called rows below, so band k's row r arrives in input line
+r + k.
+
+Input lines are numbered from 0, the first line that the ingest locks to after a core reset. A line
+carries 1,024 pixels of four bands, interleaved one pixel per cycle in the order
+x0 b0, x0 b1, x0 b2, x0 b3, x1 b0, and so on. At the full input rate a line period is 4,096 cycles.
+
+Output line G (the ground line G of every band) starts when input line G + 7 starts, so it leaves
+exactly 7 line periods after band 0's row G arrived. Output lines exist for G >= 0, that is from input
+line 7 on. The warp needs band rows G - 3 to G + 3, and band 3's row G + 3 arrives during input line
+G + 6, so 7 is the least whole number of line periods that the geometry allows.
+
+The units, in data-flow order, are listed below. Each is one module in rtl/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - bcr_ingest
+     - registers the pixel port, locks to the line, checks band order and start of line, packs five
+       12-bit pixels of a band into a 60-bit ring word and requests its write
+   * - bcr_ring (x4)
+     - one line ring per band: band 0 on two macros, bands 1 to 3 on three each, with the write path,
+       the read address muxes and a read-data register at each macro
+   * - bcr_ring_arbiter
+     - grant rule between a ring write and a ring read on each macro
+   * - bcr_tracker
+     - the warp's ring-read tracker: position step, word and row wrap, fetches with look-ahead at
+       tile-column boundaries, grant check and stall
+   * - bcr_warp
+     - output line sequencing, band windows, separable Catmull-Rom filter (one band a cycle), the
+       correlation beat for the lanes, and the shift requests to the fit
+   * - bcr_outq
+     - eight-beat output queue and the output pacer
+   * - bcr_lanes
+     - segment buffers, correlation lanes (parameter LANES) and the reference-sum unit
+   * - bcr_accum
+     - read-add-write on the two accumulator banks, hand-over of finished tile rows
+   * - bcr_norm
+     - normalized score per offset, peak, parabolic refinement to 1/32 pixel, confidence
+   * - bcr_fit
+     - confidence-weighted smoothing across and along track, state in the 256x64 macro
+   * - bcr_apb
+     - APB register file in the pclk domain, configuration and status handshakes
+   * - wrappers
+     - bcr_sram_1024x64, bcr_sram_256x64, bcr_clock_gate, bcr_sync, bcr_reset_sync
+
+Input and line lock
+-------------------
+
+The ingest registers pix_valid, pix_sol, pix_band and pix_data at the port. After a core reset it is
+unlocked and ignores every pixel until one arrives with pix_valid, pix_sol and pix_band = 0. That pixel
+is pixel 0 of input line 0, and the ingest is locked from then on.
+
+When locked, the ingest counts accepted pixels k = 0 to 4,095 within a line and takes pixel k as band
+k mod 4 of column k div 4, whatever its tag says. Tags are only checked:
+
+* A pixel whose pix_band differs from k mod 4 adds one to the band error count.
+* A pixel whose pix_sol differs from (k = 0) adds one to the start-of-line error count.
+
+Both counts saturate at 255 and are cleared only by a core reset. The ingest never relocks, so the
+data path depends on the pixel count alone and a framing error never leaves a ring word unwritten. A
+cycle with pix_valid low is a gap and is simply skipped. Lock is lost only through rst_n.
+
+Band k's pixels of input line n are written as row n - k. Pixels of rows below 0 (band k in input
+lines 0 to k - 1) are not written.
+
+Line rings
+----------
+
+A ring word holds five pixels of one band and row in bits 59:0, pixel 5w + j in bits 12j + 11 to 12j.
+Bits 63:60 are written as zero. A row needs 205 words, and word 204 holds four pixels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ring
+     - macros
+     - row r is held at
+     - rows held
+   * - band 0
+     - ref_0, ref_1
+     - flat address a = 205 (r mod 9) + w, in macro a div 1,024 at a mod 1,024
+     - 9
+   * - band k = 1 to 3
+     - ringk_0, ringk_1, ringk_2
+     - macro r mod 3, address 205 ((r div 3) mod 4) + w
+     - 12
+
+While output line G leaves, band 0 needs row G and rows G + 1 to G + 7 are waiting, with G + 7 being
+written. Band k needs rows G - 3 to G + 3 and holds rows up to G + 7 - k. Both fit with a row to spare
+for band 0's flat layout and at least two for the others.
+
+The ingest completes band k's word w on the fifth pixel of the word (the fourth for word 204) and
+requests the write in the next cycle. The request holds its macro, address and data until it is
+granted. In this revision every write is granted in the cycle it is requested, so each ring is
+written exactly once every 20 cycles at the full input rate. This cycle is the ring's write slot.
+
+Rows that do not exist yet after a reset are replaced by row 0, the first row written (top edge).
+Columns beyond 0 and 1,023 are replaced by the edge pixel. No SRAM word is read before it is written.
+
+Output timing
+-------------
+
+Let E be the rising clk edge at which pixel 0 of input line G + 7 is accepted. The output start of
+line G is edge E + 64. Beat i of the line (output pixel x = i) has its slot at edge E + 64 + 4i for
+LANES of 7 or more, and at E + 64 + floor(9i / 2) for LANES = 6. A beat is presented on out_valid,
+out_sol and out_data in the clock cycle that ends at or after its slot, and as soon as it is queued
+after that. out_sol marks beat 0. out_valid is high for one cycle per beat, and there is no
+back-pressure.
+
+At LANES of 7 or more a line's 1,024 beats take 4,096 cycles and consecutive beats are 3 idle cycles
+apart. At LANES = 6 the slots alternate four and five cycles apart, the line takes 4,608 cycles, and
+input lines must then be at least 4,608 cycles apart. A beat that misses its slot leaves later, which
+makes a longer gap. In this revision that can happen only where a tracker stall meets an empty output
+queue, most often at the start of a line. Every beat of line G leaves before beat 0 of line G + 1.
+
+The output queue holds eight beats. The warp stops when the queue is full.
+
+Warp
+----
+
+The applied shift of band k in tile (T, c) is (dx, dy) in 1/32 pixel, signed, within -48 to +48 on
+each axis, where T = G div 16 is the tile row and c = x div 16 the tile column. The shift is constant
+over a tile. Output pixel x of band k on line G is the Catmull-Rom interpolation of band k's rows at
+source position (x + dx / 32, G + dy / 32), computed as follows. Shifts are arithmetic (floor), and
+p(r, s) is band k's 12-bit pixel at row max(r, 0) and column min(max(s, 0), 1023).
+
+.. code-block:: text
+
+   ix = x + (dx >> 5)        fx = dx & 31
+   iy = G + (dy >> 5)        fy = dy & 31
+   a(f) = (-f^3 + 64 f^2 - 1024 f + 256) >> 9
+   c(f) = (-3 f^3 + 128 f^2 + 1024 f + 256) >> 9
+   d(f) = (f^3 - 32 f^2 + 256) >> 9
+   b(f) = 128 - a(f) - c(f) - d(f)
+   w(f) = [a(f), b(f), c(f), d(f)]          for taps -1, 0, +1, +2
+   for j in -1..2:
+       V(j) = sum over i in -1..2 of w(fy)[i] * p(iy + i, ix + j)
+       v(j) = (V(j) + 64) >> 7               signed, 14 bits
+   H   = sum over j in -1..2 of w(fx)[j] * v(j)
+   out = min(max((H + 64) >> 7, 0), 4095)
+
+The coefficients are the Catmull-Rom weights scaled by 128 and rounded half up, with the centre tap
+taking the remainder so that every set sums to 128. They lie within -9 to 128. Band 0 leaves
+unchanged: out_data = {band 3, band 2, band 1, band 0}, 12 bits each.
+
+The warp holds, for each of bands 1 to 3, a window of three word columns by five row slots (900 bits a
+band). It processes one band a cycle in the order 1, 2, 3, so it can complete a beat every three
+cycles against an output cadence of one every four.
+
+Ring-read tracker
+-----------------
+
+The tracker serves bands 1, 2 and 3 in turn, one band step a cycle. In band k's step it checks whether
+the window holds the columns of the next beat, steps the position, and issues band k's next fetch if
+one is due.
+
+A fetch loads one word column w of five rows a to a + 4 into the window. It takes two read cycles.
+The first reads rows a, a + 1 and a + 2, which lie in three different macros. The second reads rows
+a + 3 and a + 4, which lie in two. Each macro has its own address, so the tracker drives all nine
+band-ring address pins. A row below 0 is read as row 0, so where the top edge folds rows onto row 0,
+the macros concerned read the same address and the data is copied to every folded row.
+
+The row base a of word w covers every beat that can use word w. Those beats lie in at most two
+neighbouring tile columns, because a word has five columns and a beat's support has four. With the
+applied row offsets oy = dy >> 5 of those tile columns, a = G - 1 + min(oy). Because the fit limits the
+shift's change between neighbouring tile columns to 32 on each axis, the two offsets differ by at most
+one, and the five rows cover both. This is the look-ahead at tile-column boundaries. The tracker
+therefore holds the shift of the current and the next tile column of each band.
+
+Needed columns never move backwards, because x advances by one a beat and the column offset changes
+by at most one between tile columns. The window evicts a word column only when the current beat no
+longer needs it, and fetches a word well before any beat needs it. A fetch's data reaches the window
+three cycles after its first read: the macro's read data is captured in the read-data register at the
+macro and then written into the window.
+
+Grant and stall. In this revision the input write always takes its slot. A fetch cycle that needs a
+macro that its band's write uses in the same cycle loses, and the tracker stalls: the whole step of
+that cycle, beat and fetch together, is repeated in the next cycle. The loop from the tracker's state
+flops through the address arithmetic, the grant and the stall back to the state flops is one cycle
+by architecture, and is the block's critical loop.
+
+The first RTL of the tracker is kept in tb/ as the reference. Any restructuring must give the same
+output trace, cycle for cycle, on the sustained workload.
+
+Band 0's ring is read once every 20 cycles for the output and the correlation. That read is
+prefetched through a small buffer, so a write that takes the macro delays the read by a cycle but
+never a beat.
+
+Correlation lanes
+-----------------
+
+The correlation runs at output time on the warp's window data. For tile (T, c) of band k, the search
+is centred on the rounded applied shift
+
+.. code-block:: text
+
+   rx = (dx + 16) >> 5       ry = (dy + 16) >> 5
+
+which rounds halves up and lies within -1 to 2. Offset o = 3 (v + 1) + (u + 1) for u, v in -1, 0, 1
+pairs band 0's pixel with band k's pixel b at row G + ry + v and column x + rx + u, with the edge rules
+above. These pixels lie inside the warp's 4 x 4 support. Only the top eight bits are used:
+r = p0 >> 4 and b = p >> 4.
+
+For each tile, each band k and each offset o, the lanes and the accumulator form, over the 256 pixels
+of the tile, the pair sums
+
+.. code-block:: text
+
+   Srb = sum r b      (24 bits)      Sb = sum b      (16 bits)      Sbb = sum b b      (24 bits)
+
+and once per tile Sr = sum r (16 bits) and Srr = sum r r (24 bits).
+
+Pair p = 9 (k - 1) + o is one of 27. The warp fills one of two segment buffers with a tile column's 16
+beats (per band three rows of 18 pixels, and 16 reference pixels) while the lanes work on the other.
+Each buffer has a busy flag, and the warp waits while the buffer it must fill is busy. The lanes take
+a segment's 432 items (27 pairs of 16 beats, pair-major) as one stream, lane j taking item
+LANES x t + j in cycle t, so a cycle can close one pair and open the next. A segmented adder tree gives
+at most two partial pair sums a cycle, and the buffer swap costs no cycle. A segment takes
+ceil(432 / LANES) cycles: 54 at 8 lanes, 62 at 7 and 72 at 6, against 64 cycles of beats at the
+four-cycle cadence. sum(r) and sum(r r) come from a separate multiply-accumulate unit.
+
+Accumulator banks
+-----------------
+
+Two 1024x64 banks hold the tile sums. Pair p of tile column c lies in bank p mod 2 at address
+14c + p div 2, and the reference word (p = 27) at bank 1, address 14c + 13. That fills 896 of each
+bank's words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits 63:40
+     - bits 39:24
+     - bits 23:0
+   * - pair
+     - Srb
+     - Sb
+     - Sbb
+   * - reference
+     - Srr
+     - Sr
+     - 0
+
+Each bank takes at most one read-add-write every two cycles: read, capture at the macro (the read data
+arrives 7.3 ns after the clock at the slow corner), add, write. A segment needs 14 of them on each bank.
+
+On line 0 of a tile row (G mod 16 = 0) the read returns the finished sums of the previous tile row.
+The accumulator hands them to the normalizer and writes the new segment's sums in their place. On the
+other 15 lines it adds. On tile row 0 after a core reset the words read are unwritten: the accumulator
+hands over zeros marked invalid, so that no unknown value enters the normalizer.
+
+The hand-over of tile column c is 28 words in the order reference, then pairs 0 to 26. The normalizer
+has no store for a tile row, so its budget is one tile column per segment.
+
+Normalizer
+----------
+
+For each tile and each band k the normalizer takes the reference sums and the nine pair sums and
+forms, in integers,
+
+.. code-block:: text
+
+   var_r = 256 Srr - Sr^2
+   cov   = 256 Srb - Sr Sb                    signed
+   var_b = 256 Sbb - Sb^2
+
+   sb = max(0, bitlen(var_b) - 16)     mb = var_b >> sb
+   sr = max(0, bitlen(var_r) - 16)     mr = var_r >> sr
+   sa = (sb + sr + 1) >> 1             ma = |cov| >> sa
+   e  = 2 sa - sb - sr                 (0 or 1)
+
+   q  = 0                                           if var_b = 0 or var_r = 0
+   q  = sign(cov) min(32767, ((ma^2) << (15 + e)) div (mb mr))     otherwise
+
+q is the signed squared correlation cov |cov| / (var_b var_r) in Q1.15, which is cov x |cov| / var_b,
+the specified score, divided by var_r. Dividing by var_r makes the score independent of the tile's
+contrast and turns it into the confidence directly. ma is below 2^16 because cov^2 <= var_b var_r.
+A plain cov / var_b would be a regression slope, whose peak can sit a pixel away from the true
+offset at a strong edge. The 27 divisions of a tile column run on one pipelined divider.
+
+The peak is the offset with the largest q, the lowest o on a tie. Let (u, v) be its position. On each
+axis where the peak is not on the edge of the 3 x 3 search, it is refined by a parabola through the
+peak and its two neighbours on that axis (qm below, q0 at, qp above):
+
+.. code-block:: text
+
+   den = 2 q0 - qm - qp                (never negative at a peak)
+   num = 16 (qp - qm)
+   res = 0                                                       if den = 0
+   res = sign(num) ((2 |num| + den) div (2 den)), clamped to -16..16   otherwise
+
+which is the parabola's vertex in 1/32 pixel, rounded half away from zero. On an axis where the peak
+is on the edge, res = 0. The residual is then mx = 32 u + res_x and my = 32 v + res_y, within -48 to
+48.
+
+The confidence is w = max(q_peak, 0), halved (shifted right by one) once if the peak is on the edge of
+the search on either axis. It is zero if the hand-over was marked invalid, and zero if it is below
+128 x conf_min (a configuration field). With w = 0 the residual is passed as zero.
+
+Fit
+---
+
+The fit keeps, for each band k = 1 to 3 and tile column c, one word of the 256x64 macro at address
+64 k + c. Band 0's quarter is unused.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 6:0, 13:7
+     - field A: dx, dy (signed, 1/32 pixel)
+   * - 20:14, 27:21
+     - field B: dx, dy
+   * - 39:28, 51:40
+     - smoothed estimate sx, sy (signed, 1/256 pixel)
+   * - 61:52
+     - weight ws (0 to 1,023)
+   * - 63:62
+     - zero
+
+One of the two shift fields is current and the other retired, chosen by a parity bit that is zero after
+a core reset. The warp toggles the parity when it starts the first line of a tile row (G mod 16 = 0),
+so that from then on the field written as the next tile row's shift is current. The warp reads the
+current field of tile (k, c) for every tile it processes.
+
+After a core reset the fit clears its 192 words to zero, which takes 192 cycles and ends long before
+the first output line.
+
+The measurements of tile row T arrive during line 16 (T + 1), the first line of tile row T + 1. The
+retired field then still holds the shift that tile row T used, and the fit reads it as the
+measurement's base in the same read-modify-write. For band k the fit processes tile column c once the
+measurement of column c + 1 has arrived (column 63 at the end), in column order:
+
+.. code-block:: text
+
+   base(c)  = 32 ((ret(c) + 16) >> 5)           ret: the retired field, per axis
+   meas(c)  = base(c) + m(c)                      m: the normalizer's mx or my
+   w8(c)    = w(c) >> 7                           0 to 255
+   SW = sum of w8(j)            over j in c-1, c, c+1 within 0..63
+   SM = sum of w8(j) meas(j)    over the same j, per axis
+
+   wp  = (ws decay) >> 8
+   den = wp + SW
+   if den = 0:   s' = s,  ws' = 0
+   else:         s' = trunc((wp s + 8 SM) / den)     per axis, rounded toward zero
+                 ws' = min(den, 1023)
+   a = (s' + 4) >> 3                                    per axis
+   a = min(max(a, a_prev - 32), a_prev + 32)            a_prev: column c-1's new a, for c > 0
+   a = min(max(a, -48), 48)
+
+The measurement is the rounded applied shift plus the refined residual, because the search was
+centred on the rounded shift. The fit writes a into the retired field as tile row T + 2's shift, s'
+and ws' into the estimate, and leaves the current field as it was. The warp's toggle at the start of
+tile row T + 2 makes it current. decay is a configuration field, taken by the fit at the first
+measurement of each tile row. With decay = 0 each tile row's shift follows the measurements of the
+tile row two before it alone.
+
+On tile row 0 every confidence is zero, so the shifts of tile rows 0 to 2 are zero after a core
+reset, and the measurements of tile row 1 onwards take effect from tile row 3.
+
+Configuration, status and resets
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - frequency
+     - domain
+   * - clk
+     - clk
+     - 100 MHz (10 ns)
+     - everything but the APB registers
+   * - pclk
+     - pclk
+     - 25 MHz (40 ns), asynchronous to clk
+     - APB registers
+   * - shift
+     - clk and pclk
+     - 20 MHz (50 ns)
+     - every scan chain, in mode shift
+
+The modes are func (test_mode = 0, scan_en = 0) and shift (test_mode = 1, scan_en = 1). Each domain
+has its own active-low reset, rst_n for clk and presetn for pclk. Each is asserted asynchronously and
+released through a two-flop synchronizer in its own domain, so the domain leaves reset on the second
+rising edge of its clock after the reset input rises. No port accepts a transfer while the logic
+behind it is in reset: the ingest ignores pixels until then, and APB transfers are not taken while
+presetn is low.
+
+Configuration crosses from pclk to clk as held data qualified by a toggle, and status crosses back the
+same way. The sender changes its held data and flips its toggle. The receiver synchronizes the toggle
+through two flops and takes the held data when the synchronized toggle differs from the last one it
+took. After its own reset each side sends once (flips its toggle with fresh data) and takes once
+(takes the held data unconditionally), so the core and the registers agree whichever reset came last.
+
+* rst_n alone: the core returns to the default configuration, then takes the held configuration,
+  which is the last value written over APB. The APB side takes the core's first status after reset.
+* presetn alone: the registers return to their reset values and send them, so the core takes the
+  default configuration. The APB side takes the core's current status.
+
+The held configuration changes only on an APB write, and two writes are at least two pclk periods
+(80 ns) apart, longer than the core's synchronizer and take (at most 30 ns). The held status changes
+only when the core sends, at the start of every output line and once after a core reset.
+
+Minimum reset lengths. rst_n must stay low for at least four pclk periods (160 ns) while pclk runs,
+and for at least two clk periods. The APB side then always samples the cleared status toggle before
+the core's first send after reset, so a short reset cannot hide that send. presetn must stay low for
+at least two pclk periods (80 ns), so that the core samples the cleared configuration toggle. Both
+resets may be asserted together or in any order.
+
+Scan is full scan with eight chains (scan_in[7:0], scan_out[7:0]), seven on clk and one on pclk, with a
+lockup latch wherever a chain changes clock, and no chain ends on a synchronizer's first stage. The
+chains are inserted by the flow. test_mode turns every clock gate on through its test enable,
+bypasses the reset synchronizers and holds every SRAM's enable low. Clock gates are instantiated
+through bcr_clock_gate (sg13g2_slgcp_1) on the warp windows, the segment buffers, the normalizer and
+fit pipelines and the APB registers.
+
+Unit boundaries
+---------------
+
+The units meet at the boundaries below. Widths are in bits, and every signal is in the clk domain
+except where the APB side is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - from, to
+     - signals
+     - meaning
+   * - ingest to arbiter and rings
+     - for each ring b = 0 to 3: wr_req, wr_macro (2), wr_addr (10), wr_data (60); back: wr_grant
+     - a write request held until granted
+   * - tracker and warp to arbiter
+     - for each ring b: rd_req (3, one per macro), rd_addr (3 x 10)
+     - a read of the flagged macros of ring b, granted all together or not at all
+   * - arbiter
+     - wr_grant[b], rd_grant[b]; input outq_count (4)
+     - base rule: every write is granted, and a read is refused when its ring's write uses one of
+       its macros in the same cycle. outq_count is unused here.
+   * - warp to lanes
+     - seg_valid, seg_beat (4), seg_column (6), seg_line (4), seg_first_row, seg_ref (8),
+       seg_pixel (27 x 8); back: seg_ready
+     - one beat of correlation data: band 0's pixel and, for band k and offset o, the pixel at index
+       9 (k - 1) + o. Held until seg_ready.
+   * - warp and fit
+     - shift_req, shift_band (2), shift_column (6); back: shift_valid, shift_dx (7), shift_dy (7);
+       row_start
+     - the current shift of a tile, answered two cycles after the request. The warp has priority on
+       the fit macro. row_start toggles the parity.
+   * - apb to fit and norm
+     - decay (8), conf_min (8)
+     - configuration in use in the core
+   * - ingest, warp to apb
+     - status: line count (16), locked, band errors (8), start-of-line errors (8)
+     - sent at every output line start and once after a core reset
+
+Floorplan
+---------
+
+The SRAMs have all their signal pins on one long edge (address and control in its middle 35 um, data
+along its whole 784 um) and their supply pins on vertical Metal4 stripes. No macro is turned, so every
+supply stripe stays vertical and every pin edge faces north or south. The macros stand in three rows
+with two east-west channels between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - macros, west to east
+     - pins face
+   * - north edge
+     - ring1_0, ring1_1, ring1_2, ring2_0
+     - south, into the north channel
+   * - middle, upper
+     - ref_1 (west end), fit, ring2_2 (east end)
+     - north
+   * - middle, lower
+     - ref_0 (west end), acc_1, acc_0 (east end)
+     - south
+   * - south edge
+     - ring3_0, ring3_1, ring3_2, ring2_1
+     - north, into the south channel
+
+The middle row holds three back-to-back pairs: the reference ring at the west end, the fit macro over
+acc_1 east of centre, and ring2_2 over acc_0 at the east end. The open space between the west pair and
+the centre pair joins the two channels and holds the tracker and the warp, near the centroid of the
+nine band-ring address pins. The pixel pins enter the west edge above and below the reference pair,
+where the packers sit, and the output pins leave the east edge the same way, next to the output queue.
+APB, scan, clk and rst_n pins are on the south edge. The lanes, the accumulator and the normalizer sit
+in the south channel's east half, below the two banks. The fit sits at the east side of the open
+space, beside its macro's pin edge. Each macro has its read-data register row, drivers and hold
+buffers along its pin edge, and a halo keeps other logic out of that strip.
+
+The outline is rectangular, 1.5:1 with the long side east-west, sized for 52% utilization counting the
+macros at the first placement. Signals route on Metal1 to Metal5. The grid has Metal1 rails
+(east-west), TopMetal1 straps (north-south) with via stacks at every crossing, which are the block's
+supply pins, and Metal5 straps (east-west) across every SRAM's Metal4 supply stripes, joined to the
+TopMetal1 straps. TopMetal2 belongs to the chip and stays empty.
+
+Budgets
+-------
+
+At the slow corner with 0.3 ns uncertainty and 5% derate about 9.2 ns of the 10 ns period is usable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - tracker loop
+     - about 4.5 ns of logic and 1.0 to 1.5 ns of route to the farthest macro, with the macro's
+       address setup and enable setup
+   * - SRAM read to its capture register
+     - 7.3 to 7.5 ns of access, so about 1.5 ns of route: the register sits at the macro
+   * - read-add-write
+     - one stage each for read, capture, add and write
+   * - pixel input
+     - 5.7 ns from the port to the first register (4.0 ns input delay)
+   * - output
+     - 4.7 ns from the last register to the port (5.0 ns output delay)
+   * - APB
+     - 23 ns each way (16 ns port delays on a 40 ns period)
+
+SRAM inputs need about 0.85 ns of hold on the address and 1.05 ns on data and mask at the slow corner,
+and about 0.35 ns at the fast one, so hold buffers sit at each macro. The clock tree reaches about
+10,000 registers and 14 macros with at most 3.0 ns of insertion delay and 0.6 ns of skew, with leaves
+of at most seven sinks (six near the arbiter).
+
+Size. At eight lanes the macros take 13 x 263,946 um2 plus 93,180 um2 (3.52 mm2). The registers are
+about 10,000 (windows 2,700, segment buffers 2,850, read-data registers 850, packers 240, output
+queue 390, and the lanes, normalizer, fit, tracker and APB). LANES (6 to 12) is set to bring the cell
+count nearest 32,000. The outline is fixed at RTL freeze from the synthesized area.
+
+Verification
+------------
+
+The reference model (model/) is bit-exact to this document on every output beat and every
+measurement. The scene generator writes scenes of known per-band, per-tile shifts into tests/cases/,
+with the model's expected output. The testbench drives the RTL with those scenes and checks every
+beat against the model. Its runs cover the sustained workload at the full input rate, shifts that
+cross a whole pixel between tiles and take the largest step (R1), a shift ramp across a rounding
+boundary between tile rows (R4), each reset alone in mid-traffic, an access in the first cycle after
+each reset, both resets at their minimum length alone and together and in each cycle of a transfer,
+APB access, and input errors and gaps. The design review table gives the test for each finding.
