@@ -41,6 +41,16 @@ def coefficients(f):
 COEFFICIENTS = np.array([coefficients(f) for f in range(32)], dtype=np.int64)
 
 
+# Field widths
+
+def check_width(values, bits, signed, what):
+    """Raise when a value leaves the width that the specification gives it."""
+    values = np.asarray(values)
+    low, high = (-(1 << (bits - 1)), (1 << (bits - 1)) - 1) if signed else (0, (1 << bits) - 1)
+    if values.size and (values.min() < low or values.max() > high):
+        raise ValueError(f"{what} leaves its {bits}-bit field: {values.min()} to {values.max()}")
+
+
 # Stream and band rows
 
 def split_stream(pixels, lines):
@@ -89,7 +99,9 @@ def warp_line(rows, line, dx, dy):
         vertical = np.zeros(WIDTH, dtype=np.int64)
         for i in range(-1, 3):
             vertical += wy[:, i + 1] * sample(rows, iy + i, ix + j)
-        horizontal += wx[:, j + 1] * ((vertical + 64) >> 7)
+        column = (vertical + 64) >> 7
+        check_width(column, 14, True, "vertical filter output")
+        horizontal += wx[:, j + 1] * column
     return np.clip((horizontal + 64) >> 7, 0, 4095)
 
 
@@ -107,7 +119,10 @@ def reference_sums(reference, tile_row, column):
     lines = slice(TILE * tile_row, TILE * tile_row + TILE)
     xs = slice(TILE * column, TILE * column + TILE)
     r = reference[lines, xs] >> 4
-    return int(r.sum()), int((r * r).sum())
+    sr, srr = int(r.sum()), int((r * r).sum())
+    check_width(sr, 16, False, "Sr")
+    check_width(srr, 24, False, "Srr")
+    return sr, srr
 
 
 def tile_sums(reference, rows, tile_row, column, dx, dy):
@@ -123,6 +138,9 @@ def tile_sums(reference, rows, tile_row, column, dx, dy):
         srb.append(int((r * b).sum()))
         sb.append(int(b.sum()))
         sbb.append(int((b * b).sum()))
+    check_width(srb, 24, False, "Srb")
+    check_width(sb, 16, False, "Sb")
+    check_width(sbb, 24, False, "Sbb")
     return srb, sb, sbb
 
 
@@ -232,6 +250,7 @@ def fit_band(measures, retired, estimates, decay):
             s = [truncating_division(wp * old + 8 * total, den)
                  for old, total in zip((sx, sy), sum_m)]
             ws = min(den, WEIGHT_LIMIT)
+        check_width(s, 12, True, "smoothed estimate")
         new_estimates.append((s[0], s[1], ws))
 
         # round, then clamp to the neighbour and the range

@@ -6,9 +6,8 @@ import pathlib
 import sys
 import tempfile
 
-import numpy as np
-
 import bcr_model as model
+import numpy as np
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES_FOLDER = ROOT / "tests" / "cases"
