@@ -155,17 +155,30 @@ def sign(value):
     return (value > 0) - (value < 0)
 
 
-def score(sr, srr, srb, sb, sbb):
+def moments(sr, srr, srb, sb, sbb):
     var_r = 256 * srr - sr * sr
     cov = 256 * srb - sr * sb
     var_b = 256 * sbb - sb * sb
-    if var_b == 0 or var_r == 0:
-        return 0
+    return var_r, cov, var_b
+
+
+def mantissas(var_r, cov, var_b):
     mb, shift_b = mantissa(var_b)
     mr, shift_r = mantissa(var_r)
     shift_a = (shift_b + shift_r + 1) >> 1
     ma = abs(cov) >> shift_a
     extra = 2 * shift_a - shift_b - shift_r
+    return ma, mb, mr, extra
+
+
+def score(sr, srr, srb, sb, sbb):
+    return signed_square_score(*moments(sr, srr, srb, sb, sbb))
+
+
+def signed_square_score(var_r, cov, var_b):
+    if var_b == 0 or var_r == 0:
+        return 0
+    ma, mb, mr, extra = mantissas(var_r, cov, var_b)
     return sign(cov) * min(Q_LIMIT, ((ma * ma) << (15 + extra)) // (mb * mr))
 
 

@@ -69,6 +69,25 @@ def test_warp_line_matches_pixel(rows):
 
 # Correlation and normalizer
 
+@pytest.mark.parametrize("tile_row, column, dx, dy", [(0, 0, -48, -40), (1, 63, 48, 17), (0, 20, 15, 16)])
+def test_tile_sums_match_pixel_loop(rows, tile_row, column, dx, dy):
+    reference = rows[::-1].copy()
+    srb, sb, sbb = model.tile_sums(reference, rows, tile_row, column, dx, dy)
+    rx = (dx + 16) >> 5
+    ry = (dy + 16) >> 5
+    for o in range(9):
+        u, v = o % 3 - 1, o // 3 - 1
+        pairs = []
+        for line in range(16 * tile_row, 16 * tile_row + 16):
+            for x in range(16 * column, 16 * column + 16):
+                row = max(line + ry + v, 0)
+                col = min(max(x + rx + u, 0), 1023)
+                pairs.append((int(reference[line, x]) >> 4, int(rows[row, col]) >> 4))
+        assert srb[o] == sum(r * b for r, b in pairs)
+        assert sb[o] == sum(b for _, b in pairs)
+        assert sbb[o] == sum(b * b for _, b in pairs)
+
+
 def test_identical_tiles_score_32767(rows):
     sr, srr = model.reference_sums(rows, 1, 5)
     srb, sb, sbb = model.tile_sums(rows, rows, 1, 5, 0, 0)
@@ -91,6 +110,15 @@ def test_slope_example_peaks_at_zero_offset():
     # a plain cov / var_b would peak a pixel away, at u = -1
     slope = [(256 * srb[o] - sr * sb[o]) / max(256 * sbb[o] - sb[o] ** 2, 1) for o in range(9)]
     assert int(np.argmax(slope)) == 3
+
+
+def test_mantissas_hand_values():
+    # var_b = 2^20 + 1 keeps its top 16 bits, shifted by 5; var_r = 2^17 by 2
+    assert model.mantissas(1 << 17, -(1 << 18), (1 << 20) + 1) == ((1 << 18) >> 4, 1 << 15, 1 << 15, 1)
+    # -cov^2 / (var_b var_r) is close to -0.5, and (2^28 << 16) div 2^30 = 2^14
+    assert model.signed_square_score(1 << 17, -(1 << 18), (1 << 20) + 1) == -16384
+    var_r, cov, var_b = model.moments(16, 40, 30, 8, 20)
+    assert (var_r, cov, var_b) == (256 * 40 - 256, 256 * 30 - 128, 256 * 20 - 64)
 
 
 def test_score_zero_variance():
