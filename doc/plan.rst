@@ -314,8 +314,8 @@ peak and its two neighbours on that axis (qm below, q0 at, qp above):
    res = sign(num) ((2 |num| + den) div (2 den)), clamped to -16..16   otherwise
 
 which is the parabola's vertex in 1/32 pixel, rounded half away from zero. On an axis where the peak
-is on the edge, res = 0. The residual is then mx = 32 u + res_x and my = 32 v + res_y, within -48 to
-48.
+is on the edge, res = 0. The residual is then mx = 32 u + res_x and my = 32 v + res_y, within -32 to
+32.
 
 The confidence is w = max(q_peak, 0), halved (shifted right by one) once if the peak is on the edge of
 the search on either axis. It is zero if the hand-over was marked invalid, and zero if it is below
@@ -380,8 +380,10 @@ tile row T + 2 makes it current. decay is a configuration field, taken by the fi
 measurement of each tile row. With decay = 0 each tile row's shift follows the measurements of the
 tile row two before it alone.
 
-On tile row 0 every confidence is zero, so the shifts of tile rows 0 to 2 are zero after a core
-reset, and the measurements of tile row 1 onwards take effect from tile row 3.
+The hand-over during tile row 0 is marked invalid, so every confidence in it is zero. The shifts of
+tile rows 0 and 1 are therefore zero after a core reset, and the measurements of tile row 0 take
+effect from tile row 2. Lines 0 to 2 of tile row 0 read rows above the first through the top-edge
+rule, which biases that first measurement slightly.
 
 Configuration, status and resets
 --------------------------------

@@ -23,9 +23,9 @@ WEIGHT_LIMIT = 1023
 Q_LIMIT = 32767
 OFFSETS = 9
 
-# The measurement of tile row 0 is discarded as well as the hand-over of the
-# unwritten words, so that the shifts of tile rows 0 to 2 stay zero after reset.
-FIRST_MEASURED_TILE_ROW = 1
+# Only the hand-over of the unwritten words (tile row -1) is invalid, so the
+# measurement of tile row 0 sets the shift of tile row 2.
+FIRST_MEASURED_TILE_ROW = 0
 
 
 # Catmull-Rom coefficients

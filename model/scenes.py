@@ -138,7 +138,7 @@ CASES = {
         "description": "applied shifts crossing whole pixels between tile columns, largest step",
     },
     "ramp": {
-        "lines": 87, "decay": 192, "conf_min": 0, "seed": 3, "shift": ramp_shift, "flat": (),
+        "lines": 87, "decay": 64, "conf_min": 0, "seed": 3, "shift": ramp_shift, "flat": (),
         "description": "shifts ramping along track across a rounding boundary between tile rows",
     },
     "short": {

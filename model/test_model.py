@@ -215,10 +215,10 @@ def test_tile_row_sequencing():
     result = model.run(stream, 192, 0)
 
     assert [record["tile_row"] for record in result.handovers] == [-1, 0, 1, 2, 3]
-    assert [record["valid"] for record in result.handovers] == [False, False, True, True, True]
-    for tile_row in range(3):
+    assert [record["valid"] for record in result.handovers] == [False, True, True, True, True]
+    for tile_row in range(2):
         assert not result.shifts[tile_row].any()
-    assert result.shifts[3].any()
+    assert result.shifts[2].any()
 
     # the base is the shift that the measured tile row used
     for record in result.handovers:
