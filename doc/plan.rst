@@ -571,3 +571,7 @@ cross a whole pixel between tiles and take the largest step (R1), a shift ramp a
 boundary between tile rows (R4), each reset alone in mid-traffic, an access in the first cycle after
 each reset, both resets at their minimum length alone and together and in each cycle of a transfer,
 APB access, and input errors and gaps. The design review table gives the test for each finding.
+
+Convergence. On a textured scene with a constant shift per band and decay 192, the applied shift
+must lie within 5/32 pixel of the true shift in every tile, and within 1/32 pixel on average, from
+tile row 8 on. The model's own tests hold it to this.
