@@ -1,0 +1,511 @@
+// Tile score normalizer
+
+module bcr_norm (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_mode,
+
+  // Hand-over of one tile column: the reference word (pair 27) first, then pairs 0 to 26,
+  // at most one word a cycle, with no gap needed between tile columns
+  input  logic        handover_valid,
+  input  logic [4:0]  handover_pair,
+  input  logic [5:0]  handover_column,
+  input  logic        handover_invalid,
+  input  logic [63:0] handover_data,
+
+  input  logic [7:0]  conf_min,
+
+  // Measurement of one band and tile column, bands 1 to 3 in turn, at least nine cycles apart
+  output logic        meas_valid,
+  output logic [1:0]  meas_band,
+  output logic [5:0]  meas_column,
+  output logic [6:0]  meas_x,
+  output logic [6:0]  meas_y,
+  output logic [14:0] meas_weight
+);
+
+  localparam int DividerStages = 16;
+  localparam logic [4:0] ReferencePair = 5'd27;
+  localparam logic [15:0] ScoreLimit = 16'd32767;
+
+  logic busy;
+  logic pipe_clk;
+
+  // Stage valids
+  logic product_valid;
+  logic difference_valid;
+  logic magnitude_valid;
+  logic mantissa_valid;
+  logic operand_valid;
+  logic [DividerStages-1:0] divide_valid;
+  logic score_valid;
+  logic collect_done;
+  logic [2:0] refine_step;
+
+  // Word tags, carried with each stage
+  typedef struct packed {
+    logic [4:0] pair;
+    logic [5:0] column;
+    logic       invalid;
+  } tag_t;
+
+  tag_t product_tag;
+  tag_t difference_tag;
+  tag_t magnitude_tag;
+  tag_t mantissa_tag;
+  logic product_reference_word;
+  logic difference_reference_word;
+  logic magnitude_reference_word;
+  logic mantissa_reference_word;
+  tag_t operand_tag;
+  tag_t divide_tag [DividerStages];
+  tag_t score_tag;
+
+  // Reference state of the current tile column
+  logic [15:0] reference_sum;
+  logic [15:0] reference_mantissa;
+  logic [4:0]  reference_shift;
+  logic        reference_zero;
+
+  // Products
+  logic [23:0] product_high;
+  logic [23:0] product_low;
+  logic [31:0] product_cross;
+  logic [31:0] product_square;
+
+  // Differences
+  logic signed [32:0] difference_cov;
+  logic [31:0]        difference_var;
+
+  // Magnitudes
+  logic [31:0] magnitude_var;
+  logic [31:0] magnitude_cov;
+  logic        magnitude_negative;
+  logic        magnitude_zero;
+  logic [4:0]  magnitude_shift;
+
+  // Mantissas
+  logic [15:0] mantissa_a;
+  logic [15:0] mantissa_b;
+  logic        mantissa_extra;
+  logic        mantissa_zero;
+  logic        mantissa_negative;
+
+  // Divider operands
+  logic [31:0] operand_square;
+  logic [31:0] operand_divisor;
+  logic        operand_extra;
+  logic        operand_zero;
+  logic        operand_negative;
+
+  // Divider stages
+  logic [31:0] divide_remainder [DividerStages];
+  logic [31:0] divide_divisor   [DividerStages];
+  logic [15:0] divide_quotient  [DividerStages];
+  logic        divide_zero      [DividerStages];
+  logic        divide_negative  [DividerStages];
+
+  // Signed score
+  logic signed [15:0] score;
+
+  // Scores of one band, newest first
+  logic signed [15:0] scores [9];
+  logic signed [15:0] best_score;
+  logic [3:0]         best_offset;
+  logic [1:0]         collect_band;
+  logic [5:0]         collect_column;
+  logic               collect_invalid;
+
+  // Parabola refinement
+  logic [21:0] refine_remainder_x;
+  logic [21:0] refine_remainder_y;
+  logic [21:0] refine_divisor_x;
+  logic [21:0] refine_divisor_y;
+  logic [4:0]  refine_quotient_x;
+  logic [4:0]  refine_quotient_y;
+  logic        refine_negative_x;
+  logic        refine_negative_y;
+  logic        refine_keep_x;
+  logic        refine_keep_y;
+  logic signed [6:0] refine_coarse_x;
+  logic signed [6:0] refine_coarse_y;
+  logic [14:0] refine_weight;
+  logic [1:0]  refine_band;
+  logic [5:0]  refine_column;
+
+  // Gate the datapath while no word is in flight
+  assign busy = handover_valid | product_valid | difference_valid | magnitude_valid | mantissa_valid
+              | operand_valid | (|divide_valid) | score_valid | collect_done | (refine_step != 3'd0);
+
+  bcr_clock_gate u_pipe_gate (
+    .clk         (clk),
+    .enable      (busy),
+    .test_enable (test_mode),
+    .gated_clk   (pipe_clk)
+  );
+
+  // Advance the stage valids
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_valid    <= 1'b0;
+      difference_valid <= 1'b0;
+      magnitude_valid  <= 1'b0;
+      mantissa_valid   <= 1'b0;
+      operand_valid    <= 1'b0;
+      divide_valid     <= '0;
+      score_valid      <= 1'b0;
+    end else begin
+      product_valid    <= handover_valid;
+      difference_valid <= product_valid;
+      magnitude_valid  <= difference_valid;
+      mantissa_valid   <= magnitude_valid;
+      operand_valid    <= mantissa_valid & ~mantissa_reference_word;
+      divide_valid     <= {divide_valid[DividerStages-2:0], operand_valid};
+      score_valid      <= divide_valid[DividerStages-1];
+    end
+  end
+
+  // Multiply by the reference sum and square the middle field
+  always_ff @(posedge pipe_clk) begin
+    if (handover_valid && handover_pair == ReferencePair) begin
+      reference_sum <= handover_data[39:24];
+    end
+    product_reference_word      <= handover_pair == ReferencePair;
+    product_tag.pair      <= handover_pair;
+    product_tag.column    <= handover_column;
+    product_tag.invalid   <= handover_invalid;
+    product_high          <= handover_data[63:40];
+    product_low           <= handover_data[23:0];
+    product_cross         <= reference_sum * handover_data[39:24];
+    product_square        <= handover_data[39:24] * handover_data[39:24];
+  end
+
+  // Form cov and the variance (var_r for the reference word, var_b for a pair)
+  always_ff @(posedge pipe_clk) begin
+    difference_tag      <= product_tag;
+    difference_reference_word <= product_reference_word;
+    difference_cov <= $signed({1'b0, product_high, 8'd0}) - $signed({1'b0, product_cross});
+    if (product_reference_word) begin
+      difference_var <= {product_high, 8'd0} - product_square;
+    end else begin
+      difference_var <= {product_low, 8'd0} - product_square;
+    end
+  end
+
+  // Take the magnitude of cov and the mantissa shift of the variance
+  always_ff @(posedge pipe_clk) begin
+    magnitude_tag      <= difference_tag;
+    magnitude_reference_word <= difference_reference_word;
+    magnitude_var      <= difference_var;
+    magnitude_negative <= difference_cov < 0;
+    magnitude_zero     <= difference_var == 32'd0;
+    magnitude_shift    <= 5'd0;
+    for (int i = 17; i <= 32; i++) begin
+      if (difference_var[i-1]) begin
+        magnitude_shift <= 5'(i - 16);
+      end
+    end
+    if (difference_cov < 0) begin
+      magnitude_cov <= 32'(-difference_cov);
+    end else begin
+      magnitude_cov <= 32'(difference_cov);
+    end
+  end
+
+  // Keep the reference mantissa, reduce the pair's operands
+  logic [5:0] shift_total;
+  logic [4:0] shift_a;
+
+  assign shift_total = 6'(magnitude_shift) + 6'(reference_shift);
+  assign shift_a     = 5'((shift_total + 6'd1) >> 1);
+
+  always_ff @(posedge pipe_clk) begin
+    if (magnitude_valid && magnitude_reference_word) begin
+      reference_mantissa <= 16'(magnitude_var >> magnitude_shift);
+      reference_shift    <= magnitude_shift;
+      reference_zero     <= magnitude_zero;
+    end
+    mantissa_tag      <= magnitude_tag;
+    mantissa_reference_word <= magnitude_reference_word;
+    mantissa_b        <= 16'(magnitude_var >> magnitude_shift);
+    mantissa_a        <= 16'(magnitude_cov >> shift_a);
+    mantissa_extra    <= shift_total[0];
+    mantissa_zero     <= magnitude_zero | reference_zero;
+    mantissa_negative <= magnitude_negative;
+  end
+
+  // Square ma and form the divisor mb mr
+  always_ff @(posedge pipe_clk) begin
+    operand_tag      <= mantissa_tag;
+    operand_square   <= mantissa_a * mantissa_a;
+    operand_divisor  <= mantissa_b * reference_mantissa;
+    operand_extra    <= mantissa_extra;
+    operand_zero     <= mantissa_zero;
+    operand_negative <= mantissa_negative;
+  end
+
+  // Divide, one quotient bit a stage
+  // The dividend ma^2 << (15 + e) has a quotient below 2^16, because cov^2 <= var_b var_r, so its
+  // top 32 bits start the remainder and only bit 15 (ma^2 bit 0 when e = 0) is shifted in later.
+  for (genvar s = 0; s < DividerStages; s++) begin : g_divide
+    logic [31:0] remainder_in;
+    logic [31:0] divisor_in;
+    logic [14:0] quotient_in;
+    logic        bit_in;
+    logic [32:0] trial;
+    logic        borrow;
+    logic [31:0] difference;
+
+    if (s == 0) begin : g_first
+      assign remainder_in = operand_extra ? operand_square : {1'b0, operand_square[31:1]};
+      assign divisor_in   = operand_divisor;
+      assign quotient_in  = 15'd0;
+      assign bit_in       = ~operand_extra & operand_square[0];
+    end else begin : g_next
+      assign remainder_in = divide_remainder[s-1];
+      assign divisor_in   = divide_divisor[s-1];
+      assign quotient_in  = divide_quotient[s-1][14:0];
+      assign bit_in       = 1'b0;
+    end
+
+    assign trial = {remainder_in, bit_in};
+
+    // Keep the low 32 bits of a taken difference, which is below the divisor
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic unused_bit;
+    assign {borrow, unused_bit, difference} = {1'b0, trial} - {2'b00, divisor_in};
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always_ff @(posedge pipe_clk) begin
+      divide_divisor[s] <= divisor_in;
+      if (borrow) begin
+        divide_remainder[s] <= trial[31:0];
+        divide_quotient[s]  <= {quotient_in, 1'b0};
+      end else begin
+        divide_remainder[s] <= difference;
+        divide_quotient[s]  <= {quotient_in, 1'b1};
+      end
+      if (s == 0) begin
+        divide_tag[s]      <= operand_tag;
+        divide_zero[s]     <= operand_zero;
+        divide_negative[s] <= operand_negative;
+      end else begin
+        divide_tag[s]      <= divide_tag[s-1];
+        divide_zero[s]     <= divide_zero[s-1];
+        divide_negative[s] <= divide_negative[s-1];
+      end
+    end
+  end
+
+  // Saturate and sign the score
+  logic [15:0] score_magnitude;
+
+  assign score_magnitude = divide_quotient[DividerStages-1] > ScoreLimit ? ScoreLimit
+                         : divide_quotient[DividerStages-1];
+
+  always_ff @(posedge pipe_clk) begin
+    score_tag <= divide_tag[DividerStages-1];
+    if (divide_zero[DividerStages-1]) begin
+      score <= 16'sd0;
+    end else if (divide_negative[DividerStages-1]) begin
+      score <= -$signed(score_magnitude);
+    end else begin
+      score <= $signed(score_magnitude);
+    end
+  end
+
+  // Split the pair into band and offset
+  logic [1:0] score_band;
+  logic [3:0] score_offset;
+
+  always_comb begin
+    if (score_tag.pair >= 5'd18) begin
+      score_band   = 2'd3;
+      score_offset = 4'(score_tag.pair - 5'd18);
+    end else if (score_tag.pair >= 5'd9) begin
+      score_band   = 2'd2;
+      score_offset = 4'(score_tag.pair - 5'd9);
+    end else begin
+      score_band   = 2'd1;
+      score_offset = 4'(score_tag.pair);
+    end
+  end
+
+  // Collect a band's nine scores and track the peak, lowest offset on a tie
+  always_ff @(posedge pipe_clk) begin
+    if (score_valid) begin
+      scores[0] <= score;
+      for (int i = 1; i < 9; i++) begin
+        scores[i] <= scores[i-1];
+      end
+      if (score_offset == 4'd0 || score > best_score) begin
+        best_score  <= score;
+        best_offset <= score_offset;
+      end
+      collect_band    <= score_band;
+      collect_column  <= score_tag.column;
+      collect_invalid <= score_tag.invalid;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      collect_done <= 1'b0;
+    end else begin
+      collect_done <= score_valid && score_offset == 4'd8;
+    end
+  end
+
+  // Pick the peak's neighbours; scores[8 - o] holds offset o
+  logic signed [15:0] below_x;
+  logic signed [15:0] above_x;
+  logic signed [15:0] below_y;
+  logic signed [15:0] above_y;
+  logic               inner_x;
+  logic               inner_y;
+  logic signed [6:0]  coarse_x;
+  logic signed [6:0]  coarse_y;
+
+  always_comb begin
+    below_x = scores[4];
+    above_x = scores[4];
+    below_y = scores[4];
+    above_y = scores[4];
+    inner_x = 1'b0;
+    inner_y = 1'b0;
+    coarse_x = 7'sd0;
+    coarse_y = 7'sd0;
+    case (best_offset)
+      4'd0: begin coarse_x = -7'sd32; coarse_y = -7'sd32; end
+      4'd1: begin coarse_y = -7'sd32; inner_x = 1'b1; below_x = scores[8]; above_x = scores[6]; end
+      4'd2: begin coarse_x = 7'sd32; coarse_y = -7'sd32; end
+      4'd3: begin coarse_x = -7'sd32; inner_y = 1'b1; below_y = scores[8]; above_y = scores[2]; end
+      4'd4: begin
+        inner_x = 1'b1;
+        inner_y = 1'b1;
+        below_x = scores[5];
+        above_x = scores[3];
+        below_y = scores[7];
+        above_y = scores[1];
+      end
+      4'd5: begin coarse_x = 7'sd32; inner_y = 1'b1; below_y = scores[6]; above_y = scores[0]; end
+      4'd6: begin coarse_x = -7'sd32; coarse_y = 7'sd32; end
+      4'd7: begin coarse_y = 7'sd32; inner_x = 1'b1; below_x = scores[2]; above_x = scores[0]; end
+      default: begin coarse_x = 7'sd32; coarse_y = 7'sd32; end
+    endcase
+  end
+
+  // Form the parabola's terms: den = 2 q0 - qm - qp, N = 2 |num| + den, D = 2 den
+  logic signed [17:0] den_x;
+  logic signed [17:0] den_y;
+  logic signed [16:0] slope_x;
+  logic signed [16:0] slope_y;
+  logic [15:0]        slope_magnitude_x;
+  logic [15:0]        slope_magnitude_y;
+  logic [14:0]        confidence;
+  logic               confident;
+
+  assign den_x   = 18'(2 * 18'(best_score)) - 18'(below_x) - 18'(above_x);
+  assign den_y   = 18'(2 * 18'(best_score)) - 18'(below_y) - 18'(above_y);
+  assign slope_x = 17'(above_x) - 17'(below_x);
+  assign slope_y = 17'(above_y) - 17'(below_y);
+  assign slope_magnitude_x = 16'(slope_x < 0 ? -slope_x : slope_x);
+  assign slope_magnitude_y = 16'(slope_y < 0 ? -slope_y : slope_y);
+
+  // Halve an edge peak's confidence, then apply the invalid mark and conf_min
+  always_comb begin
+    confidence = best_score > 0 ? 15'(best_score) : 15'd0;
+    if (!inner_x || !inner_y) begin
+      confidence = confidence >> 1;
+    end
+    confident = !collect_invalid && confidence != 15'd0 && confidence >= {conf_min, 7'd0};
+  end
+
+  // Refine both axes by restoring division, saturation step first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refine_step <= 3'd0;
+    end else if (collect_done) begin
+      refine_step <= 3'd1;
+    end else if (refine_step == 3'd6) begin
+      refine_step <= 3'd0;
+    end else if (refine_step != 3'd0) begin
+      refine_step <= refine_step + 3'd1;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (collect_done) begin
+      refine_remainder_x <= {1'b0, slope_magnitude_x, 5'd0} + 22'(den_x);
+      refine_remainder_y <= {1'b0, slope_magnitude_y, 5'd0} + 22'(den_y);
+      refine_divisor_x   <= {den_x[16:0], 5'd0};
+      refine_divisor_y   <= {den_y[16:0], 5'd0};
+      refine_quotient_x  <= 5'd0;
+      refine_quotient_y  <= 5'd0;
+      refine_negative_x  <= slope_x < 0;
+      refine_negative_y  <= slope_y < 0;
+      refine_keep_x      <= confident && inner_x && den_x != 18'sd0;
+      refine_keep_y      <= confident && inner_y && den_y != 18'sd0;
+      refine_coarse_x    <= confident ? coarse_x : 7'sd0;
+      refine_coarse_y    <= confident ? coarse_y : 7'sd0;
+      refine_weight      <= confident ? confidence : 15'd0;
+      refine_band        <= collect_band;
+      refine_column      <= collect_column;
+    end else if (refine_step >= 3'd1 && refine_step <= 3'd5) begin
+      if (refine_remainder_x >= refine_divisor_x) begin
+        refine_remainder_x <= refine_remainder_x - refine_divisor_x;
+        refine_quotient_x  <= {refine_quotient_x[3:0], 1'b1};
+      end else begin
+        refine_quotient_x  <= {refine_quotient_x[3:0], 1'b0};
+      end
+      if (refine_remainder_y >= refine_divisor_y) begin
+        refine_remainder_y <= refine_remainder_y - refine_divisor_y;
+        refine_quotient_y  <= {refine_quotient_y[3:0], 1'b1};
+      end else begin
+        refine_quotient_y  <= {refine_quotient_y[3:0], 1'b0};
+      end
+      refine_divisor_x <= refine_divisor_x >> 1;
+      refine_divisor_y <= refine_divisor_y >> 1;
+    end
+  end
+
+  // Clamp the residual to 16 and add the peak's whole-pixel position
+  logic signed [6:0] residual_x;
+  logic signed [6:0] residual_y;
+  logic [4:0]        magnitude_x;
+  logic [4:0]        magnitude_y;
+
+  assign magnitude_x = refine_quotient_x[4] ? 5'd16 : {1'b0, refine_quotient_x[3:0]};
+  assign magnitude_y = refine_quotient_y[4] ? 5'd16 : {1'b0, refine_quotient_y[3:0]};
+
+  always_comb begin
+    residual_x = 7'sd0;
+    residual_y = 7'sd0;
+    if (refine_keep_x) begin
+      residual_x = refine_negative_x ? -$signed(7'(magnitude_x)) : $signed(7'(magnitude_x));
+    end
+    if (refine_keep_y) begin
+      residual_y = refine_negative_y ? -$signed(7'(magnitude_y)) : $signed(7'(magnitude_y));
+    end
+  end
+
+  // Register the measurement
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      meas_valid <= 1'b0;
+    end else begin
+      meas_valid <= refine_step == 3'd6;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (refine_step == 3'd6) begin
+      meas_band   <= refine_band;
+      meas_column <= refine_column;
+      meas_x      <= refine_coarse_x + residual_x;
+      meas_y      <= refine_coarse_y + residual_y;
+      meas_weight <= refine_weight;
+    end
+  end
+
+endmodule
