@@ -2,7 +2,10 @@
 
 module bcr_fit (
   input  logic        clk,
+  // The checks below sample rst_n only to disable themselves
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        test_mode,
 
   // Measurement of one band and tile column from the normalizer, in column order per band
@@ -590,5 +593,8 @@ module bcr_fit (
       target_column <= 6'd63;
     end
   end
+
+  // Check that the measurement queue never overflows
+  assert property (@(posedge clk) disable iff (!rst_n) !(meas_valid && !pop && queue_count == 3'(QueueDepth)));
 
 endmodule

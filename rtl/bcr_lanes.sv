@@ -4,7 +4,10 @@ module bcr_lanes #(
   parameter int LANES = 8
 ) (
   input  logic            clk,
+  // The checks below sample rst_n only to disable themselves
+  /* verilator lint_off SYNCASYNCNET */
   input  logic            rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic            test_mode,
 
   // Correlation beats of one tile column from the warp, beats 0 to 15 in order
@@ -357,5 +360,9 @@ module bcr_lanes #(
 
   assign sum_valid = queue_count != 2'd0;
   assign {sum_pair, sum_column, sum_first_line, sum_first_row, sum_data} = queue_entry[queue_head];
+
+  // Check the buffer interlock and the queue depth
+  assert property (@(posedge clk) disable iff (!rst_n) !(accept && active && fill_buffer == process_buffer));
+  assert property (@(posedge clk) disable iff (!rst_n) !(emit && !pop && queue_count == 2'(QueueDepth)));
 
 endmodule

@@ -2,7 +2,10 @@
 
 module bcr_norm (
   input  logic        clk,
+  // The checks below sample rst_n only to disable themselves
+  /* verilator lint_off SYNCASYNCNET */
   input  logic        rst_n,
+  /* verilator lint_on SYNCASYNCNET */
   input  logic        test_mode,
 
   // Hand-over of one tile column: the reference word (pair 27) first, then pairs 0 to 26,
@@ -507,5 +510,25 @@ module bcr_norm (
       meas_weight <= refine_weight;
     end
   end
+
+  // Check that the hand-over keeps its order, so that no word was dropped
+  logic [4:0] expected_pair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected_pair <= ReferencePair;
+    end else if (handover_valid) begin
+      if (handover_pair == ReferencePair) begin
+        expected_pair <= 5'd0;
+      end else if (handover_pair == 5'd26) begin
+        expected_pair <= ReferencePair;
+      end else begin
+        expected_pair <= handover_pair + 5'd1;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !handover_valid || handover_pair == expected_pair);
+  assert property (@(posedge clk) disable iff (!rst_n) !(collect_done && refine_step != 3'd0));
 
 endmodule
