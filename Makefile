@@ -1,0 +1,44 @@
+# Fairview-BCR build
+
+NUM_CORES ?= 8
+export NUM_CORES
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk NUM_CORES=$(NUM_CORES)
+RESULTS = build/flow/results/ihp-sg13g2/bcr/base
+STAMPS = build/flow/stamps
+STAGE = scripts/stage.sh
+
+RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
+  flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
+
+.PHONY: synth floorplan global-place place ci-flow check-floorplan
+
+# Synthesis
+synth:
+	$(STAGE) synth $(RESULTS)/1_synth.odb "$(RTL) constraints/bcr_func.sdc flow/config.mk" \
+	  $(FLOW) do-yosys-canonicalize do-yosys do-1_synth
+
+# Floorplan, macros, pins, rows and grid
+floorplan: synth
+	$(STAGE) floorplan $(RESULTS)/2_floorplan.odb "$(STAMPS)/synth.sha256 $(FLOORPLAN_TCL) flow/config.mk" \
+	  $(FLOW) do-floorplan
+
+# Global placement and scan chains
+global-place: floorplan
+	$(STAGE) global-place $(RESULTS)/3_3_place_gp.odb "$(STAMPS)/floorplan.sha256 flow/scan_stitch.tcl flow/config.mk" \
+	  $(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair and detailed placement
+place: global-place
+	$(STAGE) place $(RESULTS)/3_place.odb "$(STAMPS)/global-place.sha256 flow/config.mk" \
+	  $(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Floorplan and scan targets on the placed database
+check-floorplan: place
+	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb \
+	  --chains $(RESULTS)/scan_chains.tsv --config flow/config.mk
+
+# Continuous integration: through global placement, then the checks
+ci-flow: global-place
+	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
+	  --chains $(RESULTS)/scan_chains.tsv --config flow/config.mk
