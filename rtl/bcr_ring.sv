@@ -1,0 +1,80 @@
+// Band line ring
+
+module bcr_ring #(
+  parameter int MACROS = 3
+) (
+  input  logic         clk,
+  input  logic         test_mode,
+  input  logic         wr_req,
+  input  logic         wr_grant,
+  input  logic [1:0]   wr_macro,
+  input  logic [9:0]   wr_addr,
+  input  logic [59:0]  wr_data,
+  input  logic [2:0]   rd_req,
+  input  logic [29:0]  rd_addr,
+  output logic [179:0] rd_data
+);
+
+  logic [2:0]  write_select;
+  // The two-macro ring leaves the third enable unread.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0]  enable;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [9:0]  address [3];
+  logic [63:0] write_data;
+  logic [63:0] read_data [3];
+
+  // Route the granted write, else the read, to each macro
+  always_comb begin
+    for (int m = 0; m < 3; m++) begin
+      write_select[m] = wr_req & wr_grant & (wr_macro == 2'(m));
+      enable[m] = write_select[m] | rd_req[m];
+      address[m] = write_select[m] ? wr_addr : rd_addr[10*m +: 10];
+    end
+  end
+
+  assign write_data = {4'h0, wr_data};
+
+  bcr_sram_1024x64 u_sram_0 (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .enable     (enable[0]),
+    .write      (write_select[0]),
+    .address    (address[0]),
+    .write_data (write_data),
+    .read_data  (read_data[0])
+  );
+
+  bcr_sram_1024x64 u_sram_1 (
+    .clk        (clk),
+    .test_mode  (test_mode),
+    .enable     (enable[1]),
+    .write      (write_select[1]),
+    .address    (address[1]),
+    .write_data (write_data),
+    .read_data  (read_data[1])
+  );
+
+  if (MACROS == 3) begin : third
+    bcr_sram_1024x64 u_sram_2 (
+      .clk        (clk),
+      .test_mode  (test_mode),
+      .enable     (enable[2]),
+      .write      (write_select[2]),
+      .address    (address[2]),
+      .write_data (write_data),
+      .read_data  (read_data[2])
+    );
+  end else begin : no_third
+    assign read_data[2] = '0;
+  end
+
+  // Capture the macro outputs at the macro
+  // Bits 63:60 are written as zero and never read back.
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 3; m++) begin
+      rd_data[60*m +: 60] <= read_data[m][59:0];
+    end
+  end
+
+endmodule
