@@ -11,7 +11,7 @@ RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".jo
 FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan global-place place ci-flow check-floorplan
+.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-bad
 
 # Synthesis
 synth:
@@ -30,15 +30,24 @@ global-place: floorplan
 
 # Repair and detailed placement
 place: global-place
-	$(STAGE) place $(RESULTS)/3_place.odb "$(STAMPS)/global-place.sha256 flow/config.mk" \
+	$(STAGE) place $(RESULTS)/3_place.odb "$(STAMPS)/global-place.sha256 flow/detail_place.tcl flow/config.mk" \
 	  $(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Floorplan and scan targets on the placed database
+CHECK = openroad -python -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_1_floorplan.odb \
+  --chains $(RESULTS)/scan_chains.tsv --config flow/config.mk
 check-floorplan: place
-	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_place.odb \
-	  --chains $(RESULTS)/scan_chains.tsv --config flow/config.mk
+	$(CHECK) --odb $(RESULTS)/3_place.odb
+
+# The same check on a damaged copy, which must fail in each damaged part
+check-floorplan-bad: place
+	$(CHECK) --odb $(RESULTS)/3_place.odb --damage tests/cases/floorplan_bad/damage.tcl \
+	  --sdc func=tests/cases/floorplan_bad/bcr_func_bad.sdc > build/flow/check_floorplan_bad.log 2>&1; test $$? -eq 1
+	for check in macros halos pins supply scan "constraints func"; do \
+	  grep -q "check_floorplan: $$check: FAIL" build/flow/check_floorplan_bad.log || exit 1; \
+	  echo "check-floorplan-bad: $$check fails as it should"; \
+	done
 
 # Continuous integration: through global placement, then the checks
 ci-flow: global-place
-	openroad -python -exit scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
-	  --chains $(RESULTS)/scan_chains.tsv --config flow/config.mk
+	$(CHECK) --odb $(RESULTS)/3_3_place_gp.odb

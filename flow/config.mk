@@ -62,6 +62,7 @@ export PDN_TCL = $(BCR_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BCR_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(BCR_ROOT)/flow/detail_place.tcl
 export BCR_CHAINS = 8
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.03

@@ -185,3 +185,6 @@ for {set index 0} {$index < $chain_count} {incr index} {
   }
 }
 close $record
+
+# Connect the cells that timing-driven placement added
+global_connect

@@ -1,0 +1,4 @@
+# Supply after placement
+
+# Connect the cells that placement and repair added
+global_connect
