@@ -24,7 +24,7 @@ source /opt/signoff/sdc.tcl
 
 # Every synchronous port on the shift clock
 set tester [at_mean_arrival shift]
-set synchronous_inputs [get_ports {pix_* apb_* scan_in[*] scan_en test_mode}]
+set synchronous_inputs [get_ports {pix_* apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[*] scan_en test_mode}]
 set_input_delay {*}$tester -max 20.0 $synchronous_inputs
 set_input_delay {*}$tester -min 0.0 $synchronous_inputs
 set_output_delay {*}$tester -max 20.0 [all_outputs]
