@@ -10,7 +10,7 @@ usage: scripts/run_bench.sh [-j JOBS] [--rtl "FILES"] [--plusargs "ARGS"] [RUN .
 Builds tb/bcr_tb.sv against the RTL named in design.json with Verilator and runs
 the selected runs from the project root. A RUN is a test name (workload) or a
 test and seed (reset_min:2). With no RUN, every run of the bench is made.
---plusargs adds arguments to every run (+trace, +cases=DIR). Logs go to
+--plusargs adds arguments to every run (+trace, +errors=N, +cases=DIR). Logs go to
 build/bench/logs/.
 TEXT
 }
