@@ -305,8 +305,10 @@ module bcr_fit (
           end
         end
         BaseRead: begin
-          if (fit_read) begin
-            state <= job_column == 6'd0 ? BaseWait : StateRead;
+          if (fit_read && job_column == 6'd0) begin
+            state <= BaseWait;
+          end else if (fit_read) begin
+            state <= StateRead;
           end
         end
         BaseWait: begin
@@ -494,10 +496,6 @@ module bcr_fit (
           den        <= 11'(decayed) + 11'(weight_sum);
           negative_x <= numerator_x < 0;
           negative_y <= numerator_y < 0;
-          remainder_x <= 11'(22'(numerator_x < 0 ? -numerator_x : numerator_x) >> 12);
-          remainder_y <= 11'(22'(numerator_y < 0 ? -numerator_y : numerator_y) >> 12);
-          dividend_x  <= 12'(numerator_x < 0 ? -numerator_x : numerator_x);
-          dividend_y  <= 12'(numerator_y < 0 ? -numerator_y : numerator_y);
         end
       endcase
     end
@@ -525,7 +523,12 @@ module bcr_fit (
   end
 
   always_ff @(posedge fit_clk) begin
-    if (state == Divide) begin
+    if (state == Blend && blend_step > 3'd3) begin
+      remainder_x <= 11'(22'(numerator_x < 0 ? -numerator_x : numerator_x) >> 12);
+      remainder_y <= 11'(22'(numerator_y < 0 ? -numerator_y : numerator_y) >> 12);
+      dividend_x  <= 12'(numerator_x < 0 ? -numerator_x : numerator_x);
+      dividend_y  <= 12'(numerator_y < 0 ? -numerator_y : numerator_y);
+    end else if (state == Divide) begin
       remainder_x <= next_remainder_x[3];
       remainder_y <= next_remainder_y[3];
       dividend_x  <= {dividend_x[8:0], 3'd0};

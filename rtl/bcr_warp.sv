@@ -160,6 +160,7 @@ module bcr_warp (
     end else begin
       pending <= pending + 2'(line_start & (line_number >= 16'd7)) - 2'(begin_line);
       status_send <= begin_line;
+      row_start <= begin_line & (line_count[3:0] == 4'd0);
       if (begin_line) begin
         line_count <= line_count + 16'd1;
         row_phase <= (row_phase == 4'd11) ? 4'd0 : row_phase + 4'd1;
@@ -169,9 +170,6 @@ module bcr_warp (
         end
         current_line <= line_count[3:0];
         current_first_row <= early_lines < 5'd16;
-        if (line_count[3:0] == 4'd0) begin
-          row_start <= ~row_start;
-        end
       end
     end
   end
