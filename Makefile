@@ -11,7 +11,7 @@ RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".jo
 FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-bad
+.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-bad paths picture
 
 # Synthesis
 synth:
@@ -51,3 +51,17 @@ check-floorplan-bad: place
 # Continuous integration: through global placement, then the checks
 ci-flow: global-place
 	$(CHECK) --odb $(RESULTS)/3_3_place_gp.odb
+
+# Worst paths of the plan's critical groups after placement
+SLOW_LIBS = $(shell $(FLOW) print-SLOW_LIB_FILES | grep '^SLOW_LIB_FILES: ' | sed 's/^SLOW_LIB_FILES: //')
+paths: place
+	BCR_ODB=$(RESULTS)/3_place.odb BCR_SDC=constraints/bcr_func.sdc SLOW_LIB_FILES="$(SLOW_LIBS)" \
+	  openroad -no_init -threads $(NUM_CORES) -exit flow/report_paths.tcl | tee build/flow/paths.txt
+
+# Picture of the placed layout
+LEFS = $(shell $(FLOW) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | grep '^[A-Z_]*: ' | sed 's/^[A-Z_]*: //')
+picture: place
+	printf 'read_db $(RESULTS)/3_place.odb\nwrite_def build/flow/3_place.def\n' > build/flow/write_def.tcl
+	openroad -no_init -exit build/flow/write_def.tcl
+	klayout -zz -r flow/picture.py -rd def_file=build/flow/3_place.def -rd lefs="$(LEFS)" \
+	  -rd image=build/flow/placed.png -rd width=1200 -rd height=820

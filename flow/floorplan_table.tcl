@@ -9,15 +9,16 @@ set ::bcr_macro_rows {
 }
 
 # Find the instance that a plan name stands for
+# A generate block may stand between the unit and the wrapper (u_ring_1/third.u_sram_2).
 proc bcr_find_macro {block plan_name} {
   if {[regexp {^ref_(\d)$} $plan_name -> index]} {
-    set pattern "u_ring_0\[./\]u_sram_$index\[./\]u_macro"
+    set pattern "u_ring_0\[./\](\\w+\[./\])?u_sram_$index\[./\]u_macro"
   } elseif {[regexp {^ring(\d)_(\d)$} $plan_name -> ring index]} {
-    set pattern "u_ring_$ring\[./\]u_sram_$index\[./\]u_macro"
+    set pattern "u_ring_$ring\[./\](\\w+\[./\])?u_sram_$index\[./\]u_macro"
   } elseif {[regexp {^acc_(\d)$} $plan_name -> index]} {
-    set pattern "u_accum\[./\]u_bank_$index\[./\]u_macro"
+    set pattern "u_accum\[./\](\\w+\[./\])?u_bank_$index\[./\]u_macro"
   } elseif {$plan_name eq "fit"} {
-    set pattern "u_fit\[./\]u_state\[./\]u_macro"
+    set pattern "u_fit\[./\](\\w+\[./\])?u_state\[./\]u_macro"
   }
   set found {}
   foreach inst [$block getInsts] {

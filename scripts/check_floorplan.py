@@ -67,10 +67,10 @@ def spec_floorplan(path):
 def plan_instance(name):
     """Instance path pattern of a macro's plan name."""
     patterns = [
-        (r"ref_(\d)", r"u_ring_0[./]u_sram_{0}[./]u_macro"),
-        (r"ring(\d)_(\d)", r"u_ring_{0}[./]u_sram_{1}[./]u_macro"),
-        (r"acc_(\d)", r"u_accum[./]u_bank_{0}[./]u_macro"),
-        (r"fit", r"u_fit[./]u_state[./]u_macro"),
+        (r"ref_(\d)", r"u_ring_0[./](\w+[./])?u_sram_{0}[./]u_macro"),
+        (r"ring(\d)_(\d)", r"u_ring_{0}[./](\w+[./])?u_sram_{1}[./]u_macro"),
+        (r"acc_(\d)", r"u_accum[./](\w+[./])?u_bank_{0}[./]u_macro"),
+        (r"fit", r"u_fit[./](\w+[./])?u_state[./]u_macro"),
     ]
     for plan, path in patterns:
         match = re.fullmatch(plan, name)
