@@ -45,26 +45,28 @@ module bcr_warp (
   localparam int RowWords = 205;
   localparam int QueueDepth = 8;
 
-  // Catmull-Rom weights {d, c, b, a} for taps -1 to 2, scaled by 128
-  function automatic logic [35:0] weight_set(input int f);
+  // Catmull-Rom weights for taps -1 to 2, scaled by 128
+  // Taps -1 and 2 are never positive and taps 0 and 1 never negative, so the table holds the
+  // magnitudes {|d|, c, b, |a|} in 4, 8, 8 and 4 bits and the filter subtracts the outer products.
+  function automatic logic [23:0] weight_set(input int f);
     int a;
     int c;
     int d;
     a = (-f * f * f + 64 * f * f - 1024 * f + 256) >>> 9;
     c = (-3 * f * f * f + 128 * f * f + 1024 * f + 256) >>> 9;
     d = (f * f * f - 32 * f * f + 256) >>> 9;
-    return {9'(d), 9'(c), 9'(128 - a - c - d), 9'(a)};
+    return {4'(-d), 8'(c), 8'(128 - a - c - d), 4'(-a)};
   endfunction
 
-  function automatic logic [32*36-1:0] weight_table();
-    logic [32*36-1:0] table_bits;
+  function automatic logic [32*24-1:0] weight_table();
+    logic [32*24-1:0] table_bits;
     for (int f = 0; f < 32; f++) begin
-      table_bits[36*f +: 36] = weight_set(f);
+      table_bits[24*f +: 24] = weight_set(f);
     end
     return table_bits;
   endfunction
 
-  localparam logic [32*36-1:0] Weights = weight_table();
+  localparam logic [32*24-1:0] Weights = weight_table();
 
   // Line sequencing
   logic [1:0]  pending;
@@ -114,8 +116,8 @@ module bcr_warp (
   logic         s1_entry;
   logic [11:0]  s1_reference;
   logic [191:0] s1_support;
-  logic [35:0]  s1_weight_y;
-  logic [35:0]  s1_weight_x;
+  logic [23:0]  s1_weight_y;
+  logic [23:0]  s1_weight_x;
   logic         s1_corr_row;
   logic         s1_corr_col;
   logic         s2_valid;
@@ -123,7 +125,7 @@ module bcr_warp (
   logic         s2_first;
   logic [11:0]  s2_reference;
   logic [55:0]  s2_column;
-  logic [35:0]  s2_weight_x;
+  logic [23:0]  s2_weight_x;
   logic         s3_valid;
   logic [1:0]   s3_band;
   logic         s3_first;
@@ -294,8 +296,8 @@ module bcr_warp (
     s1_entry <= step_entry;
     s1_reference <= step_reference;
     s1_support <= support;
-    s1_weight_y <= Weights[36*step_fy +: 36];
-    s1_weight_x <= Weights[36*step_fx +: 36];
+    s1_weight_y <= Weights[24*step_fy +: 24];
+    s1_weight_x <= Weights[24*step_fx +: 24];
     s1_corr_row <= step_corr_row;
     s1_corr_col <= step_corr_col;
   end
@@ -303,12 +305,15 @@ module bcr_warp (
   // Stage 2: vertical pass, v(j) = (sum of w(fy) p + 64) >> 7
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      logic signed [21:0] vertical;
-      vertical = 22'sd64;
-      for (int i = 0; i < 4; i++) begin
-        vertical = vertical + $signed(s1_weight_y[9*i +: 9]) * $signed({1'b0, s1_support[12*(4*i + j) +: 12]});
-      end
-      s2_column[14*j +: 14] <= vertical[20:7];
+      logic [19:0] inner;
+      logic [16:0] outer;
+      logic [20:0] vertical;
+      inner = 20'(s1_weight_y[11:4] * s1_support[12*(4 + j) +: 12])
+            + 20'(s1_weight_y[19:12] * s1_support[12*(8 + j) +: 12]) + 20'd64;
+      outer = 17'(s1_weight_y[3:0] * s1_support[12*j +: 12])
+            + 17'(s1_weight_y[23:20] * s1_support[12*(12 + j) +: 12]);
+      vertical = {1'b0, inner} - {4'd0, outer};
+      s2_column[14*j +: 14] <= 14'(vertical >> 7);
     end
     s2_band <= s1_band;
     s2_first <= s1_first;
@@ -318,17 +323,22 @@ module bcr_warp (
 
   // Stage 3: horizontal pass, rounded and clamped to 12 bits
   always_ff @(posedge clk) begin
+    logic signed [22:0] inner;
+    logic signed [18:0] outer;
     logic signed [23:0] horizontal;
-    horizontal = 24'sd64;
-    for (int j = 0; j < 4; j++) begin
-      horizontal = horizontal + $signed(s2_weight_x[9*j +: 9]) * $signed(s2_column[14*j +: 14]);
-    end
-    if (horizontal[23]) begin
+    logic signed [16:0] rounded;
+    inner = 23'($signed({1'b0, s2_weight_x[11:4]}) * $signed(s2_column[27:14]))
+          + 23'($signed({1'b0, s2_weight_x[19:12]}) * $signed(s2_column[41:28])) + 23'sd64;
+    outer = 19'($signed({1'b0, s2_weight_x[3:0]}) * $signed(s2_column[13:0]))
+          + 19'($signed({1'b0, s2_weight_x[23:20]}) * $signed(s2_column[55:42]));
+    horizontal = 24'(inner) - 24'(outer);
+    rounded = 17'(horizontal >>> 7);
+    if (rounded[16]) begin
       s3_result <= 12'd0;
-    end else if (horizontal[22:19] != 4'd0) begin
+    end else if (rounded[15:12] != 4'd0) begin
       s3_result <= 12'hfff;
     end else begin
-      s3_result <= horizontal[18:7];
+      s3_result <= rounded[11:0];
     end
     s3_band <= s2_band;
     s3_first <= s2_first;
