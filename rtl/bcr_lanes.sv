@@ -34,23 +34,125 @@ module bcr_lanes #(
   localparam int Cycles      = (Items + LANES - 1) / LANES;
   localparam int CountWidth  = $clog2(Cycles);
   localparam int QueueDepth  = 2;
+  localparam int Columns     = 18;
+  localparam int Rows        = 9;
+  localparam int RowItems    = 48;
+  localparam int Sources     = 2 * Columns;
   localparam logic [4:0] ReferencePair = 5'd27;
 
-  // Segment buffers: 18 columns of nine pixels (band 1 to 3, row -1 to +1) and 16 reference pixels
-  logic [71:0] column_view    [2][18];
-  logic [7:0]  reference_view [2][16];
-  logic [5:0]  held_column    [2];
-  logic        held_first_line [2];
-  logic        held_first_row  [2];
-  logic [11:0] held_sum       [2];
-  logic [19:0] held_square    [2];
+  // Stream item n sits in row n / 48 at column n % 16 + (n % 48) / 16, with reference pixel n % 16.
+  // The process buffer shifts its rows up as the stream leaves them, so a lane reads only row slot 0,
+  // or slot 1 where a cycle crosses into the next row, and each lane's select shrinks to the few
+  // sources that its own items use.
 
-  logic        fill_buffer;
-  logic        process_buffer;
-  logic [1:0]  busy;
-  logic        accept;
+  // Mark the cycles in which lane takes its pixel from source, slot 18 + column
+  function automatic logic [Cycles-1:0] pixel_mask(int lane, int source);
+    logic [Cycles-1:0] mask;
+    mask = '0;
+    for (int t = 0; t < Cycles; t++) begin
+      int item;
+      int slot;
+      int column;
+      item   = LANES * t + lane;
+      slot   = item / RowItems - (LANES * t) / RowItems;
+      column = item % 16 + (item % RowItems) / 16;
+      if (item < Items && Columns * slot + column == source) begin
+        mask[t] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // Mark the cycles in which lane takes reference pixel index
+  function automatic logic [Cycles-1:0] reference_mask(int lane, int index);
+    logic [Cycles-1:0] mask;
+    mask = '0;
+    for (int t = 0; t < Cycles; t++) begin
+      int item;
+      item = LANES * t + lane;
+      if (item < Items && item % 16 == index) begin
+        mask[t] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // Mark the cycles in which lane still belongs to the cycle's first pair
+  function automatic logic [Cycles-1:0] open_mask(int lane);
+    logic [Cycles-1:0] mask;
+    mask = '0;
+    for (int t = 0; t < Cycles; t++) begin
+      if ((LANES * t + lane) / 16 == (LANES * t) / 16) begin
+        mask[t] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  // Mark the cycles after which row slot 0 is used up
+  function automatic logic [Cycles-1:0] advance_mask();
+    logic [Cycles-1:0] mask;
+    mask = '0;
+    for (int t = 0; t < Cycles - 1; t++) begin
+      if ((LANES * (t + 1)) / RowItems != (LANES * t) / RowItems) begin
+        mask[t] = 1'b1;
+      end
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [15:0] square(logic [7:0] value);
+    logic [15:0] result;
+    result = '0;
+    for (int i = 0; i < 8; i++) begin
+      result = result + (16'(value[i]) << (2 * i));
+      for (int k = i + 1; k < 8; k++) begin
+        result = result + (16'(value[i] & value[k]) << (i + k + 1));
+      end
+    end
+    return result;
+  endfunction
+
+  // Tell whether any cycle splits its lanes between two pairs
+  function automatic bit any_split();
+    for (int j = 0; j < LANES; j++) begin
+      if (open_mask(j) != '1) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  localparam logic [Cycles-1:0] AdvanceMask = advance_mask();
+  localparam bit                Split       = any_split();
+
+  // Fill buffer: 18 columns of nine pixels (band 1 to 3, row -1 to +1) and 16 reference pixels
+  logic [71:0] fill_column    [Columns];
+  logic [7:0]  fill_reference [16];
+  logic [5:0]  fill_held_column;
+  logic        fill_held_first_line;
+  logic        fill_held_first_row;
+  logic [11:0] fill_held_sum;
+  logic [19:0] fill_held_square;
+
+  // Process buffer: row slots of 18 pixels, slot 0 holding the row in use
+  logic [7:0]  row_slot       [Rows][Columns];
+  logic [7:0]  segment_reference [16];
+  logic [5:0]  segment_column;
+  logic        segment_first_line;
+  logic        segment_first_row;
+  logic [11:0] segment_sum;
+  logic [19:0] segment_square;
+
+  logic        full;
   logic        active;
+  logic        accept;
+  logic        accept_last;
+  logic        last_cycle;
+  logic        take;
+  logic        advance;
   logic [CountWidth-1:0] count;
+  logic [Cycles-1:0]     step;
 
   // Reference sums of the segment being filled
   logic [11:0] fill_sum;
@@ -64,9 +166,9 @@ module bcr_lanes #(
   logic [15:0] product_cross  [LANES];
   logic [15:0] product_square [LANES];
   logic [7:0]  product_pixel  [LANES];
+  logic [LANES-1:0] product_open;
 
   typedef struct packed {
-    logic       buffer;
     logic       start;
     logic       close;
     logic [4:0] pair;
@@ -78,8 +180,6 @@ module bcr_lanes #(
   tag_t select_tag;
   tag_t product_tag;
   tag_t tree_tag;
-  logic [4:0] select_split;
-  logic [4:0] product_split;
 
   typedef struct packed {
     logic [19:0] correlation;
@@ -91,35 +191,44 @@ module bcr_lanes #(
   sums_t tree_next;
   sums_t pair_sum;
 
-  // Accept beats into the buffer that is not busy
-  assign seg_ready = ~busy[fill_buffer];
-  assign accept    = seg_valid & seg_ready;
-  assign active    = busy[process_buffer];
+  // Accept beats while the fill buffer is free; hand a full one over as the lanes finish
+  assign seg_ready   = ~full;
+  assign accept      = seg_valid & seg_ready;
+  assign accept_last = accept && seg_beat == 4'd15;
+  assign last_cycle  = count == CountWidth'(Cycles - 1);
+  assign take        = (full | accept_last) & (~active | last_cycle);
 
   assign next_sum    = (seg_beat == 4'd0 ? 12'd0 : fill_sum) + 12'(seg_ref);
   assign next_square = (seg_beat == 4'd0 ? 20'd0 : fill_square) + 20'(seg_ref * seg_ref);
 
+  always_comb begin
+    for (int t = 0; t < Cycles; t++) begin
+      step[t] = count == CountWidth'(t);
+    end
+  end
+
+  assign advance = active & |(step & AdvanceMask);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fill_buffer    <= 1'b0;
-      process_buffer <= 1'b0;
-      busy           <= 2'b00;
-      count          <= '0;
+      full   <= 1'b0;
+      active <= 1'b0;
+      count  <= '0;
     end else begin
-      if (accept && seg_beat == 4'd15) begin
-        busy[fill_buffer] <= 1'b1;
-        fill_buffer       <= ~fill_buffer;
+      if (take) begin
+        full <= 1'b0;
+      end else if (accept_last) begin
+        full <= 1'b1;
       end
 
-      // Step through the stream; the next full buffer starts in the following cycle
+      // Step through the stream; a handed-over segment starts in the following cycle
+      if (take) begin
+        active <= 1'b1;
+      end else if (last_cycle) begin
+        active <= 1'b0;
+      end
       if (active) begin
-        if (count == CountWidth'(Cycles - 1)) begin
-          count                <= '0;
-          busy[process_buffer] <= 1'b0;
-          process_buffer       <= ~process_buffer;
-        end else begin
-          count <= count + 1'b1;
-        end
+        count <= last_cycle ? '0 : count + 1'b1;
       end
     end
   end
@@ -131,68 +240,119 @@ module bcr_lanes #(
     end
   end
 
-  // Write one beat's new column, gated by buffer and beat
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
-    for (genvar g = 0; g < 16; g++) begin : g_beat
-      logic       group_clk;
-      logic [7:0] reference_pixel;
-      logic [71:0] last_column;
+  // Write one beat's new column into the fill buffer, gated by beat
+  for (genvar g = 0; g < 16; g++) begin : g_beat
+    logic        group_clk;
+    logic [7:0]  reference_pixel;
+    logic [71:0] last_column;
 
-      bcr_clock_gate u_gate (
-        .clk         (clk),
-        .enable      (accept && fill_buffer == 1'(b) && seg_beat == 4'(g)),
-        .test_enable (test_mode),
-        .gated_clk   (group_clk)
-      );
+    bcr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && seg_beat == 4'(g)),
+      .test_enable (test_mode),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      reference_pixel <= seg_ref;
+      for (int p = 0; p < 9; p++) begin
+        last_column[8*p +: 8] <= seg_pixel[8*(9*(p/3) + 3*(p%3) + 2) +: 8];
+      end
+    end
+
+    assign fill_reference[g]  = reference_pixel;
+    assign fill_column[g+2]   = last_column;
+
+    // Beat 0 also brings columns 0 and 1
+    if (g == 0) begin : g_first
+      logic [71:0] left_column;
+      logic [71:0] middle_column;
 
       always_ff @(posedge group_clk) begin
-        reference_pixel <= seg_ref;
         for (int p = 0; p < 9; p++) begin
-          last_column[8*p +: 8] <= seg_pixel[8*(9*(p/3) + 3*(p%3) + 2) +: 8];
+          left_column[8*p +: 8]   <= seg_pixel[8*(9*(p/3) + 3*(p%3)) +: 8];
+          middle_column[8*p +: 8] <= seg_pixel[8*(9*(p/3) + 3*(p%3) + 1) +: 8];
         end
       end
 
-      assign reference_view[b][g] = reference_pixel;
-      assign column_view[b][g+2]  = last_column;
+      assign fill_column[0] = left_column;
+      assign fill_column[1] = middle_column;
+    end
 
-      // Beat 0 also brings columns 0 and 1
-      if (g == 0) begin : g_first
-        logic [71:0] left_column;
-        logic [71:0] middle_column;
-
-        always_ff @(posedge group_clk) begin
-          for (int p = 0; p < 9; p++) begin
-            left_column[8*p +: 8]   <= seg_pixel[8*(9*(p/3) + 3*(p%3)) +: 8];
-            middle_column[8*p +: 8] <= seg_pixel[8*(9*(p/3) + 3*(p%3) + 1) +: 8];
-          end
-        end
-
-        assign column_view[b][0] = left_column;
-        assign column_view[b][1] = middle_column;
+    // Beat 15 also closes the reference sums and holds the segment's place
+    if (g == 15) begin : g_last
+      always_ff @(posedge group_clk) begin
+        fill_held_column     <= seg_column;
+        fill_held_first_line <= seg_line == 4'd0;
+        fill_held_first_row  <= seg_first_row;
+        fill_held_sum        <= next_sum;
+        fill_held_square     <= next_square;
       end
+    end
+  end
 
-      // Beat 15 also closes the reference sums and holds the segment's place
-      if (g == 15) begin : g_last
-        logic [5:0]  column;
-        logic        first_line;
-        logic        first_row;
-        logic [11:0] sum;
-        logic [19:0] square;
+  // Take beat 15 straight from the port when the segment is handed over as it completes
+  logic [71:0] take_column;
+  logic [7:0]  take_reference;
 
-        always_ff @(posedge group_clk) begin
-          column     <= seg_column;
-          first_line <= seg_line == 4'd0;
-          first_row  <= seg_first_row;
-          sum        <= next_sum;
-          square     <= next_square;
+  assign take_column    = accept_last ? last_pixels(seg_pixel) : fill_column[Columns-1];
+  assign take_reference = accept_last ? seg_ref : fill_reference[15];
+
+  function automatic logic [71:0] last_pixels(logic [27*8-1:0] pixels);
+    logic [71:0] column;
+    for (int p = 0; p < 9; p++) begin
+      column[8*p +: 8] = pixels[8*(9*(p/3) + 3*(p%3) + 2) +: 8];
+    end
+    return column;
+  endfunction
+
+  // Load the process buffer on a hand-over, shift its rows up as the stream leaves slot 0
+  logic rows_clk;
+  logic segment_clk;
+
+  bcr_clock_gate u_rows_gate (
+    .clk         (clk),
+    .enable      (take | advance),
+    .test_enable (test_mode),
+    .gated_clk   (rows_clk)
+  );
+
+  bcr_clock_gate u_segment_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_mode),
+    .gated_clk   (segment_clk)
+  );
+
+  always_ff @(posedge rows_clk) begin
+    for (int r = 0; r < Rows; r++) begin
+      for (int c = 0; c < Columns; c++) begin
+        if (take) begin
+          row_slot[r][c] <= c == Columns - 1 ? take_column[8*r +: 8] : fill_column[c][8*r +: 8];
+        end else if (r < Rows - 1) begin
+          row_slot[r][c] <= row_slot[r+1][c];
         end
-
-        assign held_column[b]     = column;
-        assign held_first_line[b] = first_line;
-        assign held_first_row[b]  = first_row;
-        assign held_sum[b]        = sum;
-        assign held_square[b]     = square;
       end
+    end
+  end
+
+  always_ff @(posedge segment_clk) begin
+    for (int i = 0; i < 15; i++) begin
+      segment_reference[i] <= fill_reference[i];
+    end
+    segment_reference[15] <= take_reference;
+    if (accept_last) begin
+      segment_column     <= seg_column;
+      segment_first_line <= seg_line == 4'd0;
+      segment_first_row  <= seg_first_row;
+      segment_sum        <= next_sum;
+      segment_square     <= next_square;
+    end else begin
+      segment_column     <= fill_held_column;
+      segment_first_line <= fill_held_first_line;
+      segment_first_row  <= fill_held_first_row;
+      segment_sum        <= fill_held_sum;
+      segment_square     <= fill_held_square;
     end
   end
 
@@ -209,48 +369,75 @@ module bcr_lanes #(
     .gated_clk   (lane_clk)
   );
 
-  // Select lane j's item LANES t + j: pair p = item / 16, beat item % 16, band p / 9, offset p % 9
+  // Select lane j's item LANES t + j among the sources that the lane ever uses
   for (genvar j = 0; j < LANES; j++) begin : g_lane
-    logic [7:0] table_ref   [2][Cycles];
-    logic [7:0] table_pixel [2][Cycles];
+    logic [7:0] pixel_pick [Sources];
+    logic [7:0] ref_pick   [16];
+    logic [7:0] pixel;
+    logic [7:0] reference;
 
-    for (genvar b = 0; b < 2; b++) begin : g_buffer
-      for (genvar t = 0; t < Cycles; t++) begin : g_step
-        localparam int Item   = LANES * t + j;
-        localparam int Pair   = Item / 16;
-        localparam int Beat   = Item % 16;
-        localparam int Offset = Pair % 9;
-        localparam int Pixel  = 3 * (Pair / 9) + Offset / 3;
+    for (genvar s = 0; s < Sources; s++) begin : g_source
+      localparam logic [Cycles-1:0] Mask = pixel_mask(j, s);
 
-        if (Item < Items) begin : g_item
-          assign table_ref[b][t]   = reference_view[b][Beat];
-          assign table_pixel[b][t] = column_view[b][Beat + Offset % 3][8*Pixel +: 8];
-        end else begin : g_pad
-          assign table_ref[b][t]   = 8'd0;
-          assign table_pixel[b][t] = 8'd0;
-        end
+      if (Mask != '0) begin : g_used
+        assign pixel_pick[s] = |(step & Mask) ? row_slot[s / Columns][s % Columns] : 8'd0;
+      end else begin : g_unused
+        assign pixel_pick[s] = 8'd0;
+      end
+    end
+
+    for (genvar i = 0; i < 16; i++) begin : g_reference
+      localparam logic [Cycles-1:0] Mask = reference_mask(j, i);
+
+      if (Mask != '0) begin : g_used
+        assign ref_pick[i] = |(step & Mask) ? segment_reference[i] : 8'd0;
+      end else begin : g_unused
+        assign ref_pick[i] = 8'd0;
+      end
+    end
+
+    always_comb begin
+      pixel     = 8'd0;
+      reference = 8'd0;
+      for (int s = 0; s < Sources; s++) begin
+        pixel = pixel | pixel_pick[s];
+      end
+      for (int i = 0; i < 16; i++) begin
+        reference = reference | ref_pick[i];
       end
     end
 
     always_ff @(posedge lane_clk) begin
-      select_ref[j]   <= table_ref[process_buffer][count];
-      select_pixel[j] <= table_pixel[process_buffer][count];
+      select_ref[j]   <= reference;
+      select_pixel[j] <= pixel;
     end
 
     // Form r b, b b and b
     always_ff @(posedge lane_clk) begin
       product_cross[j]  <= select_ref[j] * select_pixel[j];
-      product_square[j] <= select_pixel[j] * select_pixel[j];
+      product_square[j] <= square(select_pixel[j]);
       product_pixel[j]  <= select_pixel[j];
+    end
+
+    // Mark the lanes that belong to the open pair; most lane counts fix this for some lanes
+    localparam logic [Cycles-1:0] OpenMask = open_mask(j);
+
+    if (OpenMask == '1) begin : g_always_open
+      assign product_open[j] = 1'b1;
+    end else begin : g_open
+      logic select_open;
+
+      always_ff @(posedge lane_clk) begin
+        select_open     <= |(step & OpenMask);
+        product_open[j] <= select_open;
+      end
     end
   end
 
-  // Tag the cycle: the open pair, whether it closes, and how many lanes still belong to it
+  // Tag the cycle: the open pair and whether it closes
   logic [8:0] first_item;
-  logic [4:0] split;
 
   assign first_item = 9'(LANES * count);
-  assign split      = 5'd16 - {1'b0, first_item[3:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,34 +452,42 @@ module bcr_lanes #(
   end
 
   always_ff @(posedge lane_clk) begin
-    select_tag.buffer <= process_buffer;
     select_tag.start  <= count == '0;
-    select_tag.close  <= split <= 5'(LANES);
+    select_tag.close  <= 5'(first_item[3:0]) + 5'(LANES) >= 5'd16;
     select_tag.pair   <= first_item[8:4];
-    select_split      <= split;
     product_tag       <= select_tag;
-    product_split     <= select_split;
   end
 
   // Add the lanes of the open pair and the lanes of the next one apart
   always_ff @(posedge lane_clk) begin
     sums_t open_total;
-    sums_t next_total;
     open_total = '0;
-    next_total = '0;
     for (int j = 0; j < LANES; j++) begin
-      logic in_open;
-      in_open = 5'(j) < product_split;
-      open_total.correlation  = open_total.correlation + (in_open ? 20'(product_cross[j]) : 20'd0);
-      open_total.pixel  = open_total.pixel + (in_open ? 12'(product_pixel[j]) : 12'd0);
-      open_total.square = open_total.square + (in_open ? 20'(product_square[j]) : 20'd0);
-      next_total.correlation  = next_total.correlation + (in_open ? 20'd0 : 20'(product_cross[j]));
-      next_total.pixel  = next_total.pixel + (in_open ? 12'd0 : 12'(product_pixel[j]));
-      next_total.square = next_total.square + (in_open ? 20'd0 : 20'(product_square[j]));
+      if (product_open[j]) begin
+        open_total.correlation = open_total.correlation + 20'(product_cross[j]);
+        open_total.pixel       = open_total.pixel + 12'(product_pixel[j]);
+        open_total.square      = open_total.square + 20'(product_square[j]);
+      end
     end
     tree_open <= open_total;
-    tree_next <= next_total;
     tree_tag  <= product_tag;
+  end
+
+  if (!Split) begin : g_no_next
+    assign tree_next = '0;
+  end else begin : g_next
+    always_ff @(posedge lane_clk) begin
+      sums_t next_total;
+      next_total = '0;
+      for (int j = 0; j < LANES; j++) begin
+        if (!product_open[j]) begin
+          next_total.correlation = next_total.correlation + 20'(product_cross[j]);
+          next_total.pixel       = next_total.pixel + 12'(product_pixel[j]);
+          next_total.square      = next_total.square + 20'(product_square[j]);
+        end
+      end
+      tree_next <= next_total;
+    end
   end
 
   // Accumulate the open pair and emit it when it closes
@@ -300,10 +495,12 @@ module bcr_lanes #(
   logic  emit;
   logic [4:0]  emit_pair;
   logic [51:0] emit_data;
+  logic [7:0]  emit_place;
+  logic [7:0]  segment_place;
 
-  assign closed_sum.correlation  = pair_sum.correlation + tree_open.correlation;
-  assign closed_sum.pixel  = pair_sum.pixel + tree_open.pixel;
-  assign closed_sum.square = pair_sum.square + tree_open.square;
+  assign closed_sum.correlation = pair_sum.correlation + tree_open.correlation;
+  assign closed_sum.pixel       = pair_sum.pixel + tree_open.pixel;
+  assign closed_sum.square      = pair_sum.square + tree_open.square;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -313,12 +510,22 @@ module bcr_lanes #(
     end
   end
 
-  // The first cycle of a segment never closes a pair, so the reference word takes its slot
+  // The first cycle of a segment never closes a pair, so the reference word takes its slot.
+  // The segment's place is kept from then on, as the next hand-over may reload the process buffer
+  // before the last pairs of this segment leave the tree.
+  assign segment_place = {segment_column, segment_first_line, segment_first_row};
+
+  always_ff @(posedge clk) begin
+    if (tree_valid && tree_tag.start) begin
+      emit_place <= segment_place;
+    end
+  end
+
   always_comb begin
     emit      = tree_valid & (tree_tag.close | tree_tag.start);
     emit_pair = tree_tag.start ? ReferencePair : tree_tag.pair;
     if (tree_tag.start) begin
-      emit_data = {held_square[tree_tag.buffer], held_sum[tree_tag.buffer], 20'd0};
+      emit_data = {segment_square, segment_sum, 20'd0};
     end else begin
       emit_data = closed_sum;
     end
@@ -330,10 +537,8 @@ module bcr_lanes #(
   logic        queue_tail;
   logic [1:0]  queue_count;
   logic        pop;
-  logic        buffer_of_emit;
 
-  assign buffer_of_emit = tree_tag.buffer;
-  assign pop            = sum_valid & sum_ready;
+  assign pop = sum_valid & sum_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -353,8 +558,7 @@ module bcr_lanes #(
 
   always_ff @(posedge clk) begin
     if (emit) begin
-      queue_entry[queue_tail] <= {emit_pair, held_column[buffer_of_emit], held_first_line[buffer_of_emit],
-                                  held_first_row[buffer_of_emit], emit_data};
+      queue_entry[queue_tail] <= {emit_pair, tree_tag.start ? segment_place : emit_place, emit_data};
     end
   end
 
@@ -362,7 +566,8 @@ module bcr_lanes #(
   assign {sum_pair, sum_column, sum_first_line, sum_first_row, sum_data} = queue_entry[queue_head];
 
   // Check the buffer interlock and the queue depth
-  assert property (@(posedge clk) disable iff (!rst_n) !(accept && active && fill_buffer == process_buffer));
+  assert property (@(posedge clk) disable iff (!rst_n) !(accept && full));
+  assert property (@(posedge clk) disable iff (!rst_n) !(take && active && !last_cycle));
   assert property (@(posedge clk) disable iff (!rst_n) !(emit && !pop && queue_count == 2'(QueueDepth)));
 
 endmodule
