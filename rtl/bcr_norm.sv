@@ -37,7 +37,6 @@ module bcr_norm (
   // Stage valids
   logic product_valid;
   logic difference_valid;
-  logic magnitude_valid;
   logic mantissa_valid;
   logic operand_valid;
   logic [DividerStages-1:0] divide_valid;
@@ -54,11 +53,9 @@ module bcr_norm (
 
   tag_t product_tag;
   tag_t difference_tag;
-  tag_t magnitude_tag;
   tag_t mantissa_tag;
   logic product_reference_word;
   logic difference_reference_word;
-  logic magnitude_reference_word;
   logic mantissa_reference_word;
   tag_t operand_tag;
   tag_t divide_tag [DividerStages];
@@ -79,13 +76,6 @@ module bcr_norm (
   // Differences
   logic signed [32:0] difference_cov;
   logic [31:0]        difference_var;
-
-  // Magnitudes
-  logic [31:0] magnitude_var;
-  logic [31:0] magnitude_cov;
-  logic        magnitude_negative;
-  logic        magnitude_zero;
-  logic [4:0]  magnitude_shift;
 
   // Mantissas
   logic [15:0] mantissa_a;
@@ -136,8 +126,21 @@ module bcr_norm (
   logic [1:0]  refine_band;
   logic [5:0]  refine_column;
 
+  // Square as a sum of bit pairs, about half a multiplier
+  function automatic logic [31:0] square(logic [15:0] value);
+    logic [31:0] result;
+    result = '0;
+    for (int i = 0; i < 16; i++) begin
+      result = result + (32'(value[i]) << (2 * i));
+      for (int k = i + 1; k < 16; k++) begin
+        result = result + (32'(value[i] & value[k]) << (i + k + 1));
+      end
+    end
+    return result;
+  endfunction
+
   // Gate the datapath while no word is in flight
-  assign busy = handover_valid | product_valid | difference_valid | magnitude_valid | mantissa_valid
+  assign busy = handover_valid | product_valid | difference_valid | mantissa_valid
               | operand_valid | (|divide_valid) | score_valid | collect_done | (refine_step != 3'd0);
 
   bcr_clock_gate u_pipe_gate (
@@ -152,7 +155,6 @@ module bcr_norm (
     if (!rst_n) begin
       product_valid    <= 1'b0;
       difference_valid <= 1'b0;
-      magnitude_valid  <= 1'b0;
       mantissa_valid   <= 1'b0;
       operand_valid    <= 1'b0;
       divide_valid     <= '0;
@@ -160,8 +162,7 @@ module bcr_norm (
     end else begin
       product_valid    <= handover_valid;
       difference_valid <= product_valid;
-      magnitude_valid  <= difference_valid;
-      mantissa_valid   <= magnitude_valid;
+      mantissa_valid   <= difference_valid;
       operand_valid    <= mantissa_valid & ~mantissa_reference_word;
       divide_valid     <= {divide_valid[DividerStages-2:0], operand_valid};
       score_valid      <= divide_valid[DividerStages-1];
@@ -180,7 +181,7 @@ module bcr_norm (
     product_high          <= handover_data[63:40];
     product_low           <= handover_data[23:0];
     product_cross         <= reference_sum * handover_data[39:24];
-    product_square        <= handover_data[39:24] * handover_data[39:24];
+    product_square        <= square(handover_data[39:24]);
   end
 
   // Form cov and the variance (var_r for the reference word, var_b for a pair)
@@ -196,51 +197,46 @@ module bcr_norm (
   end
 
   // Take the magnitude of cov and the mantissa shift of the variance
-  always_ff @(posedge pipe_clk) begin
-    magnitude_tag      <= difference_tag;
-    magnitude_reference_word <= difference_reference_word;
-    magnitude_var      <= difference_var;
-    magnitude_negative <= difference_cov < 0;
-    magnitude_zero     <= difference_var == 32'd0;
-    magnitude_shift    <= 5'd0;
+  logic [31:0] magnitude_cov;
+  logic [4:0]  magnitude_shift;
+  logic        magnitude_zero;
+  logic [5:0]  shift_total;
+  logic [4:0]  shift_a;
+
+  always_comb begin
+    magnitude_cov   = difference_cov < 0 ? 32'(-difference_cov) : 32'(difference_cov);
+    magnitude_zero  = difference_var == 32'd0;
+    magnitude_shift = 5'd0;
     for (int i = 17; i <= 32; i++) begin
       if (difference_var[i-1]) begin
-        magnitude_shift <= 5'(i - 16);
+        magnitude_shift = 5'(i - 16);
       end
     end
-    if (difference_cov < 0) begin
-      magnitude_cov <= 32'(-difference_cov);
-    end else begin
-      magnitude_cov <= 32'(difference_cov);
-    end
   end
-
-  // Keep the reference mantissa, reduce the pair's operands
-  logic [5:0] shift_total;
-  logic [4:0] shift_a;
 
   assign shift_total = 6'(magnitude_shift) + 6'(reference_shift);
   assign shift_a     = 5'((shift_total + 6'd1) >> 1);
 
+  // Keep the reference mantissa, reduce the pair's operands
   always_ff @(posedge pipe_clk) begin
-    if (magnitude_valid && magnitude_reference_word) begin
-      reference_mantissa <= 16'(magnitude_var >> magnitude_shift);
+    if (difference_valid && difference_reference_word) begin
+      reference_mantissa <= 16'(difference_var >> magnitude_shift);
       reference_shift    <= magnitude_shift;
       reference_zero     <= magnitude_zero;
     end
-    mantissa_tag      <= magnitude_tag;
-    mantissa_reference_word <= magnitude_reference_word;
-    mantissa_b        <= 16'(magnitude_var >> magnitude_shift);
+    mantissa_tag      <= difference_tag;
+    mantissa_reference_word <= difference_reference_word;
+    mantissa_b        <= 16'(difference_var >> magnitude_shift);
     mantissa_a        <= 16'(magnitude_cov >> shift_a);
     mantissa_extra    <= shift_total[0];
     mantissa_zero     <= magnitude_zero | reference_zero;
-    mantissa_negative <= magnitude_negative;
+    mantissa_negative <= difference_cov < 0;
   end
 
   // Square ma and form the divisor mb mr
   always_ff @(posedge pipe_clk) begin
     operand_tag      <= mantissa_tag;
-    operand_square   <= mantissa_a * mantissa_a;
+    operand_square   <= square(mantissa_a);
     operand_divisor  <= mantissa_b * reference_mantissa;
     operand_extra    <= mantissa_extra;
     operand_zero     <= mantissa_zero;
@@ -250,14 +246,28 @@ module bcr_norm (
   // Divide, one quotient bit a stage
   // The dividend ma^2 << (15 + e) has a quotient below 2^16, because cov^2 <= var_b var_r, so its
   // top 32 bits start the remainder and only bit 15 (ma^2 bit 0 when e = 0) is shifted in later.
+  // A taken difference is below the divisor, so its low 32 bits are the new remainder.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [32:0] divide_step(logic [31:0] remainder, logic bit_in, logic [31:0] divisor);
+    logic [32:0] trial;
+    logic        borrow;
+    logic        unused_bit;
+    logic [31:0] difference;
+    trial = {remainder, bit_in};
+    {borrow, unused_bit, difference} = {1'b0, trial} - {2'b00, divisor};
+    if (borrow) begin
+      return {1'b0, trial[31:0]};
+    end
+    return {1'b1, difference};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   for (genvar s = 0; s < DividerStages; s++) begin : g_divide
     logic [31:0] remainder_in;
     logic [31:0] divisor_in;
     logic [14:0] quotient_in;
     logic        bit_in;
-    logic [32:0] trial;
-    logic        borrow;
-    logic [31:0] difference;
+    logic [32:0] next_step;
 
     if (s == 0) begin : g_first
       assign remainder_in = operand_extra ? operand_square : {1'b0, operand_square[31:1]};
@@ -271,23 +281,12 @@ module bcr_norm (
       assign bit_in       = 1'b0;
     end
 
-    assign trial = {remainder_in, bit_in};
-
-    // Keep the low 32 bits of a taken difference, which is below the divisor
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic unused_bit;
-    assign {borrow, unused_bit, difference} = {1'b0, trial} - {2'b00, divisor_in};
-    /* verilator lint_on UNUSEDSIGNAL */
+    assign next_step = divide_step(remainder_in, bit_in, divisor_in);
 
     always_ff @(posedge pipe_clk) begin
-      divide_divisor[s] <= divisor_in;
-      if (borrow) begin
-        divide_remainder[s] <= trial[31:0];
-        divide_quotient[s]  <= {quotient_in, 1'b0};
-      end else begin
-        divide_remainder[s] <= difference;
-        divide_quotient[s]  <= {quotient_in, 1'b1};
-      end
+      divide_divisor[s]   <= divisor_in;
+      divide_remainder[s] <= next_step[31:0];
+      divide_quotient[s]  <= {quotient_in, next_step[32]};
       if (s == 0) begin
         divide_tag[s]      <= operand_tag;
         divide_zero[s]     <= operand_zero;
