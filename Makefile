@@ -15,12 +15,12 @@ FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/t
 
 # Synthesis
 synth:
-	$(STAGE) synth $(RESULTS)/1_synth.odb "$(RTL) constraints/bcr_func.sdc flow/config.mk" \
+	$(STAGE) synth $(RESULTS)/1_synth.odb "$(RTL) flow/config.mk" \
 	  $(FLOW) do-yosys-canonicalize do-yosys do-1_synth
 
 # Floorplan, macros, pins, rows and grid
 floorplan: synth
-	$(STAGE) floorplan $(RESULTS)/2_floorplan.odb "$(STAMPS)/synth.sha256 $(FLOORPLAN_TCL) flow/config.mk" \
+	$(STAGE) floorplan $(RESULTS)/2_floorplan.odb "$(STAMPS)/synth.sha256 constraints/bcr_func.sdc $(FLOORPLAN_TCL) flow/config.mk" \
 	  $(FLOW) do-floorplan
 
 # Global placement and scan chains
@@ -50,7 +50,7 @@ check-floorplan-bad: place
 
 # Continuous integration: through global placement, then the checks
 ci-flow: global-place
-	$(CHECK) --odb $(RESULTS)/3_3_place_gp.odb
+	$(CHECK) --odb $(RESULTS)/3_3_place_gp.odb --global-placement
 
 # Worst paths of the plan's critical groups after placement
 SLOW_LIBS = $(shell $(FLOW) print-SLOW_LIB_FILES | grep '^SLOW_LIB_FILES: ' | sed 's/^SLOW_LIB_FILES: //')

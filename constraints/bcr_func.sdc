@@ -11,10 +11,10 @@ set_clock_uncertainty -setup 1.0 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # Hold the test inputs functional
-# The flow sets BCR_SCAN_FREE and leaves both inputs free, so that repair also
-# sees the shift paths; sign-off holds them in each mode.
+# test_mode is static in every mode. The flow sets BCR_SCAN_FREE and leaves
+# scan_en free, so that repair also sees the shift paths; sign-off holds it in each mode.
+set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(BCR_SCAN_FREE)]} {
-  set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
 

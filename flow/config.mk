@@ -14,7 +14,7 @@ export SDC_FILE = $(BCR_ROOT)/constraints/bcr_func.sdc
 export BCR_SDC = $(SDC_FILE)
 export NUM_CORES ?= 8
 
-# Leave scan_en and test_mode free in every stage, so that repair sees shift paths
+# Leave scan_en free in every stage, so that repair sees shift paths
 export BCR_SCAN_FREE = 1
 
 # Kit SRAMs and corners

@@ -3,6 +3,11 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# Read the committed constraints
+# Synthesis takes only its clock period from them, so a change here reruns the
+# flow from the floorplan on.
+read_sdc $::env(BCR_SDC)
+
 # Remove dead logic and ABC's buffers before counting area
 eliminate_dead_logic
 remove_buffers

@@ -130,7 +130,7 @@ def check_outline(block, floorplan_block, settings):
            f"{core.dy() / units:.1f} um, aspect {aspect:.3f}")
 
 
-def check_macros(block, tech, rows, halo):
+def check_macros(block, tech, rows, halo, legalized):
     """Macro rows, order, orientation, pin side, legality and halos."""
     failures = []
     insts = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -181,20 +181,27 @@ def check_macros(block, tech, rows, halo):
                 failures.append(f"{first.getName()} overlaps {second.getName()}")
     report("macros", failures, f"{len(insts)} macros")
 
-    # Halo keep-out for standard cells
+    # Halo keep-out: rows cut, placement blocked, and after legalization no cell inside
     units = block.getDbUnitsPerMicron()
     margin = int(round(halo * units))
     keep_out = [(b[0] - margin, b[1] - margin, b[2] + margin, b[3] + margin) for b in map(box_of, insts)]
+    blockages = [(b.xMin(), b.yMin(), b.xMax(), b.yMax()) for b in (blockage.getBBox() for blockage in block.getBlockages())]
     intruders = []
-    for inst in block.getInsts():
+    for zone in keep_out:
+        if not any(b[0] <= zone[0] and b[1] <= zone[1] and zone[2] <= b[2] and zone[3] <= b[3] for b in blockages):
+            intruders.append(f"no placement blockage covers the keep-out {zone}")
+    for row in block.getRows():
+        box = row.getBBox()
+        area = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+        if any(overlaps(area, zone) for zone in keep_out):
+            intruders.append(f"row {row.getName()} enters a keep-out")
+    for inst in block.getInsts() if legalized else []:
         if inst.getMaster().isBlock() or not inst.isPlaced():
             continue
         box = box_of(inst)
-        for zone in keep_out:
-            if overlaps(box, zone):
-                intruders.append(inst.getName())
-                break
-    report("halos", [f"{name} lies within {halo} um of a macro" for name in intruders], f"{halo} um")
+        if any(overlaps(box, zone) for zone in keep_out):
+            intruders.append(f"{inst.getName()} lies within {halo} um of a macro")
+    report("halos", intruders, f"{halo} um, {'cells checked' if legalized else 'rows and blockages only, before legalization'}")
     return found
 
 
@@ -422,12 +429,17 @@ def check_scan(block, chains_file, chain_count):
         if recorded and recorded.get(index) != members:
             failures.append(f"chain {index}: differs from the recorded chain")
 
-        # A chain may not end on a synchronizer's first stage
+        # A chain may not end on a synchronizer's first stage: a register fed from the
+        # other clock whose output feeds only the next register of its own clock
         last = flops[members[-1]] if members else None
         if last is not None:
-            source = driver_through_buffers(last.findITerm("D").getNet())
             own = domain.get(last.getName(), ("none", False))[0]
-            if source is not None and domain.get(source.getInst().getName(), (own,))[0] != own:
+            source = driver_through_buffers(last.findITerm("D").getNet())
+            foreign = source is not None and domain.get(source.getInst().getName(), (own,))[0] != own
+            loads, _ = loads_through_buffers(last.findITerm("Q").getNet())
+            functional = [iterm for iterm in loads if iterm.getMTerm().getName() not in ("SCD", "SCE")]
+            single = len(functional) == 1 and functional[0].getMTerm().getName() == "D"
+            if foreign and single:
                 failures.append(f"chain {index}: ends on {last.getName()}, a synchronizer's first stage")
         summary.append(f"{index}:{expected}:{len(members)}")
 
@@ -486,6 +498,7 @@ def main():
     parser.add_argument("--spec", default="doc/plan.rst")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
     parser.add_argument("--damage", help="Tcl applied to the database before the checks")
+    parser.add_argument("--global-placement", action="store_true", help="cells are not legalized yet")
     args = parser.parse_args()
 
     print(f"check_floorplan: {args.odb}")
@@ -512,7 +525,8 @@ def main():
     checks = [
         ("outline", lambda: check_outline(block, floorplan_db.getChip().getBlock(), settings)),
         ("macros", lambda: check_pins(block, check_macros(block, block.getDataBase().getTech(),
-                                                          spec_floorplan(args.spec), float(settings["BCR_HALO"])))),
+                                                          spec_floorplan(args.spec), float(settings["BCR_HALO"]),
+                                                          not args.global_placement))),
         ("layers", lambda: check_layers(block, settings)),
         ("supply", lambda: check_supply(design, block)),
         ("scan", lambda: check_scan(block, args.chains, int(settings["BCR_CHAINS"]))),
