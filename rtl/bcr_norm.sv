@@ -44,12 +44,8 @@ module bcr_norm (
   logic collect_done;
   logic [2:0] refine_step;
 
-  // Word tags, carried with each stage
-  typedef struct packed {
-    logic [4:0] pair;
-    logic [5:0] column;
-    logic       invalid;
-  } tag_t;
+  // Word tags, carried with each stage: which of the two latest tile columns the word belongs to
+  typedef logic tag_t;
 
   tag_t product_tag;
   tag_t difference_tag;
@@ -169,15 +165,36 @@ module bcr_norm (
     end
   end
 
+  // Keep the place of the two latest tile columns; the pipeline never holds words of three
+  logic       place_slot;
+  logic [5:0] place_column  [2];
+  logic       place_invalid [2];
+  logic       reference_arrives;
+
+  assign reference_arrives = handover_valid && handover_pair == ReferencePair;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      place_slot <= 1'b0;
+    end else if (reference_arrives) begin
+      place_slot <= ~place_slot;
+    end
+  end
+
+  always_ff @(posedge pipe_clk) begin
+    if (reference_arrives) begin
+      place_column[~place_slot]  <= handover_column;
+      place_invalid[~place_slot] <= handover_invalid;
+    end
+  end
+
   // Multiply by the reference sum and square the middle field
   always_ff @(posedge pipe_clk) begin
-    if (handover_valid && handover_pair == ReferencePair) begin
+    if (reference_arrives) begin
       reference_sum <= handover_data[39:24];
     end
     product_reference_word      <= handover_pair == ReferencePair;
-    product_tag.pair      <= handover_pair;
-    product_tag.column    <= handover_column;
-    product_tag.invalid   <= handover_invalid;
+    product_tag           <= reference_arrives ? ~place_slot : place_slot;
     product_high          <= handover_data[63:40];
     product_low           <= handover_data[23:0];
     product_cross         <= reference_sum * handover_data[39:24];
@@ -316,20 +333,21 @@ module bcr_norm (
     end
   end
 
-  // Split the pair into band and offset
+  // Count the scores into band and offset; they leave in hand-over order, pairs 0 to 26
   logic [1:0] score_band;
   logic [3:0] score_offset;
 
-  always_comb begin
-    if (score_tag.pair >= 5'd18) begin
-      score_band   = 2'd3;
-      score_offset = 4'(score_tag.pair - 5'd18);
-    end else if (score_tag.pair >= 5'd9) begin
-      score_band   = 2'd2;
-      score_offset = 4'(score_tag.pair - 5'd9);
-    end else begin
-      score_band   = 2'd1;
-      score_offset = 4'(score_tag.pair);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      score_band   <= 2'd1;
+      score_offset <= 4'd0;
+    end else if (score_valid) begin
+      if (score_offset == 4'd8) begin
+        score_band   <= score_band == 2'd3 ? 2'd1 : score_band + 2'd1;
+        score_offset <= 4'd0;
+      end else begin
+        score_offset <= score_offset + 4'd1;
+      end
     end
   end
 
@@ -345,8 +363,8 @@ module bcr_norm (
         best_offset <= score_offset;
       end
       collect_band    <= score_band;
-      collect_column  <= score_tag.column;
-      collect_invalid <= score_tag.invalid;
+      collect_column  <= place_column[score_tag];
+      collect_invalid <= place_invalid[score_tag];
     end
   end
 
