@@ -175,10 +175,8 @@ module bcr_lanes #(
   } tag_t;
 
   logic select_valid;
-  logic product_valid;
   logic tree_valid;
   tag_t select_tag;
-  tag_t product_tag;
   tag_t tree_tag;
 
   typedef struct packed {
@@ -360,7 +358,7 @@ module bcr_lanes #(
   logic lane_busy;
   logic lane_clk;
 
-  assign lane_busy = active | select_valid | product_valid;
+  assign lane_busy = active | select_valid;
 
   bcr_clock_gate u_lane_gate (
     .clk         (clk),
@@ -413,11 +411,9 @@ module bcr_lanes #(
     end
 
     // Form r b, b b and b
-    always_ff @(posedge lane_clk) begin
-      product_cross[j]  <= select_ref[j] * select_pixel[j];
-      product_square[j] <= square(select_pixel[j]);
-      product_pixel[j]  <= select_pixel[j];
-    end
+    assign product_cross[j]  = select_ref[j] * select_pixel[j];
+    assign product_square[j] = square(select_pixel[j]);
+    assign product_pixel[j]  = select_pixel[j];
 
     // Mark the lanes that belong to the open pair; most lane counts fix this for some lanes
     localparam logic [Cycles-1:0] OpenMask = open_mask(j);
@@ -425,11 +421,8 @@ module bcr_lanes #(
     if (OpenMask == '1) begin : g_always_open
       assign product_open[j] = 1'b1;
     end else begin : g_open
-      logic select_open;
-
       always_ff @(posedge lane_clk) begin
-        select_open     <= |(step & OpenMask);
-        product_open[j] <= select_open;
+        product_open[j] <= |(step & OpenMask);
       end
     end
   end
@@ -442,12 +435,10 @@ module bcr_lanes #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_valid  <= 1'b0;
-      product_valid <= 1'b0;
       tree_valid    <= 1'b0;
     end else begin
       select_valid  <= active;
-      product_valid <= select_valid;
-      tree_valid    <= product_valid;
+      tree_valid    <= select_valid;
     end
   end
 
@@ -455,7 +446,6 @@ module bcr_lanes #(
     select_tag.start  <= count == '0;
     select_tag.close  <= 5'(first_item[3:0]) + 5'(LANES) >= 5'd16;
     select_tag.pair   <= first_item[8:4];
-    product_tag       <= select_tag;
   end
 
   // Add the lanes of the open pair and the lanes of the next one apart
@@ -470,7 +460,7 @@ module bcr_lanes #(
       end
     end
     tree_open <= open_total;
-    tree_tag  <= product_tag;
+    tree_tag  <= select_tag;
   end
 
   if (!Split) begin : g_no_next
