@@ -143,11 +143,13 @@ module bcr_ingest (
   // Slot 4 of the row's last word is cleared so that the word is fully defined.
   always_ff @(posedge clk) begin
     for (int b = 0; b < 4; b++) begin
-      if (take & (band == 2'(b))) begin
-        packer[b][12*offset +: 12] <= port_data;
-        if ((word == 8'(RowWords - 1)) & (offset == 3'd3)) begin
-          packer[b][59:48] <= 12'd0;
+      for (int j = 0; j < 5; j++) begin
+        if (take & (band == 2'(b)) & (offset == 3'(j))) begin
+          packer[b][12*j +: 12] <= port_data;
         end
+      end
+      if (take & (band == 2'(b)) & (word == 8'(RowWords - 1)) & (offset == 3'd3)) begin
+        packer[b][59:48] <= 12'd0;
       end
     end
   end

@@ -401,8 +401,10 @@ module bcr_warp (
         seg_write <= ~seg_write;
         entry_current <= seg_write;
       end
-      if (s1_valid) begin
-        seg_filled[s1_entry][s1_band] <= 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        if (s1_valid && (s1_band == 2'(k))) begin
+          seg_filled[s1_entry][k] <= 1'b1;
+        end
       end
       if (seg_valid & seg_ready) begin
         seg_used[seg_read] <= 1'b0;
@@ -415,8 +417,10 @@ module bcr_warp (
     if (step_issue && (step_band == 2'd0)) begin
       seg_meta[seg_write] <= {step_x[3:0], step_x[9:4], current_line, current_first_row, step_reference[11:4]};
     end
-    if (s1_valid) begin
-      seg_store[s1_entry][72*s1_band +: 72] <= correlation;
+    for (int k = 0; k < 3; k++) begin
+      if (s1_valid && (s1_band == 2'(k))) begin
+        seg_store[s1_entry][72*k +: 72] <= correlation;
+      end
     end
   end
 
