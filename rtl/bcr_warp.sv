@@ -101,7 +101,8 @@ module bcr_warp (
   logic [11:0] step_reference;
 
   // Windows
-  logic [59:0] lane_data [3][3];
+  logic [59:0] ring_data [3];
+  logic [59:0] lane_data [3];
   logic [59:0] window [3][3][5];
   logic [59:0] low_rows [4];
   logic [59:0] high_rows [4];
@@ -216,12 +217,16 @@ module bcr_warp (
     .step_reference  (step_reference)
   );
 
-  // Pick each lane's macro in the landing band's ring
+  // Pick the landing band's ring, then each lane's macro
   always_comb begin
-    for (int b = 0; b < 3; b++) begin
-      for (int i = 0; i < 3; i++) begin
-        lane_data[b][i] = rd_data[180 * (b + 1) + 60 * int'(land_select[2*i +: 2]) +: 60];
+    for (int m = 0; m < 3; m++) begin
+      ring_data[m] = '0;
+      for (int b = 0; b < 3; b++) begin
+        ring_data[m] |= {60{land_band == 2'(b)}} & rd_data[180 * (b + 1) + 60 * m +: 60];
       end
+    end
+    for (int i = 0; i < 3; i++) begin
+      lane_data[i] = ring_data[land_select[2*i +: 2]];
     end
   end
 
@@ -245,7 +250,7 @@ module bcr_warp (
 
         always_ff @(posedge gated_clk) begin
           for (int i = 0; i < Rows; i++) begin
-            rows[i] <= lane_data[b][i];
+            rows[i] <= lane_data[i];
           end
         end
 
@@ -345,15 +350,42 @@ module bcr_warp (
     s3_reference <= s2_reference;
   end
 
-  // Assemble the beat and push it to the output queue
-  always_ff @(posedge clk) begin
-    if (s3_valid && (s3_band == 2'd0)) begin
-      assembled[0] <= s3_reference;
-      assembled[1] <= s3_result;
-      assembled_sol <= s3_first;
-    end
-    if (s3_valid && (s3_band == 2'd1)) begin
-      assembled[2] <= s3_result;
+  // Assemble the beat through clock gates and push it to the output queue
+  for (genvar k = 0; k < 2; k++) begin : assemble
+    logic load;
+    logic gated_clk;
+
+    assign load = s3_valid & (s3_band == 2'(k));
+
+    bcr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_mode),
+      .gated_clk   (gated_clk)
+    );
+
+    if (k == 0) begin : first
+      logic [11:0] reference;
+      logic [11:0] result;
+      logic        sol;
+
+      always_ff @(posedge gated_clk) begin
+        reference <= s3_reference;
+        result <= s3_result;
+        sol <= s3_first;
+      end
+
+      assign assembled[0] = reference;
+      assign assembled[1] = result;
+      assign assembled_sol = sol;
+    end else begin : second
+      logic [11:0] result;
+
+      always_ff @(posedge gated_clk) begin
+        result <= s3_result;
+      end
+
+      assign assembled[2] = result;
     end
   end
 
@@ -417,10 +449,30 @@ module bcr_warp (
     if (step_issue && (step_band == 2'd0)) begin
       seg_meta[seg_write] <= {step_x[3:0], step_x[9:4], current_line, current_first_row, step_reference[11:4]};
     end
-    for (int k = 0; k < 3; k++) begin
-      if (s1_valid && (s1_band == 2'(k))) begin
-        seg_store[s1_entry][72*k +: 72] <= correlation;
+  end
+
+  // Store each band's correlation pixels through the entry's clock gates
+  for (genvar e = 0; e < 2; e++) begin : entry
+    for (genvar k = 0; k < 3; k++) begin : part
+      logic load;
+      logic gated_clk;
+
+      assign load = s1_valid & (s1_entry == 1'(e)) & (s1_band == 2'(k));
+
+      bcr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_mode),
+        .gated_clk   (gated_clk)
+      );
+
+      logic [71:0] pixels;
+
+      always_ff @(posedge gated_clk) begin
+        pixels <= correlation;
       end
+
+      assign seg_store[e][72*k +: 72] = pixels;
     end
   end
 
