@@ -16,6 +16,10 @@ set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(BCR_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en switches only while the chains shift at 50 ns, so the flow bounds its
+  # tree to every register by the shift mode's 30 ns rather than the core period.
+  set_max_delay 30.0 -from [get_ports scan_en]
 }
 
 # Drivers and loads
