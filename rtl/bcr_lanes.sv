@@ -138,11 +138,6 @@ module bcr_lanes #(
   // Process buffer: row slots of 18 pixels, slot 0 holding the row in use
   logic [7:0]  row_slot       [Rows][Columns];
   logic [7:0]  segment_reference [16];
-  logic [5:0]  segment_column;
-  logic        segment_first_line;
-  logic        segment_first_row;
-  logic [11:0] segment_sum;
-  logic [19:0] segment_square;
 
   logic        full;
   logic        active;
@@ -339,19 +334,6 @@ module bcr_lanes #(
       segment_reference[i] <= fill_reference[i];
     end
     segment_reference[15] <= take_reference;
-    if (accept_last) begin
-      segment_column     <= seg_column;
-      segment_first_line <= seg_line == 4'd0;
-      segment_first_row  <= seg_first_row;
-      segment_sum        <= next_sum;
-      segment_square     <= next_square;
-    end else begin
-      segment_column     <= fill_held_column;
-      segment_first_line <= fill_held_first_line;
-      segment_first_row  <= fill_held_first_row;
-      segment_sum        <= fill_held_sum;
-      segment_square     <= fill_held_square;
-    end
   end
 
   // Gate the lane pipeline while no segment is in flight
@@ -501,9 +483,10 @@ module bcr_lanes #(
   end
 
   // The first cycle of a segment never closes a pair, so the reference word takes its slot.
-  // The segment's place is kept from then on, as the next hand-over may reload the process buffer
-  // before the last pairs of this segment leave the tree.
-  assign segment_place = {segment_column, segment_first_line, segment_first_row};
+  // Its sums and place still sit in the fill buffer then, as the next segment's beat 15 is at least
+  // 16 beats away. The place is kept from then on for the segment's pairs, which may leave after
+  // the fill buffer has moved on.
+  assign segment_place = {fill_held_column, fill_held_first_line, fill_held_first_row};
 
   always_ff @(posedge clk) begin
     if (tree_valid && tree_tag.start) begin
@@ -515,7 +498,7 @@ module bcr_lanes #(
     emit      = tree_valid & (tree_tag.close | tree_tag.start);
     emit_pair = tree_tag.start ? ReferencePair : tree_tag.pair;
     if (tree_tag.start) begin
-      emit_data = {segment_square, segment_sum, 20'd0};
+      emit_data = {fill_held_square, fill_held_sum, 20'd0};
     end else begin
       emit_data = closed_sum;
     end
@@ -555,9 +538,23 @@ module bcr_lanes #(
   assign sum_valid = queue_count != 2'd0;
   assign {sum_pair, sum_column, sum_first_line, sum_first_row, sum_data} = queue_entry[queue_head];
 
-  // Check the buffer interlock and the queue depth
+  // Track a segment from its hand-over until its reference word leaves, for the check below
+  logic reference_pending;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_pending <= 1'b0;
+    end else if (take) begin
+      reference_pending <= 1'b1;
+    end else if (tree_valid && tree_tag.start) begin
+      reference_pending <= 1'b0;
+    end
+  end
+
+  // Check the buffer interlock, the held reference sums and the queue depth
   assert property (@(posedge clk) disable iff (!rst_n) !(accept && full));
   assert property (@(posedge clk) disable iff (!rst_n) !(take && active && !last_cycle));
+  assert property (@(posedge clk) disable iff (!rst_n) !(accept_last && reference_pending));
   assert property (@(posedge clk) disable iff (!rst_n) !(emit && !pop && queue_count == 2'(QueueDepth)));
 
 endmodule
