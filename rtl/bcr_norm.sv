@@ -35,7 +35,6 @@ module bcr_norm (
   logic pipe_clk;
 
   // Stage valids
-  logic product_valid;
   logic difference_valid;
   logic mantissa_valid;
   logic operand_valid;
@@ -47,10 +46,8 @@ module bcr_norm (
   // Word tags, carried with each stage: which of the two latest tile columns the word belongs to
   typedef logic tag_t;
 
-  tag_t product_tag;
   tag_t difference_tag;
   tag_t mantissa_tag;
-  logic product_reference_word;
   logic difference_reference_word;
   logic mantissa_reference_word;
   tag_t operand_tag;
@@ -62,12 +59,6 @@ module bcr_norm (
   logic [15:0] reference_mantissa;
   logic [4:0]  reference_shift;
   logic        reference_zero;
-
-  // Products
-  logic [23:0] product_high;
-  logic [23:0] product_low;
-  logic [31:0] product_cross;
-  logic [31:0] product_square;
 
   // Differences
   logic signed [32:0] difference_cov;
@@ -136,7 +127,7 @@ module bcr_norm (
   endfunction
 
   // Gate the datapath while no word is in flight
-  assign busy = handover_valid | product_valid | difference_valid | mantissa_valid
+  assign busy = handover_valid | difference_valid | mantissa_valid
               | operand_valid | (|divide_valid) | score_valid | collect_done | (refine_step != 3'd0);
 
   bcr_clock_gate u_pipe_gate (
@@ -149,15 +140,13 @@ module bcr_norm (
   // Advance the stage valids
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_valid    <= 1'b0;
       difference_valid <= 1'b0;
       mantissa_valid   <= 1'b0;
       operand_valid    <= 1'b0;
       divide_valid     <= '0;
       score_valid      <= 1'b0;
     end else begin
-      product_valid    <= handover_valid;
-      difference_valid <= product_valid;
+      difference_valid <= handover_valid;
       mantissa_valid   <= difference_valid;
       operand_valid    <= mantissa_valid & ~mantissa_reference_word;
       divide_valid     <= {divide_valid[DividerStages-2:0], operand_valid};
@@ -188,29 +177,25 @@ module bcr_norm (
     end
   end
 
-  // Multiply by the reference sum and square the middle field
+  // Form cov and the variance, each as one multiply-subtract (var_r for the reference word, var_b for a pair)
+  logic        reference_word;
+  logic [23:0] variance_sum;
+  logic [31:0] cross_product;
+  logic [31:0] middle_square;
+
+  assign reference_word = handover_pair == ReferencePair;
+  assign variance_sum   = reference_word ? handover_data[63:40] : handover_data[23:0];
+  assign cross_product          = reference_sum * handover_data[39:24];
+  assign middle_square  = square(handover_data[39:24]);
+
   always_ff @(posedge pipe_clk) begin
     if (reference_arrives) begin
       reference_sum <= handover_data[39:24];
     end
-    product_reference_word      <= handover_pair == ReferencePair;
-    product_tag           <= reference_arrives ? ~place_slot : place_slot;
-    product_high          <= handover_data[63:40];
-    product_low           <= handover_data[23:0];
-    product_cross         <= reference_sum * handover_data[39:24];
-    product_square        <= square(handover_data[39:24]);
-  end
-
-  // Form cov and the variance (var_r for the reference word, var_b for a pair)
-  always_ff @(posedge pipe_clk) begin
-    difference_tag      <= product_tag;
-    difference_reference_word <= product_reference_word;
-    difference_cov <= $signed({1'b0, product_high, 8'd0}) - $signed({1'b0, product_cross});
-    if (product_reference_word) begin
-      difference_var <= {product_high, 8'd0} - product_square;
-    end else begin
-      difference_var <= {product_low, 8'd0} - product_square;
-    end
+    difference_tag            <= reference_arrives ? ~place_slot : place_slot;
+    difference_reference_word <= reference_word;
+    difference_cov <= $signed({1'b0, handover_data[63:40], 8'd0}) - $signed({1'b0, cross_product});
+    difference_var <= {variance_sum, 8'd0} - middle_square;
   end
 
   // Take the magnitude of cov and the mantissa shift of the variance
