@@ -310,14 +310,11 @@ module bcr_warp (
   // Stage 2: vertical pass, v(j) = (sum of w(fy) p + 64) >> 7
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
-      logic [19:0] inner;
-      logic [16:0] outer;
       logic [20:0] vertical;
-      inner = 20'(s1_weight_y[11:4] * s1_support[12*(4 + j) +: 12])
-            + 20'(s1_weight_y[19:12] * s1_support[12*(8 + j) +: 12]) + 20'd64;
-      outer = 17'(s1_weight_y[3:0] * s1_support[12*j +: 12])
-            + 17'(s1_weight_y[23:20] * s1_support[12*(12 + j) +: 12]);
-      vertical = {1'b0, inner} - {4'd0, outer};
+      vertical = 21'(s1_weight_y[11:4] * s1_support[12*(4 + j) +: 12])
+               + 21'(s1_weight_y[19:12] * s1_support[12*(8 + j) +: 12]) + 21'd64
+               - 21'(s1_weight_y[3:0] * s1_support[12*j +: 12])
+               - 21'(s1_weight_y[23:20] * s1_support[12*(12 + j) +: 12]);
       s2_column[14*j +: 14] <= 14'(vertical >> 7);
     end
     s2_band <= s1_band;
@@ -328,15 +325,12 @@ module bcr_warp (
 
   // Stage 3: horizontal pass, rounded and clamped to 12 bits
   always_ff @(posedge clk) begin
-    logic signed [22:0] inner;
-    logic signed [18:0] outer;
     logic signed [23:0] horizontal;
     logic signed [16:0] rounded;
-    inner = 23'($signed({1'b0, s2_weight_x[11:4]}) * $signed(s2_column[27:14]))
-          + 23'($signed({1'b0, s2_weight_x[19:12]}) * $signed(s2_column[41:28])) + 23'sd64;
-    outer = 19'($signed({1'b0, s2_weight_x[3:0]}) * $signed(s2_column[13:0]))
-          + 19'($signed({1'b0, s2_weight_x[23:20]}) * $signed(s2_column[55:42]));
-    horizontal = 24'(inner) - 24'(outer);
+    horizontal = 24'($signed({1'b0, s2_weight_x[11:4]}) * $signed(s2_column[27:14]))
+               + 24'($signed({1'b0, s2_weight_x[19:12]}) * $signed(s2_column[41:28])) + 24'sd64
+               - 24'($signed({1'b0, s2_weight_x[3:0]}) * $signed(s2_column[13:0]))
+               - 24'($signed({1'b0, s2_weight_x[23:20]}) * $signed(s2_column[55:42]));
     rounded = 17'(horizontal >>> 7);
     if (rounded[16]) begin
       s3_result <= 12'd0;
