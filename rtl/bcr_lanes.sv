@@ -192,7 +192,7 @@ module bcr_lanes #(
   assign take        = (full | accept_last) & (~active | last_cycle);
 
   assign next_sum    = (seg_beat == 4'd0 ? 12'd0 : fill_sum) + 12'(seg_ref);
-  assign next_square = (seg_beat == 4'd0 ? 20'd0 : fill_square) + 20'(seg_ref * seg_ref);
+  assign next_square = (seg_beat == 4'd0 ? 20'd0 : fill_square) + 20'(square(seg_ref));
 
   always_comb begin
     for (int t = 0; t < Cycles; t++) begin
