@@ -1,0 +1,17 @@
+Tracker trace match
+===================
+
+scripts/trace_match.sh builds the testbench twice, once with the reference tracker kept in tb/ and
+once with rtl/bcr_tracker.sv, runs the sustained workload with +trace in both, and compares every
+output beat's cycle and data.
+
+.. code-block:: text
+
+   trace_match: reference (tb/bcr_tracker_ref.sv): 81920 beats, BENCH PASS
+   trace_match: candidate (rtl/bcr_tracker.sv): 81920 beats, BENCH PASS
+   trace_match: 81920 beats identical, cycle for cycle
+
+The check was seen to fail once on a tracker that stalls on one more grant condition: that build
+produced no beat, and the script reported that the traces differ. The current tracker is still the
+first one, so the match is exact by construction until the tracker is restructured for timing; the
+script runs in make ci so that any restructuring is held to it.
