@@ -39,7 +39,7 @@ module bcr_ingest (
   logic [10:0] reference_base;
   logic [1:0]  row_macro [1:4];
   logic [9:0]  row_base [1:4];
-  logic [10:0] reference_address;
+  logic [10:0] write_address;
 
   // Register the port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -156,7 +156,17 @@ module bcr_ingest (
 
   // Request the write of a full word
   // A request holds its address until granted, and the word waits in its packer.
-  assign reference_address = reference_base + 11'(word);
+  // Add the word to the base of the band that completes it, with one adder for all four rings
+  always_comb begin
+    logic [10:0] base;
+    base = reference_base;
+    for (int b = 1; b < 4; b++) begin
+      if (band == 2'(b)) begin
+        base = {1'b0, row_base[b]};
+      end
+    end
+    write_address = base + 11'(word);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -168,11 +178,11 @@ module bcr_ingest (
         if (take & word_done & (band == 2'(b)) & (line_index >= 2'(b))) begin
           wr_req[b] <= 1'b1;
           if (b == 0) begin
-            wr_macro[1:0] <= {1'b0, reference_address[10]};
-            wr_addr[9:0] <= reference_address[9:0];
+            wr_macro[1:0] <= {1'b0, write_address[10]};
+            wr_addr[9:0] <= write_address[9:0];
           end else begin
             wr_macro[2*b +: 2] <= row_macro[b];
-            wr_addr[10*b +: 10] <= row_base[b] + 10'(word);
+            wr_addr[10*b +: 10] <= write_address[9:0];
           end
         end else if (wr_grant[b]) begin
           wr_req[b] <= 1'b0;
