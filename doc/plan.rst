@@ -440,8 +440,10 @@ Scan is full scan with eight chains (scan_in[7:0], scan_out[7:0]), seven on clk 
 lockup latch wherever a chain changes clock, and no chain ends on a synchronizer's first stage. The
 chains are inserted by the flow. test_mode turns every clock gate on through its test enable,
 bypasses the reset synchronizers and holds every SRAM's enable low. Clock gates are instantiated
-through bcr_clock_gate (sg13g2_slgcp_1) on the warp windows, the segment buffers, the normalizer and
-fit pipelines and the APB registers.
+through bcr_clock_gate (sg13g2_slgcp_1) on the warp windows, its correlation entries and assembled
+beat, the segment buffers and lane registers, the accumulator's capture registers and pipeline, the
+normalizer and fit pipelines and the APB registers. Each gate's enable is exactly the load condition
+of the registers behind it.
 
 Unit boundaries
 ---------------
