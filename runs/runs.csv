@@ -1,0 +1,11 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+03_halos_and_chain_end,floorplan,-107.751,-34308,-0.698,,,5031020
+03_halos_and_chain_end,global_place,-12.358,-419.749,-0.582,,,5111420
+05_first_placement_scan_en_at_core_period,floorplan,-53.626,-82133.5,-0.699,,,4890590
+05_first_placement_scan_en_at_core_period,global_place,-0.171,-0.434,-0.639,,,4969370
+05_first_placement_scan_en_at_core_period,resize,-3.552,-12793.6,-0.592,,,5000460
+05_first_placement_scan_en_at_core_period,detailed_place,-3.347,-11994.6,-0.597,0,,5000460
+05_first_placement,floorplan,-51.277,-78980.1,-0.697,,,4867030
+05_first_placement,global_place,0.027,0,-0.604,,,4934010
+05_first_placement,resize,-0.019,-0.033,-0.522,,,4958050
+05_first_placement,detailed_place,-0.010,-0.010,-0.491,0,,4958050
