@@ -11,7 +11,7 @@ RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".jo
 FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-bad paths picture
+.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture
 
 # Synthesis
 synth:
@@ -51,6 +51,19 @@ check-floorplan-bad: place
 # Continuous integration: through global placement, then the checks
 ci-flow: global-place
 	$(CHECK) --odb $(RESULTS)/3_3_place_gp.odb --global-placement
+
+# The damaged copy again, on the globally placed database
+ci-floorplan-bad: global-place
+	$(CHECK) --odb $(RESULTS)/3_3_place_gp.odb --global-placement --damage tests/cases/floorplan_bad/damage.tcl \
+	  --sdc func=tests/cases/floorplan_bad/bcr_func_bad.sdc > build/flow/check_floorplan_bad.log 2>&1; test $$? -eq 1
+	for check in macros halos pins supply scan "constraints func"; do \
+	  grep -q "check_floorplan: $$check: FAIL" build/flow/check_floorplan_bad.log || exit 1; \
+	  echo "ci-floorplan-bad: $$check fails as it should"; \
+	done
+
+# Every check of a landing: model, scenes, bench, mutants, coverage, flow, early sign-off
+ci:
+	scripts/ci.sh
 
 # Worst paths of the plan's critical groups after placement
 SLOW_LIBS = $(shell $(FLOW) print-SLOW_LIB_FILES | grep '^SLOW_LIB_FILES: ' | sed 's/^SLOW_LIB_FILES: //')
