@@ -37,8 +37,8 @@ plusargs (``test=boundary``), own scripts by their path.
        overwrites a buffer still being read.
      - high
      - A busy flag on each segment buffer stalls the warp.
-     - assertion in bcr_lanes that no busy buffer is written, live in every bench run; the 6-lane run
-       of R2
+     - assertion in bcr_lanes that no beat is written into a full (busy) buffer, live in every bench
+       run; the 6-lane run of R2
    * - R4
      - The applied-shift swap followed the output rather than the warp, so tile column 0 mixed two
        centres, and the fit measured tile row T against the shift of T + 1.
@@ -52,8 +52,9 @@ plusargs (``test=boundary``), own scripts by their path.
        finish 27 divisions a segment, not 1,728 in two line periods.
      - medium
      - A budget of one tile column a segment, 16-bit mantissas and one pipelined divider.
-     - assertion in bcr_norm that no hand-over word is dropped; the normalizer's results through the
-       bench's comparison with the model
+     - assertion in bcr_norm that the hand-over words of every tile column arrive in order
+       (reference, then pairs 0 to 26), which fails on a dropped word, live in every bench run; the
+       normalizer's results through the bench's comparison with the model
    * - R6
      - After rst_n the warp read shifts that the fit never wrote, and the accumulator handed power-up
        contents over as tile row -1, so ring addresses and out_valid went unknown.
