@@ -19,13 +19,20 @@ NOISE = 6.0
 
 
 class Ground:
-    """Textured ground with features of 3 to 8 pixels over a slow brightness field."""
+    """Textured ground with features of 3 to 8 pixels over a slow brightness field.
 
-    def __init__(self, seed, flat_columns=()):
+    Column spans can be made smooth (features of 20 to 60 pixels), striped in
+    saturating black and white cells, or flat.
+    """
+
+    def __init__(self, seed, flat_columns=(), smooth_columns=(), stripe_columns=()):
         rng = np.random.default_rng(seed)
         self.texture = self.waves(rng, 48, 6.0, 16.0)
         self.slow = self.waves(rng, 6, 250.0, 700.0)
+        self.smooth = self.waves(rng, 48, 40.0, 120.0)
         self.flat_columns = flat_columns
+        self.smooth_columns = smooth_columns
+        self.stripe_columns = stripe_columns
 
     @staticmethod
     def waves(rng, count, shortest, longest):
@@ -44,7 +51,18 @@ class Ground:
         return amplitude * total
 
     def value(self, y, x):
-        value = 0.27 * self.sum_waves(self.texture, y, x) + 0.33 * self.sum_waves(self.slow, y, x)
+        slow = 0.33 * self.sum_waves(self.slow, y, x)
+        value = 0.27 * self.sum_waves(self.texture, y, x) + slow
+
+        # smooth the chosen column spans, where correlation peaks are broad
+        for first, last in self.smooth_columns:
+            smooth = 0.27 * self.sum_waves(self.smooth, y, x) + slow
+            value = np.where((x >= first) & (x < last), smooth, value)
+
+        # stripe the chosen column spans in cells of about 4 pixels, far past black and white
+        for first, last in self.stripe_columns:
+            cells = np.sign(np.cos(2 * np.pi * x / 7.0 + 0.5) * np.cos(2 * np.pi * y / 9.0 + 0.3))
+            value = np.where((x >= first) & (x < last), 4.0 * cells, value)
 
         # flatten the chosen column spans to mid grey
         for first, last in self.flat_columns:
@@ -139,7 +157,9 @@ CASES = {
     },
     "ramp": {
         "lines": 87, "decay": 64, "conf_min": 0, "seed": 3, "shift": ramp_shift, "flat": (),
-        "description": "shifts ramping along track across a rounding boundary between tile rows",
+        "smooth": ((0, 512),), "stripes": ((704, 768),),
+        "description": "shifts ramping along track across a rounding boundary between tile rows, "
+                       "over smooth ground in the west half and saturated stripes near the east end",
     },
     "short": {
         "lines": 23, "decay": 192, "conf_min": 0, "seed": 4, "shift": workload_shift, "flat": (),
@@ -150,7 +170,7 @@ CASES = {
 
 def build(name):
     case = CASES[name]
-    ground = Ground(case["seed"], case["flat"])
+    ground = Ground(case["seed"], case["flat"], case.get("smooth", ()), case.get("stripes", ()))
     stream = render(ground, case["lines"], case["shift"], 100 + case["seed"])
     result = model.run(stream, case["decay"], case["conf_min"])
     return stream, result
