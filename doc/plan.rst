@@ -420,6 +420,8 @@ same way. The sender changes its held data and flips its toggle. The receiver sy
 through two flops and takes the held data when the synchronized toggle differs from the last one it
 took. After its own reset each side sends once (flips its toggle with fresh data) and takes once
 (takes the held data unconditionally), so the core and the registers agree whichever reset came last.
+The core takes first and sends after, so its first status after a reset carries the configuration it
+took.
 
 * rst_n alone: the core returns to the default configuration, then takes the held configuration,
   which is the last value written over APB. The APB side takes the core's first status after reset.
