@@ -11,7 +11,8 @@ RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".jo
 FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan global-place place ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture
+.PHONY: synth floorplan global-place place cts global-route route gds ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture \
+  clock-tree clock-tree-bad routed-picture signoff
 
 # Synthesis
 synth:
@@ -30,8 +31,28 @@ global-place: floorplan
 
 # Repair and detailed placement
 place: global-place
-	$(STAGE) place $(RESULTS)/3_place.odb "$(STAMPS)/global-place.sha256 flow/detail_place.tcl flow/config.mk" \
+	$(STAGE) place $(RESULTS)/3_place.odb "$(STAMPS)/global-place.sha256 flow/read_registers.tcl flow/detail_place.tcl flow/config.mk" \
 	  $(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# Clock tree and repair after it
+cts: place
+	$(STAGE) cts $(RESULTS)/4_cts.odb "$(STAMPS)/place.sha256 flow/post_cts.tcl flow/route.mk" \
+	  $(FLOW) do-4_1_cts do-4_cts
+
+# Global routing with the macro diodes and antenna repair
+global-route: cts
+	$(STAGE) global-route $(RESULTS)/5_1_grt.odb "$(STAMPS)/cts.sha256 flow/macro_antennas.tcl flow/fastroute.tcl flow/route.mk" \
+	  $(FLOW) do-5_1_grt
+
+# Detailed routing and fill cells
+route: global-route
+	$(STAGE) route $(RESULTS)/5_route.odb "$(STAMPS)/global-route.sha256 flow/route.mk" \
+	  $(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Final database, netlist, parasitics and GDS
+gds: route
+	$(STAGE) gds $(RESULTS)/6_final.gds "$(STAMPS)/route.sha256 flow/route.mk" \
+	  $(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Floorplan and scan targets on the placed database
 CHECK = openroad -python -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_1_floorplan.odb \
@@ -78,3 +99,38 @@ picture: place
 	openroad -no_init -exit build/flow/write_def.tcl
 	klayout -zz -r flow/picture.py -rd def_file=build/flow/3_place.def -rd lefs="$(LEFS)" \
 	  -rd image=build/flow/placed.png -rd width=1200 -rd height=820
+
+# Clock insertion delay, skew and leaves on the final layout, one corner a session
+FAST_LIBS = $(shell $(FLOW) print-FAST_LIB_FILES | grep '^FAST_LIB_FILES: ' | sed 's/^FAST_LIB_FILES: //')
+CLOCK_TREE = python3 scripts/clock_tree.py --odb $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef \
+  --mode func=constraints/bcr_func.sdc --mode shift=constraints/bcr_shift.sdc \
+  --corner "slow=$(SLOW_LIBS)" --corner "fast=$(FAST_LIBS)"
+clock-tree: gds
+	$(CLOCK_TREE) --work build/back/clock_tree --leaves runs/clock_leaves.txt
+
+# The same check with limits below the measured figures, which must fail
+clock-tree-bad: gds
+	$(CLOCK_TREE) --work build/back/clock_tree_bad --latency 0.5 --skew 0.01 > build/back/clock_tree_bad.log 2>&1; test $$? -eq 1
+	grep -q "clock_tree: FAIL: func slow clk: insertion" build/back/clock_tree_bad.log
+	grep -q "clock_tree: FAIL: func fast pclk: skew" build/back/clock_tree_bad.log
+	echo "clock-tree-bad: insertion and skew fail as they should"
+
+# Picture of the routed layout
+routed-picture: gds
+	printf 'read_db $(RESULTS)/6_final.odb\nwrite_def build/flow/6_final_picture.def\n' > build/flow/write_routed_def.tcl
+	openroad -no_init -exit build/flow/write_routed_def.tcl
+	klayout -zz -r flow/picture.py -rd def_file=build/flow/6_final_picture.def -rd lefs="$(LEFS)" \
+	  -rd shown="OUTLINE Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+	  -rd image=build/flow/routed.png -rd width=900 -rd height=620
+
+# Whole sign-off from a clean build: the command and every project check
+# Each check runs even when an earlier one fails, and the target fails at the end.
+signoff: gds
+	status=0; \
+	signoff run signoff/bcr.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory clock-tree || status=1; \
+	for check in scripts/scan_shift.sh scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh; do \
+	  echo "signoff: $$check"; $$check || status=1; \
+	done; \
+	test $$status -eq 0

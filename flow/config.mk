@@ -60,6 +60,7 @@ export PDN_TCL = $(BCR_ROOT)/flow/pdn.tcl
 # The placer's routability pass reads the macro rows as overflow and only spreads
 # cells; global routing of the placed rows found little overflow, so it is off.
 export PLACE_DENSITY = 0.60
+export PRE_RESIZE_TCL = $(BCR_ROOT)/flow/read_registers.tcl
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BCR_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BCR_ROOT)/flow/detail_place.tcl
@@ -67,13 +68,9 @@ export BCR_CHAINS = 8
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.03
 
-# Clock tree
-# Port delays follow the built tree, so the SDC is read again after it.
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(BCR_ROOT)/flow/post_cts.tcl
-export CTS_CLUSTER_SIZE = 7
-export CTS_BUF_DISTANCE = 100
-
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Clock tree, routing and finishing
+include $(BCR_ROOT)/flow/route.mk

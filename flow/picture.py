@@ -21,8 +21,11 @@ view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
 view.max_hier()
 
-# Show cell outlines, supply straps and pins only
-shown = {"OUTLINE": 0x404040, "TopMetal1": 0xd07000, "Metal5": 0x3070c0}
+# Show cell outlines and the chosen layers only
+palette = {"OUTLINE": 0x404040, "Metal2": 0x40a040, "Metal3": 0xc04040, "Metal4": 0x9040c0,
+           "Metal5": 0x3070c0, "TopMetal1": 0xd07000}
+names = globals().get("shown", "OUTLINE TopMetal1 Metal5").split()
+shown = {name: palette[name] for name in names}
 layers = view.begin_layers()
 while not layers.at_end():
     props = layers.current().dup()

@@ -26,3 +26,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are inserted after synthesis"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.config_toggle", "u_apb.status_toggle"]
+reason = "each side flips its toggle once its held data is stable, and the other side samples it through bcr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.config_value", "u_apb.status_held"]
+reason = "held data, taken only on the edge after the synchronized toggle changes, and unchanged for 80 ns after a write or a send"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through bcr_reset_sync in its own domain"
+
+# In test mode both resets skip their synchronizers and reach the registers from the pins
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets steady while the chains shift"
+
+# The APB slave never inserts wait states
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "every APB transfer completes in its access phase, so pready is tied high"
