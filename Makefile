@@ -106,21 +106,22 @@ CLOCK_TREE = python3 scripts/clock_tree.py --odb $(RESULTS)/6_final.odb --spef $
   --mode func=constraints/bcr_func.sdc --mode shift=constraints/bcr_shift.sdc \
   --corner "slow=$(SLOW_LIBS)" --corner "fast=$(FAST_LIBS)"
 clock-tree: gds
-	$(CLOCK_TREE) --work build/back/clock_tree --leaves runs/clock_leaves.txt
+	$(CLOCK_TREE) --work build/backend/clock_tree --leaves runs/clock_leaves.txt
 
 # The same check with limits below the measured figures, which must fail
 clock-tree-bad: gds
-	$(CLOCK_TREE) --work build/back/clock_tree_bad --latency 0.5 --skew 0.01 > build/back/clock_tree_bad.log 2>&1; test $$? -eq 1
-	grep -q "clock_tree: FAIL: func slow clk: insertion" build/back/clock_tree_bad.log
-	grep -q "clock_tree: FAIL: func fast pclk: skew" build/back/clock_tree_bad.log
-	echo "clock-tree-bad: insertion and skew fail as they should"
+	mkdir -p build/backend
+	$(CLOCK_TREE) --work build/backend/clock_tree_bad --latency 0.5 --skew 0.01 > build/backend/clock_tree_bad.log 2>&1; test $$? -eq 1
+	grep -q "clock_tree: FAIL: func slow pclk: insertion" build/backend/clock_tree_bad.log
+	grep -q "clock_tree: FAIL: func fast pclk: skew" build/backend/clock_tree_bad.log
+	echo "clock-tree-bad: pclk insertion and skew fail as they should"
 
 # Picture of the routed layout
 routed-picture: gds
 	printf 'read_db $(RESULTS)/6_final.odb\nwrite_def build/flow/6_final_picture.def\n' > build/flow/write_routed_def.tcl
 	openroad -no_init -exit build/flow/write_routed_def.tcl
 	klayout -zz -r flow/picture.py -rd def_file=build/flow/6_final_picture.def -rd lefs="$(LEFS)" \
-	  -rd shown="OUTLINE Metal2 Metal3 Metal4 Metal5 TopMetal1" \
+	  -rd shown="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
 	  -rd image=build/flow/routed.png -rd width=900 -rd height=620
 
 # Whole sign-off from a clean build: the command and every project check

@@ -122,6 +122,42 @@ the buffer unbalanced (1.84 to 6.33 ns), so it was dropped.
 
 The flow now builds the tree as in trial i. Dummy loads are off because the
 builder hung one on 536 leaves, each taking one of the places kept free for the
-ECO's registers. The clock targets stay open. The next step is to clone the large
-clock gates, one copy for each group of sinks, so that no gate's subtree is deeper
-than the register tree.
+ECO's registers.
+
+Cloning the large clock gates was then tried on the same database, outside the
+flow: every sg13g2_slgcp_1 with more registers than a limit was copied, the
+registers were split into groups of at most that many by halving along the
+longer side, and each copy was placed at its group's centre before the tree was
+built as in trial i. Registers only, slow corner, placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers per gate
+     - copies
+     - insertion delay
+     - median
+     - skew
+   * - no copies (trial i)
+     - 0
+     - 2.70 to 3.76 ns
+     - 3.16 ns
+     - 1.06 ns
+   * - 150
+     - 49
+     - 2.43 to 3.40 ns
+     - 2.84 ns
+     - 0.97 ns
+   * - 80
+     - 116
+     - 2.35 to 3.35 ns
+     - 2.87 ns
+     - 1.00 ns
+   * - 48
+     - 211
+     - 2.71 to 3.68 ns
+     - 3.23 ns
+     - 0.97 ns
+
+Copies take about 0.3 ns off every path but leave the spread near 1 ns, so they
+are not in the flow yet. The clock targets stay open.

@@ -9,3 +9,10 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 05_first_placement,global_place,0.027,0,-0.604,,,4934010
 05_first_placement,resize,-0.019,-0.033,-0.522,,,4958050
 05_first_placement,detailed_place,-0.010,-0.010,-0.491,0,,4958050
+06_clock_tree_100um,detailed_place,-0.184,-0.583,-0.575,0,,4955880
+06_clock_tree_100um,cts,0.064,0,0.031,,,5158669
+06_clock_tree_100um,global_route,-0.399,-2.446,0.010,0,,5216692
+07_routed,cts,0.082,0,0.030,,,5100038
+07_routed,global_route,-0.451,-2.450,-0.229,0,,5184510
+07_routed,detailed_route,,,,,0,5184869
+07_routed,final_flow_view,-0.385,-1.791,-0.472,,0,5184870

@@ -51,9 +51,11 @@ foreach clock {clk pclk} {
       if {$next ne "NULL"} { lappend pending $next }
     }
 
-    # Record the driver of a net that reaches sinks
+    # Record every driver's fanout, and each leaf
     set driver [$net getFirstOutput]
-    if {!$is_leaf || $driver eq "NULL"} continue
+    if {$driver eq "NULL"} continue
+    puts $output [format "fanout\t%s\t%s\t%s\t%d" $corner $clock [[$driver getInst] getName] [llength $sinks]]
+    if {!$is_leaf} continue
     set inst [$driver getInst]
     lassign [$inst getLocation] x y
     puts $output [format "leaf\t%s\t%s\t%s\t%s\t%.2f\t%.2f\t%d\t%s" $corner $clock [$inst getName] \
@@ -89,6 +91,14 @@ foreach clock [lmap item [all_clocks] { get_property $item name }] {
     puts $output [format "sink\t%s\t%s\t%s\t%s\t%.4f\t%.4f\t%.4f" $corner $clock $name \
       [get_property $cell ref_name] $period $arrival $early]
   }
+}
+
+# Record where the arbiter's cells are
+foreach inst [$block getInsts] {
+  if {![string match u_arbiter/* [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  puts $output [format "place\t%s\t%s\t%.2f\t%.2f" $corner [$inst getName] \
+    [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
 
 close $output

@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 FANOUT_LIMIT = 8
-ECO_PATTERNS = [r"^u_arbiter/", r"^u_ingest/packer", r"^u_ingest/wr_"]
+ECO_PATTERNS = [r"^u_ingest/packer", r"^u_ingest/wr_"]
 
 
 def fail(message):
@@ -87,6 +87,8 @@ for mode, corner, slew_limit, dump in records:
     sinks = {}
     slews = []
     leaves = []
+    fanouts = []
+    arbiter = []
     with open(dump) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.rstrip("\n").split("\t")
@@ -100,6 +102,10 @@ for mode, corner, slew_limit, dump in records:
                 slews.append((float(fields[5]), fields[3]))
             elif fields[0] == "leaf" and len(fields) == 9:
                 leaves.append(fields)
+            elif fields[0] == "fanout" and len(fields) == 5:
+                fanouts.append((int(fields[4]), fields[3]))
+            elif fields[0] == "place" and len(fields) == 5:
+                arbiter.append((float(fields[3]), float(fields[4])))
             elif fields[0] == "error":
                 failures.append(f"{mode} {corner}: {fields[3]} has no clock arrival")
             else:
@@ -138,15 +144,20 @@ for mode, corner, slew_limit, dump in records:
               f"(limit {slew_limit}): {'FAIL' if over else 'pass'}")
         failures += [f"{mode} {corner}: slew {value:.3f} ns at {pin}" for value, pin in over[:20]]
 
-    # Largest leaf fanout
-    if not leaves:
+    # Largest leaf and tree fanout
+    if not leaves or not fanouts:
         fail(f"{mode} {corner}: no clock leaf was found")
     fullest = max(int(fields[7]) for fields in leaves)
-    print(f"clock_tree: {mode} {corner}: {len(leaves)} leaves, at most {fullest} sinks on one")
-    if fullest > FANOUT_LIMIT:
-        failures.append(f"{mode} {corner}: a leaf drives {fullest} sinks")
+    widest, driver = max(fanouts)
+    print(f"clock_tree: {mode} {corner}: {len(leaves)} leaves, at most {fullest} sinks on one; "
+          f"largest fanout in the tree {widest} at {driver}")
+    if widest > FANOUT_LIMIT:
+        over = sorted(item for item in fanouts if item[0] > FANOUT_LIMIT)[::-1]
+        failures.append(f"{mode} {corner}: {len(over)} tree drivers over a fanout of {FANOUT_LIMIT}, "
+                        f"{widest} at {driver}")
     if leaf_lines is None:
         leaf_lines = leaves
+        arbiter_cells = arbiter
 
 
 # List free leaf places near the arbiter and the ring writes
@@ -155,14 +166,17 @@ if args.leaves:
     serving = [fields for fields in leaf_lines
                if any(target.search(sink) for sink in fields[8].split() for target in targets)]
     if not serving:
-        fail("no clock leaf serves the arbiter or the ring writes")
+        fail("no clock leaf serves the ring writes")
+    if not arbiter_cells:
+        fail("no cell of u_arbiter was found")
+    places = [(float(f[5]), float(f[6])) for f in serving] + arbiter_cells
     nearby = [fields for fields in leaf_lines if fields not in serving and any(
-        math.hypot(float(fields[5]) - float(other[5]), float(fields[6]) - float(other[6])) <= args.radius
-        for other in serving)]
+        math.hypot(float(fields[5]) - x, float(fields[6]) - y) <= args.radius for x, y in places)]
     with open(args.leaves, "w") as report:
         report.write("Clock leaves near the arbiter and the ring writes\n")
-        report.write(f"(leaves that clock u_arbiter, the ingest's packers or its write requests, then "
-                     f"other leaves within {args.radius:.0f} um; free = {FANOUT_LIMIT} less the sinks)\n\n")
+        report.write("(written by scripts/clock_tree.py, make clock-tree, from the final layout)\n")
+        report.write(f"(leaves that clock the ingest's packers and write requests, then other leaves within "
+                     f"{args.radius:.0f} um of those or of a cell of u_arbiter; free = {FANOUT_LIMIT} less the sinks)\n\n")
         report.write(f"{'leaf':<28} {'clock':<5} {'x um':>9} {'y um':>9} {'sinks':>5} {'free':>4}  serves\n")
         for group, rows in [("serves", serving), ("nearby", nearby)]:
             for fields in sorted(rows, key=lambda f: (float(f[5]), float(f[6]))):
@@ -170,9 +184,9 @@ if args.leaves:
                 report.write(f"{fields[3]:<28} {fields[2]:<5} {float(fields[5]):>9.2f} {float(fields[6]):>9.2f} "
                              f"{count:>5} {FANOUT_LIMIT - count:>4}  {group}\n")
         free = sum(FANOUT_LIMIT - int(fields[7]) for fields in serving + nearby)
-        report.write(f"\n{len(serving)} leaves serve those registers and {len(nearby)} lie near them, "
-                     f"with {free} free places in all.\n")
-    print(f"clock_tree: {len(serving)} leaves serve the arbiter and the ring writes, {len(nearby)} lie near, "
+        report.write(f"\n{len(serving)} leaves serve those registers and {len(nearby)} lie near them or the "
+                     f"arbiter's {len(arbiter_cells)} cells, with {free} free places in all.\n")
+    print(f"clock_tree: {len(serving)} leaves serve the ring writes, {len(nearby)} lie near them or the arbiter, "
           f"{free} free places; written to {args.leaves}")
 
 if failures:

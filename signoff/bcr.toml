@@ -1,6 +1,9 @@
 include = "signoff/bcr.limits.toml"
 design = "design.json"
 
+# About 90,000 cells on a 9.5 mm2 die, so every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/bcr/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/bcr/base/6_final.odb"
