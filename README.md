@@ -1,0 +1,111 @@
+# Fairview-BCR
+
+Fairview-BCR is the band-to-band co-registration block of a four-band pushbroom imager. It serves one
+1,024-pixel detector segment: it takes the band-interleaved pixel stream, measures how far bands 1 to
+3 lie from band 0 in every 16 x 16 tile, smooths the measurements across and along track, and
+resamples bands 1 to 3 onto band 0's grid with a separable Catmull-Rom filter. Each output beat
+carries all four bands of one ground pixel, seven line periods after band 0 saw it. The block is one
+flat hard macro in IHP SG13G2 with a 100 MHz core clock, a 25 MHz APB register file and 14 SRAM
+macros.
+
+![Routed layout](runs/routed.png)
+
+The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the notes for
+chip integration in doc/integration.rst and the design review in doc/design_review.rst.
+
+## Status
+
+The block is **not signed off**. It is routed to GDS with no router or antenna violation, and the
+first whole sign-off run leaves the misses listed in signoff/pending. The RTL is frozen at commit
+f883ba8; the layout figures come from that RTL with the flow of commit 263a242, and the function
+figures from the current commit.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| line period at LANES = 8 | 4,096 cycles | 4,096 cycles, no late beat, longest gap 3 cycles | bench test=workload |
+| output latency | 7 line periods | 7, every beat against the model | bench, all nine runs |
+| bench against the reference model | every beat | 9 of 9 runs pass | `signoff run --only lock,design,bench` |
+| mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93%) and 18 of 20 (90%); 28 and 19 with --seed 2 | `signoff run --only mutants,coverage` |
+| coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | same run |
+| tracker trace match | identical, cycle for cycle | 81,920 beats identical | scripts/trace_match.sh |
+| lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | scripts/lanes_sweep.sh |
+| no unknown control output after reset | none | none in 16,384 beats | scripts/xcheck.sh |
+| scan chains | eight, each returns its pattern | 8 of 8 on the placed netlist | scripts/scan_shift.sh |
+| standard cells | about 32,000 | 70,347 after synthesis less ABC buffers, 93,438 routed (open) | runs/synth_by_unit.rst, runs/07_routed.rst |
+| utilization at the floorplan | 52% | 51.99% (55% routed) | runs/05_first_placement.rst |
+| outline | 1.5:1, long side east-west | die 3,793.0 x 2,543.9 um, core 3,746.9 x 2,498.6 um | 2_1_floorplan.odb |
+| setup at the slow corner, placed | WNS no worse than -0.5 ns | -0.010 ns | runs/05_first_placement.rst |
+| setup at the slow corner, routed | WNS 0 | -1.207 ns in sign-off (open) | runs/07_routed.rst |
+| clock insertion delay | at most 3.0 ns | 1.89 to 3.17 ns on clk at slow (open) | scripts/clock_tree.py |
+| clock skew | within 0.6 ns | 1.29 ns at slow, 0.72 ns at fast (open) | scripts/clock_tree.py |
+| router violations, antennas | none | 0 and 0 | runs/07_routed.rst |
+| static IR drop, DRC, LVS | 2% per rail, clean | see runs/signoff_full.txt | whole sign-off run |
+
+## RTL freeze
+
+The RTL is frozen at commit f883ba8. Its synthesis gives 70,347 standard cells less ABC buffers
+(75,470 with them), 12,417 registers and 1.15 mm2 of cell area besides the 3.52 mm2 of macros. At 52%
+utilization counting the macros and an aspect ratio of 1.5:1 that makes a core of 3,746.9 x
+2,498.6 um and a die of 3,793.0 x 2,543.9 um. A later RTL change needs a reason from a report, a
+review or a failing test.
+
+## What is open
+
+- Size. The block is far larger than the planned 32,000 cells (70,347 after synthesis, against a
+  sign-off ceiling of 96,000). Eight lanes are already the smallest count that holds the
+  4,096-cycle line (runs/lanes_area.rst), and restructuring the warp, lanes and normalizer cut about
+  10% without changing function. The outline is therefore larger than the plan's 3.55 x 2.37 mm.
+- Clock tree. Insertion delay (3.17 ns) and skew (1.29 ns) miss their limits, 44 tree drivers exceed
+  Liberty's fanout of 8, and the skew is the main cause of the routed setup miss in the tracker loop
+  (-1.207 ns), the hold misses on scan paths and the port skew. runs/06_clock_tree.rst and
+  runs/07_routed.rst give the trials and the plan for the next tree.
+- test_mode is held by case analysis in the flow, so its net to the clock gates is left unbuffered
+  (slew 10.3 ns).
+- Surviving mutants. The remaining survivors change nothing at the ports in mode func with the
+  clocks running: a sign bit that is held for exactly the cycles it flips, two stage-valid registers
+  whose reset value is reloaded at every reset edge, a weight sum read only after its inputs settle,
+  a read enable whose extra read is never used, and the tracker's readiness check for band 1, whose
+  removal no run exposes. The last is supported by 48 extra seeded runs, not by a proof.
+- Not reached by coverage: the warp asking for a shift during the fit's clear, an unused state code
+  of the fit, a full fill buffer of the lanes (impossible at 8 lanes) and the test-mode bypass of the
+  reset synchronizer.
+- The scan chains stay within one clock each, so no lockup latch is needed; the shift simulation has
+  run on the placed netlist.
+- The ECO revision is not started.
+
+## Using the repository
+
+You need the tools of the machine image: Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts
+($FLOW_HOME), Verilator, Icarus Verilog, KLayout, Python 3 with numpy, the IHP SG13G2 kit
+($PDK_ROOT) and `signoff`, the sign-off command. Only SIGNOFF PASS from `signoff` counts as signed
+off.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: model tests, scene check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check on a damaged copy, the trace match and the lane sweep |
+| `scripts/run_bench.sh [RUN ...]` | builds and runs the testbench in Verilator outside sign-off |
+| `python3 model/bcr_model.py tests/cases/NAME` | checks a case's expected output against the reference model |
+| `python3 model/scenes.py --all` | regenerates every case in tests/cases |
+| `make synth`, `make floorplan`, `make place` | the flow, each stage redone only when its inputs change |
+| `scripts/xcheck.sh` | four-state run in Icarus: no control output unknown after reset |
+| `scripts/trace_match.sh` | the reference tracker in tb/ against rtl/bcr_tracker.sv, cycle for cycle |
+| `scripts/lanes_sweep.sh` | the sustained workload at 6, 7, 8 and 12 lanes |
+| `scripts/scan_shift.sh` | shifts a pattern through every scan chain of a netlist |
+| `make route`, `make gds`, `make signoff` | the rest of the flow, and the whole sign-off with the project's own checks (hours, outside CI) |
+
+Build results go to build/, which the repository does not hold.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | the SystemVerilog RTL, one module per file; top module bcr |
+| tb/ | the testbench, the reference tracker and the four-state testbench |
+| model/ | the bit-exact reference model, the scene generator and their tests |
+| tests/cases/ | generated scenes with their expected output (written by model/scenes.py) |
+| constraints/ | the SDC of modes func and shift |
+| flow/ | the flow configuration and its Tcl stages |
+| scripts/ | the project's own checks |
+| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| doc/ | specification, interface, integration notes, design review |
+| runs/ | the run table and a record of each run that decided something |
