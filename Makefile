@@ -131,7 +131,9 @@ signoff: gds
 	signoff run signoff/bcr.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-tree || status=1; \
-	for check in scripts/scan_shift.sh scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh; do \
+	echo "signoff: scripts/scan_shift.sh on 6_final.odb"; \
+	SCAN_ODB=$(RESULTS)/6_final.odb scripts/scan_shift.sh || status=1; \
+	for check in scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh; do \
 	  echo "signoff: $$check"; $$check || status=1; \
 	done; \
 	test $$status -eq 0
