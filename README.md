@@ -39,7 +39,10 @@ figures from the current commit.
 | clock insertion delay | at most 3.0 ns | 1.89 to 3.17 ns on clk at slow (open) | scripts/clock_tree.py |
 | clock skew | within 0.6 ns | 1.29 ns at slow, 0.72 ns at fast (open) | scripts/clock_tree.py |
 | router violations, antennas | none | 0 and 0 | runs/07_routed.rst |
-| static IR drop, DRC, LVS | 2% per rail, clean | see runs/signoff_full.txt | whole sign-off run |
+| static IR drop | 2% per rail | 0.09% on VDD, 0.11% on VSS, fed over the TopMetal1 pins | whole sign-off run, runs/signoff_full.txt |
+| LVS, sign-off routing check, antennas | clean | pass, pass, pass | same run |
+| DRC | clean | no verdict yet: the whole run was stopped during drc | `signoff run --only drc` |
+| sign-off verdict | SIGNOFF PASS | FAIL: electrical, slack, clocks and rtl miss, each in signoff/pending | same run |
 
 ## RTL freeze
 
@@ -59,6 +62,11 @@ review or a failing test.
   Liberty's fanout of 8, and the skew is the main cause of the routed setup miss in the tracker loop
   (-1.207 ns), the hold misses on scan paths and the port skew. runs/06_clock_tree.rst and
   runs/07_routed.rst give the trials and the plan for the next tree.
+- RTL against netlist. Sign-off's rtl check finds 27 of 12,512 registers whose next state differs
+  from the RTL, all in u_lanes.select_ref, while equiv and the gate-level bench pass. The final
+  netlist names that array's flops select_ref[0][0] onwards, past the eight bits of lane 0, and 8 of
+  them have no partner in the RTL, which points at how synthesis names the flattened array rather than
+  at the function. This is not yet diagnosed.
 - test_mode is held by case analysis in the flow, so its net to the clock gates is left unbuffered
   (slew 10.3 ns).
 - Surviving mutants. The remaining survivors change nothing at the ports in mode func with the
