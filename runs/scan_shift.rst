@@ -86,3 +86,15 @@ The run shifts only. It does not capture, so the scan multiplexers' functional i
 bypasses that test_mode selects are not exercised here. Both clocks toggle together, so a register
 on the wrong clock is not found by this run. The order of registers inside a chain is checked only
 through the total length. The final database has not been run yet.
+
+Final database
+--------------
+
+The same simulation on the routed database (6_final.odb, with its hold buffers, diodes and fill)
+returned every pattern after the recorded lengths:
+
+.. code-block:: text
+
+   scan_shift: chain 6 pass: returned after 1756 cycles, recorded length 1756
+   scan_shift: chain 7 pass: returned after 106 cycles, recorded length 106
+   scan_shift: 8 passed, 0 failed

@@ -30,7 +30,7 @@ figures from the current commit.
 | tracker trace match | identical, cycle for cycle | 81,920 beats identical | scripts/trace_match.sh |
 | lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | scripts/lanes_sweep.sh |
 | no unknown control output after reset | none | none in 16,384 beats | scripts/xcheck.sh |
-| scan chains | eight, each returns its pattern | 8 of 8 on the placed netlist | scripts/scan_shift.sh |
+| scan chains | eight, each returns its pattern | 8 of 8 on the routed netlist | scripts/scan_shift.sh |
 | standard cells | about 32,000 | 70,347 after synthesis less ABC buffers, 93,438 routed (open) | runs/synth_by_unit.rst, runs/07_routed.rst |
 | utilization at the floorplan | 52% | 51.99% (55% routed) | runs/05_first_placement.rst |
 | outline | 1.5:1, long side east-west | die 3,793.0 x 2,543.9 um, core 3,746.9 x 2,498.6 um | 2_1_floorplan.odb |
