@@ -77,8 +77,8 @@ review or a failing test.
 - Not reached by coverage: the warp asking for a shift during the fit's clear, an unused state code
   of the fit, a full fill buffer of the lanes (impossible at 8 lanes) and the test-mode bypass of the
   reset synchronizer.
-- The scan chains stay within one clock each, so no lockup latch is needed; the shift simulation has
-  run on the placed netlist.
+- The scan chains stay within one clock each, so no lockup latch is needed; the shift simulation passes on
+  the routed netlist.
 - The ECO revision is not started.
 
 ## Using the repository
