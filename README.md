@@ -41,7 +41,7 @@ figures from the current commit.
 | router violations, antennas | none | 0 and 0 | runs/07_routed.rst |
 | static IR drop | 2% per rail | 0.09% on VDD, 0.11% on VSS, fed over the TopMetal1 pins | whole sign-off run, runs/signoff_full.txt |
 | LVS, sign-off routing check, antennas | clean | pass, pass, pass | same run |
-| DRC | clean | no verdict yet: the whole run was stopped during drc | `signoff run --only drc` |
+| DRC | clean | no verdict yet: the whole run was stopped during drc; a second drc run had found no marker in the back-end rules and two extra rule sets when the session ended, with the rest unfinished | `signoff run --only drc` |
 | sign-off verdict | SIGNOFF PASS | FAIL: electrical, slack, clocks and rtl miss, each in signoff/pending | same run |
 
 ## RTL freeze
