@@ -156,7 +156,9 @@ module bcr_lanes #(
   logic [19:0] next_square;
 
   // Lane stages
-  logic [7:0]  select_ref     [LANES];
+  // select_ref is packed: as an unpacked array, synthesis folded its lanes into
+  // two wide memory words and the registers lost their lane names.
+  logic [LANES-1:0][7:0] select_ref;
   logic [7:0]  select_pixel   [LANES];
   logic [15:0] product_cross  [LANES];
   logic [15:0] product_square [LANES];
