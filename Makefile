@@ -31,12 +31,12 @@ global-place: floorplan
 
 # Repair and detailed placement
 place: global-place
-	$(STAGE) place $(RESULTS)/3_place.odb "$(STAMPS)/global-place.sha256 flow/read_registers.tcl flow/detail_place.tcl flow/config.mk" \
+	$(STAGE) place $(RESULTS)/3_place.odb "$(STAMPS)/global-place.sha256 flow/pre_resize.tcl flow/read_registers.tcl flow/clock_gates.tcl flow/detail_place.tcl flow/config.mk" \
 	  $(FLOW) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Clock tree and repair after it
 cts: place
-	$(STAGE) cts $(RESULTS)/4_cts.odb "$(STAMPS)/place.sha256 flow/post_cts.tcl flow/route.mk" \
+	$(STAGE) cts $(RESULTS)/4_cts.odb "$(STAMPS)/place.sha256 flow/pre_cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/route.mk" \
 	  $(FLOW) do-4_1_cts do-4_cts
 
 # Global routing with the macro diodes and antenna repair

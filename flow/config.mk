@@ -60,7 +60,12 @@ export PDN_TCL = $(BCR_ROOT)/flow/pdn.tcl
 # The placer's routability pass reads the macro rows as overflow and only spreads
 # cells; global routing of the placed rows found little overflow, so it is off.
 export PLACE_DENSITY = 0.60
-export PRE_RESIZE_TCL = $(BCR_ROOT)/flow/read_registers.tcl
+export PRE_RESIZE_TCL = $(BCR_ROOT)/flow/pre_resize.tcl
+# Clock gate copies: at most four registers on each, within 80 um (x plus y).
+# sg13g2_slgcp_1 is the only gate with a test enable; with six registers its
+# output slew at typical was 155 ps, over sign-off's 150 ps at clock pins.
+export BCR_GATE_SINKS = 4
+export BCR_GATE_SPAN = 80
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(BCR_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BCR_ROOT)/flow/detail_place.tcl

@@ -1,0 +1,84 @@
+# Clock gate copies at the leaves
+#
+# Each RTL clock gate is one sg13g2_slgcp_1 that may clock 1,700 registers over
+# half the die. The tree builder then builds a subtree under every gate and
+# balances the gates against each other and against the ungated registers by
+# delay buffers, which left 1.3 ns of skew and 3.2 ns of insertion delay (runs/,
+# clock tree record). Here every gate is copied until each copy clocks at most
+# BCR_GATE_SINKS registers lying within BCR_GATE_SPAN um (x plus y) of each other;
+# a copy takes the gate's enable, test enable and clock, and sits at its group's
+# centre. The tree builder then sees only leaf-level gates, registers and
+# macros. Logic and the gating function are unchanged: every copy computes the
+# same gated clock as the gate that it copies.
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set gate_sinks $::env(BCR_GATE_SINKS)
+set gate_span [expr {$::env(BCR_GATE_SPAN) * $units}]
+
+# Split items {iterm x y} into groups of at most limit within span
+# Halve along the longer side, in proportion to the number of groups each half needs.
+proc bcr_gate_groups {items limit span} {
+  set xs [lmap item $items { lindex $item 1 }]
+  set ys [lmap item $items { lindex $item 2 }]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $items]
+  if {$count <= $limit && $dx + $dy <= $span} { return [list $items] }
+  set parts [expr {max(2, ($count + $limit - 1) / $limit)}]
+  set sorted [lsort -integer -index [expr {$dx >= $dy ? 1 : 2}] $items]
+  set first_parts [expr {$parts / 2}]
+  set first [expr {max(1, min($count - 1, int(round(double($count) * $first_parts / $parts))))}]
+  return [concat [bcr_gate_groups [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+    [bcr_gate_groups [lrange $sorted $first end] $limit $span]]
+}
+
+set gates 0
+set copies 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  incr gates
+  set gated [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {![llength $sinks]} continue
+  set index 0
+  foreach group [bcr_gate_groups $sinks $gate_sinks $gate_span] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    if {$index == 0} {
+      # The gate itself keeps the first group
+      $inst setLocation $x $y
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$index"]
+      foreach pin {CLK GATE SCE} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL"} { [$copy findITerm $pin] connect $net }
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_copy_$index"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      foreach item $group {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    incr index
+  }
+}
+global_connect
+puts "clock_gates: $gates gates, $copies copies, at most $gate_sinks registers within $::env(BCR_GATE_SPAN) um on each"
