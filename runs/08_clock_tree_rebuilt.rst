@@ -196,3 +196,39 @@ subtree moved by more than the pad and the latest sinks passed the window's top
 by up to 0.15 ns; buf_4 pads did not. pclk is padded at its root into the same
 window (1.90 to 2.09 ns after, from 0.55 to 0.74), so that in shift mode, where
 one tester clock drives both ports, its registers arrive with clk's.
+
+In the flow
+-----------
+
+The flow's tree stage (make cts, new synthesis of commit cd5ded0, gate copies of
+at most four registers: 2,871 copies of 55 gates) gave, at the slow corner with
+placement parasitics and the new clock wire values, as the stage itself
+reports it:
+
+.. code-block:: text
+
+   clock_balance: all 12415 register and macro clock pins hang on the trees of clk pclk
+   clock_balance: clk: 20 sinks over 150 um from their driver moved to a nearer leaf
+   clock_balance: window 2.071 to 2.371 ns
+   clock_balance: clk before: 12309 sinks, 1.482 to 2.371 ns (skew 0.890)
+   clock_balance: clk legalized: 12309 sinks, 1.745 to 2.347 ns (skew 0.602)
+   clock_balance: pclk legalized: 106 sinks, 2.075 to 2.171 ns (skew 0.096)
+
+Traced per register on that database: gated registers 1.955 to 2.347 ns (median
+2.114), ungated registers 1.745 to 2.230 (median 1.953), SRAMs 1.831 to 2.289.
+The ungated registers sit one gate delay (0.16 ns) ahead of the gated ones; the
+pad that would move their whole tree is 0.14 ns, below the smallest cell's, and
+their own late end leaves no room for a larger one. That, and not the builder,
+is now what limits the skew. The database holds 57 clock pads and 309 hold
+buffers from the repair after the tree (the first layout's repair added 2,663).
+
+Two flow trials before it are on record in the same way. With buf_2 as the
+smallest pad the latest sink rose from 2.333 to 2.484 ns (skew 0.579); with buf_4
+pads but resizes allowed anywhere in the tree, a level-3 buffer shrunk to buf_4
+slowed its subtree by 0.3 ns (1.973 to 2.571 ns, skew 0.599), so resizes are now
+kept to leaf buffers. A fourth rule, to leave to the children a pad that no
+cell gives, was tried on E1 (1.672 to 2.224 ns, skew 0.551, against 0.457 without
+it) and in the flow, where its resizes, each with fresh parasitics, made a
+round take over ten minutes; it was dropped.
+
+Extracted figures come from the routed layout (make clock-tree).

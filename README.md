@@ -15,10 +15,13 @@ chip integration in doc/integration.rst and the design review in doc/design_revi
 
 ## Status
 
-The block is **not signed off**. It is routed to GDS with no router or antenna violation, and the
-first whole sign-off run leaves the misses listed in signoff/pending. The RTL is frozen at commit
-f883ba8; the layout figures come from that RTL with the flow of commit 263a242, and the function
-figures from the current commit.
+The block is **not signed off**. The first layout (RTL f883ba8, flow of commit 263a242) is routed
+to GDS with no router or antenna violation, and its whole sign-off run left the misses listed in
+signoff/pending, most of them caused by its clock tree. The RTL has since changed once (commit
+cd5ded0, for sign-off's rtl check) and the clock tree has been rebuilt (commit 77f751a,
+runs/08_clock_tree_rebuilt.rst); the second layout is being routed, and its figures are so far
+those of the tree stage, with placement parasitics. Function figures come from f883ba8; on cd5ded0
+bench, coverage and mutants were run again and pass, with the same surviving mutants.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,25 +34,28 @@ figures from the current commit.
 | lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | scripts/lanes_sweep.sh |
 | no unknown control output after reset | none | none in 16,384 beats | scripts/xcheck.sh |
 | scan chains | eight, each returns its pattern | 8 of 8 on the routed netlist | scripts/scan_shift.sh |
-| standard cells | about 32,000 | 70,347 after synthesis less ABC buffers, 93,438 routed (open) | runs/synth_by_unit.rst, runs/07_routed.rst |
+| standard cells | about 32,000 | 70,576 after synthesis less ABC buffers (cd5ded0), 93,438 routed on the first layout (open) | runs/synth_by_unit.rst, runs/07_routed.rst |
 | utilization at the floorplan | 52% | 51.99% (55% routed) | runs/05_first_placement.rst |
 | outline | 1.5:1, long side east-west | die 3,793.0 x 2,543.9 um, core 3,746.9 x 2,498.6 um | 2_1_floorplan.odb |
 | setup at the slow corner, placed | WNS no worse than -0.5 ns | -0.010 ns | runs/05_first_placement.rst |
-| setup at the slow corner, routed | WNS 0 | -1.207 ns in sign-off (open) | runs/07_routed.rst |
-| clock insertion delay | at most 3.0 ns | 1.89 to 3.17 ns on clk at slow (open) | scripts/clock_tree.py |
-| clock skew | within 0.6 ns | 1.29 ns at slow, 0.72 ns at fast (open) | scripts/clock_tree.py |
-| router violations, antennas | none | 0 and 0 | runs/07_routed.rst |
-| static IR drop | 2% per rail | 0.09% on VDD, 0.11% on VSS, fed over the TopMetal1 pins | whole sign-off run, runs/signoff_full.txt |
-| LVS, sign-off routing check, antennas | clean | pass, pass, pass | same run |
-| DRC | clean | no verdict yet: the whole run was stopped during drc; a second drc run had found no marker in the back-end rules and two extra rule sets when the session ended, with the rest unfinished | `signoff run --only drc` |
-| sign-off verdict | SIGNOFF PASS | FAIL: electrical, slack, clocks and rtl miss, each in signoff/pending | same run |
+| setup at the slow corner, routed | WNS 0 | first layout -1.207 ns in sign-off (open) | runs/07_routed.rst |
+| clock insertion delay | at most 3.0 ns | first layout 1.89 to 3.17 ns on clk at slow, extracted (open); second layout's tree 1.75 to 2.35 ns with placement parasitics | scripts/clock_tree.py; runs/08_clock_tree_rebuilt.rst |
+| clock skew | within 0.6 ns | first layout 1.29 ns at slow, 0.72 ns at fast (open); second layout's tree 0.60 ns with placement parasitics | same |
+| router violations, antennas | none | first layout 0 and 0 | runs/07_routed.rst |
+| static IR drop | 2% per rail | first layout 0.09% on VDD, 0.11% on VSS, fed over the TopMetal1 pins | whole sign-off run, runs/signoff_full.txt |
+| LVS, sign-off routing check, antennas | clean | first layout pass, pass, pass | same run |
+| DRC | clean | first layout no verdict: the whole run was stopped during drc; a second drc run had found no marker in the back-end rules and two extra rule sets when the session ended, with the rest unfinished | `signoff run --only drc` |
+| sign-off verdict | SIGNOFF PASS | first layout FAIL: electrical, slack, clocks and rtl miss, each in signoff/pending | same run |
 
 ## RTL freeze
 
-The RTL is frozen at commit f883ba8. Its synthesis gives 70,347 standard cells less ABC buffers
-(75,470 with them), 12,417 registers and 1.15 mm2 of cell area besides the 3.52 mm2 of macros. At 52%
-utilization counting the macros and an aspect ratio of 1.5:1 that makes a core of 3,746.9 x
-2,498.6 um and a die of 3,793.0 x 2,543.9 um. A later RTL change needs a reason from a report, a
+The RTL was frozen at commit f883ba8 and changed once after, at commit cd5ded0: u_lanes.select_ref
+became a packed array, because synthesis had folded the unpacked one into two memory words and
+sign-off's rtl check then compared 27 registers with the wrong RTL bits (Status, first layout).
+Synthesis of cd5ded0 gives 70,576 standard cells less ABC buffers (75,591 with them), 12,401
+registers and 14 SRAMs on the clock trees, and 1.21 mm2 of cell area besides the 3.52 mm2 of macros.
+At 52% utilization counting the macros and an aspect ratio of 1.5:1 that makes a core of 3,747.4 x
+2,498.6 um and a die of 3,793.4 x 2,543.9 um. A later RTL change needs a reason from a report, a
 review or a failing test.
 
 ## What is open
@@ -58,17 +64,22 @@ review or a failing test.
   sign-off ceiling of 96,000). Eight lanes are already the smallest count that holds the
   4,096-cycle line (runs/lanes_area.rst), and restructuring the warp, lanes and normalizer cut about
   10% without changing function. The outline is therefore larger than the plan's 3.55 x 2.37 mm.
-- Clock tree. Insertion delay (3.17 ns) and skew (1.29 ns) miss their limits, 44 tree drivers exceed
-  Liberty's fanout of 8, and the skew is the main cause of the routed setup miss in the tracker loop
-  (-1.207 ns), the hold misses on scan paths and the port skew. runs/06_clock_tree.rst and
-  runs/07_routed.rst give the trials and the plan for the next tree.
-- RTL against netlist. Sign-off's rtl check finds 27 of 12,512 registers whose next state differs
-  from the RTL, all in u_lanes.select_ref, while equiv and the gate-level bench pass. The final
-  netlist names that array's flops select_ref[0][0] onwards, past the eight bits of lane 0, and 8 of
-  them have no partner in the RTL, which points at how synthesis names the flattened array rather than
-  at the function. This is not yet diagnosed.
-- test_mode is held by case analysis in the flow, so its net to the clock gates is left unbuffered
-  (slew 10.3 ns).
+- Clock tree. On the first layout insertion delay (3.17 ns) and skew (1.29 ns) missed their limits,
+  44 tree drivers exceeded Liberty's fanout of 8, and the skew caused the routed setup miss in the
+  tracker loop (-1.207 ns), the hold misses on scan and shift paths and the port skew. The tree is
+  rebuilt (runs/08_clock_tree_rebuilt.rst): clock gates copied to leaf level, clock wires estimated
+  at the values that matched the extracted tree, far registers moved to near leaves, early subtrees
+  padded, and pclk padded up to clk for the shift mode. With placement parasitics the second
+  layout's clk tree spans 1.745 to 2.347 ns (0.60 ns, at the limit): the ungated registers sit one
+  gate delay ahead of the gated ones. Whether it meets 0.6 ns extracted, at both corners, is not yet
+  known.
+- RTL against netlist. The first layout's rtl check found 27 of 12,512 registers whose next state
+  differed from the RTL, all in u_lanes.select_ref: synthesis had made the array a memory and named
+  its lanes' bits as two 32-bit words. The array is packed since commit cd5ded0; sign-off has not yet
+  been run on a netlist from it.
+- test_mode was held by case analysis in the flow, so its net to the clock gates was left
+  unbuffered (slew 10.3 ns). The resize stage now frees it for repair (flow/pre_resize.tcl); sign-off
+  has not yet been run on a layout with it.
 - Surviving mutants. The remaining survivors change nothing at the ports in mode func with the
   clocks running: a sign bit that is held for exactly the cycles it flips, two stage-valid registers
   whose reset value is reloaded at every reset edge, a weight sum read only after its inputs settle,
