@@ -232,3 +232,14 @@ it) and in the flow, where its resizes, each with fresh parasitics, made a
 round take over ten minutes; it was dropped.
 
 Extracted figures come from the routed layout (make clock-tree).
+
+Global routing of the second layout
+-----------------------------------
+
+Global routing of the tree stage's database had no overflow (21.3% of resources,
+8.67 m of wire). Setup at the slow corner, with both corners loaded and the
+global route's parasitics, read -1.236 ns over 174 endpoints before repair and
+-0.317 ns over 42 after it, the worst in u_lanes' adder tree
+(u_lanes/tree_open[49]). Hold repair was still running when this record was
+written, and detailed routing, extraction and sign-off of this layout have not
+been run.

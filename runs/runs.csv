@@ -16,3 +16,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 07_routed,global_route,-0.451,-2.450,-0.229,0,,5184510
 07_routed,detailed_route,,,,,0,5184869
 07_routed,final_flow_view,-0.385,-1.791,-0.472,,0,5184870
+08_clock_tree_rebuilt,global_route,-0.317,-15.9,,0,,
