@@ -38,7 +38,7 @@ bench, coverage and mutants were run again and pass, with the same surviving mut
 | utilization at the floorplan | 52% | 51.99% (55% routed) | runs/05_first_placement.rst |
 | outline | 1.5:1, long side east-west | die 3,793.0 x 2,543.9 um, core 3,746.9 x 2,498.6 um | 2_1_floorplan.odb |
 | setup at the slow corner, placed | WNS no worse than -0.5 ns | -0.010 ns | runs/05_first_placement.rst |
-| setup at the slow corner, routed | WNS 0 | first layout -1.207 ns in sign-off (open) | runs/07_routed.rst |
+| setup at the slow corner, routed | WNS 0 | first layout -1.207 ns in sign-off (open); second layout -0.317 ns at global route after repair, no overflow | runs/07_routed.rst, runs/08_clock_tree_rebuilt.rst |
 | clock insertion delay | at most 3.0 ns | first layout 1.89 to 3.17 ns on clk at slow, extracted (open); second layout's tree 1.75 to 2.35 ns with placement parasitics | scripts/clock_tree.py; runs/08_clock_tree_rebuilt.rst |
 | clock skew | within 0.6 ns | first layout 1.29 ns at slow, 0.72 ns at fast (open); second layout's tree 0.60 ns with placement parasitics | same |
 | router violations, antennas | none | first layout 0 and 0 | runs/07_routed.rst |
