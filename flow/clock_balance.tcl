@@ -12,7 +12,10 @@
 # The window's top is clk's latest sink as built, and its width BCR_CLOCK_WIDTH
 # in ns; arrivals are the session's late ones (the slow corner). A pad may pass
 # the window's bottom but keeps its subtree under the top; where no cell fits,
-# a tree buffer takes the next smaller size.
+# a leaf buffer takes the next smaller size. A node's children count only the
+# delay that the cells chosen for it are estimated to add: where none fits, the
+# pad is left to the children. Passing a pad down that no cell gave had left
+# whole subtrees 0.1 to 0.2 ns early (second layout's tree).
 
 namespace eval bcr_balance {
   variable block
@@ -26,13 +29,18 @@ namespace eval bcr_balance {
 # A cell's delay depends on what it drives (0.30 to 0.50 ns for the same delay
 # cell on the first layout's tree), so estimates are kept for each kind of node
 # (a tree buffer, a clock gate, a register or a macro) and replaced after every
-# round by the mean that single-cell pads added there. The smallest pad is a
-# buf_4: with buf_2, whose slow edge also slowed the tree buffer behind it,
-# trials pushed the latest sinks 0.15 ns past the window's top.
-set bcr_balance::cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
-array set bcr_balance::generic {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_4 0.15
+# round by the mean that single-cell pads added there. buf_2 is not used: its
+# slow edge also slowed the tree buffer behind it, and trials pushed the latest
+# sinks 0.15 ns past the window's top. buf_8 gives the pads under buf_4's delay
+# that the higher tree nodes need. The first estimates for tree buffers and
+# macros are the means measured on the tree of the always-enabled gates (clock
+# tree record); without them the first round's pads passed the window's top by
+# 0.08 ns.
+set bcr_balance::cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_8}
+array set bcr_balance::generic {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_4 0.15 sg13g2_buf_8 0.08
   sg13g2_buf_16>sg13g2_buf_8 0.05 sg13g2_buf_8>sg13g2_buf_4 0.13}
-array set bcr_balance::delay {}
+array set bcr_balance::delay {sg13g2_buf_4/buffer 0.146 sg13g2_buf_8/buffer 0.101
+  sg13g2_buf_4/macro 0.422 sg13g2_buf_8/macro 0.207}
 
 proc bcr_balance::context {iterm} {
   set master [[$iterm getInst] getMaster]
@@ -139,8 +147,11 @@ proc bcr_balance::plan {iterm shift low high} {
   if {$early < $low - 0.02} {
     set pad [expr {min($low - $early, $high - $late)}]
     if {$pad >= 0.04} {
-      lappend pads [list $iterm $pad [expr {$high - $late}]]
-      set shift [expr {$shift + $pad}]
+      set choice [choose $iterm $pad [expr {$high - $late}]]
+      if {[llength $choice]} {
+        lappend pads [list $iterm $choice]
+        set shift [expr {$shift + [lindex $choice 2]}]
+      }
     }
   }
   if {[info exists children($iterm)]} {
@@ -148,63 +159,68 @@ proc bcr_balance::plan {iterm shift low high} {
   }
 }
 
-# Put delay cells in front of a node
-proc bcr_balance::insert {iterm pad room} {
+# Choose the delay cells for a node: {counts estimate} or {resize FROM>TO estimate}
+# The mix of up to three cells of each kind whose sum, with 10% to spare, comes
+# nearest to the pad while the subtree's latest sink stays inside the window
+# (room). Empty where nothing fits.
+proc bcr_balance::choose {iterm pad room} {
+  variable cells
+  variable children
+  set context [context $iterm]
+  set best {}
+  set best_sum 0.0
+  set best_error $pad
+  set n [llength $cells]
+  foreach a {0 1 2 3} { foreach b {0 1 2 3} { foreach c {0 1 2 3} { foreach d {0 1 2 3} {
+    set counts [list $a $b $c $d]
+    set sum 0.0
+    foreach cell $cells count $counts { set sum [expr {$sum + $count * [cell_delay $cell $context]}] }
+    if {$sum == 0.0 || 1.1 * $sum > $room} continue
+    if {abs(1.1 * $sum - $pad) < $best_error - 1e-6} {
+      set best_error [expr {abs(1.1 * $sum - $pad)}]
+      set best $counts
+      set best_sum $sum
+    }
+  } } } }
+  if {[llength $best]} { return [list cells $best $best_sum] }
+  # A leaf buffer may take the next smaller size instead
+  set inst [$iterm getInst]
+  set smaller [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
+  set master [[$inst getMaster] getName]
+  set leaf [info exists children($iterm)]
+  if {$leaf} {
+    foreach child $children($iterm) {
+      if {[context $child] eq "buffer"} { set leaf 0 }
+    }
+  }
+  if {$leaf && $context eq "buffer" && [dict exists $smaller $master]} {
+    set key "$master>[dict get $smaller $master]"
+    if {1.1 * [cell_delay $key buffer] <= $room} { return [list resize $key [cell_delay $key buffer]] }
+  }
+  return {}
+}
+
+# Put the chosen delay cells in front of a node
+proc bcr_balance::insert {iterm choice} {
   variable cells
   variable serial
   variable block
-  set context [context $iterm]
-  # The mix of up to three cells of each kind whose sum, with 10% to spare, comes
-  # nearest to the pad while the subtree's latest sink stays inside the window
-  # (room): the next round fills what is left, but nothing takes back a delay
-  # that pushed a sink past the window's top.
-  lassign $cells large middle small
-  set best {0 0 0}
-  set best_error $pad
-  for {set l 0} {$l <= 3} {incr l} {
-    for {set m 0} {$m <= 3} {incr m} {
-      for {set s 0} {$s <= 3} {incr s} {
-        set sum [expr {1.1 * ($l * [cell_delay $large $context] + $m * [cell_delay $middle $context] \
-          + $s * [cell_delay $small $context])}]
-        if {$sum > $room} continue
-        if {abs($sum - $pad) < $best_error - 1e-6} {
-          set best_error [expr {abs($sum - $pad)}]
-          set best [list $l $m $s]
-        }
-      }
-    }
-  }
-  # A pad below the smallest cell's delay: a tree buffer takes the next smaller
-  # size instead, which slows its whole subtree by a few tens of ps (buf_8 to
-  # buf_4 by up to 0.13 ns), if the window's top leaves room for it. Only leaf
-  # buffers are resized: a smaller buffer high in the tree, with its whole
-  # subtree for a load, slowed it by 0.3 ns and more in a trial.
-  if {$best eq {0 0 0}} {
-    set inst [$iterm getInst]
-    set smaller [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
+  lassign $choice kind what estimate
+  set inst [$iterm getInst]
+  if {$kind eq "resize"} {
+    set to [lindex [split $what >] 1]
     set master [[$inst getMaster] getName]
-    variable children
-    set leaf [info exists children($iterm)]
-    if {$leaf} {
-      foreach child $children($iterm) {
-        if {[context $child] eq "buffer"} { set leaf 0 }
-      }
-    }
-    if {$leaf && $context eq "buffer" && [dict exists $smaller $master]
-        && 1.1 * [cell_delay "$master>[dict get $smaller $master]" buffer] <= $room} {
-      replace_cell [$inst getName] [dict get $smaller $master]
-      # Parasitics again at once: an insertion next to a resized cell without
-      # them stopped a trial with EST-0104 (inconsistent parasitics state)
-      estimate_parasitics -placement
-      return [list [list [$inst getName] "$master>[dict get $smaller $master]"]]
-    }
-    return {}
+    replace_cell [$inst getName] $to
+    # Parasitics again at once: an insertion next to a resized cell without
+    # them stopped a trial with EST-0104 (inconsistent parasitics state)
+    estimate_parasitics -placement
+    return [list [list [$inst getName] $what]]
   }
   set inserted {}
   set units [$block getDbUnitsPerMicron]
-  lassign [[$iterm getInst] getLocation] x y
+  lassign [$inst getLocation] x y
   set location [list [expr {double($x) / $units}] [expr {double($y) / $units}]]
-  foreach cell $cells count $best {
+  foreach cell $cells count $what {
     for {set i 0} {$i < $count} {incr i} {
       incr serial
       set name "clock_pad_$serial"
@@ -379,8 +395,8 @@ proc bcr_balance::run {ports width rounds} {
       set before {}
       set count 0
       foreach item $pads probe_item $probes {
-        lassign $item iterm pad room
-        set inserted [insert $iterm $pad $room]
+        lassign $item iterm choice
+        set inserted [insert $iterm $choice]
         if {[llength $inserted]} {
           lappend before [list $iterm $inserted $probe_item]
           incr count [llength $inserted]

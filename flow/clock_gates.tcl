@@ -10,6 +10,13 @@
 # centre. The tree builder then sees only leaf-level gates, registers and
 # macros. Logic and the gating function are unchanged: every copy computes the
 # same gated clock as the gate that it copies.
+#
+# The registers that no RTL gate clocks then sit one gate delay (0.16 ns at the
+# slow corner) ahead of the gated ones, which left the second layout's tree at
+# 0.60 ns of skew (clock tree record). They too are grouped the same way, each
+# group behind an sg13g2_slgcp_1 whose enable and test enable are tied high, so
+# that every register's clock passes one gate of the same kind, with the same
+# load, at every corner. Such a gate passes every clock edge.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -80,5 +87,56 @@ foreach inst [$block getInsts] {
     incr index
   }
 }
+
+# Always-enabled gates for the ungated registers of each clock port
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
+set open_gates 0
+foreach clock {clk pclk} {
+  set clock_net [[$block findBTerm $clock] getNet]
+  set sinks {}
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_*lgcp* [$master getName]]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend sinks [list $iterm $x $y]
+  }
+  if {![llength $sinks]} continue
+  set index 0
+  foreach group [bcr_gate_groups $sinks $gate_sinks $gate_span] {
+    set sum_x 0
+    set sum_y 0
+    foreach item $group {
+      incr sum_x [lindex $item 1]
+      incr sum_y [lindex $item 2]
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    incr index
+    set name "${clock}_open_gate_$index"
+    set gate [odb::dbInst_create $block $gate_master $name]
+    set tie [odb::dbInst_create $block $tie_master "${name}_tie"]
+    set on [odb::dbNet_create $block "${name}_on"]
+    [$tie findITerm L_HI] connect $on
+    [$gate findITerm GATE] connect $on
+    [$gate findITerm SCE] connect $on
+    [$gate findITerm CLK] connect $clock_net
+    set gated [odb::dbNet_create $block "${name}_clk"]
+    $gated setSigType CLOCK
+    [$gate findITerm GCLK] connect $gated
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $gated
+    }
+    foreach inst [list $gate $tie] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr open_gates
+  }
+}
 global_connect
 puts "clock_gates: $gates gates, $copies copies, at most $gate_sinks registers within $::env(BCR_GATE_SPAN) um on each"
+puts "clock_gates: $open_gates always-enabled gates for the ungated registers of clk and pclk"

@@ -15,9 +15,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -sink_clustering_max_diameter 60 -macro_clustering_size 6 -macro_clustering_max_diameter 60 \
   -distance_between_buffers 600 -balance_levels -dont_use_dummy_load -clk_nets "clk pclk"
 
-# Balancing after the builder (flow/clock_balance.tcl): the window is 0.3 ns wide
+# Balancing after the builder (flow/clock_balance.tcl): the window is 0.25 ns wide
 # below clk's latest sink; four rounds of delay cells at most.
-export BCR_CLOCK_WIDTH = 0.30
+export BCR_CLOCK_WIDTH = 0.25
 export BCR_CLOCK_ROUNDS = 4
 # Registers and gates over 150 um from their driver move to a nearer leaf first.
 export BCR_CLOCK_REACH = 150
