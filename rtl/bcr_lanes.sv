@@ -156,10 +156,12 @@ module bcr_lanes #(
   logic [19:0] next_square;
 
   // Lane stages
-  // select_ref is packed: as an unpacked array, synthesis folded its lanes into
-  // two wide memory words and the registers lost their lane names.
+  // select_ref and select_pixel are packed: as unpacked arrays, synthesis
+  // folded their lanes into wide memory words and the registers lost their
+  // lane names, which sign-off's comparison with the RTL then read as
+  // differences (select_ref on the first layout, select_pixel on the second).
   logic [LANES-1:0][7:0] select_ref;
-  logic [7:0]  select_pixel   [LANES];
+  logic [LANES-1:0][7:0] select_pixel;
   logic [15:0] product_cross  [LANES];
   logic [15:0] product_square [LANES];
   logic [7:0]  product_pixel  [LANES];
