@@ -4,10 +4,15 @@ design = "design.json"
 # About 90,000 cells on a 9.5 mm2 die, so every tool gets three times its usual time
 patience = 3
 
+# The final layout is the flow variant eco (make eco: the closing ECO on the
+# routed base variant); -D variant=base judges the routed layout before it.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/bcr/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/bcr/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/bcr/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/bcr/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/bcr/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"

@@ -1,0 +1,141 @@
+# Closing ECO on the routed database
+#
+# Run by `make eco` through the flow's `run` target, with FLOW_VARIANT=eco. The
+# make target copies the routed base variant's 6_final.odb and .sdc into this
+# variant as 6_0_routed.*, with the parasitics that sign-off extracts from that
+# layout for the slow and the fast corner (6_0_routed_slow.spef and
+# _fast.spef); this stage writes 6_1_fill.odb and 6_1_fill.sdc, from which the
+# flow's own final report and GDS steps run. The flow's own extraction of the
+# second layout read its setup 0.69 ns better than sign-off did, so repair on
+# it found nothing to mend.
+#
+# What it mends, with the extracted parasitics of the routed layout:
+# - scan ports: the scan chains are stitched after the flow has buffered the
+#   ports, so scan_in and scan_out met their flip-flops with no buffer between
+#   (sign-off's port_buffers on the second layout: 11 ports). Each gets one.
+# - slew and capacitance over Liberty's limits (repair_design), and the last
+#   setup and hold misses (repair_timing), both corners loaded.
+# Then it legalizes the new and resized cells, destroys the wires of every net
+# whose pins changed or moved, and routes again: incremental global route,
+# detailed route, antenna check with one round of repair, fill cells.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_0_routed.odb 6_0_routed.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Sign-off's parasitics, one file for each corner
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
+}
+
+proc bcr_eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+
+# Pins of every net, with the places of their instances, to find what changed
+proc bcr_eco_signatures {} {
+  set block [ord::get_db_block]
+  set result [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      lappend items "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] { lappend items "port/[$bterm getName]" }
+    dict set result [$net getName] [lsort $items]
+  }
+  return $result
+}
+
+bcr_eco_report "routed"
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+set before [bcr_eco_signatures]
+
+# A buffer at each scan port that meets logic directly
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set core [$block getCoreArea]
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  set net [$bterm getNet]
+  set others {}
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} { lappend others $iterm }
+  }
+  if {[llength $others] == 1 && [string match sg13g2_buf* [[[[lindex $others 0] getInst] getMaster] getName]]} continue
+  # Place the buffer inside the core, in front of the pin
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set x [expr {min(max($x, [$core xMin] + 2 * $units), [$core xMax] - 4 * $units)}]
+  set y [expr {min(max($y, [$core yMin] + 2 * $units), [$core yMax] - 4 * $units)}]
+  set safe [string map {[ _ ] _} $name]
+  set inst [odb::dbInst_create $block $buffer_master "eco_port_$safe"]
+  set inner [odb::dbNet_create $block "eco_port_${safe}_net"]
+  if {[$bterm getIoType] eq "INPUT"} {
+    # Port, buffer input; the buffer drives every former load
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $inner
+  } else {
+    # Driver and loads keep their net; the buffer alone drives the port
+    $bterm disconnect
+    $bterm connect $inner
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $inner
+  }
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend buffered $name
+}
+global_connect
+puts "eco: [llength $buffered] scan ports buffered: $buffered"
+
+# Slew, capacitance, then setup and hold
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+
+# Legalize, then reroute what changed
+detailed_placement
+check_placement
+set after [bcr_eco_signatures]
+set touched 0
+dict for {name items} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  incr touched
+}
+puts "eco: [dict size $after] nets, $touched with changed pins or places, their wires destroyed"
+global_route -end_incremental
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+if {[repair_antennas]} {
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+estimate_parasitics -global_routing
+bcr_eco_report "repaired, before extraction"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
