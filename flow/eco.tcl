@@ -17,7 +17,7 @@
 #   setup and hold misses (repair_timing), both corners loaded.
 # Then it legalizes the new and resized cells, destroys the wires of every net
 # whose pins changed or moved, and routes again: incremental global route,
-# detailed route, antenna check with one round of repair, fill cells.
+# detailed route, antenna repair, fill cells.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
@@ -126,8 +126,13 @@ puts "eco: [dict size $after] nets, $touched with changed pins or places, their 
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+# Antenna repair as the flow's routing stage does it, up to its round limit
+# (one round left one net on the second layout)
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
   detailed_route {*}$route_args
+  incr rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
@@ -135,7 +140,7 @@ if {![design_is_routed]} {
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
-estimate_parasitics -global_routing
-bcr_eco_report "repaired, before extraction"
+# Timing after the ECO comes from the final report's extraction and from
+# sign-off: estimates here would replace the extracted clock nets too.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
