@@ -84,20 +84,20 @@ foreach bterm [$block getBTerms] {
   set safe [string map {[ _ ] _} $name]
   set inst [odb::dbInst_create $block $buffer_master "eco_port_$safe"]
   set inner [odb::dbNet_create $block "eco_port_${safe}_net"]
+  # The port keeps its net, which carries the port's name into the netlist, and
+  # the buffer alone; every instance pin moves to the new inner net. (Moving the
+  # port instead left an inner net named like the port, which the netlist then
+  # merged with it: sign-off found a loop through the buffer at scan_out[4].)
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
   if {[$bterm getIoType] eq "INPUT"} {
-    # Port, buffer input; the buffer drives every former load
-    foreach iterm [$net getITerms] {
-      $iterm disconnect
-      $iterm connect $inner
-    }
     [$inst findITerm A] connect $net
     [$inst findITerm X] connect $inner
   } else {
-    # Driver and loads keep their net; the buffer alone drives the port
-    $bterm disconnect
-    $bterm connect $inner
-    [$inst findITerm A] connect $net
-    [$inst findITerm X] connect $inner
+    [$inst findITerm A] connect $inner
+    [$inst findITerm X] connect $net
   }
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
@@ -109,6 +109,11 @@ puts "eco: [llength $buffered] scan ports buffered: $buffered"
 # Slew, capacitance, then setup and hold
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+# Hold buffers in front of SRAM data pins broke the macros' slew limit (2.07 ns
+# at u_ring_0/u_sram_0 A_DIN[19] against 0.595 on the fourth layout's first
+# ECO), so slew and capacitance are repaired again, and hold once more after.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # Legalize, then reroute what changed
