@@ -17,3 +17,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 07_routed,detailed_route,,,,,0,5184869
 07_routed,final_flow_view,-0.385,-1.791,-0.472,,0,5184870
 08_clock_tree_rebuilt,global_route,-0.317,-15.9,,0,,
+09_open_gates,global_route,-0.24,-4.90,,0,,
+09_open_gates,signoff,-0.243,-0.377,-0.028,,0,1641100
+10_eco_stage,global_route,-0.50,-12.38,,0,,
+10_eco_stage,eco_input,-0.886,-5.198,-0.075,,,
+10_eco_stage,signoff,-0.122,-0.122,,,,

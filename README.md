@@ -8,20 +8,34 @@ carries all four bands of one ground pixel, seven line periods after band 0 saw 
 flat hard macro in IHP SG13G2 with a 100 MHz core clock, a 25 MHz APB register file and 14 SRAM
 macros.
 
-![Routed layout](runs/routed.png)
+![Routed layout (third layout, make routed-picture)](runs/routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the notes for
 chip integration in doc/integration.rst and the design review in doc/design_review.rst.
 
 ## Status
 
-The block is **not signed off**. The first layout (RTL f883ba8, flow of commit 263a242) is routed
-to GDS with no router or antenna violation, and its whole sign-off run left the misses listed in
-signoff/pending, most of them caused by its clock tree. The RTL has since changed once (commit
-cd5ded0, for sign-off's rtl check) and the clock tree has been rebuilt (commit 77f751a,
-runs/08_clock_tree_rebuilt.rst); the second layout is being routed, and its figures are so far
-those of the tree stage, with placement parasitics. Function figures come from f883ba8; on cd5ded0
-bench, coverage and mutants were run again and pass, with the same surviving mutants.
+The block is **not signed off**. Four layouts have been routed to GDS; the
+figures below name the layout and the run that gave them.
+
+- Third layout (RTL cd5ded0, flow of commit 4333928, runs/09_open_gates.rst):
+  `make signoff` from an empty build/ in a clean clone ran the whole flow, the
+  whole sign-off run and every project check. Sign-off passed 25 checks, DRC
+  and LVS among them, and failed slack (setup -0.243 ns in the tracker loop,
+  hold -0.028 ns), electrical (unbuffered scan ports, slew, capacitance), rtl
+  (116 registers of u_lanes.select_pixel), stale pending rows and the missing
+  record row. Both clock targets are met on it at both corners (extracted).
+- Fourth layout (RTL 1b517c3, flow of commit bad3ab2, with the first closing
+  ECO, runs/10_eco_stage.rst): the current RTL. Its whole sign-off run had not
+  ended at the close of the session; its first checks are in signoff/pending
+  (setup -0.122 ns, one endpoint; hold met; a loop at scan_out[4] that the ECO
+  itself caused, which broke the workload on the final netlist, and slew at
+  SRAM data pins behind its hold buffers). The ECO stage was corrected at commit 7e07314,
+  and that version has not yet been signed off.
+
+Function figures come from f883ba8; on cd5ded0 and 1b517c3 bench and coverage
+were run again and pass; mutants passed on cd5ded0 and in the third layout's
+whole run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -30,66 +44,73 @@ bench, coverage and mutants were run again and pass, with the same surviving mut
 | bench against the reference model | every beat | 9 of 9 runs pass | `signoff run --only lock,design,bench` |
 | mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93%) and 18 of 20 (90%); 28 and 19 with --seed 2 | `signoff run --only mutants,coverage` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | same run |
-| tracker trace match | identical, cycle for cycle | 81,920 beats identical | scripts/trace_match.sh |
-| lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | scripts/lanes_sweep.sh |
-| no unknown control output after reset | none | none in 16,384 beats | scripts/xcheck.sh |
-| scan chains | eight, each returns its pattern | 8 of 8 on the routed netlist | scripts/scan_shift.sh |
-| standard cells | about 32,000 | 70,576 after synthesis less ABC buffers (cd5ded0), 93,438 routed on the first layout (open) | runs/synth_by_unit.rst, runs/07_routed.rst |
-| utilization at the floorplan | 52% | 51.99% (55% routed) | runs/05_first_placement.rst |
-| outline | 1.5:1, long side east-west | die 3,793.0 x 2,543.9 um, core 3,746.9 x 2,498.6 um | 2_1_floorplan.odb |
-| setup at the slow corner, placed | WNS no worse than -0.5 ns | -0.010 ns | runs/05_first_placement.rst |
-| setup at the slow corner, routed | WNS 0 | first layout -1.207 ns in sign-off (open); second layout -0.317 ns at global route after repair, no overflow | runs/07_routed.rst, runs/08_clock_tree_rebuilt.rst |
-| clock insertion delay | at most 3.0 ns | first layout 1.89 to 3.17 ns on clk at slow, extracted (open); second layout's tree 1.75 to 2.35 ns with placement parasitics | scripts/clock_tree.py; runs/08_clock_tree_rebuilt.rst |
-| clock skew | within 0.6 ns | first layout 1.29 ns at slow, 0.72 ns at fast (open); second layout's tree 0.60 ns with placement parasitics | same |
-| router violations, antennas | none | first layout 0 and 0 | runs/07_routed.rst |
-| static IR drop | 2% per rail | first layout 0.09% on VDD, 0.11% on VSS, fed over the TopMetal1 pins | whole sign-off run, runs/signoff_full.txt |
-| LVS, sign-off routing check, antennas | clean | first layout pass, pass, pass | same run |
-| DRC | clean | first layout no verdict: the whole run was stopped during drc; a second drc run had found no marker in the back-end rules and two extra rule sets when the session ended, with the rest unfinished | `signoff run --only drc` |
-| sign-off verdict | SIGNOFF PASS | first layout FAIL: electrical, slack, clocks and rtl miss, each in signoff/pending | same run |
+| tracker trace match | identical, cycle for cycle | 81,920 beats identical | scripts/trace_match.sh (third layout's make signoff) |
+| lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | scripts/lanes_sweep.sh (same) |
+| no unknown control output after reset | none | none in 16,384 beats | scripts/xcheck.sh (same) |
+| scan chains | eight, each returns its pattern | 8 of 8 on the third layout's routed netlist | scripts/scan_shift.sh (same) |
+| standard cells | about 32,000 | cd5ded0: 75,577 after synthesis (sign-off's figure), 70,576 less ABC buffers (open) | runs/synth_by_unit.rst, whole sign-off run |
+| utilization at the floorplan | 52% | 51.99% | runs/05_first_placement.rst |
+| outline | 1.5:1, long side east-west | die 3,793.4 x 2,543.9 um, core 3,747.4 x 2,498.6 um | 2_1_floorplan.odb |
+| setup at the slow corner, placed | WNS no worse than -0.5 ns | -0.010 ns (first layout) | runs/05_first_placement.rst |
+| setup at the slow corner, routed | WNS 0 | third layout -0.243 ns (2 endpoints); fourth layout after the ECO -0.122 ns (1 endpoint) (open) | whole sign-off runs, runs/09, runs/10 |
+| hold, every mode and corner | WNS 0 | third layout -0.028 ns at fast (4 endpoints); fourth layout after the ECO met | same |
+| clock insertion delay | at most 3.0 ns | third layout 1.709 to 2.296 ns at slow, 0.822 to 1.240 at fast, extracted | make clock-tree (scripts/clock_tree.py), runs/09 |
+| clock skew | within 0.6 ns | third layout 0.587 ns at slow, 0.419 ns at fast; leaves of at most 7 sinks | same |
+| router violations, antennas | none | third layout 0 and 0; fourth layout after the ECO 0 and 0 | flow logs, sign-off antenna |
+| static IR drop | 2% per rail | third layout passes (fed over the TopMetal1 pins) | third layout's whole sign-off run |
+| LVS, sign-off routing check, antennas | clean | third layout pass, pass, pass | same |
+| DRC | clean | first layout pass (4,948 s), third layout pass (6,191 s) | `signoff run --only drc`; whole run |
+| sign-off verdict | SIGNOFF PASS | third layout FAIL: slack, electrical, rtl, stale pending rows, record | runs/signoff_full.txt |
 
 ## RTL freeze
 
-The RTL was frozen at commit f883ba8 and changed once after, at commit cd5ded0: u_lanes.select_ref
-became a packed array, because synthesis had folded the unpacked one into two memory words and
-sign-off's rtl check then compared 27 registers with the wrong RTL bits (Status, first layout).
-Synthesis of cd5ded0 gives 70,576 standard cells less ABC buffers (75,591 with them), 12,401
-registers and 14 SRAMs on the clock trees, and 1.21 mm2 of cell area besides the 3.52 mm2 of macros.
-At 52% utilization counting the macros and an aspect ratio of 1.5:1 that makes a core of 3,747.4 x
-2,498.6 um and a die of 3,793.4 x 2,543.9 um. A later RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit f883ba8 and has changed twice since, each time for
+sign-off's rtl check, which compares the final netlist's registers with the
+RTL: at cd5ded0 u_lanes.select_ref, and at 1b517c3 u_lanes.select_pixel,
+became packed arrays. As unpacked arrays synthesis had made each a memory and
+named its lanes' registers as wide words, which the check read as 27 (first
+layout) and 116 (second and third layouts) differing registers. Synthesis of
+cd5ded0 gives 70,576 standard cells less ABC buffers (75,591 with them), 12,401
+registers and 14 SRAMs on the clock trees, and 1.21 mm2 of cell area besides
+the 3.52 mm2 of macros. At 52% utilization counting the macros and an aspect
+ratio of 1.5:1 that makes a core of 3,747.4 x 2,498.6 um and a die of 3,793.4 x
+2,543.9 um, unchanged by 1b517c3. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## What is open
 
-- Size. The block is far larger than the planned 32,000 cells (70,347 after synthesis, against a
-  sign-off ceiling of 96,000). Eight lanes are already the smallest count that holds the
-  4,096-cycle line (runs/lanes_area.rst), and restructuring the warp, lanes and normalizer cut about
-  10% without changing function. The outline is therefore larger than the plan's 3.55 x 2.37 mm.
-- Clock tree. On the first layout insertion delay (3.17 ns) and skew (1.29 ns) missed their limits,
-  44 tree drivers exceeded Liberty's fanout of 8, and the skew caused the routed setup miss in the
-  tracker loop (-1.207 ns), the hold misses on scan and shift paths and the port skew. The tree is
-  rebuilt (runs/08_clock_tree_rebuilt.rst): clock gates copied to leaf level, clock wires estimated
-  at the values that matched the extracted tree, far registers moved to near leaves, early subtrees
-  padded, and pclk padded up to clk for the shift mode. With placement parasitics the second
-  layout's clk tree spans 1.745 to 2.347 ns (0.60 ns, at the limit): the ungated registers sit one
-  gate delay ahead of the gated ones. Whether it meets 0.6 ns extracted, at both corners, is not yet
-  known.
-- RTL against netlist. The first layout's rtl check found 27 of 12,512 registers whose next state
-  differed from the RTL, all in u_lanes.select_ref: synthesis had made the array a memory and named
-  its lanes' bits as two 32-bit words. The array is packed since commit cd5ded0; sign-off has not yet
-  been run on a netlist from it.
-- test_mode was held by case analysis in the flow, so its net to the clock gates was left
-  unbuffered (slew 10.3 ns). The resize stage now frees it for repair (flow/pre_resize.tcl); sign-off
-  has not yet been run on a layout with it.
-- Surviving mutants. The remaining survivors change nothing at the ports in mode func with the
-  clocks running: a sign bit that is held for exactly the cycles it flips, two stage-valid registers
-  whose reset value is reloaded at every reset edge, a weight sum read only after its inputs settle,
-  a read enable whose extra read is never used, and the tracker's readiness check for band 1, whose
-  removal no run exposes. The last is supported by 48 extra seeded runs, not by a proof.
-- Not reached by coverage: the warp asking for a shift during the fit's clear, an unused state code
-  of the fit, a full fill buffer of the lanes (impossible at 8 lanes) and the test-mode bypass of the
-  reset synchronizer.
-- The scan chains stay within one clock each, so no lockup latch is needed; the shift simulation passes on
-  the routed netlist.
+- Sign-off of the current commit. The fourth layout with the corrected ECO
+  stage (7e07314) has not been signed off; its rtl and drc results, and the
+  whole run's verdict, are not yet known. signoff/pending lists the fourth
+  layout's misses with their figures.
+- Setup in the tracker loop: -0.122 ns at the slow corner on the fourth layout
+  (u_warp/u_tracker/step_band to u_warp/s1_support), -0.243 ns on the third.
+  Repair at global route and on the routed layout left it; it is a logic path,
+  not a clock one (the tree's skew is within its limit).
+- Capacitance at the read-data registers next to the macros: 5 pins over 300 fF
+  on the fourth layout (worst 360 fF), 46 on the third.
+- The first closing ECO caused a loop at scan_out[4] and slew misses at SRAM
+  data pins; the stage is corrected (runs/10_eco_stage.rst), not yet signed off.
+- Clock tree margin: the third layout met skew with 13 ps to spare at the slow
+  corner (0.587 ns). The fourth layout's extracted tree has not yet been
+  measured.
+- Size. The block is far larger than the planned 32,000 cells (70,576 after
+  synthesis less ABC buffers, against a sign-off ceiling of 96,000). Eight lanes
+  are already the smallest count that holds the 4,096-cycle line
+  (runs/lanes_area.rst), and restructuring the warp, lanes and normalizer cut
+  about 10% without changing function. The outline is therefore larger than the
+  plan's 3.55 x 2.37 mm.
+- Surviving mutants. The remaining survivors change nothing at the ports in mode
+  func with the clocks running: a sign bit that is held for exactly the cycles
+  it flips, two stage-valid registers whose reset value is reloaded at every
+  reset edge, a weight sum read only after its inputs settle, a read enable
+  whose extra read is never used, and the tracker's readiness check for band 1,
+  whose removal no run exposes. The last is supported by 48 extra seeded runs,
+  not by a proof.
+- Not reached by coverage: the warp asking for a shift during the fit's clear,
+  an unused state code of the fit, a full fill buffer of the lanes (impossible
+  at 8 lanes) and the test-mode bypass of the reset synchronizer.
+- The scan chains stay within one clock each, so no lockup latch is needed.
 - The ECO revision is not started.
 
 ## Using the repository
@@ -110,7 +131,9 @@ off.
 | `scripts/trace_match.sh` | the reference tracker in tb/ against rtl/bcr_tracker.sv, cycle for cycle |
 | `scripts/lanes_sweep.sh` | the sustained workload at 6, 7, 8 and 12 lanes |
 | `scripts/scan_shift.sh` | shifts a pattern through every scan chain of a netlist |
-| `make route`, `make gds`, `make signoff` | the rest of the flow, and the whole sign-off with the project's own checks (hours, outside CI) |
+| `make route`, `make gds` | the rest of the flow, to the routed base variant |
+| `make eco` | the closing ECO on the routed layout (flow/eco.tcl): scan port buffers, slew, capacitance, setup and hold on sign-off's parasitics, routing again; the final layout is this eco variant |
+| `make signoff` | everything from an empty build/ to the eco variant, then the whole sign-off with the project's own checks (about four hours, outside CI) |
 
 Build results go to build/, which the repository does not hold.
 
