@@ -123,3 +123,28 @@ Fix (commit 7e07314): every instance pin moves to the new inner net and the
 port keeps its own net, for inputs and outputs alike; repair_design runs again
 after hold repair, then one more hold pass. The corrected stage was started on
 the same routed layout; it and sign-off on it are not part of this record.
+
+Corrected stage on the fourth layout (commit 7e07314)
+-----------------------------------------------------
+
+make eco again in the same clone (only the eco stage reran). The second
+repair_design pass found 24 slew and 54 capacitance violations and reported 76
+nets repaired with no cell resized or inserted; three antenna rounds ended with
+no violation. `signoff run signoff/bcr.toml --only structure,equiv,slack,electrical -j 4`
+on the result:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 27 s
+   PASS  equiv        6 of 6 items passed, 35 s
+   FAIL  electrical   9 of 20 items passed, 241 s
+           fail slew/func/slow_1p08V_125C: 24 pins over; worst u_ring_0/u_sram_0/u_macro/A_DIN[19] 2.074 ns (at most 0.5952), u_ring_0/u_sram_0/u_macro/A_DIN[27] 1.861 ns (at most 0.5952)
+           fail capacitance/func/slow_1p08V_125C: 5 pins over; worst u_ring_0/rd_data[21]$_DFF_P_/Q 360 fF (at most 300), u_ring_0/_090_/Y 359.6 fF (at most 300)
+   FAIL  slack        38 of 42 items passed, 242 s
+           fail setup/func/slow_1p08V_125C: -0.087154 ns (at least 0), u_warp/u_tracker/step_band[0]$_DFFE_PN0P_/Q to u_warp/s1_support[87]$_DFF_P_/D; 1 of 28750 endpoints miss, by 0.08715 ns in all
+   figures: period_ns=10 setup_slack_ns=-0.087154 hold_slack_ns=0.046827
+
+(The other slack failures of that run were the clone's older pending rows for
+hold, which no longer fail; they are gone from signoff/pending.) The loop is
+gone; the SRAM slew misses remain, so the second repair_design pass did not
+serve. rtl, gatesim, power, ir, lvs and drc have not been run on this result.

@@ -25,13 +25,14 @@ figures below name the layout and the run that gave them.
   hold -0.028 ns), electrical (unbuffered scan ports, slew, capacitance), rtl
   (116 registers of u_lanes.select_pixel), stale pending rows and the missing
   record row. Both clock targets are met on it at both corners (extracted).
-- Fourth layout (RTL 1b517c3, flow of commit bad3ab2, with the first closing
-  ECO, runs/10_eco_stage.rst): the current RTL. Its whole sign-off run had not
-  ended at the close of the session; its first checks are in signoff/pending
-  (setup -0.122 ns, one endpoint; hold met; a loop at scan_out[4] that the ECO
-  itself caused, which broke the workload on the final netlist, and slew at
-  SRAM data pins behind its hold buffers). The ECO stage was corrected at commit 7e07314,
-  and that version has not yet been signed off.
+- Fourth layout (RTL 1b517c3, flow of commit 7e07314 with the closing ECO,
+  runs/10_eco_stage.rst): the current RTL and flow. `signoff run --only
+  structure,equiv,slack,electrical` on its eco variant: structure and equiv
+  pass, hold is met in every mode and corner, setup misses by 0.087 ns at one
+  endpoint, and slew at SRAM data pins and capacitance at five pins miss
+  (signoff/pending). The rest of sign-off has not been run on it. The first
+  ECO (commit bad3ab2) had caused a loop at scan_out[4], which broke equiv and
+  the workload on the final netlist; 7e07314 corrected it.
 
 Function figures come from f883ba8; on cd5ded0 and 1b517c3 bench and coverage
 were run again and pass; mutants passed on cd5ded0 and in the third layout's
@@ -52,7 +53,7 @@ whole run.
 | utilization at the floorplan | 52% | 51.99% | runs/05_first_placement.rst |
 | outline | 1.5:1, long side east-west | die 3,793.4 x 2,543.9 um, core 3,747.4 x 2,498.6 um | 2_1_floorplan.odb |
 | setup at the slow corner, placed | WNS no worse than -0.5 ns | -0.010 ns (first layout) | runs/05_first_placement.rst |
-| setup at the slow corner, routed | WNS 0 | third layout -0.243 ns (2 endpoints); fourth layout after the ECO -0.122 ns (1 endpoint) (open) | whole sign-off runs, runs/09, runs/10 |
+| setup at the slow corner, routed | WNS 0 | third layout -0.243 ns (2 endpoints); fourth layout after the ECO -0.087 ns (1 endpoint) (open) | whole sign-off runs, runs/09, runs/10 |
 | hold, every mode and corner | WNS 0 | third layout -0.028 ns at fast (4 endpoints); fourth layout after the ECO met | same |
 | clock insertion delay | at most 3.0 ns | third layout 1.709 to 2.296 ns at slow, 0.822 to 1.240 at fast, extracted | make clock-tree (scripts/clock_tree.py), runs/09 |
 | clock skew | within 0.6 ns | third layout 0.587 ns at slow, 0.419 ns at fast; leaves of at most 7 sinks | same |
@@ -79,18 +80,19 @@ report, a review or a failing test.
 
 ## What is open
 
-- Sign-off of the current commit. The fourth layout with the corrected ECO
-  stage (7e07314) has not been signed off; its rtl and drc results, and the
-  whole run's verdict, are not yet known. signoff/pending lists the fourth
-  layout's misses with their figures.
-- Setup in the tracker loop: -0.122 ns at the slow corner on the fourth layout
+- Sign-off of the current commit. On the fourth layout with the corrected ECO
+  stage (7e07314) only structure, equiv, slack and electrical have been run;
+  rtl, gatesim, power, ir, lvs, drc and the whole run's verdict are not yet
+  known. signoff/pending lists its misses with their figures.
+- Slew at SRAM data pins behind the ECO's hold buffers: 24 pins at slow, worst
+  2.074 ns at u_ring_0/u_sram_0 A_DIN[19] against 0.595. The ECO's second
+  repair_design pass reported these nets repaired and changed no cell.
+- Setup in the tracker loop: -0.087 ns at the slow corner on the fourth layout
   (u_warp/u_tracker/step_band to u_warp/s1_support), -0.243 ns on the third.
   Repair at global route and on the routed layout left it; it is a logic path,
   not a clock one (the tree's skew is within its limit).
 - Capacitance at the read-data registers next to the macros: 5 pins over 300 fF
   on the fourth layout (worst 360 fF), 46 on the third.
-- The first closing ECO caused a loop at scan_out[4] and slew misses at SRAM
-  data pins; the stage is corrected (runs/10_eco_stage.rst), not yet signed off.
 - Clock tree margin: the third layout met skew with 13 ps to spare at the slow
   corner (0.587 ns). The fourth layout's extracted tree has not yet been
   measured.
