@@ -22,3 +22,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 10_eco_stage,global_route,-0.50,-12.38,,0,,
 10_eco_stage,eco_input,-0.886,-5.198,-0.075,,,
 10_eco_stage,signoff,-0.122,-0.122,,,,
+10_eco_stage,signoff_corrected_eco,-0.087,-0.087,0.047,,,
