@@ -110,8 +110,8 @@ The whole sign-off run of this eco variant (`signoff run signoff/bcr.toml -j 10
 * power and ir could not run: the workload failed on the final netlist (band 2
   differs at line 32, beat 112), through the same loop.
 
-The run was still in its last checks (rtl, gatesim, mutants, drc) at the close
-of the session, so this record has no verdict for them.
+The run was stopped in its last checks (rtl, gatesim, mutants, drc), once
+the corrected stage had replaced its layout, so this record has no verdict for them.
 
 Diagnosis of the loop, on the eco variant's 6_final.odb: the port scan_out[4]
 sits on the new net eco_port_scan_out_4__net with the buffer's output, while
