@@ -13,8 +13,9 @@
 # - scan ports: the scan chains are stitched after the flow has buffered the
 #   ports, so scan_in and scan_out met their flip-flops with no buffer between
 #   (sign-off's port_buffers on the second layout: 11 ports). Each gets one.
-# - slew and capacitance over Liberty's limits (repair_design), and the last
-#   setup and hold misses (repair_timing), both corners loaded.
+# - slew, capacitance and fanout over Liberty's limits, by the rules of
+#   flow/eco_repair.tcl, and the last setup and hold misses (repair_timing),
+#   both corners loaded.
 # Then it legalizes the new and resized cells, destroys the wires of every net
 # whose pins changed or moved, and routes again: incremental global route,
 # detailed route, antenna repair, fill cells.
@@ -106,15 +107,25 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "eco: [llength $buffered] scan ports buffered: $buffered"
 
-# Slew, capacitance, then setup and hold
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+# Slew, capacitance and fanout, then setup and hold (flow/eco_repair.tcl)
+source $::env(BCR_ROOT)/flow/eco_repair.tcl
+bcr_eco_pin_buffers
+bcr_eco_electrical "electrical" $before 4
+# Buffers that this stage inserts are kept: on a new net with only an
+# estimated wire, removing one looks better than it is.
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+bcr_eco_setup_stages 0.8 50
+bcr_eco_estimate_new $before
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-# Hold buffers in front of SRAM data pins broke the macros' slew limit (2.07 ns
-# at u_ring_0/u_sram_0 A_DIN[19] against 0.595 on the fourth layout's first
-# ECO), so slew and capacitance are repaired again, and hold once more after.
-repair_design -slew_margin 10 -cap_margin 10
+# Hold buffers drive new nets: their slew and capacitance are checked again
+bcr_eco_electrical "electrical after hold" $before 3
 repair_timing -hold -hold_margin 0.05 -verbose
+bcr_eco_report "repaired, new nets estimated"
+if {[info exists ::env(BCR_ECO_DRY)] && $::env(BCR_ECO_DRY)} {
+  puts "eco: dry run, nothing written"
+  exit
+}
 
 # Legalize, then reroute what changed
 detailed_placement
