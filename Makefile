@@ -144,7 +144,7 @@ routed-picture: eco
 # Each check runs even when an earlier one fails, and the target fails at the end.
 signoff: eco
 	status=0; \
-	signoff run signoff/bcr.toml -j $(NUM_CORES) --out build/signoff/full || status=1; \
+	signoff run signoff/bcr.toml -j $(NUM_CORES) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-tree || status=1; \
 	echo "signoff: scripts/scan_shift.sh on the eco variant's 6_final.odb"; \
