@@ -11,8 +11,8 @@
 #   front of the pin, so that the long wire ends at a standard cell; for a
 #   constant pin, a tie cell of its own there (two rings' unused SRAM data
 #   bits shared one tie cell over 2 mm);
-# - slew and capacitance over the limits: the driver one size up, or a buffer
-#   after it where the family has no larger size;
+# - slew and capacitance over the limits, or within 15% of them: the driver
+#   one size up, or a buffer after it where the family has no larger size;
 # - fanout over the limit: the loads split among buffers;
 # - slow stages on the worst setup paths: a buffer after a weak gate.
 # Every net that the ECO creates is given a wire capacitance by its half
@@ -182,10 +182,13 @@ proc bcr_eco_pin_buffers {} {
       }
       # The diode beside the pin stays with it
       set loads [list $iterm]
+      # (within 20 um of the buffer's place; a net to two SRAMs has a diode
+      # at each, and the other one stays on the long net)
+      set reach [expr {20 * [$block getDbUnitsPerMicron]}]
       foreach other [$net getITerms] {
         if {![bcr_eco_is_diode [$other getInst]]} continue
         lassign [[$other getInst] getLocation] x y
-        if {abs($x - $pin_x) < 20000} { lappend loads $other }
+        if {abs($x - $pin_x) < $reach && abs($y - $row_y) < $reach} { lappend loads $other }
       }
       bcr_eco_split $net $loads sg13g2_buf_4 $pin_x $row_y pin
       incr added
@@ -194,10 +197,14 @@ proc bcr_eco_pin_buffers {} {
   puts "eco: SRAM inputs with a slew over $::bcr_eco_pin_slew ns: $added buffered at the pin, $ties given a tie cell of their own"
 }
 
-# Pins over the slew, capacitance or fanout limit at any loaded corner
+# Pins over the slew, capacitance or fanout limit at any loaded corner, and
+# pins within a margin of the slew or capacitance limit: the reroute after
+# the ECO can lengthen a net that it did not touch (u_ring_0/rd_data[26] went
+# to 371 fF on the fourth layout's eco variant of commit 2065c1c)
+set ::bcr_eco_margin 0.15
 proc bcr_eco_violators {} {
   set file [file join $::env(OBJECTS_DIR) eco_violators.rpt]
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits > $file
+  report_check_types -max_slew -max_capacitance -max_fanout -max_count 500 -no_line_splits > $file
   set handle [open $file]
   set lines [split [read $handle] \n]
   close $handle
@@ -205,9 +212,10 @@ proc bcr_eco_violators {} {
   set kind ""
   foreach line $lines {
     if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
-    if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]*)\s*\(VIOLATED\)} $line -> pin limit value slack]} {
-      lappend found [list $kind $pin $limit $value]
-    } elseif {[string match *VIOLATED* $line]} {
+    if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]*)\s*\((VIOLATED|MET)\)} $line -> pin limit value slack verdict]} {
+      set near [expr {$kind ne "fanout" && $value > (1.0 - $::bcr_eco_margin) * $limit}]
+      if {$verdict eq "VIOLATED" || $near} { lappend found [list $kind $pin $limit $value] }
+    } elseif {[string match *VIOLATED* $line] || [string match *(MET)* $line]} {
       error "eco: unparsed violator line: $line"
     }
   }
@@ -247,7 +255,7 @@ proc bcr_eco_electrical {label before rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     bcr_eco_estimate_new $before
     set found [bcr_eco_violators]
-    puts "eco: $label round $round: [llength $found] pins over a limit"
+    puts "eco: $label round $round: [llength $found] pins over a limit or within the margin"
     if {![llength $found]} return
     set drivers [dict create]
     set fanouts [dict create]
@@ -300,7 +308,7 @@ proc bcr_eco_electrical {label before rounds} {
   }
   bcr_eco_estimate_new $before
   set found [bcr_eco_violators]
-  puts "eco: $label: [llength $found] pins over a limit after $rounds rounds"
+  puts "eco: $label: [llength $found] pins over a limit or within the margin after $rounds rounds"
 }
 
 # A buffer after each weak gate on the worst setup paths whose output slew
