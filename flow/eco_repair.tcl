@@ -29,6 +29,7 @@ set ::bcr_eco_macro_cap_per_um 0.31e-3
 # slews are under half of the slow ones, and the limit is 0.38 ns
 set ::bcr_eco_pin_slew 0.42
 set ::bcr_eco_count 0
+set ::bcr_eco_buffered [dict create]
 
 proc bcr_eco_name {kind} {
   incr ::bcr_eco_count
@@ -204,7 +205,7 @@ proc bcr_eco_pin_buffers {} {
 set ::bcr_eco_margin 0.15
 proc bcr_eco_violators {} {
   set file [file join $::env(OBJECTS_DIR) eco_violators.rpt]
-  report_check_types -max_slew -max_capacitance -max_fanout -max_count 500 -no_line_splits > $file
+  report_check_types -max_slew -max_capacitance -max_fanout -max_count 5000 -no_line_splits > $file
   set handle [open $file]
   set lines [split [read $handle] \n]
   close $handle
@@ -293,8 +294,13 @@ proc bcr_eco_electrical {label before rounds} {
       if {$larger ne ""} {
         replace_cell $name $larger
         incr resized
+      } elseif {[dict exists $::bcr_eco_buffered $name]} {
+        # Its old net keeps the extracted wire of before, which the buffer
+        # now drives: a second buffer would mend nothing
+        puts "eco: $label: [dict get $drivers $name] left: already buffered"
       } else {
         # The largest of its family: a strong buffer after it, at its place
+        dict set ::bcr_eco_buffered $name 1
         set output [$inst getFirstOutput]
         set net [$output getNet]
         set loads {}
@@ -305,10 +311,11 @@ proc bcr_eco_electrical {label before rounds} {
       }
     }
     puts "eco: $label round $round: $resized drivers one size up, $buffered buffers"
+    if {$resized + $buffered == 0} break
   }
   bcr_eco_estimate_new $before
   set found [bcr_eco_violators]
-  puts "eco: $label: [llength $found] pins over a limit or within the margin after $rounds rounds"
+  puts "eco: $label: [llength $found] pins over a limit or within the margin at the end"
 }
 
 # A buffer after each weak gate on the worst setup paths whose output slew
