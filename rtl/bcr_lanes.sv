@@ -137,7 +137,10 @@ module bcr_lanes #(
 
   // Process buffer: row slots of 18 pixels, slot 0 holding the row in use
   logic [7:0]  row_slot       [Rows][Columns];
-  logic [7:0]  segment_reference [16];
+  // Packed for the same reason as select_ref below: as an unpacked array,
+  // synthesis folded it into wide memory words (sign-off's comparison with the
+  // RTL on the fourth layout: 16 registers differ, 8 without a partner).
+  logic [15:0][7:0] segment_reference;
 
   logic        full;
   logic        active;
