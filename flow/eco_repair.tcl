@@ -204,18 +204,29 @@ proc bcr_eco_pin_buffers {} {
 # to 371 fF on the fourth layout's eco variant of commit 2065c1c)
 set ::bcr_eco_margin 0.15
 proc bcr_eco_violators {} {
-  set file [file join $::env(OBJECTS_DIR) eco_violators.rpt]
-  report_check_types -max_slew -max_capacitance -max_fanout -max_count 5000 -no_line_splits > $file
-  set handle [open $file]
-  set lines [split [read $handle] \n]
-  close $handle
+  # One report for each corner: merged, a pin shows only the corner with the
+  # least slack, and an SRAM pin's is the fast one (limit 0.38 ns), which hid
+  # u_ring_0/u_sram_0 A_ADDR[9] at 92% of the slow limit (0.620 ns at sign-off
+  # on the eco variant of commit 9434aae)
+  set lines {}
+  foreach corner $::env(CORNERS) {
+    set file [file join $::env(OBJECTS_DIR) eco_violators_$corner.rpt]
+    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -max_count 5000 -no_line_splits > $file
+    set handle [open $file]
+    lappend lines {*}[split [read $handle] \n]
+    close $handle
+  }
   set found {}
+  set seen [dict create]
   set kind ""
   foreach line $lines {
     if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
     if {[regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]*)\s*\((VIOLATED|MET)\)} $line -> pin limit value slack verdict]} {
       set near [expr {$kind ne "fanout" && $value > (1.0 - $::bcr_eco_margin) * $limit}]
-      if {$verdict eq "VIOLATED" || $near} { lappend found [list $kind $pin $limit $value] }
+      if {($verdict eq "VIOLATED" || $near) && ![dict exists $seen $kind,$pin]} {
+        dict set seen $kind,$pin 1
+        lappend found [list $kind $pin $limit $value]
+      }
     } elseif {[string match *VIOLATED* $line] || [string match *(MET)* $line]} {
       error "eco: unparsed violator line: $line"
     }
