@@ -28,6 +28,9 @@ set ::bcr_eco_macro_cap_per_um 0.31e-3
 # (0.5952 ns in their Liberty) get a pin buffer; at the fast corner their
 # slews are under half of the slow ones, and the limit is 0.38 ns
 set ::bcr_eco_pin_slew 0.42
+# and those with a slew over 0.25 ns behind a buf or inv of size 1 or 2 get
+# that driver at size 4
+set ::bcr_eco_pin_weak 0.25
 set ::bcr_eco_count 0
 set ::bcr_eco_buffered [dict create]
 
@@ -156,6 +159,7 @@ proc bcr_eco_pin_buffers {} {
   set block [ord::get_db_block]
   set added 0
   set ties 0
+  set strengthened 0
   foreach macro [$block getInsts] {
     if {![bcr_eco_is_macro $macro]} continue
     foreach iterm [$macro getITerms] {
@@ -166,7 +170,19 @@ proc bcr_eco_pin_buffers {} {
       if {$driver eq "NULL"} continue
       set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
       set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
-      if {$slew < $::bcr_eco_pin_slew} continue
+      if {$slew < $::bcr_eco_pin_slew} {
+        # A weak buffer over a long wire to the pin: the reroute after the
+        # ECO can lengthen that wire (A_ADDR[9] of u_ring_0/u_sram_0, behind
+        # a buf_1, went from 0.35 to 0.620 ns on the eco variant of 9434aae),
+        # so such a driver becomes a buf_4 or inv_4
+        set driver_inst [$driver getInst]
+        set driver_master [[$driver_inst getMaster] getName]
+        if {$slew > $::bcr_eco_pin_weak && [regexp {^sg13g2_(buf|inv)_[12]$} $driver_master -> family]} {
+          replace_cell [$driver_inst getName] sg13g2_${family}_4
+          incr strengthened
+        }
+        continue
+      }
       lassign [$iterm getAvgXY] found pin_x pin_y
       set row_y [bcr_eco_front_row $macro $pin_y]
       if {[bcr_eco_is_tie [$driver getInst]]} {
@@ -195,7 +211,7 @@ proc bcr_eco_pin_buffers {} {
       incr added
     }
   }
-  puts "eco: SRAM inputs with a slew over $::bcr_eco_pin_slew ns: $added buffered at the pin, $ties given a tie cell of their own"
+  puts "eco: SRAM inputs with a slew over $::bcr_eco_pin_slew ns: $added buffered at the pin, $ties given a tie cell of their own; $strengthened weak drivers over $::bcr_eco_pin_weak ns at size 4"
 }
 
 # Pins over the slew, capacitance or fanout limit at any loaded corner, and
