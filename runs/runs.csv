@@ -23,3 +23,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 10_eco_stage,eco_input,-0.886,-5.198,-0.075,,,
 10_eco_stage,signoff,-0.122,-0.122,,,,
 10_eco_stage,signoff_corrected_eco,-0.087,-0.087,0.047,,,
+11_eco_repair,signoff_first_rules,0.154,,0.042,,,
+11_eco_repair,signoff,0.168,0,0.043,,0,1644470
