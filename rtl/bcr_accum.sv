@@ -30,7 +30,9 @@ module bcr_accum (
   logic [9:0]  bank_address    [2];
   logic [63:0] bank_read_data  [2];
   logic        capture_clk     [2];
-  logic [63:0] capture         [2];
+  // Register arrays are packed: as unpacked arrays, synthesis may collect them
+  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  logic [1:0][63:0] capture;
 
   logic        phase;
   logic        issue;

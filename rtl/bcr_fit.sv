@@ -83,11 +83,13 @@ module bcr_fit (
   logic        fit_clk;
 
   // Measurement queue
-  logic [1:0]  queue_band   [QueueDepth];
-  logic [5:0]  queue_column [QueueDepth];
-  logic [6:0]  queue_x      [QueueDepth];
-  logic [6:0]  queue_y      [QueueDepth];
-  logic [7:0]  queue_weight [QueueDepth];
+  // Register arrays are packed: as unpacked arrays, synthesis may collect them
+  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  logic [QueueDepth-1:0][1:0] queue_band;
+  logic [QueueDepth-1:0][5:0] queue_column;
+  logic [QueueDepth-1:0][6:0] queue_x;
+  logic [QueueDepth-1:0][6:0] queue_y;
+  logic [QueueDepth-1:0][7:0] queue_weight;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
@@ -104,14 +106,17 @@ module bcr_fit (
   logic [7:0]  decay_used;
 
   // Neighbour window per band: left is column c - 1, centre column c, right column c + 1
-  logic signed [7:0] left_x   [3];
-  logic signed [7:0] left_y   [3];
-  logic [7:0]        left_w   [3];
-  logic signed [7:0] centre_x [3];
-  logic signed [7:0] centre_y [3];
-  logic [7:0]        centre_w [3];
-  logic signed [6:0] applied_x [3];
-  logic signed [6:0] applied_y [3];
+  // Named element types keep the elements signed
+  typedef logic signed [7:0] s8_t;
+  typedef logic signed [6:0] s7_t;
+  s8_t [2:0] left_x;
+  s8_t [2:0] left_y;
+  logic [2:0][7:0] left_w;
+  s8_t [2:0] centre_x;
+  s8_t [2:0] centre_y;
+  logic [2:0][7:0] centre_w;
+  s7_t [2:0] applied_x;
+  s7_t [2:0] applied_y;
   logic signed [7:0] right_x;
   logic signed [7:0] right_y;
   logic [7:0]        right_w;

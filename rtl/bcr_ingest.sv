@@ -35,10 +35,12 @@ module bcr_ingest (
   logic        word_done;
   logic [1:0]  band;
 
-  logic [59:0] packer [4];
+  // Register arrays are packed: as unpacked arrays, synthesis may collect them
+  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  logic [3:0][59:0] packer;
   logic [10:0] reference_base;
-  logic [1:0]  row_macro [1:4];
-  logic [9:0]  row_base [1:4];
+  logic [1:4][1:0] row_macro;
+  logic [1:4][9:0] row_base;
   logic [10:0] write_address;
 
   // Register the port

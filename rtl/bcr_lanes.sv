@@ -136,7 +136,9 @@ module bcr_lanes #(
   logic [19:0] fill_held_square;
 
   // Process buffer: row slots of 18 pixels, slot 0 holding the row in use
-  logic [7:0]  row_slot       [Rows][Columns];
+  // Register arrays are packed: as unpacked arrays, synthesis may collect them
+  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  logic [Rows-1:0][Columns-1:0][7:0] row_slot;
   // Packed for the same reason as select_ref below: as an unpacked array,
   // synthesis folded it into wide memory words (sign-off's comparison with the
   // RTL on the fourth layout: 16 registers differ, 8 without a partner).
@@ -167,7 +169,7 @@ module bcr_lanes #(
   logic [LANES-1:0][7:0] select_pixel;
   logic [15:0] product_cross  [LANES];
   logic [15:0] product_square [LANES];
-  logic [7:0]  product_pixel  [LANES];
+  logic [LANES-1:0][7:0] product_pixel;
   logic [LANES-1:0] product_open;
 
   typedef struct packed {
@@ -512,7 +514,7 @@ module bcr_lanes #(
   end
 
   // Queue two words for the accumulator; its banks drain one a cycle
-  logic [64:0] queue_entry [QueueDepth];
+  logic [QueueDepth-1:0][64:0] queue_entry;
   logic        queue_head;
   logic        queue_tail;
   logic [1:0]  queue_count;

@@ -51,7 +51,9 @@ module bcr_norm (
   logic difference_reference_word;
   logic mantissa_reference_word;
   tag_t operand_tag;
-  tag_t divide_tag [DividerStages];
+  // Register arrays are packed: as unpacked arrays, synthesis may collect them
+  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  tag_t [DividerStages-1:0] divide_tag;
   tag_t score_tag;
 
   // Reference state of the current tile column
@@ -79,17 +81,18 @@ module bcr_norm (
   logic        operand_negative;
 
   // Divider stages
-  logic [31:0] divide_remainder [DividerStages];
-  logic [31:0] divide_divisor   [DividerStages];
-  logic [15:0] divide_quotient  [DividerStages];
-  logic        divide_zero      [DividerStages];
-  logic        divide_negative  [DividerStages];
+  logic [DividerStages-1:0][31:0] divide_remainder;
+  logic [DividerStages-1:0][31:0] divide_divisor;
+  logic [DividerStages-1:0][15:0] divide_quotient;
+  logic [DividerStages-1:0] divide_zero;
+  logic [DividerStages-1:0] divide_negative;
 
   // Signed score
   logic signed [15:0] score;
 
   // Scores of one band, newest first
-  logic signed [15:0] scores [9];
+  typedef logic signed [15:0] s16_t;  // a signed element of a packed array
+  s16_t [8:0] scores;
   logic signed [15:0] best_score;
   logic [3:0]         best_offset;
   logic [1:0]         collect_band;
@@ -156,8 +159,8 @@ module bcr_norm (
 
   // Keep the place of the two latest tile columns; the pipeline never holds words of three
   logic       place_slot;
-  logic [5:0] place_column  [2];
-  logic       place_invalid [2];
+  logic [1:0][5:0] place_column;
+  logic [1:0] place_invalid;
   logic       reference_arrives;
 
   assign reference_arrives = handover_valid && handover_pair == ReferencePair;

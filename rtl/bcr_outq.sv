@@ -24,7 +24,9 @@ module bcr_outq #(
   // cycle that ends at edge E + 64.
   localparam logic [5:0] StartDelay = 6'd60;
 
-  logic [48:0]  entries [Depth];
+  // Register arrays are packed: as unpacked arrays, synthesis may collect them
+  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  logic [Depth-1:0][48:0] entries;
   logic [2:0]   head;
   logic [2:0]   tail;
 

@@ -69,22 +69,24 @@ module bcr_tracker (
   logic        go;
   logic        go_rotation;
   logic        stall;
-  logic [11:0] row_table [8];
+  // Register arrays are packed: as unpacked arrays, synthesis may collect them
+  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  logic [7:0][11:0] row_table;
 
   // Per-band position, fetch and shift state, for bands 1 to 3
-  logic [10:0] beat [3];
-  logic [7:0]  beat_word [3];
-  logic [2:0]  beat_offset [3];
-  logic [1:0]  beat_slot [3];
-  logic [7:0]  fetch_word [3];
-  logic [10:0] fetch_column [3];
-  logic [1:0]  fetch_slot [3];
-  logic        fetch_phase [3];
-  logic [7:0]  landed [3];
-  logic [1:0]  slot_base [3][3];
-  logic [6:0]  shifts_held [3];
-  logic [6:0]  shifts_asked [3];
-  logic [13:0] shift_table [3][4];
+  logic [2:0][10:0] beat;
+  logic [2:0][7:0] beat_word;
+  logic [2:0][2:0] beat_offset;
+  logic [2:0][1:0] beat_slot;
+  logic [2:0][7:0] fetch_word;
+  logic [2:0][10:0] fetch_column;
+  logic [2:0][1:0] fetch_slot;
+  logic [2:0] fetch_phase;
+  logic [2:0][7:0] landed;
+  logic [2:0][2:0][1:0] slot_base;
+  logic [2:0][6:0] shifts_held;
+  logic [2:0][6:0] shifts_asked;
+  logic [2:0][3:0][13:0] shift_table;
 
   // Step of the band at the pointer, prepared a cycle ahead
   logic        head_fetch;
@@ -159,7 +161,7 @@ module bcr_tracker (
   logic [10:0] reference_address;
   logic [1:0]  reference_count;
   logic        reference_head;
-  logic [59:0] reference_store [2];
+  logic [1:0][59:0] reference_store;
   logic        reference_flight;
   logic        reference_flight_macro;
   logic        reference_arrive;

@@ -138,9 +138,11 @@ module bcr_warp (
 
   // Correlation beat entries
   logic [1:0]   seg_used;
-  logic [2:0]   seg_filled [2];
+  // Register arrays are packed: as unpacked arrays, synthesis may collect them
+  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  logic [1:0][2:0] seg_filled;
   logic [215:0] seg_store [2];
-  logic [22:0]  seg_meta [2];
+  logic [1:0][22:0] seg_meta;
   logic         seg_write;
   logic         seg_read;
   logic [71:0]  correlation;
@@ -237,7 +239,7 @@ module bcr_warp (
         localparam int Rows = (h == 0) ? 3 : 2;
         logic        load;
         logic        gated_clk;
-        logic [59:0] rows [Rows];
+        logic [Rows-1:0][59:0] rows;
 
         assign load = land_valid & (land_band == 2'(b)) & (land_slot == 2'(s)) & (land_phase == 1'(h));
 
