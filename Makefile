@@ -60,7 +60,7 @@ gds: route
 # report and the GDS
 ECO = build/flow/results/ihp-sg13g2/bcr/eco
 eco: gds
-	$(STAGE) eco $(ECO)/6_final.gds "$(STAMPS)/gds.sha256 flow/eco.tcl flow/eco_repair.tcl flow/route.mk" \
+	$(STAGE) eco $(ECO)/6_final.gds "$(STAMPS)/gds.sha256 flow/eco.tcl flow/eco_repair.tcl flow/clock_balance.tcl flow/route.mk" \
 	  sh -c 'mkdir -p $(ECO) && rm -f $(ECO)/6_1_fill.odb $(ECO)/6_1_fill.sdc $(ECO)/6_0_routed* && \
 	  signoff run signoff/bcr.toml -D variant=base --only parasitics -j $(NUM_CORES) --out build/signoff/eco_parasitics && \
 	  cp build/signoff/eco_parasitics/parasitics/slow_1p08V_125C.spef $(ECO)/6_0_routed_slow.spef && \

@@ -109,6 +109,98 @@ puts "eco: [llength $buffered] scan ports buffered: $buffered"
 
 # Slew, capacitance and fanout, then setup and hold (flow/eco_repair.tcl)
 source $::env(BCR_ROOT)/flow/eco_repair.tcl
+
+# Clock skew on the extracted tree
+# The tree is balanced right after it is built, on placement estimates of its
+# wires (flow/post_cts.tcl: clk within 0.353 ns on the fifth layout). Routed and
+# extracted, the fifth layout's clk spread over 0.632 ns at the slow corner,
+# against the limit of 0.6: the nets of some upper tree buffers (0.5 pF, seven
+# leaf buffers each) came out slower than estimated, and u_norm's gated
+# registers arrived last. The same balancing runs again here, on sign-off's
+# parasitics: early subtrees get delay cells in front of them, up to a window
+# whose top is the latest sink, so that no sink is made later. Its procedures
+# renew parasitics with estimate_parasitics, which here would replace the
+# extracted wires; inside their namespace that name gives the new nets a
+# half-perimeter wire load instead and leaves the rest as extracted.
+set bcr_eco_clock_width 0.55
+source $::env(BCR_ROOT)/flow/clock_balance.tcl
+set ::bcr_eco_before $before
+proc bcr_balance::estimate_parasitics {args} { bcr_eco_estimate_new $::bcr_eco_before }
+# Pads are made in odb, like the stage's other buffers. The balancing's own
+# insert_buffer, on this database with extracted parasitics, left 5,146 pins
+# reading over or near a slew or capacitance limit in a dry run (193 without
+# the pads), and the electrical repair then resized 4,961 drivers. Their names
+# begin with clock_, so that the repairs below leave their nets alone.
+proc bcr_balance::insert {iterm choice} {
+  variable cells
+  set block [ord::get_db_block]
+  lassign $choice kind what estimate
+  set inst [$iterm getInst]
+  if {$kind eq "resize"} {
+    replace_cell [$inst getName] [lindex [split $what >] 1]
+    return [list [list [$inst getName] $what]]
+  }
+  set inserted {}
+  lassign [$inst getLocation] x y
+  foreach cell $cells count $what {
+    for {set i 0} {$i < $count} {incr i} {
+      set name "clock_eco_pad_[incr ::bcr_eco_count]"
+      set net [$iterm getNet]
+      set inner [odb::dbNet_create $block "${name}_net"]
+      $inner setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $inner
+      set pad [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+      [$pad findITerm A] connect $net
+      [$pad findITerm X] connect $inner
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      lappend inserted [list $name $cell]
+    }
+  }
+  return $inserted
+}
+# Pads go only in front of nodes whose subtree holds at most 32 sinks: on the
+# fifth layout, pads at upper tree nodes (the whole balancing) moved whole
+# subtrees past the window's top (latest sink 2.963 to 3.116 ns in a dry run),
+# since a pad's delay there is estimated, not extracted. Rounds repeat on the
+# new arrivals, since a pad's delay is only estimated at first.
+proc bcr_eco_sink_count {node} {
+  if {![info exists bcr_balance::children($node)]} { return 1 }
+  set count 0
+  foreach child $bcr_balance::children($node) { incr count [bcr_eco_sink_count $child] }
+  return $count
+}
+proc bcr_eco_clock_visit {node low high} {
+  if {[bcr_eco_sink_count $node] <= 32} {
+    bcr_balance::plan $node 0.0 $low $high
+  } else {
+    foreach child $bcr_balance::children($node) { bcr_eco_clock_visit $child $low $high }
+  }
+}
+proc bcr_eco_clock_small {port width rounds} {
+  set roots [bcr_balance::walk $port]
+  set high [tcl::mathfunc::max {*}[lmap iterm [array names bcr_balance::sinks] { bcr_balance::arrival $iterm }]]
+  set low [expr {$high - $width}]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set roots [bcr_balance::walk $port]
+    array unset bcr_balance::range
+    foreach root $roots { bcr_balance::span $root }
+    set bcr_balance::pads {}
+    foreach root $roots { bcr_eco_clock_visit $root $low $high }
+    set count 0
+    foreach item $bcr_balance::pads {
+      incr count [llength [bcr_balance::insert {*}$item]]
+    }
+    bcr_eco_estimate_new $::bcr_eco_before
+    puts [format "eco: clock %s round %d: window %.3f to %.3f ns, %d nodes padded with %d cells" \
+      $port $round $low $high [llength $bcr_balance::pads] $count]
+    if {!$count} break
+  }
+}
+bcr_balance::report clk "extracted"
+bcr_eco_clock_small clk $bcr_eco_clock_width 8
+bcr_balance::report clk "padded, new nets estimated"
 bcr_eco_pin_buffers
 bcr_eco_electrical "electrical" $before 4
 # Buffers that this stage inserts are kept: on a new net with only an
