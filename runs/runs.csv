@@ -25,3 +25,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 10_eco_stage,signoff_corrected_eco,-0.087,-0.087,0.047,,,
 11_eco_repair,signoff_first_rules,0.154,,0.042,,,
 11_eco_repair,signoff,0.168,0,0.043,,0,1644470
+12_fifth_layout,signoff,0.065,0,0.041,,0,1644770
+12_fifth_layout,eco_dry_clock_pads,0.124,,0.050,,,

@@ -1,0 +1,122 @@
+Fifth layout: whole sign-off, register arrays packed, clock skew in the ECO
+============================================================================
+
+Layout and run
+--------------
+
+The fifth layout is RTL e8fdbf0 with the flow of commit 7f720d3, routed from
+an empty build/ in a clone (`make eco NUM_CORES=8`), then `make signoff` in a
+clone of f82e669, which has the same RTL and flow (the commit adds only
+records). The ECO stage ended with no router violation and no antenna
+(flow log 6_0_eco: DRT-0199 0 violations, ANT-0002 0 net violations). The
+excerpt of the whole run is runs/signoff_full.txt; --record wrote
+runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 324 s
+   PASS  slack        39 of 39 items passed, 332 s
+   PASS  lvs          11 of 11 items passed, 2282 s
+   FAIL  rtl          5 of 6 items passed, 2986 s
+           fail registers: 43 of 12512 registers' next states differ from the RTL: u_norm.divide_quotient[1][0], ...
+           note: 36 registers of the RTL have no partner: u_norm.divide_quotient[7][7], ...
+           note: 45 registers of the final netlist have no partner: u_norm.divide_quotient[0][16], ...
+   PASS  drc          3 of 3 items passed, 5323 s
+   figures: ... power_mw=94.143 period_ns=10 setup_slack_ns=0.065462 hold_slack_ns=0.041395 ...
+   SIGNOFF FAIL bcr (not signed off): 28 passed; failed: rtl; not applicable: frozen, rebuilt, levels, faults, record
+
+   check_floorplan: 9 passed, 0 failed
+   clock_tree: func slow clk: 12309 sinks, insertion 2.208 to 2.840 ns (limit 3.0), skew 0.632 ns (limit 0.6): FAIL
+   clock_tree: func fast clk: 12309 sinks, insertion 1.004 to 1.520 ns (limit 3.0), skew 0.516 ns (limit 0.6): pass
+   clock_tree: func slow pclk: 106 sinks, insertion 2.345 to 2.440 ns (limit 3.0), skew 0.095 ns (limit 0.6): pass
+   clock_tree: FAIL: func slow clk: skew 0.632 ns from u_warp/row_phase[3]$_DFFE_PN0P_/CLK to u_norm/meas_x[6]$_DFFE_PP_/CLK
+   scan_shift: 8 passed, 0 failed
+   xcheck: 1 passed, 0 failed
+   trace_match: 1 passed, 0 failed
+   lanes_sweep: 4 passed, 0 failed
+
+Figures, fourth layout (eco variant of 9434aae) and fifth (eco variant of 7f720d3):
+
+==========================  ======================  ======================
+figure                      fourth layout           fifth layout
+==========================  ======================  ======================
+sign-off verdict            FAIL, 26 passed         FAIL, 28 passed
+setup, worst (slow)         +0.168 ns               +0.065 ns
+hold, worst                 +0.043 ns               +0.041 ns
+slew pins over the limit    1 (0.620 ns)            0
+rtl check                   16 registers            43 registers
+DRC run time                5,720 s                 5,323 s
+power                       93.51 mW                94.14 mW
+clk skew, slow / fast       0.544 / 0.417 ns        0.632 / 0.516 ns
+clk insertion, slow         1.857 to 2.401 ns       2.208 to 2.840 ns
+==========================  ======================  ======================
+
+The slew miss is gone: the ECO stage of 7f720d3 made 133 weak drivers of SRAM
+pins size 4, and electrical passed every item. The fourth layout's rtl miss
+(u_lanes.segment_reference) is gone too; a new one took its place.
+
+The rtl miss: register arrays
+-----------------------------
+
+u_norm.divide_quotient was an unpacked array of sixteen 16-bit words. On this
+synthesis Yosys collected it as a memory and widened it to four 64-bit words
+(opt_mem_widen), so that the final netlist named divide_quotient[0][16] what
+the RTL calls divide_quotient[1][0]. The fourth layout's synthesis, of RTL
+that differs only in u_lanes, had kept sixteen words and the check paired
+them. A trial synthesis with divide_quotient alone packed moved the register
+names of four other arrays of u_norm (divide_divisor, divide_zero,
+divide_negative, scores) the same way. Which arrays are widened thus changes
+with edits elsewhere, so packing arrays one at a time, as for select_ref,
+select_pixel and segment_reference before, does not end it.
+
+RTL 44c76a1 packs every unpacked array that holds registers: 48 arrays in
+accum, fit, ingest, lanes, norm, outq, tracker and warp. Elements that were
+signed get a named signed type (s7_t, s8_t, s16_t), since the elements of a
+packed array are unsigned otherwise. Its synthesis (make synth) has 11,902
+registers, as before, and none with a memory word's name: no register name
+has two indices, where the fifth layout's had 6,683. `signoff run --only
+lock,design,bench,coverage` and `--only mutants` pass on it. A synthesis with
+SYNTH_SLANG_ARGS = --no-implicit-memories instead gave flat bit names on the
+flow's side only, since the check reads the RTL with its own settings, so it
+was not kept.
+
+The clock skew miss
+-------------------
+
+At the tree step, the balancing (flow/post_cts.tcl, flow/clock_balance.tcl)
+left clk within 2.149 to 2.502 ns on placement estimates (skew 0.353 ns). On
+the final layout the latest sinks are u_norm's gated registers behind
+clkbuf_7_84__f_clk and clkbuf_7_86__f_clk: each drives seven leaf buffers over
+nets of 0.47 and 0.50 pF, and the leaf buffers' arrivals come 0.53 to 0.62 ns
+after them, mostly wire, where the estimate had less.
+
+Commit f24d8e6 runs the balancing again in the ECO stage, on sign-off's
+parasitics: every clk sink's arrival is read, and early subtrees get pads into
+a window of 0.55 ns under the latest sink. Four dry runs on this layout
+(BCR_ECO_DRY=1, sign-off's slow parasitics, on which the skew reads 0.683 ns)
+shaped it:
+
+- The whole balancing, pads at any node (window 0.50 ns): the latest sink
+  moved from 2.963 to 3.116 ns (skew 0.625), since a pad's delay high in the
+  tree is estimated.
+- Pads only in front of leaf buffers: 2 pads, skew unchanged; with clock gates
+  that drive only sinks as well, 51 pads and skew 0.665. The earliest sinks
+  hang on clock gates above other gates and on SRAM leaves, which that left
+  out.
+- Pads in front of any node with at most 32 sinks below it, in rounds: skew
+  0.601 after four rounds, but insert_buffer on the extracted database made
+  5,146 pins read over or near a limit (193 before) and the electrical repair
+  resized 4,961 drivers. Made in odb instead, like the stage's other buffers,
+  the pads leave the electrical repair as it was (193 pins in its first round).
+
+Final dry run: 84 pads in 6 rounds, clk 2.374 to 2.963 ns (skew 0.590) with new
+nets estimated by half perimeter; setup +0.124 ns and hold +0.050 ns after the
+repairs, as without the pads. The project's check reads the flow's own
+extraction, on which this layout's skew was 0.632 where sign-off's parasitics
+read 0.683. The sixth layout is the first to carry it.
+
+Sixth layout
+------------
+
+RTL 44c76a1 with the ECO stage of f24d8e6, routed from an empty build/ in a
+clone. Its results are in the README's status.

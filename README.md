@@ -8,37 +8,39 @@ carries all four bands of one ground pixel, seven line periods after band 0 saw 
 flat hard macro in IHP SG13G2 with a 100 MHz core clock, a 25 MHz APB register file and 14 SRAM
 macros.
 
-![Routed layout (fourth layout, eco variant of commit 9434aae, make routed-picture)](runs/routed.png)
+![Routed layout (fifth layout, eco variant of commit 7f720d3, make routed-picture)](runs/routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the notes for
 chip integration in doc/integration.rst and the design review in doc/design_review.rst.
 
 ## Status
 
-The block is **not signed off**. Four layouts have been routed to GDS; the
+The block is **not signed off**. Five layouts have been routed to GDS; the
 figures below name the layout and the run that gave them.
 
-- Fourth layout (RTL 1b517c3) with the closing ECO of commit 9434aae
-  (runs/11_eco_repair.rst, runs/signoff_full.txt): `make signoff` ran the ECO,
-  the whole sign-off run with --record and every project check. Sign-off
-  passed 26 checks, DRC (5,720 s) and LVS among them; setup (+0.168 ns) and
-  hold (+0.043 ns) are met in every mode and corner, and capacitance too. It
-  failed on one SRAM pin's slew (u_ring_0/u_sram_0 A_ADDR[9], 0.620 ns against
-  0.595), on 16 registers of u_lanes.segment_reference in the rtl check, and
-  on two pending rows that had gone stale (now removed). Both misses stand in
-  signoff/pending. Every project check passed: floorplan, clock tree (skew
-  0.544 ns at slow, 0.417 at fast), scan shift 8 of 8, xcheck, trace match,
-  lane sweep. runs/signoff.csv holds that run's figures.
-- The current commit is ahead of that layout: RTL e8fdbf0 packs
-  u_lanes.segment_reference, and the ECO stage of 7f720d3 strengthens weak
-  drivers of SRAM pins. Neither is laid out yet; a fifth layout of them was
-  started and has not finished.
-- Third layout (RTL cd5ded0, flow of commit 4333928, runs/09_open_gates.rst):
-  the earlier whole run, FAIL with 25 checks passed.
+- Fifth layout (RTL e8fdbf0, closing ECO of commit 7f720d3; runs/12_fifth_layout.rst,
+  runs/signoff_full.txt): `make signoff` ran the whole sign-off with --record and
+  every project check. Sign-off passed 28 checks, among them DRC (5,323 s),
+  LVS, electrical (no slew, capacitance or fanout miss), slack (setup
+  +0.065 ns, hold +0.041 ns in every mode and corner) and mutants. It failed
+  only in the rtl check: 43 registers of u_norm.divide_quotient, which
+  synthesis collected as a memory and renamed. That miss stands in
+  signoff/pending. Of the project checks, the clock tree failed: clk skew
+  0.632 ns at the slow corner against 0.6 (0.516 at fast). Floorplan, scan
+  shift 8 of 8, xcheck, trace match and lane sweep passed. runs/signoff.csv
+  holds that run's figures.
+- The current commit is ahead of that layout. RTL 44c76a1 packs every register
+  array, so that synthesis collects no memory, and the ECO stage of f24d8e6
+  balances clk's skew again on sign-off's parasitics (a dry run on the fifth
+  layout: 0.683 to 0.590 ns on those parasitics). Neither is laid out yet: a
+  sixth layout of them was started and has no whole run.
+- Fourth layout (RTL 1b517c3, ECO of 9434aae, runs/11_eco_repair.rst): FAIL with
+  26 checks passed (one SRAM pin's slew, 16 registers in the rtl check); clk
+  skew 0.544 ns.
 
-Function figures come from f883ba8; on cd5ded0, 1b517c3 and e8fdbf0 bench and
-coverage were run again and pass; mutants passed in the fourth layout's whole
-run.
+Function figures come from f883ba8; on cd5ded0, 1b517c3, e8fdbf0 and 44c76a1
+bench and coverage were run again and pass; mutants passed in the fifth
+layout's whole run and on 44c76a1 (`signoff run --only mutants`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -47,34 +49,38 @@ run.
 | bench against the reference model | every beat | 9 of 9 runs pass | `signoff run --only lock,design,bench` |
 | mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93%) and 18 of 20 (90%); 28 and 19 with --seed 2 | `signoff run --only mutants,coverage` |
 | coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | same run |
-| tracker trace match | identical, cycle for cycle | 81,920 beats identical | scripts/trace_match.sh (fourth layout's make signoff) |
+| tracker trace match | identical, cycle for cycle | 81,920 beats identical | scripts/trace_match.sh (fifth layout's make signoff) |
 | lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | scripts/lanes_sweep.sh (same) |
 | no unknown control output after reset | none | none in 16,384 beats | scripts/xcheck.sh (same) |
-| scan chains | eight, each returns its pattern | 8 of 8 on the fourth layout's final netlist | scripts/scan_shift.sh (same) |
+| scan chains | eight, each returns its pattern | 8 of 8 on the fifth layout's final netlist | scripts/scan_shift.sh (same) |
 | standard cells | about 32,000 | cd5ded0: 75,577 after synthesis (sign-off's figure), 70,576 less ABC buffers (open) | runs/synth_by_unit.rst, whole sign-off run |
 | utilization at the floorplan | 52% | 51.99% | runs/05_first_placement.rst |
 | outline | 1.5:1, long side east-west | die 3,793.4 x 2,543.9 um, core 3,747.4 x 2,498.6 um | 2_1_floorplan.odb |
 | setup at the slow corner, placed | WNS no worse than -0.5 ns | -0.010 ns (first layout) | runs/05_first_placement.rst |
-| setup at the slow corner, routed | WNS 0 | fourth layout, eco variant of 9434aae: +0.168 ns (third layout -0.243 ns) | whole sign-off runs, runs/11, runs/09 |
-| hold, every mode and corner | WNS 0 | fourth layout +0.043 ns (third layout -0.028 ns at fast) | same |
-| clock insertion delay | at most 3.0 ns | fourth layout 1.857 to 2.401 ns at slow, 0.860 to 1.278 at fast, extracted | make clock-tree (scripts/clock_tree.py) in the fourth layout's make signoff, runs/11 |
-| clock skew | within 0.6 ns | fourth layout 0.544 ns at slow, 0.417 ns at fast; leaves of at most 7 sinks | same |
-| router violations, antennas | none | fourth layout after the ECO 0 and 0 | flow logs, sign-off antenna |
-| static IR drop | 2% per rail | fourth layout passes (fed over the TopMetal1 pins) | fourth layout's whole sign-off run |
-| LVS, sign-off routing check, antennas | clean | fourth layout pass, pass, pass | same |
-| DRC | clean | fourth layout pass (5,720 s); first and third layouts pass | whole runs |
-| electrical limits | none over | fourth layout: 1 SRAM pin over the slew limit (0.620 ns, limit 0.595), capacitance and fanout clean (open) | same |
-| sign-off verdict | SIGNOFF PASS | fourth layout FAIL: rtl (16 registers), electrical (1 pin), stale pending rows | runs/signoff_full.txt |
+| setup at the slow corner, routed | WNS 0 | fifth layout +0.065 ns (fourth +0.168 ns, third -0.243 ns) | whole sign-off runs, runs/12, runs/11, runs/09 |
+| hold, every mode and corner | WNS 0 | fifth layout +0.041 ns (fourth +0.043 ns, third -0.028 ns at fast) | same |
+| clock insertion delay | at most 3.0 ns | fifth layout 2.208 to 2.840 ns at slow, 1.004 to 1.520 at fast, extracted (fourth 1.857 to 2.401 at slow) | make clock-tree (scripts/clock_tree.py) in the fifth layout's make signoff, runs/12 |
+| clock skew | within 0.6 ns | fifth layout 0.632 ns at slow (open), 0.516 ns at fast; fourth 0.544 and 0.417; leaves of at most 7 sinks | same |
+| router violations, antennas | none | fifth layout after the ECO 0 and 0 | flow logs, sign-off antenna |
+| static IR drop | 2% per rail | fifth layout passes (fed over the TopMetal1 pins) | fifth layout's whole sign-off run |
+| LVS, sign-off routing check, antennas | clean | fifth layout pass, pass, pass | same |
+| DRC | clean | fifth layout pass (5,323 s); first, third and fourth layouts pass | whole runs |
+| electrical limits | none over | fifth layout: none (fourth: 1 SRAM pin over the slew limit) | same |
+| sign-off verdict | SIGNOFF PASS | fifth layout FAIL, 28 passed: rtl (43 registers of u_norm.divide_quotient) | runs/signoff_full.txt |
 
 ## RTL freeze
 
-The RTL was frozen at commit f883ba8 and has changed three times since, each
+The RTL was frozen at commit f883ba8 and has changed four times since, each
 time for sign-off's rtl check, which compares the final netlist's registers
 with the RTL: at cd5ded0 u_lanes.select_ref, at 1b517c3 u_lanes.select_pixel
-and at e8fdbf0 u_lanes.segment_reference became packed arrays. As unpacked arrays synthesis had made each a memory and
-named its lanes' registers as wide words, which the check read as 27 (first
-layout), 116 (second and third layouts) and 16 (fourth layout) differing
-registers. Synthesis of
+and at e8fdbf0 u_lanes.segment_reference became packed arrays, and at 44c76a1
+every other array that holds registers (48 of them). As unpacked arrays
+synthesis had made each a memory and named its registers as wide words, which
+the check read as 27 (first layout), 116 (second and third layouts), 16
+(fourth layout) and 43 (fifth layout, u_norm.divide_quotient) differing
+registers; which arrays it widened changed with edits elsewhere
+(runs/12_fifth_layout.rst). Synthesis of 44c76a1 keeps 11,902 registers in
+the synthesized netlist, none with a memory word's name. Synthesis of
 cd5ded0 gives 70,576 standard cells less ABC buffers (75,591 with them), 12,401
 registers and 14 SRAMs on the clock trees, and 1.21 mm2 of cell area besides
 the 3.52 mm2 of macros. At 52% utilization counting the macros and an aspect
@@ -84,16 +90,17 @@ report, a review or a failing test.
 
 ## What is open
 
-- The rtl check's 16 registers of u_lanes.segment_reference on the fourth
-  layout. RTL e8fdbf0 packs the array; it needs a fifth layout and a whole run.
-- Slew at one SRAM pin on the fourth layout: 0.620 ns at u_ring_0/u_sram_0
-  A_ADDR[9] against 0.595, a buf_1 over 227 um whose net the ECO's reroute
-  lengthened. The ECO stage of 7f720d3 makes such drivers size 4 (dry run only).
+- The rtl check's 43 registers of u_norm.divide_quotient on the fifth layout.
+  RTL 44c76a1 packs every register array; it needs a layout and a whole run.
+- Clock skew: 0.632 ns at the slow corner on the fifth layout, over the limit of
+  0.6 (fourth layout 0.544). The ECO stage of f24d8e6 pads early subtrees on
+  sign-off's parasitics (dry run only: 0.683 to 0.590 ns on those parasitics,
+  which read 0.05 ns more than the flow's extraction that the project's check
+  uses). The cause, nets of level-7 tree buffers that came out slower than the
+  placement estimate, is left in the tree step.
 - The ECO stage estimates the wire of each net that it creates by its half
   perimeter (0.20 fF/um, 0.31 to SRAM pins); the reroute can still lengthen a
   net it did not touch. Sign-off's extraction is the judge.
-- Clock tree margin: skew 0.544 ns at the slow corner on the fourth layout,
-  56 ps under the limit.
 - Size. The block is far larger than the planned 32,000 cells (70,576 after
   synthesis less ABC buffers, against a sign-off ceiling of 96,000). Eight lanes
   are already the smallest count that holds the 4,096-cycle line
