@@ -1,5 +1,5 @@
-Fifth layout: whole sign-off, register arrays packed, clock skew in the ECO
-============================================================================
+Fifth layout: whole sign-off, register arrays packed, clock skew in the ECO; sixth layout's global route
+=========================================================================================================
 
 Layout and run
 --------------
@@ -115,8 +115,57 @@ repairs, as without the pads. The project's check reads the flow's own
 extraction, on which this layout's skew was 0.632 where sign-off's parasitics
 read 0.683. The sixth layout is the first to carry it.
 
-Sixth layout
-------------
+Sixth layout: global route failed
+----------------------------------
 
-RTL 44c76a1 with the ECO stage of f24d8e6, routed from an empty build/ in a
-clone. Its results are in the README's status.
+RTL 44c76a1 with the ECO stage of f24d8e6, from an empty build/ in a clone
+(`make eco NUM_CORES=8`). Synthesis, floorplan, placement and the tree step
+ran as before (clk 2.093 to 2.391 ns after balancing, skew 0.298, on placement
+estimates; setup +0.028 ns and hold +0.030 ns after the tree step's repair). The
+global route stage stopped:
+
+.. code-block:: text
+
+   repair_timing -setup_margin 0.05 -hold_margin 0.03 -repair_tns 100 -verbose
+          0* | ... |   -1.104 |      -47.6 |      -66.8 |    166 | u_fit/remainder_x\[0\]$_DFFE_PP_/D
+        final | 2 | 218 | 281 | 0 | 168 | +0.1% | -0.248 | -11.9 | -1.0 | 166 | u_lanes/tree_open\[50\]$_DFF_P_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 767 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 104 hold buffers.
+   Took 1772 seconds: repair_timing ...
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The first global route had no overflow (20.97% of the tracks used, 0 overflow
+on every layer); the overflow came in the incremental route after the repair.
+The fifth layout's repair at this stage started from -1.161 ns and ended at
++0.050 ns in 417 s with 19 cells resized and 1 buffer; the sixth's spent most
+of its 1,772 s on setup at u_lanes/tree_open[50], left at -0.248 ns, and on a
+scan-shift hold miss at u_norm's divider registers (SCD pins, -0.147 ns for
+some 700 iterations). Synthesized area of the two RTL versions differs by
+0.04% (synth_stat: 4,724,930 and 4,722,842 um2 with the macros), so the
+packing did not grow the logic; the cause of the harder repair is not yet
+found by this record's runs.
+
+A diagnostic run of the same stage read the database at its end. It ran in a
+scratch variant, with a scratch copy of the flow's global_route.tcl that
+passes -allow_congestion to the incremental routes; it is not a flow stage and
+its results are not a layout. It ended with no overflow (no congestion report
+written), at WNS -0.35 ns and TNS -1.40 ns. Its repair inserted 280 buffers and
+resized 221 cells, where the failing run's inserted 281 and resized 219, so
+the repair does not repeat exactly and the congestion was not seen again. Its
+worst path, read with global-route parasitics:
+
+.. code-block:: text
+
+   Startpoint: u_lanes/product_pixel[3]$_DFF_P_    Endpoint: u_lanes/tree_open[50]$_DFF_P_
+                            2.929    2.929   clock network delay (propagated)
+                                    12.587   data arrival time
+                            2.670   12.670   clock network delay (propagated)
+                           -0.313   12.241   library setup time
+                                    -0.346   slack (VIOLATED)
+
+The data take 9.66 ns through 46 cells of u_lanes (mostly xnor2_1 and nand
+cells at slews of 0.2 to 0.36 ns), and the clock costs 0.26 ns more: the
+launching register is clocked at 2.929 ns, the capturing one at 2.670. The
+tree_open[44] to [50] endpoints and u_fit's remainder_x/y are the only ones
+under zero. At the tree step (placement estimates) the same path had +0.214 ns.

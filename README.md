@@ -33,7 +33,9 @@ figures below name the layout and the run that gave them.
   array, so that synthesis collects no memory, and the ECO stage of f24d8e6
   balances clk's skew again on sign-off's parasitics (a dry run on the fifth
   layout: 0.683 to 0.590 ns on those parasitics). Neither is laid out yet: a
-  sixth layout of them was started and has no whole run.
+  sixth layout of them stopped in global route, where the stage's timing
+  repair left u_lanes/tree_open[50] at -0.248 ns and the incremental route
+  overflowed (GRT-0116; runs/12_fifth_layout.rst).
 - Fourth layout (RTL 1b517c3, ECO of 9434aae, runs/11_eco_repair.rst): FAIL with
   26 checks passed (one SRAM pin's slew, 16 registers in the rtl check); clk
   skew 0.544 ns.
@@ -92,6 +94,10 @@ report, a review or a failing test.
 
 - The rtl check's 43 registers of u_norm.divide_quotient on the fifth layout.
   RTL 44c76a1 packs every register array; it needs a layout and a whole run.
+- The sixth layout (RTL 44c76a1) stopped in global route: the repair there
+  could not bring u_lanes/tree_open[50] above -0.248 ns, spent 1,772 s (417 on
+  the fifth layout) and left the incremental route congested. Not yet
+  diagnosed.
 - Clock skew: 0.632 ns at the slow corner on the fifth layout, over the limit of
   0.6 (fourth layout 0.544). The ECO stage of f24d8e6 pads early subtrees on
   sign-off's parasitics (dry run only: 0.683 to 0.590 ns on those parasitics,
