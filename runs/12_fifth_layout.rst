@@ -128,7 +128,7 @@ global route stage stopped:
 
    repair_timing -setup_margin 0.05 -hold_margin 0.03 -repair_tns 100 -verbose
           0* | ... |   -1.104 |      -47.6 |      -66.8 |    166 | u_fit/remainder_x\[0\]$_DFFE_PP_/D
-        final | 2 | 218 | 281 | 0 | 168 | +0.1% | -0.248 | -11.9 | -1.0 | 166 | u_lanes/tree_open\[50\]$_DFF_P_/D
+        final | 2 | 219 | 281 | 0 | 170 | +0.1% | -0.248 | -11.9 | -0.9 |   7 | u_lanes/tree_open\[50\]$_DFF_P_/D
    [WARNING RSZ-0062] Unable to repair all setup violations.
    [INFO RSZ-0046] Found 767 endpoints with hold violations.
    [INFO RSZ-0032] Inserted 104 hold buffers.
@@ -152,8 +152,8 @@ passes -allow_congestion to the incremental routes; it is not a flow stage and
 its results are not a layout. It ended with no overflow (no congestion report
 written), at WNS -0.35 ns and TNS -1.40 ns. Its repair inserted 280 buffers and
 resized 221 cells, where the failing run's inserted 281 and resized 219, so
-the repair does not repeat exactly and the congestion was not seen again. Its
-worst path, read with global-route parasitics:
+the scratch run did not repeat the stage and the congestion was not seen
+there. Its worst path, read with global-route parasitics, is below.
 
 .. code-block:: text
 
@@ -164,8 +164,19 @@ worst path, read with global-route parasitics:
                            -0.313   12.241   library setup time
                                     -0.346   slack (VIOLATED)
 
-The data take 9.66 ns through 46 cells of u_lanes (mostly xnor2_1 and nand
-cells at slews of 0.2 to 0.36 ns), and the clock costs 0.26 ns more: the
-launching register is clocked at 2.929 ns, the capturing one at 2.670. The
-tree_open[44] to [50] endpoints and u_fit's remainder_x/y are the only ones
-under zero. At the tree step (placement estimates) the same path had +0.214 ns.
+The real stage, run again from the same tree-step database (`make
+global-route NUM_CORES=8`), failed the same way and repeated the first run's
+figures exactly (281 buffers, 219 resized, 104 hold buffers, -0.248 ns, GRT-0116
+after 27:54 for the whole stage). Its incremental routes inside the repair printed GRT-0304 53
+times on 19 nets ("Fail to restore routing segments from guides", pins not
+covered, in u_arbiter, u_norm, u_fit and u_lanes); the scratch run printed
+none, and its repair ended with other counts. The overflow thus comes with
+those failed guide restorations during the repair, not from a full first
+route.
+
+On the scratch run's worst path, above, the data take 9.66 ns through 46 cells
+of u_lanes (mostly xnor2_1 and nand cells at slews of 0.2 to 0.36 ns), and the
+clock costs 0.26 ns more: the launching register is clocked at 2.929 ns, the
+capturing one at 2.670. The tree_open[44] to [50] endpoints and u_fit's
+remainder_x/y are the only ones under zero. At the tree step (placement
+estimates) the same path had +0.214 ns.

@@ -94,10 +94,12 @@ report, a review or a failing test.
 
 - The rtl check's 43 registers of u_norm.divide_quotient on the fifth layout.
   RTL 44c76a1 packs every register array; it needs a layout and a whole run.
-- The sixth layout (RTL 44c76a1) stopped in global route: the repair there
-  could not bring u_lanes/tree_open[50] above -0.248 ns, spent 1,772 s (417 on
-  the fifth layout) and left the incremental route congested. Not yet
-  diagnosed.
+- The sixth layout (RTL 44c76a1) stops in global route, the same way in two
+  runs: the repair there cannot bring u_lanes/tree_open[50] above -0.248 ns
+  and its incremental routes fail to restore the guides of 19 nets (GRT-0304),
+  then end congested (GRT-0116). That path is 46 cells deep and loses 0.26 ns
+  to clock skew (launch 2.929 ns, capture 2.670 ns at global route). Not yet
+  mended.
 - Clock skew: 0.632 ns at the slow corner on the fifth layout, over the limit of
   0.6 (fourth layout 0.544). The ECO stage of f24d8e6 pads early subtrees on
   sign-off's parasitics (dry run only: 0.683 to 0.590 ns on those parasitics,
