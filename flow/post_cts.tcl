@@ -17,6 +17,41 @@ detailed_placement
 estimate_parasitics -placement
 bcr_balance::report {clk pclk} "legalized"
 
+# Useful skew at the lanes' tree_open registers
+# They end the lanes' deepest path: on the sixth layout 46 cells and 9.66 ns of
+# data from u_lanes/product_pixel, captured 0.26 ns before launch at global
+# route, where the stage's repair left it at -0.248 ns and its incremental
+# routes then ended congested. Paths from tree_open have about 3 ns of setup
+# slack after the tree. Each clock gate that clocks only tree_open registers
+# gets one delay cell in front of its clock input; the hold repair below
+# mends what that costs.
+set bcr_skewed {}
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    if {![string match u_lanes/tree_open* [[$iterm getInst] getName]]} { set count -1; break }
+    incr count
+  }
+  if {$count > 0} { lappend bcr_skewed $inst }
+}
+set bcr_skew_serial 0
+foreach inst $bcr_skewed {
+  lassign [$inst getLocation] x y
+  set name "clock_skew_[incr bcr_skew_serial]"
+  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins [$inst getName]/CLK] \
+    -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+    -buffer_name $name -net_name "${name}_net"
+}
+puts "post_cts: [llength $bcr_skewed] clock gates of u_lanes/tree_open delayed by one sg13g2_dlygate4sd1_1"
+estimate_parasitics -placement
+
 # Read the constraints again on the balanced tree
 # Port delays count from the registers' mean clock arrival, which exists only now.
 read_sdc $::env(BCR_SDC)

@@ -180,3 +180,31 @@ clock costs 0.26 ns more: the launching register is clocked at 2.929 ns, the
 capturing one at 2.670. The tree_open[44] to [50] endpoints and u_fit's
 remainder_x/y are the only ones under zero. At the tree step (placement
 estimates) the same path had +0.214 ns.
+
+Sixth layout, second attempt at global route: useful skew at tree_open
+-----------------------------------------------------------------------
+
+flow/post_cts.tcl now puts one sg13g2_dlygate4sd1_1 in front of the clock
+input of each clock gate that clocks only u_lanes/tree_open registers (15
+gates), after the balancing and ahead of the tree step's repair; paths from
+those registers had about 3 ns of setup slack after the tree, and the lowest
+hold slack into them was +0.15 ns (placement estimates). The tree step's
+repair ended as before (setup +0.028 ns, 469 hold buffers). At global route
+(`make global-route NUM_CORES=8`, same tree-step inputs otherwise):
+
+==============================  =====================  =====================
+global route stage              without the delay      with it
+==============================  =====================  =====================
+setup after repair              -0.248 ns (7 ends)     -0.067 ns (3 ends)
+buffers / resized (setup)       281 / 219              240 / 214
+hold buffers                    104                    122
+GRT-0304 in the repair          53, on 19 nets         7, on 2 nets
+result                          GRT-0116               GRT-0116
+==============================  =====================  =====================
+
+The delay mends most of the setup miss, and is kept. The congestion stays:
+the two nets left with GRT-0304 are u_norm/g_divide[0].next_step[21] and
+u_norm/_06562_, at cell u_norm/_23337_ of the divider's first stage, which is
+also where the scan-shift hold repair works longest (SCD pins of the
+divider's registers). The next step is to read the congestion there; it was
+not done in this record.

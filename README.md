@@ -82,7 +82,9 @@ the check read as 27 (first layout), 116 (second and third layouts), 16
 (fourth layout) and 43 (fifth layout, u_norm.divide_quotient) differing
 registers; which arrays it widened changed with edits elsewhere
 (runs/12_fifth_layout.rst). Synthesis of 44c76a1 keeps 11,902 registers in
-the synthesized netlist, none with a memory word's name. Synthesis of
+the synthesized netlist, none with a memory word's name, and 4,722,842 um2 of
+chip area with the macros against 4,724,930 for e8fdbf0 (synth_stat), so the
+outline below stands. Synthesis of
 cd5ded0 gives 70,576 standard cells less ABC buffers (75,591 with them), 12,401
 registers and 14 SRAMs on the clock trees, and 1.21 mm2 of cell area besides
 the 3.52 mm2 of macros. At 52% utilization counting the macros and an aspect
@@ -98,8 +100,10 @@ report, a review or a failing test.
   runs: the repair there cannot bring u_lanes/tree_open[50] above -0.248 ns
   and its incremental routes fail to restore the guides of 19 nets (GRT-0304),
   then end congested (GRT-0116). That path is 46 cells deep and loses 0.26 ns
-  to clock skew (launch 2.929 ns, capture 2.670 ns at global route). Not yet
-  mended.
+  to clock skew (launch 2.929 ns, capture 2.670 ns at global route). A delay
+  cell in front of the clock gates of tree_open (flow/post_cts.tcl) brings the
+  stage's setup to -0.067 ns, but the congestion stays, at u_norm's first
+  divider stage (GRT-0304 on 2 nets there; runs/12_fifth_layout.rst).
 - Clock skew: 0.632 ns at the slow corner on the fifth layout, over the limit of
   0.6 (fourth layout 0.544). The ECO stage of f24d8e6 pads early subtrees on
   sign-off's parasitics (dry run only: 0.683 to 0.590 ns on those parasitics,
