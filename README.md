@@ -32,10 +32,12 @@ figures below name the layout and the run that gave them.
 - The current commit is ahead of that layout. RTL 44c76a1 packs every register
   array, so that synthesis collects no memory, and the ECO stage of f24d8e6
   balances clk's skew again on sign-off's parasitics (a dry run on the fifth
-  layout: 0.683 to 0.590 ns on those parasitics). Neither is laid out yet: a
-  sixth layout of them stopped in global route, where the stage's timing
+  layout: 0.683 to 0.590 ns on those parasitics), and the tree step of
+  0b20269 delays the clock of u_lanes/tree_open. None is laid out yet: a
+  sixth layout of the first two stopped in global route, where the stage's timing
   repair left u_lanes/tree_open[50] at -0.248 ns and the incremental route
-  overflowed (GRT-0116; runs/12_fifth_layout.rst).
+  overflowed (GRT-0116; runs/12_fifth_layout.rst). With the tree step of
+  0b20269 the repair reached -0.067 ns and the route still overflowed.
 - Fourth layout (RTL 1b517c3, ECO of 9434aae, runs/11_eco_repair.rst): FAIL with
   26 checks passed (one SRAM pin's slew, 16 registers in the rtl check); clk
   skew 0.544 ns.
