@@ -12,7 +12,7 @@ FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/t
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route gds ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture \
-  clock-tree clock-tree-bad routed-picture signoff eco
+  clock-tree clock-tree-bad routed-picture signoff close
 
 # Synthesis
 synth:
@@ -54,21 +54,21 @@ gds: route
 	$(STAGE) gds $(RESULTS)/6_final.gds "$(STAMPS)/route.sha256 flow/route.mk" \
 	  $(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Closing ECO on the routed database (flow/eco.tcl), as the flow variant eco:
+# Closing stage on the routed database (flow/close.tcl), as the flow variant close:
 # scan port buffers, slew, capacitance, setup and hold on the parasitics that
 # sign-off extracts from the routed base variant, then routing again, the final
 # report and the GDS
-ECO = build/flow/results/ihp-sg13g2/bcr/eco
-eco: gds
-	$(STAGE) eco $(ECO)/6_final.gds "$(STAMPS)/gds.sha256 flow/eco.tcl flow/eco_repair.tcl flow/clock_balance.tcl flow/route.mk" \
-	  sh -c 'mkdir -p $(ECO) && rm -f $(ECO)/6_1_fill.odb $(ECO)/6_1_fill.sdc $(ECO)/6_0_routed* && \
-	  signoff run signoff/bcr.toml -D variant=base --only parasitics -j $(NUM_CORES) --out build/signoff/eco_parasitics && \
-	  cp build/signoff/eco_parasitics/parasitics/slow_1p08V_125C.spef $(ECO)/6_0_routed_slow.spef && \
-	  cp build/signoff/eco_parasitics/parasitics/fast_1p32V_m40C.spef $(ECO)/6_0_routed_fast.spef && \
-	  for x in odb sdc; do cp $(RESULTS)/6_final.$$x $(ECO)/6_0_routed.$$x; done && \
-	  $(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run && \
-	  test -f $(ECO)/6_1_fill.odb -a -f $(ECO)/6_1_fill.sdc && \
-	  $(FLOW) FLOW_VARIANT=eco do-6_report do-gds'
+CLOSE = build/flow/results/ihp-sg13g2/bcr/close
+close: gds
+	$(STAGE) close $(CLOSE)/6_final.gds "$(STAMPS)/gds.sha256 flow/close.tcl flow/close_repair.tcl flow/clock_balance.tcl flow/route.mk" \
+	  sh -c 'mkdir -p $(CLOSE) && rm -f $(CLOSE)/6_1_fill.odb $(CLOSE)/6_1_fill.sdc $(CLOSE)/6_0_routed* && \
+	  signoff run signoff/bcr.toml -D variant=base --only parasitics -j $(NUM_CORES) --out build/signoff/close_parasitics && \
+	  cp build/signoff/close_parasitics/parasitics/slow_1p08V_125C.spef $(CLOSE)/6_0_routed_slow.spef && \
+	  cp build/signoff/close_parasitics/parasitics/fast_1p32V_m40C.spef $(CLOSE)/6_0_routed_fast.spef && \
+	  for x in odb sdc; do cp $(RESULTS)/6_final.$$x $(CLOSE)/6_0_routed.$$x; done && \
+	  $(FLOW) FLOW_VARIANT=close RUN_SCRIPT=$(CURDIR)/flow/close.tcl RUN_LOG_NAME_STEM=6_0_close run && \
+	  test -f $(CLOSE)/6_1_fill.odb -a -f $(CLOSE)/6_1_fill.sdc && \
+	  $(FLOW) FLOW_VARIANT=close do-6_report do-gds'
 
 # Floorplan and scan targets on the placed database
 CHECK = openroad -python -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_1_floorplan.odb \
@@ -118,14 +118,14 @@ picture: place
 
 # Clock insertion delay, skew and leaves on the final layout, one corner a session
 FAST_LIBS = $(shell $(FLOW) print-FAST_LIB_FILES | grep '^FAST_LIB_FILES: ' | sed 's/^FAST_LIB_FILES: //')
-CLOCK_TREE = python3 scripts/clock_tree.py --odb $(ECO)/6_final.odb --spef $(ECO)/6_final.spef \
+CLOCK_TREE = python3 scripts/clock_tree.py --odb $(CLOSE)/6_final.odb --spef $(CLOSE)/6_final.spef \
   --mode func=constraints/bcr_func.sdc --mode shift=constraints/bcr_shift.sdc \
   --corner "slow=$(SLOW_LIBS)" --corner "fast=$(FAST_LIBS)"
-clock-tree: eco
+clock-tree: close
 	$(CLOCK_TREE) --work build/backend/clock_tree --leaves runs/clock_leaves.txt
 
 # The same check with limits below the measured figures, which must fail
-clock-tree-bad: eco
+clock-tree-bad: close
 	mkdir -p build/backend
 	$(CLOCK_TREE) --work build/backend/clock_tree_bad --latency 0.5 --skew 0.01 > build/backend/clock_tree_bad.log 2>&1; test $$? -eq 1
 	grep -q "clock_tree: FAIL: func slow pclk: insertion" build/backend/clock_tree_bad.log
@@ -133,8 +133,8 @@ clock-tree-bad: eco
 	echo "clock-tree-bad: pclk insertion and skew fail as they should"
 
 # Picture of the routed layout
-routed-picture: eco
-	printf 'read_db $(ECO)/6_final.odb\nwrite_def build/flow/6_final_picture.def\n' > build/flow/write_routed_def.tcl
+routed-picture: close
+	printf 'read_db $(CLOSE)/6_final.odb\nwrite_def build/flow/6_final_picture.def\n' > build/flow/write_routed_def.tcl
 	openroad -no_init -exit build/flow/write_routed_def.tcl
 	klayout -zz -r flow/picture.py -rd def_file=build/flow/6_final_picture.def -rd lefs="$(LEFS)" \
 	  -rd shown="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
@@ -142,13 +142,13 @@ routed-picture: eco
 
 # Whole sign-off from a clean build: the command and every project check
 # Each check runs even when an earlier one fails, and the target fails at the end.
-signoff: eco
+signoff: close
 	status=0; \
 	signoff run signoff/bcr.toml -j $(NUM_CORES) --record --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-tree || status=1; \
-	echo "signoff: scripts/scan_shift.sh on the eco variant's 6_final.odb"; \
-	SCAN_ODB=$(ECO)/6_final.odb scripts/scan_shift.sh || status=1; \
+	echo "signoff: scripts/scan_shift.sh on the close variant's 6_final.odb"; \
+	SCAN_ODB=$(CLOSE)/6_final.odb scripts/scan_shift.sh || status=1; \
 	for check in scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh; do \
 	  echo "signoff: $$check"; $$check || status=1; \
 	done; \

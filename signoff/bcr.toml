@@ -4,10 +4,10 @@ design = "design.json"
 # About 90,000 cells on a 9.5 mm2 die, so every tool gets three times its usual time
 patience = 3
 
-# The final layout is the flow variant eco (make eco: the closing ECO on the
+# The final layout is the flow variant close (make close: the closing stage on the
 # routed base variant); -D variant=base judges the routed layout before it.
 [vars]
-variant = "eco"
+variant = "close"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/bcr/base/1_2_yosys.v"

@@ -1,6 +1,6 @@
-# Closing ECO on the routed database
+# Closing stage on the routed database
 #
-# Run by `make eco` through the flow's `run` target, with FLOW_VARIANT=eco. The
+# Run by `make close` through the flow's `run` target, with FLOW_VARIANT=close. The
 # make target copies the routed base variant's 6_final.odb and .sdc into this
 # variant as 6_0_routed.*, with the parasitics that sign-off extracts from that
 # layout for the slow and the fast corner (6_0_routed_slow.spef and
@@ -14,7 +14,7 @@
 #   ports, so scan_in and scan_out met their flip-flops with no buffer between
 #   (sign-off's port_buffers on the second layout: 11 ports). Each gets one.
 # - slew, capacitance and fanout over Liberty's limits, by the rules of
-#   flow/eco_repair.tcl, and the last setup and hold misses (repair_timing),
+#   flow/close_repair.tcl, and the last setup and hold misses (repair_timing),
 #   both corners loaded.
 # Then it legalizes the new and resized cells, destroys the wires of every net
 # whose pins changed or moved, and routes again: incremental global route,
@@ -31,8 +31,8 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
 }
 
-proc bcr_eco_report {label} {
-  puts "eco: $label"
+proc bcr_close_report {label} {
+  puts "close: $label"
   report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
   report_tns -digits 3
@@ -40,7 +40,7 @@ proc bcr_eco_report {label} {
 }
 
 # Pins of every net, with the places of their instances, to find what changed
-proc bcr_eco_signatures {} {
+proc bcr_close_signatures {} {
   set block [ord::get_db_block]
   set result [dict create]
   foreach net [$block getNets] {
@@ -57,11 +57,11 @@ proc bcr_eco_signatures {} {
   return $result
 }
 
-bcr_eco_report "routed"
+bcr_close_report "routed"
 source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
-set before [bcr_eco_signatures]
+set before [bcr_close_signatures]
 
 # A buffer at each scan port that meets logic directly
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
@@ -83,8 +83,8 @@ foreach bterm [$block getBTerms] {
   set x [expr {min(max($x, [$core xMin] + 2 * $units), [$core xMax] - 4 * $units)}]
   set y [expr {min(max($y, [$core yMin] + 2 * $units), [$core yMax] - 4 * $units)}]
   set safe [string map {[ _ ] _} $name]
-  set inst [odb::dbInst_create $block $buffer_master "eco_port_$safe"]
-  set inner [odb::dbNet_create $block "eco_port_${safe}_net"]
+  set inst [odb::dbInst_create $block $buffer_master "close_port_$safe"]
+  set inner [odb::dbNet_create $block "close_port_${safe}_net"]
   # The port keeps its net, which carries the port's name into the netlist, and
   # the buffer alone; every instance pin moves to the new inner net. (Moving the
   # port instead left an inner net named like the port, which the netlist then
@@ -105,10 +105,10 @@ foreach bterm [$block getBTerms] {
   lappend buffered $name
 }
 global_connect
-puts "eco: [llength $buffered] scan ports buffered: $buffered"
+puts "close: [llength $buffered] scan ports buffered: $buffered"
 
-# Slew, capacitance and fanout, then setup and hold (flow/eco_repair.tcl)
-source $::env(BCR_ROOT)/flow/eco_repair.tcl
+# Slew, capacitance and fanout, then setup and hold (flow/close_repair.tcl)
+source $::env(BCR_ROOT)/flow/close_repair.tcl
 
 # Clock skew on the extracted tree
 # The tree is balanced right after it is built, on placement estimates of its
@@ -122,10 +122,10 @@ source $::env(BCR_ROOT)/flow/eco_repair.tcl
 # renew parasitics with estimate_parasitics, which here would replace the
 # extracted wires; inside their namespace that name gives the new nets a
 # half-perimeter wire load instead and leaves the rest as extracted.
-set bcr_eco_clock_width 0.55
+set bcr_close_clock_width 0.55
 source $::env(BCR_ROOT)/flow/clock_balance.tcl
-set ::bcr_eco_before $before
-proc bcr_balance::estimate_parasitics {args} { bcr_eco_estimate_new $::bcr_eco_before }
+set ::bcr_close_before $before
+proc bcr_balance::estimate_parasitics {args} { bcr_close_estimate_new $::bcr_close_before }
 # Pads are made in odb, like the stage's other buffers. The balancing's own
 # insert_buffer, on this database with extracted parasitics, left 5,146 pins
 # reading over or near a slew or capacitance limit in a dry run (193 without
@@ -144,7 +144,7 @@ proc bcr_balance::insert {iterm choice} {
   lassign [$inst getLocation] x y
   foreach cell $cells count $what {
     for {set i 0} {$i < $count} {incr i} {
-      set name "clock_eco_pad_[incr ::bcr_eco_count]"
+      set name "clock_close_pad_[incr ::bcr_close_count]"
       set net [$iterm getNet]
       set inner [odb::dbNet_create $block "${name}_net"]
       $inner setSigType CLOCK
@@ -165,20 +165,20 @@ proc bcr_balance::insert {iterm choice} {
 # subtrees past the window's top (latest sink 2.963 to 3.116 ns in a dry run),
 # since a pad's delay there is estimated, not extracted. Rounds repeat on the
 # new arrivals, since a pad's delay is only estimated at first.
-proc bcr_eco_sink_count {node} {
+proc bcr_close_sink_count {node} {
   if {![info exists bcr_balance::children($node)]} { return 1 }
   set count 0
-  foreach child $bcr_balance::children($node) { incr count [bcr_eco_sink_count $child] }
+  foreach child $bcr_balance::children($node) { incr count [bcr_close_sink_count $child] }
   return $count
 }
-proc bcr_eco_clock_visit {node low high} {
-  if {[bcr_eco_sink_count $node] <= 32} {
+proc bcr_close_clock_visit {node low high} {
+  if {[bcr_close_sink_count $node] <= 32} {
     bcr_balance::plan $node 0.0 $low $high
   } else {
-    foreach child $bcr_balance::children($node) { bcr_eco_clock_visit $child $low $high }
+    foreach child $bcr_balance::children($node) { bcr_close_clock_visit $child $low $high }
   }
 }
-proc bcr_eco_clock_small {port width rounds} {
+proc bcr_close_clock_small {port width rounds} {
   set roots [bcr_balance::walk $port]
   set high [tcl::mathfunc::max {*}[lmap iterm [array names bcr_balance::sinks] { bcr_balance::arrival $iterm }]]
   set low [expr {$high - $width}]
@@ -187,42 +187,42 @@ proc bcr_eco_clock_small {port width rounds} {
     array unset bcr_balance::range
     foreach root $roots { bcr_balance::span $root }
     set bcr_balance::pads {}
-    foreach root $roots { bcr_eco_clock_visit $root $low $high }
+    foreach root $roots { bcr_close_clock_visit $root $low $high }
     set count 0
     foreach item $bcr_balance::pads {
       incr count [llength [bcr_balance::insert {*}$item]]
     }
-    bcr_eco_estimate_new $::bcr_eco_before
-    puts [format "eco: clock %s round %d: window %.3f to %.3f ns, %d nodes padded with %d cells" \
+    bcr_close_estimate_new $::bcr_close_before
+    puts [format "close: clock %s round %d: window %.3f to %.3f ns, %d nodes padded with %d cells" \
       $port $round $low $high [llength $bcr_balance::pads] $count]
     if {!$count} break
   }
 }
 bcr_balance::report clk "extracted"
-bcr_eco_clock_small clk $bcr_eco_clock_width 8
+bcr_close_clock_small clk $bcr_close_clock_width 8
 bcr_balance::report clk "padded, new nets estimated"
-bcr_eco_pin_buffers
-bcr_eco_electrical "electrical" $before 4
+bcr_close_pin_buffers
+bcr_close_electrical "electrical" $before 4
 # Buffers that this stage inserts are kept: on a new net with only an
 # estimated wire, removing one looks better than it is.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
-bcr_eco_setup_stages 0.8 50
-bcr_eco_estimate_new $before
+bcr_close_setup_stages 0.8 50
+bcr_close_estimate_new $before
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 # Hold buffers drive new nets: their slew and capacitance are checked again
-bcr_eco_electrical "electrical after hold" $before 3
+bcr_close_electrical "electrical after hold" $before 3
 repair_timing -hold -hold_margin 0.05 -verbose
-bcr_eco_report "repaired, new nets estimated"
-if {[info exists ::env(BCR_ECO_DRY)] && $::env(BCR_ECO_DRY)} {
-  puts "eco: dry run, nothing written"
+bcr_close_report "repaired, new nets estimated"
+if {[info exists ::env(BCR_CLOSE_DRY)] && $::env(BCR_CLOSE_DRY)} {
+  puts "close: dry run, nothing written"
   exit
 }
 
 # Legalize, then reroute what changed
 detailed_placement
 check_placement
-set after [bcr_eco_signatures]
+set after [bcr_close_signatures]
 set touched 0
 dict for {name items} $after {
   if {[dict exists $before $name] && [dict get $before $name] eq $items} continue
@@ -230,7 +230,7 @@ dict for {name items} $after {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   incr touched
 }
-puts "eco: [dict size $after] nets, $touched with changed pins or places, their wires destroyed"
+puts "close: [dict size $after] nets, $touched with changed pins or places, their wires destroyed"
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
@@ -242,13 +242,13 @@ while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   detailed_route {*}$route_args
   incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/close_antennas.log
 if {![design_is_routed]} {
-  error "eco: the design has unrouted nets"
+  error "close: the design has unrouted nets"
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
-# Timing after the ECO comes from the final report's extraction and from
+# Timing after the stage comes from the final report's extraction and from
 # sign-off: estimates here would replace the extracted clock nets too.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
