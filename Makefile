@@ -153,3 +153,6 @@ signoff: close
 	  echo "signoff: $$check"; $$check || status=1; \
 	done; \
 	test $$status -eq 0
+
+# Arbitration revision: patched sources
+include eco/source.mk

@@ -143,6 +143,10 @@ E + 64 + 4i or later (E + 64 + floor(9i / 2) at LANES = 6), and before beat 0 of
 Each beat is one cycle of out_valid. out_sol is high with beat 0. There is no back-pressure. The data
 of every beat is given by the specification and the reference model.
 
+Both revisions give the same beats with the same data. They differ only in the cycle in which a late
+beat leaves. The arbitration revision lets ring reads win while the output queue is low, which is
+when a tracker stall can delay a beat, so late beats and gaps longer than the slot spacing are rarer.
+
 APB
 ---
 
@@ -211,12 +215,21 @@ Shared resources and their outcomes
    * - requests that meet
      - outcome
    * - ring write against tracker read, same macro, same cycle
-     - The write is granted. The tracker stalls for the cycle and repeats its whole step in the next
-       one. The output data is unchanged; the beat may leave later than its slot only if the queue
-       runs empty.
+     - Base revision: the write is granted. The tracker stalls for the cycle and repeats its whole
+       step in the next one. The output data is unchanged; the beat may leave later than its slot
+       only if the queue runs empty.
+
+       Arbitration revision, bands 1 to 3: the read is granted and the write waits in its packer
+       when the output queue's count register holds fewer than four beats in that cycle, the write
+       has waited fewer than three cycles, and the ring's previous write was granted without
+       waiting. Otherwise the outcome is as in the base revision. A write that has waited three
+       cycles is granted in the next cycle. The output data is unchanged in both cases.
+   * - ring writes running on one ring, each meeting a read
+     - Arbitration revision: two consecutive writes of a ring never both wait, whatever macros they
+       address and across a start of line. The second write is granted and the tracker stalls.
    * - band 0 write against the reference read
-     - The write is granted and the reference read waits a cycle in its prefetch buffer. No beat is
-       delayed.
+     - Both revisions: the write is granted and the reference read waits a cycle in its prefetch
+       buffer. No beat is delayed.
    * - accumulator read-add-write against hand-over
      - They are one operation: on line 0 of a tile row the read of a word returns the finished tile-row
        sum, which is handed over, and the write replaces it with the new segment sum.
@@ -245,7 +258,8 @@ Resets
    * - rst_n alone
      - 160 ns (four pclk periods) while pclk runs, and two clk periods
      - every core register, the ingest lock, the line and error counts, the accumulator's validity,
-       the fit's parity; the fit then clears its 192 words
+       the fit's parity, a write request that waits and the arbiter's wait counts and flags; the fit
+       then clears its 192 words
      - the core takes CONFIG as last written; the first output line is 7 lines after the ingest locks
        again; STATUS counts from zero
    * - presetn alone

@@ -12,6 +12,11 @@ This document is the specification. Every number that verification needs is give
 ports and registers are specified in the interface description, which also states the outcome
 wherever two requests meet on one address or resource.
 
+Two revisions of the block ship. The base revision is the frozen netlist. The arbitration revision
+changes only the rule by which the ring arbiter grants a ring write or a tracker read that meet, and
+is made as an ECO on the base layout. Where the two differ, this document gives both under their
+names. Everything else applies to both.
+
 Geometry and data flow
 ----------------------
 
@@ -114,8 +119,10 @@ for band 0's flat layout and at least two for the others.
 
 The ingest completes band k's word w on the fifth pixel of the word (the fourth for word 204) and
 requests the write in the next cycle. The request holds its macro, address and data until it is
-granted. In this revision every write is granted in the cycle it is requested, so each ring is
-written exactly once every 20 cycles at the full input rate. This cycle is the ring's write slot.
+granted. In the base revision every write is granted in the cycle it is requested, so each ring is
+written exactly once every 20 cycles at the full input rate. This cycle is the ring's write slot. In
+the arbitration revision a write of ring 1, 2 or 3 can wait up to three cycles after its slot (see
+Ring arbitration), and ring 0 is written in its slot.
 
 Rows that do not exist yet after a reset are replaced by row 0, the first row written (top edge).
 Columns beyond 0 and 1,023 are replaced by the edge pixel. No SRAM word is read before it is written.
@@ -133,8 +140,15 @@ back-pressure.
 At LANES of 7 or more a line's 1,024 beats take 4,096 cycles and consecutive beats are 3 idle cycles
 apart. At LANES = 6 the slots alternate four and five cycles apart, the line takes 4,608 cycles, and
 input lines must then be at least 4,608 cycles apart. A beat that misses its slot leaves later, which
-makes a longer gap. In this revision that can happen only where a tracker stall meets an empty output
-queue, most often at the start of a line. Every beat of line G leaves before beat 0 of line G + 1.
+makes a longer gap. In the base revision that can happen only where a tracker stall meets an empty
+output queue, most often at the start of a line. Every beat of line G leaves before beat 0 of line
+G + 1.
+
+In the arbitration revision the tracker stalls for a ring write while fewer than four beats are
+queued only when that write has already waited three cycles or the ring's previous write waited.
+A stall then meets an empty queue less often, so late beats and long gaps become rarer. The data of
+every beat is the same in both revisions. In the arbitration revision at LANES of 7 or more, no two
+consecutive beats of a line may be more than three idle cycles apart on the sustained workload.
 
 The output queue holds eight beats. The warp stops when the queue is full.
 
@@ -196,11 +210,13 @@ longer needs it, and fetches a word well before any beat needs it. A fetch's dat
 three cycles after its first read: the macro's read data is captured in the read-data register at the
 macro and then written into the window.
 
-Grant and stall. In this revision the input write always takes its slot. A fetch cycle that needs a
-macro that its band's write uses in the same cycle loses, and the tracker stalls: the whole step of
+Grant and stall. In the base revision the input write always takes its slot. A fetch cycle that needs
+a macro that its band's write uses in the same cycle loses, and the tracker stalls: the whole step of
 that cycle, beat and fetch together, is repeated in the next cycle. The loop from the tracker's state
 flops through the address arithmetic, the grant and the stall back to the state flops is one cycle
-by architecture, and is the block's critical loop.
+by architecture, and is the block's critical loop. The arbitration revision lets the read win some
+of these meetings, as described under Ring arbitration. A read that loses stalls the tracker in the
+same way in both revisions.
 
 The first RTL of the tracker is kept in tb/ as the reference. Any restructuring must give the same
 output trace, cycle for cycle, on the sustained workload.
@@ -208,6 +224,89 @@ output trace, cycle for cycle, on the sustained workload.
 Band 0's ring is read once every 20 cycles for the output and the correlation. That read is
 prefetched through a small buffer, so a write that takes the macro delays the read by a cycle but
 never a beat.
+
+Ring arbitration
+----------------
+
+A ring's write and a read of the same ring meet in a cycle when the read flags the macro that the
+pending write addresses. The ring arbiter then grants one of them. A read is granted for all its
+macros or refused for all, and a refused read stalls the tracker as described above.
+
+Base revision. The write is always granted and the read is refused. The arbiter keeps no state and
+does not read the output queue.
+
+Arbitration revision. Ring 0 keeps the base rule, because band 0's read is prefetched and a refusal
+delays it by a cycle but never delays a beat. If that read won, band 0's writes would wait for no
+gain at the ports. On rings 1 to 3 the read wins a meeting when all of the following hold in that
+cycle, and the write wins otherwise:
+
+* The output queue holds fewer than four beats (outq_count[3:2] = 0). The arbiter reads the queue's
+  count register as it stands in that cycle.
+* The pending write has waited fewer than three cycles.
+* The ring's previous write was granted without waiting.
+
+When the read wins, the write stays requested with its macro, address and data, and its word waits
+in the packer. When the write wins, the read is refused exactly as in the base revision. A write that
+has waited three cycles is therefore granted in the next cycle whatever the queue holds, and no write
+waits longer.
+
+Two writes running on one ring are two consecutive writes of that ring, whatever macros they address.
+The first write to a ring's next macro, and the first write after a start of line, are the next write
+of that ring like any other, so the previous write's flag applies to them. Only a core reset clears
+the wait counts and flags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - rings
+     - width
+     - reset
+     - function
+   * - wait_count
+     - 1 to 3
+     - 2
+     - 0
+     - cycles that the pending write has been refused, cleared when the write is granted
+   * - last_write_waited
+     - 1 to 3
+     - 1
+     - 0
+     - set when a write is granted after at least one refusal, cleared when a write is granted
+       without one
+
+These nine flops are clocked by clk and cleared by the core reset like the other core registers. A
+core reset in the middle of a wait clears them together with the ingest's pending request, so the
+waiting word is not written. The ingest then locks again and starts its rows afresh, and the word is
+never read.
+
+In practice a refused write is granted in the next cycle. The tracker reads one band's ring per
+step and moves on to the next band unless it stalls, and a read that wins causes no stall, so the
+next cycle's read is of another ring. The three-cycle limit therefore cannot be reached from the
+ports, and the arbiter enforces it on its own.
+
+The grant lies in the tracker's one-cycle loop. For each ring the term read_may_win is formed at the
+start of the cycle from registers alone (the queue's count register, the wait count and the flag),
+so the loop gains at most one gate on rd_grant and has no wide compare:
+
+.. code-block:: text
+
+   read_may_win = (outq_count[3:2] == 0) and (wait_count != 3) and not last_write_waited
+   rd_grant     = not conflict or read_may_win
+   wr_grant     = wr_req and (not conflict or not read_may_win)
+
+Every input of the grant on rings 1 to 3 is a register output. The revision adds two kinds of route:
+the queue count's two upper bits, from the output queue near the east edge to the arbiter, and the
+write grants, from the arbiter to the rings' write selects and to the ingest's requests. In the base
+netlist those use wr_req alone, because the base grant equals it.
+
+Packing register margin. A write that waits uses its packer's margin. Let band k's word be completed
+by the pixel taken in cycle c, so the write is requested from cycle c + 1. Because the bands are
+interleaved, band k's next pixel is taken in cycle c + 4 at the earliest and enters the packer at the
+edge that ends that cycle. A write refused in cycles c + 1 to c + 3 is granted in cycle c + 4, and the
+macro takes the word at that same edge, before the packer changes. The macro and address are held
+until the grant as well. The limit of three cycles is therefore exact, with no cycle to spare. A
+write granted a cycle later would carry the next word's first pixel in bits 11:0.
 
 Correlation lanes
 -----------------
@@ -468,8 +567,11 @@ except where the APB side is named.
      - a read of the flagged macros of ring b, granted all together or not at all
    * - arbiter
      - wr_grant[b], rd_grant[b]; input outq_count (4)
-     - base rule: every write is granted, and a read is refused when its ring's write uses one of
-       its macros in the same cycle. outq_count is unused here.
+     - Base revision: every write is granted, and a read is refused when its ring's write uses one
+       of its macros in the same cycle. outq_count is unused. Arbitration revision: ring 0 as in the
+       base. On rings 1 to 3 the read wins while outq_count is below four, the write has waited
+       fewer than three cycles and the ring's previous write did not wait, and otherwise the write
+       wins as in the base.
    * - warp to lanes
      - seg_valid, seg_beat (4), seg_column (6), seg_line (4), seg_first_row, seg_ref (8),
        seg_pixel (27 x 8); back: seg_ready
@@ -575,6 +677,10 @@ cross a whole pixel between tiles and take the largest step (R1), a shift ramp a
 boundary between tile rows (R4), each reset alone in mid-traffic, an access in the first cycle after
 each reset, both resets at their minimum length alone and together and in each cycle of a transfer,
 APB access, and input errors and gaps. The design review table gives the test for each finding.
+
+The arbitration revision is tested with the same runs on its patched sources, and needs in addition a
+case in which a ring's write waits and the ring's next write meets a read while fewer than four beats
+are queued.
 
 Convergence. On a textured scene with a constant shift per band and decay 192, the applied shift
 must lie within 5/32 pixel of the true shift in every tile, and within 1/32 pixel on average, from
