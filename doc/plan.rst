@@ -5,7 +5,7 @@ Fairview-BCR co-registers the four bands of one 1,024-pixel detector segment of 
 It takes the detector's band-interleaved pixel stream, measures in every 16 x 16 tile how far each of
 bands 1 to 3 lies from band 0, smooths those measurements, and resamples bands 1 to 3 onto band 0's
 grid. One output beat per ground pixel carries all four bands. The block is built flat in IHP SG13G2
-with a 100 MHz core clock, 14 single-port SRAM macros and about 32,000 standard cells at eight
+with a 100 MHz core clock, 14 single-port SRAM macros and about 70,000 standard cells at eight
 correlation lanes.
 
 This document is the specification. Every number that verification needs is given here once. The
@@ -661,10 +661,19 @@ and about 0.35 ns at the fast one, so hold buffers sit at each macro. The clock 
 10,000 registers and 14 macros with at most 3.0 ns of insertion delay and 0.6 ns of skew, with leaves
 of at most seven sinks (six near the arbiter).
 
-Size. At eight lanes the macros take 13 x 263,946 um2 plus 93,180 um2 (3.52 mm2). The registers are
-about 10,000 (windows 2,700, segment buffers 2,850, read-data registers 850, packers 240, output
-queue 390, and the lanes, normalizer, fit, tracker and APB). LANES (6 to 12) is set to bring the cell
-count nearest 32,000. The outline is fixed at RTL freeze from the synthesized area.
+Size. The requirements estimate about 32,000 standard cells at eight lanes. LANES (6 to 12) is set
+to the smallest count that holds the 4,096-cycle line. Six lanes stretch the line to 4,608 cycles,
+and seven need wider selects in the lanes and come out larger than eight, so LANES is 8. Synthesis of
+the frozen RTL at LANES = 8 gives 75,343 standard cells, or 70,124 once ABC's buffers are removed at
+the floorplan, with 11,902 registers. The estimate was low. The warp, the normalizer and the lanes
+take about 64,000 of these cells, and every register becomes a scan flip-flop. Nothing is padded or
+cut to reach a count.
+
+The outline follows from that netlist. After buffer removal, scan replacement and the shared tie
+cells, the standard cells take 1,340,885 um2. The macros take 13 x 263,946 um2 plus 93,180 um2
+(3,524,480 um2). At 52% utilization over both, with a 1.5:1 aspect ratio, the core is 3,746.4 x
+2,498.6 um and the die 3,793.4 x 2,543.9 um (9.65 mm2). The outline was fixed at RTL freeze from this
+area and is not changed by later layouts.
 
 Verification
 ------------
