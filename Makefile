@@ -12,7 +12,7 @@ FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/t
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route gds ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture \
-  clock-tree clock-tree-bad routed-picture signoff close
+  clock-parasitics clock-tree clock-tree-bad routed-picture signoff close
 
 # Synthesis
 synth:
@@ -118,14 +118,19 @@ picture: place
 
 # Clock insertion delay, skew and leaves on the final layout, one corner a session
 FAST_LIBS = $(shell $(FLOW) print-FAST_LIB_FILES | grep '^FAST_LIB_FILES: ' | sed 's/^FAST_LIB_FILES: //')
-CLOCK_TREE = python3 scripts/clock_tree.py --odb $(CLOSE)/6_final.odb --spef $(CLOSE)/6_final.spef \
+# Sign-off's own extraction of the final layout gives each corner's parasitics.
+CLOCK_SPEF = build/signoff/clock_parasitics/parasitics
+CLOCK_TREE = python3 scripts/clock_tree.py --odb $(CLOSE)/6_final.odb \
+  --spef slow=$(CLOCK_SPEF)/slow_1p08V_125C.spef --spef fast=$(CLOCK_SPEF)/fast_1p32V_m40C.spef \
   --mode func=constraints/bcr_func.sdc --mode shift=constraints/bcr_shift.sdc \
   --corner "slow=$(SLOW_LIBS)" --corner "fast=$(FAST_LIBS)"
-clock-tree: close
+clock-parasitics: close
+	signoff run signoff/bcr.toml --only parasitics -j $(NUM_CORES) --out build/signoff/clock_parasitics
+clock-tree: clock-parasitics
 	$(CLOCK_TREE) --work build/backend/clock_tree --leaves runs/clock_leaves.txt
 
 # The same check with limits below the measured figures, which must fail
-clock-tree-bad: close
+clock-tree-bad: clock-parasitics
 	mkdir -p build/backend
 	$(CLOCK_TREE) --work build/backend/clock_tree_bad --latency 0.5 --skew 0.01 > build/backend/clock_tree_bad.log 2>&1; test $$? -eq 1
 	grep -q "clock_tree: FAIL: func slow pclk: insertion" build/backend/clock_tree_bad.log

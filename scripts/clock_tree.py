@@ -20,7 +20,8 @@ def fail(message):
 # Read the command line
 parser = argparse.ArgumentParser()
 parser.add_argument("--odb", required=True)
-parser.add_argument("--spef", required=True, help="extracted parasitics, or 'placement' before routing")
+parser.add_argument("--spef", action="append", required=True,
+                    help="extracted parasitics (PATH, or CORNER=PATH for one corner), or 'placement' before routing")
 parser.add_argument("--mode", action="append", required=True, help="NAME=SDC")
 parser.add_argument("--corner", action="append", required=True, help="NAME=LIB LIB ...")
 parser.add_argument("--latency", type=float, default=3.0)
@@ -30,7 +31,16 @@ parser.add_argument("--leaves", help="free leaf places near the arbiter and the 
 parser.add_argument("--radius", type=float, default=50.0)
 args = parser.parse_args()
 
-for path in [args.odb] + ([] if args.spef == "placement" else [args.spef]):
+# Pick the parasitics of each corner
+spef_by_corner = {}
+for entry in args.spef:
+    corner, _, path = entry.rpartition("=")
+    spef_by_corner[corner] = path
+for corner_entry in args.corner:
+    corner = corner_entry.split("=", 1)[0]
+    if corner not in spef_by_corner and "" not in spef_by_corner:
+        fail(f"no parasitics given for corner {corner}")
+for path in [args.odb] + [path for path in spef_by_corner.values() if path != "placement"]:
     if not os.path.isfile(path):
         fail(f"{path} is missing")
 os.makedirs(args.work, exist_ok=True)
@@ -65,7 +75,8 @@ for mode_entry in args.mode:
         print(f"clock_tree: reading {mode} at {corner}", flush=True)
         environment = {key: value for key, value in os.environ.items() if key != "BCR_SCAN_FREE"}
         environment.update(BCR_LIBS=libraries, BCR_ODB=args.odb, BCR_SDC=sdc,
-                           BCR_SPEF=args.spef, BCR_CORNER=corner, BCR_OUT=dump)
+                           BCR_SPEF=spef_by_corner.get(corner, spef_by_corner.get("")),
+                           BCR_CORNER=corner, BCR_OUT=dump)
         if os.path.exists(dump):
             os.remove(dump)
         result = subprocess.run(["openroad", "-no_init", "-threads", "4", "-exit", script],
