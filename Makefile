@@ -161,3 +161,6 @@ signoff: close
 
 # Arbitration revision: patched sources
 include eco/source.mk
+
+# Hand-off views of both revisions
+include flow/views.mk

@@ -2,11 +2,49 @@ Fairview-BCR integration notes
 ==============================
 
 Fairview-BCR (module bcr) is delivered as one flat hard block in IHP SG13G2. It holds 14 single-port
-SRAM macros and about 32,000 standard cells, runs its core on a 100 MHz clock and its register file
-on a 25 MHz APB clock, and serves one 1,024-pixel detector segment. This page gives what you need to
-place the block in a chip: its clocks and resets, the timing budgets at its ports, its test modes, its
-supplies and the views that come with it. The ports and registers themselves are described in the
-interface description.
+SRAM macros and about 91,000 standard cells once the clock tree and the timing repair are in, runs its
+core on a 100 MHz clock and its register file on a 25 MHz APB clock, and serves one 1,024-pixel
+detector segment. This page gives what you need to place the block in a chip: its revisions, clocks and
+resets, the timing at its ports, its test modes, its supplies and the views that come with it. The
+ports and registers themselves are described in the interface description.
+
+Revisions
+---------
+
+Two revisions ship, and you use one of them as a whole set of views. They differ only in the rule by
+which the ring arbiter grants a ring write or a tracker read that meet (the specification, section
+Ring arbitration). The base revision always grants the write and stalls the tracker. In the
+arbitration revision, on rings 1 to 3, the read wins while fewer than four beats are queued, unless
+the write has already waited three cycles or the ring's previous write waited. Macros, clock tree and
+pins are frozen between the two, so the pins, the outline and the port budgets are the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * -
+     - base revision
+     - arbitration revision
+   * - flow variant and target
+     - close, ``make views-base``
+     - eco, ``make views-eco``
+   * - views
+     - build/views/base/
+     - build/views/eco/
+   * - pins, outline, supplies
+     - as below
+     - identical
+   * - output data
+     - every beat as the specification gives it
+     - identical, beat for beat
+   * - output timing
+     - a beat leaves late only where a tracker stall meets an empty output queue, most often at the
+       start of a line, which makes a gap longer than three idle cycles
+     - late beats and long gaps are rarer. On the sustained workload no two consecutive beats of a
+       line may be more than three idle cycles apart.
+
+Neither revision has back-pressure, so your receiver takes each beat in the cycle in which out_valid
+is high, whatever the gap before it, and it sees the same data from both.
 
 Clocks
 ------
@@ -36,10 +74,59 @@ block, so you need no phase relation between the clocks.
      - 50 ns (20 MHz)
      - every scan chain, in mode shift
 
-The clock tree inside the block has at most 3.0 ns of insertion delay and at most 0.6 ns of skew, so
-that the registers at the pixel and output ports balance with the detector interface and the
-compressor. You should balance your own registers that exchange data with bcr against that insertion
-delay.
+The specification allows the block's clock tree at most 3.0 ns of insertion delay and 0.6 ns of skew,
+so that the registers at the pixel and output ports balance with the detector interface and the
+compressor. Balance your own registers that exchange data with bcr to the mean arrival below, since
+the port budgets are counted from it.
+
+The figures below are the fifth layout's, and will be replaced by those of the final layout. They come
+from ``make views-base`` on that layout's final database, with sign-off's extraction at each corner
+and no driving cell on the clock ports. Each is the late arrival at the clock pins of every register
+and SRAM macro, with sign-off's 5% derate, and the skew is the latest less the earliest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 14 14 14 14
+
+   * - clock
+     - corner
+     - sinks
+     - earliest
+     - mean
+     - latest
+     - skew
+   * - clk
+     - slow
+     - 12,309
+     - 2.030 ns
+     - 2.294 ns
+     - 2.716 ns
+     - 0.686 ns
+   * - clk
+     - fast
+     - 12,309
+     - 0.903 ns
+     - 1.074 ns
+     - 1.379 ns
+     - 0.475 ns
+   * - pclk
+     - slow
+     - 106
+     - 2.285 ns
+     - 2.345 ns
+     - 2.387 ns
+     - 0.102 ns
+   * - pclk
+     - fast
+     - 106
+     - 0.969 ns
+     - 0.993 ns
+     - 1.008 ns
+     - 0.039 ns
+
+The fifth layout's clk skew at the slow corner is over the specification's 0.6 ns. The Liberty views
+carry the same tree without the derate, as min_clock_tree_path and max_clock_tree_path arcs on clk
+(1.934 and 2.587 ns at slow, 0.860 and 1.313 ns at fast).
 
 Resets
 ------
@@ -72,7 +159,8 @@ until its own synchronizer has released.
 Port timing
 -----------
 
-The budgets below are given as external delays against the clock at the block's port. The internal
+The budgets below are external delays. They are counted from the mean clock arrival at the block's
+registers, so a neighbour whose tree is balanced to that arrival sees them as they stand. The internal
 figure is what the block keeps for itself at the slow corner after clock uncertainty. Every input is
 expected from a driver as strong as sg13g2_buf_4.
 
@@ -129,12 +217,56 @@ apb_pwrite and apb_paddr combinationally in the access phase, as APB3 requires. 
 is left of the pclk period after both 16 ns budgets and the 1.0 ns uncertainty, which is 7 ns.
 apb_pready is tied high.
 
+The Liberty views give the arcs at the clock pins, so they include the insertion delay. For the fifth
+layout they span the ranges below, over all bits and both edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - ports
+     - arc
+     - slow
+     - fast
+   * - pix_*
+     - setup to clk
+     - -1.411 to -0.966 ns
+     - -0.710 to -0.488 ns
+   * - pix_*
+     - hold to clk
+     - 1.075 to 1.515 ns
+     - 0.522 to 0.746 ns
+   * - out_*
+     - clk to output, 30 fF
+     - 2.807 to 3.516 ns
+     - 1.314 to 1.545 ns
+   * - APB inputs
+     - setup to pclk
+     - -1.268 to 0.367 ns
+     - -0.535 to 0.026 ns
+   * - APB inputs
+     - hold to pclk
+     - -0.029 to 1.411 ns
+     - 0.079 to 0.620 ns
+   * - apb_prdata, apb_pslverr
+     - pclk to output, 15 fF
+     - 4.563 to 6.073 ns
+     - 1.814 to 2.341 ns
+   * - apb_prdata, apb_pslverr
+     - from an APB input, 15 fF
+     - 1.522 to 4.158 ns
+     - 0.556 to 1.482 ns
+
+rst_n and presetn have a setup arc only, because their release is synchronized inside. The views
+model mode func, so scan_en and test_mode have no arc and are expected at 0. Shift timing is given by
+the shift SDC alone.
+
 Test modes
 ----------
 
-The block has full scan with eight chains, seven on clk and chain 7 on pclk. A lockup latch sits
-wherever a chain changes clock, and no chain ends on the first stage of a synchronizer. The chains
-are inserted by the flow, so the RTL ties scan_out to zero and leaves scan_en unread.
+The block has full scan with eight chains, seven on clk and chain 7 on pclk. Each chain stays within
+one clock, so none needs a lockup latch, and no chain ends on the first stage of a synchronizer. The
+chains are inserted by the flow, so the RTL ties scan_out to zero and leaves scan_en unread.
 
 .. list-table::
    :header-rows: 1
@@ -161,11 +293,39 @@ inside the block and are not brought out, so the SRAMs are not testable from the
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS. Its supply pins are the north-south TopMetal1
-straps, which reach the Metal1 rails through via stacks at every crossing. Metal5 straps run east-west
-across the SRAMs' Metal4 supply stripes and join the TopMetal1 straps. TopMetal2 is left empty for
-the chip's grid, which should drop onto the TopMetal1 straps along their whole length. Signals route
-on Metal1 to Metal5 only.
+The block has one supply, VDD, and one ground, VSS. Its supply pins are north-south TopMetal1 straps,
+2.2 um wide, over the whole height of the block. The straps of each net stand 75.6 um apart, and VDD
+and VSS alternate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 16 21 21
+
+   * - pin
+     - use
+     - layer
+     - straps
+     - first strap, left edge
+     - last strap, left edge
+   * - VDD
+     - power
+     - TopMetal1
+     - 49
+     - x = 73.34 um
+     - x = 3,702.14 um
+   * - VSS
+     - ground
+     - TopMetal1
+     - 50
+     - x = 35.54 um
+     - x = 3,739.94 um
+
+Inside, the straps reach the Metal1 rails under the rows through via stacks at every crossing.
+Metal5 straps, 2.0 um wide every 20 um, run east-west across the SRAMs' Metal4 supply stripes and join
+the TopMetal1 straps. TopMetal2 is left empty for the chip. Your grid should run east-west TopMetal2
+straps across the block and drop a via onto each TopMetal1 strap it crosses. In OpenROAD, a macro grid
+over the instance with ``add_pdn_connect -layers {TopMetal1 TopMetal2}`` does this. Signals route on
+Metal1 to Metal5 only.
 
 The static drop inside the block is held to 2% of the supply on each rail, measured from the
 TopMetal1 straps. Your chip grid's own drop adds to it, so the chip's budget must leave that 2% to the
@@ -174,45 +334,80 @@ block.
 Outline and pins
 ----------------
 
-The outline is a rectangle with a 1.5 to 1 aspect ratio and its long side east-west. Its size is
-fixed at RTL freeze from the synthesized area. Pins are placed by function on three edges.
+The outline is a rectangle of 3,792.96 x 2,543.94 um with its long side east-west. Pins are placed by
+function on three edges, on whole routing tracks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 10 10 18 62
 
    * - edge
      - pins
+     - layer and size
+     - ports
    * - west
+     - 16
+     - Metal3, 1.0 x 0.24 um
      - pix_valid, pix_sol, pix_band, pix_data, above and below the reference-ring macros
    * - east
+     - 50
+     - Metal3, 1.0 x 0.24 um
      - out_valid, out_sol, out_data, next to the output queue
    * - south
+     - 103
+     - Metal2, 0.24 x 1.0 um
      - clk, rst_n, pclk, presetn, the APB ports and the scan ports
    * - north
+     - 0
+     -
      - none
+
+The LEF carries no antenna figures for the pins, so your antenna check cannot see the gates behind
+the inputs or the drivers behind the outputs. Place an sg13g2_antennanp diode beside each input pin
+of the block and beside each gate that one of its outputs drives, before global routing.
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout. Both revisions ship, the base one and the one
-with the revised ring arbitration, and each has its own set.
+``make views-base`` writes the base revision's views, ``make views-eco`` the arbitration revision's,
+and ``make views`` both. Each first brings its flow variant up to date, which reruns only the stages
+whose inputs changed. Every step reports its progress, reads back what it wrote and stops on a
+missing input or a file that is empty or cannot be read.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 30 70
 
-   * - view
+   * - file
      - contents
-   * - GDS
-     - the routed layout, with the SRAM macros' layouts merged in
-   * - LEF
-     - the abstract: outline, pins and obstructions on Metal1 to Metal5 and TopMetal1
-   * - Liberty
-     - timing models of the ports at the slow corner (1.08 V, 125 C) and the fast corner
-   * - netlist
-     - the routed gate-level Verilog, scan included
-   * - SPEF
-     - parasitics extracted from the routed layout, at maximum and minimum RC
-   * - SDC
-     - the constraints of modes func and shift, as the block was signed off with them
+   * - bcr.gds
+     - the variant's final layout with the SRAM layouts merged in, top cell bcr
+   * - bcr.lef
+     - the abstract from write_abstract_lef. It has the outline, the 169 signal pins, the VDD and VSS
+       straps, and obstructions over the whole outline on Metal1 to Metal5 and TopMetal1.
+   * - bcr_slow_1p08V_125C.lib, bcr_fast_1p32V_m40C.lib
+     - timing models of mode func from write_timing_model, with VDD and VSS as pg_pin
+   * - bcr.v
+     - the final gate-level netlist from write_verilog, scan included
+   * - bcr_slow_1p08V_125C.spef, bcr_fast_1p32V_m40C.spef
+     - sign-off's extraction of the final layout, at maximum RC for slow and minimum RC for fast
+   * - bcr_func.sdc, bcr_shift.sdc
+     - the constraints of modes func and shift, as sign-off reads them
+
+Each Liberty view is written in an OpenROAD session of its own, with only that corner's cell and SRAM
+libraries and that corner's SPEF loaded, so that the fast view cannot take the slow corner's delays,
+as it can with both corners loaded. The session reads the functional SDC with its set_driving_cell
+line left out, because write_timing_model would count that sg13g2_buf_4 into every arc, and your chip
+then counts its own driver again. Everything else in the SDC is kept. The port delays and the derates
+do not enter the models, which hold the corner's delays without a derate, so your own derate applies
+to them as to any cell.
+
+The netlist has no supply pins, and it leaves out fill, decap and antenna cells, as the flow's own
+final netlist does. It therefore simulates with the kit's Verilog models, which have no supply pins
+either, and its ports are exactly the LEF's signal pins and the Liberty's pins. The supply is joined
+through the LEF's VDD and VSS pins. The SPEF names its nets as the netlist does.
+
+The two SDCs source the SDC helper of the sign-off command (/opt/signoff/sdc.tcl) for at_mean_arrival,
+which places each port delay on the mean clock arrival at the registers once the clock tree is built.
+Read bcr_func.sdc without the variable BCR_SCAN_FREE, as sign-off does, so that scan_en is held at 0.
+The flow sets it to leave scan_en free during repair.
