@@ -164,3 +164,6 @@ include eco/source.mk
 
 # Hand-off views of both revisions
 include flow/views.mk
+
+# Picture of a region after the route stage's repair
+include flow/region.mk
