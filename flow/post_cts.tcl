@@ -61,3 +61,20 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+# Repair again on global-route parasitics
+# Placement estimates read setup far better than a global route does: on the
+# sixth layout this stage ended at +0.028 ns, and the route stage started at
+# -1.104 ns (u_fit/remainder_x[0]). Its repair then rebuffered 240 nets and
+# added 122 hold buffers, mostly at SRAM data pins and scan inputs of u_norm's
+# divider, and the incremental route after it ended congested in two runs
+# (GRT-0116). Here the placed tree is routed globally once and repaired on those
+# parasitics, so that the route stage starts near its target and changes little.
+# The routing layers and their adjustments are in the database since the floorplan.
+pin_access
+global_route -congestion_iterations 30
+estimate_parasitics -global_routing
+bcr_balance::report {clk pclk} "global route"
+repair_design_helper
+repair_timing_helper
+detailed_placement
