@@ -167,3 +167,6 @@ include flow/views.mk
 
 # Picture of a region after the route stage's repair
 include flow/region.mk
+
+# Arbitration revision: layout on the closed base and its scan shift
+include eco/layout.mk

@@ -30,6 +30,7 @@ eco-source:
 	mkdir -p $(ECO_SOURCE)
 	rsync -rlp --checksum --delete --exclude=/build/ $(ECO_SOURCE_STAGE)/ $(ECO_SOURCE)/
 	rm -rf $(ECO_SOURCE_STAGE)
+	python3 eco/design_paths.py $(ECO_SOURCE)/design.json build/eco/design.json $(ECO_SOURCE)
 	@echo "eco-source: $(ECO_SOURCE) holds the patched sources"
 
 .DEFAULT_GOAL := $(eco_source_goal)

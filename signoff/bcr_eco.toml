@@ -1,0 +1,82 @@
+include = "signoff/bcr.limits.toml"
+design = "build/eco/design.json"
+
+# About 90,000 cells on a 9.5 mm2 die, so every tool gets three times its usual time
+patience = 3
+
+# The arbitration revision is the flow variant eco (make eco: flow/eco.tcl on the
+# close variant's final database), and its netlist for equivalence is the
+# revised RTL synthesized whole in that variant.
+[files]
+synth = "build/flow/results/ihp-sg13g2/bcr/eco/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/bcr/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/bcr/eco/6_final.gds"
+
+[frozen]
+start = "build/flow/results/ihp-sg13g2/bcr/close/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_arbiter/*"]
+reason = "the revision replaces the arbiter's cells, and its new state flip-flops are new sinks of existing clock leaves"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/bcr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bcr_shift.sdc"]
+
+# scan is stitched by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are inserted after synthesis"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.config_toggle", "u_apb.status_toggle"]
+reason = "each side flips its toggle once its held data is stable, and the other side samples it through bcr_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.config_value", "u_apb.status_held"]
+reason = "held data, taken only on the edge after the synchronized toggle changes, and unchanged for 80 ns after a write or a send"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted at once and released through bcr_reset_sync in its own domain"
+
+# In test mode both resets skip their synchronizers and reach the registers from the pins
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets steady while the chains shift"
+
+# The APB slave never inserts wait states
+[[allow]]
+what = "constant_output"
+names = ["apb_pready"]
+reason = "every APB transfer completes in its access phase, so pready is tied high"
+
+# cells that the revision adds to the base's layout or moves in it
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_moved"
+max = 250
+
+# sustained workload: longest idle gap between two beats of one output line
+[[goal]]
+figure = "bench_max_gap"
+max = 3
