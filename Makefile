@@ -12,7 +12,7 @@ FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/t
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route gds ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture \
-  clock-parasitics clock-tree clock-tree-bad routed-picture signoff close
+  clock-parasitics clock-tree clock-tree-bad eco-clock-tree routed-picture signoff close
 
 # Synthesis
 synth:
@@ -145,19 +145,40 @@ routed-picture: close
 	  -rd shown="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
 	  -rd image=build/flow/routed.png -rd width=900 -rd height=620
 
-# Whole sign-off from a clean build: the command and every project check
+# Whole sign-off of both revisions from a clean build, with every project check
+# The base's run starts first and the revision's after its ECO stage, so the two
+# runs overlap but finish apart and record runs/signoff.csv one after the other.
 # Each check runs even when an earlier one fails, and the target fails at the end.
 signoff: close
-	status=0; \
-	signoff run signoff/bcr.toml -j $(NUM_CORES) --record --out build/signoff/full || status=1; \
+	status=0; mkdir -p build/signoff; \
+	echo "signoff: the base revision's whole run, log in build/signoff/full.log"; \
+	signoff run signoff/bcr.toml -j $(NUM_CORES) --record --out build/signoff/full > build/signoff/full.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	echo "signoff: the arbitration revision's whole run"; \
+	signoff run signoff/bcr_eco.toml -j $(NUM_CORES) --record --out build/signoff/eco_full || status=1; \
+	wait $$base || status=1; \
+	tail -40 build/signoff/full.log; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-tree || status=1; \
+	$(MAKE) --no-print-directory eco-clock-tree || status=1; \
 	echo "signoff: scripts/scan_shift.sh on the close variant's 6_final.odb"; \
 	SCAN_ODB=$(CLOSE)/6_final.odb scripts/scan_shift.sh || status=1; \
-	for check in scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh; do \
+	$(MAKE) --no-print-directory eco-scan || status=1; \
+	for check in scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh \
+	    build/eco/src/scripts/xcheck.sh build/eco/src/scripts/trace_match.sh; do \
 	  echo "signoff: $$check"; $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory views || status=1; \
 	test $$status -eq 0
+
+# Clock tree of the arbitration revision, on sign-off's extraction of it
+ECO_CLOCK_SPEF = build/signoff/eco_clock_parasitics/parasitics
+eco-clock-tree: eco
+	signoff run signoff/bcr_eco.toml --only parasitics -j $(NUM_CORES) --out build/signoff/eco_clock_parasitics
+	python3 scripts/clock_tree.py --odb $(ECO)/6_final.odb \
+	  --spef slow=$(ECO_CLOCK_SPEF)/slow_1p08V_125C.spef --spef fast=$(ECO_CLOCK_SPEF)/fast_1p32V_m40C.spef \
+	  --mode func=constraints/bcr_func.sdc --mode shift=constraints/bcr_shift.sdc \
+	  --corner "slow=$(SLOW_LIBS)" --corner "fast=$(FAST_LIBS)" --work build/backend/eco_clock_tree
 
 # Arbitration revision: patched sources
 include eco/source.mk
