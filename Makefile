@@ -54,10 +54,7 @@ gds: route
 	$(STAGE) gds $(RESULTS)/6_final.gds "$(STAMPS)/route.sha256 flow/route.mk" \
 	  $(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-# Closing stage on the routed database (flow/close.tcl), as the flow variant close:
-# scan port buffers, slew, capacitance, setup and hold on the parasitics that
-# sign-off extracts from the routed base variant, then routing again, the final
-# report and the GDS
+# Closing stage on sign-off's parasitics of the routed base
 CLOSE = build/flow/results/ihp-sg13g2/bcr/close
 close: gds
 	$(STAGE) close $(CLOSE)/6_final.gds "$(STAMPS)/gds.sha256 flow/close.tcl flow/close_repair.tcl flow/clock_balance.tcl flow/route.mk" \
@@ -85,7 +82,7 @@ check-floorplan-bad: place
 	  echo "check-floorplan-bad: $$check fails as it should"; \
 	done
 
-# Continuous integration: through global placement, then the checks
+# CI flow through global placement, then the checks
 ci-flow: global-place
 	$(CHECK) --odb $(RESULTS)/3_3_place_gp.odb --global-placement
 
@@ -98,11 +95,11 @@ ci-floorplan-bad: global-place
 	  echo "ci-floorplan-bad: $$check fails as it should"; \
 	done
 
-# Every check of a landing: model, scenes, bench, mutants, coverage, flow, early sign-off
+# Checks of every landing
 ci:
 	scripts/ci.sh
 
-# Worst paths of the plan's critical groups after placement
+# Worst paths of the critical groups after placement
 SLOW_LIBS = $(shell $(FLOW) print-SLOW_LIB_FILES | grep '^SLOW_LIB_FILES: ' | sed 's/^SLOW_LIB_FILES: //')
 paths: place
 	BCR_ODB=$(RESULTS)/3_place.odb BCR_SDC=constraints/bcr_func.sdc SLOW_LIB_FILES="$(SLOW_LIBS)" \
@@ -118,7 +115,7 @@ picture: place
 
 # Clock insertion delay, skew and leaves on the final layout, one corner a session
 FAST_LIBS = $(shell $(FLOW) print-FAST_LIB_FILES | grep '^FAST_LIB_FILES: ' | sed 's/^FAST_LIB_FILES: //')
-# Sign-off's own extraction of the final layout gives each corner's parasitics.
+# Extract each corner with sign-off
 CLOCK_SPEF = build/signoff/clock_parasitics/parasitics
 CLOCK_TREE = python3 scripts/clock_tree.py --odb $(CLOSE)/6_final.odb \
   --spef slow=$(CLOCK_SPEF)/slow_1p08V_125C.spef --spef fast=$(CLOCK_SPEF)/fast_1p32V_m40C.spef \
@@ -180,7 +177,7 @@ eco-clock-tree: eco
 	  --mode func=constraints/bcr_func.sdc --mode shift=constraints/bcr_shift.sdc \
 	  --corner "slow=$(SLOW_LIBS)" --corner "fast=$(FAST_LIBS)" --work build/backend/eco_clock_tree
 
-# Arbitration revision: patched sources
+# Patched sources of the arbitration revision
 include eco/source.mk
 
 # Hand-off views of both revisions
@@ -189,5 +186,5 @@ include flow/views.mk
 # Picture of a region after the route stage's repair
 include flow/region.mk
 
-# Arbitration revision: layout on the closed base and its scan shift
+# Layout and scan shift of the arbitration revision
 include eco/layout.mk

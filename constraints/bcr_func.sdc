@@ -12,7 +12,7 @@ set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
 # Hold the test inputs functional
 # test_mode is static in every mode. The flow sets BCR_SCAN_FREE and leaves
-# scan_en free, so that repair also sees the shift paths; sign-off holds it in each mode.
+# scan_en free, so that repair also sees the shift paths, while sign-off holds it.
 set_case_analysis 0 [get_ports test_mode]
 if {![info exists ::env(BCR_SCAN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
@@ -71,7 +71,8 @@ set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
 # Asynchronous resets
 # rst_n is asserted asynchronously and released through the core's reset
-# synchronizer, so it gets a bound of the core period less the pixel budget and no hold check.
+# synchronizer, so it gets a bound of the core period less the pixel budget and
+# no hold check.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 # presetn works the same way in the APB domain, bounded by the APB period less its budget.
@@ -80,7 +81,8 @@ set_false_path -hold -from [get_ports presetn]
 
 # Crossings between clk and pclk
 # Configuration words are held in pclk registers and taken by clk only after a
-# toggle has passed a two-flop synchronizer, so these paths are bounded by one core period and have no hold check.
+# toggle has passed a two-flop synchronizer, so these paths are bounded by one
+# core period and have no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 # Status returns the same way, behind a toggle synchronized into pclk.

@@ -32,6 +32,7 @@ set_output_delay {*}$tester -min 0.0 [all_outputs]
 
 # Asynchronous resets
 # In test mode both resets bypass their synchronizers and reach every register
-# directly; the tester holds them steady while it shifts, so they are bounded and have no hold check.
+# directly. The tester holds them steady while it shifts, so they are bounded
+# and have no hold check.
 set_max_delay 30.0 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]

@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the requirements before any design work, and again later, by working
 concrete cases through it. Each fault below was shown with a failing case. The specification carries
 every fix, and the last column names the test or run that covers it. Bench runs are named by their
-plusargs (``test=boundary``), own scripts by their path.
+plusargs (``test=boundary``) and scripts by their path.
 
 .. list-table::
    :header-rows: 1
@@ -19,9 +19,9 @@ plusargs (``test=boundary``), own scripts by their path.
      - Band 1 has dy = -1/32 in tile column 9 and +1/32 in column 10. Column 10 needs row G + 2, which
        the window of column 9 never fetched, so the first beats of column 10 use a stale row.
      - high
-     - Five row slots a band, every fetch loads five rows from a base that covers both tile columns
-       that can use the word, and the fit limits the change between neighbouring tile columns to one
-       pixel on each axis.
+     - Each band has five row slots, and every fetch loads five rows from a base that covers both
+       tile columns that can use the word. The fit limits the change between neighbouring tile
+       columns to one pixel on each axis.
      - bench ``test=boundary`` (applied shifts cross whole pixels in both axes and take the largest
        step), checked beat for beat against the model
    * - R2
@@ -30,15 +30,15 @@ plusargs (``test=boundary``), own scripts by their path.
      - high
      - One item stream across pair boundaries with a segmented tree, a separate reference
        multiply-accumulate unit and a buffer swap that costs no cycle.
-     - ``scripts/lanes_sweep.sh``: the sustained workload at LANES = 6, 7, 8 and 12, each printing its
-       line cycles (4,608 at 6, 4,096 otherwise)
+     - ``scripts/lanes_sweep.sh``, which runs the sustained workload at LANES = 6, 7, 8 and 12 and
+       prints the line cycles of each (4,608 at 6, 4,096 otherwise)
    * - R3
      - At 6 lanes the warp fills a buffer in 64 cycles while the lanes need 72, so the next segment
        overwrites a buffer still being read.
      - high
      - A busy flag on each segment buffer stalls the warp.
      - assertion in bcr_lanes that no beat is written into a full (busy) buffer, live in every bench
-       run; the 6-lane run of R2
+       run, and the 6-lane run of R2
    * - R4
      - The applied-shift swap followed the output rather than the warp, so tile column 0 mixed two
        centres, and the fit measured tile row T against the shift of T + 1.
@@ -53,8 +53,8 @@ plusargs (``test=boundary``), own scripts by their path.
      - medium
      - A budget of one tile column a segment, 16-bit mantissas and one pipelined divider.
      - assertion in bcr_norm that the hand-over words of every tile column arrive in order
-       (reference, then pairs 0 to 26), which fails on a dropped word, live in every bench run; the
-       normalizer's results through the bench's comparison with the model
+       (reference, then pairs 0 to 26), which fails on a dropped word, live in every bench run, and
+       the bench's comparison of the normalizer's results with the model
    * - R6
      - After rst_n the warp read shifts that the fit never wrote, and the accumulator handed power-up
        contents over as tile row -1, so ring addresses and out_valid went unknown.
@@ -62,7 +62,7 @@ plusargs (``test=boundary``), own scripts by their path.
      - The fit clears its 192 words after a core reset, tile row 0 goes to the fit with zero
        confidence, and rows above the first are replaced by the first row.
      - ``scripts/xcheck.sh`` (four-state Icarus run with SRAM contents unknown, no control output
-       unknown after reset); bench ``test=core_reset``
+       unknown after reset) and bench ``test=core_reset``
    * - R7
      - Two APB writes take the configuration toggle 0, 1, 0, then rst_n alone clears the core's
        last-seen toggle to 0, so the core runs on defaults while APB reads back the programmed value.
@@ -75,34 +75,34 @@ plusargs (``test=boundary``), own scripts by their path.
      - Four 784 um macros and two turned 336 um columns need 3,811 um in a 3,490 um core, and the
        turned macros block the corner macros' pin edges.
      - high
-     - No turned macros; three rows with back-to-back pairs in the middle row; I/O pins above and
-       below the pairs.
-     - ``scripts/check_floorplan.py`` in CI (overlap, orientation, pin-edge clearance, pin sides);
-       global route with no overflow along the macro pin edges
+     - No macro is turned. The macros stand in three rows with back-to-back pairs in the middle row,
+       and the I/O pins sit above and below the pairs.
+     - ``scripts/check_floorplan.py`` in CI (overlap, orientation, pin-edge clearance, pin sides),
+       and a global route with no overflow along the macro pin edges
    * - R9
      - Metal1 and Metal5 are both horizontal, so east-west Metal5 straps join only the rails under
        them.
      - high
-     - TopMetal1 straps with via stacks to every Metal1 rail; Metal5 straps over the unturned SRAMs,
-       crossing their vertical Metal4 stripes, joined to TopMetal1.
-     - check_power_grid on VDD and VSS in the CI flow; sign-off grid and ir
+     - TopMetal1 straps with via stacks to every Metal1 rail, and Metal5 straps over the unturned
+       SRAMs that cross their vertical Metal4 stripes and join TopMetal1.
+     - check_power_grid on VDD and VSS in the CI flow, and sign-off's grid and ir checks
    * - R10
      - The ECO adds 9 to 12 flops, and with leaves clustered at Liberty's fanout of 8 every leaf is
        full.
      - medium
      - Leaves of at most seven sinks, six near the arbiter, with the free places recorded.
-     - report of free leaf places near the arbiter after clock tree synthesis; the ECO run's frozen
-       clock_tree check
+     - report of free leaf places near the arbiter after clock tree synthesis, and the ECO run's
+       frozen clock_tree check
    * - R11
      - Five structures alone hold 6,532 registers, 93% of the 7,000 first stated, and one tie cell per
        unused macro pin would add about 2,900 cells.
      - medium
-     - About 10,000 registers and 0.85 mm2 of cells planned; ties shared across at most eight pins;
-       the outline set at RTL freeze from the synthesized area.
-     - runs/synth_by_unit.rst (cells, registers and area by unit at the first synthesis)
+     - About 10,000 registers and 0.85 mm2 of cells are planned, and tie cells are shared across at
+       most eight pins. The outline is set at RTL freeze from the synthesized area.
+     - the run record Synthesis by unit (cells, registers and area by unit at the first synthesis)
    * - R12
-     - Checked and sound with no margin: a write granted after three waits lands in the cycle before
-       the band's next pixel is packed.
+     - Checked and sound with no margin, because a write granted after three waits lands in the
+       cycle before the band's next pixel is packed.
      - note
      - None needed.
      - ECO bench cases: a write that waits three cycles, and two writes running to one ring
@@ -113,21 +113,22 @@ plusargs (``test=boundary``), own scripts by their path.
      - high
      - Each measurement is the rounded retired shift plus the residual, with one rounding rule (half
        up, by arithmetic shift) for the search centre and the fit.
-     - ``model/test_model.py`` (the 13/32 case settles); bench ``test=ramp`` and ``test=workload``
-       against the model
+     - ``model/test_model.py`` (the 13/32 case settles), and bench ``test=ramp`` and
+       ``test=workload`` against the model
    * - R14
      - The score cov / var_b is a regression slope. At an edge (columns 0 up to 13, then 100 and 200)
        it scores 1.93 one pixel off against 1.00 at the true offset, and score / var_r depends on
        contrast.
      - high
-     - The score is the signed squared correlation cov |cov| / (var_b var_r), zero when either
-       variance is zero, which is also the confidence.
-     - ``model/test_model.py`` (the edge case peaks at the true offset); bench runs against the model
+     - The score is the signed squared correlation ``cov |cov| / (var_b var_r)``, zero when either
+       variance is zero, and it is also the confidence.
+     - ``model/test_model.py`` (the edge case peaks at the true offset), and the bench runs against
+       the model
    * - R15
      - rst_n low for 10 ns clears the core's status toggle, and the send after reset sets it again
        within 40 ns, which can fall between two pclk edges, so software keeps reading the old status.
      - high
-     - rst_n stays low for at least four pclk periods (160 ns) while pclk runs, and presetn for two;
-       both lengths are in the specification.
+     - rst_n stays low for at least four pclk periods (160 ns) while pclk runs, and presetn for two.
+       The specification gives both lengths.
      - bench ``test=reset_min`` (both resets at their minimum lengths, alone and together, in each
        cycle of a transfer)

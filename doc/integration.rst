@@ -4,16 +4,14 @@ Fairview-BCR integration notes
 Fairview-BCR (module bcr) is delivered as one flat hard block in IHP SG13G2. It holds 14 single-port
 SRAM macros and about 91,000 standard cells once the clock tree and the timing repair are in, runs its
 core on a 100 MHz clock and its register file on a 25 MHz APB clock, and serves one 1,024-pixel
-detector segment. This page gives what you need to place the block in a chip: its revisions, clocks and
-resets, the timing at its ports, its test modes, its supplies and the views that come with it. The
-ports and registers themselves are described in the interface description.
+detector segment. The ports and registers themselves are described in the interface description.
 
 Revisions
 ---------
 
 Two revisions ship, and you use one of them as a whole set of views. They differ only in the rule by
-which the ring arbiter grants a ring write or a tracker read that meet (the specification, section
-Ring arbitration). The base revision always grants the write and stalls the tracker. In the
+which the ring arbiter grants a ring write or a tracker read that meet (see Ring arbitration in the
+specification). The base revision always grants the write and stalls the tracker. In the
 arbitration revision, on rings 1 to 3, the read wins while fewer than four beats are queued, unless
 the write has already waited three cycles or the ring's previous write waited. Macros, clock tree and
 pins are frozen between the two, so the pins, the outline and the port budgets are the same.

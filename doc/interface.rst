@@ -1,8 +1,10 @@
 Fairview-BCR interface
 ======================
 
-This page gives what you see at the ports and registers of bcr, fully enough to verify the block from.
-The behaviour behind it (warp, correlation, fit, latency) is in the specification.
+bcr takes a band-interleaved pixel stream on clk, resamples bands 1 to 3 onto band 0's grid and sends
+one four-band beat per ground pixel, with an APB register file on its own clock (pclk). You can verify
+the block from its ports and registers as they are given here. The behaviour behind them (warp,
+correlation, fit, latency) is given in the specification.
 
 Ports
 -----
@@ -60,7 +62,7 @@ Ports
      - out
      - 48
      - clk
-     - {band 3, band 2, band 1, band 0}, 12 bits each; zero when out_valid is low
+     - {band 3, band 2, band 1, band 0}, 12 bits each, zero when out_valid is low
    * - pclk
      - in
      - 1
@@ -95,7 +97,7 @@ Ports
      - out
      - 1
      - pclk
-     - always high: no wait states
+     - always high (no wait states)
    * - apb_pslverr
      - out
      - 1
@@ -176,30 +178,32 @@ apb_prdata is zero and apb_pslverr is zero.
      - CONFIG
      - RW
      - 0x0000_00C0
-     - [7:0] decay, the fit's along-track decay in 1/256 (192 keeps three quarters of the old weight);
-       [15:8] conf_min, confidences below 128 x conf_min count as zero; [31:16] read as zero, written
-       bits ignored
+     - Bits 7:0 hold decay, the fit's along-track decay in 1/256 (192 keeps three quarters of the
+       old weight). Bits 15:8 hold conf_min, and confidences below 128 x conf_min count as zero.
+       Bits 31:16 read as zero, and writes to them are ignored.
    * - 0x008
      - STATUS
      - RO
      - 0
-     - [15:0] output lines started since the core reset, modulo 65,536; [16] ingest locked; [31:17] zero
+     - Bits 15:0 count the output lines started since the core reset, modulo 65,536. Bit 16 is set
+       while the ingest is locked. Bits 31:17 are zero.
    * - 0x00C
      - ERRORS
      - RO
      - 0
-     - [7:0] band tag errors; [15:8] start-of-line errors; both saturate at 255; [31:16] zero
+     - Bits 7:0 count band tag errors and bits 15:8 start-of-line errors, each saturating at 255.
+       Bits 31:16 are zero.
    * - 0x010
      - ACTIVE
      - RO
      - 0
-     - [15:0] the configuration that the core reports in use ({conf_min, decay}), as last sent with the
-       status; [31:16] zero
+     - Bits 15:0 hold the configuration that the core reports in use ({conf_min, decay}), as last
+       sent with the status. Bits 31:16 are zero.
    * - 0x014
      - SCRATCH
      - RW
      - 0
-     - [31:0] free for software, no effect on the core
+     - Bits 31:0 are free for software and have no effect on the core.
 
 STATUS, ERRORS and ACTIVE show the status that the core last sent. The core sends at the start of
 every output line and once after its reset, so they lag the core by up to one line period plus the
@@ -216,8 +220,8 @@ Shared resources and their outcomes
      - outcome
    * - ring write against tracker read, same macro, same cycle
      - Base revision: the write is granted. The tracker stalls for the cycle and repeats its whole
-       step in the next one. The output data is unchanged; the beat may leave later than its slot
-       only if the queue runs empty.
+       step in the next one. The output data is unchanged, and the beat may leave later than its
+       slot only if the queue runs empty.
 
        Arbitration revision, bands 1 to 3: the read is granted and the write waits in its packer
        when the output queue's count register holds fewer than four beats in that cycle, the write
@@ -257,17 +261,17 @@ Resets
      - afterwards
    * - rst_n alone
      - 160 ns (four pclk periods) while pclk runs, and two clk periods
-     - every core register, the ingest lock, the line and error counts, the accumulator's validity,
-       the fit's parity, a write request that waits and the arbiter's wait counts and flags; the fit
-       then clears its 192 words
-     - the core takes CONFIG as last written; the first output line is 7 lines after the ingest locks
-       again; STATUS counts from zero
+     - Every core register, the ingest lock, the line and error counts, the accumulator's validity,
+       the fit's parity, a write request that waits and the arbiter's wait counts and flags. The fit
+       then clears its 192 words.
+     - The core takes CONFIG as last written. The first output line starts 7 lines after the ingest
+       locks again, and STATUS counts from zero.
    * - presetn alone
      - 80 ns (two pclk periods)
-     - CONFIG and SCRATCH to their reset values, the APB side of both handshakes
-     - the core takes the default CONFIG; STATUS shows the core's current status once it has sent
-       (at once, by the take after reset)
+     - CONFIG and SCRATCH to their reset values, and the APB side of both handshakes.
+     - The core takes the default CONFIG. STATUS shows the core's current status at once, because
+       the APB side takes the held status after its reset.
    * - both
      - as above, in any order and overlap
-     - both sides
-     - as after each alone; the core runs on the default CONFIG
+     - Both sides.
+     - As after each alone, and the core runs on the default CONFIG.

@@ -8,8 +8,7 @@ grid. One output beat per ground pixel carries all four bands. The block is buil
 with a 100 MHz core clock, 14 single-port SRAM macros and about 70,000 standard cells at eight
 correlation lanes.
 
-This document is the specification. Every number that verification needs is given here once. The
-ports and registers are specified in the interface description, which also states the outcome
+The ports and registers are given in the interface description, which also states the outcome
 wherever two requests meet on one address or resource.
 
 Two revisions of the block ship. The base revision is the frozen netlist. The arbitration revision
@@ -207,11 +206,11 @@ therefore holds the shift of the current and the next tile column of each band.
 Needed columns never move backwards, because x advances by one a beat and the column offset changes
 by at most one between tile columns. The window evicts a word column only when the current beat no
 longer needs it, and fetches a word well before any beat needs it. A fetch's data reaches the window
-three cycles after its first read: the macro's read data is captured in the read-data register at the
-macro and then written into the window.
+three cycles after its first read, because the macro's read data is first captured in the read-data
+register at the macro and then written into the window.
 
 Grant and stall. In the base revision the input write always takes its slot. A fetch cycle that needs
-a macro that its band's write uses in the same cycle loses, and the tracker stalls: the whole step of
+a macro that its band's write uses in the same cycle loses, and the tracker stalls. The whole step of
 that cycle, beat and fetch together, is repeated in the next cycle. The loop from the tracker's state
 flops through the address arithmetic, the grant and the stall back to the state flops is one cycle
 by architecture, and is the block's critical loop. The arbitration revision lets the read win some
@@ -338,7 +337,7 @@ Each buffer has a busy flag, and the warp waits while the buffer it must fill is
 a segment's 432 items (27 pairs of 16 beats, pair-major) as one stream, lane j taking item
 LANES x t + j in cycle t, so a cycle can close one pair and open the next. A segmented adder tree gives
 at most two partial pair sums a cycle, and the buffer swap costs no cycle. A segment takes
-ceil(432 / LANES) cycles: 54 at 8 lanes, 62 at 7 and 72 at 6, against 64 cycles of beats at the
+ceil(432 / LANES) cycles (54 at 8 lanes, 62 at 7 and 72 at 6), against 64 cycles of beats at the
 four-cycle cadence. sum(r) and sum(r r) come from a separate multiply-accumulate unit.
 
 Accumulator banks
@@ -369,8 +368,8 @@ arrives 7.3 ns after the clock at the slow corner), add, write. A segment needs 
 
 On line 0 of a tile row (G mod 16 = 0) the read returns the finished sums of the previous tile row.
 The accumulator hands them to the normalizer and writes the new segment's sums in their place. On the
-other 15 lines it adds. On tile row 0 after a core reset the words read are unwritten: the accumulator
-hands over zeros marked invalid, so that no unknown value enters the normalizer.
+other 15 lines it adds. On tile row 0 after a core reset the words read are unwritten, so the
+accumulator hands over zeros marked invalid and no unknown value enters the normalizer.
 
 The hand-over of tile column c is 28 words in the order reference, then pairs 0 to 26. The normalizer
 has no store for a tile row, so its budget is one tile column per segment.
@@ -395,8 +394,8 @@ forms, in integers,
    q  = 0                                           if var_b = 0 or var_r = 0
    q  = sign(cov) min(32767, ((ma^2) << (15 + e)) div (mb mr))     otherwise
 
-q is the signed squared correlation cov |cov| / (var_b var_r) in Q1.15, which is cov x |cov| / var_b,
-the specified score, divided by var_r. Dividing by var_r makes the score independent of the tile's
+q is the signed squared correlation ``cov |cov| / (var_b var_r)`` in Q1.15, which is the specified
+score ``cov |cov| / var_b`` divided by var_r. Dividing by var_r makes the score independent of the tile's
 contrast and turns it into the confidence directly. ma is below 2^16 because cov^2 <= var_b var_r.
 A plain cov / var_b would be a regression slope, whose peak can sit a pixel away from the true
 offset at a strong edge. The 27 divisions of a tile column run on one pipelined divider.
@@ -511,7 +510,7 @@ The modes are func (test_mode = 0, scan_en = 0) and shift (test_mode = 1, scan_e
 has its own active-low reset, rst_n for clk and presetn for pclk. Each is asserted asynchronously and
 released through a two-flop synchronizer in its own domain, so the domain leaves reset on the second
 rising edge of its clock after the reset input rises. No port accepts a transfer while the logic
-behind it is in reset: the ingest ignores pixels until then, and APB transfers are not taken while
+behind it is in reset. The ingest ignores pixels until then, and APB transfers are not taken while
 presetn is low.
 
 Configuration crosses from pclk to clk as held data qualified by a toggle, and status crosses back the
@@ -646,7 +645,8 @@ At the slow corner with 0.3 ns uncertainty and 5% derate about 9.2 ns of the 10 
      - about 4.5 ns of logic and 1.0 to 1.5 ns of route to the farthest macro, with the macro's
        address setup and enable setup
    * - SRAM read to its capture register
-     - 7.3 to 7.5 ns of access, so about 1.5 ns of route: the register sits at the macro
+     - 7.3 to 7.5 ns of access, so the register sits at the macro to keep the route within about
+       1.5 ns
    * - read-add-write
      - one stage each for read, capture, add and write
    * - pixel input

@@ -18,7 +18,7 @@ make --no-print-directory eco-source > "$work/source.log" 2>&1 || {
 }
 arbiter=$source/rtl/bcr_ring_arbiter.sv
 
-# Make each faulty arbiter: the base one, and the revised one with one part of the rule broken
+# Make the faulty arbiters, the base one and the revised one with one part of the rule broken
 variant() {
   local name=$1 edit=$2 file=$work/$1/bcr_ring_arbiter.sv
   mkdir -p "$work/$name"
@@ -96,7 +96,7 @@ top() {
   judge "$name" "test=arbitration" "$dir.log" "$want" "$@"
 }
 
-# The revised arbiter passes; each faulty one fails, with the named checks firing
+# Run the arbiter bench, which the revised arbiter passes and each faulty one fails
 echo "check_bench: arbiter bench on the revised arbiter and on each faulty one"
 mkdir -p "$work/revised"
 cp "$arbiter" "$work/revised/bcr_ring_arbiter.sv"
@@ -107,7 +107,7 @@ unit second_wait "BENCH FAIL" no_second_wait
 unit queue_five "BENCH FAIL" write_follows_rule read_follows_rule
 unit reset_keeps_flag "BENCH FAIL" write_follows_rule read_follows_rule
 
-# The whole design reaches two writes running but never a second wait of one write
+# Run the whole design, which reaches two writes running but never a second wait of one write
 echo "check_bench: test=arbitration on the base and the second_wait arbiters, a few minutes each"
 top base "BENCH FAIL" write_follows_rule read_follows_rule
 top second_wait "BENCH FAIL" no_second_wait

@@ -2,7 +2,7 @@
 
 ECO = build/flow/results/ihp-sg13g2/bcr/eco
 
-# The revision's RTL, read when a recipe runs, after eco-source
+# Revision RTL, listed when a recipe runs, after eco-source
 # Names in the copy's design.json are taken within the copy unless they name it already.
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(name if name.startswith("$(ECO_SOURCE)/") else "$(ECO_SOURCE)/" + name for name in json.load(open("$(ECO_SOURCE)/design.json"))["files"]))')
 
@@ -11,11 +11,9 @@ eco_layout_goal := $(.DEFAULT_GOAL)
 
 .PHONY: eco eco-scan eco-scan-bad
 
-# Revision on the closed base (flow/eco.tcl), as the flow variant eco: the
-# revised RTL is synthesized whole, which gives the arbiter's new cells and the
-# netlist that equivalence is proved against; eco/patch_table.py lists those
-# cells and the base arbiter's nets; the stage times on the parasitics that
-# sign-off extracts from the close variant; then the final report and the GDS
+# Revision on the closed base
+# The revised RTL is synthesized whole, which gives the arbiter's new cells and
+# the netlist that equivalence is proved against.
 eco: close eco-source
 	$(STAGE) eco $(ECO)/6_final.gds "$(STAMPS)/close.sha256 $(ECO_SOURCE)/design.json $(ECO_RTL) \
 	  flow/eco.tcl flow/close_repair.tcl eco/patch_table.py flow/route.mk" \

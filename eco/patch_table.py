@@ -74,9 +74,9 @@ def is_buffer(cell):
     return cell["type"].startswith("sg13g2_buf_")
 
 
-# Loads of one bit of a module, as flat instance and pin, inside the module
-# that drives it too; buffers and module instances are passed through, since
-# the layout flattens both and drops synthesis's buffers
+# Find the loads of one bit as flat instance and pin
+# Buffers and module instances are passed through, because the layout flattens
+# both and drops synthesis's buffers.
 def loads(modules, module_name, bit, prefix, skip=None):
     found = []
     module = modules[module_name]
@@ -119,7 +119,7 @@ say(f"base: {args.instance} is {instance['type']} with {len(old_module['cells'])
 
 rows = []
 
-# Inputs: the top net on each port bit
+# List the top net on each input bit
 for port, item in old_module["ports"].items():
     if item["direction"] != "input":
         continue
@@ -130,7 +130,7 @@ for port, item in old_module["ports"].items():
         else:
             rows.append(("input", name, top_names[bit]))
 
-# Outputs: how the base drives each one, and its loads in the base
+# List how the base drives each output, and its loads
 # A bit that the base module only passes on from an input, through buffers
 # that the flow removed, shares that input's net in the layout, so its loads
 # must move to a net of their own.
@@ -174,8 +174,8 @@ for port, item in old_module["ports"].items():
         for load, pin in loads(base, base_top, top_bit, "", skip=args.instance):
             rows.append(("load", name, load, pin))
 
-# Loads in the base of each input that an output passes on: the layout joins
-# both on one net, and every load there must be accounted for
+# List the loads of each input that an output passes on
+# The layout joins both on one net, and every load there must be accounted for.
 for port, item in old_module["ports"].items():
     if item["direction"] != "input":
         continue
@@ -187,11 +187,11 @@ for port, item in old_module["ports"].items():
             if not load.startswith(f"{args.instance}/"):
                 rows.append(("input_load", name, load, pin))
 
-# Cells of the base instance, as the layout names them
+# List the base instance's cells as the layout names them
 for name, cell in old_module["cells"].items():
     rows.append(("old", f"{args.instance}/{name}", cell["type"]))
 
-# The revision's instance: every cell and pin
+# Read the revision's instance
 revision = read_netlist(args.revision)
 revision_top = revision[top_module(revision)]
 if args.instance not in revision_top["cells"]:
@@ -258,6 +258,7 @@ for port, item in new_module["ports"].items():
             rows.append(("new_output", name, reference(resolve(bit))))
 
 
+# List every cell and pin of the revision
 count = 0
 for name, cell in new_module["cells"].items():
     if is_module(revision, cell["type"]):
@@ -275,6 +276,7 @@ for name, cell in new_module["cells"].items():
         rows.append(("pin", f"{args.instance}/{name}", pin, reference(bit)))
 say(f"revision: {args.instance} is {new_type} with {count} cells, {len(alias)} buffers dropped")
 
+# Write the table
 with open(args.out, "w") as handle:
     for row in rows:
         handle.write("\t".join(row) + "\n")

@@ -11,10 +11,9 @@ eco_source_goal := $(.DEFAULT_GOAL)
 .PHONY: eco-source
 
 # Copy the sources and apply every patch of eco/ in name order
-# The copy is patched in a stage and then synchronized by content, so only files whose content
-# changed get a new date and targets that depend on them rebuild. Tools run in the copy write to its
-# build/, which the synchronization keeps. A patch that does not apply exactly (no fuzz) stops the
-# build and removes the old copy, so nothing runs on stale sources.
+# The copy is patched in a stage and synchronized by content, so only changed files get a new
+# date, and the copy's own build/ is kept. A patch that does not apply exactly removes the old
+# copy, so nothing runs on stale sources.
 eco-source:
 	rm -rf $(ECO_SOURCE_STAGE)
 	mkdir -p $(ECO_SOURCE_STAGE)

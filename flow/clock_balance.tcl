@@ -1,21 +1,4 @@
-# Clock tree balancing after the tree builder
-#
-# The builder leaves clk's register and macro pins spread over more than the
-# clock tree's skew budget, and pclk's tree far shorter than clk's (which the
-# shift mode, with one tester clock on both ports, sees as skew). This stage
-# walks each clock's tree from its port, reads the late arrival at every sink
-# (register and macro clock pins) and pads early subtrees with delay cells in
-# front of the highest tree cell whose whole subtree may move: a pad p at a node
-# is min(low - earliest, high - latest) over its subtree, so no sink is pushed
-# past the window's top. Rounds repeat with fresh parasitics until no pad is due.
-#
-# The window's top is clk's latest sink as built, and its width BCR_CLOCK_WIDTH
-# in ns; arrivals are the session's late ones (the slow corner). A pad may pass
-# the window's bottom but keeps its subtree under the top; where no cell fits,
-# a leaf buffer takes the next smaller size. A node's children count only the
-# delay that the cells chosen for it are estimated to add: where none fits, the
-# pad is left to the children. Passing a pad down that no cell gave had left
-# whole subtrees 0.1 to 0.2 ns early (second layout's tree).
+# Clock tree balancing
 
 namespace eval bcr_balance {
   variable block
@@ -25,23 +8,19 @@ namespace eval bcr_balance {
   variable serial 0
 }
 
-# Cells that add delay, with a first estimate of each one's delay in ns
-# A cell's delay depends on what it drives (0.30 to 0.50 ns for the same delay
-# cell on the first layout's tree), so estimates are kept for each kind of node
-# (a tree buffer, a clock gate, a register or a macro) and replaced after every
-# round by the mean that single-cell pads added there. buf_2 is not used: its
-# slow edge also slowed the tree buffer behind it, and trials pushed the latest
-# sinks 0.15 ns past the window's top. buf_8 gives the pads under buf_4's delay
-# that the higher tree nodes need. The first estimates for tree buffers and
-# macros are the means measured on the tree of the always-enabled gates (clock
-# tree record); without them the first round's pads passed the window's top by
-# 0.08 ns.
+# Delay cells with first estimates of their delay in ns
+# A cell's delay depends on what it drives, so estimates are kept for each kind
+# of node and replaced after every round by what single pads added there. buf_2
+# is left out because its slow edge also slowed the tree buffer behind it. The
+# buffer and macro figures were measured on the built tree, since generic ones
+# made the first round overshoot the window by 0.08 ns.
 set bcr_balance::cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_8}
 array set bcr_balance::generic {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_4 0.15 sg13g2_buf_8 0.08
   sg13g2_buf_16>sg13g2_buf_8 0.05 sg13g2_buf_8>sg13g2_buf_4 0.13}
 array set bcr_balance::delay {sg13g2_buf_4/buffer 0.146 sg13g2_buf_8/buffer 0.101
   sg13g2_buf_4/macro 0.422 sg13g2_buf_8/macro 0.207}
 
+# Name the kind of node at a pin
 proc bcr_balance::context {iterm} {
   set master [[$iterm getInst] getMaster]
   set name [$master getName]
@@ -61,8 +40,8 @@ proc bcr_balance::cell_delay {cell context} {
 }
 
 # Walk a clock's tree from its port
-# Nodes are instance input pins (tree cells) or sink pins; each tree cell's
-# children are the loads of the net that it drives.
+# Nodes are the input pins of tree cells and sinks, and a tree cell's children
+# are the loads of the net that it drives.
 proc bcr_balance::walk {port} {
   variable block
   variable children
@@ -115,7 +94,7 @@ proc bcr_balance::arrival {iterm} {
   return $value
 }
 
-# Earliest and latest sink arrival below each node
+# Find the earliest and latest sink below each node
 proc bcr_balance::span {iterm} {
   variable children
   variable sinks
@@ -136,7 +115,11 @@ proc bcr_balance::span {iterm} {
   return $range($iterm)
 }
 
-# Pads from the top down: a node takes what its whole subtree can take
+# Plan pads from the top down
+# A node takes min(low - earliest, high - latest) over its subtree, so no sink
+# passes the window's top. Children count only the delay that the chosen cells
+# add, because passing down a pad that no cell gave left whole subtrees 0.1 to
+# 0.2 ns early.
 proc bcr_balance::plan {iterm shift low high} {
   variable children
   variable pads
@@ -159,10 +142,9 @@ proc bcr_balance::plan {iterm shift low high} {
   }
 }
 
-# Choose the delay cells for a node: {counts estimate} or {resize FROM>TO estimate}
-# The mix of up to three cells of each kind whose sum, with 10% to spare, comes
-# nearest to the pad while the subtree's latest sink stays inside the window
-# (room). Empty where nothing fits.
+# Choose delay cells for a node, or a smaller leaf buffer
+# The mix of up to three cells of each kind is taken whose sum, with 10% to
+# spare, comes nearest to the pad within the room under the window's top.
 proc bcr_balance::choose {iterm pad room} {
   variable cells
   variable children
@@ -183,7 +165,7 @@ proc bcr_balance::choose {iterm pad room} {
     }
   } } } }
   if {[llength $best]} { return [list cells $best $best_sum] }
-  # A leaf buffer may take the next smaller size instead
+  # Try the next smaller size of a leaf buffer
   set inst [$iterm getInst]
   set smaller [dict create sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4]
   set master [[$inst getMaster] getName]
@@ -200,7 +182,7 @@ proc bcr_balance::choose {iterm pad room} {
   return {}
 }
 
-# Put the chosen delay cells in front of a node
+# Insert the chosen delay cells in front of a node
 proc bcr_balance::insert {iterm choice} {
   variable cells
   variable serial
@@ -211,8 +193,8 @@ proc bcr_balance::insert {iterm choice} {
     set to [lindex [split $what >] 1]
     set master [[$inst getMaster] getName]
     replace_cell [$inst getName] $to
-    # Parasitics again at once: an insertion next to a resized cell without
-    # them stopped a trial with EST-0104 (inconsistent parasitics state)
+    # Estimate parasitics at once, because an insertion beside a resized cell
+    # otherwise stops with EST-0104
     estimate_parasitics -placement
     return [list [list [$inst getName] $what]]
   }
@@ -240,8 +222,7 @@ proc bcr_balance::pin_arrival {name} {
   return $value
 }
 
-# Pins around a node and their arrivals: input, parent's output, own output
-# (a tree buffer's or a clock gate's)
+# Read the arrivals at a node's input, its parent's output and its own output
 proc bcr_balance::probe {iterm} {
   set input_pin [pin_name $iterm]
   set result [list $input_pin [pin_arrival $input_pin]]
@@ -266,6 +247,7 @@ proc bcr_balance::probe {iterm} {
   return $result
 }
 
+# Print a clock's sink spread
 proc bcr_balance::clock_report {port label} {
   variable sinks
   set values [lmap iterm [array names sinks] { arrival $iterm }]
@@ -274,7 +256,7 @@ proc bcr_balance::clock_report {port label} {
     [llength $values] [lindex $values 0] [lindex $values end] [expr {[lindex $values end] - [lindex $values 0]}]]
 }
 
-# Every register and macro clock pin must hang on one of the trees
+# Check that every register and macro clock pin hangs on a tree
 proc bcr_balance::check_sinks {ports} {
   variable block
   variable sinks
@@ -298,6 +280,7 @@ proc bcr_balance::check_sinks {ports} {
   puts "clock_balance: all $count register and macro clock pins hang on the trees of $ports"
 }
 
+# Print the spread of each clock
 proc bcr_balance::report {ports label} {
   variable block
   set block [ord::get_db_block]
@@ -307,12 +290,10 @@ proc bcr_balance::report {ports label} {
   }
 }
 
-# Registers hung far from their driver
-# The builder's tree for the ungated registers left single registers up to
-# 1.1 mm from the buffer that drives them (clock slew 0.73 ns at typical on the
-# first trial, against sign-off's 150 ps). Each register or clock gate farther
-# than maxdist from its driver moves to the nearest leaf buffer (one that drives
-# only sinks) within maxdist that drives at most five sinks.
+# Move far sinks to a nearer leaf
+# The builder left single registers up to 1.1 mm from their driver, with 0.73 ns
+# of clock slew. A register or gate farther than maxdist moves to the nearest
+# leaf buffer within maxdist that drives at most five sinks.
 proc bcr_balance::reattach_far {port maxdist} {
   variable block
   variable children
@@ -366,7 +347,9 @@ proc bcr_balance::reattach_far {port maxdist} {
 }
 
 # Balance each clock into one window
-# The window's top is the first clock's latest sink, so that no sink is made later.
+# The window's top is the first clock's latest sink, so that no sink is made
+# later. pclk is padded up to clk, because the shift mode clocks both ports from
+# one tester clock.
 proc bcr_balance::run {ports width rounds} {
   variable block
   variable pads
@@ -387,9 +370,7 @@ proc bcr_balance::run {ports width rounds} {
       set pads {}
       foreach root $roots { plan $root 0.0 $low $high }
       if {![llength $pads]} break
-      # Read the arrivals around every node before any change, so that the timer
-      # updates once: at the node's input, at its parent's output and, for a tree
-      # buffer, at its own output
+      # Probe every node before any change, so that the timer updates once
       set probes {}
       foreach item $pads { lappend probes [probe [lindex $item 0]] }
       set before {}
@@ -404,10 +385,10 @@ proc bcr_balance::run {ports width rounds} {
       }
       if {!$count} break
       estimate_parasitics -placement
-      # Correct each cell's estimate, for each kind of node, from what its pads
-      # added: a pad's delay is the shift at the node's output (at its input for
-      # a sink) less the shift at its parent's output, since a weak pad also
-      # slows the node that it drives; a resize's is the shift across the node
+      # Update each cell's estimate for each kind of node
+      # A pad's delay is the shift at the node's output, or its input for a sink,
+      # less the shift at its parent's output, because a weak pad also slows the
+      # node that it drives.
       array unset sum
       array unset num
       foreach item $before {

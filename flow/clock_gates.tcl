@@ -1,22 +1,4 @@
 # Clock gate copies at the leaves
-#
-# Each RTL clock gate is one sg13g2_slgcp_1 that may clock 1,700 registers over
-# half the die. The tree builder then builds a subtree under every gate and
-# balances the gates against each other and against the ungated registers by
-# delay buffers, which left 1.3 ns of skew and 3.2 ns of insertion delay (runs/,
-# clock tree record). Here every gate is copied until each copy clocks at most
-# BCR_GATE_SINKS registers lying within BCR_GATE_SPAN um (x plus y) of each other;
-# a copy takes the gate's enable, test enable and clock, and sits at its group's
-# centre. The tree builder then sees only leaf-level gates, registers and
-# macros. Logic and the gating function are unchanged: every copy computes the
-# same gated clock as the gate that it copies.
-#
-# The registers that no RTL gate clocks then sit one gate delay (0.16 ns at the
-# slow corner) ahead of the gated ones, which left the second layout's tree at
-# 0.60 ns of skew (clock tree record). They too are grouped the same way, each
-# group behind an sg13g2_slgcp_1 whose enable and test enable are tied high, so
-# that every register's clock passes one gate of the same kind, with the same
-# load, at every corner. Such a gate passes every clock edge.
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -24,7 +6,7 @@ set gate_sinks $::env(BCR_GATE_SINKS)
 set gate_span [expr {$::env(BCR_GATE_SPAN) * $units}]
 
 # Split items {iterm x y} into groups of at most limit within span
-# Halve along the longer side, in proportion to the number of groups each half needs.
+# Each cut halves the longer side in proportion to the groups that each half needs.
 proc bcr_gate_groups {items limit span} {
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
@@ -40,6 +22,10 @@ proc bcr_gate_groups {items limit span} {
     [bcr_gate_groups [lrange $sorted $first end] $limit $span]]
 }
 
+# Copy every RTL clock gate until each copy clocks a small group
+# One gate could clock 1,700 registers over half the die, and the tree builder's
+# balancing of such gates left 1.3 ns of skew. A copy takes the gate's enable,
+# test enable and clock, so its gated clock is the same.
 set gates 0
 set copies 0
 foreach inst [$block getInsts] {
@@ -88,7 +74,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Always-enabled gates for the ungated registers of each clock port
+# Put the ungated registers behind always-enabled gates
+# Without a gate they run 0.16 ns ahead of the gated ones, which left 0.60 ns of
+# skew. Enable and test enable are tied high, so every register passes one gate
+# of the same kind at every corner.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set open_gates 0
@@ -137,6 +126,8 @@ foreach clock {clk pclk} {
     incr open_gates
   }
 }
+
+# Connect the new cells to the supply
 global_connect
 puts "clock_gates: $gates gates, $copies copies, at most $gate_sinks registers within $::env(BCR_GATE_SPAN) um on each"
 puts "clock_gates: $open_gates always-enabled gates for the ungated registers of clk and pclk"

@@ -1,24 +1,4 @@
 # Closing stage on the routed database
-#
-# Run by `make close` through the flow's `run` target, with FLOW_VARIANT=close. The
-# make target copies the routed base variant's 6_final.odb and .sdc into this
-# variant as 6_0_routed.*, with the parasitics that sign-off extracts from that
-# layout for the slow and the fast corner (6_0_routed_slow.spef and
-# _fast.spef); this stage writes 6_1_fill.odb and 6_1_fill.sdc, from which the
-# flow's own final report and GDS steps run. The flow's own extraction of the
-# second layout read its setup 0.69 ns better than sign-off did, so repair on
-# it found nothing to mend.
-#
-# What it mends, with the extracted parasitics of the routed layout:
-# - scan ports: the scan chains are stitched after the flow has buffered the
-#   ports, so scan_in and scan_out met their flip-flops with no buffer between
-#   (sign-off's port_buffers on the second layout: 11 ports). Each gets one.
-# - slew, capacitance and fanout over Liberty's limits, by the rules of
-#   flow/close_repair.tcl, and the last setup and hold misses (repair_timing),
-#   both corners loaded.
-# Then it legalizes the new and resized cells, destroys the wires of every net
-# whose pins changed or moved, and routes again: incremental global route,
-# detailed route, antenna repair, fill cells.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
@@ -26,11 +6,14 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-# Sign-off's parasitics, one file for each corner
+# Time on sign-off's parasitics of each corner
+# The flow's own extraction read setup 0.69 ns better than sign-off, so repair on
+# it found nothing to mend.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
 }
 
+# Report timing and electrical misses
 proc bcr_close_report {label} {
   puts "close: $label"
   report_worst_slack -max -digits 3
@@ -39,7 +22,7 @@ proc bcr_close_report {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
-# Pins of every net, with the places of their instances, to find what changed
+# Record each net's pins and their places
 proc bcr_close_signatures {} {
   set block [ord::get_db_block]
   set result [dict create]
@@ -57,13 +40,16 @@ proc bcr_close_signatures {} {
   return $result
 }
 
+# Open an incremental route without fill
 bcr_close_report "routed"
 source $::env(FASTROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 set before [bcr_close_signatures]
 
-# A buffer at each scan port that meets logic directly
+# Buffer each scan port that meets logic directly
+# The chains are stitched after the flow buffers the ports, so scan_in and
+# scan_out reach their flip-flops with no buffer between.
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
 set core [$block getCoreArea]
 set buffered {}
@@ -85,10 +71,9 @@ foreach bterm [$block getBTerms] {
   set safe [string map {[ _ ] _} $name]
   set inst [odb::dbInst_create $block $buffer_master "close_port_$safe"]
   set inner [odb::dbNet_create $block "close_port_${safe}_net"]
-  # The port keeps its net, which carries the port's name into the netlist, and
-  # the buffer alone; every instance pin moves to the new inner net. (Moving the
-  # port instead left an inner net named like the port, which the netlist then
-  # merged with it: sign-off found a loop through the buffer at scan_out[4].)
+  # Move the instance pins to the inner net and leave the port on its own net.
+  # Moving the port instead left an inner net named like it, which the netlist
+  # merged with the port into a loop through the buffer.
   foreach iterm [$net getITerms] {
     $iterm disconnect
     $iterm connect $inner
@@ -107,30 +92,21 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "close: [llength $buffered] scan ports buffered: $buffered"
 
-# Slew, capacitance and fanout, then setup and hold (flow/close_repair.tcl)
+# Load the repair procedures
 source $::env(BCR_ROOT)/flow/close_repair.tcl
 
-# Clock skew on the extracted tree
-# The tree is balanced right after it is built, on placement estimates of its
-# wires (flow/post_cts.tcl: clk within 0.353 ns on the fifth layout). Routed and
-# extracted, the fifth layout's clk spread over 0.632 ns at the slow corner,
-# against the limit of 0.6: the nets of some upper tree buffers (0.5 pF, seven
-# leaf buffers each) came out slower than estimated, and u_norm's gated
-# registers arrived last. The same balancing runs again here, on sign-off's
-# parasitics: early subtrees get delay cells in front of them, up to a window
-# whose top is the latest sink, so that no sink is made later. Its procedures
-# renew parasitics with estimate_parasitics, which here would replace the
-# extracted wires; inside their namespace that name gives the new nets a
-# half-perimeter wire load instead and leaves the rest as extracted.
+# Balance clk again on the extracted tree
+# Upper tree nets came out slower once routed, and the fifth layout's skew grew
+# from 0.353 to 0.632 ns. The balancing's estimate_parasitics would overwrite the
+# extracted wires, so here it only loads the new nets by their half perimeter.
 set bcr_close_clock_width 0.55
 source $::env(BCR_ROOT)/flow/clock_balance.tcl
 set ::bcr_close_before $before
 proc bcr_balance::estimate_parasitics {args} { bcr_close_estimate_new $::bcr_close_before }
-# Pads are made in odb, like the stage's other buffers. The balancing's own
-# insert_buffer, on this database with extracted parasitics, left 5,146 pins
-# reading over or near a slew or capacitance limit in a dry run (193 without
-# the pads), and the electrical repair then resized 4,961 drivers. Their names
-# begin with clock_, so that the repairs below leave their nets alone.
+
+# Make pads in odb rather than with insert_buffer
+# On extracted parasitics insert_buffer left 5,146 pins over or near a slew or
+# capacitance limit. The clock_ prefix keeps the repairs below off the pads.
 proc bcr_balance::insert {iterm choice} {
   variable cells
   set block [ord::get_db_block]
@@ -160,11 +136,11 @@ proc bcr_balance::insert {iterm choice} {
   }
   return $inserted
 }
-# Pads go only in front of nodes whose subtree holds at most 32 sinks: on the
-# fifth layout, pads at upper tree nodes (the whole balancing) moved whole
-# subtrees past the window's top (latest sink 2.963 to 3.116 ns in a dry run),
-# since a pad's delay there is estimated, not extracted. Rounds repeat on the
-# new arrivals, since a pad's delay is only estimated at first.
+
+# Pad only subtrees of at most 32 sinks
+# A pad's delay is only estimated, and pads at upper nodes pushed whole subtrees
+# past the window's top (latest sink from 2.963 to 3.116 ns). Rounds repeat on
+# the new arrivals.
 proc bcr_close_sink_count {node} {
   if {![info exists bcr_balance::children($node)]} { return 1 }
   set count 0
@@ -198,28 +174,35 @@ proc bcr_close_clock_small {port width rounds} {
     if {!$count} break
   }
 }
+
+# Pad clk, then mend SRAM inputs, slew, capacitance and fanout
 bcr_balance::report clk "extracted"
 bcr_close_clock_small clk $bcr_close_clock_width 8
 bcr_balance::report clk "padded, new nets estimated"
 bcr_close_pin_buffers
 bcr_close_electrical "electrical" $before 4
-# Buffers that this stage inserts are kept: on a new net with only an
-# estimated wire, removing one looks better than it is.
+
+# Repair setup, keeping the stage's own buffers
+# A new net carries only an estimated wire, so removing its buffer looks better
+# than it is.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 bcr_close_setup_stages 0.8 50
 bcr_close_estimate_new $before
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+
+# Repair hold, then check the hold buffers' new nets
 repair_timing -hold -hold_margin 0.05 -verbose
-# Hold buffers drive new nets: their slew and capacitance are checked again
 bcr_close_electrical "electrical after hold" $before 3
 repair_timing -hold -hold_margin 0.05 -verbose
 bcr_close_report "repaired, new nets estimated"
+
+# Stop here on a dry run
 if {[info exists ::env(BCR_CLOSE_DRY)] && $::env(BCR_CLOSE_DRY)} {
   puts "close: dry run, nothing written"
   exit
 }
 
-# Legalize, then reroute what changed
+# Legalize, then destroy the wires of changed nets
 detailed_placement
 check_placement
 set after [bcr_close_signatures]
@@ -231,11 +214,13 @@ dict for {name items} $after {
   incr touched
 }
 puts "close: [dict size $after] nets, $touched with changed pins or places, their wires destroyed"
+
+# Route again
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
-# Antenna repair as the flow's routing stage does it, up to its round limit
-# (one round left one net on the second layout)
+
+# Repair antennas up to the flow's round limit, since one round can leave a net
 set rounds 0
 while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
@@ -246,9 +231,11 @@ check_antennas -report_file $::env(REPORTS_DIR)/close_antennas.log
 if {![design_is_routed]} {
   error "close: the design has unrouted nets"
 }
+
+# Fill and write the database
+# Timing is left to the final report and sign-off, because estimating parasitics
+# here would replace the extracted clock nets.
 filler_placement $::env(FILL_CELLS)
 global_connect
-# Timing after the stage comes from the final report's extraction and from
-# sign-off: estimates here would replace the extracted clock nets too.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

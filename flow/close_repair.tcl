@@ -1,36 +1,19 @@
-# Electrical and timing repair of the closing stage (sourced by flow/close.tcl)
-#
-# The stage times the routed layout on sign-off's own parasitics. A net that the
-# stage creates has none, so OpenSTA gives it no wire at all (EST-0027), and
-# repair_design, which buffers long nets by its own wire model, left buf_1
-# cells driving 1,000 um to SRAM data pins there (fourth layout, first
-# corrected closing stage: 24 pins over the slew limit, 2.07 ns against 0.595 at
-# u_ring_0/u_sram_0 A_DIN[19]). So this stage does not call repair_design.
-# It mends each class of miss by a rule of its own:
-# - SRAM inputs whose slew is near the macro's limit: a buffer in the row in
-#   front of the pin, so that the long wire ends at a standard cell; for a
-#   constant pin, a tie cell of its own there (two rings' unused SRAM data
-#   bits shared one tie cell over 2 mm);
-# - slew and capacitance over the limits, or within 15% of them: the driver
-#   one size up, or a buffer after it where the family has no larger size;
-# - fanout over the limit: the loads split among buffers;
-# - slow stages on the worst setup paths: a buffer after a weak gate.
-# Every net that the stage creates is given a wire capacitance by its half
-# perimeter before each timing step (set_load on the net), so that the
-# repairs after it see a load on it. The figure per micron is sign-off's own
-# slow-corner extraction of the fourth layout: two-pin nets over 200 um carried
-# 0.20 fF/um of half perimeter, and nets to SRAM pins up to 0.31 fF/um, since
-# they run round the macro to its lower edge.
+# Repair procedures of the closing stage
 
+# Wire load of new nets per micron of half perimeter
+# A net that the stage creates has no parasitics. The figures are sign-off's
+# slow-corner extraction of the fourth layout, where nets to SRAM pins run round
+# the macro to its pin edge.
 set ::bcr_close_cap_per_um 0.20e-3
 set ::bcr_close_macro_cap_per_um 0.31e-3
-# SRAM inputs with a slew above 70% of the macros' slow-corner limit
-# (0.5952 ns in their Liberty) get a pin buffer; at the fast corner their
-# slews are under half of the slow ones, and the limit is 0.38 ns
+
+# SRAM input slews that get a pin buffer or a stronger driver
+# The pin buffer starts at 70% of the macros' 0.595 ns slow-corner limit. The
+# fast corner needs no check of its own, because its slews are under half the
+# slow ones against a limit of 0.38 ns.
 set ::bcr_close_pin_slew 0.42
-# and those with a slew over 0.25 ns behind a buf or inv of size 1 or 2 get
-# that driver at size 4
 set ::bcr_close_pin_weak 0.25
+
 set ::bcr_close_count 0
 set ::bcr_close_buffered [dict create]
 
@@ -39,8 +22,7 @@ proc bcr_close_name {kind} {
   return "eco_${kind}_$::bcr_close_count"
 }
 
-# The odb instance terminal for a pin name that OpenSTA printed, or NULL
-# for a port
+# Find the odb terminal of a pin that OpenSTA printed
 proc bcr_close_iterm {name} {
   set pin [sta::find_pin [string map {\\ {}} $name]]
   if {$pin eq "NULL" || $pin eq ""} { return NULL }
@@ -52,7 +34,7 @@ proc bcr_close_is_macro {inst} { [$inst getMaster] isBlock }
 proc bcr_close_is_diode {inst} { string match sg13g2_antenna* [[$inst getMaster] getName] }
 proc bcr_close_is_tie {inst} { string match sg13g2_tie* [[$inst getMaster] getName] }
 
-# A net of the clock tree: it reaches a clock pin, or a tree cell drives it
+# Recognize a clock tree net
 proc bcr_close_is_clock_net {net} {
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -66,6 +48,7 @@ proc bcr_close_is_clock_net {net} {
   return 0
 }
 
+# Measure a net's half perimeter in um
 proc bcr_close_hpwl {net} {
   set xs {}
   set ys {}
@@ -86,8 +69,7 @@ proc bcr_close_hpwl {net} {
                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $units}]
 }
 
-# Wire capacitance by half perimeter on every net that sign-off's parasitics
-# do not hold (a net that was not there before the stage)
+# Load every new net by its half perimeter
 proc bcr_close_estimate_new {before} {
   set block [ord::get_db_block]
   set count 0
@@ -103,7 +85,7 @@ proc bcr_close_estimate_new {before} {
   puts "close: wire capacitance estimated on $count new nets"
 }
 
-# Place a new cell at x y (legalized later) and connect it
+# Place and connect a new buffer
 proc bcr_close_buffer {master_name input_net output_net x y kind} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] [bcr_close_name $kind]]
@@ -114,8 +96,7 @@ proc bcr_close_buffer {master_name input_net output_net x y kind} {
   return $inst
 }
 
-# Put a buffer between a net's driver and the given loads; the loads move to
-# a new net that the buffer drives
+# Move the given loads behind a new buffer
 proc bcr_close_split {net loads master_name x y kind} {
   set block [ord::get_db_block]
   set inner [odb::dbNet_create $block "[bcr_close_name ${kind}_net]"]
@@ -126,7 +107,7 @@ proc bcr_close_split {net loads master_name x y kind} {
   return [bcr_close_buffer $master_name $net $inner $x $y $kind]
 }
 
-# The next larger size of a master's family, or "" where there is none
+# Find the next larger size of a family
 proc bcr_close_larger {master_name} {
   if {![regexp {^(sg13g2_.*)_(\d+)$} $master_name -> base size]} { return "" }
   foreach larger {2 4 8 16} {
@@ -138,7 +119,7 @@ proc bcr_close_larger {master_name} {
   return ""
 }
 
-# The y of the row just outside the halo in front of a macro pin at pin_y
+# Find the row outside the halo in front of a macro pin
 proc bcr_close_front_row {macro pin_y} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
@@ -154,7 +135,7 @@ proc bcr_close_front_row {macro pin_y} {
   return [expr {$core_bottom + $rows_up * $row_height}]
 }
 
-# A buffer in front of each SRAM input whose slew is near the pin's limit. The pin and its diode move to the buffer's output.
+# Buffer each SRAM input whose slew is near the limit
 proc bcr_close_pin_buffers {} {
   set block [ord::get_db_block]
   set added 0
@@ -171,10 +152,8 @@ proc bcr_close_pin_buffers {} {
       set pin [sta::find_pin "[$macro getName]/[[$iterm getMTerm] getName]"]
       set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
       if {$slew < $::bcr_close_pin_slew} {
-        # A weak buffer over a long wire to the pin: the reroute after the
-        # stage can lengthen that wire (A_ADDR[9] of u_ring_0/u_sram_0, behind
-        # a buf_1, went from 0.35 to 0.620 ns on the closing variant of 9434aae),
-        # so such a driver becomes a buf_4 or inv_4
+        # Upsize a weak driver, because the reroute can lengthen its wire
+        # (A_ADDR[9] of u_ring_0/u_sram_0 went from 0.35 to 0.62 ns behind a buf_1)
         set driver_inst [$driver getInst]
         set driver_master [[$driver_inst getMaster] getName]
         if {$slew > $::bcr_close_pin_weak && [regexp {^sg13g2_(buf|inv)_[12]$} $driver_master -> family]} {
@@ -186,7 +165,7 @@ proc bcr_close_pin_buffers {} {
       lassign [$iterm getAvgXY] found pin_x pin_y
       set row_y [bcr_close_front_row $macro $pin_y]
       if {[bcr_close_is_tie [$driver getInst]]} {
-        # A constant: a tie cell of its own in front of the pin
+        # Give a constant pin its own tie cell, since a shared one sat 2 mm away
         set tie [odb::dbInst_create $block [[$driver getInst] getMaster] [bcr_close_name tie]]
         set tie_net [odb::dbNet_create $block "[$tie getName]_net"]
         $iterm disconnect
@@ -197,10 +176,9 @@ proc bcr_close_pin_buffers {} {
         incr ties
         continue
       }
-      # The diode beside the pin stays with it
+      # Take along the diode within 20 um of the pin, since a net to two SRAMs
+      # has one at each
       set loads [list $iterm]
-      # (within 20 um of the buffer's place; a net to two SRAMs has a diode
-      # at each, and the other one stays on the long net)
       set reach [expr {20 * [$block getDbUnitsPerMicron]}]
       foreach other [$net getITerms] {
         if {![bcr_close_is_diode [$other getInst]]} continue
@@ -214,16 +192,13 @@ proc bcr_close_pin_buffers {} {
   puts "close: SRAM inputs with a slew over $::bcr_close_pin_slew ns: $added buffered at the pin, $ties given a tie cell of their own; $strengthened weak drivers over $::bcr_close_pin_weak ns at size 4"
 }
 
-# Pins over the slew, capacitance or fanout limit at any loaded corner, and
-# pins within a margin of the slew or capacitance limit: the reroute after
-# the stage can lengthen a net that it did not touch (u_ring_0/rd_data[26] went
-# to 371 fF on the fourth layout's closing variant of commit 2065c1c)
+# Find pins over a limit or within 15% of it
+# The reroute after the stage can lengthen nets that it did not touch, so near
+# misses are mended too.
 set ::bcr_close_margin 0.15
 proc bcr_close_violators {} {
-  # One report for each corner: merged, a pin shows only the corner with the
-  # least slack, and an SRAM pin's is the fast one (limit 0.38 ns), which hid
-  # u_ring_0/u_sram_0 A_ADDR[9] at 92% of the slow limit (0.620 ns at sign-off
-  # on the closing variant of commit 9434aae)
+  # Report each corner apart, because a merged report shows an SRAM pin at the
+  # fast corner's 0.38 ns limit alone and hides a slow-corner miss
   set lines {}
   foreach corner $::env(CORNERS) {
     set file [file join $::env(OBJECTS_DIR) close_violators_$corner.rpt]
@@ -250,7 +225,7 @@ proc bcr_close_violators {} {
   return $found
 }
 
-# Split a driver's loads among buffers, at most six loads each
+# Split a net's loads among buffers of six
 proc bcr_close_fanout {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -277,7 +252,9 @@ proc bcr_close_fanout {net} {
   return [llength $groups]
 }
 
-# Slew, capacitance and fanout: rounds of sizing and buffering
+# Mend slew, capacitance and fanout in rounds
+# repair_design is not used, because new nets have no wire here (EST-0027) and
+# it left buf_1 cells driving 1,000 um to SRAM data pins.
 proc bcr_close_electrical {label before rounds} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
@@ -322,11 +299,11 @@ proc bcr_close_electrical {label before rounds} {
         replace_cell $name $larger
         incr resized
       } elseif {[dict exists $::bcr_close_buffered $name]} {
-        # Its old net keeps the extracted wire of before, which the buffer
-        # now drives: a second buffer would mend nothing
+        # Skip a driver buffered before, whose old extracted wire now hangs on
+        # the buffer, so a second one would mend nothing
         puts "close: $label: [dict get $drivers $name] left: already buffered"
       } else {
-        # The largest of its family: a strong buffer after it, at its place
+        # Put a buf_8 after the largest size of a family
         dict set ::bcr_close_buffered $name 1
         set output [$inst getFirstOutput]
         set net [$output getNet]
@@ -345,8 +322,8 @@ proc bcr_close_electrical {label before rounds} {
   puts "close: $label: [llength $found] pins over a limit or within the margin at the end"
 }
 
-# A buffer after each weak gate on the worst setup paths whose output slew
-# is over slew_max: the gate then drives one short wire, the buffer the load
+# Buffer slow gates on the worst setup paths
+# The gate then drives one short wire, and the buffer takes the load.
 proc bcr_close_setup_stages {slew_max count} {
   set block [ord::get_db_block]
   set file [file join $::env(OBJECTS_DIR) close_setup_paths.rpt]

@@ -57,16 +57,20 @@ export TAPCELL_TCL = $(BCR_ROOT)/flow/tapcell.tcl
 export PDN_TCL = $(BCR_ROOT)/flow/pdn.tcl
 
 # Placement
-# The placer's routability pass reads the macro rows as overflow and only spreads
-# cells; global routing of the placed rows found little overflow, so it is off.
 export PLACE_DENSITY = 0.60
 export PRE_RESIZE_TCL = $(BCR_ROOT)/flow/pre_resize.tcl
-# Clock gate copies: at most four registers on each, within 80 um (x plus y).
-# sg13g2_slgcp_1 is the only gate with a test enable; with six registers its
-# output slew at typical was 155 ps, over sign-off's 150 ps at clock pins.
+
+# Clock gate copies of four registers within 80 um
+# sg13g2_slgcp_1 is the only gate with a test enable, and with six registers its
+# output slew reached 155 ps against sign-off's 150 ps at clock pins.
 export BCR_GATE_SINKS = 4
 export BCR_GATE_SPAN = 80
+
+# Turn off the routability pass, which reads the macro rows as overflow and only
+# spreads cells
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Scan chains, supply and repair margins
 export POST_GLOBAL_PLACE_TCL = $(BCR_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(BCR_ROOT)/flow/detail_place.tcl
 export BCR_CHAINS = 8

@@ -11,8 +11,11 @@ set units [$block getDbUnitsPerMicron]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
 }
+
+# Load the closing stage's repair procedures
 source $::env(BCR_ROOT)/flow/close_repair.tcl
 
+# Report timing
 proc eco_report {label} {
   puts "eco: $label"
   report_worst_slack -max -digits 3
@@ -25,6 +28,7 @@ proc eco_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# Recognize diodes and buffers
 proc eco_is_diode {inst} { string match sg13g2_antenna* [[$inst getMaster] getName] }
 proc eco_is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
 
@@ -37,7 +41,7 @@ proc eco_loads {net} {
   return $loads
 }
 
-# Move a pin to another net; both nets lose their wires later
+# Move a pin to another net, marking both for rerouting
 set touched [dict create]
 proc eco_connect {iterm net} {
   set old [$iterm getNet]
@@ -49,13 +53,14 @@ proc eco_connect {iterm net} {
   $iterm connect $net
 }
 
+# Find a pin's place, or its instance's
 proc eco_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} { lassign [[$iterm getInst] getLocation] x y }
   return [list $x $y]
 }
 
-# Nets of a signal's buffer tree, from its root
+# List the nets of a signal's buffer tree
 proc eco_tree {root} {
   set nets [list $root]
   for {set i 0} {$i < [llength $nets]} {incr i} {
@@ -69,7 +74,7 @@ proc eco_tree {root} {
   return $nets
 }
 
-# The net of a buffer tree nearest to x y that can take one more load
+# Find the net of a buffer tree nearest to x y with room for a load
 # Liberty's fanout limit is 8 in this kit.
 proc eco_tap {root x y} {
   set best ""
@@ -92,6 +97,7 @@ proc eco_tap {root x y} {
   return $best
 }
 
+# Record the base's nets and places, then open an incremental route
 set before [dict create]
 foreach net [$block getNets] { dict set before [$net getName] 1 }
 set places [dict create]
@@ -122,8 +128,8 @@ foreach row $rows {
 
 # Find each output's net
 # A driven output keeps its net and gets the new driver. An output that the
-# base only passed on from an input shares that input's net: its loads move
-# to a net of its own, and every other load there must be one that the base
+# base only passed on from an input shares that input's net, so its loads move
+# to a net of their own, and every other load there must be one that the base
 # gave the input.
 set passed [dict create]
 foreach row $rows {
@@ -237,8 +243,8 @@ foreach row $rows {
 }
 
 # Connect them
-# Inputs go to their root nets first; the branch nearest each cell is taken
-# once the cells are placed. Clock pins wait for their leaf.
+# Inputs go to their root nets first, and the branch nearest each cell is
+# taken once the cells are placed. Clock pins wait for their leaf.
 set taps {}
 set ties 0
 foreach row $rows {
@@ -271,8 +277,8 @@ foreach row $rows {
 puts "eco: [llength $added] cells made, [llength $flops] of them flip-flops, $ties tie cells"
 
 # Remove what no longer has a load
-# Repeated until nothing changes: a buffer that fed only the old arbiter,
-# then what fed only that buffer. Antenna diodes go with their net.
+# Repeat until nothing changes, since removing a buffer that fed only the old
+# arbiter can leave what fed it without a load. Antenna diodes go with their net.
 set swept 0
 set changed 1
 while {$changed} {
@@ -439,9 +445,8 @@ foreach port {clk pclk} {
 puts "eco: [llength $open_gates] always-enabled clock gates on clk"
 
 # Hang each new flip-flop on the nearest such gate with room
-# The gate, sg13g2_slgcp_1, drove six registers at 155 ps of slew at the
-# typical corner, over sign-off's 150 ps at clock pins, so a gate takes at
-# most five.
+# A gate with six registers reached 155 ps of clock slew against sign-off's
+# 150 ps, so a gate takes at most five.
 set leaf_sinks 5
 foreach flop $flops {
   lassign [$flop getLocation] x y
@@ -503,12 +508,10 @@ proc eco_chains {} {
   return $chains
 }
 
-# Insert each new flip-flop between the two nearest registers that follow
-# each other in a chain on clk
-# The new register's output is also its logic's input, so a link that spans
-# far (as at a chain's turn) would load it with a long wire. A link whose first
-# register also feeds the second one's data input is a kept pair (a
-# synchronizer or a shift register) and is not cut.
+# Link each new flip-flop between the nearest two consecutive registers of a clk chain
+# Its output also feeds its logic, so a long link (as at a chain's turn) would
+# load it with a long wire. A kept pair, where the first register feeds the
+# second one's data input (a synchronizer or a shift register), is not cut.
 set chains [eco_chains]
 puts "eco: [llength $chains] chains of [join [lmap chain $chains { llength $chain }] {, }] registers"
 set chain_of [dict create]
@@ -523,6 +526,7 @@ for {set index 0} {$index < [llength $chains]} {incr index} {
     lappend links [list $first $second]
   }
 }
+# Measure the distance between two instances
 proc eco_distance {a b} {
   lassign [$a getLocation] ax ay
   lassign [$b getLocation] bx by
@@ -567,9 +571,9 @@ set chains [eco_chains]
 puts "eco: chains now of [join [lmap chain $chains { llength $chain }] {, }] registers"
 
 # Drive each long new net from a buffer beside its driver
-# The new nets have no extracted wire, and the repair below cannot buffer a
-# net without one, so a net of more than 300 um half perimeter gets a buf_8
-# at its driver. (The queue count's decode reaches all four rings' logic.)
+# The repair below cannot buffer a net without an extracted wire, so a new net
+# over 300 um of half perimeter gets a buf_8 (the queue count's decode reaches
+# all four rings' logic).
 set buffers 0
 foreach net [$block getNets] {
   if {[dict exists $before [$net getName]] || [$net isSpecial] || [bcr_close_hpwl $net] < 300} continue
@@ -591,6 +595,8 @@ global_connect
 # Time the patch, the new nets by their half perimeter
 bcr_close_estimate_new $before
 eco_report "patched, new nets estimated"
+
+# Report the paths through the new cells
 proc eco_new_pins {} {
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -606,9 +612,8 @@ report_checks -path_delay min -through [eco_new_pins] -format full_clock_expande
 
 # Repair the patch's own misses
 # Every cell and net that the patch leaves as it was is held, so that repair
-# changes only the new cells and the nets that they touch. Hold is repaired
-# without margin, since the base's own worst hold paths lie within the flow's
-# margin.
+# changes only the new cells and their nets. Hold is repaired without margin,
+# because the base's own worst hold paths lie within the flow's margin.
 set held_cells {}
 foreach inst [$block getInsts] {
   if {[dict exists $is_new $inst] || [$inst isDoNotTouch]} continue
@@ -636,6 +641,7 @@ report_checks -path_delay min -through [eco_new_pins] -format full_clock_expande
 eco_legalize
 check_placement
 
+# Stop before routing on a dry run
 if {[info exists ::env(BCR_ECO_DRY)] && $::env(BCR_ECO_DRY)} {
   write_db $::env(RESULTS_DIR)/eco_dry.odb
   puts "eco: dry run, stopped before routing"
@@ -651,6 +657,8 @@ foreach name [dict keys $touched] {
   incr rerouted
 }
 puts "eco: $rerouted nets with changed pins, their wires destroyed"
+
+# Route again
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
@@ -666,6 +674,8 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
+
+# Fill
 filler_placement $::env(FILL_CELLS)
 global_connect
 
@@ -704,7 +714,8 @@ foreach chain [eco_chains] {
 }
 close $record
 
-# Timing after the stage comes from the final report's extraction and from
-# sign-off: estimates here would replace the extracted nets too.
+# Write the database
+# Timing is left to the final report and sign-off, because estimating parasitics
+# here would replace the extracted nets.
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

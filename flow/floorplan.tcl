@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
 }
 
 # Size the core at the target utilization and aspect
-# Width snaps to the site and height to whole rows; the margin is a whole number
+# Width snaps to the site and height to whole rows. The margin is a whole number
 # of sites and rows, so rows and the 0.48 by 0.42 um tracks stay aligned with the die.
 set site_width 0.48
 set row_height 3.78

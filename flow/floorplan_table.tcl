@@ -44,12 +44,12 @@ proc bcr_pin_side {master} {
   expr {$total / $count < [$master getHeight] / 2 ? "south" : "north"}
 }
 
-# Place every macro of the table
+# Work out the site of every macro of the table
 # Edge rows sit flush with the core and spread their gaps evenly. The middle
-# rows form back-to-back pairs about the core's centre line: the reference pair
-# at the west end, the ring2_2 pair at the east end, and the fit pair one edge-row
-# gap west of it, which leaves the open space between the west and centre pairs.
-# Positions snap to whole sites and rows from the core's corner.
+# rows form back-to-back pairs about the core's centre line, with the reference
+# pair at the west end, the ring2_2 pair at the east end and the fit pair one
+# edge-row gap west of it, which leaves the open space between the west and
+# centre pairs. Positions snap to whole sites and rows from the core's corner.
 proc bcr_macro_sites {block halo} {
   set units [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]

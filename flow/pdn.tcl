@@ -19,7 +19,7 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid
-# Each macro's supply pins are upright Metal4 stripes: VDD! only in the 39 um
+# Each macro's supply pins are upright Metal4 stripes, with VDD! only in the 39 um
 # next to the pin edge, VDDARRAY! over the array and VSS! over the whole height.
 # Metal5 straps every 20 um cross them all in either orientation and join TopMetal1.
 set srams {}

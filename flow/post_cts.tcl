@@ -5,8 +5,7 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Move far sinks to near leaves; pad the early subtrees of clk, and pclk up to clk
-# The window's top is clk's latest register or macro pin, its width BCR_CLOCK_WIDTH.
+# Move far sinks, then pad early subtrees of clk and pclk
 source $::env(BCR_ROOT)/flow/clock_balance.tcl
 bcr_balance::check_sinks {clk pclk}
 bcr_balance::reattach_far clk $::env(BCR_CLOCK_REACH)
@@ -17,14 +16,11 @@ detailed_placement
 estimate_parasitics -placement
 bcr_balance::report {clk pclk} "legalized"
 
-# Useful skew at the lanes' tree_open registers
-# They end the lanes' deepest path: on the sixth layout 46 cells and 9.66 ns of
-# data from u_lanes/product_pixel, captured 0.26 ns before launch at global
-# route, where the stage's repair left it at -0.248 ns and its incremental
-# routes then ended congested. Paths from tree_open have about 3 ns of setup
-# slack after the tree. Each clock gate that clocks only tree_open registers
-# gets one delay cell in front of its clock input; the hold repair below
-# mends what that costs.
+# Delay the clock of the lanes' tree_open registers
+# They end the lanes' deepest path (46 cells and 9.66 ns from u_lanes/product_pixel),
+# which repair left at -0.248 ns, while paths from them keep about 3 ns of setup
+# slack. Each gate that clocks only tree_open registers gets one delay cell, and
+# the hold repair below mends what that costs.
 set bcr_skewed {}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -62,15 +58,10 @@ repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
 
-# Repair again on global-route parasitics
-# Placement estimates read setup far better than a global route does: on the
-# sixth layout this stage ended at +0.028 ns, and the route stage started at
-# -1.104 ns (u_fit/remainder_x[0]). Its repair then rebuffered 240 nets and
-# added 122 hold buffers, mostly at SRAM data pins and scan inputs of u_norm's
-# divider, and the incremental route after it ended congested in two runs
-# (GRT-0116). Here the placed tree is routed globally once and repaired on those
-# parasitics, so that the route stage starts near its target and changes little.
-# The routing layers and their adjustments are in the database since the floorplan.
+# Route globally and repair again
+# Placement estimates read setup far better than a global route (+0.028 against
+# -1.104 ns on the sixth layout), and the route stage's own repair then left its
+# incremental route congested (GRT-0116).
 pin_access
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing

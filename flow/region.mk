@@ -1,7 +1,7 @@
 # Region picture after global routing's repair
 
-# The database after the route stage's repair is not a flow result: give the folder of a run that
-# wrote one (5_1_grt_post_repair.odb) beside its 4_cts.odb and .sdc.
+# Point REGION_RESULTS at a run that wrote 5_1_grt_post_repair.odb beside its 4_cts.odb and .sdc,
+# because the flow does not keep that database.
 REGION_RESULTS ?= build/flow/results/ihp-sg13g2/bcr/grtdiag
 REGION_REPAIRED_ODB ?= $(REGION_RESULTS)/5_1_grt_post_repair.odb
 REGION_BEFORE_ODB ?= $(REGION_RESULTS)/4_cts.odb
@@ -21,7 +21,7 @@ region_goal := $(.DEFAULT_GOAL)
 
 # Route the repaired layout afresh, then draw the window's tiles and cells
 # The congestion maps stay empty without the GUI, so OpenROAD runs it on Qt's
-# offscreen platform. With -exit the session still ends, and fails on an error.
+# offscreen platform, and -exit still ends the session.
 grt-region-picture:
 	rm -f $(REGION_WORK)/region_cells.tsv $(REGION_WORK)/region_tiles.tsv
 	mkdir -p $(REGION_WORK)

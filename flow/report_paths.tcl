@@ -7,7 +7,7 @@ read_sdc $::env(BCR_SDC)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 estimate_parasitics -placement
 
-# Name the plan's critical groups
+# Collect the critical groups
 proc registers_under {prefix} {
   set found {}
   foreach pin [all_registers -clock_pins] {

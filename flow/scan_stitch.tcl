@@ -74,7 +74,7 @@ foreach inst [concat [lmap inst $flops { expr {[dict exists $follows $inst] ? [c
 puts "scan: [llength $groups] groups of registers kept together"
 
 # Order each domain along a serpentine
-# Bands 100 um high run alternately east and west; registers clocked on the
+# Bands 100 um high run alternately east and west. Registers clocked on the
 # falling edge come first, so no chain needs a lockup latch inside one domain.
 set band [expr {100 * $units}]
 proc serpentine_key {group band} {

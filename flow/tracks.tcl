@@ -1,8 +1,8 @@
 # Routing tracks
 
 # Put every signal layer on the cells' grid
-# The kit's tracks miss the cell pins' grid; 0.48 um across and 0.42 um up
-# on Metal1 to Metal5 lets the router reach every pin and cuts its run time.
+# The kit's tracks miss the cell pins' grid. With 0.48 um across and 0.42 um up
+# on Metal1 to Metal5 the router reaches every pin, and in less time.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

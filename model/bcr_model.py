@@ -6,7 +6,7 @@ import pathlib
 import sys
 import time
 
-# pin math library threads, the machine is shared
+# Pin the math library's threads, because the machine is shared
 os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
 os.environ.setdefault("OMP_NUM_THREADS", "4")
 

@@ -11,7 +11,7 @@ import scenes
 MIXED = {1: (0.40, -0.22), 2: (-0.90, 0.60), 3: (1.20, -1.20)}
 THIRTEEN = {band: (13 / 32, 0.0) for band in (1, 2, 3)}
 
-# settled: worst and mean error in 1/32 pixel
+# worst and mean error of a settled fit, in 1/32 pixel
 WORST = 5.0
 MEAN = 1.0
 

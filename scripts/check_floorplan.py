@@ -120,8 +120,8 @@ def check_outline(block, floorplan_block, settings):
     target = float(settings["BCR_UTILIZATION"])
     aspect = core.dx() / core.dy()
     failures = []
-    # Snapping the outline to sites and rows moves it by under 0.1 points; the
-    # stock floorplan step may still drop a few buffers after the count.
+    # Allow half a point, because snapping the outline to sites and rows moves it
+    # by under 0.1 points and the stock floorplan step may drop a few buffers.
     if abs(utilization - target) > 0.5:
         failures.append(f"utilization {utilization:.2f}% at floorplan, target {target}% within 0.5")
     if abs(aspect - float(settings["BCR_ASPECT"])) > 0.01:
@@ -154,7 +154,7 @@ def check_macros(block, tech, rows, halo, legalized):
     if len(found) != len(insts):
         failures.append(f"{len(insts)} macros in the design, {len(found)} in the table")
 
-    # Rows north to south and macros west to east
+    # Check rows north to south and macros west to east
     row_boxes = [[box_of(found[name]) for name in macros if name in found] for _, macros, _ in rows]
     for (label, macros, _), boxes in zip(rows, row_boxes):
         lefts = [box[0] for box in boxes]
@@ -164,7 +164,7 @@ def check_macros(block, tech, rows, halo, legalized):
         if upper and lower and min(box[1] for box in upper) < max(box[3] for box in lower):
             failures.append(f"{label}: row overlaps the row to its north")
 
-    # Legality
+    # Check legality
     for inst in insts:
         box = box_of(inst)
         if inst.getPlacementStatus() not in ("FIRM", "FIXED", "LOCKED"):
@@ -181,7 +181,7 @@ def check_macros(block, tech, rows, halo, legalized):
                 failures.append(f"{first.getName()} overlaps {second.getName()}")
     report("macros", failures, f"{len(insts)} macros")
 
-    # Halo keep-out: rows cut, placement blocked, and after legalization no cell inside
+    # Check the halos for rows, blockages and, once legalized, cells
     units = block.getDbUnitsPerMicron()
     margin = int(round(halo * units))
     keep_out = [(b[0] - margin, b[1] - margin, b[2] + margin, b[3] + margin) for b in map(box_of, insts)]
@@ -429,8 +429,8 @@ def check_scan(block, chains_file, chain_count):
         if recorded and recorded.get(index) != members:
             failures.append(f"chain {index}: differs from the recorded chain")
 
-        # A chain may not end on a synchronizer's first stage: a register fed from the
-        # other clock whose output feeds only the next register of its own clock
+        # Reject a chain that ends on a synchronizer's first stage, which is fed from
+        # the other clock and feeds only the next register of its own clock
         last = flops[members[-1]] if members else None
         if last is not None:
             own = domain.get(last.getName(), ("none", False))[0]

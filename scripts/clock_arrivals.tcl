@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 
 # Record the slew at every pin of the tree, and each leaf
 # Walk from each clock port through buffers, inverters and clock gates. A leaf
-# drives registers, macros or gates directly; its fanout limit is Liberty's 8.
+# drives registers, macros or gates directly, up to Liberty's fanout limit of 8.
 set units [$block getDbUnitsPerMicron]
 set leaves 0
 set macro_clock_pins {}

@@ -1,9 +1,8 @@
 #!/bin/bash
 # Flow stage runner
-# Usage: scripts/stage.sh NAME OUTPUT "INPUTS" COMMAND...
-# Runs COMMAND when the content of INPUTS differs from the last good run, or
-# OUTPUT is missing. Dates play no part.
 set -euo pipefail
+
+# Take the stage name, its output, its input files and the command
 name=$1
 output=$2
 inputs=$3
@@ -14,6 +13,7 @@ mkdir -p "$stamps"
 stamp=$stamps/$name.sha256
 
 # Hash names and contents of every input
+# Dates play no part, so a stage reruns only when an input changed or its output is missing.
 hash=$(for file in $inputs; do echo "== $file"; cat "$file"; done | sha256sum | cut -d' ' -f1)
 if [[ -f $output && -f $stamp && $(cat "$stamp") == "$hash" ]]; then
   echo "$name: inputs unchanged, keeping $output"

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state run: no control output unknown after reset, SRAM contents unknown
+# Four-state reset check
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,11 +1,11 @@
 include = "signoff/bcr.limits.toml"
 design = "design.json"
 
-# About 90,000 cells on a 9.5 mm2 die, so every tool gets three times its usual time
+# Three times the usual time for about 90,000 cells on a 9.65 mm2 die
 patience = 3
 
-# The final layout is the flow variant close (make close: the closing stage on the
-# routed base variant); -D variant=base judges the routed layout before it.
+# Final layout of the close variant
+# -D variant=base judges the routed layout before the closing stage.
 [vars]
 variant = "close"
 
@@ -28,7 +28,7 @@ sdc = ["constraints/bcr_func.sdc"]
 name = "shift"
 sdc = ["constraints/bcr_shift.sdc"]
 
-# scan is stitched by the flow after synthesis
+# Scan inserted by the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -53,14 +53,14 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted at once and released through bcr_reset_sync in its own domain"
 
-# In test mode both resets skip their synchronizers and reach the registers from the pins
+# Resets in test mode
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets steady while the chains shift"
 
-# The APB slave never inserts wait states
+# Constant APB ready
 [[allow]]
 what = "constant_output"
 names = ["apb_pready"]

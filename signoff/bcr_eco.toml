@@ -1,12 +1,11 @@
 include = "signoff/bcr.limits.toml"
 design = "build/eco/design.json"
 
-# About 90,000 cells on a 9.5 mm2 die, so every tool gets three times its usual time
+# Three times the usual time for about 90,000 cells on a 9.65 mm2 die
 patience = 3
 
-# The arbitration revision is the flow variant eco (make eco: flow/eco.tcl on the
-# close variant's final database), and its netlist for equivalence is the
-# revised RTL synthesized whole in that variant.
+# Layout of the eco variant
+# The netlist for equivalence is the revised RTL, synthesized whole in that variant.
 [files]
 synth = "build/flow/results/ihp-sg13g2/bcr/eco/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/bcr/eco/6_final.odb"
@@ -32,7 +31,7 @@ sdc = ["constraints/bcr_func.sdc"]
 name = "shift"
 sdc = ["constraints/bcr_shift.sdc"]
 
-# scan is stitched by the flow after synthesis
+# Scan inserted by the flow
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -57,26 +56,26 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset is asserted at once and released through bcr_reset_sync in its own domain"
 
-# In test mode both resets skip their synchronizers and reach the registers from the pins
+# Resets in test mode
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses both reset synchronizers, and the tester holds the resets steady while the chains shift"
 
-# The APB slave never inserts wait states
+# Constant APB ready
 [[allow]]
 what = "constant_output"
 names = ["apb_pready"]
 reason = "every APB transfer completes in its access phase, so pready is tied high"
 
-# cells that the revision adds to the base's layout or moves in it
+# Cells added or moved
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_moved"
 max = 250
 
-# sustained workload: longest idle gap between two beats of one output line
+# Longest idle gap within an output line on the sustained workload
 [[goal]]
 figure = "bench_max_gap"
 max = 3
