@@ -99,6 +99,7 @@ source $::env(BCR_ROOT)/flow/close_repair.tcl
 # Upper tree nets came out slower once routed, and the fifth layout's skew grew
 # from 0.353 to 0.632 ns. The balancing's estimate_parasitics would overwrite the
 # extracted wires, so here it only loads the new nets by their half perimeter.
+# The window is 50 ps inside the 0.6 ns limit, for the reroute of the padded nets.
 set bcr_close_clock_width 0.55
 source $::env(BCR_ROOT)/flow/clock_balance.tcl
 set ::bcr_close_before $before
