@@ -91,8 +91,10 @@ plusargs (``test=boundary``) and scripts by their path.
        full.
      - medium
      - Leaves of at most seven sinks, six near the arbiter, with the free places recorded.
-     - report of free leaf places near the arbiter after clock tree synthesis, and the ECO run's
-       frozen clock_tree check
+     - runs/clock_leaves.txt (free leaf places near the arbiter, from ``make clock-tree``), the
+       arbitration revision's frozen check in its whole sign-off run, and ``make eco-clock-tree``.
+       The ECO stage hangs its nine flops on always-enabled clock gates near the arbiter with room
+       for them, which it finds in the database, at most five registers on a gate.
    * - R11
      - Five structures alone hold 6,532 registers, 93% of the 7,000 first stated, and one tie cell per
        unused macro pin would add about 2,900 cells.
@@ -105,7 +107,12 @@ plusargs (``test=boundary``) and scripts by their path.
        cycle before the band's next pixel is packed.
      - note
      - None needed.
-     - ECO bench cases: a write that waits three cycles, and two writes running to one ring
+     - The arbiter's own bench in the arbitration revision (a write that waits three cycles, two
+       writes running on each ring across every macro boundary, a reset in each wait) and its bench
+       run ``test=arbitration``, with the bound checks no_fourth_wait and no_second_wait in every
+       run of ``scripts/run_bench.sh`` and in CI. ``eco/check_bench.sh`` shows each check firing on
+       an arbiter with that part of the rule broken. From the ports no write waits more than one
+       cycle with this tracker, so only the arbiter's own bench reaches the third wait.
    * - R13
      - The fit added the refined residual to the unrounded applied shift, although the search was
        centred on the rounded one. With a true and applied dx of 13/32 the fit forms 26/32, then
