@@ -195,6 +195,16 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -ve
 repair_timing -hold -hold_margin 0.05 -verbose
 bcr_close_electrical "electrical after hold" $before 3
 repair_timing -hold -hold_margin 0.05 -verbose
+
+# Repair hold between clk and pclk as the shift mode times it
+# One tester clock drives both ports in the shift mode, so the configuration
+# paths from pclk into clk are timed for hold there, while the func mode leaves
+# them to the crossing rules. The seventh layout missed by 17 ps on three of them.
+sta::unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+sta::unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+repair_timing -hold -hold_margin 0.05 -verbose
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 bcr_close_report "repaired, new nets estimated"
 
 # Stop here on a dry run
