@@ -143,28 +143,31 @@ routed-picture: close
 	  -rd image=build/flow/routed.png -rd width=900 -rd height=620
 
 # Whole sign-off of both revisions from a clean build, with every project check
-# The base's run starts first and the revision's after its ECO stage, so the two
-# runs overlap but finish apart and record runs/signoff.csv one after the other.
-# Each check runs even when an earlier one fails, and the target fails at the end.
+# The two whole runs do not overlap, because together they outgrew 47 GB and one was
+# killed. The ECO stage runs beside the base's run, and the base's project checks
+# beside the revision's. Each check runs even when an earlier one fails, and the
+# target fails at the end.
 signoff: close
 	status=0; mkdir -p build/signoff; \
 	echo "signoff: the base revision's whole run, log in build/signoff/full.log"; \
 	signoff run signoff/bcr.toml -j $(NUM_CORES) --record --out build/signoff/full > build/signoff/full.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	echo "signoff: the arbitration revision's whole run"; \
-	signoff run signoff/bcr_eco.toml -j $(NUM_CORES) --record --out build/signoff/eco_full || status=1; \
 	wait $$base || status=1; \
 	tail -40 build/signoff/full.log; \
+	echo "signoff: the arbitration revision's whole run, log in build/signoff/eco_full.log"; \
+	signoff run signoff/bcr_eco.toml -j $(NUM_CORES) --record --out build/signoff/eco_full > build/signoff/eco_full.log 2>&1 & revision=$$!; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-tree || status=1; \
-	$(MAKE) --no-print-directory eco-clock-tree || status=1; \
 	echo "signoff: scripts/scan_shift.sh on the close variant's 6_final.odb"; \
 	SCAN_ODB=$(CLOSE)/6_final.odb scripts/scan_shift.sh || status=1; \
-	$(MAKE) --no-print-directory eco-scan || status=1; \
 	for check in scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh \
 	    build/eco/src/scripts/xcheck.sh build/eco/src/scripts/trace_match.sh; do \
 	  echo "signoff: $$check"; $$check || status=1; \
 	done; \
+	wait $$revision || status=1; \
+	tail -40 build/signoff/eco_full.log; \
+	$(MAKE) --no-print-directory eco-clock-tree || status=1; \
+	$(MAKE) --no-print-directory eco-scan || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	test $$status -eq 0
 
