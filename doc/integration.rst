@@ -77,8 +77,9 @@ so that the registers at the pixel and output ports balance with the detector in
 compressor. Balance your own registers that exchange data with bcr to the mean arrival below, since
 the port budgets are counted from it.
 
-The figures below are the fifth layout's, and will be replaced by those of the final layout. They come
-from ``make views-base`` on that layout's final database, with sign-off's extraction at each corner
+The figures below are the seventh layout's, and will be replaced by those of the released layout.
+They come from the base's views of that layout's final database (scripts/write_views.sh, as
+``make views-base`` runs it), with sign-off's extraction at each corner
 and no driving cell on the clock ports. Each is the late arrival at the clock pins of every register
 and SRAM macro, with sign-off's 5% derate, and the skew is the latest less the earliest.
 
@@ -95,36 +96,35 @@ and SRAM macro, with sign-off's 5% derate, and the skew is the latest less the e
      - skew
    * - clk
      - slow
-     - 12,309
-     - 2.030 ns
-     - 2.294 ns
-     - 2.716 ns
-     - 0.686 ns
+     - 12,300
+     - 1.923 ns
+     - 2.124 ns
+     - 2.444 ns
+     - 0.521 ns
    * - clk
      - fast
-     - 12,309
-     - 0.903 ns
-     - 1.074 ns
-     - 1.379 ns
-     - 0.475 ns
+     - 12,300
+     - 0.850 ns
+     - 0.993 ns
+     - 1.231 ns
+     - 0.381 ns
    * - pclk
      - slow
      - 106
-     - 2.285 ns
-     - 2.345 ns
-     - 2.387 ns
-     - 0.102 ns
+     - 1.934 ns
+     - 2.013 ns
+     - 2.072 ns
+     - 0.138 ns
    * - pclk
      - fast
      - 106
-     - 0.969 ns
-     - 0.993 ns
-     - 1.008 ns
-     - 0.039 ns
+     - 0.828 ns
+     - 0.874 ns
+     - 0.895 ns
+     - 0.066 ns
 
-The fifth layout's clk skew at the slow corner is over the specification's 0.6 ns. The Liberty views
-carry the same tree without the derate, as min_clock_tree_path and max_clock_tree_path arcs on clk
-(1.934 and 2.587 ns at slow, 0.860 and 1.313 ns at fast).
+The Liberty views carry the same tree without the derate, as min_clock_tree_path and
+max_clock_tree_path arcs on clk (1.832 and 2.328 ns at slow, 0.809 and 1.172 ns at fast).
 
 Resets
 ------

@@ -27,3 +27,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 11_eco_repair,signoff,0.168,0,0.043,,0,1644470
 12_fifth_layout,signoff,0.065,0,0.041,,0,1644770
 12_fifth_layout,eco_dry_clock_pads,0.124,,0.050,,,
+13_global_route,sixth_layout_route_stage_repair,-0.067,-0.1,,GRT-0116,,
+13_global_route,seventh_layout_tree_stage_global_route_repair,-0.041,-0.1,0.030,0,,
+13_global_route,seventh_layout_route_stage,-0.09,-0.17,,0,,
+13_global_route,seventh_layout_routed_flow_report,0.43,0,,,,
+13_global_route,seventh_layout_close_stage_estimate,0.083,,0.052,,,
