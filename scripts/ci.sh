@@ -42,6 +42,7 @@ step function_and_flow bash -c '
 step early signoff run signoff/bcr.toml --early build/flow/results/ihp-sg13g2/bcr/base/3_3_place_gp.odb \
   --out build/signoff/early
 step floorplan_bad make ci-floorplan-bad
+step xcheck scripts/xcheck.sh
 step eco_bench bash -c 'make --no-print-directory eco-source && build/eco/src/scripts/run_bench.sh -j 4'
 step trace_match scripts/trace_match.sh
 step lanes_sweep scripts/lanes_sweep.sh
