@@ -32,3 +32,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 13_global_route,seventh_layout_route_stage,-0.09,-0.17,,0,,
 13_global_route,seventh_layout_routed_flow_report,0.43,0,,,,
 13_global_route,seventh_layout_close_stage_estimate,0.083,,0.052,,,
+14_seventh_layout,signoff_base_killed_after_mutants,0.093,0,-0.017,,,
+14_seventh_layout,signoff_arbitration_revision,0.089,0,-0.016,,,
+14_seventh_layout,close_dry_shift_hold_repair,0.083,,0.052,,,

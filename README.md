@@ -6,71 +6,60 @@ Fairview-BCR is the band-to-band co-registration block of a four-band pushbroom 
 resamples bands 1 to 3 onto band 0's grid with a separable Catmull-Rom filter. Each output beat
 carries all four bands of one ground pixel, seven line periods after band 0 saw it. The block is one
 flat hard macro in IHP SG13G2 with a 100 MHz core clock, a 25 MHz APB register file and 14 SRAM
-macros.
+macros. Two revisions ship: the base revision, and the arbitration revision, which changes only the
+rule by which the ring arbiter grants a ring write or a tracker read that meet, and is made as an
+ECO on the base's routed layout.
 
-![Routed layout (fifth layout, eco variant of commit 7f720d3, make routed-picture)](runs/routed.png)
+![Routed layout (seventh layout, close variant, make routed-picture)](runs/routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the notes for
 chip integration in doc/integration.rst and the design review in doc/design_review.rst.
 
 ## Status
 
-The block is **not signed off**. Five layouts have been routed to GDS; the
-figures below name the layout and the run that gave them.
+Neither revision is signed off, and release 1.0 is not made. The latest layout is the seventh
+(runs/14_seventh_layout.rst): RTL 44c76a1, the tree stage of edd4323 and the closing stage of
+23dbb8d, with the arbitration revision's ECO stage of 686af97 on it. The base's whole sign-off run
+failed only on hold in the shift mode, by 17 ps on three APB configuration paths, which the closing
+stage of 5dfb151 now repairs (not yet laid out). That run was killed for memory before its drc and
+record checks, and its rtl check passed when run alone. The revision's whole run failed on the same
+hold paths and on the rtl check, which leaves nine tracker request registers unpaired and then finds
+the logic behind them different, while equiv and gatesim pass on the same netlist.
 
-- Fifth layout (RTL e8fdbf0, closing ECO of commit 7f720d3; runs/12_fifth_layout.rst,
-  runs/signoff_full.txt): `make signoff` ran the whole sign-off with --record and
-  every project check. Sign-off passed 28 checks, among them DRC (5,323 s),
-  LVS, electrical (no slew, capacitance or fanout miss), slack (setup
-  +0.065 ns, hold +0.041 ns in every mode and corner) and mutants. It failed
-  only in the rtl check: 43 registers of u_norm.divide_quotient, which
-  synthesis collected as a memory and renamed. That miss stands in
-  signoff/pending. Of the project checks, the clock tree failed: clk skew
-  0.632 ns at the slow corner against 0.6 (0.516 at fast). Floorplan, scan
-  shift 8 of 8, xcheck, trace match and lane sweep passed. runs/signoff.csv
-  holds that run's figures.
-- The current commit is ahead of that layout. RTL 44c76a1 packs every register
-  array, so that synthesis collects no memory, and the ECO stage of f24d8e6
-  balances clk's skew again on sign-off's parasitics (a dry run on the fifth
-  layout: 0.683 to 0.590 ns on those parasitics), and the tree step of
-  0b20269 delays the clock of u_lanes/tree_open. None is laid out yet: a
-  sixth layout of the first two stopped in global route, where the stage's timing
-  repair left u_lanes/tree_open[50] at -0.248 ns and the incremental route
-  overflowed (GRT-0116; runs/12_fifth_layout.rst). With the tree step of
-  0b20269 the repair reached -0.067 ns and the route still overflowed.
-- Fourth layout (RTL 1b517c3, ECO of 9434aae, runs/11_eco_repair.rst): FAIL with
-  26 checks passed (one SRAM pin's slew, 16 registers in the rtl check); clk
-  skew 0.544 ns.
+The figures below come from those runs unless the run column says otherwise. Function figures of
+the base come from f883ba8 and were run again on each RTL change since, the last time on 44c76a1.
 
-Function figures come from f883ba8; on cd5ded0, 1b517c3, e8fdbf0 and 44c76a1
-bench and coverage were run again and pass; mutants passed in the fifth
-layout's whole run and on 44c76a1 (`signoff run --only mutants`).
+| target | specification | base revision | arbitration revision | run |
+|---|---|---|---|---|
+| line period at LANES = 8 | 4,096 cycles | 4,096 cycles, no late beat | 4,096 cycles, no late beat | bench test=workload |
+| longest intra-line output gap | at most 3 cycles (revision's goal) | 3 cycles | 3 cycles | bench FIGURE max_gap |
+| bench against the reference model | every beat | 9 of 9 runs | 10 of 10 runs, and the arbiter's own bench | sign-off bench, scripts/run_bench.sh |
+| final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv pass | gatesim 20 of 20, equiv pass against the resynthesized revision | sign-off gatesim, equiv |
+| arbitration rule (no fourth wait, never two waits running) | holds | not applicable | holds; each check fires on a broken arbiter | eco/check_bench.sh (8 of 8) |
+| mutants caught | 26 of 30, 14 of 20 | pass (4 survivors listed below) | pass (the same 4 survivors) | whole sign-off runs |
+| coverage | 90% of lines and branches | pass | pass | whole sign-off runs |
+| tracker trace match | identical, cycle for cycle | 81,920 beats identical | 81,920 beats identical | scripts/trace_match.sh |
+| lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | not run | scripts/lanes_sweep.sh |
+| no unknown control output after reset | none | none in 16,384 beats | none in 16,384 beats | scripts/xcheck.sh on Yosys's elaboration (fb49fcb) |
+| scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8, chain 4 at 1,764 | scripts/scan_shift.sh |
+| standard cells | about 32,000 (requirements' estimate) | 75,343 after synthesis at LANES = 8, 70,124 less ABC buffers | 87 added, 32 removed | synthesis of 44c76a1, make eco |
+| cells added and moved by the ECO | at most 250 | not applicable | 87 added, 0 moved | sign-off frozen |
+| die area | at most 9,660,000 um2 | 3,793.4 x 2,543.9 um (9,649,060 um2) | same outline | floorplan |
+| setup, slow corner, extracted | 0 or better | +0.093 ns | +0.089 ns | sign-off slack |
+| hold, every mode and corner | 0 or better | -0.017 ns in shift at fast (3 endpoints; open) | -0.016 ns, the same 3 endpoints (open) | sign-off slack |
+| tracker loop setup | margin for the revision's grant | +0.69 ns | +0.66 ns; paths from the arbiter's new flops +3.45 ns | STA on sign-off's parasitics |
+| clock insertion delay | at most 3.0 ns | clk 2.195 to 2.715 ns slow, 0.923 to 1.303 fast | clk 2.188 to 2.714 ns slow, 0.921 to 1.302 fast | make clock-tree, sign-off's extraction |
+| clock skew | within 0.6 ns | clk 0.521 ns slow, 0.381 fast; pclk 0.138 and 0.066 | clk 0.526 ns slow, 0.381 fast; pclk 0.139 and 0.066 | same |
+| electrical limits | none over | none | none | sign-off electrical |
+| LVS, routing, antennas, grid, IR | clean | pass | pass | whole sign-off runs |
+| DRC | clean | not run on this layout (the run was killed) | REVDRC | whole sign-off runs |
+| rtl check | every register paired | pass, every register paired (run alone after the kill) | FAIL: 713 registers and 104 SRAM inputs, behind 9 tracker request registers that the check leaves unpaired (open); equiv and gatesim pass | sign-off rtl |
+| sign-off verdict | SIGNOFF PASS | FAIL on slack; drc and record not reported | REVVERDICT | runs/signoff_full.txt |
 
-| target | specification | measured | run |
-|---|---|---|---|
-| line period at LANES = 8 | 4,096 cycles | 4,096 cycles, no late beat, longest gap 3 cycles | bench test=workload |
-| output latency | 7 line periods | 7, every beat against the model | bench, all nine runs |
-| bench against the reference model | every beat | 9 of 9 runs pass | `signoff run --only lock,design,bench` |
-| mutants caught | 85% of 30, 70% of 20 | 28 of 30 (93%) and 18 of 20 (90%); 28 and 19 with --seed 2 | `signoff run --only mutants,coverage` |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.3% of branches | same run |
-| tracker trace match | identical, cycle for cycle | 81,920 beats identical | scripts/trace_match.sh (fifth layout's make signoff) |
-| lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | scripts/lanes_sweep.sh (same) |
-| no unknown control output after reset | none | none in 16,384 beats | scripts/xcheck.sh (same) |
-| scan chains | eight, each returns its pattern | 8 of 8 on the fifth layout's final netlist | scripts/scan_shift.sh (same) |
-| standard cells | about 32,000 | cd5ded0: 75,577 after synthesis (sign-off's figure), 70,576 less ABC buffers (open) | runs/synth_by_unit.rst, whole sign-off run |
-| utilization at the floorplan | 52% | 51.99% | runs/05_first_placement.rst |
-| outline | 1.5:1, long side east-west | die 3,793.4 x 2,543.9 um, core 3,747.4 x 2,498.6 um | 2_1_floorplan.odb |
-| setup at the slow corner, placed | WNS no worse than -0.5 ns | -0.010 ns (first layout) | runs/05_first_placement.rst |
-| setup at the slow corner, routed | WNS 0 | fifth layout +0.065 ns (fourth +0.168 ns, third -0.243 ns) | whole sign-off runs, runs/12, runs/11, runs/09 |
-| hold, every mode and corner | WNS 0 | fifth layout +0.041 ns (fourth +0.043 ns, third -0.028 ns at fast) | same |
-| clock insertion delay | at most 3.0 ns | fifth layout 2.208 to 2.840 ns at slow, 1.004 to 1.520 at fast, extracted (fourth 1.857 to 2.401 at slow) | make clock-tree (scripts/clock_tree.py) in the fifth layout's make signoff, runs/12 |
-| clock skew | within 0.6 ns | fifth layout 0.632 ns at slow (open), 0.516 ns at fast; fourth 0.544 and 0.417; leaves of at most 7 sinks | same |
-| router violations, antennas | none | fifth layout after the ECO 0 and 0 | flow logs, sign-off antenna |
-| static IR drop | 2% per rail | fifth layout passes (fed over the TopMetal1 pins) | fifth layout's whole sign-off run |
-| LVS, sign-off routing check, antennas | clean | fifth layout pass, pass, pass | same |
-| DRC | clean | fifth layout pass (5,323 s); first, third and fourth layouts pass | whole runs |
-| electrical limits | none over | fifth layout: none (fourth: 1 SRAM pin over the slew limit) | same |
-| sign-off verdict | SIGNOFF PASS | fifth layout FAIL, 28 passed: rtl (43 registers of u_norm.divide_quotient) | runs/signoff_full.txt |
+Eight lanes are the smallest count that holds the 4,096-cycle line (six stretch it to 4,608 cycles,
+and seven need wider selects and come out larger), and nothing is padded or cut. The requirements'
+estimate of about 32,000 cells was therefore corrected to the synthesized count, and the
+specification derives the outline from it (Size, in the specification's budgets).
 
 ## RTL freeze
 
@@ -94,45 +83,53 @@ ratio of 1.5:1 that makes a core of 3,747.4 x 2,498.6 um and a die of 3,793.4 x
 2,543.9 um, unchanged by 1b517c3. A later RTL change needs a reason from a
 report, a review or a failing test.
 
+## What is closed
+
+- Global route of the current RTL: the tree stage repairs on global-route parasitics, and the route
+  stage then starts at -0.187 ns instead of -1.104 and routes without overflow
+  (runs/13_global_route.rst, with the region's picture runs/grt_region.png).
+- Clock tree: skew and insertion within the limits at both corners on sign-off's extraction, for
+  clk and pclk, on the seventh layout's close variant. The project's clock-tree check now reads
+  sign-off's own parasitics.
+- The four-state check runs again: Icarus Verilog 13 cannot elaborate the packed register arrays of
+  RTL 44c76a1, so it simulates Yosys's elaboration of the RTL, and it now runs in CI
+  (runs/xcheck.rst).
+- The closing stage is the flow variant close (flow/close.tcl, make close). The word eco, the
+  variant eco and signoff/bcr_eco.toml belong to the arbitration revision.
+- The arbitration revision: specification, RTL patch, bench patch with directed runs and bound
+  checks, ECO stage on the routed base, its sign-off configuration, and the hand-off views of both
+  revisions (make views).
+
 ## What is open
 
-- The rtl check's 43 registers of u_norm.divide_quotient on the fifth layout.
-  RTL 44c76a1 packs every register array; it needs a layout and a whole run.
-- The sixth layout (RTL 44c76a1) stops in global route, the same way in two
-  runs: the repair there cannot bring u_lanes/tree_open[50] above -0.248 ns
-  and its incremental routes fail to restore the guides of 19 nets (GRT-0304),
-  then end congested (GRT-0116). That path is 46 cells deep and loses 0.26 ns
-  to clock skew (launch 2.929 ns, capture 2.670 ns at global route). A delay
-  cell in front of the clock gates of tree_open (flow/post_cts.tcl) brings the
-  stage's setup to -0.067 ns, but the congestion stays, at u_norm's first
-  divider stage (GRT-0304 on 2 nets there; runs/12_fifth_layout.rst).
-- Clock skew: 0.632 ns at the slow corner on the fifth layout, over the limit of
-  0.6 (fourth layout 0.544). The ECO stage of f24d8e6 pads early subtrees on
-  sign-off's parasitics (dry run only: 0.683 to 0.590 ns on those parasitics,
-  which read 0.05 ns more than the flow's extraction that the project's check
-  uses). The cause, nets of level-7 tree buffers that came out slower than the
-  placement estimate, is left in the tree step.
-- The ECO stage estimates the wire of each net that it creates by its half
-  perimeter (0.20 fF/um, 0.31 to SRAM pins); the reroute can still lengthen a
-  net it did not touch. Sign-off's extraction is the judge.
-- Size. The block is far larger than the planned 32,000 cells (70,576 after
-  synthesis less ABC buffers, against a sign-off ceiling of 96,000). Eight lanes
-  are already the smallest count that holds the 4,096-cycle line
-  (runs/lanes_area.rst), and restructuring the warp, lanes and normalizer cut
-  about 10% without changing function. The outline is therefore larger than the
-  plan's 3.55 x 2.37 mm.
-- Surviving mutants. The remaining survivors change nothing at the ports in mode
-  func with the clocks running: a sign bit that is held for exactly the cycles
-  it flips, two stage-valid registers whose reset value is reloaded at every
-  reset edge, a weight sum read only after its inputs settle, a read enable
-  whose extra read is never used, and the tracker's readiness check for band 1,
-  whose removal no run exposes. The last is supported by 48 extra seeded runs,
-  not by a proof.
-- Not reached by coverage: the warp asking for a shift during the fit's clear,
-  an unused state code of the fit, a full fill buffer of the lanes (impossible
-  at 8 lanes) and the test-mode bypass of the reset synchronizer.
+- Hold in the shift mode on the clk and pclk crossings: -0.017 ns on the seventh layout. The fix in
+  the closing stage is not yet laid out.
+- The revision's rtl check: 713 registers and 104 SRAM inputs of rings 1 to 3 differ, all behind
+  u_warp/u_tracker/head_request[0..8], which the check pairs with no register of the revised RTL
+  (it names them rd_req there). The same netlist is proved equal to the resynthesized revision
+  (equiv) and passes the revision's bench at gate level (gatesim), and the base's rtl check pairs
+  these registers. The cause is not yet found.
+- The base's DRC and record were not run on the seventh layout, because the whole run was killed
+  for memory while rtl and drc were running. Two whole runs at once do not fit in this machine's
+  47 GB, so make signoff now runs them one after the other.
+- No make signoff from a clean checkout has run yet, so release 1.0 is not made and
+  `signoff run --release` has not been run.
+- The ECO stage finds the open clock gates near the arbiter in the database rather than reading the
+  places recorded in runs/clock_leaves.txt.
+- The tree stage cannot balance on global-route parasitics (EST-0104 in its second round), and the
+  global-route estimate reads clk 0.2 ns later than the extraction.
+- The three-cycle wait of the arbitration rule cannot be reached from the ports with this tracker,
+  so only the arbiter's own bench reaches it, and the bound checks do not run inside sign-off, which
+  accepts no bind in the bench.
+- Surviving mutants. The survivors change nothing at the ports in mode func with the clocks running:
+  u_norm.refine_negative_y inverted, u_accum.handover_valid never reset, the tracker's next_ready
+  stuck at 1, and a case match of u_fit.weight_sum inverted. Earlier draws left a sign bit held for
+  exactly the cycles it flips, stage-valid registers reloaded at every reset edge and a read enable
+  whose extra read is never used.
+- Not reached by coverage: the warp asking for a shift during the fit's clear, an unused state code
+  of the fit, a full fill buffer of the lanes (impossible at 8 lanes) and the test-mode bypass of
+  the reset synchronizer.
 - The scan chains stay within one clock each, so no lockup latch is needed.
-- The ECO revision is not started.
 
 ## Using the repository
 
@@ -143,7 +140,7 @@ off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, scene check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check on a damaged copy, the trace match and the lane sweep |
+| `make ci` | the test command: model tests, scene check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check on a damaged copy, the revision's bench, the trace match and the lane sweep |
 | `scripts/run_bench.sh [RUN ...]` | builds and runs the testbench in Verilator outside sign-off |
 | `python3 model/bcr_model.py tests/cases/NAME` | checks a case's expected output against the reference model |
 | `python3 model/scenes.py --all` | regenerates every case in tests/cases |
@@ -153,8 +150,14 @@ off.
 | `scripts/lanes_sweep.sh` | the sustained workload at 6, 7, 8 and 12 lanes |
 | `scripts/scan_shift.sh` | shifts a pattern through every scan chain of a netlist |
 | `make route`, `make gds` | the rest of the flow, to the routed base variant |
-| `make eco` | the closing ECO on the routed layout (flow/eco.tcl, flow/eco_repair.tcl): scan port buffers, SRAM pin buffers, slew, capacitance and fanout by rule, setup and hold on sign-off's parasitics, routing again; the final layout is this eco variant |
-| `make signoff` | everything from an empty build/ to the eco variant, then the whole sign-off with the project's own checks (about four hours, outside CI); the whole run writes its figures to runs/signoff.csv (signoff's --record), which the next run's record check compares |
+| `make close` | the closing stage on the routed layout (flow/close.tcl, flow/close_repair.tcl): scan port buffers, SRAM pin buffers, slew, capacitance and fanout by rule, clock pads, setup and hold on sign-off's parasitics, routing again; the base revision's final layout is this close variant |
+| `make eco-source` | the arbitration revision's sources: rtl/, tb/ and the rest copied to build/eco/src with eco/*.patch applied |
+| `make eco` | the arbitration revision on the close variant (flow/eco.tcl): the arbiter's cells replaced, new flops on open clock gates and in the nearest scan links, routing again; the revision's final layout is this eco variant |
+| `make clock-tree`, `make eco-clock-tree` | clock insertion delay and skew of each revision on sign-off's extraction |
+| `make eco-scan` | the scan shift through every chain of the revision |
+| `make views` | the hand-off views of both revisions under build/views (doc/integration.rst) |
+| `make signoff` | everything from an empty build/ to both revisions, their whole sign-off runs with the project's own checks, and the views (outside CI); the whole runs write their figures to runs/signoff.csv (signoff's --record), which the next run's record check compares |
+| `eco/check_bench.sh` | the revision's bench against broken arbiters, each of which must fail |
 
 Build results go to build/, which the repository does not hold.
 
@@ -169,6 +172,7 @@ Build results go to build/, which the repository does not hold.
 | constraints/ | the SDC of modes func and shift |
 | flow/ | the flow configuration and its Tcl stages |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of both revisions, the locked limits and the pending list |
+| eco/ | the arbitration revision's patches and its make fragments |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the run table and a record of each run that decided something |
