@@ -84,8 +84,9 @@ to u_warp/u_tracker/early_column[8]), which the arbitration revision's grant use
 Arbitration revision
 --------------------
 
-The ECO stage removed the base arbiter's 32 cells and added 87 (78 logic cells and flip-flops, the
-rest drivers of long new nets), and moved no cell. The nine flip-flops hang on always-enabled clock
+The ECO stage removed the base arbiter's 32 cells and added 87 by its own count (78 logic cells and
+flip-flops, the rest drivers of long new nets), 85 by the frozen check's, and moved no cell. The
+goals on cells added and moved (85 against 250) and on the longest output gap (3 against 3) pass. The nine flip-flops hang on always-enabled clock
 gates of clk near the arbiter, each then with five sinks, and all went into scan chain 4, which grew
 from 1,755 to 1,764 registers.
 
@@ -105,7 +106,9 @@ from 1,755 to 1,764 registers.
            fail macros: 104 of 4000 macro inputs differ from the RTL: u_ring_3.u_sram_1.u_macro/A_ADDR[0], ...
            note: 81 registers of the RTL have no partner: rd_req[7], u_norm.difference_var[0], ...
            note: 9 registers of the final netlist have no partner: u_warp.u_tracker.head_request[0], ...
-   DRC_LINE
+   PASS  drc          3 of 3 items passed, 6603 s
+   PASS  goals        4 of 4 items passed
+   SIGNOFF FAIL bcr_eco (not signed off): 28 passed; failed: rtl, slack; not applicable: rebuilt, levels, faults, record
 
 The revision keeps the base's hold miss, since its stage holds every base cell. Setup is +0.089 ns,
 the tracker loop keeps +0.66 ns, and paths from the arbiter's new flip-flops +3.45 ns. Its clock

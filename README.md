@@ -22,8 +22,8 @@ Neither revision is signed off, and release 1.0 is not made. The latest layout i
 23dbb8d, with the arbitration revision's ECO stage of 686af97 on it. The base's whole sign-off run
 failed only on hold in the shift mode, by 17 ps on three APB configuration paths, which the closing
 stage of 5dfb151 now repairs (not yet laid out). That run was killed for memory before its drc and
-record checks, and its rtl check passed when run alone. The revision's whole run failed on the same
-hold paths and on the rtl check, which leaves nine tracker request registers unpaired and then finds
+record checks, and its rtl check passed when run alone. The revision's whole run passed 28 checks,
+DRC and both of its goals among them, and failed on the same hold paths and on the rtl check, which leaves nine tracker request registers unpaired and then finds
 the logic behind them different, while equiv and gatesim pass on the same netlist.
 
 The figures below come from those runs unless the run column says otherwise. Function figures of
@@ -32,7 +32,7 @@ the base come from f883ba8 and were run again on each RTL change since, the last
 | target | specification | base revision | arbitration revision | run |
 |---|---|---|---|---|
 | line period at LANES = 8 | 4,096 cycles | 4,096 cycles, no late beat | 4,096 cycles, no late beat | bench test=workload |
-| longest intra-line output gap | at most 3 cycles (revision's goal) | 3 cycles | 3 cycles | bench FIGURE max_gap |
+| longest intra-line output gap | at most 3 cycles (revision's goal) | 3 cycles | 3 cycles (goal passes) | bench FIGURE max_gap |
 | bench against the reference model | every beat | 9 of 9 runs | 10 of 10 runs, and the arbiter's own bench | sign-off bench, scripts/run_bench.sh |
 | final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv pass | gatesim 20 of 20, equiv pass against the resynthesized revision | sign-off gatesim, equiv |
 | arbitration rule (no fourth wait, never two waits running) | holds | not applicable | holds; each check fires on a broken arbiter | eco/check_bench.sh (8 of 8) |
@@ -42,9 +42,9 @@ the base come from f883ba8 and were run again on each RTL change since, the last
 | lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | not run | scripts/lanes_sweep.sh |
 | no unknown control output after reset | none | none in 16,384 beats | none in 16,384 beats | scripts/xcheck.sh on Yosys's elaboration (fb49fcb) |
 | scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8, chain 4 at 1,764 | scripts/scan_shift.sh |
-| standard cells | about 32,000 (requirements' estimate) | 75,343 after synthesis at LANES = 8, 70,124 less ABC buffers | 87 added, 32 removed | synthesis of 44c76a1, make eco |
-| cells added and moved by the ECO | at most 250 | not applicable | 87 added, 0 moved | sign-off frozen |
-| die area | at most 9,660,000 um2 | 3,793.4 x 2,543.9 um (9,649,060 um2) | same outline | floorplan |
+| standard cells | about 32,000 (requirements' estimate) | 75,343 after synthesis at LANES = 8, 70,124 less ABC buffers | 75,325 in its own synthesis; 85 added and 32 removed in the layout | synthesis of 44c76a1, make eco |
+| cells added and moved by the ECO | at most 250 | not applicable | 85 added, 0 moved (goal passes) | sign-off frozen and goals |
+| die area | at most 9,660,000 um2 | 3,793.4 x 2,543.9 um | 9,647,840 um2 (sign-off's figure) | floorplan, sign-off goals |
 | setup, slow corner, extracted | 0 or better | +0.093 ns | +0.089 ns | sign-off slack |
 | hold, every mode and corner | 0 or better | -0.017 ns in shift at fast (3 endpoints; open) | -0.016 ns, the same 3 endpoints (open) | sign-off slack |
 | tracker loop setup | margin for the revision's grant | +0.69 ns | +0.66 ns; paths from the arbiter's new flops +3.45 ns | STA on sign-off's parasitics |
@@ -52,9 +52,9 @@ the base come from f883ba8 and were run again on each RTL change since, the last
 | clock skew | within 0.6 ns | clk 0.521 ns slow, 0.381 fast; pclk 0.138 and 0.066 | clk 0.526 ns slow, 0.381 fast; pclk 0.139 and 0.066 | same |
 | electrical limits | none over | none | none | sign-off electrical |
 | LVS, routing, antennas, grid, IR | clean | pass | pass | whole sign-off runs |
-| DRC | clean | not run on this layout (the run was killed) | REVDRC | whole sign-off runs |
+| DRC | clean | not run on this layout (the run was killed) | pass (6,603 s) | whole sign-off runs |
 | rtl check | every register paired | pass, every register paired (run alone after the kill) | FAIL: 713 registers and 104 SRAM inputs, behind 9 tracker request registers that the check leaves unpaired (open); equiv and gatesim pass | sign-off rtl |
-| sign-off verdict | SIGNOFF PASS | FAIL on slack; drc and record not reported | REVVERDICT | runs/signoff_full.txt |
+| sign-off verdict | SIGNOFF PASS | FAIL on slack; drc and record not reported | FAIL, 28 passed: rtl and slack | runs/signoff_full.txt |
 
 Eight lanes are the smallest count that holds the 4,096-cycle line (six stretch it to 4,608 cycles,
 and seven need wider selects and come out larger), and nothing is padded or cut. The requirements'
