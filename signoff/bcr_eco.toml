@@ -1,8 +1,11 @@
 include = "signoff/bcr.limits.toml"
 design = "build/eco/design.json"
 
-# Three times the usual time for about 90,000 cells on a 9.65 mm2 die
-patience = 3
+# Five times the usual time: about 90,000 cells on a 9.65 mm2 die, and a whole run
+# shares the machine with the other revision's run or checks. Under such load the
+# arbitration revision's rtl check on the seventh layout took 4,333 s and left nine
+# registers unpaired; alone, on the same layout, it passed in 1,000 s.
+patience = 5
 
 # Layout of the eco variant
 # The netlist for equivalence is the revised RTL, synthesized whole in that variant.
