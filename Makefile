@@ -12,7 +12,7 @@ FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/t
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route gds ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture \
-  clock-parasitics clock-tree clock-tree-bad eco-clock-tree routed-picture signoff close
+  clock-parasitics clock-tree clock-tree-bad eco-clock-tree routed-picture signoff close release
 
 # Synthesis
 synth:
@@ -170,6 +170,12 @@ signoff: close
 	$(MAKE) --no-print-directory eco-scan || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	test $$status -eq 0
+
+# Release bars on both revisions, after make signoff has written their figures to
+# runs/signoff.csv, which a release compares with
+release:
+	signoff run signoff/bcr.toml --release -j $(NUM_CORES) --out build/signoff/release_base
+	signoff run signoff/bcr_eco.toml --release -j $(NUM_CORES) --out build/signoff/release_eco
 
 # Clock tree of the arbitration revision, on sign-off's extraction of it
 ECO_CLOCK_SPEF = build/signoff/eco_clock_parasitics/parasitics

@@ -17,6 +17,12 @@ synth = "build/flow/results/ihp-sg13g2/bcr/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/bcr/$variant/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/bcr/$variant/6_final.gds"
 
+# The kit's extra DRC rules are left out, as a release leaves them out at this size. With them
+# the drc check took 6,603 s of a whole run (the revision's run on the seventh layout, where they
+# passed); without them both whole runs and both releases fit one session of make signoff.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 

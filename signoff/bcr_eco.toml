@@ -20,6 +20,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_arbiter/*"]
 reason = "the revision replaces the arbiter's cells, and its new state flip-flops are new sinks of existing clock leaves"
 
+# The kit's extra DRC rules are left out, as a release leaves them out at this size. With them
+# the drc check took 6,603 s of a whole run (the revision's run on the seventh layout, where they
+# passed); without them both whole runs and both releases fit one session of make signoff.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
