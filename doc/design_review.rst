@@ -17,7 +17,7 @@ plusargs (``test=boundary``) and scripts by their path.
      - covered by
    * - R1
      - Band 1 has dy = -1/32 in tile column 9 and +1/32 in column 10. Column 10 needs row G + 2, which
-       the window of column 9 never fetched, so the first beats of column 10 use a stale row.
+       the window of column 9 did not fetch. The first beats of column 10 then use a stale row.
      - high
      - Each band has five row slots, and every fetch loads five rows from a base that covers both
        tile columns that can use the word. The fit limits the change between neighbouring tile
@@ -33,8 +33,8 @@ plusargs (``test=boundary``) and scripts by their path.
      - ``scripts/lanes_sweep.sh``, which runs the sustained workload at LANES = 6, 7, 8 and 12 and
        prints the line cycles of each (4,608 at 6, 4,096 otherwise)
    * - R3
-     - At 6 lanes the warp fills a buffer in 64 cycles while the lanes need 72, so the next segment
-       overwrites a buffer still being read.
+     - At 6 lanes the warp fills a buffer in 64 cycles while the lanes need 72. The next segment then
+       overwrites a buffer that is still being read.
      - high
      - A busy flag on each segment buffer stalls the warp.
      - assertion in bcr_lanes that no beat is written into a full (busy) buffer, live in every bench
@@ -57,7 +57,7 @@ plusargs (``test=boundary``) and scripts by their path.
        the bench's comparison of the normalizer's results with the model
    * - R6
      - After rst_n the warp read shifts that the fit never wrote, and the accumulator handed power-up
-       contents over as tile row -1, so ring addresses and out_valid went unknown.
+       contents over as tile row -1. Ring addresses and out_valid then went unknown.
      - high
      - The fit clears its 192 words after a core reset, tile row 0 goes to the fit with zero
        confidence, and rows above the first are replaced by the first row.
@@ -67,7 +67,7 @@ plusargs (``test=boundary``) and scripts by their path.
      - Two APB writes take the configuration toggle 0, 1, 0, then rst_n alone clears the core's
        last-seen toggle to 0, so the core runs on defaults while APB reads back the programmed value.
      - high
-     - After its own reset each side sends once and takes once, and the specification states the
+     - After its reset, each side sends once and takes once, and the specification states the
        outcome.
      - bench ``test=reset_min`` (each reset alone and together, after even and odd write counts and in
        each cycle of a transfer), ``test=core_reset``, ``test=apb_reset``
@@ -80,8 +80,8 @@ plusargs (``test=boundary``) and scripts by their path.
      - ``scripts/check_floorplan.py`` in CI (overlap, orientation, pin-edge clearance, pin sides),
        and a global route with no overflow along the macro pin edges
    * - R9
-     - Metal1 and Metal5 are both horizontal, so east-west Metal5 straps join only the rails under
-       them.
+     - Because Metal1 and Metal5 are both horizontal, east-west Metal5 straps join only the rails
+       under them.
      - high
      - TopMetal1 straps with via stacks to every Metal1 rail, and Metal5 straps over the unturned
        SRAMs that cross their vertical Metal4 stripes and join TopMetal1.
@@ -93,8 +93,8 @@ plusargs (``test=boundary``) and scripts by their path.
      - Leaves of at most seven sinks, six near the arbiter, with the free places recorded.
      - runs/clock_leaves.txt (free leaf places near the arbiter, from ``make clock-tree``), the
        arbitration revision's frozen check in its whole sign-off run, and ``make eco-clock-tree``.
-       The ECO stage hangs its nine flops on always-enabled clock gates near the arbiter with room
-       for them, which it finds in the database, at most five registers on a gate.
+       The ECO stage connects its nine flops to always-enabled clock gates near the arbiter that
+       have room for them, which it finds in the database, with at most five registers on a gate.
    * - R11
      - Five structures alone hold 6,532 registers, 93% of the 7,000 first stated, and one tie cell per
        unused macro pin would add about 2,900 cells.
@@ -107,16 +107,16 @@ plusargs (``test=boundary``) and scripts by their path.
        cycle before the band's next pixel is packed.
      - note
      - None needed.
-     - The arbiter's own bench in the arbitration revision (a write that waits three cycles, two
+     - The arbiter's unit bench in the arbitration revision (a write that waits three cycles, two
        writes running on each ring across every macro boundary, a reset in each wait) and its bench
        run ``test=arbitration``, with the bound checks no_fourth_wait and no_second_wait in every
        run of ``scripts/run_bench.sh`` and in CI. ``eco/check_bench.sh`` shows each check firing on
-       an arbiter with that part of the rule broken. From the ports no write waits more than one
-       cycle with this tracker, so only the arbiter's own bench reaches the third wait.
+       an arbiter with that part of the rule broken. With this tracker no write waits more than one
+       cycle from the ports, and only the arbiter's unit bench reaches the third wait.
    * - R13
      - The fit added the refined residual to the unrounded applied shift, although the search was
        centred on the rounded one. With a true and applied dx of 13/32 the fit forms 26/32, then
-       7/32, 20/32 and 1/32, and never settles.
+       7/32, 20/32 and 1/32, and does not settle.
      - high
      - Each measurement is the rounded retired shift plus the residual, with one rounding rule (half
        up, by arithmetic shift) for the search centre and the fit.
@@ -133,7 +133,8 @@ plusargs (``test=boundary``) and scripts by their path.
        the model
    * - R15
      - rst_n low for 10 ns clears the core's status toggle, and the send after reset sets it again
-       within 40 ns, which can fall between two pclk edges, so software keeps reading the old status.
+       within 40 ns. Both can fall between two pclk edges, and software then keeps reading the old
+       status.
      - high
      - rst_n stays low for at least four pclk periods (160 ns) while pclk runs, and presetn for two.
        The specification gives both lengths.

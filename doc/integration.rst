@@ -4,7 +4,7 @@ Fairview-BCR integration notes
 Fairview-BCR (module bcr) is delivered as one flat hard block in IHP SG13G2. It holds 14 single-port
 SRAM macros and about 91,000 standard cells once the clock tree and the timing repair are in, runs its
 core on a 100 MHz clock and its register file on a 25 MHz APB clock, and serves one 1,024-pixel
-detector segment. The ports and registers themselves are described in the interface description.
+detector segment. The ports and registers are described in Fairview-BCR interface.
 
 Revisions
 ---------
@@ -13,8 +13,8 @@ Two revisions ship, and you use one of them as a whole set of views. They differ
 which the ring arbiter grants a ring write or a tracker read that meet (see Ring arbitration in the
 specification). The base revision always grants the write and stalls the tracker. In the
 arbitration revision, on rings 1 to 3, the read wins while fewer than four beats are queued, unless
-the write has already waited three cycles or the ring's previous write waited. Macros, clock tree and
-pins are frozen between the two, so the pins, the outline and the port budgets are the same.
+the write has already waited three cycles or the ring's previous write waited. Because macros, clock
+tree and pins are frozen between the two, the pins, the outline and the port budgets are the same.
 
 .. list-table::
    :header-rows: 1
@@ -41,15 +41,15 @@ pins are frozen between the two, so the pins, the outline and the port budgets a
      - late beats and long gaps are rarer. On the sustained workload no two consecutive beats of a
        line may be more than three idle cycles apart.
 
-Neither revision has back-pressure, so your receiver takes each beat in the cycle in which out_valid
-is high, whatever the gap before it, and it sees the same data from both.
+Neither revision has back-pressure. Your receiver must take each beat in the cycle in which out_valid
+is high, whatever the gap before it, and it receives the same data from both.
 
 Clocks
 ------
 
 The two functional clocks are asynchronous to each other. The configuration and the status cross
 between them as held data qualified by a toggle, which a two-flop synchronizer receives inside the
-block, so you need no phase relation between the clocks.
+block. You therefore need no phase relation between the clocks.
 
 .. list-table::
    :header-rows: 1
@@ -74,14 +74,14 @@ block, so you need no phase relation between the clocks.
 
 The specification allows the block's clock tree at most 3.0 ns of insertion delay and 0.6 ns of skew,
 so that the registers at the pixel and output ports balance with the detector interface and the
-compressor. Balance your own registers that exchange data with bcr to the mean arrival below, since
+compressor. Balance your registers that exchange data with bcr to the mean arrival below, because
 the port budgets are counted from it.
 
 The figures below are the seventh layout's, and will be replaced by those of the released layout.
-They come from the base's views of that layout's final database (scripts/write_views.sh, as
-``make views-base`` runs it), with sign-off's extraction at each corner
-and no driving cell on the clock ports. Each is the late arrival at the clock pins of every register
-and SRAM macro, with sign-off's 5% derate, and the skew is the latest less the earliest.
+They come from the base revision's views of the final database of that layout
+(scripts/write_views.sh, as ``make views-base`` runs it), with the sign-off extraction at each corner
+and no driving cell on the clock ports. Each figure is the late arrival at the clock pins of the
+registers and SRAM macros, with the 5% sign-off derate. The skew is the latest less the earliest.
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +129,8 @@ max_clock_tree_path arcs on clk (1.832 and 2.328 ns at slow, 0.809 and 1.172 ns 
 Resets
 ------
 
-Each clock has its own active-low reset. Both are asserted asynchronously and released through a
-two-flop synchronizer in their own domain, so a domain leaves reset on the second rising edge of its
+Each clock has a separate active-low reset. Both are asserted asynchronously and released through a
+two-flop synchronizer in their domain, and a domain leaves reset on the second rising edge of its
 clock after the reset input rises. The resets may be asserted together or in any order.
 
 .. list-table::
@@ -152,15 +152,15 @@ clock after the reset input rises. The resets may be asserted together or in any
 
 The minimum lengths are needed by the configuration and status handshakes. A shorter pulse can leave
 the other side unaware of the reset. The ingest takes no pixel and the APB slave takes no transfer
-until its own synchronizer has released.
+until the synchronizer of its domain has released.
 
 Port timing
 -----------
 
-The budgets below are external delays. They are counted from the mean clock arrival at the block's
-registers, so a neighbour whose tree is balanced to that arrival sees them as they stand. The internal
-figure is what the block keeps for itself at the slow corner after clock uncertainty. Every input is
-expected from a driver as strong as sg13g2_buf_4.
+The budgets below are external delays, counted from the mean clock arrival at the block's registers. A
+neighbour whose tree is balanced to that arrival sees them as they stand. The internal figure is what
+the block keeps for itself at the slow corner after clock uncertainty. Every input is expected from a
+driver as strong as sg13g2_buf_4.
 
 .. list-table::
    :header-rows: 1
@@ -209,14 +209,14 @@ expected from a driver as strong as sg13g2_buf_4.
      - 15 fF
      - south
 
-The pixel inputs are registered at the port and the outputs leave from registers, so no path runs
-from a pixel input to an output. The APB read data and pslverr follow apb_psel, apb_penable,
+Because the pixel inputs are registered at the port and the outputs leave from registers, no path
+runs from a pixel input to an output. The APB read data and pslverr follow apb_psel, apb_penable,
 apb_pwrite and apb_paddr combinationally in the access phase, as APB3 requires. That path gets what
 is left of the pclk period after both 16 ns budgets and the 1.0 ns uncertainty, which is 7 ns.
 apb_pready is tied high.
 
-The Liberty views give the arcs at the clock pins, so they include the insertion delay. For the fifth
-layout they span the ranges below, over all bits and both edges.
+The Liberty views give the arcs at the clock pins and therefore include the insertion delay. For the
+fifth layout they span the ranges below, over all bits and both edges.
 
 .. list-table::
    :header-rows: 1
@@ -255,16 +255,16 @@ layout they span the ranges below, over all bits and both edges.
      - 1.522 to 4.158 ns
      - 0.556 to 1.482 ns
 
-rst_n and presetn have a setup arc only, because their release is synchronized inside. The views
-model mode func, so scan_en and test_mode have no arc and are expected at 0. Shift timing is given by
+rst_n and presetn have a setup arc only, because their release is synchronized inside. The views model
+mode func, in which scan_en and test_mode have no arc and are expected at 0. Shift timing is given by
 the shift SDC alone.
 
 Test modes
 ----------
 
 The block has full scan with eight chains, seven on clk and chain 7 on pclk. Each chain stays within
-one clock, so none needs a lockup latch, and no chain ends on the first stage of a synchronizer. The
-chains are inserted by the flow, so the RTL ties scan_out to zero and leaves scan_en unread.
+one clock and needs no lockup latch, and no chain ends on the first stage of a synchronizer. Because
+the chains are inserted by the flow, the RTL ties scan_out to zero and leaves scan_en unread.
 
 .. list-table::
    :header-rows: 1
@@ -285,8 +285,9 @@ chains are inserted by the flow, so the RTL ties scan_out to zero and leaves sca
 
 test_mode is a static pin. While it is high, every clock gate is held open, both reset synchronizers
 are bypassed so that rst_n and presetn act directly on the registers, and the enable of every SRAM
-is held low so that shifting cannot read or write a macro. The macros' BIST ports are tied inactive
-inside the block and are not brought out, so the SRAMs are not testable from the block's ports.
+is held low so that shifting cannot read or write a macro. The BIST ports of the macros are tied
+inactive inside the block and are not brought out. The SRAMs therefore cannot be tested from the
+block's ports.
 
 Power
 -----
@@ -326,8 +327,8 @@ over the instance with ``add_pdn_connect -layers {TopMetal1 TopMetal2}`` does th
 Metal1 to Metal5 only.
 
 The static drop inside the block is held to 2% of the supply on each rail, measured from the
-TopMetal1 straps. Your chip grid's own drop adds to it, so the chip's budget must leave that 2% to the
-block.
+TopMetal1 straps. The drop in your chip grid adds to it, and the chip budget must therefore leave that
+2% to the block.
 
 Outline and pins
 ----------------
@@ -360,9 +361,9 @@ function on three edges, on whole routing tracks.
      -
      - none
 
-The LEF carries no antenna figures for the pins, so your antenna check cannot see the gates behind
-the inputs or the drivers behind the outputs. Place an sg13g2_antennanp diode beside each input pin
-of the block and beside each gate that one of its outputs drives, before global routing.
+Because the LEF carries no antenna figures for the pins, your antenna check cannot see the gates behind
+the inputs or the drivers behind the outputs. Place an sg13g2_antennanp diode beside each input pin of
+the block and beside each gate that one of its outputs drives, before global routing.
 
 Hand-off views
 --------------
@@ -392,20 +393,21 @@ missing input or a file that is empty or cannot be read.
    * - bcr_func.sdc, bcr_shift.sdc
      - the constraints of modes func and shift, as sign-off reads them
 
-Each Liberty view is written in an OpenROAD session of its own, with only that corner's cell and SRAM
-libraries and that corner's SPEF loaded, so that the fast view cannot take the slow corner's delays,
-as it can with both corners loaded. The session reads the functional SDC with its set_driving_cell
-line left out, because write_timing_model would count that sg13g2_buf_4 into every arc, and your chip
-then counts its own driver again. Everything else in the SDC is kept. The port delays and the derates
-do not enter the models, which hold the corner's delays without a derate, so your own derate applies
-to them as to any cell.
+Each Liberty view is written in a separate OpenROAD session, in which only the cell and SRAM
+libraries and the SPEF of that corner are loaded. With both corners loaded, the fast view could take
+the slow corner's delays. The session reads the functional SDC with its set_driving_cell line left
+out, because write_timing_model would count that sg13g2_buf_4 into every arc, and your chip would then
+count its driver a second time. Everything else in the SDC is kept. The port delays and the derates
+do not enter the models, which hold the corner's delays without a derate. Your derate applies to them
+as to any cell.
 
-The netlist has no supply pins, and it leaves out fill, decap and antenna cells, as the flow's own
-final netlist does. It therefore simulates with the kit's Verilog models, which have no supply pins
-either, and its ports are exactly the LEF's signal pins and the Liberty's pins. The supply is joined
-through the LEF's VDD and VSS pins. The SPEF names its nets as the netlist does.
+The netlist has no supply pins and leaves out fill, decap and antenna cells, as the final netlist of
+the flow does. It therefore simulates with the Verilog models of the PDK, which have no supply pins
+either, and its ports match the signal pins of the LEF and the pins of the Liberty views one for one.
+The supply is joined through the VDD and VSS pins of the LEF. The SPEF names its nets as the netlist
+does.
 
-The two SDCs source the SDC helper of the sign-off command (/opt/signoff/sdc.tcl) for at_mean_arrival,
-which places each port delay on the mean clock arrival at the registers once the clock tree is built.
-Read bcr_func.sdc without the variable BCR_SCAN_FREE, as sign-off does, so that scan_en is held at 0.
-The flow sets it to leave scan_en free during repair.
+The two SDCs source the SDC procedures of the sign-off command (/opt/signoff/sdc.tcl) for
+at_mean_arrival, which places each port delay on the mean clock arrival at the registers once the clock
+tree is built. Read bcr_func.sdc without the variable BCR_SCAN_FREE, as sign-off does, so that scan_en
+is held at 0. The flow sets it to leave scan_en free during repair.

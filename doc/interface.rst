@@ -2,8 +2,8 @@ Fairview-BCR interface
 ======================
 
 bcr takes a band-interleaved pixel stream on clk, resamples bands 1 to 3 onto band 0's grid and sends
-one four-band beat per ground pixel, with an APB register file on its own clock (pclk). You can verify
-the block from its ports and registers as they are given here. The behaviour behind them (warp,
+one four-band beat per ground pixel, with an APB register file on a separate clock (pclk). You can
+verify the block from its ports and registers as they are given here. The behaviour behind them (warp,
 correlation, fit, latency) is given in the specification.
 
 Ports
@@ -131,8 +131,9 @@ A pixel is taken at every rising clk edge where pix_valid is high and the core i
 ingest locks to the first pixel with pix_sol high and pix_band = 0 and counts from there. When locked,
 the k-th pixel of a line (k = 0 to 4,095) is band k mod 4 of column k div 4, whatever its tags say.
 A tag that disagrees with the count adds one to an error count (see ERRORS) and changes nothing else.
-Gaps (pix_valid low) may fall anywhere. At LANES of 7 or more lines may follow each other with no gap
-(4,096 cycles a line). At LANES = 6 pixel 0 of consecutive lines must be at least 4,608 cycles apart.
+Gaps (pix_valid low) may fall anywhere. At LANES of 7 or more, lines may follow each other with no gap
+(4,096 cycles a line). At LANES = 6 you must present pixel 0 of consecutive lines at least 4,608 cycles
+apart.
 
 The core is in reset from rst_n falling until the second rising clk edge after rst_n rises. Pixels
 presented in that time, including the cycle in which the synchronizer releases, are not taken.
@@ -147,7 +148,8 @@ of every beat is given by the specification and the reference model.
 
 Both revisions give the same beats with the same data. They differ only in the cycle in which a late
 beat leaves. The arbitration revision lets ring reads win while the output queue is low, which is
-when a tracker stall can delay a beat, so late beats and gaps longer than the slot spacing are rarer.
+when a tracker stall can delay a beat. Late beats and gaps longer than the slot spacing are therefore
+rarer.
 
 APB
 ---
@@ -155,10 +157,7 @@ APB
 The register file is an APB3 slave with no wait states. A transfer has a setup phase (apb_psel high,
 apb_penable low) and an access phase (both high). A write takes effect at the rising pclk edge that
 ends the access phase. Read data and apb_pslverr are driven combinationally in the access phase.
-Addresses are byte addresses. An address that is not listed, an address with apb_paddr[1:0] other than
-0, or a write to a read-only register gives apb_pslverr = 1 and changes nothing, and such a read
-returns zero. While presetn is low or its synchronizer has not released, no transfer is taken,
-apb_prdata is zero and apb_pslverr is zero.
+Addresses are byte addresses.
 
 .. list-table::
    :header-rows: 1
@@ -206,8 +205,12 @@ apb_prdata is zero and apb_pslverr is zero.
      - Bits 31:0 are free for software and have no effect on the core.
 
 STATUS, ERRORS and ACTIVE show the status that the core last sent. The core sends at the start of
-every output line and once after its reset, so they lag the core by up to one line period plus the
-synchronizer (three pclk cycles).
+every output line and once after its reset. These registers therefore lag the core by up to one line
+period plus the synchronizer (three pclk cycles).
+
+An address that is not listed, an address with apb_paddr[1:0] other than 0, or a write to a read-only
+register gives apb_pslverr = 1 and changes nothing, and such a read returns zero. While presetn is low
+or its synchronizer has not released, no transfer is taken, and apb_prdata and apb_pslverr are zero.
 
 Shared resources and their outcomes
 -----------------------------------
@@ -219,35 +222,38 @@ Shared resources and their outcomes
    * - requests that meet
      - outcome
    * - ring write against tracker read, same macro, same cycle
-     - Base revision: the write is granted. The tracker stalls for the cycle and repeats its whole
-       step in the next one. The output data is unchanged, and the beat may leave later than its
+     - In the base revision the write is granted. The tracker stalls for the cycle and repeats its
+       whole step in the next one. The output data is unchanged, and the beat may leave later than its
        slot only if the queue runs empty.
 
-       Arbitration revision, bands 1 to 3: the read is granted and the write waits in its packer
-       when the output queue's count register holds fewer than four beats in that cycle, the write
-       has waited fewer than three cycles, and the ring's previous write was granted without
+       In the arbitration revision, on bands 1 to 3, the read is granted and the write waits in its
+       packer when the output queue's count register holds fewer than four beats in that cycle, the
+       write has waited fewer than three cycles, and the ring's previous write was granted without
        waiting. Otherwise the outcome is as in the base revision. A write that has waited three
        cycles is granted in the next cycle. The output data is unchanged in both cases.
    * - ring writes running on one ring, each meeting a read
-     - Arbitration revision: two consecutive writes of a ring never both wait, whatever macros they
-       address and across a start of line. The second write is granted and the tracker stalls.
+     - In the arbitration revision two consecutive writes of a ring do not both wait, whatever
+       macros they address and across a start of line. The second write is granted and the tracker
+       stalls.
    * - band 0 write against the reference read
-     - Both revisions: the write is granted and the reference read waits a cycle in its prefetch
-       buffer. No beat is delayed.
+     - In both revisions the write is granted, and the reference read waits a cycle in its
+       prefetch buffer. No beat is delayed.
    * - accumulator read-add-write against hand-over
-     - They are one operation: on line 0 of a tile row the read of a word returns the finished tile-row
-       sum, which is handed over, and the write replaces it with the new segment sum.
+     - They are one operation. On line 0 of a tile row the read of a word returns the finished
+       tile-row sum, which is handed over, and the write replaces it with the new segment sum.
    * - warp against fit on the fit macro
      - The warp's shift read has priority. The fit's read-modify-write waits, and the fit always
        finishes a tile row's updates long before the warp reads them (15 line periods of margin).
    * - APB write of CONFIG against the core taking the configuration
-     - Free. The core takes every write within four clk cycles of the pclk edge that ends the access
-       phase, and the last write wins. Writes closer than two pclk periods cannot occur on APB.
+     - The order is free. The core takes every write within four clk cycles of the pclk edge that
+       ends the access phase, and the last write wins. Writes closer than two pclk periods cannot
+       occur on APB.
    * - APB read of STATUS, ERRORS or ACTIVE against the core's send
-     - Free. The read returns either the previous or the new status, never a mix.
+     - The order is free. The read returns either the previous or the new status, not a mix of
+       the two.
    * - rst_n against presetn
-     - Free. Whichever reset came last, the core uses the configuration that CONFIG reads back once
-       both sides are out of reset and the handshake has settled (at most 200 ns).
+     - The order is free. Whichever reset came last, the core uses the configuration that CONFIG
+       reads back once both sides are out of reset and the handshake has settled (at most 200 ns).
 
 Resets
 ------

@@ -8,7 +8,7 @@ grid. One output beat per ground pixel carries all four bands. The block is buil
 with a 100 MHz core clock, 14 single-port SRAM macros and about 70,000 standard cells at eight
 correlation lanes.
 
-The ports and registers are given in the interface description, which also states the outcome
+The ports and registers are specified in Fairview-BCR interface, which also gives the outcome
 wherever two requests meet on one address or resource.
 
 Two revisions of the block ship. The base revision is the frozen netlist. The arbitration revision
@@ -21,17 +21,17 @@ Geometry and data flow
 
 Band 0 is the reference. Its detector row sees a ground line first, and band k sees the same ground
 line k line periods later. Input line n therefore carries ground line n of band 0 and ground line
-n - k of band k. Ground line numbers are called rows below, so band k's row r arrives in input line
+n - k of band k. Ground line numbers are called rows below, and band k's row r arrives in input line
 r + k.
 
 Input lines are numbered from 0, the first line that the ingest locks to after a core reset. A line
 carries 1,024 pixels of four bands, interleaved one pixel per cycle in the order
 x0 b0, x0 b1, x0 b2, x0 b3, x1 b0, and so on. At the full input rate a line period is 4,096 cycles.
 
-Output line G (the ground line G of every band) starts when input line G + 7 starts, so it leaves
-exactly 7 line periods after band 0's row G arrived. Output lines exist for G >= 0, that is from input
-line 7 on. The warp needs band rows G - 3 to G + 3, and band 3's row G + 3 arrives during input line
-G + 6, so 7 is the least whole number of line periods that the geometry allows.
+Output line G (ground line G of every band) starts when input line G + 7 starts, which is 7 line
+periods after band 0's row G arrived. Output lines exist for G >= 0, that is from input line 7 on.
+The warp needs band rows G - 3 to G + 3, and band 3's row G + 3 arrives during input line G + 6.
+The geometry therefore allows no whole number of line periods less than 7.
 
 The units, in data-flow order, are listed below. Each is one module in rtl/.
 
@@ -83,9 +83,9 @@ k mod 4 of column k div 4, whatever its tag says. Tags are only checked:
 * A pixel whose pix_band differs from k mod 4 adds one to the band error count.
 * A pixel whose pix_sol differs from (k = 0) adds one to the start-of-line error count.
 
-Both counts saturate at 255 and are cleared only by a core reset. The ingest never relocks, so the
-data path depends on the pixel count alone and a framing error never leaves a ring word unwritten. A
-cycle with pix_valid low is a gap and is simply skipped. Lock is lost only through rst_n.
+Both counts saturate at 255 and are cleared only by a core reset. A cycle with pix_valid low is a gap
+and is skipped. The ingest does not relock, and lock is lost only through rst_n. The data path
+therefore depends on the pixel count alone, and a framing error cannot leave a ring word unwritten.
 
 Band k's pixels of input line n are written as row n - k. Pixels of rows below 0 (band k in input
 lines 0 to k - 1) are not written.
@@ -118,8 +118,8 @@ for band 0's flat layout and at least two for the others.
 
 The ingest completes band k's word w on the fifth pixel of the word (the fourth for word 204) and
 requests the write in the next cycle. The request holds its macro, address and data until it is
-granted. In the base revision every write is granted in the cycle it is requested, so each ring is
-written exactly once every 20 cycles at the full input rate. This cycle is the ring's write slot. In
+granted. In the base revision every write is granted in the cycle in which it is requested, and at
+the full input rate each ring is written once every 20 cycles. This cycle is the ring's write slot. In
 the arbitration revision a write of ring 1, 2 or 3 can wait up to three cycles after its slot (see
 Ring arbitration), and ring 0 is written in its slot.
 
@@ -136,20 +136,19 @@ out_sol and out_data in the clock cycle that ends at or after its slot, and as s
 after that. out_sol marks beat 0. out_valid is high for one cycle per beat, and there is no
 back-pressure.
 
-At LANES of 7 or more a line's 1,024 beats take 4,096 cycles and consecutive beats are 3 idle cycles
-apart. At LANES = 6 the slots alternate four and five cycles apart, the line takes 4,608 cycles, and
-input lines must then be at least 4,608 cycles apart. A beat that misses its slot leaves later, which
-makes a longer gap. In the base revision that can happen only where a tracker stall meets an empty
-output queue, most often at the start of a line. Every beat of line G leaves before beat 0 of line
-G + 1.
+At LANES of 7 or more a line's 1,024 beats take 4,096 cycles, and consecutive beats are 3 idle cycles
+apart. At LANES = 6 the slots alternate four and five cycles apart and the line takes 4,608 cycles.
+You must then start input lines at least 4,608 cycles apart. The output queue holds eight beats, and
+the warp stops when the queue is full. Every beat of line G leaves before beat 0 of line G + 1.
+
+A beat that misses its slot leaves later, which makes a longer gap. In the base revision that can
+happen only where a tracker stall meets an empty output queue, most often at the start of a line.
 
 In the arbitration revision the tracker stalls for a ring write while fewer than four beats are
 queued only when that write has already waited three cycles or the ring's previous write waited.
-A stall then meets an empty queue less often, so late beats and long gaps become rarer. The data of
+A stall then meets an empty queue less often, and late beats and long gaps become rarer. The data of
 every beat is the same in both revisions. In the arbitration revision at LANES of 7 or more, no two
 consecutive beats of a line may be more than three idle cycles apart on the sustained workload.
-
-The output queue holds eight beats. The warp stops when the queue is full.
 
 Warp
 ----
@@ -177,11 +176,11 @@ p(r, s) is band k's 12-bit pixel at row max(r, 0) and column min(max(s, 0), 1023
 
 The coefficients are the Catmull-Rom weights scaled by 128 and rounded half up, with the centre tap
 taking the remainder so that every set sums to 128. They lie within -9 to 128. Band 0 leaves
-unchanged: out_data = {band 3, band 2, band 1, band 0}, 12 bits each.
+unchanged, and out_data is {band 3, band 2, band 1, band 0}, 12 bits each.
 
 The warp holds, for each of bands 1 to 3, a window of three word columns by five row slots (900 bits a
-band). It processes one band a cycle in the order 1, 2, 3, so it can complete a beat every three
-cycles against an output cadence of one every four.
+band). Because it processes one band a cycle in the order 1, 2, 3, it can complete a beat every three
+cycles, against an output cadence of one every four.
 
 Ring-read tracker
 -----------------
@@ -192,9 +191,9 @@ one is due.
 
 A fetch loads one word column w of five rows a to a + 4 into the window. It takes two read cycles.
 The first reads rows a, a + 1 and a + 2, which lie in three different macros. The second reads rows
-a + 3 and a + 4, which lie in two. Each macro has its own address, so the tracker drives all nine
-band-ring address pins. A row below 0 is read as row 0, so where the top edge folds rows onto row 0,
-the macros concerned read the same address and the data is copied to every folded row.
+a + 3 and a + 4, which lie in two. Because each macro has a separate address, the tracker drives all
+nine band-ring address pins. A row below 0 is read as row 0. Where the top edge folds rows onto row 0,
+the macros concerned read the same address, and the data is copied to every folded row.
 
 The row base a of word w covers every beat that can use word w. Those beats lie in at most two
 neighbouring tile columns, because a word has five columns and a beat's support has four. With the
@@ -203,7 +202,7 @@ shift's change between neighbouring tile columns to 32 on each axis, the two off
 one, and the five rows cover both. This is the look-ahead at tile-column boundaries. The tracker
 therefore holds the shift of the current and the next tile column of each band.
 
-Needed columns never move backwards, because x advances by one a beat and the column offset changes
+Needed columns do not move backwards, because x advances by one a beat and the column offset changes
 by at most one between tile columns. The window evicts a word column only when the current beat no
 longer needs it, and fetches a word well before any beat needs it. A fetch's data reaches the window
 three cycles after its first read, because the macro's read data is first captured in the read-data
@@ -220,9 +219,9 @@ same way in both revisions.
 The first RTL of the tracker is kept in tb/ as the reference. Any restructuring must give the same
 output trace, cycle for cycle, on the sustained workload.
 
-Band 0's ring is read once every 20 cycles for the output and the correlation. That read is
-prefetched through a small buffer, so a write that takes the macro delays the read by a cycle but
-never a beat.
+Band 0's ring is read once every 20 cycles for the output and the correlation. Because that read is
+prefetched through a small buffer, a write that takes the macro delays the read by a cycle but does
+not delay a beat.
 
 Ring arbitration
 ----------------
@@ -234,8 +233,8 @@ macros or refused for all, and a refused read stalls the tracker as described ab
 Base revision. The write is always granted and the read is refused. The arbiter keeps no state and
 does not read the output queue.
 
-Arbitration revision. Ring 0 keeps the base rule, because band 0's read is prefetched and a refusal
-delays it by a cycle but never delays a beat. If that read won, band 0's writes would wait for no
+Arbitration revision. Ring 0 keeps the base rule, because a refusal of band 0's prefetched read
+delays it by a cycle but does not delay a beat. If that read won, band 0's writes would wait for no
 gain at the ports. On rings 1 to 3 the read wins a meeting when all of the following hold in that
 cycle, and the write wins otherwise:
 
@@ -245,14 +244,14 @@ cycle, and the write wins otherwise:
 * The ring's previous write was granted without waiting.
 
 When the read wins, the write stays requested with its macro, address and data, and its word waits
-in the packer. When the write wins, the read is refused exactly as in the base revision. A write that
+in the packer. When the write wins, the read is refused as in the base revision. A write that
 has waited three cycles is therefore granted in the next cycle whatever the queue holds, and no write
 waits longer.
 
 Two writes running on one ring are two consecutive writes of that ring, whatever macros they address.
 The first write to a ring's next macro, and the first write after a start of line, are the next write
-of that ring like any other, so the previous write's flag applies to them. Only a core reset clears
-the wait counts and flags.
+of that ring like any other, and the flag of the previous write applies to them. Only a core reset
+clears the wait counts and flags.
 
 .. list-table::
    :header-rows: 1
@@ -275,14 +274,14 @@ the wait counts and flags.
        without one
 
 These nine flops are clocked by clk and cleared by the core reset like the other core registers. A
-core reset in the middle of a wait clears them together with the ingest's pending request, so the
-waiting word is not written. The ingest then locks again and starts its rows afresh, and the word is
-never read.
+core reset in the middle of a wait clears them together with the ingest's pending request, and the
+waiting word is then not written. The ingest locks again and starts its rows afresh, and the word is
+not read.
 
 In practice a refused write is granted in the next cycle. The tracker reads one band's ring per
-step and moves on to the next band unless it stalls, and a read that wins causes no stall, so the
-next cycle's read is of another ring. The three-cycle limit therefore cannot be reached from the
-ports, and the arbiter enforces it on its own.
+step and moves on to the next band unless it stalls. A read that wins causes no stall, and the next
+cycle's read is therefore of another ring. The three-cycle limit cannot be reached from the ports,
+and the arbiter enforces it independently of the tracker.
 
 The grant lies in the tracker's one-cycle loop. For each ring the term read_may_win is formed at the
 start of the cycle from registers alone (the queue's count register, the wait count and the flag),
@@ -299,13 +298,13 @@ the queue count's two upper bits, from the output queue near the east edge to th
 write grants, from the arbiter to the rings' write selects and to the ingest's requests. In the base
 netlist those use wr_req alone, because the base grant equals it.
 
-Packing register margin. A write that waits uses its packer's margin. Let band k's word be completed
-by the pixel taken in cycle c, so the write is requested from cycle c + 1. Because the bands are
-interleaved, band k's next pixel is taken in cycle c + 4 at the earliest and enters the packer at the
-edge that ends that cycle. A write refused in cycles c + 1 to c + 3 is granted in cycle c + 4, and the
-macro takes the word at that same edge, before the packer changes. The macro and address are held
-until the grant as well. The limit of three cycles is therefore exact, with no cycle to spare. A
-write granted a cycle later would carry the next word's first pixel in bits 11:0.
+Packing register margin. A write that waits uses the margin of its packer. Let band k's word be
+completed by the pixel taken in cycle c. The write is then requested from cycle c + 1. Because the
+bands are interleaved, band k's next pixel is taken in cycle c + 4 at the earliest and enters the
+packer at the edge that ends that cycle. A write refused in cycles c + 1 to c + 3 is granted in cycle
+c + 4, and the macro takes the word at that same edge, before the packer changes. The macro and
+address are held until the grant as well. The limit of three cycles is therefore exact, with no cycle
+to spare. A write granted a cycle later would carry the next word's first pixel in bits 11:0.
 
 Correlation lanes
 -----------------
@@ -319,8 +318,8 @@ is centred on the rounded applied shift
 
 which rounds halves up and lies within -1 to 2. Offset o = 3 (v + 1) + (u + 1) for u, v in -1, 0, 1
 pairs band 0's pixel with band k's pixel b at row G + ry + v and column x + rx + u, with the edge rules
-above. These pixels lie inside the warp's 4 x 4 support. Only the top eight bits are used:
-r = p0 >> 4 and b = p >> 4.
+above. These pixels lie inside the warp's 4 x 4 support. Only the top eight bits are used
+(r = p0 >> 4 and b = p >> 4).
 
 For each tile, each band k and each offset o, the lanes and the accumulator form, over the 256 pixels
 of the tile, the pair sums
@@ -368,11 +367,11 @@ arrives 7.3 ns after the clock at the slow corner), add, write. A segment needs 
 
 On line 0 of a tile row (G mod 16 = 0) the read returns the finished sums of the previous tile row.
 The accumulator hands them to the normalizer and writes the new segment's sums in their place. On the
-other 15 lines it adds. On tile row 0 after a core reset the words read are unwritten, so the
-accumulator hands over zeros marked invalid and no unknown value enters the normalizer.
+other 15 lines it adds. On tile row 0 after a core reset the words read are unwritten. The
+accumulator then hands over zeros marked invalid, and no unknown value enters the normalizer.
 
-The hand-over of tile column c is 28 words in the order reference, then pairs 0 to 26. The normalizer
-has no store for a tile row, so its budget is one tile column per segment.
+The hand-over of tile column c is 28 words in the order reference, then pairs 0 to 26. Because the
+normalizer has no store for a tile row, its budget is one tile column per segment.
 
 Normalizer
 ----------
@@ -478,10 +477,10 @@ tile row T + 2 makes it current. decay is a configuration field, taken by the fi
 measurement of each tile row. With decay = 0 each tile row's shift follows the measurements of the
 tile row two before it alone.
 
-The hand-over during tile row 0 is marked invalid, so every confidence in it is zero. The shifts of
-tile rows 0 and 1 are therefore zero after a core reset, and the measurements of tile row 0 take
-effect from tile row 2. Lines 0 to 2 of tile row 0 read rows above the first through the top-edge
-rule, which biases that first measurement slightly.
+The hand-over during tile row 0 is marked invalid, which makes every confidence in it zero. The shifts
+of tile rows 0 and 1 are therefore zero after a core reset, and the measurements of tile row 0 take
+effect from tile row 2. Lines 0 to 2 of tile row 0 read rows above the first through the top-edge rule,
+which biases that first measurement slightly.
 
 Configuration, status and resets
 --------------------------------
@@ -506,33 +505,34 @@ Configuration, status and resets
      - 20 MHz (50 ns)
      - every scan chain, in mode shift
 
-The modes are func (test_mode = 0, scan_en = 0) and shift (test_mode = 1, scan_en = 1). Each domain
-has its own active-low reset, rst_n for clk and presetn for pclk. Each is asserted asynchronously and
-released through a two-flop synchronizer in its own domain, so the domain leaves reset on the second
-rising edge of its clock after the reset input rises. No port accepts a transfer while the logic
-behind it is in reset. The ingest ignores pixels until then, and APB transfers are not taken while
-presetn is low.
+The modes are func (test_mode = 0, scan_en = 0) and shift (test_mode = 1, scan_en = 1). Each domain has
+a separate active-low reset (rst_n for clk, presetn for pclk). Each reset is asserted asynchronously
+and released through a two-flop synchronizer in its domain, and the domain leaves reset on the second
+rising edge of its clock after the reset input rises. No port accepts a transfer while the logic behind
+it is in reset. The ingest ignores pixels until then, and APB transfers are not taken while presetn is
+low.
 
 Configuration crosses from pclk to clk as held data qualified by a toggle, and status crosses back the
 same way. The sender changes its held data and flips its toggle. The receiver synchronizes the toggle
 through two flops and takes the held data when the synchronized toggle differs from the last one it
-took. After its own reset each side sends once (flips its toggle with fresh data) and takes once
-(takes the held data unconditionally), so the core and the registers agree whichever reset came last.
-The core takes first and sends after, so its first status after a reset carries the configuration it
-took.
+took. After its reset, each side sends once (flips its toggle with fresh data) and takes once (takes
+the held data unconditionally). The core and the registers therefore agree whichever reset came last.
+Because the core takes first and sends after, its first status after a reset carries the
+configuration that it took.
 
-* rst_n alone: the core returns to the default configuration, then takes the held configuration,
-  which is the last value written over APB. The APB side takes the core's first status after reset.
-* presetn alone: the registers return to their reset values and send them, so the core takes the
-  default configuration. The APB side takes the core's current status.
+* After rst_n alone, the core returns to the default configuration and then takes the held
+  configuration, which is the last value written over APB. The APB side takes the core's first status
+  after reset.
+* After presetn alone, the registers return to their reset values and send them, and the core takes
+  the default configuration. The APB side takes the core's current status.
 
-The held configuration changes only on an APB write, and two writes are at least two pclk periods
-(80 ns) apart, longer than the core's synchronizer and take (at most 30 ns). The held status changes
+The held configuration changes only on an APB write. Two writes are at least two pclk periods (80 ns)
+apart, which is longer than the core's synchronizer and take (at most 30 ns). The held status changes
 only when the core sends, at the start of every output line and once after a core reset.
 
 Minimum reset lengths. rst_n must stay low for at least four pclk periods (160 ns) while pclk runs,
-and for at least two clk periods. The APB side then always samples the cleared status toggle before
-the core's first send after reset, so a short reset cannot hide that send. presetn must stay low for
+and for at least two clk periods. The APB side then samples the cleared status toggle before the
+core's first send after reset, and a short reset cannot hide that send. presetn must stay low for
 at least two pclk periods (80 ns), so that the core samples the cleared configuration toggle. Both
 resets may be asserted together or in any order.
 
@@ -542,8 +542,8 @@ chains are inserted by the flow. test_mode turns every clock gate on through its
 bypasses the reset synchronizers and holds every SRAM's enable low. Clock gates are instantiated
 through bcr_clock_gate (sg13g2_slgcp_1) on the warp windows, its correlation entries and assembled
 beat, the segment buffers and lane registers, the accumulator's capture registers and pipeline, the
-normalizer and fit pipelines and the APB registers. Each gate's enable is exactly the load condition
-of the registers behind it.
+normalizer and fit pipelines and the APB registers. The enable of each gate equals the load
+condition of the registers behind it.
 
 Unit boundaries
 ---------------
@@ -559,26 +559,27 @@ except where the APB side is named.
      - signals
      - meaning
    * - ingest to arbiter and rings
-     - for each ring b = 0 to 3: wr_req, wr_macro (2), wr_addr (10), wr_data (60); back: wr_grant
+     - wr_req, wr_macro (2), wr_addr (10) and wr_data (60) for each ring b = 0 to 3, with wr_grant
+       in return
      - a write request held until granted
    * - tracker and warp to arbiter
-     - for each ring b: rd_req (3, one per macro), rd_addr (3 x 10)
+     - rd_req (3, one per macro) and rd_addr (3 x 10) for each ring b
      - a read of the flagged macros of ring b, granted all together or not at all
    * - arbiter
-     - wr_grant[b], rd_grant[b]; input outq_count (4)
-     - Base revision: every write is granted, and a read is refused when its ring's write uses one
-       of its macros in the same cycle. outq_count is unused. Arbitration revision: ring 0 as in the
-       base. On rings 1 to 3 the read wins while outq_count is below four, the write has waited
-       fewer than three cycles and the ring's previous write did not wait, and otherwise the write
-       wins as in the base.
+     - outputs wr_grant[b] and rd_grant[b], input outq_count (4)
+     - In the base revision every write is granted, and a read is refused when its ring's write uses
+       one of its macros in the same cycle. outq_count is unused. In the arbitration revision ring 0
+       follows the base rule. On rings 1 to 3 the read wins while outq_count is below four, the write
+       has waited fewer than three cycles and the ring's previous write did not wait. Otherwise the
+       write wins as in the base revision.
    * - warp to lanes
      - seg_valid, seg_beat (4), seg_column (6), seg_line (4), seg_first_row, seg_ref (8),
-       seg_pixel (27 x 8); back: seg_ready
-     - one beat of correlation data: band 0's pixel and, for band k and offset o, the pixel at index
-       9 (k - 1) + o. Held until seg_ready.
+       seg_pixel (27 x 8), with seg_ready in return
+     - one beat of correlation data, held until seg_ready. It carries band 0's pixel and, for band k
+       and offset o, the pixel at index 9 (k - 1) + o.
    * - warp and fit
-     - shift_req, shift_band (2), shift_column (6); back: shift_valid, shift_dx (7), shift_dy (7);
-       row_start
+     - shift_req, shift_band (2), shift_column (6) and row_start, with shift_valid, shift_dx (7) and
+       shift_dy (7) in return
      - the current shift of a tile, answered two cycles after the request. The warp has priority on
        the fit macro. row_start toggles the parity.
    * - apb to fit and norm
@@ -592,8 +593,8 @@ Floorplan
 ---------
 
 The SRAMs have all their signal pins on one long edge (address and control in its middle 35 um, data
-along its whole 784 um) and their supply pins on vertical Metal4 stripes. No macro is turned, so every
-supply stripe stays vertical and every pin edge faces north or south. The macros stand in three rows
+along its whole 784 um) and their supply pins on vertical Metal4 stripes. Because no macro is turned,
+all supply stripes stay vertical and all pin edges face north or south. The macros stand in three rows
 with two east-west channels between them.
 
 .. list-table::
@@ -627,9 +628,9 @@ buffers along its pin edge, and a halo keeps other logic out of that strip.
 
 The outline is rectangular, 1.5:1 with the long side east-west, sized for 52% utilization counting the
 macros at the first placement. Signals route on Metal1 to Metal5. The grid has Metal1 rails
-(east-west), TopMetal1 straps (north-south) with via stacks at every crossing, which are the block's
-supply pins, and Metal5 straps (east-west) across every SRAM's Metal4 supply stripes, joined to the
-TopMetal1 straps. TopMetal2 belongs to the chip and stays empty.
+(east-west) and TopMetal1 straps (north-south), with via stacks at every crossing. The TopMetal1
+straps are the block's supply pins. Metal5 straps (east-west) cross the Metal4 supply stripes of every
+SRAM and are joined to the TopMetal1 straps. TopMetal2 belongs to the chip and stays empty.
 
 Budgets
 -------
@@ -656,18 +657,18 @@ At the slow corner with 0.3 ns uncertainty and 5% derate about 9.2 ns of the 10 
    * - APB
      - 23 ns each way (16 ns port delays on a 40 ns period)
 
-SRAM inputs need about 0.85 ns of hold on the address and 1.05 ns on data and mask at the slow corner,
-and about 0.35 ns at the fast one, so hold buffers sit at each macro. The clock tree reaches about
-10,000 registers and 14 macros with at most 3.0 ns of insertion delay and 0.6 ns of skew, with leaves
-of at most seven sinks (six near the arbiter).
+Hold buffers sit at each macro, because SRAM inputs need about 0.85 ns of hold on the address and
+1.05 ns on data and mask at the slow corner, and about 0.35 ns at the fast one. The clock tree
+reaches about 10,000 registers and 14 macros with at most 3.0 ns of insertion delay and 0.6 ns of
+skew, with leaves of at most seven sinks (six near the arbiter).
 
-Size. The requirements estimate about 32,000 standard cells at eight lanes. LANES (6 to 12) is set
-to the smallest count that holds the 4,096-cycle line. Six lanes stretch the line to 4,608 cycles,
-and seven need wider selects in the lanes and come out larger than eight, so LANES is 8. Synthesis of
-the frozen RTL at LANES = 8 gives 75,343 standard cells, or 70,124 once ABC's buffers are removed at
-the floorplan, with 11,902 registers. The estimate was low. The warp, the normalizer and the lanes
-take about 64,000 of these cells, and every register becomes a scan flip-flop. Nothing is padded or
-cut to reach a count.
+Size. The requirements estimate about 32,000 standard cells at eight lanes. LANES (6 to 12) is set to
+the smallest count that holds the 4,096-cycle line. Six lanes stretch the line to 4,608 cycles, and
+seven need wider selects in the lanes and come out larger than eight. LANES is therefore 8. Synthesis
+of the frozen RTL at LANES = 8 gives 75,343 standard cells, or 70,124 once ABC's buffers are removed at
+the floorplan, with 11,902 registers. The estimate was low. The warp, the normalizer and the lanes take
+about 64,000 of these cells, and every register becomes a scan flip-flop. Nothing is padded or cut to
+reach a count.
 
 The outline follows from that netlist. After buffer removal, scan replacement and the shared tie
 cells, the standard cells take 1,340,885 um2. The macros take 13 x 263,946 um2 plus 93,180 um2
@@ -685,7 +686,7 @@ beat against the model. Its runs cover the sustained workload at the full input 
 cross a whole pixel between tiles and take the largest step (R1), a shift ramp across a rounding
 boundary between tile rows (R4), each reset alone in mid-traffic, an access in the first cycle after
 each reset, both resets at their minimum length alone and together and in each cycle of a transfer,
-APB access, and input errors and gaps. The design review table gives the test for each finding.
+APB access, and input errors and gaps. The table in Design review gives the test for each finding.
 
 The arbitration revision is tested with the same runs on its patched sources, and needs in addition a
 case in which a ring's write waits and the ring's next write meets a read while fewer than four beats
@@ -693,4 +694,4 @@ are queued.
 
 Convergence. On a textured scene with a constant shift per band and decay 192, the applied shift
 must lie within 5/32 pixel of the true shift in every tile, and within 1/32 pixel on average, from
-tile row 8 on. The model's own tests hold it to this.
+tile row 8 on. The model's tests check this limit.

@@ -34,7 +34,7 @@ register, because the stitcher keeps each synchronizer's stages next to each oth
      - after
    * - halos
      - 544 cells inside at global placement
-     - rows and blockages hold every halo; cells checked after legalization
+     - rows and blockages hold every halo, and cells are checked after legalization
    * - scan
      - chain 7 reported
      - passes, 8 chains

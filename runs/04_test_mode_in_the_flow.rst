@@ -14,5 +14,5 @@ The worst paths ran from the test_mode port through the reset bypass muxes to th
 reset pins of all 13,000 registers, which the timing-driven placer then chased. In
 every mode test_mode is a static input, and no shift path depends on it, because
 the chains are timed through scan_en. The functional SDC now holds test_mode at 0
-in the flow as well, and only scan_en stays free. The placement run that follows
-gives the figures with this change (First placement).
+in the flow as well, and only scan_en stays free. The record First placement
+gives the figures of the placement run with this change.

@@ -3,8 +3,8 @@ First placement
 
 The design was taken through detailed placement with the flow of this repository
 (make place) on the RTL as committed at the time. Slack is at the slow corner with
-0.3 ns setup uncertainty, 5% derates, ideal clocks and placement parasitics; hold
-is before the clock tree and its repair. The DRC column of the run table stays
+0.3 ns setup uncertainty, 5% derates, ideal clocks and placement parasitics. Hold
+is read before the clock tree and its repair. The DRC column of the run table stays
 empty until routing.
 
 The first pass left scan_en free at the core period. Its tree to every scan

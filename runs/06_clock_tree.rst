@@ -114,7 +114,7 @@ Wider buffer spacing removed about 0.9 ns from every path, and compact leaves
 removed the worst detours, but no setting brings the tree under 3.0 ns and 0.6 ns.
 Half of the registers arrive after 3.16 ns (trial i). The latest ones sit behind
 the largest clock gates, u_norm/pipe_clk with 1,708 registers and u_lanes/rows_clk
-with 1,296: each gate is one cell, placed where its enable logic is, and its own
+with 1,296. Each gate is one cell, placed where its enable logic is, and its own
 subtree adds four levels after it, so the builder delays every other branch to
 match. A large buffer at the clk pin in front of the builder was also tried. The
 builder then took the pin's net as the whole clock and left the registers behind
@@ -125,7 +125,7 @@ builder hung one on 536 leaves, each taking one of the places kept free for the
 ECO's registers.
 
 Cloning the large clock gates was then tried on the same database, outside the
-flow: every sg13g2_slgcp_1 with more registers than a limit was copied, the
+flow. Every sg13g2_slgcp_1 with more registers than a limit was copied, the
 registers were split into groups of at most that many by halving along the
 longer side, and each copy was placed at its group's centre before the tree was
 built as in trial i. Registers only, slow corner, placement parasitics:

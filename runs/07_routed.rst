@@ -3,8 +3,9 @@ First routed layout and sign-off
 
 The design was taken from synthesis to GDS with make gds, with the tree of trial i
 (Clock tree record), repair after the tree on both corners, the diodes at the
-macros, antenna repair and plain fill. Figures are the flow's own view: both
-corners loaded, scan_en free, and from the final stage on the flow's extraction.
+macros, antenna repair and plain fill. Figures are from the flow's own view, with
+both corners loaded and scan_en free, and from the final stage on they use the
+flow's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +61,7 @@ With limits of 0.5 ns and 0.01 ns (make clock-tree-bad) the check fails on pclk
 too, which meets the real limits, so it judges each clock and not only clk.
 
 The first version of the check counted only the leaves' sinks. Sign-off's
-electrical check then showed 44 tree drivers over Liberty's fanout of 8: with
+electrical check then showed 44 tree drivers over Liberty's fanout of 8. With
 balanced levels the tree builder hangs a gated subtree's whole first level on its
 root buffer (64 on clkbuf_0_u_lanes/rows_clk, 32 on the group clocks of u_lanes).
 The check now counts the fanout of every driver in the tree and fails there too.
@@ -69,7 +70,7 @@ Sign-off
 --------
 
 The whole run (signoff run signoff/bcr.toml -j 8) is excerpted in
-runs/signoff_full.txt. Its misses and their causes:
+runs/signoff_full.txt. Its misses and their causes are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -102,8 +103,8 @@ runs/signoff_full.txt. Its misses and their causes:
      - 229.9 ps at u_accum/write_valid (limit 150 ps)
      - one leaf
 
-The clock tree is the common cause of most of these, so it comes first: copies of
-the large clock gates (Clock tree record), a tree with Liberty's fanout on every
-level, and the pclk tree delayed to the clk tree's insertion for shift. test_mode
+The clock tree is the common cause of most of these, so it is mended first, with
+copies of the large clock gates (record Clock tree), a tree with Liberty's fanout
+on every level, and the pclk tree delayed to the clk tree's insertion for shift. test_mode
 must be left free in the flow, as scan_en is, with a bound, so that repair buffers
 it.

@@ -1,11 +1,11 @@
 Clock tree rebuilt
 ==================
 
-The first routed layout (Routed record) missed both clock targets: clk arrived
-at its registers and macros between 1.888 and 3.174 ns at the slow corner
-(limit 3.0), a skew of 1.286 ns (limit 0.6), and the skew caused most of the
-sign-off misses (setup in the tracker loop, hold on scan and shift paths, port
-skew in both modes).
+The first routed layout (record First routed layout and sign-off) missed both
+clock targets. Its clk arrived at the registers and macros between 1.888 and
+3.174 ns at the slow corner (limit 3.0), a skew of 1.286 ns (limit 0.6), and the
+skew caused most of the sign-off misses (setup in the tracker loop, hold on scan
+and shift paths, port skew in both modes).
 
 Diagnosis on the routed tree
 ----------------------------
@@ -26,7 +26,7 @@ each register:
 
 Each RTL clock gate is one sg13g2_slgcp_1. The builder built a subtree of up to
 six levels under each gate (0.4 to 1.3 ns after it) and then balanced the gates,
-the ungated registers and the macros by delay buffers: nine of them (1.0 ns)
+the ungated registers and the macros by delay buffers. Nine of them (1.0 ns)
 stood between the port and the root of the ungated registers' tree, and chains
 of up to eight in front of the SRAMs. The gates' own inputs arrived anywhere
 from 0.95 to 2.52 ns, so the balancing was coarse, and every path was long.
@@ -36,9 +36,9 @@ Trials on the placed database
 
 Each trial rebuilt the tree on the first layout's 3_place.odb and read every
 register and macro clock pin at the slow corner with placement parasitics
-(p1 and p99 are the 1st and 99th percentiles). Gate copies: each gate is copied
-until every copy clocks at most N registers within S um (x plus y) and sits at
-their centre.
+(p1 and p99 are the 1st and 99th percentiles). For the gate copies, each gate is
+copied until every copy clocks at most N registers within S um (x plus y) and sits
+at their centre.
 
 .. list-table::
    :header-rows: 1
@@ -56,7 +56,7 @@ their centre.
      - 2.34 to 3.32
      - 2.44 to 3.07
    * - C
-     - as A, and -clk_nets clk: the gated nets get no subtree
+     - as A, with -clk_nets clk, so the gated nets get no subtree
      - 1.90 to 3.53
      - 2.05 to 2.77
    * - C2
@@ -85,11 +85,11 @@ their centre.
      - 
 
 In C6 the builder disconnected one gate copy's clock pin and connected it to no
-tree; the flow now stops when any register or macro clock pin hangs on no tree
+tree. The flow now stops when any register or macro clock pin hangs on no tree
 (flow/clock_balance.tcl, check_sinks).
 
-Repeaters did not shorten the late end: with the platform's clock wire values the
-late leaves looked far slower than they were. Checked against the first layout's
+Repeaters did not shorten the late end, because with the platform's clock wire
+values the late leaves looked far slower than they were. Checked against the first layout's
 extracted tree, the placement estimate was off as follows (same database, same
 tree, slow corner):
 
@@ -149,10 +149,11 @@ Balancing after the builder
 
 flow/clock_balance.tcl walks each clock's tree from its port and pads early
 subtrees with delay cells in front of the highest node whose whole subtree fits
-a window below clk's latest sink (runs below: 0.3 ns wide, on E1, slow corner,
-placement parasitics with the new clock wire values). First it moves every
-register or gate that hangs over 150 um from its driver to the nearest leaf
-buffer with room (17 on E1): the builder's register tree had left single
+a window below clk's latest sink. In the runs below the window is 0.3 ns wide,
+on E1, at the slow corner, with placement parasitics and the new clock wire
+values. First it moves every register or gate that hangs over 150 um from its
+driver to the nearest leaf buffer with room (17 on E1). The builder's register
+tree had left single
 registers up to 1.1 mm from their buffer, with a clock slew of 0.73 ns at
 typical on the first trial of the flow (sign-off allows 150 ps).
 
@@ -193,17 +194,17 @@ typical on the first trial of the flow (sign-off allows 150 ps).
 
 A buf_2 pad in front of a large tree buffer slowed that buffer too, so the
 subtree moved by more than the pad and the latest sinks passed the window's top
-by up to 0.15 ns; buf_4 pads did not. pclk is padded at its root into the same
+by up to 0.15 ns, while buf_4 pads did not. pclk is padded at its root into the same
 window (1.90 to 2.09 ns after, from 0.55 to 0.74), so that in shift mode, where
 one tester clock drives both ports, its registers arrive with clk's.
 
 In the flow
 -----------
 
-The flow's tree stage (make cts, new synthesis of commit cd5ded0, gate copies of
-at most four registers: 2,871 copies of 55 gates) gave, at the slow corner with
-placement parasitics and the new clock wire values, as the stage itself
-reports it:
+The flow's tree stage (make cts on a new synthesis of commit cd5ded0, with gate
+copies of at most four registers, 2,871 copies of 55 gates) gave the figures
+below, at the slow corner with placement parasitics and the new clock wire
+values, as the stage itself reports them.
 
 .. code-block:: text
 
@@ -214,22 +215,22 @@ reports it:
    clock_balance: clk legalized: 12309 sinks, 1.745 to 2.347 ns (skew 0.602)
    clock_balance: pclk legalized: 106 sinks, 2.075 to 2.171 ns (skew 0.096)
 
-Traced per register on that database: gated registers 1.955 to 2.347 ns (median
-2.114), ungated registers 1.745 to 2.230 (median 1.953), SRAMs 1.831 to 2.289.
-The ungated registers sit one gate delay (0.16 ns) ahead of the gated ones; the
-pad that would move their whole tree is 0.14 ns, below the smallest cell's, and
-their own late end leaves no room for a larger one. That, and not the builder,
-is now what limits the skew. The database holds 57 clock pads and 309 hold
+Traced per register on that database, the gated registers arrive at 1.955 to
+2.347 ns (median 2.114), the ungated registers at 1.745 to 2.230 (median 1.953)
+and the SRAMs at 1.831 to 2.289. The ungated registers sit one gate delay
+(0.16 ns) ahead of the gated ones. The pad that would move their whole tree is
+0.14 ns, below the smallest cell's, and their own late end leaves no room for a
+larger one. That, and not the builder, now limits the skew. The database holds 57 clock pads and 309 hold
 buffers from the repair after the tree (the first layout's repair added 2,663).
 
-Two flow trials before it are on record in the same way. With buf_2 as the
-smallest pad the latest sink rose from 2.333 to 2.484 ns (skew 0.579); with buf_4
+Two flow trials came before it and were measured the same way. With buf_2 as the
+smallest pad the latest sink rose from 2.333 to 2.484 ns (skew 0.579). With buf_4
 pads but resizes allowed anywhere in the tree, a level-3 buffer shrunk to buf_4
 slowed its subtree by 0.3 ns (1.973 to 2.571 ns, skew 0.599), so resizes are now
 kept to leaf buffers. A fourth rule, to leave to the children a pad that no
 cell gives, was tried on E1 (1.672 to 2.224 ns, skew 0.551, against 0.457 without
-it) and in the flow, where its resizes, each with fresh parasitics, made a
-round take over ten minutes; it was dropped.
+it) and in the flow. In the flow its resizes, each with fresh parasitics, made a
+round take over ten minutes, so it was dropped.
 
 Extracted figures come from the routed layout (make clock-tree).
 

@@ -1,8 +1,8 @@
 Clock tree, third attempt: a gate in front of every register
-===========================================================
+============================================================
 
-The second layout (flow of commit 77f751a, RTL cd5ded0; Clock tree rebuilt
-record) was routed to GDS. Its extracted tree, read by scripts/clock_tree.py on
+The second layout (flow of commit 77f751a, RTL cd5ded0, record Clock tree
+rebuilt) was routed to GDS. Its extracted tree, read by scripts/clock_tree.py on
 6_final.odb and 6_final.spef, still missed the skew target at the slow corner:
 
 .. code-block:: text
@@ -29,9 +29,9 @@ Two causes, both read on the tree stage's database at the slow corner:
 * The balancer planned pads that no cell could give and still counted them.
   A dry run of its plan on a trial tree (EV4 below) listed nine pads, seven of
   them 0.046 to 0.100 ns on upper tree nodes whose room under the window's top
-  equalled the pad; the smallest cell, a buf_4 estimated at 0.128 ns with 10%
+  equalled the pad. The smallest cell, a buf_4 estimated at 0.128 ns with 10%
   to spare, did not fit, so nothing was inserted, but the node's children were
-  planned as if it had been. Whole subtrees stayed early: an SRAM
+  planned as if it had been. Whole subtrees stayed early, such as an SRAM
   (u_ring_3/third.u_sram_2) at 1.599 ns and u_core_reset's registers at 1.70 ns,
   against a window from 1.825 ns.
 
@@ -43,7 +43,7 @@ Changes (flow/clock_gates.tcl, flow/clock_balance.tcl, flow/route.mk)
   are tied high by an sg13g2_tiehi. Every register then passes one gate of the
   same kind and load at every corner.
 * The balancer chooses a node's cells when it plans the node, and passes down
-  to the children only the delay that those cells are estimated to add; where
+  to the children only the delay that those cells are estimated to add. Where
   none fits, the children plan their own pads.
 * buf_8 joins the pad cells, for the pads under a buf_4's delay.
 * The delay estimates start from the means measured on the trial tree: buf_4
@@ -56,8 +56,8 @@ Trials
 ------
 
 Each trial put the always-enabled gates into the second layout's 3_place.odb,
-legalized, built the tree with the flow's CTS_ARGS and balanced it; arrivals at
-the slow corner with placement parasitics and the flow's clock wire values.
+legalized, built the tree with the flow's CTS_ARGS and balanced it. Arrivals are
+at the slow corner with placement parasitics and the flow's clock wire values.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ the slow corner with placement parasitics and the flow's clock wire values.
      - 1.745 to 2.347 ns
      - 0.602
    * - EV4
-     - 948 always-enabled gates; 77f751a's balancer, window 0.30
+     - 948 always-enabled gates, 77f751a's balancer, window 0.30
      - 1.599 to 2.094 (as built 1.418 to 2.125)
      - 0.495
    * - EV4t
@@ -88,13 +88,13 @@ the slow corner with placement parasitics and the flow's clock wire values.
      - 0.293
 
 On EV4 the two kinds of register had come together (gated median 1.907 ns,
-always-enabled 1.960); on EV4t gated registers spanned 1.787 to 2.208 ns,
-always-enabled ones 1.784 to 2.211 and the SRAMs 1.807 to 2.192.
+always-enabled 1.960). On EV4t the gated registers spanned 1.787 to 2.208 ns,
+the always-enabled ones 1.784 to 2.211 and the SRAMs 1.807 to 2.192.
 
 In the flow
 -----------
 
-make signoff in a clean clone of commit 4333928, with build/ empty. The place
+make signoff ran in a clean clone of commit 4333928, with build/ empty. The place
 stage (before repair) reported:
 
 .. code-block:: text
@@ -113,16 +113,16 @@ The tree stage:
    clock_balance: clk legalized: 12309 sinks, 1.732 to 2.036 ns (skew 0.305)
    clock_balance: pclk legalized: 106 sinks, 1.774 to 1.845 ns (skew 0.072)
 
-Global routing: no overflow (21.09% of resources, 8.62 m of wire). Setup at the
-slow corner read -1.033 ns over 170 endpoints before repair; the stage's report
-after repair gives a worst slack of -0.24 ns and a total of -4.90 ns (second
-layout: -0.317 ns, -15.9 ns).
+Global routing had no overflow (21.09% of resources, 8.62 m of wire). Setup at
+the slow corner read -1.033 ns over 170 endpoints before repair. After repair the
+stage's report gives a worst slack of -0.24 ns and a total of -4.90 ns, against
+-0.317 ns and -15.9 ns on the second layout.
 
 Third layout: routed and signed off whole
 -----------------------------------------
 
-Detailed routing left no violation; the flow's final report and GDS followed.
-scripts/clock_tree.py on the extracted layout (make signoff in the same clone):
+Detailed routing left no violation, and the flow's final report and GDS followed.
+scripts/clock_tree.py read the extracted layout (make signoff in the same clone):
 
 .. code-block:: text
 
@@ -140,20 +140,31 @@ skew with 13 ps to spare. Extraction again added to the tree stage's figure
 
 The whole sign-off run (`signoff run signoff/bcr.toml -j 8`, make signoff)
 passed 25 checks, drc among them (3 of 3 items, 6,191 s) and lvs, routing,
-antenna, equiv, structure, gatesim, crossings, ir and power. It failed:
+antenna, equiv, structure, gatesim, crossings, ir and power. It failed the checks
+below.
 
-* slack: setup -0.243 ns at the slow corner, two endpoints, in the tracker loop
-  (u_warp/u_tracker/step_band[1] to u_warp/s1_support[178]); hold -0.028 ns at
-  the fast corner, four endpoints, ingest to SRAM data pins. The shift mode's
-  hold and output hold passed, and so did port skew in both modes.
-* electrical: port_buffers (11 scan ports), slew at 59 pins at the slow corner
-  (worst 3.05 ns against 2.507) and at nine SRAM data pins at typical and fast,
-  capacitance at 46 pins (worst 481 fF against 300). Fanout passed.
-* clocks and slack: pending rows whose misses are gone (port skew, clock slew,
-  shift hold, shift output hold), which sign-off then fails as stale.
-* rtl: 116 registers of u_lanes.select_pixel, the sibling of the array packed
-  at cd5ded0 (RTL change of commit 1b517c3).
-* record: runs/signoff.csv had no row yet.
+.. list-table::
+   :header-rows: 1
 
-Figures: 75,577 synthesized cells, cell area 1.641 mm2, die 9.650 mm2, wire
-6.82 m, power 93.8 mW.
+   * - check
+     - miss
+   * - slack
+     - Setup -0.243 ns at the slow corner, two endpoints, in the tracker loop
+       (u_warp/u_tracker/step_band[1] to u_warp/s1_support[178]). Hold -0.028 ns
+       at the fast corner, four endpoints, ingest to SRAM data pins. The shift
+       mode's hold and output hold passed, and so did port skew in both modes.
+   * - electrical
+     - port_buffers (11 scan ports), slew at 59 pins at the slow corner (worst
+       3.05 ns against 2.507) and at nine SRAM data pins at typical and fast, and
+       capacitance at 46 pins (worst 481 fF against 300). Fanout passed.
+   * - clocks and slack
+     - Pending rows whose misses are gone (port skew, clock slew, shift hold,
+       shift output hold), which sign-off then fails as stale.
+   * - rtl
+     - 116 registers of u_lanes.select_pixel, the sibling of the array packed at
+       cd5ded0 (RTL change of commit 1b517c3).
+   * - record
+     - runs/signoff.csv had no row yet.
+
+The run gave 75,577 synthesized cells, a cell area of 1.641 mm2, a die of
+9.650 mm2, 6.82 m of wire and 93.8 mW of power.

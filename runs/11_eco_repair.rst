@@ -1,5 +1,5 @@
-ECO stage: electrical repair by rule
-====================================
+Electrical repair by rule in the ECO stage
+===========================================
 
 The corrected ECO of commit 7e07314 left, on the fourth layout's eco variant
 (`signoff run --only structure,equiv,slack,electrical`), 24 pins over the
@@ -15,14 +15,13 @@ capacitance limit:
 Diagnosis
 ---------
 
-The drivers of the 24 pins, read from the eco variant's 6_final.odb:
+The drivers of the 24 pins were read from the eco variant's 6_final.odb.
 
 - 10 pins hang on 9 buffers that the ECO's own repair_design inserted (wire*,
   load_slew*, fanout*), every one a buf_1, driving 273 to 1,104 um of half
-  perimeter. On
-  A_DIN[19] the base layout had a buf_8 (wire34859) over 1,039 um; its net
-  carried 323 fF, over the 300 fF limit, so repair_design rebuilt it, and put a
-  buf_1 in its place.
+  perimeter. On A_DIN[19] the base layout had a buf_8 (wire34859) over
+  1,039 um. Its net carried 323 fF, over the 300 fF limit, so repair_design
+  rebuilt it and put a buf_1 in its place.
 - 8 pins hang on two tie cells (u_ring_1/_187_ and u_ring_3/_187_), each
   holding the unused data bits A_DIN[60..63] of two SRAMs 2 mm apart.
 - 6 pins hang on placement buffers (buf_2 to buf_8) over 545 to 775 um to the
@@ -30,39 +29,40 @@ The drivers of the 24 pins, read from the eco variant's 6_final.odb:
   2.51 ns.
 
 The ECO times the layout on sign-off's extraction, read by read_spef. A net
-that the ECO creates has no parasitics there; OpenSTA then gives it no wire
+that the ECO creates has no parasitics there, and OpenSTA then gives it no wire
 (EST-0027, "no estimated parasitics. Using wire load models", and the kit has
 no wire-load model). repair_design decides by its own wire model, and left
 each of its new nets' slews unseen. The second repair_design pass of commit
 7e07314 found 24 slew and 54 capacitance violations and reported 76 nets
 repaired, with no cell changed. Two other ways were tried in a scratch session
-and dropped: `estimate_parasitics -placement` replaces the extraction on every
+and dropped. `estimate_parasitics -placement` replaces the extraction on every
 net (setup read +0.014 ns where sign-off reads -0.886, and the net to A_DIN[19]
-carried 197 fF where the extraction has 323), and reading the SPEF again over
-the estimates stopped the next insert_buffer with EST-0104 (inconsistent
+carried 197 fF where the extraction has 323). Reading the SPEF again over the
+estimates stopped the next insert_buffer with EST-0104 (inconsistent
 parasitics state).
 
-Sign-off's own slow-corner extraction of the fourth layout gives the wire per
-micron of half perimeter (two-pin nets): 0.179 fF/um under 50 um, 0.189 from
-50 to 200, 0.205 from 200 to 500 and 0.191 over 500 (medians). Nets to SRAM
+Sign-off's own slow-corner extraction of the fourth layout gives a median wire
+capacitance per micron of half perimeter, on two-pin nets, of 0.179 fF/um under
+50 um, 0.189 from 50 to 200, 0.205 from 200 to 500 and 0.191 over 500. Nets to SRAM
 pins carry more, up to 0.31 fF/um on A_DIN[19], since they run round the
 macro to its lower edge.
 
 The fix (flow/eco_repair.tcl)
 -----------------------------
 
-repair_design is no longer called. Instead, each class of miss has a rule:
+repair_design is no longer called. Instead, each class of miss has a rule.
 
-- every SRAM input whose slew is over 0.42 ns (70% of the macro's 0.595 ns)
+- Every SRAM input whose slew is over 0.42 ns (70% of the macro's 0.595 ns)
   gets a buf_4 in the row in front of the pin, and the pin and its diode move
-  to its output; a constant pin gets a tie cell of its own there;
-- every pin over a slew, capacitance or fanout limit: the driver one size up
-  in its family, a buf_8 after it where there is no larger size, and loads
-  over the fanout limit split among buf_4 cells of six loads;
-- on the 50 worst setup paths, a buf_4 after each gate other than a buffer,
-  inverter or register whose output slew is over 0.8 ns;
-- before each of these rounds and each timing repair, every net that the ECO
-  created gets a wire capacitance by set_load: 0.20 fF/um of half perimeter,
+  to its output. A constant pin gets a tie cell of its own there.
+- At every pin over a slew, capacitance or fanout limit, the driver goes one
+  size up in its family, or gets a buf_8 after it where there is no larger
+  size, and loads over the fanout limit are split among buf_4 cells of six
+  loads.
+- On the 50 worst setup paths, a buf_4 is placed after each gate other than a
+  buffer, inverter or register whose output slew is over 0.8 ns.
+- Before each of these rounds and each timing repair, every net that the ECO
+  created gets a wire capacitance by set_load, 0.20 fF/um of half perimeter or
   0.31 fF/um where it reaches an SRAM.
 
 setup repair runs with -skip_buffer_removal, since removing a buffer on a net
@@ -92,16 +92,16 @@ Dry run on the fourth layout (BCR_ECO_DRY=1, stops before legalization)
 
 The tracker path's stages were an o21ai_1 driving 121 fF with a 1.82 ns slew
 (1.53 ns of delay), an a22oi_1 driving 70 fF (1.35 ns) and a nor2_2 driving
-179 fF; the kit has no larger o21ai or a22oi, and setup repair's own buffering
+179 fF. The kit has no larger o21ai or a22oi, and setup repair's own buffering
 failed on all three (RSZ-0075). With a buffer after each the path has 0.124 ns
 to spare on estimated wires.
 
 First run of the stage (commit 2065c1c), fourth layout
 ------------------------------------------------------
 
-`make signoff` in a clone of 2065c1c: the ECO routed with no violation and no
-antenna left (1,294 nets rerouted). `signoff run --only slack,electrical` on
-its eco variant:
+`make signoff` ran in a clone of 2065c1c. The ECO routed with no violation and
+no antenna left (1,294 nets rerouted). `signoff run --only slack,electrical` on
+its eco variant gave:
 
 .. code-block:: text
 
@@ -114,28 +114,33 @@ its eco variant:
 
 Setup (+0.154 ns) and hold (+0.042 ns) are met in every mode and corner. The
 five SRAM pins are each behind one of the new pin buffers (eco_pin_*), whose
-output net had taken two diodes: the one beside the pin and, 730 um away, the
+output net had taken two diodes, the one beside the pin and, 730 um away, the
 one beside the same data bit's pin on the other SRAM of the ring, since the
 rule chose diodes by x alone. The read-data register u_ring_0/rd_data[26]
-drives 730 um to the tracker; the ECO left its net alone, and the reroute
+drives 730 um to the tracker. The ECO left its net alone, and the reroute
 around the new cells made it longer than before.
 
-Changes (commits f66a691 and 9434aae): a pin buffer takes only a diode within
-20 um of its own place; pins within 15% of a slew or capacitance limit are
-mended like those over it; a driver gets at most one buffer after it (its old
-net keeps the extracted wire of before, so a second would mend nothing); the
-rounds stop when nothing changes. Dry run: 146 pins over or near a limit, 101
-drivers one size up, 33 buffers; one pin left near its limit
-(u_ring_2/u_sram_1/_6_/Y, already buffered); setup +0.078 ns and hold
+Commits f66a691 and 9434aae changed the rules as follows.
+
+- A pin buffer takes only a diode within 20 um of its own place.
+- Pins within 15% of a slew or capacitance limit are mended like those over it.
+- A driver gets at most one buffer after it, because its old net keeps the
+  extracted wire of before and a second would mend nothing.
+- The rounds stop when nothing changes.
+
+The dry run found 146 pins over or near a limit, and made 101 drivers one size
+up and added 33 buffers. One pin was left near its limit
+(u_ring_2/u_sram_1/_6_/Y, already buffered). Setup read +0.078 ns and hold
 +0.050 ns with the new nets estimated.
 
 Whole sign-off of the eco variant of commit 9434aae (fourth layout)
 -------------------------------------------------------------------
 
-`make signoff` in a clone of 9434aae (build/ seeded with the fourth layout's
-routed base variant, whose stages were unchanged): the ECO stage rerouted with
-no router violation and no antenna left; then the whole sign-off run with
---record (excerpt in runs/signoff_full.txt) and every project check.
+`make signoff` ran in a clone of 9434aae, with build/ seeded with the fourth
+layout's routed base variant, whose stages were unchanged. The ECO stage
+rerouted with no router violation and no antenna left. The whole sign-off run
+with --record (excerpt in runs/signoff_full.txt) and every project check
+followed.
 
 .. code-block:: text
 
@@ -171,14 +176,14 @@ clk skew, slow / fast     not measured          0.544 / 0.417 ns
 ========================  ====================  ==========================
 
 The pending rows for capacitance and setup were stale in that run (nothing
-failed under them) and are removed. The slew pin is the A_ADDR[9] case above;
-commit 7f720d3 makes every buf or inv of size 1 or 2 in front of an SRAM pin
-with a slew over 0.25 ns a size-4 cell (a dry run: 136 such drivers), and is
-not yet laid out.
+failed under them) and are removed. The slew pin is A_ADDR[9] in the output
+above. Commit 7f720d3 makes every buf or inv of size 1 or 2 in front of an SRAM
+pin with a slew over 0.25 ns a size-4 cell (136 such drivers in a dry run). It
+is not yet laid out.
 
-The rtl miss is a new one of the class of select_ref and select_pixel:
+The rtl miss is a new one of the same class as select_ref and select_pixel.
 u_lanes.segment_reference, an unpacked array of sixteen bytes, is collected as
-a memory by synthesis, and its words renamed. The earlier whole run on the eco
+a memory by synthesis, and its words are renamed. The earlier whole run on the eco
 variant of 2065c1c reported the same 16 registers. RTL commit e8fdbf0 packs
-it (bench, coverage, design and lock pass on it); a fifth layout of that RTL
+it, and bench, coverage, design and lock pass on it. A fifth layout of that RTL
 was started and is not finished.

@@ -5,27 +5,29 @@ The failure
 -----------
 
 The sixth layout (RTL 44c76a1) stopped in the global-route stage twice, before and after the tree
-step of 0b20269, each time the same way. The first global route was clean, with 20.97% of the routing resources used and no overflow.
-The tree stage had repaired timing on placement estimates and ended at +0.028 ns. Global route then
-read -1.104 ns (u_fit/remainder_x[0]), and the stage's repair rebuffered 240 nets, resized 214 cells
-and added 122 hold buffers at SRAM data pins and at scan inputs of u_norm's first divider stage. The
-incremental route after the repair's legalization then failed:
+step of 0b20269, each time the same way. The first global route was clean, with 20.97% of the
+routing resources used and no overflow. The tree stage had repaired timing on placement estimates
+and ended at +0.028 ns. Global route then read -1.104 ns (u_fit/remainder_x[0]), and the stage's
+repair rebuffered 240 nets, resized 214 cells and added 122 hold buffers at SRAM data pins and at
+scan inputs of u_norm's first divider stage. The incremental route after the repair's legalization
+then failed:
 
 .. code-block:: text
 
    [WARNING GRT-0304] Fail to restore routing segments from guides for net u_norm/g_divide\[0\].next_step\[21\]. The following pins are not covered: u_norm/_23337_/Y .
    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-Reading it
-----------
+Diagnosis
+---------
 
 Two diagnostic repeats of the second run's stage on the same tree, with the incremental routes
 allowed to end congested (a scratch copy of the flow's script), made the same repair (240 buffers,
 122 hold buffers, setup -0.067 ns at u_lanes/tree_open[50]) and ended with no congestion and no
 GRT-0304, one at 4 and one at 8 threads. An earlier repeat of the first run's stage (280 buffers
-against the run's 281) also ended without congestion. So the routing resources are not short in that region. The incremental route fails to
-restore the guides of nets whose cells the legalization moved, and a large repair moves many cells.
-The picture runs/grt_region.png shows the region after the repair (see its section below).
+against the run's 281) also ended without congestion. The routing resources are therefore not short in
+that region. The incremental route fails to restore the guides of nets whose cells the legalization
+moved, and a large repair moves many cells. The picture runs/grt_region.png shows the region after
+the repair (section The region, below).
 
 The cause is the size of the repair, and that comes from the 1.1 ns that placement estimates miss.
 The tree stage (flow/post_cts.tcl) now routes globally once after its own repair, estimates
@@ -35,9 +37,9 @@ starts close to its target.
 Result
 ------
 
-Seventh layout: RTL 44c76a1, flow as in this commit's flow/post_cts.tcl up to its global-route
-repair (the tree balancing on global-route parasitics came later and is not in this layout), 8
-threads.
+The seventh layout is RTL 44c76a1 with flow/post_cts.tcl as of commit edd4323 up to its global-route
+repair (the tree balancing on global-route parasitics came later and is not in this layout), run on
+8 threads.
 
 ==================================  ======================  ======================
 figure                              sixth layout            seventh layout
@@ -55,11 +57,11 @@ The tree stage's repair on global-route parasitics took 574 s (245 buffers, 193 
 hold buffers). The route stage's antenna repair went from 428 violations to none with 317 jumpers and
 276 diodes.
 
-The route stage's log of the seventh layout lost its first part: a second make, started in the same
-clone by mistake while the stage ran, truncated the shared log file and was stopped. The figures of
-the repair above were read from that log while the stage ran. The stage itself finished and wrote its
-database, but the flow's final renaming of the log then failed, so its stamp was written by hand with
-the stage script's own hash of its inputs.
+The route stage's log of the seventh layout lost its first part. A second make, started in the same
+clone by mistake while the stage ran, truncated the log file that both wrote to and was stopped. The
+figures of the repair above were read from that log while the stage ran. The stage itself finished
+and wrote its database, but the flow's final renaming of the log then failed, so its stamp was
+written by hand with the stage script's own hash of its inputs.
 
 The region
 ----------

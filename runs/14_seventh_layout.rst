@@ -5,15 +5,15 @@ Layout and runs
 ---------------
 
 The seventh layout is RTL 44c76a1 with the tree stage of edd4323 (repair again on global-route
-parasitics, runs/13_global_route.rst) and the closing stage of 23dbb8d, at 8 threads, in a clone
-whose synthesis, floorplan and placement were copied from the sixth layout's (same RTL and flow
-inputs). The arbitration revision is the ECO stage of 686af97 (make eco) on the seventh layout's
-close variant. Each had its whole sign-off run in its clone, and the base's project checks ran in
-its make signoff.
+parasitics, record Global route of the current RTL) and the closing stage of 23dbb8d, at 8 threads,
+in a clone whose synthesis, floorplan and placement were copied from the sixth layout's (same RTL
+and flow inputs). The arbitration revision is the ECO stage of 686af97 (make eco) on the seventh
+layout's close variant. Each had its whole sign-off run in its clone, and the base's project checks
+ran in its make signoff.
 
 The base's whole run was stopped by the kernel's out-of-memory killer after its mutants check,
-while rtl and drc were still running: the revision's whole run, the base's and several flow runs
-shared the machine's 47 GB. Every check that had reported by then is below. The base's rtl check
+while rtl and drc were still running, because the revision's whole run, the base's and several flow
+runs shared the machine's 47 GB. Every check that had reported by then is below. The base's rtl check
 was run again alone (``signoff run --only rtl``). The base's drc and the record were not run.
 
 Base revision
@@ -86,9 +86,9 @@ Arbitration revision
 
 The ECO stage removed the base arbiter's 32 cells and added 87 by its own count (78 logic cells and
 flip-flops, the rest drivers of long new nets), 85 by the frozen check's, and moved no cell. The
-goals on cells added and moved (85 against 250) and on the longest output gap (3 against 3) pass. The nine flip-flops hang on always-enabled clock
-gates of clk near the arbiter, each then with five sinks, and all went into scan chain 4, which grew
-from 1,755 to 1,764 registers.
+goals on cells added and moved (85 against 250) and on the longest output gap (3 against 3) pass.
+The nine flip-flops hang on always-enabled clock gates of clk near the arbiter, each then with five
+sinks, and all went into scan chain 4, which grew from 1,755 to 1,764 registers.
 
 .. code-block:: text
 
@@ -117,7 +117,7 @@ tree on sign-off's extraction reads clk 2.188 to 2.714 ns at slow (skew 0.526 ns
 
 The rtl check pairs the nine registers u_warp/u_tracker/head_request[0..8] of the final netlist with
 no register of the revised RTL, where they are named rd_req after the top-level net that they
-drive. Everything behind them then counts as different: the 104 SRAM inputs are the addresses and
+drive. Everything behind them then counts as different. The 104 SRAM inputs are the addresses and
 enables of rings 1 to 3, which the write grant selects. The same netlist is proved equal to the
 revised RTL's own synthesis (equiv) and passes the revision's bench at gate level (gatesim), and the
 base's rtl check pairs these registers. The cause is not found, and the miss stands in
@@ -129,8 +129,8 @@ match passed (81,920 beats identical).
 Four-state check
 ----------------
 
-scripts/xcheck.sh failed to compile on both revisions in these runs: Icarus Verilog 13 cannot
+scripts/xcheck.sh failed to compile on both revisions in these runs, because Icarus Verilog 13 cannot
 elaborate the variable indexes into the packed register arrays of RTL 44c76a1 (rtl/bcr_ingest.sv:150,
 rtl/bcr_tracker.sv:210 and more). The check last passed on RTL e8fdbf0 (fifth layout), and CI did not
 run it, so the break went unseen. It now simulates Yosys's elaboration of the RTL and passes on
-44c76a1 (runs/xcheck.rst, commit fb49fcb), and CI runs it.
+44c76a1 (record Four-state check after reset, commit fb49fcb), and CI runs it.

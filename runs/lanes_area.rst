@@ -29,4 +29,4 @@ At eight lanes each lane draws its items from a few fixed places of the row-shif
 selects are small. Seven lanes walk the stream unevenly and need wider selects, which costs 4,000
 cells. Six lanes save 24 cells against eight but stretch the line to 4,608 cycles, over the
 specification's 4,096 (goal bench_line_cycles). LANES therefore stays at 8, and the block remains
-well over 32,000 cells with it (see synth_by_unit.rst and the README).
+well over 32,000 cells with it (record Synthesis by unit, and the README).

@@ -11,7 +11,7 @@ output beat's cycle and data.
    trace_match: candidate (rtl/bcr_tracker.sv): 81920 beats, BENCH PASS
    trace_match: 81920 beats identical, cycle for cycle
 
-The check was seen to fail once on a tracker that stalls on one more grant condition: that build
-produced no beat, and the script reported that the traces differ. The current tracker is still the
-first one, so the match is exact by construction until the tracker is restructured for timing; the
-script runs in make ci so that any restructuring is held to it.
+The check failed once on a tracker that stalls on one more grant condition. That build produced no
+beat, and the script reported that the traces differ. The current tracker is still the first one, so
+the match is exact by construction until the tracker is restructured for timing. The script runs in
+make ci so that any restructuring is held to it.
