@@ -149,7 +149,8 @@ of every beat is given by the specification and the reference model.
 Both revisions give the same beats with the same data. They differ only in the cycle in which a late
 beat leaves. The arbitration revision lets ring reads win while the output queue is low, which is
 when a tracker stall can delay a beat. Late beats and gaps longer than the slot spacing are therefore
-rarer.
+rarer. On the sustained workload at LANES of 7 or more, the arbitration revision leaves at most three
+idle cycles between two consecutive beats of a line.
 
 APB
 ---

@@ -659,7 +659,7 @@ At the slow corner with 0.3 ns uncertainty and 5% derate about 9.2 ns of the 10 
 
 Hold buffers sit at each macro, because SRAM inputs need about 0.85 ns of hold on the address and
 1.05 ns on data and mask at the slow corner, and about 0.35 ns at the fast one. The clock tree
-reaches about 10,000 registers and 14 macros with at most 3.0 ns of insertion delay and 0.6 ns of
+reaches about 12,000 registers and 14 macros with at most 3.0 ns of insertion delay and 0.6 ns of
 skew, with leaves of at most seven sinks (six near the arbiter).
 
 Size. The requirements estimate about 32,000 standard cells at eight lanes. LANES (6 to 12) is set to
