@@ -77,8 +77,7 @@ so that the registers at the pixel and output ports balance with the detector in
 compressor. Balance your registers that exchange data with bcr to the mean arrival below, because
 the port budgets are counted from it.
 
-The figures below are the seventh layout's, and will be replaced by those of the released layout.
-They come from the base revision's views of the final database of that layout
+The figures below are those of release 1.0. They come from the base revision's views
 (scripts/write_views.sh, as ``make views-base`` runs it), with the sign-off extraction at each corner
 and no driving cell on the clock ports. Each figure is the late arrival at the clock pins of the
 registers and SRAM macros, with the 5% sign-off derate. The skew is the latest less the earliest.
@@ -97,10 +96,10 @@ registers and SRAM macros, with the 5% sign-off derate. The skew is the latest l
    * - clk
      - slow
      - 12,300
-     - 1.923 ns
+     - 1.924 ns
      - 2.124 ns
-     - 2.444 ns
-     - 0.521 ns
+     - 2.445 ns
+     - 0.522 ns
    * - clk
      - fast
      - 12,300
@@ -111,20 +110,25 @@ registers and SRAM macros, with the 5% sign-off derate. The skew is the latest l
    * - pclk
      - slow
      - 106
-     - 1.934 ns
+     - 1.927 ns
      - 2.013 ns
-     - 2.072 ns
-     - 0.138 ns
+     - 2.073 ns
+     - 0.146 ns
    * - pclk
      - fast
      - 106
-     - 0.828 ns
-     - 0.874 ns
-     - 0.895 ns
-     - 0.066 ns
+     - 0.825 ns
+     - 0.873 ns
+     - 0.896 ns
+     - 0.070 ns
 
 The Liberty views carry the same tree without the derate, as min_clock_tree_path and
-max_clock_tree_path arcs on clk (1.832 and 2.328 ns at slow, 0.809 and 1.172 ns at fast).
+max_clock_tree_path arcs on clk (1.832 and 2.329 ns at slow, 0.809 and 1.172 ns at fast).
+
+In the arbitration revision clk has 12,309 sinks, because its nine new flops join existing leaves.
+Its clk arrivals are 1.917, 2.121 and 2.444 ns at slow (skew 0.527 ns) and 0.848, 0.990 and 1.230 ns
+at fast (skew 0.381 ns), and pclk is unchanged. Its clock tree arcs are 1.826 and 2.327 ns at slow,
+0.808 and 1.171 ns at fast.
 
 Resets
 ------
@@ -215,8 +219,10 @@ apb_pwrite and apb_paddr combinationally in the access phase, as APB3 requires. 
 is left of the pclk period after both 16 ns budgets and the 1.0 ns uncertainty, which is 7 ns.
 apb_pready is tied high.
 
-The Liberty views give the arcs at the clock pins and therefore include the insertion delay. For the
-fifth layout they span the ranges below, over all bits and both edges.
+The Liberty views give the arcs at the clock pins and therefore include the insertion delay. In
+the base revision of release 1.0 they span the ranges below, over all bits and both edges, with an
+output's delay read from its load table at the load given (scripts/port_arcs.py on the two Liberty
+views). The arbitration revision's ranges differ from these by at most 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -228,32 +234,32 @@ fifth layout they span the ranges below, over all bits and both edges.
      - fast
    * - pix_*
      - setup to clk
-     - -1.411 to -0.966 ns
-     - -0.710 to -0.488 ns
+     - -1.186 to -0.814 ns
+     - -0.615 to -0.434 ns
    * - pix_*
      - hold to clk
-     - 1.075 to 1.515 ns
-     - 0.522 to 0.746 ns
+     - 0.923 to 1.291 ns
+     - 0.469 to 0.651 ns
    * - out_*
      - clk to output, 30 fF
-     - 2.807 to 3.516 ns
-     - 1.314 to 1.545 ns
+     - 2.636 to 3.103 ns
+     - 1.223 to 1.397 ns
    * - APB inputs
      - setup to pclk
-     - -1.268 to 0.367 ns
-     - -0.535 to 0.026 ns
+     - -1.423 to 4.361 ns
+     - -0.629 to 1.349 ns
    * - APB inputs
      - hold to pclk
-     - -0.029 to 1.411 ns
-     - 0.079 to 0.620 ns
+     - -1.417 to 1.545 ns
+     - -0.273 to 0.672 ns
    * - apb_prdata, apb_pslverr
      - pclk to output, 15 fF
-     - 4.563 to 6.073 ns
-     - 1.814 to 2.341 ns
+     - 3.213 to 5.590 ns
+     - 1.348 to 2.137 ns
    * - apb_prdata, apb_pslverr
      - from an APB input, 15 fF
-     - 1.522 to 4.158 ns
-     - 0.556 to 1.482 ns
+     - 0.750 to 5.517 ns
+     - 0.303 to 1.822 ns
 
 rst_n and presetn have a setup arc only, because their release is synchronized inside. The views model
 mode func, in which scan_en and test_mode have no arc and are expected at 0. Shift timing is given by
@@ -333,7 +339,7 @@ TopMetal1 straps. The drop in your chip grid adds to it, and the chip budget mus
 Outline and pins
 ----------------
 
-The outline is a rectangle of 3,792.96 x 2,543.94 um with its long side east-west. Pins are placed by
+The outline is a rectangle of 3,792.48 x 2,543.94 um with its long side east-west. Pins are placed by
 function on three edges, on whole routing tracks.
 
 .. list-table::

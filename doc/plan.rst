@@ -673,7 +673,7 @@ reach a count.
 The outline follows from that netlist. After buffer removal, scan replacement and the shared tie
 cells, the standard cells take 1,340,885 um2. The macros take 13 x 263,946 um2 plus 93,180 um2
 (3,524,480 um2). At 52% utilization over both, with a 1.5:1 aspect ratio, the core is 3,746.4 x
-2,498.6 um and the die 3,793.4 x 2,543.9 um (9.65 mm2). The outline was fixed at RTL freeze from this
+2,498.6 um and the die 3,792.5 x 2,543.9 um (9.65 mm2). The outline was fixed at RTL freeze from this
 area and is not changed by later layouts.
 
 Verification

@@ -35,3 +35,6 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 14_seventh_layout,signoff_base_killed_after_mutants,0.093,0,-0.017,,,
 14_seventh_layout,signoff_arbitration_revision,0.089,0,-0.016,,,
 14_seventh_layout,close_dry_shift_hold_repair,0.083,,0.052,,,
+15_clean_signoff,close_stage_estimate,0.083,,0.052,,,
+15_clean_signoff,signoff_base_release_1.0,0.093,0,0.029,,0,1646160
+15_clean_signoff,signoff_arbitration_revision_release_1.0,0.089,0,0.038,,0,1647200
