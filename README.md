@@ -10,51 +10,60 @@ macros. Two revisions ship: the base revision, and the arbitration revision, whi
 rule by which the ring arbiter grants a ring write or a tracker read that meet, and is made as an
 ECO on the base's routed layout.
 
-![Routed layout (seventh layout, close variant, make routed-picture)](runs/routed.png)
+![Routed layout (base revision, close variant of release 1.0, make routed-picture)](runs/routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the notes for
 chip integration in doc/integration.rst and the design review in doc/design_review.rst.
 
 ## Status
 
-Neither revision is signed off, and release 1.0 is not made. The latest layout is the seventh
-(runs/14_seventh_layout.rst): RTL 44c76a1, the tree stage of edd4323 and the closing stage of
-23dbb8d, with the arbitration revision's ECO stage of 686af97 on it. The base's whole sign-off run
-failed only on hold in the shift mode, by 17 ps on three APB configuration paths, which the closing
-stage of 5dfb151 now repairs (not yet laid out). That run was killed for memory before its drc and
-record checks, and its rtl check passed when run alone. The revision's whole run passed 28 checks,
-DRC and both of its goals among them, and failed on the same hold paths and on the rtl check, which leaves nine tracker request registers unpaired and then finds
-the logic behind them different, while equiv and gatesim pass on the same netlist.
+Release 1.0 is commit 407415a. Both revisions are signed off. One `make signoff` in a fresh clone
+of that commit, with an empty build folder, built both revisions and their views and gave SIGNOFF
+PASS for each: 28 checks passed for the base and 30 for the arbitration revision, and every
+project check passed. `signoff run --release` then gave SIGNOFF PASS on the base's configuration
+and on the revision's (30 and 31 passed). The pending list is empty. The run, its timings and its
+report lines are in runs/15_clean_signoff.rst, and the console lines of the four sign-off runs in
+runs/signoff_full.txt. The base's whole run found no copy of the locked limits beside the clone, so
+its lock check compared nothing. Its release run, and both runs of the revision, compared them. The
+commits after 407415a change only records, documents, CI and scripts/port_arcs.py, which reads the
+views for the integration notes.
 
-The figures below come from those runs unless the run column says otherwise. Function figures of
-the base come from f883ba8 and were run again on each RTL change since, the last time on 44c76a1.
+Both configurations leave out the kit's extra DRC rules, as a release leaves them out for a design
+of over 10,000 cells. They passed on the seventh layout of the revision (6,603 s), and were not run
+on the released layout. The DRC density rules were not run.
+
+The figures below come from that run unless the run column says otherwise.
 
 | target | specification | base revision | arbitration revision | run |
 |---|---|---|---|---|
-| line period at LANES = 8 | 4,096 cycles | 4,096 cycles, no late beat | 4,096 cycles, no late beat | bench test=workload |
-| longest intra-line output gap | at most 3 cycles (revision's goal) | 3 cycles | 3 cycles (goal passes) | bench FIGURE max_gap |
-| bench against the reference model | every beat | 9 of 9 runs | 10 of 10 runs, and the arbiter's own bench | sign-off bench, scripts/run_bench.sh |
+| line period at LANES = 8 | 4,096 cycles | 4,096 cycles, no late beat | 4,096 cycles, no late beat | sign-off bench (test=workload) |
+| longest intra-line output gap | at most 3 cycles (revision's goal) | 3 cycles | 3 cycles (goal passes) | sign-off goals, bench FIGURE max_gap |
+| bench against the reference model | every beat | 13 of 13 items | 14 of 14 items | sign-off bench |
 | final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv pass | gatesim 20 of 20, equiv pass against the resynthesized revision | sign-off gatesim, equiv |
-| arbitration rule (no fourth wait, never two waits running) | holds | not applicable | holds; each check fires on a broken arbiter | eco/check_bench.sh (8 of 8) |
-| mutants caught | 26 of 30, 14 of 20 | pass (4 survivors listed below) | pass (the same 4 survivors) | whole sign-off runs |
-| coverage | 90% of lines and branches | pass | pass | whole sign-off runs |
+| final netlist against the RTL | equal to the RTL | 12,421 of 12,503 registers and 4,000 of 4,000 SRAM inputs proved, the other 82 registers equal on 64 random runs | 12,432 of 12,512 proved, 4,000 of 4,000 SRAM inputs, the other 80 equal on 64 random runs | sign-off rtl |
+| arbitration rule (no fourth wait, never two waits running) | holds | not applicable | holds; each check fires on a broken arbiter | eco/check_bench.sh in CI |
+| mutants caught | 26 of 30, 14 of 20 | pass (4 survivors listed below) | pass (the same 4 survivors) | sign-off mutants |
+| coverage | 90% of lines and branches | pass | pass | sign-off coverage |
 | tracker trace match | identical, cycle for cycle | 81,920 beats identical | 81,920 beats identical | scripts/trace_match.sh |
 | lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | not run | scripts/lanes_sweep.sh |
-| no unknown control output after reset | none | none in 16,384 beats | none in 16,384 beats | scripts/xcheck.sh on Yosys's elaboration (fb49fcb) |
-| scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8, chain 4 at 1,764 | scripts/scan_shift.sh |
-| standard cells | about 32,000 (requirements' estimate) | 75,343 after synthesis at LANES = 8, 70,124 less ABC buffers | 75,325 in its own synthesis; 85 added and 32 removed in the layout | synthesis of 44c76a1, make eco |
-| cells added and moved by the ECO | at most 250 | not applicable | 85 added, 0 moved (goal passes) | sign-off frozen and goals |
-| die area | at most 9,660,000 um2 | 3,793.4 x 2,543.9 um | 9,647,840 um2 (sign-off's figure) | floorplan, sign-off goals |
+| no unknown control output after reset | none | none in 16,384 beats | none in 16,384 beats | scripts/xcheck.sh |
+| scan chains | eight, each returns its pattern | 8 of 8 (1,756, six of 1,755, 106) | 8 of 8, chain 4 at 1,764 with the nine new flops | scripts/scan_shift.sh, make eco-scan |
+| standard cells | about 32,000 (requirements' estimate) | 75,343 after synthesis at LANES = 8 | 75,325 in its own synthesis | sign-off size figures |
+| cells added and moved by the ECO | at most 250 | not applicable | 85 (goal passes) | sign-off frozen and goals |
+| pins, outline, clock tree of the revision | frozen | not applicable | 0 changes | sign-off frozen |
+| die area | at most 9,660,000 um2 | 9,647,840 um2 (3,792.5 x 2,543.9 um) | the same | sign-off goals |
 | setup, slow corner, extracted | 0 or better | +0.093 ns | +0.089 ns | sign-off slack |
-| hold, every mode and corner | 0 or better | -0.017 ns in shift at fast (3 endpoints; open) | -0.016 ns, the same 3 endpoints (open) | sign-off slack |
-| tracker loop setup | margin for the revision's grant | +0.69 ns | +0.66 ns; paths from the arbiter's new flops +3.45 ns | STA on sign-off's parasitics |
-| clock insertion delay | at most 3.0 ns | clk 2.195 to 2.715 ns slow, 0.923 to 1.303 fast | clk 2.188 to 2.714 ns slow, 0.921 to 1.302 fast | make clock-tree, sign-off's extraction |
-| clock skew | within 0.6 ns | clk 0.521 ns slow, 0.381 fast; pclk 0.138 and 0.066 | clk 0.526 ns slow, 0.381 fast; pclk 0.139 and 0.066 | same |
-| electrical limits | none over | none | none | sign-off electrical |
-| LVS, routing, antennas, grid, IR | clean | pass | pass | whole sign-off runs |
-| DRC | clean | not run on this layout (the run was killed) | pass (6,603 s) | whole sign-off runs |
-| rtl check | every register paired | pass, every register paired (run alone after the kill) | FAIL: 713 registers and 104 SRAM inputs, behind 9 tracker request registers that the check leaves unpaired (open); equiv and gatesim pass | sign-off rtl |
-| sign-off verdict | SIGNOFF PASS | FAIL on slack; drc and record not reported | FAIL, 28 passed: rtl and slack | runs/signoff_full.txt |
+| hold, every mode and corner | 0 or better | +0.029 ns (func, fast) | +0.038 ns (func, fast) | sign-off slack |
+| hold in the shift mode | 0 or better | +0.043 ns (fast) | +0.043 ns (fast) | sign-off slack |
+| clock insertion delay | at most 3.0 ns | clk 2.195 to 2.717 ns slow, 0.923 to 1.304 fast | clk 2.189 to 2.716 ns slow, 0.921 to 1.303 fast | make clock-tree, make eco-clock-tree |
+| clock skew | within 0.6 ns | clk 0.522 ns slow, 0.381 fast; pclk 0.146 and 0.071 | clk 0.527 ns slow, 0.381 fast; pclk 0.146 and 0.070 | same |
+| port register skew | within the port budgets' limits | clk 0.240 ns (at most 0.5) | clk 0.241 ns | sign-off clocks |
+| electrical limits | none over | none (worst SRAM slew 0.479 of 0.595 ns) | none | sign-off electrical |
+| power, workload, typical corner | recorded only | 93.96 mW | 94.02 mW | sign-off power |
+| static IR drop | at most 2% | 0.087% VSS, 0.076% VDD | the same | sign-off ir |
+| DRC, LVS, routing, antennas, grid | clean | pass | pass | sign-off drc, lvs, routing, antenna, grid |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed | make signoff |
+| release bars | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | signoff run --release |
 
 Eight lanes are the smallest count that holds the 4,096-cycle line (six stretch it to 4,608 cycles,
 and seven need wider selects and come out larger), and nothing is padded or cut. The requirements'
@@ -63,63 +72,45 @@ specification derives the outline from it (Size, in the specification's budgets)
 
 ## RTL freeze
 
-The RTL was frozen at commit f883ba8 and has changed four times since, each
-time for sign-off's rtl check, which compares the final netlist's registers
-with the RTL: at cd5ded0 u_lanes.select_ref, at 1b517c3 u_lanes.select_pixel
-and at e8fdbf0 u_lanes.segment_reference became packed arrays, and at 44c76a1
-every other array that holds registers (48 of them). As unpacked arrays
-synthesis had made each a memory and named its registers as wide words, which
-the check read as 27 (first layout), 116 (second and third layouts), 16
-(fourth layout) and 43 (fifth layout, u_norm.divide_quotient) differing
-registers; which arrays it widened changed with edits elsewhere
-(runs/12_fifth_layout.rst). Synthesis of 44c76a1 keeps 11,902 registers in
-the synthesized netlist, none with a memory word's name, and 4,722,842 um2 of
-chip area with the macros against 4,724,930 for e8fdbf0 (synth_stat), so the
-outline below stands. Synthesis of
-cd5ded0 gives 70,576 standard cells less ABC buffers (75,591 with them), 12,401
-registers and 14 SRAMs on the clock trees, and 1.21 mm2 of cell area besides
-the 3.52 mm2 of macros. At 52% utilization counting the macros and an aspect
-ratio of 1.5:1 that makes a core of 3,747.4 x 2,498.6 um and a die of 3,793.4 x
-2,543.9 um, unchanged by 1b517c3. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL was frozen at commit f883ba8 and has changed four times since, each time for sign-off's rtl
+check, which compares the final netlist's registers with the RTL. At cd5ded0 u_lanes.select_ref, at
+1b517c3 u_lanes.select_pixel and at e8fdbf0 u_lanes.segment_reference became packed arrays, and at
+44c76a1 every other array that holds registers (48 of them). As unpacked arrays, synthesis had made
+each a memory and named its registers as wide words, which the check could not pair
+(runs/12_fifth_layout.rst). Synthesis of 44c76a1 keeps 11,902 registers, none with a memory word's
+name, and 4,722,842 um2 of chip area with the macros against 4,724,930 for e8fdbf0, so the outline
+stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the core is 3,746.4 x
+2,498.6 um and the die 3,792.5 x 2,543.9 um.
 
 ## What is closed
 
-- Global route of the current RTL: the tree stage repairs on global-route parasitics, and the route
-  stage then starts at -0.187 ns instead of -1.104 and routes without overflow
-  (runs/13_global_route.rst, with the region's picture runs/grt_region.png).
-- Clock tree: skew and insertion within the limits at both corners on sign-off's extraction, for
-  clk and pclk, on the seventh layout's close variant. The project's clock-tree check now reads
-  sign-off's own parasitics.
-- The four-state check runs again: Icarus Verilog 13 cannot elaborate the packed register arrays of
-  RTL 44c76a1, so it simulates Yosys's elaboration of the RTL, and it now runs in CI
-  (runs/xcheck.rst).
-- The closing stage is the flow variant close (flow/close.tcl, make close). The word eco, the
-  variant eco and signoff/bcr_eco.toml belong to the arbitration revision.
+- Both revisions signed off from one clean `make signoff` of 407415a, with every project check:
+  floorplan check, clock tree of each revision, scan shift of each revision, four-state check,
+  trace match and lane sweep (runs/15_clean_signoff.rst).
+- The release bars on both configurations: the two commands of `make release`, started by hand in
+  the same clone as soon as each whole run had written its figures, beside the make signoff's
+  later steps.
+- Hold in the shift mode: the closing stage repairs the clk and pclk crossings that only the shift
+  mode times (10 buffers), and the worst shift hold is now +0.043 ns.
+- The revision's rtl check: every register is paired and it passes, in the clean run as when it ran
+  alone on the seventh layout (runs/15_clean_signoff.rst).
 - The arbitration revision: specification, RTL patch, bench patch with directed runs and bound
   checks, ECO stage on the routed base, its sign-off configuration, and the hand-off views of both
   revisions (make views).
+- The closing stage is the flow variant close (flow/close.tcl, make close). The word eco, the
+  variant eco and signoff/bcr_eco.toml belong to the arbitration revision.
 
 ## What is open
 
-- Hold in the shift mode on the clk and pclk crossings: -0.017 ns on the seventh layout. The fix in
-  the closing stage is not yet laid out.
-- The revision's rtl check: 713 registers and 104 SRAM inputs of rings 1 to 3 differ, all behind
-  u_warp/u_tracker/head_request[0..8], which the check pairs with no register of the revised RTL
-  (it names them rd_req there). The same netlist is proved equal to the resynthesized revision
-  (equiv) and passes the revision's bench at gate level (gatesim), and the base's rtl check pairs
-  these registers. The cause is not yet found.
-- The base's DRC and record were not run on the seventh layout, because the whole run was killed
-  for memory while rtl and drc were running. Two whole runs at once do not fit in this machine's
-  47 GB, so make signoff now runs them one after the other.
-- No make signoff from a clean checkout has run yet, so release 1.0 is not made and
-  `signoff run --release` has not been run.
+- The kit's extra DRC rules and the density rules were not run on the released layout.
+- The hand-off SDCs source the sign-off command's SDC procedures (/opt/signoff/sdc.tcl) for
+  at_mean_arrival, so a reader of the views needs that file.
 - The ECO stage finds the open clock gates near the arbiter in the database rather than reading the
   places recorded in runs/clock_leaves.txt.
 - The tree stage cannot balance on global-route parasitics (EST-0104 in its second round), and the
   global-route estimate reads clk 0.2 ns later than the extraction.
 - The three-cycle wait of the arbitration rule cannot be reached from the ports with this tracker,
-  so only the arbiter's own bench reaches it, and the bound checks do not run inside sign-off, which
+  so only the arbiter's unit bench reaches it, and the bound checks do not run inside sign-off, which
   accepts no bind in the bench.
 - Surviving mutants. The survivors change nothing at the ports in mode func with the clocks running:
   u_norm.refine_negative_y inverted, u_accum.handover_valid never reset, the tracker's next_ready
@@ -129,6 +120,11 @@ report, a review or a failing test.
 - Not reached by coverage: the warp asking for a shift during the fit's clear, an unused state code
   of the fit, a full fill buffer of the lanes (impossible at 8 lanes) and the test-mode bypass of
   the reset synchronizer.
+- The lane sweep was run on the base only.
+- The reading pass before the release reworded the documents and the run records. In the scripts,
+  RTL and constraints it found comments that still quote single runs, semicolon chains and a few
+  abbreviated names; they were left as they are, because those files are the inputs of the
+  signed-off run.
 - The scan chains stay within one clock each, so no lockup latch is needed.
 
 ## Using the repository
@@ -158,6 +154,8 @@ off.
 | `make views` | the hand-off views of both revisions under build/views (doc/integration.rst) |
 | `make signoff` | everything from an empty build/ to both revisions, their whole sign-off runs with the project's own checks, and the views (outside CI); the whole runs write their figures to runs/signoff.csv (signoff's --record), which the next run's record check compares |
 | `eco/check_bench.sh` | the revision's bench against broken arbiters, each of which must fail |
+| `make release` | `signoff run --release` on both configurations, after `make signoff` has written runs/signoff.csv, which a release compares with |
+| `scripts/port_arcs.py LIB ...` | the ranges of the port arcs in Liberty views, as doc/integration.rst gives them |
 
 Build results go to build/, which the repository does not hold.
 
