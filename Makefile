@@ -12,7 +12,7 @@ FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/t
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route gds ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture \
-  clock-parasitics clock-tree clock-tree-bad eco-clock-tree routed-picture signoff close release
+  clock-parasitics clock-tree clock-tree-bad eco-clock-tree routed-picture signoff close release decks
 
 # Synthesis
 synth:
@@ -143,10 +143,10 @@ routed-picture: close
 	  -rd image=build/flow/routed.png -rd width=900 -rd height=620
 
 # Whole sign-off of both revisions from a clean build, with every project check
-# The two whole runs do not overlap, because together they outgrew 47 GB and one was
-# killed. The ECO stage runs beside the base's run, and the base's project checks
-# beside the revision's. Each check runs even when an earlier one fails, and the
-# target fails at the end.
+# The two whole runs do not overlap, because together they outgrow the machine's memory.
+# The ECO stage runs beside the base's run, and the base's project checks beside the
+# revision's. Each check runs even when an earlier one fails, and the target fails at
+# the end.
 signoff: close
 	status=0; mkdir -p build/signoff; \
 	echo "signoff: the base revision's whole run, log in build/signoff/full.log"; \
@@ -161,7 +161,8 @@ signoff: close
 	echo "signoff: scripts/scan_shift.sh on the close variant's 6_final.odb"; \
 	SCAN_ODB=$(CLOSE)/6_final.odb scripts/scan_shift.sh || status=1; \
 	for check in scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh \
-	    build/eco/src/scripts/xcheck.sh build/eco/src/scripts/trace_match.sh; do \
+	    build/eco/src/scripts/xcheck.sh build/eco/src/scripts/trace_match.sh \
+	    build/eco/src/scripts/lanes_sweep.sh; do \
 	  echo "signoff: $$check"; $$check || status=1; \
 	done; \
 	wait $$revision || status=1; \
@@ -176,6 +177,14 @@ signoff: close
 release:
 	signoff run signoff/bcr.toml --release -j $(NUM_CORES) --out build/signoff/release_base
 	signoff run signoff/bcr_eco.toml --release -j $(NUM_CORES) --out build/signoff/release_eco
+
+# Kit's whole DRC deck on the final layouts of both revisions
+# The extra and density rules are left out of make signoff, as a release leaves them out at
+# this size, so they run here on a configuration of their own.
+DECKS_ECO = -D revision=eco -D synth=eco -D design=build/eco/design.json
+decks: close eco
+	signoff run signoff/bcr_decks.toml --only drc -j $(NUM_CORES) --out build/signoff/decks_base
+	signoff run signoff/bcr_decks.toml $(DECKS_ECO) --only drc -j $(NUM_CORES) --out build/signoff/decks_eco
 
 # Clock tree of the arbitration revision, on sign-off's extraction of it
 ECO_CLOCK_SPEF = build/signoff/eco_clock_parasitics/parasitics

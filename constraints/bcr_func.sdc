@@ -69,22 +69,28 @@ set_input_delay {*}$apb -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$apb -max 5.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
-# Asynchronous resets
+# Core reset
 # rst_n is asserted asynchronously and released through the core's reset
 # synchronizer, so it gets a bound of the core period less the pixel budget and
 # no hold check.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-# presetn works the same way in the APB domain, bounded by the APB period less its budget.
+
+# APB reset
+# presetn is released through the APB domain's reset synchronizer, so it gets a
+# bound of the APB period less the APB budget and no hold check.
 set_max_delay 24.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
-# Crossings between clk and pclk
+# Configuration from pclk to clk
 # Configuration words are held in pclk registers and taken by clk only after a
 # toggle has passed a two-flop synchronizer, so these paths are bounded by one
 # core period and have no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-# Status returns the same way, behind a toggle synchronized into pclk.
+
+# Status from clk to pclk
+# Status words are taken by pclk only after a toggle has passed a synchronizer
+# into pclk, so they get the same bound and no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -82,6 +82,15 @@ The figures below are those of release 1.0. They come from the base revision's v
 and no driving cell on the clock ports. Each figure is the late arrival at the clock pins of the
 registers and SRAM macros, with the 5% sign-off derate. The skew is the latest less the earliest.
 
+Two sets of clk figures are given for this block, and they differ by the clock port's driver. These
+figures and the Liberty views have no driving cell on clk, because your chip's timing adds its own
+clock driver to the views' arcs. The README's clock insertion figures (clk 2.195 to 2.717 ns at slow
+in release 1.0, from scripts/clock_tree.py) keep the constraints' sg13g2_buf_4 on the clock ports,
+as sign-off times the block, and so arrive about 0.27 ns later. The port budgets and the stand-alone
+constraints below are counted from arrivals with that driver. Balance your registers to the
+stand-alone constraints' figures when you drive clk as a sg13g2_buf_4 does, and otherwise to the
+figures that your timing of the views gives with your own driver. Do not mix the two sets.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 12 14 14 14 14 14
@@ -261,6 +270,87 @@ views). The arbitration revision's ranges differ from these by at most 5 ps.
      - 0.750 to 5.517 ns
      - 0.303 to 1.822 ns
 
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The views hold the constraints of each mode at each corner with every port delay written as a number,
+so that they read in any STA tool with only the views and the kit's Liberty. Each number is the
+budget above plus the clock arrival at one register, the one whose arrival lies nearest to the mean
+arrival of all the clock's registers at both corners. That is the register from which sign-off counts
+the budgets. An input delay adds the arrival to the budget, and an output delay subtracts it. The
+early arrival is used for -min and the late one for -max, as STA uses a reference register's arrival.
+The figures are those of release 1.0's base revision, with the sign-off extraction and the
+sg13g2_buf_4 driver on the clock ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 16 16 16 16 16
+
+   * - clock
+     - corner
+     - early arrival
+     - late arrival
+     - pix_* input -max
+     - out_* output -max
+     - out_* output -min
+   * - clk
+     - slow
+     - 2.168 ns
+     - 2.397 ns
+     - 6.396 ns
+     - 2.604 ns
+     - -2.168 ns
+   * - clk
+     - fast
+     - 0.964 ns
+     - 1.066 ns
+     - 5.066 ns
+     - 3.934 ns
+     - -0.964 ns
+   * - pclk
+     - slow
+     - 2.033 ns
+     - 2.247 ns
+     - 18.247 ns (APB)
+     - 13.753 ns (APB)
+     - -2.033 ns
+   * - pclk
+     - fast
+     - 0.851 ns
+     - 0.940 ns
+     - 16.940 ns (APB)
+     - 15.060 ns (APB)
+     - -0.851 ns
+   * - shift
+     - slow
+     - 2.167 ns
+     - 2.395 ns
+     - 22.395 ns
+     - 17.605 ns
+     - -2.167 ns
+   * - shift
+     - fast
+     - 0.963 ns
+     - 1.065 ns
+     - 21.065 ns
+     - 18.935 ns
+     - -0.963 ns
+
+An input's -min delay is its early arrival. A neighbouring block that exchanges data with bcr must
+therefore launch and capture on a clock that reaches its registers at bcr's mean arrival, 2.28 ns
+after the edge at bcr's clk pin at slow and 1.02 ns at fast, when clk is driven as a sg13g2_buf_4
+drives it. Your own driver shifts both blocks alike only if both are balanced to the same point.
+
+The view step checks each file. It fails on a file that sources another or reads an environment
+variable, and it times every port with the views alone (netlist, extraction and the kit's Liberty)
+and compares each port's worst setup and hold slack with the project's constraints on the final
+layout. Release 1.0's copies failed the first check, because they sourced the sign-off command's
+procedures and branched on BCR_SCAN_FREE. One kind of path is left out of the comparison. A path from
+rst_n or presetn to an output is bounded with the clock latency ignored, so an output delay that
+holds the reference arrival gives it the arrival back. In mode shift the stand-alone file gives
+presetn to apb_prdata 1.06 ns more slack at fast and 2.40 ns more at slow than the project's
+constraints.
+
 rst_n and presetn have a setup arc only, because their release is synchronized inside. The views model
 mode func, in which scan_en and test_mode have no arc and are expected at 0. Shift timing is given by
 the shift SDC alone.
@@ -393,11 +483,15 @@ missing input or a file that is empty or cannot be read.
    * - bcr_slow_1p08V_125C.lib, bcr_fast_1p32V_m40C.lib
      - timing models of mode func from write_timing_model, with VDD and VSS as pg_pin
    * - bcr.v
-     - the final gate-level netlist from write_verilog, scan included
+     - the final gate-level netlist from write_verilog, scan and antenna diodes included. Release
+       1.0's netlist left the diodes out, so its extraction did not load on it, and the ports'
+       slacks moved by up to 0.40 ns.
    * - bcr_slow_1p08V_125C.spef, bcr_fast_1p32V_m40C.spef
      - sign-off's extraction of the final layout, at maximum RC for slow and minimum RC for fast
-   * - bcr_func.sdc, bcr_shift.sdc
-     - the constraints of modes func and shift, as sign-off reads them
+   * - bcr_func_slow_1p08V_125C.sdc, bcr_func_fast_1p32V_m40C.sdc, bcr_shift_slow_1p08V_125C.sdc,
+       bcr_shift_fast_1p32V_m40C.sdc
+     - stand-alone constraints of modes func and shift at each corner, written by
+       flow/write_port_sdc.tcl (see Stand-alone constraints)
 
 Each Liberty view is written in a separate OpenROAD session, in which only the cell and SRAM
 libraries and the SPEF of that corner are loaded. With both corners loaded, the fast view could take

@@ -45,7 +45,7 @@ kit="$kit $sram/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
 passed=0
 failed=0
 
-# Judge one run: its verdict, and the checks that must have fired
+# Judge one run by its verdict and the checks that must have fired
 judge() {
   local name=$1 bench=$2 log=$3 want=$4
   shift 4

@@ -1,10 +1,6 @@
 #!/usr/bin/env python3
 # Design description of the patched copy
 
-# Sign-off reads a design description's paths from the project root, so it gets a description
-# that names the copy's files. The copy keeps its own for the tools that run inside it. The flow
-# configuration is not copied and keeps its path.
-
 import json
 import sys
 
@@ -19,6 +15,9 @@ def in_copy(name):
 
 
 # Rewrite every path that the copy holds
+# Sign-off reads these paths from the project root, so they must name the copy's
+# files. The copy keeps its own description for the tools that run inside it.
+# The flow configuration is not copied and keeps its path.
 design["files"] = [in_copy(name) for name in design["files"]]
 design["inc"] = [in_copy(name) for name in design.get("inc", [])]
 for key in ("files", "inc", "data"):

@@ -52,7 +52,7 @@ def top_module(modules):
     return tops[0]
 
 
-# Name each bit of a module: a port bit first, then a visible net name
+# Name each bit of a module, ports before nets and visible names before hidden ones
 def bit_names(module):
     names = {}
     for port, item in module["ports"].items():

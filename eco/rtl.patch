@@ -4,8 +4,8 @@
  // Ring access arbiter
  
  module bcr_ring_arbiter (
--  // The base rule keeps no state and ignores the queue count. The later revision of this module
--  // uses all three, so the ports stay.
+-  // The base rule keeps no state and ignores the queue count. The ports stay, because the
+-  // arbitration revision of this module uses clk, rst_n and outq_count.
 -  /* verilator lint_off UNUSEDSIGNAL */
    input  logic        clk,
    input  logic        rst_n,
@@ -32,7 +32,7 @@
      end
    end
  
--  // Grant every write, refuse a read that meets it
+-  // Grant every write and refuse a read that meets it
 +  // Find the reads that meet a write
 +  always_comb begin
 +    for (int b = 0; b < 4; b++) begin
@@ -41,9 +41,9 @@
 +  end
 +
 +  // Let the read win while the queue is low
-+  // This term comes from registers alone, so the tracker's one-cycle loop sees only the last gate
-+  // of rd_grant. Ring 0 keeps the base rule, because band 0's read is prefetched and never delays
-+  // a beat.
++  // This term comes from registers alone, so the tracker's one-cycle loop sees only the last
++  // gate of rd_grant. Ring 0 keeps the base rule, because band 0's read is prefetched and
++  // never delays a beat.
 +  assign queue_low = outq_count[3:2] == 2'b00;
 +
 +  always_comb begin

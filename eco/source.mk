@@ -11,9 +11,9 @@ eco_source_goal := $(.DEFAULT_GOAL)
 .PHONY: eco-source
 
 # Copy the sources and apply every patch of eco/ in name order
-# The copy is patched in a stage and synchronized by content, so only changed files get a new
-# date, and the copy's own build/ is kept. A patch that does not apply exactly removes the old
-# copy, so nothing runs on stale sources.
+# Patch a staged copy and synchronize it by content, so that only changed files
+# get a new date and the copy's own build/ stays. A patch that does not apply
+# exactly removes the old copy, because nothing may run on stale sources.
 eco-source:
 	rm -rf $(ECO_SOURCE_STAGE)
 	mkdir -p $(ECO_SOURCE_STAGE)

@@ -11,9 +11,9 @@ namespace eval bcr_balance {
 # Delay cells with first estimates of their delay in ns
 # A cell's delay depends on what it drives, so estimates are kept for each kind
 # of node and replaced after every round by what single pads added there. buf_2
-# is left out because its slow edge also slowed the tree buffer behind it. The
-# buffer and macro figures were measured on the built tree, since generic ones
-# made the first round overshoot the window by 0.08 ns.
+# is left out because its slow edge also slows the tree buffer behind it. The
+# buffer and macro figures come from the built tree, since generic ones make the
+# first round overshoot the window.
 set bcr_balance::cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4 sg13g2_buf_8}
 array set bcr_balance::generic {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd1_1 0.45 sg13g2_buf_4 0.15 sg13g2_buf_8 0.08
   sg13g2_buf_16>sg13g2_buf_8 0.05 sg13g2_buf_8>sg13g2_buf_4 0.13}
@@ -118,8 +118,7 @@ proc bcr_balance::span {iterm} {
 # Plan pads from the top down
 # A node takes min(low - earliest, high - latest) over its subtree, so no sink
 # passes the window's top. Children count only the delay that the chosen cells
-# add, because passing down a pad that no cell gave left whole subtrees 0.1 to
-# 0.2 ns early.
+# add, because passing down a pad that no cell gave leaves whole subtrees early.
 proc bcr_balance::plan {iterm shift low high} {
   variable children
   variable pads
@@ -291,9 +290,9 @@ proc bcr_balance::report {ports label} {
 }
 
 # Move far sinks to a nearer leaf
-# The builder left single registers up to 1.1 mm from their driver, with 0.73 ns
-# of clock slew. A register or gate farther than maxdist moves to the nearest
-# leaf buffer within maxdist that drives at most five sinks.
+# The builder can leave single registers far from their driver, with a slow
+# clock slew. A register or gate farther than maxdist moves to the nearest leaf
+# buffer within maxdist that drives at most five sinks.
 proc bcr_balance::reattach_far {port maxdist} {
   variable block
   variable children

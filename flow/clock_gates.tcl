@@ -23,9 +23,9 @@ proc bcr_gate_groups {items limit span} {
 }
 
 # Copy every RTL clock gate until each copy clocks a small group
-# One gate could clock 1,700 registers over half the die, and the tree builder's
-# balancing of such gates left 1.3 ns of skew. A copy takes the gate's enable,
-# test enable and clock, so its gated clock is the same.
+# One gate can clock registers over half the die, and the tree builder cannot
+# balance such a gate. A copy takes the gate's enable, test enable and clock, so
+# its gated clock is the same.
 set gates 0
 set copies 0
 foreach inst [$block getInsts] {
@@ -75,9 +75,9 @@ foreach inst [$block getInsts] {
 }
 
 # Put the ungated registers behind always-enabled gates
-# Without a gate they run 0.16 ns ahead of the gated ones, which left 0.60 ns of
-# skew. Enable and test enable are tied high, so every register passes one gate
-# of the same kind at every corner.
+# Without a gate they run ahead of the gated ones by a gate delay. Enable and
+# test enable are tied high, so every register passes one gate of the same kind
+# at every corner.
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
 set tie_master [[ord::get_db] findMaster sg13g2_tiehi]
 set open_gates 0

@@ -7,8 +7,8 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
 # Time on sign-off's parasitics of each corner
-# The flow's own extraction read setup 0.69 ns better than sign-off, so repair on
-# it found nothing to mend.
+# Sign-off's extraction is read instead of the flow's own, which reads setup
+# optimistically and hides the paths that need repair.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
 }
@@ -96,17 +96,17 @@ puts "close: [llength $buffered] scan ports buffered: $buffered"
 source $::env(BCR_ROOT)/flow/close_repair.tcl
 
 # Balance clk again on the extracted tree
-# Upper tree nets came out slower once routed, and the fifth layout's skew grew
-# from 0.353 to 0.632 ns. The balancing's estimate_parasitics would overwrite the
-# extracted wires, so here it only loads the new nets by their half perimeter.
-# The window is 50 ps inside the 0.6 ns limit, for the reroute of the padded nets.
+# Routing slows the upper tree nets and widens the skew. The balancing's
+# estimate_parasitics would overwrite the extracted wires, so here it only loads
+# the new nets by their half perimeter. The window stays 50 ps inside the 0.6 ns
+# limit to leave room for the reroute of the padded nets.
 set bcr_close_clock_width 0.55
 source $::env(BCR_ROOT)/flow/clock_balance.tcl
 set ::bcr_close_before $before
 proc bcr_balance::estimate_parasitics {args} { bcr_close_estimate_new $::bcr_close_before }
 
 # Make pads in odb rather than with insert_buffer
-# On extracted parasitics insert_buffer left 5,146 pins over or near a slew or
+# On extracted parasitics insert_buffer leaves many pins over or near a slew or
 # capacitance limit. The clock_ prefix keeps the repairs below off the pads.
 proc bcr_balance::insert {iterm choice} {
   variable cells
@@ -139,9 +139,8 @@ proc bcr_balance::insert {iterm choice} {
 }
 
 # Pad only subtrees of at most 32 sinks
-# A pad's delay is only estimated, and pads at upper nodes pushed whole subtrees
-# past the window's top (latest sink from 2.963 to 3.116 ns). Rounds repeat on
-# the new arrivals.
+# A pad's delay is only estimated, and pads at upper nodes can push whole subtrees
+# past the window's top. Rounds repeat on the new arrivals.
 proc bcr_close_sink_count {node} {
   if {![info exists bcr_balance::children($node)]} { return 1 }
   set count 0
@@ -199,7 +198,7 @@ repair_timing -hold -hold_margin 0.05 -verbose
 # Repair hold between clk and pclk as the shift mode times it
 # One tester clock drives both ports in the shift mode, so the configuration
 # paths from pclk into clk are timed for hold there, while the func mode leaves
-# them to the crossing rules. The seventh layout missed by 17 ps on three of them.
+# them to the crossing rules.
 sta::unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 sta::unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
 repair_timing -hold -hold_margin 0.05 -verbose

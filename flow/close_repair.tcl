@@ -1,9 +1,9 @@
 # Repair procedures of the closing stage
 
 # Wire load of new nets per micron of half perimeter
-# A net that the stage creates has no parasitics. The figures are sign-off's
-# slow-corner extraction of the fourth layout, where nets to SRAM pins run round
-# the macro to its pin edge.
+# A net that the stage creates has no parasitics, so it is loaded with figures
+# from sign-off's slow-corner extraction. Nets to SRAM pins get more, because
+# they run round the macro to its pin edge.
 set ::bcr_close_cap_per_um 0.20e-3
 set ::bcr_close_macro_cap_per_um 0.31e-3
 
@@ -153,7 +153,6 @@ proc bcr_close_pin_buffers {} {
       set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
       if {$slew < $::bcr_close_pin_slew} {
         # Upsize a weak driver, because the reroute can lengthen its wire
-        # (A_ADDR[9] of u_ring_0/u_sram_0 went from 0.35 to 0.62 ns behind a buf_1)
         set driver_inst [$driver getInst]
         set driver_master [[$driver_inst getMaster] getName]
         if {$slew > $::bcr_close_pin_weak && [regexp {^sg13g2_(buf|inv)_[12]$} $driver_master -> family]} {
@@ -165,7 +164,7 @@ proc bcr_close_pin_buffers {} {
       lassign [$iterm getAvgXY] found pin_x pin_y
       set row_y [bcr_close_front_row $macro $pin_y]
       if {[bcr_close_is_tie [$driver getInst]]} {
-        # Give a constant pin its own tie cell, since a shared one sat 2 mm away
+        # Give a constant pin its own tie cell, since a shared one can sit far away
         set tie [odb::dbInst_create $block [[$driver getInst] getMaster] [bcr_close_name tie]]
         set tie_net [odb::dbNet_create $block "[$tie getName]_net"]
         $iterm disconnect
@@ -254,7 +253,7 @@ proc bcr_close_fanout {net} {
 
 # Mend slew, capacitance and fanout in rounds
 # repair_design is not used, because new nets have no wire here (EST-0027) and
-# it left buf_1 cells driving 1,000 um to SRAM data pins.
+# it leaves small buffers driving long wires to SRAM data pins.
 proc bcr_close_electrical {label before rounds} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {

@@ -62,7 +62,7 @@ export PRE_RESIZE_TCL = $(BCR_ROOT)/flow/pre_resize.tcl
 
 # Clock gate copies of four registers within 80 um
 # sg13g2_slgcp_1 is the only gate with a test enable, and with six registers its
-# output slew reached 155 ps against sign-off's 150 ps at clock pins.
+# output slew passes sign-off's 150 ps limit at clock pins.
 export BCR_GATE_SINKS = 4
 export BCR_GATE_SPAN = 80
 

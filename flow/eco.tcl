@@ -445,8 +445,8 @@ foreach port {clk pclk} {
 puts "eco: [llength $open_gates] always-enabled clock gates on clk"
 
 # Hang each new flip-flop on the nearest such gate with room
-# A gate with six registers reached 155 ps of clock slew against sign-off's
-# 150 ps, so a gate takes at most five.
+# A gate takes at most five, because with six its clock slew passes sign-off's
+# 150 ps limit.
 set leaf_sinks 5
 foreach flop $flops {
   lassign [$flop getLocation] x y

@@ -1,6 +1,6 @@
 # Antenna diodes at the macros
 
-# Put a diode beside every SRAM input and beside every gate that an SRAM drives.
+# Put a diode beside every SRAM input and every gate that an SRAM drives
 # The macros' LEF has no antenna values, so check_antennas and repair_antennas
 # cannot see these nets, while the GDS can break the rule on them.
 set block [ord::get_db_block]

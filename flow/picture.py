@@ -2,7 +2,7 @@
 
 import pya
 
-# Read the placed DEF with the technology, cell and macro LEFs
+# Read the DEF with the technology, cell and macro LEFs
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.lef_files = lefs.split()

@@ -17,10 +17,10 @@ estimate_parasitics -placement
 bcr_balance::report {clk pclk} "legalized"
 
 # Delay the clock of the lanes' tree_open registers
-# They end the lanes' deepest path (46 cells and 9.66 ns from u_lanes/product_pixel),
-# which repair left at -0.248 ns, while paths from them keep about 3 ns of setup
-# slack. Each gate that clocks only tree_open registers gets one delay cell, and
-# the hold repair below mends what that costs.
+# They end the lanes' deepest path (from u_lanes/product_pixel), which repair
+# cannot close, while paths from them keep ample setup slack. Each gate that
+# clocks only tree_open registers gets one delay cell, and the hold repair below
+# mends what that costs.
 set bcr_skewed {}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -59,9 +59,8 @@ detailed_placement
 estimate_parasitics -placement
 
 # Route globally and repair again
-# Placement estimates read setup far better than a global route (+0.028 against
-# -1.104 ns on the sixth layout), and the route stage's own repair then left its
-# incremental route congested (GRT-0116).
+# Placement estimates read setup far better than a global route, and the route
+# stage's own repair leaves its incremental route congested (GRT-0116).
 pin_access
 global_route -congestion_iterations 30
 estimate_parasitics -global_routing

@@ -1,8 +1,8 @@
 # Read-data registers at the macros
 
-# Move every register that captures an SRAM's A_DOUT to the row just outside
-# the halo in front of its pin. The read path has about 1.5 ns for wire after the
-# macro's access, and global placement pulls the register toward its readers.
+# Move each A_DOUT register just outside the halo in front of its pin
+# The read path has about 1.5 ns for wire after the macro's access, and global
+# placement pulls the register toward its readers.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(BCR_HALO) * $units)}]

@@ -1,3 +1,5 @@
+# Clock tree, routing and fill settings
+
 # Clock tree
 # The stock repair is skipped, because port delays follow the built tree and
 # post_cts repairs once it has read the SDC again.

@@ -5,8 +5,8 @@ module bcr_accum (
   input  logic        rst_n,
   input  logic        test_mode,
 
-  // Segment sums from the lanes: pair 0 to 26, or 27 for the reference word, in hand-over order.
-  // sum_data is {Srb 20, Sb 12, Sbb 20}, or {Srr 20, Sr 12, 20'b0} for the reference word.
+  // Segment sums from the lanes in hand-over order, with sum_data {Srb 20, Sb 12, Sbb 20}
+  // for pairs 0 to 26 and {Srr 20, Sr 12, 20'b0} for the reference word (pair 27)
   // sum_ready depends on sum_pair, because bank p mod 2 takes a word only in its own phase.
   input  logic        sum_valid,
   output logic        sum_ready,
@@ -30,8 +30,8 @@ module bcr_accum (
   logic [9:0]  bank_address    [2];
   logic [63:0] bank_read_data  [2];
   logic        capture_clk     [2];
-  // Register arrays are packed: as unpacked arrays, synthesis may collect them
-  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  // Pack the array, because synthesis may fold an unpacked one into memory words
+  // and rename registers that sign-off must pair with the RTL.
   logic [1:0][63:0] capture;
 
   logic        phase;
@@ -181,7 +181,7 @@ module bcr_accum (
     end
   end
 
-  // Hand the finished word over; on tile row 0 the word was never written
+  // Hand the finished word over. Tile row 0 sends zero marked invalid, because its word was never written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       handover_valid <= 1'b0;

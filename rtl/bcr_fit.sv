@@ -29,7 +29,7 @@ module bcr_fit (
   output logic [6:0]  shift_dx,
   output logic [6:0]  shift_dy,
 
-  // Toggles the parity from the next cycle on; a request in the same cycle sees the old parity
+  // A row start toggles the parity from the next cycle, so a request in the same cycle sees the old one
   input  logic        row_start
 );
 
@@ -83,8 +83,8 @@ module bcr_fit (
   logic        fit_clk;
 
   // Measurement queue
-  // Register arrays are packed: as unpacked arrays, synthesis may collect them
-  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  // Pack the arrays, because synthesis may fold unpacked ones into memory words
+  // and rename registers that sign-off must pair with the RTL.
   logic [QueueDepth-1:0][1:0] queue_band;
   logic [QueueDepth-1:0][5:0] queue_column;
   logic [QueueDepth-1:0][6:0] queue_x;
@@ -105,8 +105,8 @@ module bcr_fit (
   logic        tail;
   logic [7:0]  decay_used;
 
-  // Neighbour window per band: left is column c - 1, centre column c, right column c + 1
-  // Named element types keep the elements signed
+  // Neighbour window per band (columns c - 1, c and c + 1)
+  // Name the element types to keep the elements signed
   typedef logic signed [7:0] s8_t;
   typedef logic signed [6:0] s7_t;
   s8_t [2:0] left_x;
@@ -163,7 +163,7 @@ module bcr_fit (
     .read_data  (macro_read_data)
   );
 
-  // Give the warp the port, the fit's own access waits
+  // Give the warp the port and hold the fit's own access
   assign port_free = ~shift_req;
   assign fit_read  = port_free && (state == BaseRead || state == StateRead);
   assign fit_write = port_free && (state == Clear || state == Write);
@@ -365,7 +365,7 @@ module bcr_fit (
     end
   end
 
-  // Take the job from the queue; decay is taken at each tile row's first measurement
+  // Take the job, and the decay at a tile row's first measurement
   always_ff @(posedge fit_clk) begin
     if (pop) begin
       job_band   <= queue_band[queue_head];
@@ -379,7 +379,7 @@ module bcr_fit (
     end
   end
 
-  // Rebuild the measurement on the retired shift: base = 32 ((ret + 16) >> 5)
+  // Rebuild the measurement on the retired shift rounded to a whole pixel
   logic signed [6:0] retired_x;
   logic signed [6:0] retired_y;
   logic signed [7:0] base_x;
@@ -394,7 +394,7 @@ module bcr_fit (
   assign measured_x = base_x + 8'(signed'(job_x));
   assign measured_y = base_y + 8'(signed'(job_y));
 
-  // Load the window: a new row starts at column 0, the tail has no right neighbour
+  // Load the window. A new row starts at column 0, and the tail has no right neighbour.
   always_ff @(posedge fit_clk) begin
     if (base_2 && state == BaseWait) begin
       left_x[band_index]   <= 8'sd0;
@@ -432,7 +432,7 @@ module bcr_fit (
     end
   end
 
-  // Multiply on one product per axis a step: wp, then the three neighbours, then wp s
+  // Multiply one product per axis a step (wp, the three neighbours, then wp s)
   logic signed [11:0] factor_x;
   logic signed [11:0] factor_y;
   logic [9:0]         scale_x;
@@ -506,7 +506,7 @@ module bcr_fit (
     end
   end
 
-  // Divide three quotient bits a step; |numerator| < den 2^12 because s' lies within 12 bits
+  // Divide three quotient bits a step. The numerator stays below den 2^12 because s' lies within 12 bits.
   logic [10:0] next_remainder_x [4];
   logic [10:0] next_remainder_y [4];
   logic [2:0]  next_bits_x;

@@ -35,8 +35,8 @@ module bcr_ingest (
   logic        word_done;
   logic [1:0]  band;
 
-  // Register arrays are packed: as unpacked arrays, synthesis may collect them
-  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  // Packers and write addresses
+  // Pack the arrays so that their registers keep their RTL names for sign-off
   logic [3:0][59:0] packer;
   logic [10:0] reference_base;
   logic [1:4][1:0] row_macro;

@@ -20,7 +20,7 @@ module bcr_lanes #(
   input  logic [7:0]      seg_ref,
   input  logic [27*8-1:0] seg_pixel,
 
-  // Segment sums to the accumulator: the reference word (pair 27), then pairs 0 to 26
+  // Segment sums to the accumulator, reference word (pair 27) first
   output logic            sum_valid,
   input  logic            sum_ready,
   output logic [4:0]      sum_pair,
@@ -45,7 +45,7 @@ module bcr_lanes #(
   // or slot 1 where a cycle crosses into the next row, and each lane's select shrinks to the few
   // sources that its own items use.
 
-  // Mark the cycles in which lane takes its pixel from source, slot 18 + column
+  // Mark the cycles in which lane takes its pixel from source (slot 18 + column)
   function automatic logic [Cycles-1:0] pixel_mask(int lane, int source);
     logic [Cycles-1:0] mask;
     mask = '0;
@@ -126,7 +126,7 @@ module bcr_lanes #(
   localparam logic [Cycles-1:0] AdvanceMask = advance_mask();
   localparam bit                Split       = any_split();
 
-  // Fill buffer: 18 columns of nine pixels (band 1 to 3, row -1 to +1) and 16 reference pixels
+  // Fill buffer with 18 columns of nine pixels (bands 1 to 3, rows -1 to +1) and 16 reference pixels
   logic [71:0] fill_column    [Columns];
   logic [7:0]  fill_reference [16];
   logic [5:0]  fill_held_column;
@@ -135,13 +135,13 @@ module bcr_lanes #(
   logic [11:0] fill_held_sum;
   logic [19:0] fill_held_square;
 
-  // Process buffer: row slots of 18 pixels, slot 0 holding the row in use
-  // Register arrays are packed: as unpacked arrays, synthesis may collect them
-  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  // Process buffer, with slot 0 holding the row in use
+  // Pack the arrays, because synthesis may fold unpacked ones into memory words
+  // and rename registers that sign-off must pair with the RTL.
   logic [Rows-1:0][Columns-1:0][7:0] row_slot;
-  // Packed for the same reason as select_ref below: as an unpacked array,
-  // synthesis folded it into wide memory words (sign-off's comparison with the
-  // RTL on the fourth layout: 16 registers differ, 8 without a partner).
+
+  // Reference pixels of the segment in process
+  // Pack them for the same reason
   logic [15:0][7:0] segment_reference;
 
   logic        full;
@@ -161,10 +161,10 @@ module bcr_lanes #(
   logic [19:0] next_square;
 
   // Lane stages
-  // select_ref and select_pixel are packed: as unpacked arrays, synthesis
-  // folded their lanes into wide memory words and the registers lost their
-  // lane names, which sign-off's comparison with the RTL then read as
-  // differences (select_ref on the first layout, select_pixel on the second).
+  // Pack select_ref and select_pixel as well. As unpacked arrays
+  // their lanes may fold into wide memory words in synthesis,
+  // and the registers then lose the lane names that sign-off
+  // pairs with the RTL.
   logic [LANES-1:0][7:0] select_ref;
   logic [LANES-1:0][7:0] select_pixel;
   logic [15:0] product_cross  [LANES];
@@ -193,7 +193,7 @@ module bcr_lanes #(
   sums_t tree_next;
   sums_t pair_sum;
 
-  // Accept beats while the fill buffer is free; hand a full one over as the lanes finish
+  // Accept beats while the fill buffer is free, and hand a full one over as the lanes finish
   assign seg_ready   = ~full;
   assign accept      = seg_valid & seg_ready;
   assign accept_last = accept && seg_beat == 4'd15;
@@ -223,7 +223,7 @@ module bcr_lanes #(
         full <= 1'b1;
       end
 
-      // Step through the stream; a handed-over segment starts in the following cycle
+      // Step through the stream, starting a handed-over segment in the following cycle
       if (take) begin
         active <= 1'b1;
       end else if (last_cycle) begin
@@ -308,7 +308,7 @@ module bcr_lanes #(
     return column;
   endfunction
 
-  // Load the process buffer on a hand-over, shift its rows up as the stream leaves slot 0
+  // Load the process buffer on a hand-over, and shift its rows up as the stream leaves slot 0
   logic rows_clk;
   logic segment_clk;
 
@@ -406,7 +406,7 @@ module bcr_lanes #(
     assign product_square[j] = square(select_pixel[j]);
     assign product_pixel[j]  = select_pixel[j];
 
-    // Mark the lanes that belong to the open pair; most lane counts fix this for some lanes
+    // Mark the lanes that belong to the open pair, as a constant where the lane count fixes it
     localparam logic [Cycles-1:0] OpenMask = open_mask(j);
 
     if (OpenMask == '1) begin : g_always_open
@@ -418,7 +418,7 @@ module bcr_lanes #(
     end
   end
 
-  // Tag the cycle: the open pair and whether it closes
+  // Tag the cycle with the open pair and whether it closes
   logic [8:0] first_item;
 
   assign first_item = 9'(LANES * count);
@@ -513,7 +513,7 @@ module bcr_lanes #(
     end
   end
 
-  // Queue two words for the accumulator; its banks drain one a cycle
+  // Queue two words for the accumulator, which drains one a cycle
   logic [QueueDepth-1:0][64:0] queue_entry;
   logic        queue_head;
   logic        queue_tail;

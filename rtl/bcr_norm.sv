@@ -8,8 +8,8 @@ module bcr_norm (
   /* verilator lint_on SYNCASYNCNET */
   input  logic        test_mode,
 
-  // Hand-over of one tile column: the reference word (pair 27) first, then pairs 0 to 26,
-  // at most one word a cycle, with no gap needed between tile columns
+  // Hand-over of one tile column, reference word (pair 27) first, then pairs 0 to 26
+  // Words come at most one a cycle, and tile columns need no gap between them.
   input  logic        handover_valid,
   input  logic [4:0]  handover_pair,
   input  logic [5:0]  handover_column,
@@ -43,7 +43,7 @@ module bcr_norm (
   logic collect_done;
   logic [2:0] refine_step;
 
-  // Word tags, carried with each stage: which of the two latest tile columns the word belongs to
+  // Word tags naming which of the two latest tile columns each word belongs to
   typedef logic tag_t;
 
   tag_t difference_tag;
@@ -51,8 +51,8 @@ module bcr_norm (
   logic difference_reference_word;
   logic mantissa_reference_word;
   tag_t operand_tag;
-  // Register arrays are packed: as unpacked arrays, synthesis may collect them
-  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  // Pack the array, because synthesis may fold an unpacked one into memory words
+  // and rename registers that sign-off must pair with the RTL.
   tag_t [DividerStages-1:0] divide_tag;
   tag_t score_tag;
 
@@ -157,7 +157,7 @@ module bcr_norm (
     end
   end
 
-  // Keep the place of the two latest tile columns; the pipeline never holds words of three
+  // Keep the place of the two latest tile columns, since the pipeline never holds words of three
   logic       place_slot;
   logic [1:0][5:0] place_column;
   logic [1:0] place_invalid;
@@ -321,7 +321,7 @@ module bcr_norm (
     end
   end
 
-  // Count the scores into band and offset; they leave in hand-over order, pairs 0 to 26
+  // Count the scores into band and offset, which follow the hand-over order of pairs 0 to 26
   logic [1:0] score_band;
   logic [3:0] score_offset;
 
@@ -364,7 +364,7 @@ module bcr_norm (
     end
   end
 
-  // Pick the peak's neighbours; scores[8 - o] holds offset o
+  // Pick the peak's neighbours (scores[8 - o] holds offset o)
   logic signed [15:0] below_x;
   logic signed [15:0] above_x;
   logic signed [15:0] below_y;

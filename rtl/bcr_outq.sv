@@ -24,8 +24,8 @@ module bcr_outq #(
   // cycle that ends at edge E + 64.
   localparam logic [5:0] StartDelay = 6'd60;
 
-  // Register arrays are packed: as unpacked arrays, synthesis may collect them
-  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  // Beat queue
+  // Pack the array so that its registers keep their RTL names for sign-off
   logic [Depth-1:0][48:0] entries;
   logic [2:0]   head;
   logic [2:0]   tail;

@@ -1,8 +1,8 @@
 // Ring access arbiter
 
 module bcr_ring_arbiter (
-  // The base rule keeps no state and ignores the queue count. The later revision of this module
-  // uses all three, so the ports stay.
+  // The base rule keeps no state and ignores the queue count. The ports stay, because the
+  // arbitration revision of this module uses clk, rst_n and outq_count.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        clk,
   input  logic        rst_n,
@@ -27,7 +27,7 @@ module bcr_ring_arbiter (
     end
   end
 
-  // Grant every write, refuse a read that meets it
+  // Grant every write and refuse a read that meets it
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       wr_grant[b] = wr_req[b];

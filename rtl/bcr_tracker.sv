@@ -69,8 +69,8 @@ module bcr_tracker (
   logic        go;
   logic        go_rotation;
   logic        stall;
-  // Register arrays are packed: as unpacked arrays, synthesis may collect them
-  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  // Pack the array, because synthesis may fold an unpacked one into memory words
+  // and rename registers that sign-off must pair with the RTL.
   logic [7:0][11:0] row_table;
 
   // Per-band position, fetch and shift state, for bands 1 to 3

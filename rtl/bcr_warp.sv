@@ -138,8 +138,8 @@ module bcr_warp (
 
   // Correlation beat entries
   logic [1:0]   seg_used;
-  // Register arrays are packed: as unpacked arrays, synthesis may collect them
-  // as memories and rename their words, which sign-off's rtl check cannot pair.
+  // Pack the arrays, because synthesis may fold unpacked ones into memory words
+  // and rename registers that sign-off must pair with the RTL.
   logic [1:0][2:0] seg_filled;
   logic [215:0] seg_store [2];
   logic [1:0][22:0] seg_meta;
@@ -282,7 +282,7 @@ module bcr_warp (
     end
   end
 
-  // Stage 1: support and weights
+  // Pick the support and weights (stage 1)
   assign step_entry = (step_band == 2'd0) ? seg_write : entry_current;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -309,7 +309,7 @@ module bcr_warp (
     s1_corr_col <= step_corr_col;
   end
 
-  // Stage 2: vertical pass, v(j) = (sum of w(fy) p + 64) >> 7
+  // Filter vertically (stage 2) as v(j) = (sum of w(fy) p + 64) >> 7
   always_ff @(posedge clk) begin
     for (int j = 0; j < 4; j++) begin
       logic [20:0] vertical;
@@ -325,7 +325,7 @@ module bcr_warp (
     s2_weight_x <= s1_weight_x;
   end
 
-  // Stage 3: horizontal pass, rounded and clamped to 12 bits
+  // Filter horizontally, then round and clamp to 12 bits (stage 3)
   always_ff @(posedge clk) begin
     logic signed [23:0] horizontal;
     logic signed [16:0] rounded;

@@ -121,7 +121,7 @@ def check_outline(block, floorplan_block, settings):
     aspect = core.dx() / core.dy()
     failures = []
     # Allow half a point, because snapping the outline to sites and rows moves it
-    # by under 0.1 points and the stock floorplan step may drop a few buffers.
+    # a little and the stock floorplan step may drop a few buffers.
     if abs(utilization - target) > 0.5:
         failures.append(f"utilization {utilization:.2f}% at floorplan, target {target}% within 0.5")
     if abs(aspect - float(settings["BCR_ASPECT"])) > 0.01:

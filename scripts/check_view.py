@@ -11,6 +11,7 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYER = "TopMetal2"
 OUTPUT_LOAD = 0.030
+SLACK_SCRIPT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "port_slacks.tcl")
 TECH_LEF = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/ihp-sg13g2/lef/sg13g2_tech.lef")
 
 
@@ -299,7 +300,53 @@ def check_sdc(args):
         fail(args.file, f"clocks {clocks}, {sorted(args.clocks)} expected")
     if args.no_driver and any(command.startswith("set_driving_cell") for command in commands):
         fail(args.file, "set_driving_cell is still there")
+    if args.standalone:
+        for number, command in enumerate(commands, 1):
+            words = re.findall(r"[\w:]+", command)
+            if words[:1] in (["source"], ["if"], ["proc"]) or "env" in words or "::env" in command or "$" in command:
+                fail(args.file, f"line {number} is not stand-alone: {command}")
     print(f"check_view: SDC {args.file}: clocks {', '.join(clocks)}, {sum(1 for c in commands if c)} commands")
+
+
+# Time the ports with the views alone and compare with the project's constraints on the layout
+def check_ports(args):
+    read_text(args.file)
+    expected = {}
+    for line in read_text(args.slacks).splitlines()[1:]:
+        port, setup, hold = line.split("\t")
+        expected[port] = (setup, hold)
+    if not expected:
+        fail(args.slacks, "no port slacks")
+    script = "".join(f"read_liberty {{{library}}}\n" for library in args.libs)
+    script += f"""read_verilog {{{args.netlist}}}
+link_design bcr
+read_spef {{{args.spef}}}
+read_sdc {{{args.file}}}
+source {{{SLACK_SCRIPT}}}
+write_port_slacks /dev/stdout
+"""
+    output = run_tool(args.file, ["sta"], script)
+    warnings = [line for line in output.splitlines() if line.startswith("Warning")]
+    if warnings:
+        fail(args.file, f"{len(warnings)} warnings reading the views, the first: {warnings[0]}")
+    found = {}
+    for port, setup, hold in re.findall(r"^(\S+)\t(\S+)\t(\S+)$", output, re.M):
+        found[port] = (setup, hold)
+    missing = sorted(set(expected) - set(found))
+    if missing:
+        fail(args.file, f"{len(missing)} ports not timed, the first {missing[:3]}")
+    worst = (0.0, "")
+    for port, pair in expected.items():
+        for kind, want, got in zip(("setup", "hold"), pair, found[port]):
+            if (want == "-") != (got == "-"):
+                fail(args.file, f"{port} {kind}: {got} here, {want} with the project's constraints")
+            if want != "-" and abs(float(got) - float(want)) > worst[0]:
+                worst = (abs(float(got) - float(want)), f"{port} {kind} {got} against {want}")
+    if worst[0] > args.tolerance:
+        fail(args.file, f"port slack differs by {worst[0]:.4f} ns ({worst[1]} ns)")
+    timed = sum(1 for pair in expected.values() if pair != ("-", "-"))
+    print(f"check_view: SDC {args.file}: {timed} of {len(expected)} ports timed with the views alone, "
+          f"every slack within {worst[0] * 1000:.1f} ps of the project's constraints on the layout")
 
 
 # Check the layout's top cell, size and macros
@@ -341,7 +388,8 @@ def check_gds(args):
 parser = argparse.ArgumentParser()
 kinds = parser.add_subparsers(dest="kind", required=True)
 for kind, function in (("gds", check_gds), ("lef", check_lef), ("liberty", check_liberty),
-                       ("netlist", check_verilog), ("spef", check_spef), ("sdc", check_sdc)):
+                       ("netlist", check_verilog), ("spef", check_spef), ("sdc", check_sdc),
+                       ("ports", check_ports)):
     command = kinds.add_parser(kind)
     command.add_argument("file")
     command.set_defaults(function=function)
@@ -352,6 +400,14 @@ for kind, function in (("gds", check_gds), ("lef", check_lef), ("liberty", check
     if kind == "sdc":
         command.add_argument("--clocks", nargs="+", required=True)
         command.add_argument("--no-driver", action="store_true")
+        command.add_argument("--standalone", action="store_true",
+                             help="no source, branch, procedure, variable or environment")
+    if kind == "ports":
+        command.add_argument("--netlist", required=True)
+        command.add_argument("--spef", required=True)
+        command.add_argument("--libs", nargs="+", required=True)
+        command.add_argument("--slacks", required=True, help="port slacks with the project's constraints")
+        command.add_argument("--tolerance", type=float, default=0.010)
     if kind == "gds":
         command.add_argument("--macros", type=int, required=True)
         command.add_argument("--lef")

@@ -29,7 +29,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 
-# Take the RTL files and the clock period from design.json
+# Take the RTL files from design.json
 if [ -z "$rtl_files" ]; then
   if [ ! -f design.json ]; then
     echo "run_bench: design.json is missing; name the RTL with --rtl" >&2

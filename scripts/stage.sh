@@ -2,7 +2,7 @@
 # Flow stage runner
 set -euo pipefail
 
-# Take the stage name, its output, its input files and the command
+# Read the arguments
 name=$1
 output=$2
 inputs=$3

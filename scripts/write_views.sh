@@ -51,11 +51,10 @@ done
 rm -rf "$out" "$work"
 mkdir -p "$out" "$work"
 
-# Copy the constraints of each mode
+# Check the constraints of each mode
 echo "views: $revision: SDC of modes func and shift"
-cp constraints/bcr_func.sdc constraints/bcr_shift.sdc "$out/"
-python3 scripts/check_view.py sdc "$out/bcr_func.sdc" --clocks clk pclk
-python3 scripts/check_view.py sdc "$out/bcr_shift.sdc" --clocks shift
+python3 scripts/check_view.py sdc constraints/bcr_func.sdc --clocks clk pclk
+python3 scripts/check_view.py sdc constraints/bcr_shift.sdc --clocks shift
 
 # Leave the driving cell out of the models' constraints
 # A driving cell on the inputs would enter every arc of the model, and the chip adds its own.
@@ -85,6 +84,25 @@ python3 scripts/check_view.py lef "$out/bcr.lef" --netlist "$out/bcr.v"
 echo "views: $revision: GDS"
 cp "$final/6_final.gds" "$out/bcr.gds"
 python3 scripts/check_view.py gds "$out/bcr.gds" --macros 14 --lef "$out/bcr.lef"
+
+# Write stand-alone constraints of each mode at each corner, each in a session of its own
+# The port delays become numbers from the final layout, and the views alone must time every
+# port as the project's constraints do on the layout.
+for corner in $corners; do
+  libraries=VIEWS_LIBS_$corner
+  for mode in func shift; do
+    echo "views: $revision: stand-alone SDC of mode $mode at $corner"
+    clocks="clk pclk"
+    [ "$mode" = shift ] && clocks=shift
+    run_openroad "$work/sdc_${mode}_$corner.log" flow/write_port_sdc.tcl VIEWS_CORNER="$corner" \
+      VIEWS_LIBS="${!libraries}" VIEWS_ODB="$final/6_final.odb" VIEWS_SPEF="$out/bcr_$corner.spef" \
+      VIEWS_SDC="constraints/bcr_$mode.sdc" VIEWS_OUT="$out/bcr_${mode}_$corner.sdc" \
+      VIEWS_SLACKS="$work/ports_${mode}_$corner.tsv"
+    python3 scripts/check_view.py sdc "$out/bcr_${mode}_$corner.sdc" --clocks $clocks --standalone
+    python3 scripts/check_view.py ports "$out/bcr_${mode}_$corner.sdc" --netlist "$out/bcr.v" \
+      --spef "$out/bcr_$corner.spef" --libs ${!libraries} --slacks "$work/ports_${mode}_$corner.tsv"
+  done
+done
 
 # Write a timing model at each corner, each in a session of its own
 slower=
