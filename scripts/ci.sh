@@ -45,6 +45,7 @@ step floorplan_bad make ci-floorplan-bad
 step xcheck scripts/xcheck.sh
 step eco_bench bash -c 'make --no-print-directory eco-source && build/eco/src/scripts/run_bench.sh -j 4'
 step trace_match scripts/trace_match.sh
+step survivors scripts/prove_survivors.sh
 step lanes_sweep scripts/lanes_sweep.sh
 
 echo "ci: failed steps: ${failures[*]:-none}"
