@@ -279,8 +279,8 @@ budget above plus the clock arrival at one register, the one whose arrival lies 
 arrival of all the clock's registers at both corners. That is the register from which sign-off counts
 the budgets. An input delay adds the arrival to the budget, and an output delay subtracts it. The
 early arrival is used for -min and the late one for -max, as STA uses a reference register's arrival.
-The figures are those of release 1.0's base revision, with the sign-off extraction and the
-sg13g2_buf_4 driver on the clock ports.
+The figures are those of release 1.1's base revision, the same as release 1.0's, with the sign-off
+extraction and the sg13g2_buf_4 driver on the clock ports.
 
 .. list-table::
    :header-rows: 1
@@ -335,6 +335,11 @@ sg13g2_buf_4 driver on the clock ports.
      - 21.065 ns
      - 18.935 ns
      - -0.963 ns
+
+In the arbitration revision the reference registers differ and the arrivals are up to 3 ps
+earlier. clk arrives early and late at 2.165 and 2.393 ns at slow and at 0.962 and 1.063 ns at fast,
+pclk at 0.851 and 0.941 ns at fast (slow as in the base), and shift at 2.164 and 2.392 ns at slow
+and at 0.961 and 1.062 ns at fast. Use the SDC files of the revision that you take.
 
 An input's -min delay is its early arrival. A neighbouring block that exchanges data with bcr must
 therefore launch and capture on a clock that reaches its registers at bcr's mean arrival, 2.28 ns
@@ -425,6 +430,84 @@ Metal1 to Metal5 only.
 The static drop inside the block is held to 2% of the supply on each rail, measured from the
 TopMetal1 straps. The drop in your chip grid adds to it, and the chip budget must therefore leave that
 2% to the block.
+
+Metal fill
+----------
+
+The block carries no fill shapes, so you must fill over it in the chip. The kit's whole DRC deck
+(make decks, with its main, extra and density rules) found no marker in the main and extra rules on
+either revision. Every maximum density rule passed, as did the Activ and GatPoly rules in windows.
+The minimum density rules below failed, with the same figures in both revisions to within 0.02
+points. The windows are 800 x 800 um, stepped by 400 um, 54 over the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 14 18 24
+
+   * - layer
+     - rules
+     - density
+     - minimum
+     - area to add
+     - windows under 25%
+   * - Activ
+     - AFil.g
+     - 31.26%
+     - 35%
+     - 360,828 um2
+     - none
+   * - Metal1
+     - M1.j, M1Fil.h
+     - 25.66%
+     - 35%
+     - 900,825 um2
+     - 27, lowest 17.6%
+   * - Metal2
+     - M2.j, M2Fil.h
+     - 17.48%
+     - 35%
+     - 1,690,219 um2
+     - 50, lowest 6.3%
+   * - Metal3
+     - M3.j, M3Fil.h
+     - 20.70%
+     - 35%
+     - 1,379,401 um2
+     - 48, lowest 7.6%
+   * - Metal4
+     - M4.j, M4Fil.h
+     - 20.56%
+     - 35%
+     - 1,392,911 um2
+     - 49, lowest 6.3%
+   * - Metal5
+     - M5.j, M5Fil.h
+     - 10.63%
+     - 35%
+     - 2,351,382 um2
+     - 54, lowest 1.9%
+   * - TopMetal1
+     - TM1.c
+     - 5.74%
+     - 25%
+     - 1,857,890 um2
+     - not checked in windows
+   * - TopMetal2
+     - TM2.c
+     - 0%
+     - 25%
+     - 2,411,960 um2
+     - not checked in windows
+
+The area to add is what brings the layer to its minimum over the whole block. Add Activ and GatPoly
+filler, Metal1 to Metal5 fill up to 35% over the block and at least 25% in every window, and
+TopMetal1 and TopMetal2 fill up to 25%. Your TopMetal2 straps over the block count towards the last.
+The LEF blocks Metal1 to TopMetal1 over the whole outline, so a fill step that honours obstructions
+adds nothing there. Fill the merged GDS instead, with the block's own shapes as the keep-out and the
+kit's fill spacing, and leave the SRAM macros' outlines empty. Note that the kit's filler script
+(libs.tech/klayout/tech/scripts) fills only inside a seal ring. These figures come from
+release 1.0's final GDS of each revision, which release 1.1's equal record for record
+(runs/16_release_1_1.rst).
 
 Outline and pins
 ----------------
