@@ -77,18 +77,19 @@ so that the registers at the pixel and output ports balance with the detector in
 compressor. Balance your registers that exchange data with bcr to the mean arrival below, because
 the port budgets are counted from it.
 
-The figures below are those of release 1.0. They come from the base revision's views
-(scripts/write_views.sh, as ``make views-base`` runs it), with the sign-off extraction at each corner
-and no driving cell on the clock ports. Each figure is the late arrival at the clock pins of the
-registers and SRAM macros, with the 5% sign-off derate. The skew is the latest less the earliest.
+The figures below are those of release 1.1, the same as release 1.0's. They come from the base
+revision's views (scripts/write_views.sh, as ``make views-base`` runs it), with the sign-off
+extraction at each corner and no driving cell on the clock ports. Each figure is the late arrival at
+the clock pins of the registers and SRAM macros, with the 5% sign-off derate. The skew is the latest
+less the earliest.
 
 Two sets of clk figures are given for this block, and they differ by the clock port's driver. These
 figures and the Liberty views have no driving cell on clk, because your chip's timing adds its own
 clock driver to the views' arcs. The README's clock insertion figures (clk 2.195 to 2.717 ns at slow
-in release 1.0, from scripts/clock_tree.py) keep the constraints' sg13g2_buf_4 on the clock ports,
-as sign-off times the block, and so arrive about 0.27 ns later. The port budgets and the stand-alone
-constraints below are counted from arrivals with that driver. Balance your registers to the
-stand-alone constraints' figures when you drive clk as a sg13g2_buf_4 does, and otherwise to the
+in releases 1.0 and 1.1, from scripts/clock_tree.py) keep the constraints' sg13g2_buf_4 on the clock
+ports, as sign-off times the block, and so arrive about 0.27 ns later. The port budgets and the
+stand-alone constraints below are counted from arrivals with that driver. Balance your registers to
+the stand-alone constraints' figures when you drive clk as a sg13g2_buf_4 does, and otherwise to the
 figures that your timing of the views gives with your own driver. Do not mix the two sets.
 
 .. list-table::
@@ -228,10 +229,10 @@ apb_pwrite and apb_paddr combinationally in the access phase, as APB3 requires. 
 is left of the pclk period after both 16 ns budgets and the 1.0 ns uncertainty, which is 7 ns.
 apb_pready is tied high.
 
-The Liberty views give the arcs at the clock pins and therefore include the insertion delay. In
-the base revision of release 1.0 they span the ranges below, over all bits and both edges, with an
-output's delay read from its load table at the load given (scripts/port_arcs.py on the two Liberty
-views). The arbitration revision's ranges differ from these by at most 5 ps.
+The Liberty views give the arcs at the clock pins and therefore include the insertion delay. In the
+base revision of releases 1.0 and 1.1 they span the ranges below, over all bits and both edges, with
+an output's delay read from its load table at the load given (scripts/port_arcs.py on the two
+Liberty views). The arbitration revision's ranges differ from these by at most 5 ps.
 
 .. list-table::
    :header-rows: 1

@@ -38,3 +38,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 15_clean_signoff,close_stage_estimate,0.083,,0.052,,,
 15_clean_signoff,signoff_base_release_1.0,0.093,0,0.029,,0,1646160
 15_clean_signoff,signoff_arbitration_revision_release_1.0,0.089,0,0.038,,0,1647200
+16_release_1_1,whole_drc_deck_base,,,,,236,
+16_release_1_1,whole_drc_deck_arbitration_revision,,,,,236,
+16_release_1_1,signoff_base_release_1.1,0.093,0,0.029,,0,1646160
+16_release_1_1,signoff_arbitration_revision_release_1.1,0.089,0,0.038,,0,1647200

@@ -22,7 +22,7 @@ def excerpt(path, kind):
         sys.exit(f"signoff_excerpt: {path} has no verdict line")
     kept = []
     for line in lines:
-        if kind == "release" and line.startswith((" ", "\t", "signoff ")):
+        if kind == "release" and not line.startswith(("PASS ", "FAIL ", "N/A ", "ERROR ", "SIGNOFF ", "figures:")):
             continue
         if "note: survivor " in line:
             continue

@@ -10,27 +10,38 @@ macros. Two revisions ship: the base revision, and the arbitration revision, whi
 rule by which the ring arbiter grants a ring write or a tracker read that meet, and is made as an
 ECO on the base's routed layout.
 
-![Routed layout (base revision, close variant of release 1.0, make routed-picture)](runs/routed.png)
+![Routed layout (base revision, close variant of release 1.0, make routed-picture; release 1.1 has the same layout)](runs/routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the notes for
 chip integration in doc/integration.rst and the design review in doc/design_review.rst.
 
 ## Status
 
-Release 1.0 is commit 407415a. Both revisions are signed off. One `make signoff` in a fresh clone
-of that commit, with an empty build folder, built both revisions and their views and gave SIGNOFF
-PASS for each: 28 checks passed for the base and 30 for the arbitration revision, and every
-project check passed. `signoff run --release` then gave SIGNOFF PASS on the base's configuration
-and on the revision's (30 and 31 passed). The pending list is empty. The run, its timings and its
-report lines are in runs/15_clean_signoff.rst, and the console lines of the four sign-off runs in
-runs/signoff_full.txt. The base's whole run found no copy of the locked limits beside the clone, so
-its lock check compared nothing. Its release run, and both runs of the revision, compared them. The
-commits after 407415a change only records, documents, CI and scripts/port_arcs.py, which reads the
-views for the integration notes.
+Release 1.1 is commit 9454e33. Both revisions are signed off. One `make signoff` in a fresh clone
+of that commit, with an empty build folder and the locked limits beside it, built both revisions
+and their views and gave SIGNOFF PASS for each: 29 checks passed for the base and 30 for the
+arbitration revision, and every project check passed. `signoff run --release` then gave SIGNOFF
+PASS on both configurations (30 and 31 passed). The pending list is empty. The run, its
+timings, its report lines and a comparison with release 1.0 are in runs/16_release_1_1.rst, and
+the console lines of the four sign-off runs in runs/signoff_full.txt.
 
-Both configurations leave out the kit's extra DRC rules, as a release leaves them out for a design
-of over 10,000 cells. They passed on the seventh layout of the revision (6,603 s), and were not run
-on the released layout. The DRC density rules were not run.
+Release 1.1 changes no RTL code, constraint or flow command against release 1.0 (407415a), and it
+reproduces 1.0's layouts. Synthesis gives 1.0's netlists, the final GDS of both revisions equal
+1.0's record for record once the dates are masked, and every figure that 1.0 recorded came out the
+same. What 1.1 adds is for the hand-off. The views hold stand-alone SDCs of each mode and
+corner, with the port delays written as numbers from the final layout, and their netlist keeps the
+antenna diodes so that it matches the extraction. The kit's whole DRC deck was run, the comments of
+the RTL and the flow scripts were reworded, the surviving mutants got their reasons and two of
+them proofs, and the lane sweep covers the revision. The commits after 9454e33 add the proofs to CI,
+correct a sentence of the header that the SDC generator writes, and otherwise change only records,
+documents and scripts/signoff_excerpt.py, which writes runs/signoff_full.txt.
+
+The sign-off configurations leave out the kit's extra DRC rules and the density rules, as a release
+leaves them out for a design of over 10,000 cells. `make decks` runs them on their own
+configuration. Its commands ran on release 1.0's final GDS of both revisions, which 1.1's equal.
+The main and extra rules found no marker in either revision. The density rules failed on the
+minimum of Activ and of every metal layer, because the block carries no fill, and the integration notes (Metal fill) give
+the fill that the chip must add.
 
 The figures below come from that run unless the run column says otherwise.
 
@@ -42,10 +53,10 @@ The figures below come from that run unless the run column says otherwise.
 | final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv pass | gatesim 20 of 20, equiv pass against the resynthesized revision | sign-off gatesim, equiv |
 | final netlist against the RTL | equal to the RTL | 12,421 of 12,503 registers and 4,000 of 4,000 SRAM inputs proved, the other 82 registers equal on 64 random runs | 12,432 of 12,512 proved, 4,000 of 4,000 SRAM inputs, the other 80 equal on 64 random runs | sign-off rtl |
 | arbitration rule (no fourth wait, never two waits running) | holds | not applicable | holds; each check fires on a broken arbiter | eco/check_bench.sh in CI |
-| mutants caught | 26 of 30, 14 of 20 | pass (4 survivors listed below) | pass (the same 4 survivors) | sign-off mutants |
+| mutants caught | 26 of 30, 14 of 20 | pass (4 survivors, reasons under Surviving mutants) | pass (the same 4 survivors) | sign-off mutants |
 | coverage | 90% of lines and branches | pass | pass | sign-off coverage |
 | tracker trace match | identical, cycle for cycle | 81,920 beats identical | 81,920 beats identical | scripts/trace_match.sh |
-| lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | not run | scripts/lanes_sweep.sh |
+| lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | all four met | scripts/lanes_sweep.sh, in the revision's patched copy for the revision |
 | no unknown control output after reset | none | none in 16,384 beats | none in 16,384 beats | scripts/xcheck.sh |
 | scan chains | eight, each returns its pattern | 8 of 8 (1,756, six of 1,755, 106) | 8 of 8, chain 4 at 1,764 with the nine new flops | scripts/scan_shift.sh, make eco-scan |
 | standard cells | about 32,000 (requirements' estimate) | 75,343 after synthesis at LANES = 8 | 75,325 in its own synthesis | sign-off size figures |
@@ -57,13 +68,20 @@ The figures below come from that run unless the run column says otherwise.
 | hold in the shift mode | 0 or better | +0.043 ns (fast) | +0.043 ns (fast) | sign-off slack |
 | clock insertion delay | at most 3.0 ns | clk 2.195 to 2.717 ns slow, 0.923 to 1.304 fast | clk 2.189 to 2.716 ns slow, 0.921 to 1.303 fast | make clock-tree, make eco-clock-tree |
 | clock skew | within 0.6 ns | clk 0.522 ns slow, 0.381 fast; pclk 0.146 and 0.071 | clk 0.527 ns slow, 0.381 fast; pclk 0.146 and 0.070 | same |
-| port register skew | within the port budgets' limits | clk 0.240 ns (at most 0.5) | clk 0.241 ns | sign-off clocks |
+| port register skew | within the port budgets' limits | clk 0.241 ns (at most 0.5) | clk 0.241 ns | sign-off clocks |
 | electrical limits | none over | none (worst SRAM slew 0.479 of 0.595 ns) | none | sign-off electrical |
 | power, workload, typical corner | recorded only | 93.96 mW | 94.02 mW | sign-off power |
 | static IR drop | at most 2% | 0.087% VSS, 0.076% VDD | the same | sign-off ir |
 | DRC, LVS, routing, antennas, grid | clean | pass | pass | sign-off drc, lvs, routing, antenna, grid |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 30 passed | make signoff |
-| release bars | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | signoff run --release |
+| the kit's extra DRC rules | clean | no marker | no marker | make decks, on 1.0's GDS, which 1.1's equal |
+| the kit's density rules | met after fill | every minimum fails without fill (Metal5 10.63% of 35%) | the same | make decks; fill in the integration notes |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (28 in 1.0, whose run compared no lock) | SIGNOFF PASS, 30 passed | make signoff |
+| release bars | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | signoff run --release (make release) |
+
+The clock insertion figures keep the constraints' sg13g2_buf_4 as the driver of each clock port, as
+sign-off times the block. The integration notes give clk at slow as 1.924 to 2.445 ns, because the
+views and their figures have no driver on the clock ports and your chip's timing adds its own.
+Both are right for their driver, and the integration notes (Clocks) say which one to balance to.
 
 Eight lanes are the smallest count that holds the 4,096-cycle line (six stretch it to 4,608 cycles,
 and seven need wider selects and come out larger), and nothing is padded or cut. The requirements'
@@ -84,12 +102,20 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 
 ## What is closed
 
-- Both revisions signed off from one clean `make signoff` of 407415a, with every project check:
-  floorplan check, clock tree of each revision, scan shift of each revision, four-state check,
-  trace match and lane sweep (runs/15_clean_signoff.rst).
+- Both revisions signed off from one clean `make signoff` of 9454e33, with every project check:
+  floorplan check, clock tree of each revision, scan shift of each revision, four-state check and
+  trace match of each, and the lane sweep of each (runs/16_release_1_1.rst). Release 1.0 was
+  signed off the same way from 407415a (runs/15_clean_signoff.rst).
 - The release bars on both configurations: the two commands of `make release`, started by hand in
   the same clone as soon as each whole run had written its figures, beside the make signoff's
   later steps.
+- Stand-alone SDC views: each mode at each corner, read with the views and the kit's Liberty alone.
+  The view step times every port with them and agrees with the project's constraints on the layout
+  within 0.1 ps (doc/integration.rst, Stand-alone constraints).
+- The kit's whole DRC deck on both final layouts (make decks). The main and extra rules are clean,
+  and the density rules' figures and the fill that the chip must add are in the integration notes.
+- Comments of the RTL, the flow scripts, the constraints, the ECO scripts and the Makefile give the
+  action and its reason, and no longer quote single runs.
 - Hold in the shift mode: the closing stage repairs the clk and pclk crossings that only the shift
   mode times (10 buffers), and the worst shift hold is now +0.043 ns.
 - The revision's rtl check: every register is paired and it passes, in the clean run as when it ran
@@ -102,9 +128,14 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 
 ## What is open
 
-- The kit's extra DRC rules and the density rules were not run on the released layout.
-- The hand-off SDCs source the sign-off command's SDC procedures (/opt/signoff/sdc.tcl) for
-  at_mean_arrival, so a reader of the views needs that file.
+- The block carries no metal fill, so the kit's density rules fail on it. The chip must add the fill
+  that the integration notes give.
+- `make decks` itself was not run on release 1.1's layouts. Its commands ran on release 1.0's,
+  which 1.1's equal record for record.
+- The stand-alone SDCs cannot hold a reference arrival where a bound ignores clock latency. A path
+  from rst_n or presetn to an output therefore reads more slack with them than with the project's
+  constraints (presetn to apb_prdata in mode shift, 2.40 ns more at slow), and the view check leaves
+  such paths out.
 - The ECO stage finds the open clock gates near the arbiter in the database rather than reading the
   places recorded in runs/clock_leaves.txt.
 - The tree stage cannot balance on global-route parasitics (EST-0104 in its second round), and the
@@ -112,20 +143,33 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 - The three-cycle wait of the arbitration rule cannot be reached from the ports with this tracker,
   so only the arbiter's unit bench reaches it, and the bound checks do not run inside sign-off, which
   accepts no bind in the bench.
-- Surviving mutants. The survivors change nothing at the ports in mode func with the clocks running:
-  u_norm.refine_negative_y inverted, u_accum.handover_valid never reset, the tracker's next_ready
-  stuck at 1, and a case match of u_fit.weight_sum inverted. Earlier draws left a sign bit held for
-  exactly the cycles it flips, stage-valid registers reloaded at every reset edge and a read enable
-  whose extra read is never used.
+- Surviving mutants. Four mutants of the last draw survive, and no input that the specification
+  allows in mode func shows them at a port (see Surviving mutants below). The tracker's next_ready
+  stuck at 1 rests on simulation only, and u_accum.handover_valid on reasoning.
 - Not reached by coverage: the warp asking for a shift during the fit's clear, an unused state code
   of the fit, a full fill buffer of the lanes (impossible at 8 lanes) and the test-mode bypass of
   the reset synchronizer.
-- The lane sweep was run on the base only.
-- The reading pass before the release reworded the documents and the run records. In the scripts,
-  RTL and constraints it found comments that still quote single runs, semicolon chains and a few
-  abbreviated names; they were left as they are, because those files are the inputs of the
-  signed-off run.
+- A few abbreviated identifiers (step_corr_row, ref_pick, select_ref) keep their names, because
+  sign-off's rtl check pairs registers by name and the names are frozen.
 - The scan chains stay within one clock each, so no lockup latch is needed.
+
+## Surviving mutants
+
+Each survivor was rebuilt by hand in a copy of the RTL, where it passed all nine bench runs with
+output identical to the real design's in every cycle. The reason that no port sees it was then
+established as the last column says.
+
+| mutant | why no port sees it | established by |
+|---|---|---|
+| u_norm.refine_negative_y inverted (its hold path feeds back the inverted value) | The bit is loaded at collect_done and used at refine step 6. Exactly five pipe_clk edges lie between, so it flips five times and the inversion at the use gives back the loaded value. | k-induction proof at depth 30 on bcr_norm with free inputs (scripts/prove_survivors.sh), which fails on a model without the extra inversion |
+| u_accum.handover_valid without reset | Its input is cleared by the core reset, which lasts until the second rising clk edge after rst_n rises, so the register loads 0 before the core leaves reset. Only a reset with no clk edge, which the test-mode bypass of the synchronizer allows, could show it. | reasoning, and a simulation that asserts the core reset while handover_valid is 1 (the same 16,634 beats as the real design) |
+| the tracker's readiness after band 1 stuck at 1 | Only beat 0 of a line can step early, by one rotation of three cycles, and the window already holds the right words then. No beat leaves after its slot. | simulation only: 40 early steps in the nine bench runs and identical output there and in 24 further seeds with random input gaps. A proof on the tracker alone fails, because the property rests on the fit's fixed answer time. |
+| u_fit's case match of blend step 0 inverted for weight_sum | weight_sum is read only in step 4, and the three weights cannot change during the blend, so the value loaded in step 3 equals the one of step 0. | k-induction proof at depth 80 on bcr_fit with free inputs and SRAM data, with undefined out-of-range reads set to 0 as a netlist fixes them (scripts/prove_survivors.sh). The bounded run from reset was undecided after 10 minutes. |
+
+Earlier draws left a sign bit held for exactly the cycles it flips (the class of the first row, and
+the same proof passes for refine_negative_x), stage-valid registers reloaded at every reset edge (the
+class of the second) and a read enable whose extra read is never used. That last mutant was not
+kept and was not rebuilt.
 
 ## Using the repository
 
@@ -136,7 +180,7 @@ off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, scene check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check on a damaged copy, the revision's bench, the trace match and the lane sweep |
+| `make ci` | the test command: model tests, scene check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check on a damaged copy, the revision's bench, the trace match, the proofs of the surviving mutants and the lane sweep |
 | `scripts/run_bench.sh [RUN ...]` | builds and runs the testbench in Verilator outside sign-off |
 | `python3 model/bcr_model.py tests/cases/NAME` | checks a case's expected output against the reference model |
 | `python3 model/scenes.py --all` | regenerates every case in tests/cases |
@@ -151,11 +195,13 @@ off.
 | `make eco` | the arbitration revision on the close variant (flow/eco.tcl): the arbiter's cells replaced, new flops on open clock gates and in the nearest scan links, routing again; the revision's final layout is this eco variant |
 | `make clock-tree`, `make eco-clock-tree` | clock insertion delay and skew of each revision on sign-off's extraction |
 | `make eco-scan` | the scan shift through every chain of the revision |
-| `make views` | the hand-off views of both revisions under build/views (doc/integration.rst) |
+| `make views` | the hand-off views of both revisions under build/views, with stand-alone SDCs of each mode and corner (doc/integration.rst) |
 | `make signoff` | everything from an empty build/ to both revisions, their whole sign-off runs with the project's own checks, and the views (outside CI); the whole runs write their figures to runs/signoff.csv (signoff's --record), which the next run's record check compares |
 | `eco/check_bench.sh` | the revision's bench against broken arbiters, each of which must fail |
 | `make release` | `signoff run --release` on both configurations, after `make signoff` has written runs/signoff.csv, which a release compares with |
 | `scripts/port_arcs.py LIB ...` | the ranges of the port arcs in Liberty views, as doc/integration.rst gives them |
+| `make decks` | the kit's whole DRC deck (main, extra and density rules) on both final layouts, outside make signoff (signoff/bcr_decks.toml) |
+| `scripts/prove_survivors.sh` | the k-induction proofs of the surviving mutants, and their wrong models, which must fail |
 
 Build results go to build/, which the repository does not hold.
 
@@ -167,10 +213,11 @@ Build results go to build/, which the repository does not hold.
 | tb/ | the testbench, the reference tracker and the four-state testbench |
 | model/ | the bit-exact reference model, the scene generator and their tests |
 | tests/cases/ | generated scenes with their expected output (written by model/scenes.py) |
+| tests/proofs/ | formal tops and proof patches of the surviving mutants |
 | constraints/ | the SDC of modes func and shift |
 | flow/ | the flow configuration and its Tcl stages |
 | scripts/ | the project's own checks |
-| signoff/ | the sign-off configurations of both revisions, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of both revisions, the whole-deck DRC configuration, the locked limits and the pending list |
 | eco/ | the arbitration revision's patches and its make fragments |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | the run table and a record of each run that decided something |
