@@ -21,7 +21,7 @@ run_proof() {
   for file in $(awk '/^\[files\]/ {on = 1; next} /^\[/ {on = 0} on && NF {print $NF}' "$source/proof.sby"); do
     local origin=$source/$file
     case $file in
-      rtl/* | tb/*) origin=$file ;;
+      rtl/* | tb/* | tests/*) origin=$file ;;
     esac
     mkdir -p "$work/$(dirname "$file")"
     if ! cp "$origin" "$work/$file" 2> /dev/null; then
