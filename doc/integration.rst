@@ -277,7 +277,7 @@ Stand-alone constraints
 The views hold the constraints of each mode at each corner with every port delay written as a number,
 so that they read in any STA tool with only the views and the kit's Liberty. Each number is the
 budget above plus the clock arrival at one register, the one whose arrival lies nearest to the mean
-arrival of all the clock's registers at both corners. That is the register from which sign-off counts
+arrival of all the clock's registers at that corner. That is the register from which sign-off counts
 the budgets. An input delay adds the arrival to the budget, and an output delay subtracts it. The
 early arrival is used for -min and the late one for -max, as STA uses a reference register's arrival.
 The figures are those of release 1.1's base revision, the same as release 1.0's, with the sign-off
