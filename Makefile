@@ -24,9 +24,10 @@ floorplan: synth
 	$(STAGE) floorplan $(RESULTS)/2_floorplan.odb "$(STAMPS)/synth.sha256 constraints/bcr_func.sdc $(FLOORPLAN_TCL) flow/config.mk" \
 	  $(FLOW) do-floorplan
 
-# Global placement and scan chains
+# Global placement, spare cells and scan chains
 global-place: floorplan
-	$(STAGE) global-place $(RESULTS)/3_3_place_gp.odb "$(STAMPS)/floorplan.sha256 flow/scan_stitch.tcl flow/config.mk" \
+	$(STAGE) global-place $(RESULTS)/3_3_place_gp.odb "$(STAMPS)/floorplan.sha256 flow/global_place_hook.tcl \
+	  flow/spares.tcl flow/spares.tsv flow/scan_stitch.tcl flow/config.mk" \
 	  $(FLOW) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # Repair and detailed placement
@@ -77,7 +78,7 @@ check-floorplan: place
 check-floorplan-bad: place
 	$(CHECK) --odb $(RESULTS)/3_place.odb --damage tests/cases/floorplan_bad/damage.tcl \
 	  --sdc func=tests/cases/floorplan_bad/bcr_func_bad.sdc > build/flow/check_floorplan_bad.log 2>&1; test $$? -eq 1
-	for check in macros halos pins supply scan "constraints func"; do \
+	for check in macros halos pins supply scan spares "constraints func"; do \
 	  grep -q "check_floorplan: $$check: FAIL" build/flow/check_floorplan_bad.log || exit 1; \
 	  echo "check-floorplan-bad: $$check fails as it should"; \
 	done
@@ -90,7 +91,7 @@ ci-flow: global-place
 ci-floorplan-bad: global-place
 	$(CHECK) --odb $(RESULTS)/3_3_place_gp.odb --global-placement --damage tests/cases/floorplan_bad/damage.tcl \
 	  --sdc func=tests/cases/floorplan_bad/bcr_func_bad.sdc > build/flow/check_floorplan_bad.log 2>&1; test $$? -eq 1
-	for check in macros halos pins supply scan "constraints func"; do \
+	for check in macros halos pins supply scan spares "constraints func"; do \
 	  grep -q "check_floorplan: $$check: FAIL" build/flow/check_floorplan_bad.log || exit 1; \
 	  echo "ci-floorplan-bad: $$check fails as it should"; \
 	done

@@ -70,8 +70,16 @@ export BCR_GATE_SPAN = 80
 # spreads cells
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Scan chains, supply and repair margins
-export POST_GLOBAL_PLACE_TCL = $(BCR_ROOT)/flow/scan_stitch.tcl
+# Spare cells and scan chains after global placement
+# Spares (flow/spares.tsv) at the arbiter's slices, beside u_apb and on a grid;
+# a grid group stays clear of the macros' halos by BCR_SPARE_CLEARANCE um.
+export POST_GLOBAL_PLACE_TCL = $(BCR_ROOT)/flow/global_place_hook.tcl
+export BCR_SPARE_PITCH = 250
+export BCR_SPARE_LINK = 60
+export BCR_SPARE_REACH = 40
+export BCR_SPARE_CLEARANCE = 5
+
+# Supply and repair margins
 export POST_DETAIL_PLACE_TCL = $(BCR_ROOT)/flow/detail_place.tcl
 export BCR_CHAINS = 8
 export SETUP_SLACK_MARGIN = 0.05

@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 import argparse
+import collections
 import math
 import os
 import re
@@ -17,6 +18,12 @@ UNTURNED = {"R0", "MX", "MY", "R180"}
 BUFFERS = ("sg13g2_buf", "sg13g2_dlygate")
 CLOCK_CELLS = ("sg13g2_buf", "sg13g2_inv", "sg13g2_slgcp", "sg13g2_lgcp")
 SOUTH_PORTS = ("apb_", "pclk", "presetn", "scan_", "test_mode", "clk", "rst_n")
+SPARE_NAME = re.compile(r"spare_(arb\d+|apb|g\d+_\d+)_(tie)?\d+")
+SPARE_KINDS = ("grid", "arbiter", "apb")
+TIE_LOADS = 8
+GRID_REACH = 40
+ARBITER_REACH = 50
+APB_REACH = 60
 
 results = []
 
@@ -448,6 +455,214 @@ def check_scan(block, chains_file, chain_count):
     report("scan", failures, f"{len(flops)} scan flip-flops, chains {' '.join(summary)}")
 
 
+def spare_plan(path):
+    """Spare mix of each group kind, from the flow's plan."""
+    plan = {kind: collections.Counter() for kind in SPARE_KINDS}
+    for line in open(path).read().splitlines():
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        kind, master, count = line.split()
+        if kind not in plan:
+            raise RuntimeError(f"{path}: unknown group kind {kind}")
+        plan[kind][master] += int(count)
+    return plan
+
+
+def spare_kind(group):
+    return "arbiter" if group.startswith("arb") else "apb" if group == "apb" else "grid"
+
+
+def mix_difference(found, planned):
+    return ", ".join(f"{master} {found[master]} of {planned[master]}"
+                     for master in sorted(set(found) | set(planned)) if found[master] != planned[master])
+
+
+def tie_level(iterm):
+    """Level of the tie cell behind an input, or what drives it instead."""
+    if iterm is None:
+        return "no such pin"
+    if iterm.getNet() is None:
+        return "no net"
+    driver = driver_through_buffers(iterm.getNet())
+    if driver is None:
+        return "no driver"
+    master = driver.getInst().getMaster().getName()
+    return {"sg13g2_tielo": "low", "sg13g2_tiehi": "high"}.get(master, driver.getInst().getName())
+
+
+def nearest(inst, cells):
+    """Distance in um from an instance's origin to the nearest origin in a list."""
+    x, y = inst.getLocation()
+    return min(math.hypot(x - cx, y - cy) for cx, cy in cells)
+
+
+def check_spares(block, plan, settings, chains_file):
+    """Spare groups: mix, places, ties, clocks and chains."""
+    failures = []
+    units = block.getDbUnitsPerMicron()
+    core = block.getCoreArea()
+
+    def where(x, y):
+        return f"({x / units:.1f}, {y / units:.1f}) um"
+
+    # Sort the spares by group
+    cells, ties = collections.defaultdict(list), collections.defaultdict(list)
+    for inst in block.getInsts():
+        if not inst.getName().startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(inst.getName())
+        if match is None:
+            failures.append(f"{inst.getName()}: named like a spare but of no group")
+            continue
+        (ties if match.group(2) else cells)[match.group(1)].append(inst)
+    groups = sorted(set(cells) | set(ties))
+
+    # Count by master
+    totals = {kind: collections.Counter() for kind in SPARE_KINDS}
+    tie_totals = {kind: collections.Counter() for kind in SPARE_KINDS}
+    for group in groups:
+        found = collections.Counter(inst.getMaster().getName() for inst in cells[group])
+        totals[spare_kind(group)] += found
+        tie_totals[spare_kind(group)] += collections.Counter(inst.getMaster().getName() for inst in ties[group])
+        if spare_kind(group) == "grid" and found != plan["grid"]:
+            failures.append(f"{group}: holds {mix_difference(found, plan['grid'])}")
+    for kind in ("arbiter", "apb"):
+        if totals[kind] != plan[kind]:
+            failures.append(f"{kind} groups hold {mix_difference(totals[kind], plan[kind])}")
+    print("check_floorplan: spares by master and group kind")
+    print(f"  {'master':24}{''.join(f'{kind:>9}' for kind in SPARE_KINDS)}")
+    for master in sorted(set().union(*totals.values(), *plan.values())):
+        print(f"  {master:24}{''.join(f'{totals[kind][master]:9}' for kind in SPARE_KINDS)}")
+    for master in ("sg13g2_tielo", "sg13g2_tiehi"):
+        print(f"  {master + ' (tie)':24}{''.join(f'{tie_totals[kind][master]:9}' for kind in SPARE_KINDS)}")
+
+    # Check the tie cells
+    for group in groups:
+        for tie in ties[group]:
+            master = tie.getMaster().getName()
+            if master not in ("sg13g2_tielo", "sg13g2_tiehi"):
+                failures.append(f"{tie.getName()}: a {master}, not a tie cell")
+                continue
+            net = next(iterm for iterm in tie.getITerms() if iterm.isOutputSignal()).getNet()
+            loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()] if net else []
+            if not loads or len(loads) > TIE_LOADS:
+                failures.append(f"{tie.getName()}: drives {len(loads)} pins, planned 1 to {TIE_LOADS}")
+
+    # Check the grid groups' places
+    # A grid point is clear, as in the placement step, where a 30 x 15.12 um block
+    # centred on it lies inside the core and clear of every macro and its halo
+    # grown by the spare clearance.
+    pitch = round(float(settings["BCR_SPARE_PITCH"]) * units)
+    keep_out = round((float(settings["BCR_HALO"]) + float(settings["BCR_SPARE_CLEARANCE"])) * units)
+    macros = [(b[0] - keep_out, b[1] - keep_out, b[2] + keep_out, b[3] + keep_out)
+              for b in (box_of(inst) for inst in block.getInsts() if inst.getMaster().isBlock())]
+    half_width, half_height = round(15 * units), round(2 * 3.78 * units)
+
+    def clear(x, y):
+        area = (x - half_width, y - half_height, x + half_width, y + half_height)
+        inside = core.xMin() <= area[0] and core.yMin() <= area[1] and area[2] <= core.xMax() and area[3] <= core.yMax()
+        return inside and not any(overlaps(area, macro) for macro in macros)
+
+    def point(column, line):
+        return core.xMin() + pitch // 2 + column * pitch, core.yMin() + pitch // 2 + line * pitch
+
+    columns = range((core.xMax() - core.xMin() - pitch // 2 + pitch - 1) // pitch)
+    lines = range((core.yMax() - core.yMin() - pitch // 2 + pitch - 1) // pitch)
+    farthest = 0.0
+    for group in (group for group in groups if spare_kind(group) == "grid"):
+        column, line = (int(number) for number in re.fullmatch(r"g(\d+)_(\d+)", group).groups())
+        x, y = point(column, line)
+        if column not in columns or line not in lines:
+            failures.append(f"{group}: grid point {where(x, y)} lies outside the core")
+            continue
+        if not clear(x, y):
+            failures.append(f"{group}: grid point {where(x, y)} is not clear of the macros' halos")
+        for inst in cells[group] + ties[group]:
+            distance = nearest(inst, [(x, y)]) / units
+            farthest = max(farthest, distance)
+            if distance > GRID_REACH:
+                failures.append(f"{inst.getName()}: {distance:.1f} um from its grid point {where(x, y)}, "
+                                f"limit {GRID_REACH} um")
+    for line in lines:
+        for column in columns:
+            if clear(*point(column, line)) and f"g{column}_{line}" not in cells:
+                failures.append(f"g{column}_{line}: no group at the clear grid point {where(*point(column, line))}")
+    grid_groups = sum(1 for group in groups if spare_kind(group) == "grid")
+
+    # Check distances to u_arbiter and u_apb
+    largest = {}
+    for kind, prefix, limit in (("arbiter", "u_arbiter/", ARBITER_REACH), ("apb", "u_apb/", APB_REACH)):
+        own = [inst.getLocation() for inst in block.getInsts() if inst.getName().startswith(prefix)]
+        spares = [inst for group in groups if spare_kind(group) == kind for inst in cells[group] + ties[group]]
+        if not own or not spares:
+            failures.append(f"{kind}: {len(own)} cells of {prefix.rstrip('/')}, {len(spares)} spares")
+            continue
+        largest[kind] = 0.0
+        for inst in spares:
+            distance = nearest(inst, own) / units
+            largest[kind] = max(largest[kind], distance)
+            if distance > limit:
+                failures.append(f"{inst.getName()}: at {where(*inst.getLocation())}, {distance:.1f} um from "
+                                f"the nearest {prefix.rstrip('/')} cell, limit {limit} um")
+
+    # Check the connections
+    # A revision keeps a spare flip-flop's clock and scan connections, so the
+    # flip-flop must already be on its own clock and in that clock's chain.
+    domain = clock_domains(block)
+    recorded = {}
+    if chains_file:
+        for line in open(chains_file).read().splitlines()[1:]:
+            chain, position, clock, register = line.split("\t")
+            recorded[register] = clock
+    else:
+        failures.append("no chain record given, so the spare flip-flops' chains are not checked")
+    flops = 0
+    for group in groups:
+        clock = "pclk" if group == "apb" else "clk"
+        for inst in cells[group]:
+            name = inst.getName()
+            master = inst.getMaster().getName()
+            if master.startswith("sg13g2_sdf"):
+                flops += 1
+                if inst.isDoNotTouch():
+                    failures.append(f"{name}: dont_touch, so the tree builder cannot reach it")
+                if tie_level(inst.findITerm("D")) != "low":
+                    failures.append(f"{name}: D on {tie_level(inst.findITerm('D'))}, planned a low tie")
+                if tie_level(inst.findITerm("RESET_B")) != "high":
+                    failures.append(f"{name}: RESET_B on {tie_level(inst.findITerm('RESET_B'))}, planned a high tie")
+                if domain.get(name) != (clock, False):
+                    port, inverted = domain.get(name, ("no port", False))
+                    failures.append(f"{name}: clocked by {port}{' inverted' if inverted else ''}, planned {clock}")
+                for pin in ("SCD", "SCE"):
+                    if inst.findITerm(pin).getNet() is None:
+                        failures.append(f"{name}: {pin} not connected")
+                if chains_file and recorded.get(name) != clock:
+                    chain = f"on a {recorded[name]} chain" if name in recorded else "in no recorded chain"
+                    failures.append(f"{name}: {chain}, planned a {clock} chain")
+                continue
+            if not inst.isDoNotTouch():
+                failures.append(f"{name}: {master} is not dont_touch")
+            for iterm in inst.getITerms():
+                pin = iterm.getMTerm().getName()
+                if master.startswith("sg13g2_antenna"):
+                    if iterm.isInputSignal() and iterm.getNet() is not None:
+                        failures.append(f"{name}: diode on {iterm.getNet().getName()}, planned unconnected")
+                elif iterm.isInputSignal() and tie_level(iterm) != "low":
+                    failures.append(f"{name}/{pin}: on {tie_level(iterm)}, planned a low tie")
+                elif iterm.isOutputSignal() and iterm.getNet() is not None:
+                    net = iterm.getNet()
+                    if any(load.isInputSignal() for load in net.getITerms()) or net.getBTerms():
+                        failures.append(f"{name}/{pin}: drives {net.getName()}, planned open")
+
+    tie_count = sum(len(ties[group]) for group in groups)
+    cell_count = sum(len(cells[group]) for group in groups)
+    report("spares", failures, f"{cell_count} spares and {tie_count} ties in {len(groups)} groups, {grid_groups} on "
+           f"the {settings['BCR_SPARE_PITCH']} um grid within {farthest:.1f} um of their points, {flops} flip-flops, "
+           f"cluster within {largest.get('arbiter', math.nan):.1f} um of u_arbiter, "
+           f"pclk group within {largest.get('apb', math.nan):.1f} um of u_apb")
+
+
 def check_constraints(odb_file, libraries, sdc_files):
     """Each mode's SDC on the database: every name matches, every endpoint is constrained."""
     for mode, sdc in sdc_files.items():
@@ -496,13 +711,15 @@ def main():
     parser.add_argument("--chains", help="chain record written by the stitching step")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--spec", default="doc/plan.rst")
+    parser.add_argument("--spares", default="flow/spares.tsv", help="plan of the spare groups")
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
     parser.add_argument("--damage", help="Tcl applied to the database before the checks")
     parser.add_argument("--global-placement", action="store_true", help="cells are not legalized yet")
     args = parser.parse_args()
 
     print(f"check_floorplan: {args.odb}")
-    names = ["BCR_UTILIZATION", "BCR_ASPECT", "BCR_HALO", "BCR_CHAINS", "MAX_ROUTING_LAYER", "SLOW_LIB_FILES"]
+    names = ["BCR_UTILIZATION", "BCR_ASPECT", "BCR_HALO", "BCR_CHAINS", "BCR_SPARE_PITCH", "BCR_SPARE_CLEARANCE",
+             "MAX_ROUTING_LAYER", "SLOW_LIB_FILES"]
     settings = flow_settings(args.config, names)
     sdc_files = {"func": "constraints/bcr_func.sdc", "shift": "constraints/bcr_shift.sdc"}
     sdc_files.update(item.split("=", 1) for item in args.sdc)
@@ -530,6 +747,7 @@ def main():
         ("layers", lambda: check_layers(block, settings)),
         ("supply", lambda: check_supply(design, block)),
         ("scan", lambda: check_scan(block, args.chains, int(settings["BCR_CHAINS"]))),
+        ("spares", lambda: check_spares(block, spare_plan(os.path.join(ROOT, args.spares)), settings, args.chains)),
         ("constraints", lambda: check_constraints(os.path.abspath(args.odb), settings["SLOW_LIB_FILES"].split(),
                                                   sdc_files)),
     ]

@@ -25,7 +25,10 @@ odb::dbBox_create $bpin $layer 1000000 0 1000240 1000
 # Push a register into a macro's halo
 set macro [find_by_pattern $block {*u_ring_1*u_sram_1*u_macro}]
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { set register $inst; break }
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+    set register $inst
+    break
+  }
 }
 $register setLocation [[$macro getBBox] xMin] [expr {[[$macro getBBox] yMin] - 3780}]
 
@@ -39,3 +42,18 @@ foreach iterm [$chain_net getITerms] {
     }
   }
 }
+
+# Remove a grid group's spare diode
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && [string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    break
+  }
+}
+
+# Move an arbiter spare 300 um towards the core's centre
+set spare [find_by_pattern $block spare_arb*]
+set core [$block getCoreArea]
+lassign [$spare getLocation] x y
+$spare setLocation [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? $x + 300000 : $x - 300000}] $y
