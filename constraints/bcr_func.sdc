@@ -10,6 +10,13 @@ create_clock -name pclk -period 40.0 [get_ports pclk]
 set_clock_uncertainty -setup 1.0 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
 
+# Clock-path slew
+# Every pin of both trees within 0.5 ns, 5% of the core period, which keeps the
+# clock pins inside the first segment of the flip-flops' timing tables (the
+# specification's Clock-path slew). The tree stage and the closing stage are
+# given their own targets, since this line reaches neither tool.
+set_max_transition 0.5 -clock_path [all_clocks]
+
 # Hold the test inputs functional
 # test_mode is static in every mode. The flow sets BCR_SCAN_FREE and leaves
 # scan_en free, so that repair also sees the shift paths, while sign-off holds it.

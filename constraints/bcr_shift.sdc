@@ -5,6 +5,9 @@ create_clock -name shift -period 50.0 [get_ports {clk pclk}]
 set_clock_uncertainty -setup 0.3 [get_clocks shift]
 set_clock_uncertainty -hold 0.05 [get_clocks shift]
 
+# Clock-path slew, as in the func mode
+set_max_transition 0.5 -clock_path [all_clocks]
+
 # Hold the test inputs in shift
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]

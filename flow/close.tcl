@@ -175,10 +175,16 @@ proc bcr_close_clock_small {port width rounds} {
   }
 }
 
+# Mend clock-net slew before the pads
+# The constraints limit clock pins to 0.5 ns, and the metal-only revision cannot
+# mend a clock pin, so the base keeps them under BCR_CLOSE_CLOCK_SLEW.
+bcr_close_clock_slew "clock slew" $::env(BCR_CLOSE_CLOCK_SLEW) $before 4
+
 # Pad clk, then mend SRAM inputs, slew, capacitance and fanout
 bcr_balance::report clk "extracted"
 bcr_close_clock_small clk $bcr_close_clock_width 8
 bcr_balance::report clk "padded, new nets estimated"
+bcr_close_clock_slew "clock slew after the pads" $::env(BCR_CLOSE_CLOCK_SLEW) $before 2
 bcr_close_pin_buffers
 bcr_close_electrical "electrical" $before 4
 

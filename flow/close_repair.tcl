@@ -354,3 +354,134 @@ proc bcr_close_setup_stages {slew_max count} {
   }
   puts "close: $added buffers after weak gates on the worst setup paths (output slew over $slew_max ns)"
 }
+
+# Find clock-tree nets whose worst pin slew passes a target
+# Walk each clock from its port through buffers, delay cells, inverters and
+# clock gates, and read every load pin at the worst corner.
+proc bcr_close_clock_slews {target} {
+  set block [ord::get_db_block]
+  set over {}
+  foreach port {clk pclk} {
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      set worst 0.0
+      set where ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match sg13g2_antenna* $master_name]} continue
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        set slew [get_property [get_pins $pin_name] slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set where $pin_name
+        }
+        if {[string match sg13g2_buf* $master_name] || [string match sg13g2_dlygate* $master_name]} {
+          set next [[$inst findITerm X] getNet]
+        } elseif {[string match sg13g2_inv* $master_name]} {
+          set next [[$inst findITerm Y] getNet]
+        } elseif {[string match sg13g2_*lgcp* $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+          set next [[$inst findITerm GCLK] getNet]
+        } else {
+          continue
+        }
+        if {$next ne "NULL"} { lappend pending $next }
+      }
+      if {$worst > $target} { lappend over [list $net $worst $where] }
+    }
+  }
+  return $over
+}
+
+# Mend clock-net slew in rounds
+# A driver goes one size up, and a driver at its family's largest size, or a
+# clock gate, gets a copy beside it that takes the farther half of its loads.
+# New cells take the clock_ prefix, so the data repairs leave them alone.
+proc bcr_close_clock_slew {label target before rounds} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    bcr_close_estimate_new $before
+    set over [bcr_close_clock_slews $target]
+    puts "close: $label round $round: [llength $over] clock nets with a pin over $target ns"
+    if {![llength $over]} return
+    set mended 0
+    foreach item $over {
+      lassign $item net worst where
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        puts [format "close: %s: %.3f ns at %s left: driven by a port" $label $worst $where]
+        continue
+      }
+      set inst [$driver getInst]
+      set master_name [[$inst getMaster] getName]
+      set larger [bcr_close_larger $master_name]
+      if {[string match sg13g2_buf* $master_name] && $larger ne ""} {
+        replace_cell [$inst getName] $larger
+        puts [format "close: %s: %.3f ns at %s, %s to %s" $label $worst $where [$inst getName] $larger]
+        incr mended
+        continue
+      }
+      if {![string match sg13g2_buf* $master_name] && ![string match sg13g2_*lgcp* $master_name]} {
+        puts [format "close: %s: %.3f ns at %s left: driven by %s" $label $worst $where $master_name]
+        continue
+      }
+      # Split the loads along the longer side of their spread
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend loads [list $iterm $x $y]
+      }
+      if {[llength $loads] < 2} {
+        puts [format "close: %s: %.3f ns at %s left: one load" $label $worst $where]
+        continue
+      }
+      lassign [$inst getLocation] dx dy
+      set xs [lmap item $loads { lindex $item 1 }]
+      set ys [lmap item $loads { lindex $item 2 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $loads]
+      set half [expr {[llength $sorted] / 2}]
+      set near_first [expr {abs([lindex $sorted 0 $axis] - ($axis == 1 ? $dx : $dy)) <=
+                            abs([lindex $sorted end $axis] - ($axis == 1 ? $dx : $dy))}]
+      set far [expr {$near_first ? [lrange $sorted $half end] : [lrange $sorted 0 [expr {$half - 1}]]}]
+      set sx 0
+      set sy 0
+      foreach item $far {
+        incr sx [lindex $item 1]
+        incr sy [lindex $item 2]
+      }
+      set x [expr {($dx + $sx / [llength $far]) / 2}]
+      set y [expr {($dy + $sy / [llength $far]) / 2}]
+      set name "clock_close_slew_[incr ::bcr_close_count]"
+      set copy [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[[$iterm getNet] getSigType] in {POWER GROUND}} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+      }
+      set inner [odb::dbNet_create $block "${name}_net"]
+      $inner setSigType CLOCK
+      [$copy getFirstOutput] connect $inner
+      foreach item $far {
+        set iterm [lindex $item 0]
+        $iterm disconnect
+        $iterm connect $inner
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      puts [format "close: %s: %.3f ns at %s, %s copied as %s for %d of %d loads" $label $worst $where \
+        [$inst getName] $name [llength $far] [llength $sorted]]
+      incr mended
+    }
+    global_connect
+    if {!$mended} break
+  }
+  bcr_close_estimate_new $before
+  set over [bcr_close_clock_slews $target]
+  puts "close: $label: [llength $over] clock nets with a pin over $target ns at the end"
+}

@@ -16,6 +16,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
   -sink_clustering_max_diameter 60 -macro_clustering_size 6 -macro_clustering_max_diameter 60 \
   -distance_between_buffers 600 -balance_levels -dont_use_dummy_load -clk_nets "clk pclk"
 
+# Tree builder's slew target, in ns, under the constraints' 0.5 ns clock-path limit
+export BCR_CTS_MAX_SLEW = 0.4
+
+# Closing stage's clock slew target, in ns, which leaves the revision room
+export BCR_CLOSE_CLOCK_SLEW = 0.42
+
 # Balancing window below clk's latest sink, and its rounds
 export BCR_CLOCK_WIDTH = 0.25
 export BCR_CLOCK_ROUNDS = 4
