@@ -24,9 +24,10 @@ parser.add_argument("--base", required=True, help="synthesized netlist of the ba
 parser.add_argument("--revision", required=True, help="synthesized netlist of the revision")
 parser.add_argument("--instance", default="u_arbiter", help="instance of the top that the patch replaces")
 parser.add_argument("--liberty", action="append", required=True)
+parser.add_argument("--patch-netlist", help="the instance's module alone, mapped onto the spares, in place of the revision's")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
-for path in [args.base, args.revision] + args.liberty:
+for path in [args.base, args.revision] + args.liberty + ([args.patch_netlist] if args.patch_netlist else []):
     if not os.path.isfile(path):
         fail(f"{path} is missing")
 
@@ -198,6 +199,15 @@ if args.instance not in revision_top["cells"]:
     fail(f"the revision's top has no instance {args.instance}")
 new_type = revision_top["cells"][args.instance]["type"]
 new_module = revision[new_type]
+
+# Take the module from the spare mapping where one is given
+if args.patch_netlist:
+    patch = read_netlist(args.patch_netlist)
+    modules = [name for name in patch if is_module(patch, name)]
+    if len(modules) != 1:
+        fail(f"{args.patch_netlist} holds modules {modules}, one expected")
+    revision = patch
+    new_module = patch[modules[0]]
 if sorted(new_module["ports"]) != sorted(old_module["ports"]):
     fail(f"ports differ: base {sorted(old_module['ports'])}, revision {sorted(new_module['ports'])}")
 for port, item in new_module["ports"].items():

@@ -1,4 +1,4 @@
-# Arbitration revision on the routed database
+# Arbitration revision in metal on the routed base
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_0_routed.odb 6_0_routed.sdc
@@ -12,7 +12,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_0_routed_$corner.spef
 }
 
-# Load the closing stage's repair procedures
+# Load the closing stage's procedures for new nets
 source $::env(BCR_ROOT)/flow/close_repair.tcl
 
 # Report timing
@@ -28,9 +28,10 @@ proc eco_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
-# Recognize diodes and buffers
 proc eco_is_diode {inst} { string match sg13g2_antenna* [[$inst getMaster] getName] }
 proc eco_is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+proc eco_is_flop {inst} { string match sg13g2_*df* [[$inst getMaster] getName] }
+proc eco_is_tie {inst} { string match sg13g2_tie* [[$inst getMaster] getName] }
 
 # Loads of a net, antenna diodes aside
 proc eco_loads {net} {
@@ -42,15 +43,20 @@ proc eco_loads {net} {
 }
 
 # Move a pin to another net, marking both for rerouting
+# A spare is dont_touch in the base, so it is released first.
 set touched [dict create]
 proc eco_connect {iterm net} {
+  set inst [$iterm getInst]
+  if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set ::touched [$old getName] 1
     $iterm disconnect
   }
-  dict set ::touched [$net getName] 1
-  $iterm connect $net
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] 1
+    $iterm connect $net
+  }
 }
 
 # Find a pin's place, or its instance's
@@ -58,6 +64,10 @@ proc eco_xy {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} { lassign [[$iterm getInst] getLocation] x y }
   return [list $x $y]
+}
+
+proc eco_distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
 # List the nets of a signal's buffer tree
@@ -74,17 +84,15 @@ proc eco_tree {root} {
   return $nets
 }
 
-# Find the net of a buffer tree nearest to x y with room for a load
+# Find the net of a buffer tree nearest to a place with room for a load
 # Liberty's fanout limit is 8 in this kit.
-proc eco_tap {root x y} {
+proc eco_tap {root place} {
   set best ""
-  set best_distance 0
   foreach net [eco_tree $root] {
     if {[llength [eco_loads $net]] >= 8} continue
     foreach iterm [$net getITerms] {
-      if {[eco_is_diode [$iterm getInst]]} continue
-      lassign [eco_xy $iterm] px py
-      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {[eco_is_diode [$iterm getInst]] || [dict exists $::patch_insts [$iterm getInst]]} continue
+      set distance [eco_distance [eco_xy $iterm] $place]
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
@@ -97,20 +105,19 @@ proc eco_tap {root x y} {
   return $best
 }
 
-# Record the base's nets and places, then open an incremental route
+# Record the base's cells, masters and places, then open an incremental route
+# Fill stays, because no cell moves.
 set before [dict create]
 foreach net [$block getNets] { dict set before [$net getName] 1 }
 set places [dict create]
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-  dict set places [$inst getName] [$inst getLocation]
+  dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 eco_report "base, routed"
 source $::env(FASTROUTE_TCL)
-remove_fillers
 global_route -start_incremental
 
-# Read the patch table (eco/patch_table.py)
+# Read the patch table (eco/patch_table.py on the spare mapping)
 set table [open $::env(RESULTS_DIR)/arbiter_patch.tsv]
 set rows [lmap line [split [string trim [read $table]] \n] { split $line \t }]
 close $table
@@ -200,9 +207,10 @@ foreach row $rows {
   }
 }
 
-# Remove the base's arbiter
-# Buffers of synthesis among its cells were removed by the flow already.
-set removed 0
+# Release the base arbiter's cells
+# Their outputs leave their nets, and their inputs stay until a cell is reused
+# or, at the end, tied. Buffers of synthesis among them were removed by the flow.
+set released {}
 foreach row $rows {
   lassign $row kind name master
   if {$kind ne "old"} continue
@@ -212,434 +220,449 @@ foreach row $rows {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL"} { dict set touched [[$iterm getNet] getName] 1 }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { eco_connect $iterm NULL }
   }
-  odb::dbInst_destroy $inst
-  incr removed
+  lappend released $inst
 }
-puts "eco: $removed cells of the base arbiter removed"
+puts "eco: [llength $released] cells of the base arbiter released"
 
-# Make the revision's cells
-# Flip-flops become their scan twins, as at the floorplan.
-set scan_twins {
-  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
-  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
-  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
-  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+# Collect the free cells: clk spares of the cluster and the grid, and the
+# released cells
+# A spare is free while its outputs are open. The pclk group stays for the
+# register file. The patch's logic takes only the cluster and the released
+# cells, so that its nets stay short, while buffers and delay cells come from
+# anywhere.
+set free [dict create]
+set cluster [dict create]
+proc eco_add_free {inst} {
+  dict lappend ::free [[$inst getMaster] getName] $inst
+  if {[string match spare_arb* [$inst getName]] || [string match u_arbiter/* [$inst getName]]} {
+    dict set ::cluster $inst 1
+  }
 }
-set added {}
-set flops {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || [string match spare_apb_* $name] || [eco_is_tie $inst]} continue
+  set open 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [eco_loads [$iterm getNet]]]} { set open 0 }
+  }
+  if {$open} { eco_add_free $inst }
+}
+foreach inst $released { eco_add_free $inst }
+puts "eco: free cells by master: [join [lmap {master cells} $free { format {%s %d} $master [llength $cells] }] {, }]"
+
+# Masters that can stand for a patch cell
+# A released cell of the same function but larger size serves as well, and a
+# patch flip-flop takes a spare scan flip-flop, whose scan pins stay.
+proc eco_standins {master} {
+  switch -glob -- $master {
+    sg13g2_inv_1 { return {sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4} }
+    sg13g2_nand2_1 { return {sg13g2_nand2_1 sg13g2_nand2_2} }
+    sg13g2_nor2_1 { return {sg13g2_nor2_1 sg13g2_nor2_2} }
+    sg13g2_dfrbpq_1 { return {sg13g2_sdfrbpq_1} }
+    default { return [list $master] }
+  }
+}
+
+# Read the patch's cells and pins
+set patch_cells {}
+set patch_master [dict create]
+set patch_pins [dict create]
 foreach row $rows {
-  lassign $row kind name master
-  if {$kind ne "cell"} continue
-  if {[string match sg13g2_*df* $master]} {
-    if {![dict exists $scan_twins $master]} { error "eco: $name: no scan twin for $master" }
-    set master [dict get $scan_twins $master]
+  lassign $row kind name a b
+  if {$kind eq "cell"} {
+    lappend patch_cells $name
+    dict set patch_master $name $a
+  } elseif {$kind eq "pin"} {
+    dict lappend patch_pins $name [list $a $b]
   }
-  set inst [odb::dbInst_create $block [$db findMaster $master] [eco_name $name]]
-  if {$inst eq "NULL"} { error "eco: cannot make $name ($master)" }
-  lappend added $inst
-  if {[string match sg13g2_sdf* $master]} { lappend flops $inst }
 }
 
-# Connect them
-# Inputs go to their root nets first, and the branch nearest each cell is
-# taken once the cells are placed. Clock pins wait for their leaf.
+# Wide signals pull no cell towards them
+proc eco_is_wide {net} {
+  set count 0
+  foreach tree_net [eco_tree $net] { incr count [llength [eco_loads $tree_net]] }
+  return [expr {$count > 40}]
+}
+
+# Place each patch cell where its base connections pull it
+# Each cell goes to the mean of the pins of the base nets that it joins, then of
+# its patch neighbours, a few rounds.
+set anchors [dict create]
+set patch_nets [dict create]
+foreach name $patch_cells {
+  set points {}
+  foreach item [dict get $patch_pins $name] {
+    lassign $item pin reference
+    lassign [split $reference :] type value
+    if {$type eq "net"} { dict lappend patch_nets $value $name }
+    if {$type ne "port" || $pin eq "CLK"} continue
+    set net [expr {[dict exists $inputs $value] ? [dict get $inputs $value] : [dict get $outputs $value]}]
+    if {[eco_is_wide $net]} continue
+    foreach tree_net [eco_tree $net] {
+      foreach iterm [$tree_net getITerms] {
+        set inst [$iterm getInst]
+        if {[eco_is_diode $inst] || [lsearch -exact $::released $inst] >= 0} continue
+        lappend points [eco_xy $iterm]
+      }
+    }
+  }
+  dict set anchors $name $points
+}
+set position [dict create]
+foreach name $patch_cells {
+  set points [dict get $anchors $name]
+  if {[llength $points]} {
+    dict set position $name [list [expr {[::tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / [llength $points]}] \
+      [expr {[::tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / [llength $points]}]]
+  }
+}
+for {set round 0} {$round < 8} {incr round} {
+  foreach name $patch_cells {
+    set points [dict get $anchors $name]
+    foreach item [dict get $patch_pins $name] {
+      lassign [split [lindex $item 1] :] type value
+      if {$type ne "net"} continue
+      foreach other [dict get $patch_nets $value] {
+        if {$other ne $name && [dict exists $position $other]} { lappend points [dict get $position $other] }
+      }
+    }
+    if {![llength $points]} continue
+    dict set position $name [list [expr {[::tcl::mathop::+ {*}[lmap p $points { lindex $p 0 }]] / [llength $points]}] \
+      [expr {[::tcl::mathop::+ {*}[lmap p $points { lindex $p 1 }]] / [llength $points]}]]
+  }
+}
+foreach name $patch_cells {
+  if {![dict exists $position $name]} { error "eco: $name connects to nothing placed" }
+}
+
+# Map each patch cell onto the nearest free cell that can stand for it
+# Flip-flops go first, since they have the fewest free cells, then the cells
+# with the most base connections.
+set order [lsort -command {apply {{a b} {
+  set fa [string match *df* [dict get $::patch_master $a]]
+  set fb [string match *df* [dict get $::patch_master $b]]
+  if {$fa != $fb} { return [expr {$fb - $fa}] }
+  return [expr {[llength [dict get $::anchors $b]] - [llength [dict get $::anchors $a]]}]
+}}} $patch_cells]
+set mapped [dict create]
+set used {}
+set patch_insts [dict create]
+foreach name $order {
+  set target [dict get $position $name]
+  set best ""
+  foreach master [eco_standins [dict get $patch_master $name]] {
+    if {![dict exists $free $master]} continue
+    foreach inst [dict get $free $master] {
+      if {![dict exists $cluster $inst]} continue
+      set distance [eco_distance [$inst getLocation] $target]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_master $master
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free cell of the cluster can stand for $name ([dict get $patch_master $name]); the stage adds no cell"
+  }
+  dict set free $best_master [lsearch -all -inline -not -exact [dict get $free $best_master] $best]
+  dict set mapped $name $best
+  dict set patch_insts $best 1
+  lappend used $best
+}
+
+# Connect the mapped cells
+# A spare flip-flop keeps its clock and scan pins, and its output keeps its
+# scan net, which the patch net joins. Inputs go to their root nets first, and
+# to the branch nearest each cell below.
+set nets [dict create]
+foreach name $patch_cells {
+  set inst [dict get $mapped $name]
+  if {![eco_is_flop $inst]} continue
+  foreach item [dict get $patch_pins $name] {
+    lassign $item pin reference
+    if {$pin ne "Q"} continue
+    lassign [split $reference :] type value
+    if {$type ne "net"} { error "eco: $name/Q drives $reference, which a spare flip-flop cannot keep" }
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block [eco_name u_arbiter/eco_$value]]
+      eco_connect [$inst findITerm Q] $net
+    }
+    dict set nets $value $net
+  }
+}
 set taps {}
-set ties 0
-foreach row $rows {
-  lassign $row kind name pin reference
-  if {$kind ne "pin"} continue
-  set inst [$block findInst [eco_name $name]]
-  set iterm [$inst findITerm $pin]
-  if {$iterm eq "NULL"} { error "eco: $name has no pin $pin" }
-  lassign [split $reference :] type value
-  if {[[$iterm getMTerm] getSigType] eq "CLOCK"} continue
-  if {$type eq "port" && [dict exists $inputs $value]} {
-    eco_connect $iterm [dict get $inputs $value]
-    lappend taps [list $iterm [dict get $inputs $value]]
-  } elseif {$type eq "port"} {
-    eco_connect $iterm [dict get $outputs $value]
-  } elseif {$type eq "net"} {
-    set net_name [eco_name u_arbiter/$value]
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
-    eco_connect $iterm $net
-  } else {
-    set tie_master [expr {$value eq "1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-    set tie [odb::dbInst_create $block [$db findMaster $tie_master] "u_arbiter/eco_tie_[incr ties]"]
-    set net [odb::dbNet_create $block "u_arbiter/eco_tie_${ties}_net"]
-    [$tie findITerm [expr {$value eq "1" ? "L_HI" : "L_LO"}]] connect $net
-    eco_connect $iterm $net
-    lappend added $tie
+set constants {}
+foreach name $patch_cells {
+  set inst [dict get $mapped $name]
+  set flop [eco_is_flop $inst]
+  foreach item [dict get $patch_pins $name] {
+    lassign $item pin reference
+    if {$flop && $pin in {CLK Q}} continue
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin for $name" }
+    lassign [split $reference :] type value
+    if {$type eq "port" && [dict exists $inputs $value]} {
+      eco_connect $iterm [dict get $inputs $value]
+      lappend taps [list $iterm [dict get $inputs $value]]
+    } elseif {$type eq "port"} {
+      eco_connect $iterm [dict get $outputs $value]
+    } elseif {$type eq "net"} {
+      if {![dict exists $nets $value]} {
+        set net [odb::dbNet_create $block [eco_name u_arbiter/eco_$value]]
+        if {$net eq "NULL"} { error "eco: cannot make the net u_arbiter/eco_$value" }
+        dict set nets $value $net
+      }
+      eco_connect $iterm [dict get $nets $value]
+    } else {
+      lappend constants [list $iterm $value]
+    }
   }
 }
-puts "eco: [llength $added] cells made, [llength $flops] of them flip-flops, $ties tie cells"
+puts "eco: [llength $patch_cells] patch cells mapped onto [llength $used] free cells"
 
-# Remove what no longer has a load
-# Repeat until nothing changes, since removing a buffer that fed only the old
-# arbiter can leave what fed it without a load. Antenna diodes go with their net.
-set swept 0
+# Tie a pin to the nearest spare tie of its level with room
+proc eco_tie {iterm value} {
+  set master [expr {$value eq "1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  set place [eco_xy $iterm]
+  set best ""
+  if {![info exists ::eco_ties]} {
+    set ::eco_ties [dict create sg13g2_tiehi {} sg13g2_tielo {}]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match spare_* [$inst getName]] && [eco_is_tie $inst]} {
+        dict lappend ::eco_ties [[$inst getMaster] getName] $inst
+      }
+    }
+  }
+  foreach inst [dict get $::eco_ties $master] {
+    set net [[$inst getFirstOutput] getNet]
+    if {$net eq "NULL" || [llength [eco_loads $net]] >= 8} continue
+    set distance [eco_distance [$inst getLocation] $place]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} { error "eco: no spare $master has room for [[$iterm getInst] getName]" }
+  eco_connect $iterm $best
+}
+
+# Tie the inputs of the released cells that the patch did not reuse
+# Their places and masters stay, and the load slots that they free on the
+# input trees go to the patch.
+set idle 0
+foreach inst $released {
+  if {[lsearch -exact $used $inst] >= 0} continue
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend constants [list $iterm 0] }
+  }
+  incr idle
+}
+foreach item $constants { eco_tie {*}$item }
+puts "eco: [llength $constants] pins tied, the inputs of $idle released cells among them"
+
+# Take the nearest free cell of a master
+proc eco_take {master place} {
+  set best ""
+  if {[dict exists $::free $master]} {
+    foreach inst [dict get $::free $master] {
+      set distance [eco_distance [$inst getLocation] $place]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} { return "" }
+  dict set ::free $master [lsearch -all -inline -not -exact [dict get $::free $master] $best]
+  lappend ::used $best
+  return $best
+}
+
+# Take each input from the branch of its tree nearest the cell
+# A branch farther than BCR_ECO_LONG_SPAN um feeds the patch through the
+# nearest free buf_8 to the branch's driver, which drives one new net to every
+# far pin of that input.
+set far [dict create]
+foreach item $taps {
+  lassign $item iterm root
+  set place [eco_xy $iterm]
+  set tree_net [eco_tap $root $place]
+  set reach [tcl::mathfunc::min {*}[lmap other [$tree_net getITerms] {
+    expr {[eco_is_diode [$other getInst]] || [dict exists $patch_insts [$other getInst]] ? [continue] : [eco_distance [eco_xy $other] $place]}
+  }]]
+  if {double($reach) / $units > $::env(BCR_ECO_LONG_SPAN)} {
+    dict lappend far $root $iterm
+  } elseif {$tree_net ne [$iterm getNet]} {
+    eco_connect $iterm $tree_net
+  }
+}
+dict for {root pins} $far {
+  set driver [$root getFirstOutput]
+  if {$driver eq "NULL"} { error "eco: far input [$root getName] has no driver" }
+  set buffer [eco_take sg13g2_buf_8 [eco_xy $driver]]
+  if {$buffer eq ""} { error "eco: no free buf_8 for the far input [$root getName]; the stage adds no cell" }
+  eco_connect [$buffer findITerm A] [eco_tap $root [$buffer getLocation]]
+  set net [odb::dbNet_create $block "[$root getName]_eco_far"]
+  eco_connect [$buffer findITerm X] $net
+  foreach iterm $pins { eco_connect $iterm $net }
+  puts [format "eco: %s (buf_8) takes %s to %d far pins of the patch" [$buffer getName] [$root getName] [llength $pins]]
+}
+
+# Tie the inputs that no longer have a driver, and open what drives nothing
+# Released cells that the patch did not reuse keep their places and masters.
+# Repeat, since opening a driver can leave a net of the cell before it
+# without a load.
+set tied 0
+set opened 0
 set changed 1
 while {$changed} {
   set changed 0
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]] || [llength [eco_loads $net]]} continue
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      set inst [$driver getInst]
-      if {[[$inst getMaster] isBlock] || [string match sg13g2_*df* [[$inst getMaster] getName]]} continue
-      set live 0
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} { set live 1 }
+    set loads [eco_loads $net]
+    if {$driver eq "NULL" && [llength $loads]} {
+      foreach iterm $loads {
+        eco_tie $iterm 0
+        incr tied
       }
-      if {$live} continue
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} { dict set touched [[$iterm getNet] getName] 1 }
-      }
-      odb::dbInst_destroy $inst
-      incr swept
+      set changed 1
+    } elseif {$driver ne "NULL" && ![llength $loads] && ![[[$driver getInst] getMaster] isBlock]} {
+      if {[eco_is_flop [$driver getInst]]} continue
+      eco_connect $driver NULL
+      incr opened
+      set changed 1
     }
-    foreach iterm [$net getITerms] {
-      odb::dbInst_destroy [$iterm getInst]
-      incr swept
+    if {![llength [eco_loads $net]] && [$net getFirstOutput] eq "NULL"} {
+      foreach iterm [$net getITerms] { eco_connect $iterm NULL }
+      dict unset touched $name
+      odb::dbNet_destroy $net
     }
-    odb::dbNet_destroy $net
-    dict unset touched $name
-    set changed 1
   }
 }
-puts "eco: $swept cells left without a load removed"
+puts "eco: $tied inputs of unused cells tied, $opened outputs left without a load opened"
 
-# Place the new cells near what they connect to
-# Each cell goes to the mean of the old pins on its nets, then of its new
-# neighbours, a few rounds. Signals whose buffer tree has more than 40 loads
-# (the reset) pull nothing.
-set wide [dict create]
-foreach item $taps {
-  set root [lindex $item 1]
-  if {[dict exists $wide $root]} continue
-  set count 0
-  foreach net [eco_tree $root] { incr count [llength [eco_loads $net]] }
-  dict set wide $root [expr {$count > 40}]
-}
-set is_new [dict create]
-foreach inst $added { dict set is_new $inst 1 }
-set anchors [dict create]
-set all_x 0
-set all_y 0
-set all_count 0
-foreach inst $added {
-  set points {}
+# Check every pin of the mapped cells
+foreach inst $used {
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[dict exists $wide $net] && [dict get $wide $net]} continue
-    foreach other [$net getITerms] {
-      if {[dict exists $is_new [$other getInst]] || [eco_is_diode [$other getInst]]} continue
-      lappend points [eco_xy $other]
-    }
-  }
-  dict set anchors $inst $points
-  foreach point $points {
-    incr all_x [lindex $point 0]
-    incr all_y [lindex $point 1]
-    incr all_count
-  }
-}
-if {!$all_count} { error "eco: the new cells connect to nothing placed" }
-set centre [list [expr {$all_x / $all_count}] [expr {$all_y / $all_count}]]
-set position [dict create]
-foreach inst $added { dict set position $inst $centre }
-for {set round 0} {$round < 8} {incr round} {
-  foreach inst $added {
-    set points [dict get $anchors $inst]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst && [dict exists $is_new [$other getInst]]} {
-          lappend points [dict get $position [$other getInst]]
-        }
-      }
-    }
-    if {![llength $points]} continue
-    set sx 0
-    set sy 0
-    foreach point $points {
-      incr sx [lindex $point 0]
-      incr sy [lindex $point 1]
-    }
-    dict set position $inst [list [expr {$sx / [llength $points]}] [expr {$sy / [llength $points]}]]
-  }
-}
-foreach inst $added {
-  $inst setLocation {*}[dict get $position $inst]
-  $inst setPlacementStatus PLACED
-}
-
-# Legalize the new cells alone
-# Every cell of the base is locked meanwhile, so that only new cells move.
-proc eco_legalize {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![dict exists $::places [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked { $inst setPlacementStatus PLACED }
-}
-eco_legalize
-check_placement
-set distances {}
-foreach inst $added {
-  lassign [$inst getLocation] x y
-  lassign [dict get $position $inst] px py
-  lappend distances [expr {double(abs($x - $px) + abs($y - $py)) / $units}]
-}
-puts [format "eco: new cells legalized, at most %.1f um from their planned places" [tcl::mathfunc::max {*}$distances]]
-
-# Take each input from the branch of its tree nearest the cell
-foreach item $taps {
-  lassign $item iterm root
-  lassign [eco_xy $iterm] x y
-  set tree_net [eco_tap $root $x $y]
-  if {$tree_net ne [$iterm getNet]} { eco_connect $iterm $tree_net }
-}
-
-# Find each flip-flop's clock domain and the always-enabled clock gates
-# Walk from each clock port through buffers, inverters and clock gates, as the
-# scan stitching does. A gate whose enable is tied high clocks its registers
-# like every other leaf of the tree, so new flip-flops join such gates.
-set domain [dict create]
-set open_gates {}
-foreach port {clk pclk} {
-  set pending [list [list [[$block findBTerm $port] getNet] 0]]
-  while {[llength $pending]} {
-    set pending [lassign $pending item]
-    lassign $item net inverted
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if {[string match sg13g2_sdf* $master_name] && $pin eq "CLK"} {
-        dict set domain $inst [list $port $inverted]
-      } elseif {[string match sg13g2_slgcp* $master_name] && $pin eq "CLK"} {
-        set enable_driver [[[$inst findITerm GATE] getNet] getFirstOutput]
-        if {$port eq "clk" && !$inverted && $enable_driver ne "NULL" &&
-            [[[$enable_driver getInst] getMaster] getName] eq "sg13g2_tiehi"} {
-          lappend open_gates $inst
-        }
-        lappend pending [list [[$inst findITerm GCLK] getNet] $inverted]
-      } elseif {[string match sg13g2_buf* $master_name] || [string match sg13g2_dlygate* $master_name]} {
-        lappend pending [list [[$inst findITerm X] getNet] $inverted]
-      } elseif {[string match sg13g2_inv* $master_name]} {
-        lappend pending [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
-      }
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+      set for [lsearch -inline -all [dict keys [dict filter $mapped value $inst]] *]
+      error "eco: [$inst getName]/[[$iterm getMTerm] getName] is open (patch cell $for: [dict get $patch_pins [lindex $for 0]])"
     }
   }
 }
-puts "eco: [llength $open_gates] always-enabled clock gates on clk"
 
-# Hang each new flip-flop on the nearest such gate with room
-# A gate takes at most five, because with six its clock slew passes sign-off's
-# 150 ps limit.
-set leaf_sinks 5
-foreach flop $flops {
-  lassign [$flop getLocation] x y
-  set best ""
-  foreach gate $open_gates {
-    set leaf [[$gate findITerm GCLK] getNet]
-    if {[llength [eco_loads $leaf]] >= $leaf_sinks} continue
-    lassign [$gate getLocation] gx gy
-    set distance [expr {abs($gx - $x) + abs($gy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $gate
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} { error "eco: no always-enabled gate on clk has room for [$flop getName]" }
-  eco_connect [$flop findITerm CLK] [[$best findITerm GCLK] getNet]
-  dict set domain $flop {clk 0}
-  puts [format "eco: %s clocked by %s (%d sinks), %.1f um away" [$flop getName] [$best getName] \
-    [llength [eco_loads [[$best findITerm GCLK] getNet]]] [expr {double($best_distance) / $units}]]
-}
-
-# Follow every scan chain from its input port to its output port
-# Hold buffers may stand between two registers of a chain.
-proc eco_chains {} {
-  set block [ord::get_db_block]
-  set chains {}
-  for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
-    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
-    set members {}
-    while {1} {
-      set found {}
-      set ends 0
-      set pending [list $net]
-      while {[llength $pending]} {
-        set pending [lassign $pending current]
-        foreach bterm [$current getBTerms] {
-          if {[$bterm getName] eq "scan_out\[$index\]"} { incr ends }
-        }
-        foreach iterm [eco_loads $current] {
-          set inst [$iterm getInst]
-          set master_name [[$inst getMaster] getName]
-          if {[[$iterm getMTerm] getName] eq "SCD"} {
-            lappend found $inst
-          } elseif {[string match sg13g2_buf* $master_name] || [string match sg13g2_dlygate* $master_name]} {
-            lappend pending [[$inst findITerm X] getNet]
-          }
-        }
-      }
-      if {[llength $found] > 1} { error "eco: chain $index splits after [llength $members] registers" }
-      if {![llength $found]} {
-        if {!$ends} { error "eco: chain $index stops after [llength $members] registers, short of its output" }
-        break
-      }
-      lappend members [lindex $found 0]
-      set net [[[lindex $found 0] findITerm Q] getNet]
-    }
-    lappend chains $members
-  }
-  return $chains
-}
-
-# Link each new flip-flop between the nearest two consecutive registers of a clk chain
-# Its output also feeds its logic, so a long link (as at a chain's turn) would
-# load it with a long wire. A kept pair, where the first register feeds the
-# second one's data input (a synchronizer or a shift register), is not cut.
-set chains [eco_chains]
-puts "eco: [llength $chains] chains of [join [lmap chain $chains { llength $chain }] {, }] registers"
-set chain_of [dict create]
-set links {}
-for {set index 0} {$index < [llength $chains]} {incr index} {
-  set chain [lindex $chains $index]
-  for {set i 0} {$i + 1 < [llength $chain]} {incr i} {
-    set first [lindex $chain $i]
-    set second [lindex $chain [expr {$i + 1}]]
-    if {[dict get $domain $first] ne {clk 0} || [dict get $domain $second] ne {clk 0}} continue
-    if {[[$first findITerm Q] getNet] eq [[$second findITerm D] getNet]} continue
-    lappend links [list $first $second]
-  }
-}
-# Measure the distance between two instances
-proc eco_distance {a b} {
-  lassign [$a getLocation] ax ay
-  lassign [$b getLocation] bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-foreach flop $flops {
-  set best ""
-  set index 0
-  foreach link $links {
-    lassign $link first second
-    set cost [expr {[eco_distance $first $flop] + [eco_distance $flop $second]}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $index
-      set best_cost $cost
-    }
-    incr index
-  }
-  lassign [lindex $links $best] first second
-  set scan_net [[$second findITerm SCD] getNet]
-  eco_connect [$flop findITerm SCD] $scan_net
-  eco_connect [$second findITerm SCD] [[$flop findITerm Q] getNet]
-  set links [lreplace $links $best $best [list $first $flop] [list $flop $second]]
-  puts [format "eco: %s scanned between %s and %s (%.1f um of scan wire)" [$flop getName] [$first getName] \
-    [$second getName] [expr {double($best_cost) / $units}]]
-}
-
-# Take scan enable from the nearest branch of its tree
-set enable_root [[$block findBTerm scan_en] getNet]
-foreach flop $flops {
-  lassign [$flop getLocation] x y
-  eco_connect [$flop findITerm SCE] [eco_tap $enable_root $x $y]
-}
-global_connect
-
-# Check that every new pin is connected
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq "NULL"} { error "eco: [$inst getName]/[[$iterm getMTerm] getName] is open" }
-  }
-}
-set chains [eco_chains]
-puts "eco: chains now of [join [lmap chain $chains { llength $chain }] {, }] registers"
-
-# Drive each long new net from a buffer beside its driver
-# The repair below cannot buffer a net without an extracted wire, so a new net
-# over 300 um of half perimeter gets a buf_8 (the queue count's decode reaches
-# all four rings' logic).
-set buffers 0
-foreach net [$block getNets] {
-  if {[dict exists $before [$net getName]] || [$net isSpecial] || [bcr_close_hpwl $net] < 300} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![dict exists $is_new [$driver getInst]] || [$net getSigType] eq "CLOCK"} continue
-  set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] "u_arbiter/eco_drive_[incr buffers]"]
-  set inner [odb::dbNet_create $block "u_arbiter/eco_drive_${buffers}_net"]
+# Give each long or loaded new net a spare buffer at its driver
+# A spare cannot be resized, so a size-1 gate that drives over BCR_ECO_DRIVE_SPAN
+# um, or an output of the patch, gets the nearest free buf_4, or buf_8 beyond
+# BCR_ECO_LONG_SPAN um.
+proc eco_insert {driver master label} {
+  set place [eco_xy $driver]
+  set buffer [eco_take $master $place]
+  if {$buffer eq ""} { return "" }
+  set net [$driver getNet]
+  set inner [odb::dbNet_create [ord::get_db_block] "[$net getName]_eco_$label"]
   eco_connect $driver $inner
-  [$inst findITerm A] connect $inner
-  [$inst findITerm X] connect $net
-  $inst setLocation {*}[[$driver getInst] getLocation]
-  $inst setPlacementStatus PLACED
-  lappend added $inst
-  dict set is_new $inst 1
-  puts [format "eco: %s drives %s (%.0f um)" [$inst getName] [$net getName] [bcr_close_hpwl $net]]
+  eco_connect [$buffer findITerm A] $inner
+  eco_connect [$buffer findITerm X] $net
+  return $buffer
 }
-global_connect
+set output_nets [lsort -unique [dict values $outputs]]
+set drivers 0
+foreach inst [lsort -unique $used] {
+  if {[eco_is_buffer $inst] || [eco_is_flop $inst]} continue
+  set driver [$inst getFirstOutput]
+  set net [$driver getNet]
+  if {$net eq "NULL"} continue
+  set span [bcr_close_hpwl $net]
+  if {$span < $::env(BCR_ECO_DRIVE_SPAN) && [lsearch -exact $output_nets $net] < 0} continue
+  set master [expr {$span > $::env(BCR_ECO_LONG_SPAN) ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  set buffer [eco_insert $driver $master drive]
+  if {$buffer eq ""} { error "eco: no free $master for [$net getName] ($span um); the stage adds no cell" }
+  incr drivers
+  puts [format "eco: %s (%s) drives %s (%.0f um)" [$buffer getName] $master [$net getName] $span]
+}
+puts "eco: $drivers spare buffers drive long or output nets"
 
 # Time the patch, the new nets by their half perimeter
 bcr_close_estimate_new $before
 eco_report "patched, new nets estimated"
 
-# Report the paths through the new cells
+# Report the paths through the mapped cells, and the tracker's loop
 proc eco_new_pins {} {
   set pins {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $::places [$inst getName]]} continue
+  foreach inst [lsort -unique $::used] {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} { lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]] }
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      }
     }
   }
   return $pins
 }
+proc eco_loop_report {label} {
+  set pins {}
+  foreach name [dict keys $::outputs] {
+    if {![string match rd_grant* $name]} continue
+    foreach iterm [eco_loads [dict get $::outputs $name]] {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "NULL" && $pin ne ""} { lappend pins $pin }
+    }
+  }
+  if {![llength $pins]} { error "eco: no load of rd_grant was found" }
+  puts "eco: tracker loop, $label, through [llength $pins] loads of rd_grant"
+  report_checks -path_delay max -through $pins -format full_clock_expanded -digits 3
+}
 report_checks -path_delay max -through [eco_new_pins] -format full_clock_expanded -digits 3
 report_checks -path_delay min -through [eco_new_pins] -format full_clock_expanded -digits 3
+eco_loop_report "patched"
 
-# Repair the patch's own misses
-# Every cell and net that the patch leaves as it was is held, so that repair
-# changes only the new cells and their nets. Hold is repaired without margin,
-# because the base's own worst hold paths lie within the flow's margin.
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[dict exists $is_new $inst] || [$inst isDoNotTouch]} continue
-  $inst setDoNotTouch 1
-  lappend held_cells $inst
+# Mend hold with spare delay cells
+# A hold miss through the patch gets the nearest free delay cell in front of
+# its endpoint, a few rounds, where the endpoint has BCR_ECO_HOLD_ROOM ns of
+# setup slack for it.
+for {set round 1} {$round <= 4} {incr round} {
+  set file [file join $::env(OBJECTS_DIR) eco_hold_paths.rpt]
+  report_checks -path_delay min -through [eco_new_pins] -group_path_count 50 -endpoint_path_count 1 \
+    -slack_max 0 -format end -digits 4 > $file
+  set handle [open $file]
+  set endpoints {}
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*(\S+)\s+\(\S+\)\s+-?[0-9.]+\s+-?[0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> name slack]} {
+      lappend endpoints $name
+    }
+  }
+  close $handle
+  if {![llength $endpoints]} break
+  set mended 0
+  foreach name $endpoints {
+    set endpoint [bcr_close_iterm $name]
+    if {$endpoint eq "NULL"} continue
+    set place [eco_xy $endpoint]
+    set setup [get_property [sta::find_pin [string map {\\ {}} $name]] slack_max]
+    if {$setup < $::env(BCR_ECO_HOLD_ROOM)} {
+      puts [format "eco: hold miss at %s left: %.3f ns of setup slack" [[$endpoint getInst] getName] $setup]
+      continue
+    }
+    set delay [eco_take sg13g2_dlygate4sd3_1 $place]
+    if {$delay eq ""} { error "eco: no free delay cell for the hold miss at [[$endpoint getInst] getName]; the stage adds no cell" }
+    set net [$endpoint getNet]
+    set inner [odb::dbNet_create $block "[$net getName]_eco_hold[incr mended]"]
+    eco_connect [$delay findITerm A] $net
+    eco_connect [$delay findITerm X] $inner
+    eco_connect $endpoint $inner
+  }
+  bcr_close_estimate_new $before
+  puts "eco: hold round $round, $mended spare delay cells"
 }
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $touched [$net getName]] || [$net isDoNotTouch]} continue
-  $net setDoNotTouch 1
-  lappend held_nets $net
-}
-puts "eco: [llength $held_cells] cells and [llength $held_nets] nets held during repair"
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
-bcr_close_estimate_new $before
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -verbose
-bcr_close_estimate_new $before
-repair_timing -hold -hold_margin 0.0 -verbose
-bcr_close_estimate_new $before
-foreach inst $held_cells { $inst setDoNotTouch 0 }
-foreach net $held_nets { $net setDoNotTouch 0 }
 eco_report "repaired, new nets estimated"
-report_checks -path_delay max -through [eco_new_pins] -format full_clock_expanded -digits 3
-report_checks -path_delay min -through [eco_new_pins] -format full_clock_expanded -digits 3
-eco_legalize
-check_placement
+eco_loop_report "repaired"
 
 # Stop before routing on a dry run
 if {[info exists ::env(BCR_ECO_DRY)] && $::env(BCR_ECO_DRY)} {
@@ -649,69 +672,121 @@ if {[info exists ::env(BCR_ECO_DRY)] && $::env(BCR_ECO_DRY)} {
 }
 
 # Reroute every net whose pins changed
-set rerouted 0
+set rerouted {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  incr rerouted
+  lappend rerouted $net
 }
-puts "eco: $rerouted nets with changed pins, their wires destroyed"
-
-# Route again
+puts "eco: [llength $rerouted] nets with changed pins, their wires destroyed"
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Repair antennas as the flow's routing stage does, up to its round limit
+# Mend antennas with placed spare diodes, then jumpers
+# The nearest free diode joins each violating net, whose wire is routed again.
+proc eco_antenna_nets {} {
+  set file $::env(REPORTS_DIR)/eco_antennas.log
+  check_antennas -report_file $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set names {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*Net:\s*(\S+)} $line -> name]} { lappend names $name }
+  }
+  return [lsort -unique $names]
+}
 set rounds 0
-while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
+set diodes 0
+while {[llength [set violating [eco_antenna_nets]]] && $rounds < 3} {
+  foreach name $violating {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "eco: antenna report names $name, which is not in the layout" }
+    set worst ""
+    foreach iterm [eco_loads $net] { set worst [eco_xy $iterm] }
+    set diode [eco_take sg13g2_antennanp $worst]
+    if {$diode eq ""} { error "eco: no free spare diode for $name; the stage adds no cell" }
+    eco_connect [$diode findITerm A] $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr diodes
+  }
   detailed_route {*}$route_args
   incr rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {[llength [eco_antenna_nets]]} {
+  repair_antennas -jumper_only
+  detailed_route {*}$route_args
+}
+set violating [eco_antenna_nets]
+puts "eco: $diodes spare diodes joined in $rounds rounds, [llength $violating] nets still over the antenna rule"
+if {[llength $violating]} { error "eco: antennas left on $violating; the stage adds no cell" }
 if {![design_is_routed]} {
   error "eco: the design has unrouted nets"
 }
 
-# Fill
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-# Count what changed against the base, fill aside
-set now [dict create]
+# Count what changed against the base
+set added 0
+set moved 0
+set resized 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_fill* [[$inst getMaster] getName]]} continue
-  dict set now [$inst getName] [$inst getLocation]
-}
-set added_count 0
-set moved_count 0
-dict for {name place} $now {
+  set name [$inst getName]
   if {![dict exists $places $name]} {
-    incr added_count
-  } elseif {[dict get $places $name] ne $place} {
-    incr moved_count
-    puts "eco: $name moved"
+    incr added
+    puts "eco: $name added"
+    continue
+  }
+  lassign [dict get $places $name] x y master
+  lassign [$inst getLocation] nx ny
+  if {$x != $nx || $y != $ny} { incr moved; puts "eco: $name moved" }
+  if {[[$inst getMaster] getName] ne $master} { incr resized; puts "eco: $name resized" }
+}
+set removed [expr {[dict size $places] - ([llength [$block getInsts]] - $added)}]
+puts "eco: $added cells added, $removed removed, $moved moved, $resized resized"
+if {$added + $removed + $moved + $resized} { error "eco: the base's cells changed" }
+
+# Record the cells used and the nets rerouted, with their wire by layer
+set record [open $::env(RESULTS_DIR)/eco_spares.tsv w]
+puts $record "instance\tmaster\tx_um\ty_um"
+foreach inst [lsort -unique $used] {
+  lassign [$inst getLocation] x y
+  puts $record [format "%s\t%s\t%.2f\t%.2f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {double($x) / $units}] [expr {double($y) / $units}]]
+}
+close $record
+set layers [dict create]
+set record [open $::env(RESULTS_DIR)/eco_rerouted.tsv w]
+puts $record "net\tlayer\tlength_um"
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+  set decoder [odb::dbWireShapeItr]
+  $decoder begin [$net getWire]
+  set lengths [dict create]
+  while {[$decoder next shape]} {
+    if {[$shape isVia]} continue
+    set layer [[$shape getTechLayer] getName]
+    dict incr lengths $layer [expr {max([$shape getDX], [$shape getDY])}]
+  }
+  dict for {layer length} $lengths {
+    puts $record [format "%s\t%s\t%.2f" $name $layer [expr {double($length) / $units}]]
+    dict lappend layers $layer $name
   }
 }
-set removed_count [llength [lmap name [dict keys $places] { expr {[dict exists $now $name] ? [continue] : $name} }]]
-puts "eco: $added_count cells added, $removed_count removed, $moved_count moved"
+close $record
+dict for {layer names} $layers {
+  puts "eco: [llength [lsort -unique $names]] rerouted nets on $layer"
+}
 
 # Record the chains for the shift test
+# The spare flip-flops keep their scan connections, so the chains are the base's.
 set record [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $record "chain\tposition\tclock\tregister"
-set index 0
-foreach chain [eco_chains] {
-  set clock [lindex [dict get $domain [lindex $chain 0]] 0]
-  set position 0
-  foreach inst $chain {
-    puts $record "$index\t$position\t$clock\t[$inst getName]"
-    incr position
-  }
-  puts "eco: chain $index on $clock, $position registers"
-  incr index
-}
+set base_chains [open $::env(BCR_BASE_CHAINS)]
+gets $base_chains
+while {[gets $base_chains line] >= 0} { puts $record $line }
+close $base_chains
 close $record
 
 # Write the database

@@ -14,11 +14,17 @@ synth = "build/flow/results/ihp-sg13g2/bcr/eco/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/bcr/eco/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/bcr/eco/6_final.gds"
 
+# Metal-only revision on the base's spare cells
+# The layers that may change are Metal1 to Metal5 and Via1 to Via4, which carry
+# every signal route and the pins' connections. The layers listed are held: the
+# supply grid's TopVia1 and TopMetal1 straps, and TopVia2 and TopMetal2, which
+# stay empty for the chip. Everything below Metal1 belongs to the cells, which
+# base_layers holds with their places and masters.
 [frozen]
 start = "build/flow/results/ihp-sg13g2/bcr/close/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["u_arbiter/*"]
-reason = "the revision replaces the arbiter's cells, and its new state flip-flops are new sinks of existing clock leaves"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the revision changes only the signal metal and vias, reusing spare cells placed in the base"
 
 # The kit's extra DRC rules are left out, as a release leaves them out at this size. With them
 # the drc check took 6,603 s of a whole run (the revision's run on the seventh layout, where they
