@@ -6,6 +6,9 @@ concrete cases through it. Each fault below was shown with a failing case. The s
 every fix, and the last column names the test or run that covers it. Bench runs are named by their
 plusargs (``test=boundary``) and scripts by their path.
 
+Rows R16 to R19 come from the later review of the spare cells, the metal-only arbitration revision
+and the clock-path slew limit.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 27 8 30 30
@@ -140,3 +143,53 @@ plusargs (``test=boundary``) and scripts by their path.
        The specification gives both lengths.
      - bench ``test=reset_min`` (both resets at their minimum lengths, alone and together, in each
        cycle of a transfer)
+   * - R16
+     - The constraints limit every clock-tree pin to 0.5 ns, but OpenSTA's max_slew check still holds
+       a clock pin to Liberty's 2.51 ns at slow, and the tree builder takes its limit from the
+       buffers' Liberty. The tree would come out as release 1.1's, with 0.678 ns at
+       clkbuf_leaf_673_clk/A. A pin built to 0.5 ns also reads higher on the final extraction, whose
+       late branches were about 0.3 ns later than at the tree stage, and the metal-only revision
+       cannot repair a clock pin.
+     - high
+     - The tree stage gets its own target of 0.4 ns (configure_cts_characterization -max_slew). The
+       closing stage checks and repairs clock-net slew on sign-off's extraction before the balancing
+       pads, to a target under 0.5 ns that leaves the revision room. Insertion delay and skew are
+       measured again.
+     - the clock-path slew check of ``scripts/clock_tree.py`` at each corner and mode on the final
+       layouts of both revisions (``make clock-tree``, ``make eco-clock-tree``), which must fail on
+       release 1.1's layout (at clkbuf_leaf_673_clk/A), and ``make clock-tree`` for insertion delay
+       and skew. Not yet run.
+   * - R17
+     - The revision routes new nets of 1 to 2.8 mm (the queue count from the east edge, the write
+       grants to the ring pin edges) onto spare inputs of 0.24 to 0.41 um2 of gate, which the kit's
+       ratio of 200 allows only 240 to 400 um of Metal2. repair_antennas adds diode cells, which
+       the frozen check of the base layers rejects, and the plan's spares included no diode.
+     - high
+     - Placed, unconnected diodes in every group (two in each grid group, 24 in the cluster at the
+       arbiter). The metal-only stage repairs antennas only with those diodes and with jumpers, and
+       stops rather than add a cell.
+     - the antenna check and the frozen check (base_layers) in the arbitration revision's sign-off
+       run, and the dry run of the metal-only patch on the new base before the base is released.
+       Not yet run.
+   * - R18
+     - A fix in the register file that needs one pclk register cannot use a clk spare. Moving its
+       clock pin changes the tree's sinks and puts a pclk register into a clk chain, and keeping it
+       on clk makes an unsynchronized crossing.
+     - medium
+     - Five pclk spare flip-flops beside u_apb, behind an always-enabled pclk gate and in the pclk
+       chain.
+     - the spare count by clock in ``scripts/check_floorplan.py``, and the scan shift of
+       ``scripts/scan_shift.sh`` through the pclk chain with the spares in it. Not yet run.
+   * - R19
+     - 50 um of wire (about 10 fF) costs a size-1 gate 67 to 109 ps at slow, and the grant path
+       crosses at least three such nets. Loop nets of release 1.1's ECO stage drove 70 to 179 fF,
+       where an o21ai_1 takes about 1.4 ns. A spare cannot be resized, so one such net on a size-1
+       spare is about 0.8 ns slower than after repair, more than the loop's 0.66 ns margin. The
+       plan had also miscounted the patch, which is 78 logic cells and flip-flops and 9 buf_8
+       drivers.
+     - medium
+     - 16 buf_4 and 24 buf_8 in the cluster, so that every loop net of the patch and twice its nine
+       long-net drivers get a strong spare, and the patch timed as a dry run on the new base's
+       extraction.
+     - the dry run's tracker-loop slack at slow and the slack check of the arbitration revision's
+       sign-off run, with the loop's setup recorded before and after the patch. Not yet run.

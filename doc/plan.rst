@@ -676,6 +676,223 @@ cells, the standard cells take 1,340,885 um2. The macros take 13 x 263,946 um2 p
 2,498.6 um and the die 3,792.5 x 2,543.9 um (9.65 mm2). The outline was fixed at RTL freeze from this
 area and is not changed by later layouts.
 
+Spare cells
+-----------
+
+The arbitration rule may be approved only after the base revision's masks are made. The base therefore
+carries spare cells, so that the arbitration revision can then follow as a change of metal and vias
+alone. In that revision every cell of the base keeps its master and its place, and only wires and vias
+change. The arbitration revision of release 1.1 was a full-layer change, and its figures set the mix
+below.
+
+Spares are placed after global placement, before the scan chains are stitched, in groups of a fixed
+mix. The mix follows from the arbitration revision's own patch. Synthesized onto two-input NAND and
+NOR gates, inverters, AOI21 and OAI21 gates, two-input multiplexers and XOR gates and the
+flip-flop with asynchronous reset, the revised arbiter gives the 78 cells in the first column of the
+table. The full-layer revision of release 1.1 also needed 9 buf_8 drivers for long new nets, and it
+left the tracker loop about 0.66 ns of setup margin at the slow corner. The mix adds buffers of sizes
+1, 4 and 8, a delay cell for hold and the antenna diode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - master (sg13g2\_)
+     - revised arbiter
+     - cluster at the arbiter
+     - each grid group
+     - pclk group
+   * - nand2_1
+     - 16
+     - 44
+     - 1
+     -
+   * - nor2_1
+     - 12
+     - 32
+     - 1
+     -
+   * - inv_1
+     - 13
+     - 36
+     - 1
+     -
+   * - a21oi_1
+     - 10
+     - 28
+     - 1
+     -
+   * - o21ai_1
+     - 10
+     - 28
+     - 1
+     -
+   * - mux2_1
+     - 3
+     - 8
+     - 1
+     -
+   * - xor2_1
+     - 5
+     - 14
+     - 1
+     -
+   * - buf_1
+     -
+     - 4
+     -
+     -
+   * - buf_4
+     -
+     - 16
+     - 1
+     -
+   * - buf_8
+     - 9 in release 1.1's revision
+     - 24
+     - 1
+     -
+   * - dlygate4sd3_1
+     -
+     - 8
+     - 1
+     -
+   * - sdfrbpq_1
+     - 9 (dfrbpq_1 before the scan swap)
+     - 24 on clk
+     - 2 on clk
+     - 5 on pclk
+   * - antennanp
+     -
+     - 24
+     - 2
+     -
+   * - all
+     - 78 and 9 drivers
+     - 290
+     - 14
+     - 5
+
+A spare cannot be resized, and the grant lies on the tracker's one-cycle loop. At the slow corner a
+size-1 gate takes 67 to 109 ps to drive 50 um of wire (about 10 fF). A loop net that fans out to the
+ring address pins carries up to 180 fF, where an o21ai_1 takes about 1.4 ns. One such net driven by a
+size-1 spare would cost more than the loop's whole margin. Every loop net of the patch is therefore
+driven by a spare buf_4 or buf_8, and the cluster stands close to the cells that it serves.
+
+No cell can be added in a metal-only change, so every antenna diode that the revision may need is
+placed in the base. The revision's new nets run 1 to 2.8 mm (the queue count from the output queue at
+the east edge, and the write grants to the ring pin edges). A spare's input has 0.24 to 0.41 um2 of
+gate, which the kit's antenna ratio of 200 allows only 240 to 400 um of Metal2. Every group therefore
+holds diodes, two in each grid group and 24 in the cluster.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 15 25
+
+   * - group
+     - place
+     - groups
+     - purpose
+   * - cluster
+     - at the base arbiter's cells, in four slices
+     - 1
+     - the arbitration revision, on the tracker loop
+   * - pclk
+     - beside u_apb
+     - 1
+     - later fixes of the register file
+   * - grid
+     - 250 um grid over the standard-cell area
+     - 108 on release 1.1's global placement
+     - later functional fixes in any unit
+
+The base arbiter's cells lie where placement puts each ring's write logic, so they fall into slices
+apart from each other. Arbiter cells within 60 um of each other (Manhattan distance) form one slice,
+which on release 1.1's placement gives four slices, one for each ring's write logic. The cluster is
+shared equally over the slices, the largest slices taking any remainder. Each slice's share is placed
+on a lattice of free places within 40 um of the slice's centroid, nearest first. Ring 0 keeps the base
+rule, so the patch falls on three slices only. The cluster therefore holds four thirds of twice the
+patch of each master, rounded up to an even count, so that each of the three slices holds twice its
+part of the patch. The buf_8 count follows the same rule from release 1.1's nine drivers. The 16 buf_4
+drive the tracker-loop nets, and the buf_1 and delay cells are for hold repair. Each grid group
+holds a buf_8 as well, so that a signal that the revision takes from a distant register (the queue
+count from the output queue) can be driven from a spare beside that register.
+
+The pclk group holds five flip-flops on pclk. The register file lies on both sides of a macro, so its
+centroid can fall on the macro. The group is therefore placed at the u_apb cell nearest the centroid
+that has room beside it, a block 40 um wide and two rows high that is clear of every macro's halo by 5
+um.
+
+The grid's points lie at a 250 um pitch, starting half a pitch from the core's lower-left corner,
+which gives 15 by 10 points on the core. A cell of the standard-cell area is therefore at most about
+180 um from a point. A group is placed at every point whose 30 x 15 um block is clear of every macro's
+halo by 5 um. Release 1.1's global placement leaves 108 such points.
+
+In all, the spares and their tie cells come to 2,307 cells as placed by flow/spares.tcl on release
+1.1's global placement, about 1,800 spares and 500 tie cells. They take about 35,000 um2, or 0.4% of
+the core's area, so the outline stands. The flow records every spare with its group, master and place
+in spares.tsv among its results, for the floorplan check and the revision.
+
+Every input of a spare is tied low through shared tie cells (sg13g2_tielo), at most eight pins to a
+tie cell, as for the macros' unused pins. The flip-flops' resets are tied high (inactive) through
+sg13g2_tiehi, and their data inputs low. Outputs are left open, and the diodes have no connection.
+Gates, buffers, delay cells, diodes and tie cells are dont_touch, so that no repair in the base flow
+resizes or removes them. The flip-flops are not, because the tree builder must reach them.
+
+A spare flip-flop is a sink of a leaf of its clock in the base. The clock gate step puts it behind an
+always-enabled gate, as it does every register that has no gate of its own. It is also a member of its
+clock's scan chain, stitched with the other registers after global placement. The revision therefore
+rewires only D, Q and RESET_B of a spare flip-flop. Its clock and scan connections stay, and every
+chain keeps the base's length.
+
+The arbitration revision may change Metal1 to Metal5 and Via1 to Via4 only. Those layers carry every
+signal route and the connections to the tie cells and the cell pins, and a rewire of spares needs all
+of them. TopVia1, TopMetal1, TopVia2 and TopMetal2 carry only the supply grid or stay empty for the
+chip. The layers below Metal1 (Activ, GatPoly, Cont and the others) belong to the cells, which a
+metal-only change keeps. The router leaves the supply grid's Metal1 rails and Metal5 straps as they
+are. The revision's sign-off configuration keeps ports, pins, pin order, outline, clock tree and base
+layers, and holds the wires and vias of TopVia1, TopMetal1, TopVia2 and TopMetal2.
+
+The revision maps the revised arbiter onto spares of the same masters, and onto the base arbiter's 32
+cells, which it releases, wherever a master fits. Setup and hold are repaired only with spare buffers
+and delay cells and with the routes. Antennas are repaired only with placed spare diodes and with
+jumpers to a higher layer. Where a repair would need a new cell, the stage stops rather than add one.
+Before the base is released, the patch is run on the new base's layout as a dry run, and the tracker
+loop's setup slack at the slow corner is recorded before and after it.
+
+Clock-path slew
+---------------
+
+Every pin of the clk and pclk trees (buffers, clock gates, multiplexers and clock pins) must see a
+slew of at most 0.5 ns at every corner in both modes. The constraints of both modes set this limit
+(set_max_transition -clock_path on all clocks). It is 5% of the 10 ns core period. The flip-flops'
+setup and hold tables in the IHP Liberty take the clock slew at 0.019, 0.516, 1.263 and 2.507 ns, so a
+clock pin within the limit stays in the tables' first segment. Release 1.1's tree had no such limit
+and reached 0.678 ns at the slow corner at clkbuf_leaf_673_clk/A.
+
+The constraint alone changes neither the tree nor the slew checks. The tree builder takes its slew
+limit from the buffers' Liberty unless configure_cts_characterization -max_slew gives it one.
+OpenSTA's max_slew check (report_check_types -max_slew) holds a clock pin to Liberty's limit (2.51 ns
+at slow) whatever the constraints say, and sign-off's electrical check does not judge the limit
+either.
+
+The tree stage is therefore given its own target of 0.4 ns (configure_cts_characterization -max_slew).
+The target stays under the limit because the tree stage's wire models are optimistic for the long
+branches. In release 1.1 the late branches read about 0.3 ns later on the final extraction than at the
+tree stage.
+
+The closing stage then checks the slew of every clock net on sign-off's extraction and repairs the
+nets over its own target before it places the balancing pads, so that the pads balance the repaired
+tree, and checks them once more after the pads. That target lies under 0.5 ns to leave the arbitration
+revision some room, because the revision changes only metal and cannot repair a clock pin.
+
+The script scripts/clock_tree.py reads the slew at every pin of both trees on the final layout, with
+sign-off's extraction, at each corner and in each mode. It fails at every pin over the limit that the
+mode's constraints set. You run it with make clock-tree on the base revision and make eco-clock-tree
+on the arbitration revision, and make signoff runs both. The same script measures insertion delay and
+skew, whose limits under Budgets (3.0 and 0.6 ns) stand. Both must hold again after the slew repair,
+because release 1.1 kept only 0.28 ns of margin on insertion delay and 0.08 ns on skew.
+
 Verification
 ------------
 
