@@ -178,13 +178,13 @@ proc bcr_close_clock_small {port width rounds} {
 # Mend clock-net slew before the pads
 # The constraints limit clock pins to 0.5 ns, and the metal-only revision cannot
 # mend a clock pin, so the base keeps them under BCR_CLOSE_CLOCK_SLEW.
-bcr_close_clock_slew "clock slew" $::env(BCR_CLOSE_CLOCK_SLEW) $before 4
+bcr_close_clock_slew "close: clock slew" $::env(BCR_CLOSE_CLOCK_SLEW) [list bcr_close_estimate_new $before] 4
 
 # Pad clk, then mend SRAM inputs, slew, capacitance and fanout
 bcr_balance::report clk "extracted"
 bcr_close_clock_small clk $bcr_close_clock_width 8
 bcr_balance::report clk "padded, new nets estimated"
-bcr_close_clock_slew "clock slew after the pads" $::env(BCR_CLOSE_CLOCK_SLEW) $before 2
+bcr_close_clock_slew "close: clock slew after the pads" $::env(BCR_CLOSE_CLOCK_SLEW) [list bcr_close_estimate_new $before] 2
 bcr_close_pin_buffers
 bcr_close_electrical "electrical" $before 4
 
@@ -219,7 +219,16 @@ if {[info exists ::env(BCR_CLOSE_DRY)] && $::env(BCR_CLOSE_DRY)} {
 }
 
 # Legalize, then destroy the wires of changed nets
+# The spare cells are locked meanwhile, so that they keep the places that the
+# plan gives them and their routed ties stay as they are.
+set spares_held {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend spares_held $inst
+}
 detailed_placement
+foreach inst $spares_held { $inst setPlacementStatus PLACED }
 check_placement
 set after [bcr_close_signatures]
 set touched 0

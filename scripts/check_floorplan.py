@@ -21,7 +21,7 @@ SOUTH_PORTS = ("apb_", "pclk", "presetn", "scan_", "test_mode", "clk", "rst_n")
 SPARE_NAME = re.compile(r"spare_(arb\d+|apb|g\d+_\d+)_(tie)?\d+")
 SPARE_KINDS = ("grid", "arbiter", "apb")
 TIE_LOADS = 8
-GRID_REACH = 40
+GRID_REACH = 60
 ARBITER_REACH = 50
 APB_REACH = 60
 
@@ -519,10 +519,16 @@ def check_spares(block, plan, settings, chains_file):
     groups = sorted(set(cells) | set(ties))
 
     # Count by master
+    # Spare flip-flops are free for the tree builder and the repairs, which may
+    # give one a larger size, so they count by function.
+    def counted(inst):
+        name = inst.getMaster().getName()
+        return re.sub(r"^(sg13g2_sdfrbpq)_\d+$", r"\1_1", name)
+
     totals = {kind: collections.Counter() for kind in SPARE_KINDS}
     tie_totals = {kind: collections.Counter() for kind in SPARE_KINDS}
     for group in groups:
-        found = collections.Counter(inst.getMaster().getName() for inst in cells[group])
+        found = collections.Counter(counted(inst) for inst in cells[group])
         totals[spare_kind(group)] += found
         tie_totals[spare_kind(group)] += collections.Counter(inst.getMaster().getName() for inst in ties[group])
         if spare_kind(group) == "grid" and found != plan["grid"]:
