@@ -26,17 +26,21 @@ ECO_PREPARE = mkdir -p $(ECO) && rm -f $(ECO)/6_1_fill.odb $(ECO)/6_1_fill.sdc $
   cp build/signoff/eco_parasitics/parasitics/fast_1p32V_m40C.spef $(ECO)/6_0_routed_fast.spef && \
   cp $(CLOSE)/6_final.odb $(ECO)/6_0_routed.odb && cp $(CLOSE)/6_1_fill.sdc $(ECO)/6_0_routed.sdc
 ECO_RUN = $(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl BCR_BASE_CHAINS=$(CURDIR)/$(RESULTS)/scan_chains.tsv \
-  BCR_ECO_DRIVE_SPAN=50 BCR_ECO_LONG_SPAN=300 BCR_ECO_HOLD_ROOM=1.0
+  BCR_ECO_DRIVE_SPAN=120 BCR_ECO_LONG_SPAN=300 BCR_ECO_BUFFER_REACH=30 \
+  BCR_ECO_HOLD_ROOM=1.0
 
 # Revision in metal on the closed base
 eco: close eco-source
 	$(STAGE) eco $(ECO)/6_final.gds "$(STAMPS)/close.sha256 $(ECO_SOURCE)/design.json $(ECO_RTL) \
-	  flow/eco.tcl flow/close_repair.tcl flow/spares.tsv eco/spare_synth.py eco/patch_table.py flow/route.mk" \
+	  flow/eco.tcl flow/close_repair.tcl flow/spares.tsv eco/spare_synth.py eco/patch_table.py \
+	  scripts/rerouted_layers.py flow/route.mk" \
 	  sh -c '$(ECO_PREPARE) && \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco run && \
 	  test -f $(ECO)/6_1_fill.odb -a -f $(ECO)/6_1_fill.sdc && \
 	  $(FLOW) FLOW_VARIANT=eco do-6_report do-gds && \
-	  cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc'
+	  cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc && \
+	  openroad -python -exit scripts/rerouted_layers.py --odb $(ECO)/6_final.odb \
+	    --nets $(ECO)/eco_rerouted.txt --out $(ECO)/eco_rerouted.tsv'
 
 # The same patch as a dry run, stopped before routing, for the tracker loop's slack
 eco-dry: close eco-source

@@ -23,6 +23,21 @@ proc eco_report {label} {
   report_tns -digits 3
 }
 
+# Report the tracker loop's worst path through the read grants
+proc eco_loop_report {label} {
+  set pins {}
+  foreach name [dict keys $::outputs] {
+    if {![string match rd_grant* $name]} continue
+    foreach iterm [eco_loads [dict get $::outputs $name]] {
+      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne "NULL" && $pin ne ""} { lappend pins $pin }
+    }
+  }
+  if {![llength $pins]} { error "eco: no load of rd_grant was found" }
+  puts "eco: tracker loop, $label, through [llength $pins] loads of rd_grant"
+  report_checks -path_delay max -through $pins -format full_clock_expanded -digits 3
+}
+
 # Escape the brackets of a netlist name as the database keeps them
 proc eco_name {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -185,6 +200,8 @@ foreach row $rows {
 }
 puts "eco: $moved_loads loads of passed-on outputs moved to nets of their own; kept as they are: $kept"
 
+eco_loop_report "base"
+
 # Account for every load left on the inputs that the base passed on
 set known [dict create]
 foreach row $rows {
@@ -240,14 +257,31 @@ proc eco_add_free {inst} {
     dict set ::cluster $inst 1
   }
 }
+# An idle spare has every input but clock and scan on a tie cell, and its
+# outputs feed nothing but the next register's scan input.
+proc eco_is_idle {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} || $pin in {CLK SCD SCE}} continue
+    if {[$iterm isOutputSignal]} {
+      if {$net eq "NULL"} continue
+      foreach load [eco_loads $net] {
+        if {[[$load getMTerm] getName] ne "SCD"} { return 0 }
+      }
+    } elseif {[$iterm isInputSignal] && ![eco_is_diode $inst]} {
+      if {$net eq "NULL"} { return 0 }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![eco_is_tie [$driver getInst]]} { return 0 }
+    }
+  }
+  return 1
+}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match spare_* $name] || [string match spare_apb_* $name] || [eco_is_tie $inst]} continue
-  set open 1
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [eco_loads [$iterm getNet]]]} { set open 0 }
-  }
-  if {$open} { eco_add_free $inst }
+  if {[eco_is_diode $inst] && [[$inst findITerm A] getNet] ne "NULL"} continue
+  if {[eco_is_idle $inst]} { eco_add_free $inst }
 }
 foreach inst $released { eco_add_free $inst }
 puts "eco: free cells by master: [join [lmap {master cells} $free { format {%s %d} $master [llength $cells] }] {, }]"
@@ -464,15 +498,22 @@ foreach inst $released {
 foreach item $constants { eco_tie {*}$item }
 puts "eco: [llength $constants] pins tied, the inputs of $idle released cells among them"
 
-# Take the nearest free cell of a master
-proc eco_take {master place} {
+# Take the free cell of a master nearest to any of the given places
+proc eco_take {master args} {
+  return [eco_take_within $master 1e12 {*}$args]
+}
+
+# The same within a distance, in database units
+proc eco_take_within {master limit args} {
   set best ""
   if {[dict exists $::free $master]} {
     foreach inst [dict get $::free $master] {
-      set distance [eco_distance [$inst getLocation] $place]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $inst
-        set best_distance $distance
+      foreach place $args {
+        set distance [eco_distance [$inst getLocation] $place]
+        if {$distance <= $limit && ($best eq "" || $distance < $best_distance)} {
+          set best $inst
+          set best_distance $distance
+        }
       }
     }
   }
@@ -560,11 +601,13 @@ foreach inst $used {
 
 # Give each long or loaded new net a spare buffer at its driver
 # A spare cannot be resized, so a size-1 gate that drives over BCR_ECO_DRIVE_SPAN
-# um, or an output of the patch, gets the nearest free buf_4, or buf_8 beyond
-# BCR_ECO_LONG_SPAN um.
+# um, or an output of the patch, gets a free buf_4, or buf_8 beyond
+# BCR_ECO_LONG_SPAN um, within BCR_ECO_BUFFER_REACH um of it. A buffer farther
+# away would add its detour to the net, so the gate then drives the net itself.
 proc eco_insert {driver master label} {
   set place [eco_xy $driver]
-  set buffer [eco_take $master $place]
+  set limit [expr {$::env(BCR_ECO_BUFFER_REACH) * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set buffer [eco_take_within $master $limit $place]
   if {$buffer eq ""} { return "" }
   set net [$driver getNet]
   set inner [odb::dbNet_create [ord::get_db_block] "[$net getName]_eco_$label"]
@@ -583,10 +626,15 @@ foreach inst [lsort -unique $used] {
   set span [bcr_close_hpwl $net]
   if {$span < $::env(BCR_ECO_DRIVE_SPAN) && [lsearch -exact $output_nets $net] < 0} continue
   set master [expr {$span > $::env(BCR_ECO_LONG_SPAN) ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  set other [expr {$master eq "sg13g2_buf_8" ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
   set buffer [eco_insert $driver $master drive]
-  if {$buffer eq ""} { error "eco: no free $master for [$net getName] ($span um); the stage adds no cell" }
+  if {$buffer eq ""} { set buffer [eco_insert $driver $other drive] }
+  if {$buffer eq ""} {
+    puts [format "eco: %s (%.0f um) keeps its gate as driver: no free buffer within reach" [$net getName] $span]
+    continue
+  }
   incr drivers
-  puts [format "eco: %s (%s) drives %s (%.0f um)" [$buffer getName] $master [$net getName] $span]
+  puts [format "eco: %s (%s) drives %s (%.0f um)" [$buffer getName] [[$buffer getMaster] getName] [$net getName] $span]
 }
 puts "eco: $drivers spare buffers drive long or output nets"
 
@@ -606,19 +654,6 @@ proc eco_new_pins {} {
   }
   return $pins
 }
-proc eco_loop_report {label} {
-  set pins {}
-  foreach name [dict keys $::outputs] {
-    if {![string match rd_grant* $name]} continue
-    foreach iterm [eco_loads [dict get $::outputs $name]] {
-      set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-      if {$pin ne "NULL" && $pin ne ""} { lappend pins $pin }
-    }
-  }
-  if {![llength $pins]} { error "eco: no load of rd_grant was found" }
-  puts "eco: tracker loop, $label, through [llength $pins] loads of rd_grant"
-  report_checks -path_delay max -through $pins -format full_clock_expanded -digits 3
-}
 report_checks -path_delay max -through [eco_new_pins] -format full_clock_expanded -digits 3
 report_checks -path_delay min -through [eco_new_pins] -format full_clock_expanded -digits 3
 eco_loop_report "patched"
@@ -627,6 +662,7 @@ eco_loop_report "patched"
 # A hold miss through the patch gets the nearest free delay cell in front of
 # its endpoint, a few rounds, where the endpoint has BCR_ECO_HOLD_ROOM ns of
 # setup slack for it.
+set inserted {}
 for {set round 1} {$round <= 4} {incr round} {
   set file [file join $::env(OBJECTS_DIR) eco_hold_paths.rpt]
   report_checks -path_delay min -through [eco_new_pins] -group_path_count 50 -endpoint_path_count 1 \
@@ -657,9 +693,26 @@ for {set round 1} {$round <= 4} {incr round} {
     eco_connect [$delay findITerm A] $net
     eco_connect [$delay findITerm X] $inner
     eco_connect $endpoint $inner
+    lappend inserted [list $name $endpoint $net $delay $inner]
   }
   bcr_close_estimate_new $before
-  puts "eco: hold round $round, $mended spare delay cells"
+
+  # Take out a delay cell that leaves its endpoint short of setup
+  set undone 0
+  foreach item $inserted {
+    lassign $item name endpoint net delay inner
+    if {[get_property [sta::find_pin [string map {\\ {}} $name]] slack_max] >= $::env(BCR_ECO_HOLD_ROOM) / 10.0} continue
+    eco_connect $endpoint $net
+    eco_connect [$delay findITerm X] NULL
+    eco_tie [$delay findITerm A] 0
+    dict unset touched [$inner getName]
+    odb::dbNet_destroy $inner
+    set used [lsearch -all -inline -not -exact $used $delay]
+    incr undone
+  }
+  set inserted {}
+  bcr_close_estimate_new $before
+  puts "eco: hold round $round, $mended spare delay cells, $undone of them taken out again for setup"
 }
 eco_report "repaired, new nets estimated"
 eco_loop_report "repaired"
@@ -688,15 +741,17 @@ detailed_route {*}$route_args
 # The nearest free diode joins each violating net, whose wire is routed again.
 proc eco_antenna_nets {} {
   set file $::env(REPORTS_DIR)/eco_antennas.log
-  check_antennas -report_file $file
+  set count [check_antennas -report_file $file]
   set handle [open $file]
   set text [read $handle]
   close $handle
   set names {}
   foreach line [split $text \n] {
-    if {[regexp {^\s*Net:\s*(\S+)} $line -> name]} { lappend names $name }
+    if {[regexp {^\s*[Nn]et:?\s+(\S+)} $line -> name]} { lappend names $name }
   }
-  return [lsort -unique $names]
+  set names [lsort -unique $names]
+  if {$count > 0 && ![llength $names]} { error "eco: check_antennas found $count nets, and $file names none" }
+  return $names
 }
 set rounds 0
 set diodes 0
@@ -704,9 +759,7 @@ while {[llength [set violating [eco_antenna_nets]]] && $rounds < 3} {
   foreach name $violating {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "eco: antenna report names $name, which is not in the layout" }
-    set worst ""
-    foreach iterm [eco_loads $net] { set worst [eco_xy $iterm] }
-    set diode [eco_take sg13g2_antennanp $worst]
+    set diode [eco_take sg13g2_antennanp {*}[lmap iterm [eco_loads $net] { eco_xy $iterm }]]
     if {$diode eq ""} { error "eco: no free spare diode for $name; the stage adds no cell" }
     eco_connect [$diode findITerm A] $net
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -746,7 +799,7 @@ set removed [expr {[dict size $places] - ([llength [$block getInsts]] - $added)}
 puts "eco: $added cells added, $removed removed, $moved moved, $resized resized"
 if {$added + $removed + $moved + $resized} { error "eco: the base's cells changed" }
 
-# Record the cells used and the nets rerouted, with their wire by layer
+# Record the cells used and the nets rerouted
 set record [open $::env(RESULTS_DIR)/eco_spares.tsv w]
 puts $record "instance\tmaster\tx_um\ty_um"
 foreach inst [lsort -unique $used] {
@@ -755,29 +808,12 @@ foreach inst [lsort -unique $used] {
     [expr {double($x) / $units}] [expr {double($y) / $units}]]
 }
 close $record
-set layers [dict create]
-set record [open $::env(RESULTS_DIR)/eco_rerouted.tsv w]
-puts $record "net\tlayer\tlength_um"
+set record [open $::env(RESULTS_DIR)/eco_rerouted.txt w]
 foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-  set decoder [odb::dbWireShapeItr]
-  $decoder begin [$net getWire]
-  set lengths [dict create]
-  while {[$decoder next shape]} {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
-    dict incr lengths $layer [expr {max([$shape getDX], [$shape getDY])}]
-  }
-  dict for {layer length} $lengths {
-    puts $record [format "%s\t%s\t%.2f" $name $layer [expr {double($length) / $units}]]
-    dict lappend layers $layer $name
-  }
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} { puts $record $name }
 }
 close $record
-dict for {layer names} $layers {
-  puts "eco: [llength [lsort -unique $names]] rerouted nets on $layer"
-}
 
 # Record the chains for the shift test
 # The spare flip-flops keep their scan connections, so the chains are the base's.
