@@ -44,6 +44,13 @@ tree and pins are frozen between the two, the pins, the outline and the port bud
 Neither revision has back-pressure. Your receiver must take each beat in the cycle in which out_valid
 is high, whatever the gap before it, and it receives the same data from both.
 
+From release 2.0 on, the arbitration revision is a change of metal alone. The base carries spare
+cells (see Spare cells in the specification), and the revision rewires some of them in Metal1 to
+Metal5 and Via1 to Via4. Every cell, every layer below Metal1, the supply grid on TopVia1 and
+TopMetal1, and the empty TopVia2 and TopMetal2 are the same in both revisions, so you can order the
+base's masks first and take the revision later as a set of metal and via masks. Release 1.1's
+arbitration revision was a full-layer change, with 85 cells added to the base's layout.
+
 Clocks
 ------
 
