@@ -398,20 +398,21 @@ proc bcr_close_clock_slews {target} {
 # Mend clock-net slew in rounds
 # A driver goes one size up, and a driver at its family's largest size, or a
 # clock gate, gets a copy beside it that takes the farther half of its loads.
-# New cells take the clock_ prefix, so the data repairs leave them alone.
-proc bcr_close_clock_slew {label target before rounds} {
+# New cells take the clock_ prefix, so the data repairs leave them alone. The
+# estimate command loads the nets before each round.
+proc bcr_close_clock_slew {label target estimate rounds} {
   set block [ord::get_db_block]
   for {set round 1} {$round <= $rounds} {incr round} {
-    bcr_close_estimate_new $before
+    {*}$estimate
     set over [bcr_close_clock_slews $target]
-    puts "close: $label round $round: [llength $over] clock nets with a pin over $target ns"
+    puts "$label round $round: [llength $over] clock nets with a pin over $target ns"
     if {![llength $over]} return
     set mended 0
     foreach item $over {
       lassign $item net worst where
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} {
-        puts [format "close: %s: %.3f ns at %s left: driven by a port" $label $worst $where]
+        puts [format "%s: %.3f ns at %s left: driven by a port" $label $worst $where]
         continue
       }
       set inst [$driver getInst]
@@ -419,12 +420,12 @@ proc bcr_close_clock_slew {label target before rounds} {
       set larger [bcr_close_larger $master_name]
       if {[string match sg13g2_buf* $master_name] && $larger ne ""} {
         replace_cell [$inst getName] $larger
-        puts [format "close: %s: %.3f ns at %s, %s to %s" $label $worst $where [$inst getName] $larger]
+        puts [format "%s: %.3f ns at %s, %s to %s" $label $worst $where [$inst getName] $larger]
         incr mended
         continue
       }
       if {![string match sg13g2_buf* $master_name] && ![string match sg13g2_*lgcp* $master_name]} {
-        puts [format "close: %s: %.3f ns at %s left: driven by %s" $label $worst $where $master_name]
+        puts [format "%s: %.3f ns at %s left: driven by %s" $label $worst $where $master_name]
         continue
       }
       # Split the loads along the longer side of their spread
@@ -436,7 +437,7 @@ proc bcr_close_clock_slew {label target before rounds} {
         lappend loads [list $iterm $x $y]
       }
       if {[llength $loads] < 2} {
-        puts [format "close: %s: %.3f ns at %s left: one load" $label $worst $where]
+        puts [format "%s: %.3f ns at %s left: one load" $label $worst $where]
         continue
       }
       lassign [$inst getLocation] dx dy
@@ -474,14 +475,14 @@ proc bcr_close_clock_slew {label target before rounds} {
       }
       $copy setLocation $x $y
       $copy setPlacementStatus PLACED
-      puts [format "close: %s: %.3f ns at %s, %s copied as %s for %d of %d loads" $label $worst $where \
+      puts [format "%s: %.3f ns at %s, %s copied as %s for %d of %d loads" $label $worst $where \
         [$inst getName] $name [llength $far] [llength $sorted]]
       incr mended
     }
     global_connect
     if {!$mended} break
   }
-  bcr_close_estimate_new $before
+  {*}$estimate
   set over [bcr_close_clock_slews $target]
-  puts "close: $label: [llength $over] clock nets with a pin over $target ns at the end"
+  puts "$label: [llength $over] clock nets with a pin over $target ns at the end"
 }
