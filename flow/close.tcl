@@ -98,9 +98,10 @@ source $::env(BCR_ROOT)/flow/close_repair.tcl
 # Balance clk again on the extracted tree
 # Routing slows the upper tree nets and widens the skew. The balancing's
 # estimate_parasitics would overwrite the extracted wires, so here it only loads
-# the new nets by their half perimeter. The window stays 50 ps inside the 0.6 ns
-# limit to leave room for the reroute of the padded nets.
-set bcr_close_clock_width 0.55
+# the new nets by their half perimeter. The window stays 100 ps inside the 0.6 ns
+# limit to leave room for the reroute of the padded nets, since a node short of
+# the window by less than the smallest pad (40 ps) is left as it is.
+set bcr_close_clock_width 0.50
 source $::env(BCR_ROOT)/flow/clock_balance.tcl
 set ::bcr_close_before $before
 proc bcr_balance::estimate_parasitics {args} { bcr_close_estimate_new $::bcr_close_before }
