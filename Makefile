@@ -56,15 +56,26 @@ gds: route
 	  $(FLOW) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # Closing stage on sign-off's parasitics of the routed base
+# A second, smaller pass (flow/mend.tcl) repairs what the stage's own reroute left, on
+# the closed layout's extraction.
 CLOSE = build/flow/results/ihp-sg13g2/bcr/close
 close: gds
-	$(STAGE) close $(CLOSE)/6_final.gds "$(STAMPS)/gds.sha256 flow/close.tcl flow/close_repair.tcl flow/clock_balance.tcl flow/route.mk" \
+	$(STAGE) close $(CLOSE)/6_final.gds "$(STAMPS)/gds.sha256 flow/close.tcl flow/close_repair.tcl flow/clock_balance.tcl \
+	  flow/mend.tcl flow/route.mk" \
 	  sh -c 'mkdir -p $(CLOSE) && rm -f $(CLOSE)/6_1_fill.odb $(CLOSE)/6_1_fill.sdc $(CLOSE)/6_0_routed* && \
 	  signoff run signoff/bcr.toml -D variant=base --only parasitics -j $(NUM_CORES) --out build/signoff/close_parasitics && \
 	  cp build/signoff/close_parasitics/parasitics/slow_1p08V_125C.spef $(CLOSE)/6_0_routed_slow.spef && \
 	  cp build/signoff/close_parasitics/parasitics/fast_1p32V_m40C.spef $(CLOSE)/6_0_routed_fast.spef && \
 	  for x in odb sdc; do cp $(RESULTS)/6_final.$$x $(CLOSE)/6_0_routed.$$x; done && \
 	  $(FLOW) FLOW_VARIANT=close RUN_SCRIPT=$(CURDIR)/flow/close.tcl RUN_LOG_NAME_STEM=6_0_close run && \
+	  test -f $(CLOSE)/6_1_fill.odb -a -f $(CLOSE)/6_1_fill.sdc && \
+	  $(FLOW) FLOW_VARIANT=close do-6_report do-gds && \
+	  signoff run signoff/bcr.toml --only parasitics -j $(NUM_CORES) --out build/signoff/mend_parasitics && \
+	  cp build/signoff/mend_parasitics/parasitics/slow_1p08V_125C.spef $(CLOSE)/6_0_mend_slow.spef && \
+	  cp build/signoff/mend_parasitics/parasitics/fast_1p32V_m40C.spef $(CLOSE)/6_0_mend_fast.spef && \
+	  cp $(CLOSE)/6_final.odb $(CLOSE)/6_0_mend.odb && cp $(CLOSE)/6_1_fill.sdc $(CLOSE)/6_0_mend.sdc && \
+	  rm -f $(CLOSE)/6_1_fill.odb $(CLOSE)/6_1_fill.sdc && \
+	  $(FLOW) FLOW_VARIANT=close RUN_SCRIPT=$(CURDIR)/flow/mend.tcl RUN_LOG_NAME_STEM=6_0_mend run && \
 	  test -f $(CLOSE)/6_1_fill.odb -a -f $(CLOSE)/6_1_fill.sdc && \
 	  $(FLOW) FLOW_VARIANT=close do-6_report do-gds'
 
