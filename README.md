@@ -17,6 +17,58 @@ chip integration in doc/integration.rst and the design review in doc/design_revi
 
 ## Status
 
+Release 1.1 (commit 9454e33) is the signed-off release. Release 2.0 is under way on main and is not
+signed off yet.
+
+### Release 2.0, under way
+
+Release 2.0 puts spare cells into the base, limits the slew of every clock-tree pin to 0.5 ns, and
+makes the arbitration revision a change of metal alone on that base, so that it can follow the base's
+masks. The RTL, its limits and its names are release 1.1's, and synthesis gives 1.1's netlist byte
+for byte. What stands on main:
+
+- Spare cells (flow/spares.tcl with flow/spares.tsv, after global placement): a cluster over the
+  base arbiter's four slices, five pclk flip-flops beside u_apb and a group at every clear point of a
+  250 um grid (108 groups), 1,807 spares and 500 tie cells in all. The spare flip-flops are sinks of
+  their clocks' leaves and members of the scan chains. The floorplan check holds their count by
+  master, places, clocks, ties and chains.
+- Clock-path slew: the constraints of both modes set 0.5 ns, the tree stage gets a 0.4 ns target,
+  and the closing stage repairs clock-net slew on sign-off's extraction before and after its
+  balancing pads. scripts/clock_tree.py (make clock-tree) fails release 1.1's layout at 0.678 ns
+  (clkbuf_leaf_673_clk/A, slow) and reads 0.399 ns at slow and 0.299 ns at fast on the new base.
+- The metal-only revision (flow/eco.tcl, make eco): the revised arbiter is synthesized onto the
+  spare mix (eco/spare_synth.py, 78 cells) and mapped onto the cluster's spares and the base
+  arbiter's released cells. Setup is served by spare buffers near their drivers, hold by spare delay
+  cells, antennas by spare diodes and jumpers, and the stage stops where a cell would be added,
+  moved or resized. make eco-dry stops before routing. signoff/bcr_eco.toml keeps base_layers.
+
+The figures below come from development runs of commits 9a5f359 to 2457292, not from a clean `make
+signoff`, and runs/17_spare_cells.rst records them. The base's figures are those of a trial build
+with the closing stage of 2457292 (0.50 ns balancing window and the second pass, flow/mend.tcl).
+The revision was made on an earlier closing run, whose window was 0.55 ns and which had no second
+pass, and the whole sign-off runs and the power figures are of that earlier layout.
+
+| target | release 1.1 | release 2.0 so far | run |
+|---|---|---|---|
+| synthesized netlist | 75,343 cells | byte-identical to 1.1's | make synth, cmp |
+| spare cells | none | 1,807 spares and 500 ties in 113 groups | flow/spares.tcl, make check-floorplan |
+| worst clock-path slew, slow / fast | 0.678 / 0.526 ns (no limit) | 0.380 / 0.285 ns (limit 0.5) | make clock-tree |
+| clk insertion, slow / fast | 2.195 to 2.717 / 0.923 to 1.304 ns | 2.095 to 2.625 / 0.898 to 1.234 ns | make clock-tree |
+| clk skew, slow / fast | 0.522 / 0.381 ns | 0.530 / 0.336 ns | make clock-tree |
+| base setup, slow, extracted | +0.093 ns | +0.086 ns | signoff run --only parasitics,slack,electrical,clocks,routing,antenna |
+| base hold, every mode and corner | +0.029 ns | +0.023 ns (shift, fast) | same |
+| base electrical limits, routing, antennas | pass | pass | same |
+| power, workload, typical corner | 93.96 mW | 99.43 mW (earlier closing run) | signoff run, whole, base |
+| static IR drop | 0.087% | 0.101% (earlier closing run) | same |
+| cell area | 1,646,160 um2 | 1,695,130 um2 (earlier closing run), spares about 35,000 um2 of it | same |
+| tracker loop through the grants, slow | not recorded | base +3.896 ns, dry run of the patch +2.179 ns | make eco-dry |
+| revision: cells added, moved, resized | 85 added | 0, 0, 0; 89 cells rewired (80 spares, 9 released arbiter cells) | make eco |
+| revision: nets rerouted | not recorded | 173 (Metal2 159, Metal3 161, Metal4 118, Metal5 55) | scripts/rerouted_layers.py |
+| revision: frozen check with base_layers | not applicable (full-layer) | pass, 10 of 10 | signoff run signoff/bcr_eco.toml |
+| revision: antenna, equivalence, bench | pass | pass (antenna with no spare diode used) | same |
+
+### Release 1.1
+
 Release 1.1 is commit 9454e33. Both revisions are signed off. One `make signoff` in a fresh clone
 of that commit, with an empty build folder and the locked limits beside it, built both revisions
 and their views and gave SIGNOFF PASS for each: 29 checks passed for the base and 30 for the
@@ -102,6 +154,11 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 
 ## What is closed
 
+- For release 2.0, on development builds (runs/17_spare_cells.rst): the spare cells and their
+  floorplan check, the clock-path slew limit (scripts/clock_tree.py fails release 1.1's layout at
+  0.678 ns and passes the new base at 0.380 ns), the dry run of the revision on the new base
+  (tracker loop +2.179 ns at slow), and the metal-only revision itself, which sign-off's frozen check
+  accepted with base_layers kept and no cell added, moved or resized.
 - Both revisions signed off from one clean `make signoff` of 9454e33, with every project check:
   floorplan check, clock tree of each revision, scan shift of each revision, four-state check and
   trace match of each, and the lane sweep of each (runs/16_release_1_1.rst). Release 1.0 was
@@ -128,6 +185,20 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 
 ## What is open
 
+- Release 2.0 is not signed off. No clean `make signoff` of it has run, so neither revision has
+  SIGNOFF PASS on the 2.0 layouts, and `make release`, `make decks` and the views have not run on
+  them.
+- The base's closing stage of 2457292 met setup, hold and the electrical limits only on a trial
+  build, with a subset of sign-off's checks. Its whole run, the floorplan check and the scan shift
+  have not run on that layout.
+- The revision was routed and checked on the earlier closing run (0.55 ns window, no second pass).
+  Its sign-off run failed only that base's own misses (setup -0.045 ns at u_warp/u_tracker/
+  step_band[1] to u_warp/s1_support[136], and one pin at 300.7 of 300 fF), and it has not yet been
+  made on the final base.
+- The scan shift, four-state check, trace match and lane sweep have not run on the 2.0 layouts.
+- The spares come to 2.8% of the cells (1,807 spares and 500 ties), against about 1.5% in the
+  plan, because 108 grid points are clear of the macros rather than about 90, and each group needs
+  four tie cells.
 - The block carries no metal fill, so the kit's density rules fail on it. The chip must add the fill
   that the integration notes give.
 - `make decks` itself was not run on release 1.1's layouts. Its commands ran on release 1.0's,
@@ -136,8 +207,6 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
   from rst_n or presetn to an output therefore reads more slack with them than with the project's
   constraints (presetn to apb_prdata in mode shift, 2.40 ns more at slow), and the view check leaves
   such paths out.
-- The ECO stage finds the open clock gates near the arbiter in the database rather than reading the
-  places recorded in runs/clock_leaves.txt.
 - The tree stage cannot balance on global-route parasitics (EST-0104 in its second round), and the
   global-route estimate reads clk 0.2 ns later than the extraction.
 - The three-cycle wait of the arbitration rule cannot be reached from the ports with this tracker,
@@ -192,8 +261,9 @@ off.
 | `make route`, `make gds` | the rest of the flow, to the routed base variant |
 | `make close` | the closing stage on the routed layout (flow/close.tcl, flow/close_repair.tcl): scan port buffers, SRAM pin buffers, slew, capacitance and fanout by rule, clock pads, setup and hold on sign-off's parasitics, routing again; the base revision's final layout is this close variant |
 | `make eco-source` | the arbitration revision's sources: rtl/, tb/ and the rest copied to build/eco/src with eco/*.patch applied |
-| `make eco` | the arbitration revision on the close variant (flow/eco.tcl): the arbiter's cells replaced, new flops on open clock gates and in the nearest scan links, routing again; the revision's final layout is this eco variant |
-| `make clock-tree`, `make eco-clock-tree` | clock insertion delay and skew of each revision on sign-off's extraction |
+| `make eco` | the arbitration revision on the close variant, in metal alone (flow/eco.tcl): the revised arbiter mapped onto spare cells and the base arbiter's released cells, spare buffers, delay cells and diodes for timing and antennas, the changed nets routed again, and no cell added, moved or resized; the revision's final layout is this eco variant |
+| `make eco-dry` | the same patch on the closed base, stopped before routing, with the tracker loop's slack before and after it |
+| `make clock-tree`, `make eco-clock-tree` | clock insertion delay, skew and the slew at every clock-tree pin of each revision on sign-off's extraction, at each corner and mode |
 | `make eco-scan` | the scan shift through every chain of the revision |
 | `make views` | the hand-off views of both revisions under build/views, with stand-alone SDCs of each mode and corner (doc/integration.rst) |
 | `make signoff` | everything from an empty build/ to both revisions, their whole sign-off runs with the project's own checks, and the views (outside CI); the whole runs write their figures to runs/signoff.csv (signoff's --record), which the next run's record check compares |
@@ -204,6 +274,10 @@ off.
 | `scripts/prove_survivors.sh` | the k-induction proofs of the surviving mutants, and their wrong models, which must fail |
 
 Build results go to build/, which the repository does not hold.
+
+Release 1.1 and its full-layer arbitration revision stay buildable from their commit. In a fresh
+clone, `git checkout 9454e33` and then `make signoff` builds both with release 1.1's flow, and
+`make release` judges them as release 1.1 did.
 
 ## Layout of the repository
 
