@@ -186,3 +186,19 @@ The revision used 89 cells (build/flow/results/ihp-sg13g2/bcr/eco/eco_spares.tsv
 patch, of which 9 are released cells of the base arbiter (nand2_2, inv_4, nor2_2 and nor2_1) and
 69 cluster spares, 9 spare buf_4 and 2 spare buf_8. The patch took 9 of the cluster's 24 spare
 flip-flops, which keep their clock and scan pins.
+
+The revision's whole sign-off run on that layout (signoff run signoff/bcr_eco.toml, no --record)
+passed 28 checks, among them frozen (10 of 10, with base_layers), equiv against the resynthesized
+revision, rtl, gatesim (20 of 20), bench (14 of 14), goals (eco_cells_changed 0, bench_max_gap 3),
+antenna, routing, drc and lvs. It failed the base's own misses on that earlier layout:
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_ring_0/rd_data[39]$_DFF_P_/Q 300.7 fF (at most 300)
+   FAIL  slack        38 of 39 items passed
+           fail setup/func/slow_1p08V_125C: -0.045481 ns (at least 0), u_warp/u_tracker/step_band[1]$_DFFE_PN0P_/Q to u_warp/s1_support[136]$_DFF_P_/D; 1 of 29038 endpoints miss, by 0.04548 ns in all
+
+and the record check, whose figures are release 1.1's (eco_cells_changed 0 against 85, power
+99.437 against 94.019 mW, cell area and excepted endpoints).
+

@@ -65,7 +65,7 @@ pass, and the whole sign-off runs and the power figures are of that earlier layo
 | revision: cells added, moved, resized | 85 added | 0, 0, 0; 89 cells rewired (80 spares, 9 released arbiter cells) | make eco |
 | revision: nets rerouted | not recorded | 173 (Metal2 159, Metal3 161, Metal4 118, Metal5 55) | scripts/rerouted_layers.py |
 | revision: frozen check with base_layers | not applicable (full-layer) | pass, 10 of 10 | signoff run signoff/bcr_eco.toml |
-| revision: antenna, equivalence, bench | pass | pass (antenna with no spare diode used) | same |
+| revision: antenna, equivalence, rtl, gate simulation, bench, goals | pass | pass (no spare diode needed, 0 cells changed, longest gap 3 cycles); 28 checks passed, and only the earlier base's own slack and capacitance misses and the record failed | same |
 
 ### Release 1.1
 
