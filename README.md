@@ -195,7 +195,9 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
   Its sign-off run failed only that base's own misses (setup -0.045 ns at u_warp/u_tracker/
   step_band[1] to u_warp/s1_support[136], and one pin at 300.7 of 300 fF), and it has not yet been
   made on the final base.
-- The scan shift, four-state check, trace match and lane sweep have not run on the 2.0 layouts.
+- The scan shift through the chains with the spare flip-flops in them has not run on a 2.0 layout.
+  The four-state check, the trace match and the lane sweep simulate the RTL, which is release
+  1.1's, and pass in CI.
 - The spares come to 2.8% of the cells (1,807 spares and 500 ties), against about 1.5% in the
   plan, because 108 grid points are clear of the macros rather than about 90, and each group needs
   four tie cells.
