@@ -143,7 +143,16 @@ and rerouted 43 nets (no antenna violation). Sign-off on the result:
    PASS  routing      6 of 6 items passed
    figures: wire_length_um=6.9021e+06 period_ns=10 setup_slack_ns=0.085925 hold_slack_ns=0.022849
 
-The other checks, the project's checks and the revision were not run on that layout.
+scripts/scan_shift.sh on that layout shifted a pattern through every chain, the spare flip-flops
+included:
+
+.. code-block:: text
+
+   scan_shift: chain 0 pass: returned after 1790 cycles, recorded length 1790
+   scan_shift: chain 7 pass: returned after 111 cycles, recorded length 111
+   scan_shift: 8 passed, 0 failed
+
+The other sign-off checks and the other project checks were not run on that layout.
 
 Metal-only revision
 -------------------

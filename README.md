@@ -189,15 +189,15 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
   SIGNOFF PASS on the 2.0 layouts, and `make release`, `make decks` and the views have not run on
   them.
 - The base's closing stage of 2457292 met setup, hold and the electrical limits only on a trial
-  build, with a subset of sign-off's checks. Its whole run, the floorplan check and the scan shift
-  have not run on that layout.
+  build, with a subset of sign-off's checks. Its whole run and the floorplan check have not run on
+  that layout.
 - The revision was routed and checked on the earlier closing run (0.55 ns window, no second pass).
   Its sign-off run failed only that base's own misses (setup -0.045 ns at u_warp/u_tracker/
   step_band[1] to u_warp/s1_support[136], and one pin at 300.7 of 300 fF), and it has not yet been
   made on the final base.
-- The scan shift through the chains with the spare flip-flops in them has not run on a 2.0 layout.
-  The four-state check, the trace match and the lane sweep simulate the RTL, which is release
-  1.1's, and pass in CI.
+- The four-state check, the trace match and the lane sweep simulate the RTL, which is release
+  1.1's, and pass in CI. The scan shift ran on the trial build's closed base only (8 of 8 chains,
+  1,790, 1,789 and 111 registers with the spare flip-flops), not in a clean run.
 - The spares come to 2.8% of the cells (1,807 spares and 500 ties), against about 1.5% in the
   plan, because 108 grid points are clear of the macros rather than about 90, and each group needs
   four tie cells.
