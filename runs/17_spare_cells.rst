@@ -211,3 +211,27 @@ antenna, routing, drc and lvs. It failed the base's own misses on that earlier l
 and the record check, whose figures are release 1.1's (eco_cells_changed 0 against 85, power
 99.437 against 94.019 mW, cell area and excepted endpoints).
 
+make eco on the trial build's mended base used one spare diode for an antenna and changed no cell:
+
+.. code-block:: text
+
+   eco: 1 spare diodes joined in 1 rounds, 0 nets still over the antenna rule
+   eco: 0 cells added, 0 removed, 0 moved, 0 resized
+   rerouted_layers: Metal2: 157 nets, 2707.5 um
+   rerouted_layers: Metal3: 159 nets, 7461.7 um
+   rerouted_layers: Metal4: 121 nets, 4354.5 um
+   rerouted_layers: Metal5: 54 nets, 3430.1 um
+
+Its dry-run figures were +3.906 ns before and +2.189 ns after the patch. Sign-off on the revision
+(--only parasitics,slack,electrical,frozen,antenna):
+
+.. code-block:: text
+
+   PASS  antenna      1 of 1 items passed
+   PASS  frozen       10 of 10 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        39 of 39 items passed
+   figures: period_ns=10 setup_slack_ns=0.076971 hold_slack_ns=0.022894
+
+The revision's other checks were not run on that layout.

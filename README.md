@@ -65,6 +65,7 @@ pass, and the whole sign-off runs and the power figures are of that earlier layo
 | revision: cells added, moved, resized | 85 added | 0, 0, 0; 89 cells rewired (80 spares, 9 released arbiter cells) | make eco |
 | revision: nets rerouted | not recorded | 173 (Metal2 159, Metal3 161, Metal4 118, Metal5 55) | scripts/rerouted_layers.py |
 | revision: frozen check with base_layers | not applicable (full-layer) | pass, 10 of 10 | signoff run signoff/bcr_eco.toml |
+| revision on the trial base of 2457292: setup, hold | +0.089 / +0.038 ns | +0.077 / +0.023 ns, with frozen, antenna, electrical and parasitics passing; one spare diode used, 0 cells changed | make eco, signoff run --only parasitics,slack,electrical,frozen,antenna |
 | revision: antenna, equivalence, rtl, gate simulation, bench, goals | pass | pass (no spare diode needed, 0 cells changed, longest gap 3 cycles); 28 checks passed, and only the earlier base's own slack and capacitance misses and the record failed | same |
 
 ### Release 1.1
@@ -191,10 +192,10 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 - The base's closing stage of 2457292 met setup, hold and the electrical limits only on a trial
   build, with a subset of sign-off's checks. Its whole run and the floorplan check have not run on
   that layout.
-- The revision was routed and checked on the earlier closing run (0.55 ns window, no second pass).
-  Its sign-off run failed only that base's own misses (setup -0.045 ns at u_warp/u_tracker/
-  step_band[1] to u_warp/s1_support[136], and one pin at 300.7 of 300 fF), and it has not yet been
-  made on the final base.
+- The revision's whole run is on the earlier closing run (0.55 ns window, no second pass), where it
+  failed only that base's own misses (setup -0.045 ns at u_warp/u_tracker/step_band[1] to
+  u_warp/s1_support[136], and one pin at 300.7 of 300 fF). On the trial base of 2457292 it was
+  checked with a subset of sign-off only (slack, electrical, parasitics, frozen, antenna, all pass).
 - The four-state check, the trace match and the lane sweep simulate the RTL, which is release
   1.1's, and pass in CI. The scan shift ran on the trial build's closed base only (8 of 8 chains,
   1,790, 1,789 and 111 registers with the spare flip-flops), not in a clean run.
