@@ -33,9 +33,11 @@ $recorder eval {
   proc source {file} {
     if {[file tail $file] ne "sdc.tcl"} { error "write_port_sdc: the constraints source $file" }
   }
+  # Any other command stops the recording as unknown, so none is dropped.
   foreach command {create_clock set_clock_uncertainty set_case_analysis set_driving_cell set_load
                    set_timing_derate set_input_delay set_output_delay set_max_delay set_false_path
-                   set_min_delay set_multicycle_path set_clock_groups set_propagated_clock} {
+                   set_min_delay set_multicycle_path set_clock_groups set_propagated_clock
+                   set_max_transition} {
     proc $command {args} "lappend ::recorded \[list $command {*}\$args\]"
   }
 }
