@@ -84,7 +84,7 @@ so that the registers at the pixel and output ports balance with the detector in
 compressor. Balance your registers that exchange data with bcr to the mean arrival below, because
 the port budgets are counted from it.
 
-The figures below are those of release 1.1, the same as release 1.0's. They come from the base
+The figures below are those of release 2.0. They come from the base
 revision's views (scripts/write_views.sh, as ``make views-base`` runs it), with the sign-off
 extraction at each corner and no driving cell on the clock ports. Each figure is the late arrival at
 the clock pins of the registers and SRAM macros, with the 5% sign-off derate. The skew is the latest
@@ -92,8 +92,8 @@ less the earliest.
 
 Two sets of clk figures are given for this block, and they differ by the clock port's driver. These
 figures and the Liberty views have no driving cell on clk, because your chip's timing adds its own
-clock driver to the views' arcs. The README's clock insertion figures (clk 2.195 to 2.717 ns at slow
-in releases 1.0 and 1.1, from scripts/clock_tree.py) keep the constraints' sg13g2_buf_4 on the clock
+clock driver to the views' arcs. The README's clock insertion figures (clk 2.100 to 2.643 ns at slow
+in release 2.0, from scripts/clock_tree.py) keep the constraints' sg13g2_buf_4 on the clock
 ports, as sign-off times the block, and so arrive about 0.27 ns later. The port budgets and the
 stand-alone constraints below are counted from arrivals with that driver. Balance your registers to
 the stand-alone constraints' figures when you drive clk as a sg13g2_buf_4 does, and otherwise to the
@@ -112,40 +112,42 @@ figures that your timing of the views gives with your own driver. Do not mix the
      - skew
    * - clk
      - slow
-     - 12,300
-     - 1.924 ns
-     - 2.124 ns
-     - 2.445 ns
-     - 0.522 ns
+     - 12,540
+     - 1.831 ns
+     - 2.035 ns
+     - 2.374 ns
+     - 0.543 ns
    * - clk
      - fast
-     - 12,300
-     - 0.850 ns
-     - 0.993 ns
-     - 1.231 ns
-     - 0.381 ns
+     - 12,540
+     - 0.824 ns
+     - 0.968 ns
+     - 1.175 ns
+     - 0.351 ns
    * - pclk
      - slow
-     - 106
-     - 1.927 ns
-     - 2.013 ns
-     - 2.073 ns
+     - 111
+     - 1.875 ns
+     - 1.962 ns
+     - 2.020 ns
      - 0.146 ns
    * - pclk
      - fast
-     - 106
-     - 0.825 ns
-     - 0.873 ns
-     - 0.896 ns
-     - 0.070 ns
+     - 111
+     - 0.803 ns
+     - 0.856 ns
+     - 0.888 ns
+     - 0.085 ns
 
 The Liberty views carry the same tree without the derate, as min_clock_tree_path and
-max_clock_tree_path arcs on clk (1.832 and 2.329 ns at slow, 0.809 and 1.172 ns at fast).
+max_clock_tree_path arcs on clk (1.744 and 2.261 ns at slow, 0.785 and 1.119 ns at fast).
+The sinks include the spare flip-flops (240 on clk and 5 on pclk), which hang on the tree's
+leaves so that a later metal-only revision can use them.
 
-In the arbitration revision clk has 12,309 sinks, because its nine new flops join existing leaves.
-Its clk arrivals are 1.917, 2.121 and 2.444 ns at slow (skew 0.527 ns) and 0.848, 0.990 and 1.230 ns
-at fast (skew 0.381 ns), and pclk is unchanged. Its clock tree arcs are 1.826 and 2.327 ns at slow,
-0.808 and 1.171 ns at fast.
+In the arbitration revision the clocks have the base's sinks, because the nine flip-flops that it
+uses are spares already on the leaves. Its clk arrivals are 1.832, 2.035 and 2.375 ns at slow (skew
+0.543 ns) and equal the base's at fast, pclk differs by at most 1 ps, and its clock tree arcs equal
+the base's.
 
 Resets
 ------
@@ -237,9 +239,9 @@ is left of the pclk period after both 16 ns budgets and the 1.0 ns uncertainty, 
 apb_pready is tied high.
 
 The Liberty views give the arcs at the clock pins and therefore include the insertion delay. In the
-base revision of releases 1.0 and 1.1 they span the ranges below, over all bits and both edges, with
+base revision of release 2.0 they span the ranges below, over all bits and both edges, with
 an output's delay read from its load table at the load given (scripts/port_arcs.py on the two
-Liberty views). The arbitration revision's ranges differ from these by at most 5 ps.
+Liberty views). The arbitration revision's ranges differ from these by at most 1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -251,32 +253,32 @@ Liberty views). The arbitration revision's ranges differ from these by at most 5
      - fast
    * - pix_*
      - setup to clk
-     - -1.186 to -0.814 ns
-     - -0.615 to -0.434 ns
+     - -1.046 to -0.272 ns
+     - -0.556 to -0.248 ns
    * - pix_*
      - hold to clk
-     - 0.923 to 1.291 ns
-     - 0.469 to 0.651 ns
+     - 0.381 to 1.151 ns
+     - 0.285 to 0.592 ns
    * - out_*
      - clk to output, 30 fF
-     - 2.636 to 3.103 ns
-     - 1.223 to 1.397 ns
+     - 2.565 to 3.043 ns
+     - 1.212 to 1.416 ns
    * - APB inputs
      - setup to pclk
-     - -1.423 to 4.361 ns
-     - -0.629 to 1.349 ns
+     - -1.375 to 4.305 ns
+     - -0.615 to 1.336 ns
    * - APB inputs
      - hold to pclk
-     - -1.417 to 1.545 ns
-     - -0.273 to 0.672 ns
+     - -1.401 to 1.482 ns
+     - -0.273 to 0.652 ns
    * - apb_prdata, apb_pslverr
      - pclk to output, 15 fF
-     - 3.213 to 5.590 ns
-     - 1.348 to 2.137 ns
+     - 3.175 to 5.568 ns
+     - 1.332 to 2.117 ns
    * - apb_prdata, apb_pslverr
      - from an APB input, 15 fF
-     - 0.750 to 5.517 ns
-     - 0.303 to 1.822 ns
+     - 0.765 to 5.553 ns
+     - 0.307 to 1.832 ns
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -287,7 +289,7 @@ budget above plus the clock arrival at one register, the one whose arrival lies 
 arrival of all the clock's registers at that corner. That is the register from which sign-off counts
 the budgets. An input delay adds the arrival to the budget, and an output delay subtracts it. The
 early arrival is used for -min and the late one for -max, as STA uses a reference register's arrival.
-The figures are those of release 1.1's base revision, the same as release 1.0's, with the sign-off
+The figures are those of release 2.0's base revision, with the sign-off
 extraction and the sg13g2_buf_4 driver on the clock ports.
 
 .. list-table::
@@ -303,46 +305,46 @@ extraction and the sg13g2_buf_4 driver on the clock ports.
      - out_* output -min
    * - clk
      - slow
-     - 2.168 ns
-     - 2.397 ns
-     - 6.396 ns
-     - 2.604 ns
-     - -2.168 ns
+     - 2.085 ns
+     - 2.304 ns
+     - 6.304 ns
+     - 2.696 ns
+     - -2.085 ns
    * - clk
      - fast
-     - 0.964 ns
-     - 1.066 ns
-     - 5.066 ns
-     - 3.934 ns
-     - -0.964 ns
+     - 0.939 ns
+     - 1.038 ns
+     - 5.038 ns
+     - 3.962 ns
+     - -0.939 ns
    * - pclk
      - slow
-     - 2.033 ns
-     - 2.247 ns
-     - 18.247 ns (APB)
-     - 13.753 ns (APB)
-     - -2.033 ns
+     - 1.975 ns
+     - 2.183 ns
+     - 18.183 ns (APB)
+     - 13.817 ns (APB)
+     - -1.975 ns
    * - pclk
      - fast
-     - 0.851 ns
-     - 0.940 ns
-     - 16.940 ns (APB)
-     - 15.060 ns (APB)
-     - -0.851 ns
+     - 0.833 ns
+     - 0.920 ns
+     - 16.920 ns (APB)
+     - 15.080 ns (APB)
+     - -0.833 ns
    * - shift
      - slow
-     - 2.167 ns
-     - 2.395 ns
-     - 22.395 ns
-     - 17.605 ns
-     - -2.167 ns
+     - 2.084 ns
+     - 2.303 ns
+     - 22.303 ns
+     - 17.697 ns
+     - -2.084 ns
    * - shift
      - fast
-     - 0.963 ns
-     - 1.065 ns
-     - 21.065 ns
-     - 18.935 ns
-     - -0.963 ns
+     - 0.938 ns
+     - 1.037 ns
+     - 21.037 ns
+     - 18.963 ns
+     - -0.938 ns
 
 In the arbitration revision the reference registers differ and the arrivals are up to 3 ps
 earlier. clk arrives early and late at 2.165 and 2.393 ns at slow and at 0.962 and 1.063 ns at fast,
