@@ -44,3 +44,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 16_release_1_1,signoff_arbitration_revision_release_1.1,0.089,0,0.038,,0,1647200
 17_spare_cells,signoff_base_first_close,-0.048,-0.048,0.016,,0,1695130
 17_spare_cells,timing_base_close_window_0.50,-0.025,-0.025,-0.000077,,,
+18_release_2_0,signoff_base_release_2.0,0.045,0,0.024,,0,1695660
+18_release_2_0,signoff_arbitration_revision_release_2.0,0.037,0,0.024,,0,1695660
