@@ -158,8 +158,8 @@ and the clock-path slew limit.
      - the clock-path slew check of ``scripts/clock_tree.py`` at each corner and mode on the final
        layouts of both revisions (``make clock-tree``, ``make eco-clock-tree``), which must fail on
        release 1.1's layout (at clkbuf_leaf_673_clk/A), and ``make clock-tree`` for insertion delay
-       and skew. Seen failing on release 1.1's layout (0.678 ns) and passing on a development
-       build of the new base and revision, not yet on a clean build.
+       and skew. Seen failing on release 1.1's layout (0.678 ns). In release 2.0's clean run both
+       revisions pass at 0.379 ns at slow and 0.285 ns at fast, in both modes.
    * - R17
      - The revision routes new nets of 1 to 2.8 mm (the queue count from the east edge, the write
        grants to the ring pin edges) onto spare inputs of 0.24 to 0.41 um2 of gate, which the kit's
@@ -171,7 +171,8 @@ and the clock-path slew limit.
        stops rather than add a cell.
      - the antenna check and the frozen check (base_layers) in the arbitration revision's sign-off
        run, and the dry run of the metal-only patch on the new base before the base is released.
-       Both passed on a development build, with no spare diode needed; not yet on a clean build.
+       Both pass in release 2.0's clean run, where the revision needed no spare diode and no
+       jumper.
    * - R18
      - A fix in the register file that needs one pclk register cannot use a clk spare. Moving its
        clock pin changes the tree's sinks and puts a pclk register into a clk chain, and keeping it
@@ -180,8 +181,8 @@ and the clock-path slew limit.
      - Five pclk spare flip-flops beside u_apb, behind an always-enabled pclk gate and in the pclk
        chain.
      - the spare count by clock in ``scripts/check_floorplan.py``, and the scan shift of
-       ``scripts/scan_shift.sh`` through the pclk chain with the spares in it. The floorplan
-       check passes on a development build; the scan shift has not yet run on the new base.
+       ``scripts/scan_shift.sh`` through the pclk chain with the spares in it. Both pass in
+       release 2.0's clean run (the pclk chain at 111 registers, five of them spares).
    * - R19
      - 50 um of wire (about 10 fF) costs a size-1 gate 67 to 109 ps at slow, and the grant path
        crosses at least three such nets. Loop nets of release 1.1's ECO stage drove 70 to 179 fF,
@@ -195,4 +196,6 @@ and the clock-path slew limit.
        extraction.
      - the dry run's tracker-loop slack at slow and the slack check of the arbitration revision's
        sign-off run, with the loop's setup recorded before and after the patch. On a development
-       build the loop went from +3.896 ns to +2.179 ns in the dry run.
+       build the loop went from +3.896 ns to +2.179 ns in the dry run. In release 2.0's clean
+       run it is +3.948 ns in the base and +2.014 ns in the revision, at slow on sign-off's
+       extraction (``scripts/loop_slack.tcl``).

@@ -10,91 +10,38 @@ macros. Two revisions ship: the base revision, and the arbitration revision, whi
 rule by which the ring arbiter grants a ring write or a tracker read that meet, and is made as an
 ECO on the base's routed layout.
 
-![Routed layout (base revision, close variant of release 1.0, make routed-picture; release 1.1 has the same layout)](runs/routed.png)
+![Routed layout (base revision of release 2.0, close variant, drawn by flow/picture.py as make routed-picture runs it)](runs/routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the notes for
 chip integration in doc/integration.rst and the design review in doc/design_review.rst.
 
 ## Status
 
-Release 1.1 (commit 9454e33) is the signed-off release. Release 2.0 is under way on main and is not
-signed off yet.
+Release 2.0 is commit a964ad5, and both of its revisions are signed off. One `make signoff` in a
+fresh clone of 09cd809, with an empty build folder and the locked limits beside it, built the base
+with its spare cells and the arbitration revision as a change of metal alone, and ran every project
+check on both. It gave SIGNOFF PASS for each: 29 checks passed for the base and 30 for the
+revision, whose frozen check kept base_layers with no cell added, moved or resized. Its last step,
+the views, stopped: the view writer did not know the constraints' new clock-path slew line, so
+`make signoff` ended with exit status 1. a964ad5 corrects the view writer and changes nothing else,
+and `make views` then wrote and checked the views of both revisions in the same clone, from the
+same layouts. `signoff run --release` then gave SIGNOFF PASS on both configurations (30 and 31
+passed), with the two commands of `make release` in the same clone. The pending list is empty. The run, its timings, its report lines
+and the comparison with release 1.1 are in runs/18_release_2_0.rst, and the console lines of the
+four sign-off runs in runs/signoff_full.txt. The commits after a964ad5 add those records, this
+README, the integration notes' figures of the new views, and scripts/loop_slack.tcl and
+scripts/wire_digest.py, which measured the tracker loop and the nets that each revision rerouted.
 
-### Release 2.0, under way
-
-Release 2.0 puts spare cells into the base, limits the slew of every clock-tree pin to 0.5 ns, and
-makes the arbitration revision a change of metal alone on that base, so that it can follow the base's
-masks. The RTL, its limits and its names are release 1.1's, and synthesis gives 1.1's netlist byte
-for byte. What stands on main:
-
-- Spare cells (flow/spares.tcl with flow/spares.tsv, after global placement): a cluster over the
-  base arbiter's four slices, five pclk flip-flops beside u_apb and a group at every clear point of a
-  250 um grid (108 groups), 1,807 spares and 500 tie cells in all. The spare flip-flops are sinks of
-  their clocks' leaves and members of the scan chains. The floorplan check holds their count by
-  master, places, clocks, ties and chains.
-- Clock-path slew: the constraints of both modes set 0.5 ns, the tree stage gets a 0.4 ns target,
-  and the closing stage repairs clock-net slew on sign-off's extraction before and after its
-  balancing pads. scripts/clock_tree.py (make clock-tree) fails release 1.1's layout at 0.678 ns
-  (clkbuf_leaf_673_clk/A, slow) and reads 0.399 ns at slow and 0.299 ns at fast on the new base.
-- The metal-only revision (flow/eco.tcl, make eco): the revised arbiter is synthesized onto the
-  spare mix (eco/spare_synth.py, 78 cells) and mapped onto the cluster's spares and the base
-  arbiter's released cells. Setup is served by spare buffers near their drivers, hold by spare delay
-  cells, antennas by spare diodes and jumpers, and the stage stops where a cell would be added,
-  moved or resized. make eco-dry stops before routing. signoff/bcr_eco.toml keeps base_layers.
-
-The figures below come from development runs of commits 9a5f359 to 2457292, not from a clean `make
-signoff`, and runs/17_spare_cells.rst records them. The base's figures are those of a trial build
-with the closing stage of 2457292 (0.50 ns balancing window and the second pass, flow/mend.tcl).
-The revision was made on an earlier closing run, whose window was 0.55 ns and which had no second
-pass, and the whole sign-off runs and the power figures are of that earlier layout.
-
-| target | release 1.1 | release 2.0 so far | run |
-|---|---|---|---|
-| synthesized netlist | 75,343 cells | byte-identical to 1.1's | make synth, cmp |
-| spare cells | none | 1,807 spares and 500 ties in 113 groups | flow/spares.tcl, make check-floorplan |
-| worst clock-path slew, slow / fast | 0.678 / 0.526 ns (no limit) | 0.380 / 0.285 ns (limit 0.5) | make clock-tree |
-| clk insertion, slow / fast | 2.195 to 2.717 / 0.923 to 1.304 ns | 2.095 to 2.625 / 0.898 to 1.234 ns | make clock-tree |
-| clk skew, slow / fast | 0.522 / 0.381 ns | 0.530 / 0.336 ns | make clock-tree |
-| base setup, slow, extracted | +0.093 ns | +0.086 ns | signoff run --only parasitics,slack,electrical,clocks,routing,antenna |
-| base hold, every mode and corner | +0.029 ns | +0.023 ns (shift, fast) | same |
-| base electrical limits, routing, antennas | pass | pass | same |
-| power, workload, typical corner | 93.96 mW | 99.43 mW (earlier closing run) | signoff run, whole, base |
-| static IR drop | 0.087% | 0.101% (earlier closing run) | same |
-| cell area | 1,646,160 um2 | 1,695,130 um2 (earlier closing run), spares about 35,000 um2 of it | same |
-| tracker loop through the grants, slow | not recorded | base +3.896 ns, dry run of the patch +2.179 ns | make eco-dry |
-| revision: cells added, moved, resized | 85 added | 0, 0, 0; 89 cells rewired (80 spares, 9 released arbiter cells) | make eco |
-| revision: nets rerouted | not recorded | 173 (Metal2 159, Metal3 161, Metal4 118, Metal5 55) | scripts/rerouted_layers.py |
-| revision: frozen check with base_layers | not applicable (full-layer) | pass, 10 of 10 | signoff run signoff/bcr_eco.toml |
-| revision on the trial base of 2457292: setup, hold | +0.089 / +0.038 ns | +0.077 / +0.023 ns, with frozen, antenna, electrical and parasitics passing; one spare diode used, 0 cells changed | make eco, signoff run --only parasitics,slack,electrical,frozen,antenna |
-| revision: antenna, equivalence, rtl, gate simulation, bench, goals | pass | pass (no spare diode needed, 0 cells changed, longest gap 3 cycles); 28 checks passed, and only the earlier base's own slack and capacitance misses and the record failed | same |
-
-### Release 1.1
-
-Release 1.1 is commit 9454e33. Both revisions are signed off. One `make signoff` in a fresh clone
-of that commit, with an empty build folder and the locked limits beside it, built both revisions
-and their views and gave SIGNOFF PASS for each: 29 checks passed for the base and 30 for the
-arbitration revision, and every project check passed. `signoff run --release` then gave SIGNOFF
-PASS on both configurations (30 and 31 passed). The pending list is empty. The run, its
-timings, its report lines and a comparison with release 1.0 are in runs/16_release_1_1.rst, and
-the console lines of the four sign-off runs in runs/signoff_full.txt.
-
-Release 1.1 changes no RTL code, constraint or flow command against release 1.0 (407415a), and it
-reproduces 1.0's layouts. Synthesis gives 1.0's netlists, the final GDS of both revisions equal
-1.0's record for record once the dates are masked, and every figure that 1.0 recorded came out the
-same. What 1.1 adds is for the hand-off. The views hold stand-alone SDCs of each mode and
-corner, with the port delays written as numbers from the final layout, and their netlist keeps the
-antenna diodes so that it matches the extraction. The kit's whole DRC deck was run, the comments of
-the RTL and the flow scripts were reworded, the surviving mutants got their reasons and two of
-them proofs, and the lane sweep covers the revision. The commits after 9454e33 add the proofs to CI,
-correct a sentence of the header that the SDC generator writes, and otherwise change only records,
-documents and scripts/signoff_excerpt.py, which writes runs/signoff_full.txt.
-
-The sign-off configurations leave out the kit's extra DRC rules and the density rules, as a release
-leaves them out for a design of over 10,000 cells. `make decks` runs them on their own
-configuration. Its commands ran on release 1.0's final GDS of both revisions, which 1.1's equal.
-The main and extra rules found no marker in either revision. The density rules failed on the
-minimum of Activ and of every metal layer, because the block carries no fill, and the integration notes (Metal fill) give
-the fill that the chip must add.
+Release 2.0 keeps release 1.1's RTL, limits and names, and synthesis gives 1.1's netlist byte for
+byte. It adds spare cells to the base after global placement (flow/spares.tcl, flow/spares.tsv): a
+cluster over the base arbiter's four slices, five pclk flip-flops beside u_apb and a group at every
+clear point of a 250 um grid, 1,807 spares and 500 tie cells in 113 groups. The spare flip-flops
+are sinks of their clocks' leaves and members of the scan chains. The constraints of both modes
+limit every clock-tree pin to 0.5 ns (the specification's Clock-path slew), the tree stage builds
+to 0.4 ns, and the closing stage repairs clock-net slew on sign-off's extraction before and after
+its balancing pads. The arbitration revision (flow/eco.tcl) maps the revised arbiter onto the
+cluster's spares and the base arbiter's released cells and reroutes only the changed nets on
+Metal1 to Metal5, so that it can follow the base's masks.
 
 The figures below come from that run unless the run column says otherwise.
 
@@ -104,42 +51,68 @@ The figures below come from that run unless the run column says otherwise.
 | longest intra-line output gap | at most 3 cycles (revision's goal) | 3 cycles | 3 cycles (goal passes) | sign-off goals, bench FIGURE max_gap |
 | bench against the reference model | every beat | 13 of 13 items | 14 of 14 items | sign-off bench |
 | final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv pass | gatesim 20 of 20, equiv pass against the resynthesized revision | sign-off gatesim, equiv |
-| final netlist against the RTL | equal to the RTL | 12,421 of 12,503 registers and 4,000 of 4,000 SRAM inputs proved, the other 82 registers equal on 64 random runs | 12,432 of 12,512 proved, 4,000 of 4,000 SRAM inputs, the other 80 equal on 64 random runs | sign-off rtl |
+| final netlist against the RTL | equal to the RTL | 12,421 of 12,503 registers and 4,000 of 4,000 SRAM inputs proved, the other 82 registers equal on 64 random runs | 12,427 of 12,509 proved, 4,000 of 4,000 SRAM inputs, the other 82 equal on 64 random runs | sign-off rtl |
 | arbitration rule (no fourth wait, never two waits running) | holds | not applicable | holds; each check fires on a broken arbiter | eco/check_bench.sh in CI |
-| mutants caught | 26 of 30, 14 of 20 | pass (4 survivors, reasons under Surviving mutants) | pass (the same 4 survivors) | sign-off mutants |
-| coverage | 90% of lines and branches | pass | pass | sign-off coverage |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (4 survivors, reasons under Surviving mutants) | the same | sign-off mutants |
+| coverage | 90% of lines and branches | 99.71% of lines, 99.26% of branches | 99.71%, 99.27% | sign-off coverage |
 | tracker trace match | identical, cycle for cycle | 81,920 beats identical | 81,920 beats identical | scripts/trace_match.sh |
 | lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | all four met | all four met | scripts/lanes_sweep.sh, in the revision's patched copy for the revision |
 | no unknown control output after reset | none | none in 16,384 beats | none in 16,384 beats | scripts/xcheck.sh |
-| scan chains | eight, each returns its pattern | 8 of 8 (1,756, six of 1,755, 106) | 8 of 8, chain 4 at 1,764 with the nine new flops | scripts/scan_shift.sh, make eco-scan |
-| standard cells | about 32,000 (requirements' estimate) | 75,343 after synthesis at LANES = 8 | 75,325 in its own synthesis | sign-off size figures |
-| cells added and moved by the ECO | at most 250 | not applicable | 85 (goal passes) | sign-off frozen and goals |
-| pins, outline, clock tree of the revision | frozen | not applicable | 0 changes | sign-off frozen |
+| scan chains | eight, each returns its pattern | 8 of 8 (three of 1,790, four of 1,789, and 111 on pclk), the spare flip-flops in them | 8 of 8, the same lengths | scripts/scan_shift.sh, make eco-scan |
+| standard cells | about 32,000 (requirements' estimate) | 75,343 after synthesis at LANES = 8; 96,043 placed, of which 1,807 spares and 500 tie cells | 75,325 in its own synthesis; placed cells as the base | sign-off size figures, make check-floorplan |
+| spare cells | at least twice the patch near the arbiter, pclk spares, a grid with diodes | 113 groups: the cluster (4 slices), 5 pclk flip-flops, 108 grid groups; cluster within 41.5 um of u_arbiter | 80 of them used | make check-floorplan, eco_spares.tsv |
+| cells added, moved or resized by the ECO | at most 250 | not applicable | 0 (89 cells rewired: 80 spares, 9 released arbiter cells) | sign-off frozen and goals |
+| pins, outline, clock tree, base layers of the revision | frozen | not applicable | 0 changes; TopVia1 to TopMetal2 unchanged | sign-off frozen |
+| nets rerouted by the revision | recorded | not applicable | 173 by the stage (Metal2 155, Metal3 165, Metal4 123, Metal5 62 nets), and 26 more that the router moved | scripts/rerouted_layers.py, scripts/wire_digest.py |
 | die area | at most 9,660,000 um2 | 9,647,840 um2 (3,792.5 x 2,543.9 um) | the same | sign-off goals |
-| setup, slow corner, extracted | 0 or better | +0.093 ns | +0.089 ns | sign-off slack |
-| hold, every mode and corner | 0 or better | +0.029 ns (func, fast) | +0.038 ns (func, fast) | sign-off slack |
-| hold in the shift mode | 0 or better | +0.043 ns (fast) | +0.043 ns (fast) | sign-off slack |
-| clock insertion delay | at most 3.0 ns | clk 2.195 to 2.717 ns slow, 0.923 to 1.304 fast | clk 2.189 to 2.716 ns slow, 0.921 to 1.303 fast | make clock-tree, make eco-clock-tree |
-| clock skew | within 0.6 ns | clk 0.522 ns slow, 0.381 fast; pclk 0.146 and 0.071 | clk 0.527 ns slow, 0.381 fast; pclk 0.146 and 0.070 | same |
-| port register skew | within the port budgets' limits | clk 0.241 ns (at most 0.5) | clk 0.241 ns | sign-off clocks |
-| electrical limits | none over | none (worst SRAM slew 0.479 of 0.595 ns) | none | sign-off electrical |
-| power, workload, typical corner | recorded only | 93.96 mW | 94.02 mW | sign-off power |
-| static IR drop | at most 2% | 0.087% VSS, 0.076% VDD | the same | sign-off ir |
+| setup, slow corner, extracted | 0 or better | +0.045 ns | +0.037 ns | sign-off slack |
+| hold, every mode and corner | 0 or better | +0.024 ns (shift, fast) | +0.024 ns (shift, fast) | sign-off slack |
+| tracker loop through the read grants, slow | met | +3.948 ns | +2.014 ns | scripts/loop_slack.tcl on sign-off's extraction |
+| clock insertion delay | at most 3.0 ns | clk 2.100 to 2.643 ns slow, 0.894 to 1.245 fast | clk 2.101 to 2.643 ns slow, 0.895 to 1.245 fast | make clock-tree, make eco-clock-tree |
+| clock skew | within 0.6 ns | clk 0.542 ns slow, 0.350 fast; pclk 0.146 and 0.085 | the same | same |
+| clock-path slew, every tree pin, each corner and mode | at most 0.5 ns | 0.379 ns slow, 0.285 fast | 0.379 ns slow, 0.285 fast | same |
+| port register skew | within the port budgets' limits | clk 0.141 ns (at most 0.5) | clk 0.141 ns | sign-off clocks |
+| electrical limits | none over | none (worst SRAM slew 0.475 of 0.595 ns, worst load 297.1 of 300 fF) | none | sign-off electrical |
+| power, workload, typical corner | recorded only | 99.51 mW | 99.52 mW | sign-off power |
+| static IR drop | at most 2% | 0.101% VDD, 0.085% VSS | the same | sign-off ir |
 | DRC, LVS, routing, antennas, grid | clean | pass | pass | sign-off drc, lvs, routing, antenna, grid |
-| the kit's extra DRC rules | clean | no marker | no marker | make decks, on 1.0's GDS, which 1.1's equal |
-| the kit's density rules | met after fill | every minimum fails without fill (Metal5 10.63% of 35%) | the same | make decks; fill in the integration notes |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed (28 in 1.0, whose run compared no lock) | SIGNOFF PASS, 30 passed | make signoff |
+| the kit's extra DRC rules | clean | not completed on release 2.0's layouts (stopped for lack of memory beside the sign-off runs); no marker on the trial build's base (runs/17_spare_cells.rst) | the same, on the trial build's revision | make decks |
+| the kit's density rules | met after fill | not completed on release 2.0's layouts; on the trial build's, every minimum fails without fill (Metal5 10.65% of 35%) | the same | make decks; fill in the integration notes |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | make signoff |
 | release bars | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | signoff run --release (make release) |
 
+Against release 1.1, from the two clean runs (runs/16_release_1_1.rst and runs/18_release_2_0.rst):
+
+| figure | release 1.1 | release 2.0 |
+|---|---|---|
+| cells placed in the base | 93,312 | 96,043 (1,807 spares and 500 ties among them) |
+| cell area | 1,646,163 um2 | 1,695,660 um2 |
+| setup, base / revision | +0.093 / +0.089 ns | +0.045 / +0.037 ns |
+| hold, base / revision | +0.029 / +0.038 ns | +0.024 / +0.024 ns |
+| clk insertion, slow / fast | 2.195 to 2.717 / 0.923 to 1.304 ns | 2.100 to 2.643 / 0.894 to 1.245 ns |
+| clk skew, slow / fast | 0.522 / 0.381 ns | 0.542 / 0.350 ns |
+| worst clock-path slew, slow / fast | 0.678 / 0.526 ns (no limit) | 0.379 / 0.285 ns |
+| power, base | 93.96 mW (clock 34.99) | 99.51 mW (clock 39.46) |
+| static IR drop | 0.087% | 0.101% |
+| revision: cells added, moved, resized | 85 added (full-layer) | 0, 0, 0 (metal only) |
+| revision: nets with changed wiring | 142 changed, 81 new, 28 removed | 123 changed, 76 new, 31 removed |
+
 The clock insertion figures keep the constraints' sg13g2_buf_4 as the driver of each clock port, as
-sign-off times the block. The integration notes give clk at slow as 1.924 to 2.445 ns, because the
-views and their figures have no driver on the clock ports and your chip's timing adds its own.
-Both are right for their driver, and the integration notes (Clocks) say which one to balance to.
+sign-off times the block. The views and their figures have no driver on the clock ports and your
+chip's timing adds its own, and the integration notes (Clocks) say which figure to balance to.
 
 Eight lanes are the smallest count that holds the 4,096-cycle line (six stretch it to 4,608 cycles,
 and seven need wider selects and come out larger), and nothing is padded or cut. The requirements'
 estimate of about 32,000 cells was therefore corrected to the synthesized count, and the
 specification derives the outline from it (Size, in the specification's budgets).
+
+### Release 1.1
+
+Release 1.1 is commit 9454e33, with the arbitration revision as a full-layer change (85 cells added
+on the base's layout). Both of its revisions were signed off from one clean `make signoff`, and
+`signoff run --release` passed on both (runs/16_release_1_1.rst). It stays buildable: in a fresh
+clone, `git checkout 9454e33` and then `make signoff` builds both revisions with release 1.1's flow
+and writes their views, and `make release` judges them as release 1.1 did.
 
 ## RTL freeze
 
@@ -155,66 +128,74 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 
 ## What is closed
 
-- For release 2.0, on development builds (runs/17_spare_cells.rst): the spare cells and their
-  floorplan check, the clock-path slew limit (scripts/clock_tree.py fails release 1.1's layout at
-  0.678 ns and passes the new base at 0.380 ns), the dry run of the revision on the new base
-  (tracker loop +2.179 ns at slow), and the metal-only revision itself, which sign-off's frozen check
-  accepted with base_layers kept and no cell added, moved or resized.
-- Both revisions signed off from one clean `make signoff` of 9454e33, with every project check:
-  floorplan check, clock tree of each revision, scan shift of each revision, four-state check and
-  trace match of each, and the lane sweep of each (runs/16_release_1_1.rst). Release 1.0 was
-  signed off the same way from 407415a (runs/15_clean_signoff.rst).
-- The release bars on both configurations: the two commands of `make release`, started by hand in
-  the same clone as soon as each whole run had written its figures, beside the make signoff's
-  later steps.
+- Release 2.0, from one clean `make signoff` of 09cd809 and `make views` of a964ad5 in the same
+  clone (runs/18_release_2_0.rst): SIGNOFF PASS
+  for the base (29 passed) and for the metal-only arbitration revision (30 passed, frozen with
+  base_layers, 0 cells added, moved or resized), with every project check on both: floorplan check
+  with the spares, clock tree with the clock-path slew at every tree pin, scan shift through every
+  chain with the spare flip-flops, four-state check, trace match and lane sweep. The release bars
+  (the two commands of `make release`) passed on both, 30 and 31 checks. The views of both revisions, with the
+  stand-alone SDCs, were written by `make views` of a964ad5 in the same clone and passed every
+  view check.
+- Spare cells in the base (flow/spares.tcl, flow/spares.tsv) and their floorplan check, which the
+  damaged copy in CI fails.
+- The clock-path slew limit of 0.5 ns in both modes' constraints, the tree stage's 0.4 ns target and
+  the closing stage's repair. scripts/clock_tree.py fails release 1.1's layout (0.678 ns at slow)
+  and passes both revisions of 2.0 at 0.379 ns.
+- The metal-only arbitration revision (flow/eco.tcl), its dry run (make eco-dry) and the tracker
+  loop's margin: +3.948 ns in the base and +2.014 ns in the revision, at slow on sign-off's
+  extraction.
+- Release 1.1 stays buildable from 9454e33, with its full-layer revision (runs/16_release_1_1.rst).
 - Stand-alone SDC views: each mode at each corner, read with the views and the kit's Liberty alone.
   The view step times every port with them and agrees with the project's constraints on the layout
   within 0.1 ps (doc/integration.rst, Stand-alone constraints).
-- The kit's whole DRC deck on both final layouts (make decks). The main and extra rules are clean,
-  and the density rules' figures and the fill that the chip must add are in the integration notes.
-- Comments of the RTL, the flow scripts, the constraints, the ECO scripts and the Makefile give the
-  action and its reason, and no longer quote single runs.
 - Hold in the shift mode: the closing stage repairs the clk and pclk crossings that only the shift
-  mode times (10 buffers), and the worst shift hold is now +0.043 ns.
-- The revision's rtl check: every register is paired and it passes, in the clean run as when it ran
-  alone on the seventh layout (runs/15_clean_signoff.rst).
-- The arbitration revision: specification, RTL patch, bench patch with directed runs and bound
-  checks, ECO stage on the routed base, its sign-off configuration, and the hand-off views of both
-  revisions (make views).
-- The closing stage is the flow variant close (flow/close.tcl, make close). The word eco, the
-  variant eco and signoff/bcr_eco.toml belong to the arbitration revision.
+  mode times.
+- The closing stage is the flow variant close (flow/close.tcl, flow/close_repair.tcl, flow/mend.tcl,
+  make close). The word eco, the variant eco and signoff/bcr_eco.toml belong to the arbitration
+  revision.
 
 ## What is open
 
-- Release 2.0 is not signed off. No clean `make signoff` of it has run, so neither revision has
-  SIGNOFF PASS on the 2.0 layouts, and `make release`, `make decks` and the views have not run on
-  them.
-- The base's closing stage of 2457292 met setup, hold and the electrical limits only on a trial
-  build, with a subset of sign-off's checks. Its whole run and the floorplan check have not run on
-  that layout.
-- The revision's whole run is on the earlier closing run (0.55 ns window, no second pass), where it
-  failed only that base's own misses (setup -0.045 ns at u_warp/u_tracker/step_band[1] to
-  u_warp/s1_support[136], and one pin at 300.7 of 300 fF). On the trial base of 2457292 it was
-  checked with a subset of sign-off only (slack, electrical, parasitics, frozen, antenna, all pass).
-- The four-state check, the trace match and the lane sweep simulate the RTL, which is release
-  1.1's, and pass in CI. The scan shift ran on the trial build's closed base only (8 of 8 chains,
-  1,790, 1,789 and 111 registers with the spare flip-flops), not in a clean run.
+- `make signoff` of 09cd809 ended with exit status 1 at its last step, the views: the view writer
+  (flow/write_port_sdc.tcl) did not know the new set_max_transition line of the constraints.
+  a964ad5 adds it, and `make views` then ran in the same clone on the same layouts. No `make
+  signoff` of a964ad5 has run from an empty build folder; the commit changes only the view writer,
+  which no stage before the views reads.
+- The detailed router of the metal-only revision also moved the wires of 26 nets that the ECO
+  stage had not touched, two clock trunk nets, one clock gate's output and four nets of the
+  balancing pads among them. The revision's clock tree was measured after it (make eco-clock-tree:
+  slew and skew as the base's, insertion at most 1 ps later), but the stage cannot yet hold
+  untouched nets in place.
+- The pixel inputs' arcs in the views spread wider than in release 1.1: pix_data[8], [10] and [11]
+  reach their port registers about 0.5 ns later than the other bits (their setup arcs lie near
+  -0.3 ns at slow, the others' near -0.8 ns). Sign-off's port checks pass with them, and the
+  integration notes give the new ranges.
 - The spares come to 2.8% of the cells (1,807 spares and 500 ties), against about 1.5% in the
   plan, because 108 grid points are clear of the macros rather than about 90, and each group needs
-  four tie cells.
+  four tie cells. They and the larger tree cost 5.5 mW of power at the typical corner (99.51 mW
+  against 93.96 mW in release 1.1), most of it in the clock (39.46 mW against 34.99 mW).
+- Setup margin at slow is +0.045 ns in the base and +0.037 ns in the revision, against +0.093 and
+  +0.089 ns in release 1.1. Both revisions' worst endpoint is u_warp/u_tracker/step_band[1] to
+  u_warp/s1_support[143].
+- `make decks`, the kit's whole DRC deck, has not run to the end on release 2.0's final layouts.
+  Three attempts beside make signoff and the release runs lost parts of the deck to the kernel's
+  out-of-memory killer, and the deck takes about 85 minutes alone. Its commands ran in full on the
+  trial build's layouts of the same flow (runs/17_spare_cells.rst and runs/18_release_2_0.rst),
+  whose GDS differ from the release's: the main and extra rules found no marker in either
+  revision, and only the density rules failed (236 markers each), as in release 1.1.
 - The block carries no metal fill, so the kit's density rules fail on it. The chip must add the fill
   that the integration notes give.
-- `make decks` itself was not run on release 1.1's layouts. Its commands ran on release 1.0's,
-  which 1.1's equal record for record.
 - The stand-alone SDCs cannot hold a reference arrival where a bound ignores clock latency. A path
   from rst_n or presetn to an output therefore reads more slack with them than with the project's
-  constraints (presetn to apb_prdata in mode shift, 2.40 ns more at slow), and the view check leaves
-  such paths out.
+  constraints, and the view check leaves such paths out.
 - The tree stage cannot balance on global-route parasitics (EST-0104 in its second round), and the
   global-route estimate reads clk 0.2 ns later than the extraction.
 - The three-cycle wait of the arbitration rule cannot be reached from the ports with this tracker,
   so only the arbiter's unit bench reaches it, and the bound checks do not run inside sign-off, which
   accepts no bind in the bench.
+- The ECO stage finds the open clock gates near the arbiter by query, not from
+  runs/clock_leaves.txt.
 - Surviving mutants. Four mutants of the last draw survive, and no input that the specification
   allows in mode func shows them at a port (see Surviving mutants below). The tracker's next_ready
   stuck at 1 rests on simulation only, and u_accum.handover_valid on reasoning.
@@ -275,6 +256,8 @@ off.
 | `scripts/port_arcs.py LIB ...` | the ranges of the port arcs in Liberty views, as doc/integration.rst gives them |
 | `make decks` | the kit's whole DRC deck (main, extra and density rules) on both final layouts, outside make signoff (signoff/bcr_decks.toml) |
 | `scripts/prove_survivors.sh` | the k-induction proofs of the surviving mutants, and their wrong models, which must fail |
+| `openroad -exit scripts/loop_slack.tcl` | the tracker loop's setup slack through the read grants on a final layout and its extraction, with BCR_LIBS, BCR_ODB, BCR_SDC and BCR_SPEF set as for scripts/clock_arrivals.tcl |
+| `scripts/wire_digest.py` | a digest of each signal net's wiring (`openroad -python -exit scripts/wire_digest.py --odb X --out X.tsv`), and the nets that changed between two layouts (`python3 scripts/wire_digest.py --compare BASE.tsv REVISION.tsv`) |
 
 Build results go to build/, which the repository does not hold.
 
