@@ -517,7 +517,10 @@ adds nothing there. Fill the merged GDS instead, with the block's own shapes as 
 kit's fill spacing, and leave the SRAM macros' outlines empty. Note that the kit's filler script
 (libs.tech/klayout/tech/scripts) fills only inside a seal ring. These figures come from
 release 1.0's final GDS of each revision, which release 1.1's equal record for record
-(runs/16_release_1_1.rst).
+(runs/16_release_1_1.rst). The kit's deck has not run to the end on release 2.0's final GDS. On a
+trial build of 2.0's flow the densities came within 0.1 point of these (Activ 31.35%, Metal1
+25.82%, Metal5 10.65%, TopMetal1 5.74%, TopMetal2 0%; runs/18_release_2_0.rst), so the fill to add
+is the same to within about 10,000 um2 a layer.
 
 Outline and pins
 ----------------
