@@ -236,6 +236,12 @@ at 20:57 beside the revision's release run. Each time the kernel killed some of 
 at about 4.8 GB), and the runs were then stopped, since a part that is killed leaves its check
 failed. Nothing else was killed.
 
+A fourth attempt ran on both layouts from 21:42, after the release runs, beside only the CI run of
+the records' commits. By 22:28 the extra parts 1 and 2 of each revision had ended with no marker,
+while parts 0, 3 and 4 and the density rules were still running (in the trial they took up to 77
+minutes each, and part 3 had started at 22:17). It was stopped then, since it could not end within
+the working session, and it gives no verdict.
+
 They did run in full, beside the first stages of make signoff, on the trial build's final layouts
 (runs/17_spare_cells.rst, closing stage of 2457292 with the second pass run by hand), in that
 build's clone. Those GDS differ from this run's (their record counts differ by about 2,400 of 13

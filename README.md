@@ -180,7 +180,9 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
   u_warp/s1_support[143].
 - `make decks`, the kit's whole DRC deck, has not run to the end on release 2.0's final layouts.
   Three attempts beside make signoff and the release runs lost parts of the deck to the kernel's
-  out-of-memory killer, and the deck takes about 85 minutes alone. Its commands ran in full on the
+  out-of-memory killer, and a fourth, after them, was stopped unfinished when the working session
+  ran out (two of the six extra parts of each revision had ended, with no marker). The deck takes
+  about 85 minutes and 20 GB. Its commands ran in full on the
   trial build's layouts of the same flow (runs/17_spare_cells.rst and runs/18_release_2_0.rst),
   whose GDS differ from the release's: the main and extra rules found no marker in either
   revision, and only the density rules failed (236 markers each), as in release 1.1.
