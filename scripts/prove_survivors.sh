@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-proofs="refine_sign_y refine_sign_x weight_sum_step"
+proofs="refine_sign_y refine_sign_x weight_sum_step handover_reset"
 limit=600
 passed=0
 failed=0
