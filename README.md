@@ -200,11 +200,11 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
   runs/clock_leaves.txt.
 - Surviving mutants. Four mutants of the last draw survive, and no input that the specification
   allows in mode func shows them at a port (see Surviving mutants below). The tracker's next_ready
-  stuck at 1 rests on simulation only, and its stated reason is incomplete: a bounded run on the
-  tracker found a band-1 step one rotation early at beat 2 of a line, not only at beat 0. A proof
-  of the block's output against the mutant needs the ring, the warp and the output queue in two
-  copies a rotation apart, and has not been written. u_accum.handover_valid without reset is
-  proved on the accumulator, and the norm's use of it rests on reading the RTL.
+  stuck at 1 rests on simulation and a hand argument: a bounded run on the tracker found an early
+  band-1 step at beat 2 of a line as well as at beat 0, and a proof of the block's output against
+  the mutant would need the ring, the warp and the output queue in two copies a rotation apart.
+  u_accum.handover_valid without reset is proved on the accumulator, and the norm's use of it
+  rests on reading the RTL.
 - Not reached by coverage: the warp asking for a shift during the fit's clear, an unused state code
   of the fit, a full fill buffer of the lanes (impossible at 8 lanes) and the test-mode bypass of
   the reset synchronizer.
@@ -222,7 +222,7 @@ established as the last column says.
 |---|---|---|
 | u_norm.refine_negative_y inverted (its hold path feeds back the inverted value) | The bit is loaded at collect_done and used at refine step 6. Exactly five pipe_clk edges lie between, so it flips five times and the inversion at the use gives back the loaded value. | k-induction proof at depth 30 on bcr_norm with free inputs (scripts/prove_survivors.sh), which fails on a model without the extra inversion |
 | u_accum.handover_valid without reset | Its input is cleared by the core reset, which lasts until the second rising clk edge after rst_n rises, so the register loads 0 before the core leaves reset. Only a reset with no clk edge, which the test-mode bypass of the synchronizer allows, could show it. | k-induction proof at depth 20 on bcr_accum with free inputs and SRAM data, the core reset taken from bcr_reset_sync in mode func and rst_n free in every solver step (scripts/prove_survivors.sh): a copy of the register without reset, starting at any value, equals the real one from the first rising clk edge inside each core reset on. With the synchronizer bypassed as in test mode, the check fails. That the norm, whose registers are in reset at that edge, loads nothing from the stale value that is read later rests on reading the RTL. A simulation that asserts the core reset while handover_valid is 1 gave the same 16,634 beats as the real design. |
-| the tracker's readiness after band 1 stuck at 1 | A band-1 step can come one rotation of three cycles early, and the window already holds the right words then. No beat leaves after its slot. | simulation only: 40 early steps in the nine bench runs and identical output there and in 24 further seeds with random input gaps. A proof on the tracker alone fails, because the property rests on the fit's fixed answer time. With that answer time proved on bcr_fit (a shift answer two rising edges after each request) and assumed at the tracker, a bounded run found an early step at beat 2 of a line, with the needed word landing at the edge that starts the step, so the earlier claim that only beat 0 steps early was wrong. That every early step finds its word was not contradicted up to 32 cycles, but k-induction fails on unreachable states of the fetch and shift counters. This mutant stays open. |
+| the tracker's readiness after band 1 stuck at 1 | Band 1 steps early only at beat 0 of a line, or at beat 2 when its shift is +1 in tile 0, and then by one rotation of three cycles. A fetch lands three cycles after it is issued, stalls hold the step at least as long as the landing, band 1's first word is fetched at most one rotation after band 3's, and band 1 fetches one phase per rotation, so the needed word has landed by the edge that starts the early step. An early step makes no beat later, so every beat still leaves at its slot. | simulation and a hand argument over the RTL, no proof. The nine bench runs give identical output in every cycle (115 early steps, 105 at beat 0 and 10 at beat 2, by a readiness monitor in copies of the RTL). A probe outside the repository drove 27.5 million cycles of cases with random and aimed input gaps, 94.7 million with free shift tables that bias band 1 to +1, and 593 million on the tracker alone with random read refusals, held beats, late line starts and resets: no output differed, no beat was late, and no early step missed its word (the smallest margin was 0 cycles). A bounded formal run on the tracker with the fit's answer time (proved on bcr_fit) found the beat-2 case, and k-induction fails on unreachable states of the fetch and shift counters. The argument also takes the fit's clamp of 32 between neighbouring columns from the RTL, and the cap of about three ring stalls at a line start from counting and measurement. |
 | u_fit's case match of blend step 0 inverted for weight_sum | weight_sum is read only in step 4, and the three weights cannot change during the blend, so the value loaded in step 3 equals the one of step 0. | k-induction proof at depth 80 on bcr_fit with free inputs and SRAM data, with undefined out-of-range reads set to 0 as a netlist fixes them (scripts/prove_survivors.sh). The bounded run from reset was undecided after 10 minutes. |
 
 Earlier draws left a sign bit held for exactly the cycles it flips (the class of the first row, and
