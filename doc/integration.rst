@@ -446,9 +446,10 @@ Metal fill
 
 The block carries no fill shapes, so you must fill over it in the chip. The kit's whole DRC deck
 (make decks, with its main, extra and density rules) found no marker in the main and extra rules on
-either revision. Every maximum density rule passed, as did the Activ and GatPoly rules in windows.
-The minimum density rules below failed, with the same figures in both revisions to within 0.02
-points. The windows are 800 x 800 um, stepped by 400 um, 54 over the block.
+either revision of release 2.0. Every maximum density rule passed, as did the Activ and GatPoly
+rules in windows. The minimum density rules below failed, with the same figures in both revisions
+to within 0.01 point and 600 um2 a layer. The windows are 800 x 800 um, stepped by 400 um, 54 over
+the block.
 
 .. list-table::
    :header-rows: 1
@@ -462,39 +463,39 @@ points. The windows are 800 x 800 um, stepped by 400 um, 54 over the block.
      - windows under 25%
    * - Activ
      - AFil.g
-     - 31.26%
+     - 31.35%
      - 35%
-     - 360,828 um2
+     - 352,362 um2
      - none
    * - Metal1
      - M1.j, M1Fil.h
-     - 25.66%
+     - 25.81%
      - 35%
-     - 900,825 um2
-     - 27, lowest 17.6%
+     - 886,160 um2
+     - 27, lowest 17.8%
    * - Metal2
      - M2.j, M2Fil.h
-     - 17.48%
+     - 17.54%
      - 35%
-     - 1,690,219 um2
-     - 50, lowest 6.3%
+     - 1,684,187 um2
+     - 50, lowest 6.4%
    * - Metal3
      - M3.j, M3Fil.h
-     - 20.70%
+     - 20.80%
      - 35%
-     - 1,379,401 um2
+     - 1,369,760 um2
      - 48, lowest 7.6%
    * - Metal4
      - M4.j, M4Fil.h
-     - 20.56%
+     - 20.59%
      - 35%
-     - 1,392,911 um2
+     - 1,389,802 um2
      - 49, lowest 6.3%
    * - Metal5
      - M5.j, M5Fil.h
-     - 10.63%
+     - 10.64%
      - 35%
-     - 2,351,382 um2
+     - 2,350,375 um2
      - 54, lowest 1.9%
    * - TopMetal1
      - TM1.c
@@ -515,12 +516,9 @@ TopMetal1 and TopMetal2 fill up to 25%. Your TopMetal2 straps over the block cou
 The LEF blocks Metal1 to TopMetal1 over the whole outline, so a fill step that honours obstructions
 adds nothing there. Fill the merged GDS instead, with the block's own shapes as the keep-out and the
 kit's fill spacing, and leave the SRAM macros' outlines empty. Note that the kit's filler script
-(libs.tech/klayout/tech/scripts) fills only inside a seal ring. These figures come from
-release 1.0's final GDS of each revision, which release 1.1's equal record for record
-(runs/16_release_1_1.rst). The kit's deck has not run to the end on release 2.0's final GDS. On a
-trial build of 2.0's flow the densities came within 0.1 point of these (Activ 31.35%, Metal1
-25.82%, Metal5 10.65%, TopMetal1 5.74%, TopMetal2 0%; runs/18_release_2_0.rst), so the fill to add
-is the same to within about 10,000 um2 a layer.
+(libs.tech/klayout/tech/scripts) fills only inside a seal ring. The figures are the base's,
+from make decks on release 2.0's final GDS (runs/18_release_2_0.rst, Whole DRC deck). Release 1.1's
+came within 0.2 point of them.
 
 Outline and pins
 ----------------

@@ -61,8 +61,8 @@ register nearest the mean clk arrival, from which the stand-alone file counts th
 spare flip-flop of the base (spare_g0_7_11), which is a sink like any other.
 
 Memory bounded what could run beside make signoff, and the whole-deck DRC of this run's layouts
-could not be completed beside it (see Whole DRC deck). Nothing of make signoff or of the release
-runs was killed.
+could not be completed beside it. It ran later in the same clone (see Whole DRC deck). Nothing of
+make signoff or of the release runs was killed.
 
 The revision's resynthesized netlist equals release 1.1's once the build folder's name in the src
 attributes is masked (0 lines of difference). Both whole runs wrote their figures with --record
@@ -226,26 +226,11 @@ The record checks compared every figure with the ones that this run's whole runs
 Whole DRC deck
 --------------
 
-The commands of ``make decks`` (signoff/bcr_decks.toml, --only drc, 4 cores each) did not run to
-the end on this run's layouts. Memory bounded them: a whole run of sign-off takes up to 14 GB, its
-timing sessions 2 GB each, and each deck 15 to 20 GB with four parts side by side, on a machine
-of 47 GB. They were started three times, with the highest OOM score so that make signoff's
-processes would be kept: on the base at 18:26 beside the two whole runs; on the base at 20:07 and
-the revision at 20:31, beside the revision's whole run, the release runs and the views; and on both
-at 20:57 beside the revision's release run. Each time the kernel killed some of their KLayout parts (extra0 first,
-at about 4.8 GB), and the runs were then stopped, since a part that is killed leaves its check
-failed. Nothing else was killed.
-
-A fourth attempt ran on both layouts from 21:42, after the release runs, beside only the CI run of
-the records' commits. By 22:28 the extra parts 1 and 2 of each revision had ended with no marker,
-while parts 0, 3 and 4 and the density rules were still running (in the trial they took up to 77
-minutes each, and part 3 had started at 22:17). It was stopped then, since it could not end within
-the working session, and it gives no verdict.
-
-They did run in full, beside the first stages of make signoff, on the trial build's final layouts
-(runs/17_spare_cells.rst, closing stage of 2457292 with the second pass run by hand), in that
-build's clone. Those GDS differ from this run's (their record counts differ by about 2,400 of 13
-million), so the figures stand for the flow, not for the released files:
+The commands of ``make decks`` (signoff/bcr_decks.toml, --only drc, 4 cores each) ran to the end
+in the same clone on the same final GDS, from 22:47 to 00:20 on the next day, the base and the
+revision side by side. The GDS and database hashes in their reports equal those of the whole runs
+and the release runs above. The kit's main rules (front, back and wells) and its six parts of extra
+rules found no marker in either revision, and only the density rules failed:
 
 =============================  ==========  ==========
 part                           base        revision
@@ -254,17 +239,29 @@ main rules (front, back,       0           0
 wells)
 extra rules, six parts         0           0
 density                        236         236
+run time                       5,540 s     5,480 s
 =============================  ==========  ==========
 
 .. code-block:: text
 
-   FAIL  drc          3 of 16 items passed, 5149 s
+   FAIL  drc          3 of 16 items passed, 5540 s
+           fail rule/M5Fil.h: 54 of '5.18. M5Fil.h: Min. Metal5 and Metal5:filler coverage ratio
+             for any 800.0 x 800.0 µm2 chip area [%]: 25.00' at (2400.00, 1200.00) in bcr, ...
    SIGNOFF FAIL bcr-decks-close (not signed off): 0 passed; failed: drc; ...
 
-The same 13 density rules failed as in release 1.1, on the minimum of Activ and of each metal
-layer. The densities of the trial base are Activ 31.35%, GatPoly 24.48%, Metal1 25.82%, Metal2
-17.54%, Metal3 20.79%, Metal4 20.60%, Metal5 10.65%, TopMetal1 5.74% and TopMetal2 0%, within 0.1
-point of release 1.1's, and the revision's equal them to 0.01 point.
+The three items that pass are the GDS against the database (no shape missing, no cell differing)
+and the deck itself (862 rules). The 13 failing rules are the minimum densities of Activ and of
+every metal layer, globally and in 800 um windows, as in release 1.1: the block carries no fill.
+Every maximum density rule passed. The densities of the base are Activ 31.35%, GatPoly 24.47%,
+Metal1 25.81%, Metal2 17.54%, Metal3 20.80%, Metal4 20.59%, Metal5 10.64%, TopMetal1 5.74% and
+TopMetal2 0%, and the revision's differ by at most 0.01 point.
+
+The run was made alone, apart from the first stages of a second clean ``make signoff``. Three
+earlier attempts beside this run's sign-off and release runs had lost KLayout parts to the kernel's
+out-of-memory killer (each deck takes 15 to 20 GB with four parts side by side, on a machine of
+47 GB), and a fourth was stopped unfinished. While this one ran, the other build's detailed routing
+was held for about ten minutes when free memory fell below 4 GB, so that the deck kept its memory.
+On the trial build's layouts, the same commands had given the same counts.
 
 Against release 1.1
 -------------------
@@ -324,5 +321,3 @@ What this run leaves open
   -0.3 ns at slow, the others' near -0.8 ns). Sign-off's port checks pass with them, and the
   integration notes give the new ranges.
 - The spares come to 2.8% of the cells, against about 1.5% in the plan.
-- ``make decks`` has not run to the end on release 2.0's layouts (see Whole DRC deck). Run alone,
-  it needs about 85 minutes and 20 GB.

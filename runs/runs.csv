@@ -46,3 +46,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 17_spare_cells,timing_base_close_window_0.50,-0.025,-0.025,-0.000077,,,
 18_release_2_0,signoff_base_release_2.0,0.045,0,0.024,,0,1695660
 18_release_2_0,signoff_arbitration_revision_release_2.0,0.037,0,0.024,,0,1695660
+18_release_2_0,whole_drc_deck_base,,,,,236,
+18_release_2_0,whole_drc_deck_arbitration_revision,,,,,236,

@@ -26,11 +26,15 @@ the views, stopped: the view writer did not know the constraints' new clock-path
 `make signoff` ended with exit status 1. a964ad5 corrects the view writer and changes nothing else,
 and `make views` then wrote and checked the views of both revisions in the same clone, from the
 same layouts. `signoff run --release` then gave SIGNOFF PASS on both configurations (30 and 31
-passed), with the two commands of `make release` in the same clone. The pending list is empty. The run, its timings, its report lines
-and the comparison with release 1.1 are in runs/18_release_2_0.rst, and the console lines of the
-four sign-off runs in runs/signoff_full.txt. The commits after a964ad5 add those records, this
-README, the integration notes' figures of the new views, and scripts/loop_slack.tcl and
-scripts/wire_digest.py, which measured the tracker loop and the nets that each revision rerouted.
+passed), with the two commands of `make release` in the same clone. `make decks`, the kit's whole
+DRC deck, ran last in the same clone on the same GDS: no marker in its main and extra rules on
+either revision, and only the minimum density rules failed, as they must without fill. The pending
+list is empty. The run, its timings, its report lines and the comparison with release 1.1 are in
+runs/18_release_2_0.rst, and the console lines of the four sign-off runs in
+runs/signoff_full.txt. The commits after a964ad5 add those records, this README, the integration
+notes' figures of the new views, scripts/loop_slack.tcl and scripts/wire_digest.py, which
+measured the tracker loop and the nets that each revision rerouted, and a proof of one more
+surviving mutant.
 
 Release 2.0 keeps release 1.1's RTL, limits and names, and synthesis gives 1.1's netlist byte for
 byte. It adds spare cells to the base after global placement (flow/spares.tcl, flow/spares.tsv): a
@@ -76,8 +80,8 @@ The figures below come from that run unless the run column says otherwise.
 | power, workload, typical corner | recorded only | 99.51 mW | 99.52 mW | sign-off power |
 | static IR drop | at most 2% | 0.101% VDD, 0.085% VSS | the same | sign-off ir |
 | DRC, LVS, routing, antennas, grid | clean | pass | pass | sign-off drc, lvs, routing, antenna, grid |
-| the kit's extra DRC rules | clean | not completed on release 2.0's layouts (stopped for lack of memory beside the sign-off runs); no marker on the trial build's base (runs/17_spare_cells.rst) | the same, on the trial build's revision | make decks |
-| the kit's density rules | met after fill | not completed on release 2.0's layouts; on the trial build's, every minimum fails without fill (Metal5 10.65% of 35%) | the same | make decks; fill in the integration notes |
+| the kit's whole DRC deck, main and extra rules | clean | 0 markers (862 rules) | 0 markers | make decks |
+| the kit's density rules | met after fill | 236 markers without fill, every minimum (13 rules; Metal5 10.64% of 35%), every maximum met | the same 236 markers | make decks; fill in the integration notes |
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed | make signoff |
 | release bars | SIGNOFF PASS | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 31 passed | signoff run --release (make release) |
 
@@ -136,7 +140,10 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
   chain with the spare flip-flops, four-state check, trace match and lane sweep. The release bars
   (the two commands of `make release`) passed on both, 30 and 31 checks. The views of both revisions, with the
   stand-alone SDCs, were written by `make views` of a964ad5 in the same clone and passed every
-  view check.
+  view check. The two commands of `make decks` ran later in the same clone on the same GDS (checked
+  by their hashes against the whole runs' inputs): the kit's main and extra rules found no marker
+  in either revision, and only the density rules failed, with 236 markers each, as in release 1.1
+  and as the block without fill must.
 - Spare cells in the base (flow/spares.tcl, flow/spares.tsv) and their floorplan check, which the
   damaged copy in CI fails.
 - The clock-path slew limit of 0.5 ns in both modes' constraints, the tree stage's 0.4 ns target and
@@ -178,14 +185,6 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 - Setup margin at slow is +0.045 ns in the base and +0.037 ns in the revision, against +0.093 and
   +0.089 ns in release 1.1. Both revisions' worst endpoint is u_warp/u_tracker/step_band[1] to
   u_warp/s1_support[143].
-- `make decks`, the kit's whole DRC deck, has not run to the end on release 2.0's final layouts.
-  Three attempts beside make signoff and the release runs lost parts of the deck to the kernel's
-  out-of-memory killer, and a fourth, after them, was stopped unfinished when the working session
-  ran out (two of the six extra parts of each revision had ended, with no marker). The deck takes
-  about 85 minutes and 20 GB. Its commands ran in full on the
-  trial build's layouts of the same flow (runs/17_spare_cells.rst and runs/18_release_2_0.rst),
-  whose GDS differ from the release's: the main and extra rules found no marker in either
-  revision, and only the density rules failed (236 markers each), as in release 1.1.
 - The block carries no metal fill, so the kit's density rules fail on it. The chip must add the fill
   that the integration notes give.
 - The stand-alone SDCs cannot hold a reference arrival where a bound ignores clock latency. A path
