@@ -177,7 +177,12 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 - The pixel inputs' arcs in the views spread wider than in release 1.1: pix_data[8], [10] and [11]
   reach their port registers about 0.5 ns later than the other bits (their setup arcs lie near
   -0.3 ns at slow, the others' near -0.8 ns). Sign-off's port checks pass with them, and the
-  integration notes give the new ranges.
+  integration notes give the new ranges. The cause is the global-route stage's hold repair, which
+  put a second sg13g2_dlygate4sd3_1 on these three inputs (present from 5_1_grt.odb on, and absent
+  from 4_cts.odb). On the final extraction they keep +0.38 ns of hold at fast, against +0.16 to
+  +0.30 ns on the other bits with one delay cell, and 3.85 ns of setup at slow against about 4.4 ns,
+  read with OpenSTA on the base's final layout and its views' parasitics. Removing the extra cells
+  would change the base's layout, and was left for a later release.
 - The spares come to 2.8% of the cells (1,807 spares and 500 ties), against about 1.5% in the
   plan, because 108 grid points are clear of the macros rather than about 90, and each group needs
   four tie cells. They and the larger tree cost 5.5 mW of power at the typical corner (99.51 mW
