@@ -307,11 +307,51 @@ built to a 0.4 ns slew target with more buffers. Setup margin at slow falls from
 ns in the base, at the same kind of endpoint as in the development runs (u_warp/u_tracker/step_band
 to u_warp/s1_support), and the revision's is 8 ps lower on the same path.
 
+Second clean run
+----------------
+
+``make signoff`` ran again in a fresh clone of 70cf27f, whose design inputs are a964ad5's, with an
+empty build folder and NUM_CORES=8, from 22:48 to 04:17 on the next day. For about ten minutes of
+detailed routing its processes were held while the whole DRC deck above needed the memory. It
+ended with exit status 0.
+
+================================  =========================  ======================
+figure                            first run (09cd809)        second run (70cf27f)
+================================  =========================  ======================
+base, whole run                   SIGNOFF PASS, 29           SIGNOFF PASS, 29
+base setup / hold                 +0.045485 / +0.02431 ns    the same
+base power                        99.511 mW                  99.511 mW
+revision, whole run               SIGNOFF PASS, 30           SIGNOFF PASS, 30
+revision setup                    +0.037238 ns               +0.037441 ns
+revision hold                     +0.024381 ns               +0.024376 ns
+nets rerouted by the ECO stage    173                        173
+project checks, both revisions    pass                       pass
+views, both revisions             pass (make views)          pass (make signoff)
+================================  =========================  ======================
+
+.. code-block:: text
+
+   SIGNOFF PASS bcr: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS bcr_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   clock_tree: PASS
+   scan_shift: 8 passed, 0 failed
+   real    328m20.177s
+   make signoff exit 0
+
+The base is reproduced exactly: the routed and closed databases (5_route.odb and the close
+variant's 6_final.odb) are byte-identical to the first run's, and every figure of its whole run is
+equal. The base's GDS files are equal record for record once their library and structure dates
+are masked (13,081,845 records). The revision is not
+reproduced bit for bit. Its stage rewired the same cells and routed 173 nets again, but one
+internal net of the patch carries another generated name (u_arbiter/eco__045_ in place of
+eco__005_), Metal4 holds 122 of the rerouted nets instead of 123, and the setup and hold slack
+differ by 0.2 ps and 0.005 ps. Both layouts pass every check. The cause was not traced in this run.
+
 What this run leaves open
 -------------------------
 
-- A ``make signoff`` of a964ad5 from an empty build folder has not run. The released layouts are
-  those of 09cd809's run, whose make signoff ended with exit status 1 at the views.
+- The ECO stage does not give the same revision layout twice (see Second clean run). The release
+  is the first run's layout, whose figures the README gives.
 - The detailed router of the revision moved the wires of 26 nets that the ECO stage had not
   touched, clock trunk nets and balancing pads among them. Metal1 to Metal5 may change in a
   metal-only revision, and the revision's clock tree and timing were measured after it, but the

@@ -28,8 +28,11 @@ and `make views` then wrote and checked the views of both revisions in the same 
 same layouts. `signoff run --release` then gave SIGNOFF PASS on both configurations (30 and 31
 passed), with the two commands of `make release` in the same clone. `make decks`, the kit's whole
 DRC deck, ran last in the same clone on the same GDS: no marker in its main and extra rules on
-either revision, and only the minimum density rules failed, as they must without fill. The pending
-list is empty. The run, its timings, its report lines and the comparison with release 1.1 are in
+either revision, and only the minimum density rules failed, as they must without fill. A second
+`make signoff`, in a fresh clone of 70cf27f with an empty build folder, ended with exit status
+0: it rebuilt the base's databases byte for byte with the same figures, and a revision that passes every
+check with slack within 0.2 ps of the first run's, though not bit for bit the same layout. The
+pending list is empty. The run, its timings, its report lines and the comparison with release 1.1 are in
 runs/18_release_2_0.rst, and the console lines of the four sign-off runs in
 runs/signoff_full.txt. The commits after a964ad5 add those records, this README, the integration
 notes' figures of the new views, scripts/loop_slack.tcl and scripts/wire_digest.py, which
@@ -152,6 +155,9 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 - The metal-only arbitration revision (flow/eco.tcl), its dry run (make eco-dry) and the tracker
   loop's margin: +3.948 ns in the base and +2.014 ns in the revision, at slow on sign-off's
   extraction.
+- `make signoff` of 70cf27f, whose design inputs are a964ad5's, from an empty build folder in a
+  fresh clone, with exit status 0 and the same verdicts (runs/18_release_2_0.rst, Second clean
+  run).
 - Release 1.1 stays buildable from 9454e33, with its full-layer revision (runs/16_release_1_1.rst).
 - Stand-alone SDC views: each mode at each corner, read with the views and the kit's Liberty alone.
   The view step times every port with them and agrees with the project's constraints on the layout
@@ -164,11 +170,10 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 
 ## What is open
 
-- `make signoff` of 09cd809 ended with exit status 1 at its last step, the views: the view writer
-  (flow/write_port_sdc.tcl) did not know the new set_max_transition line of the constraints.
-  a964ad5 adds it, and `make views` then ran in the same clone on the same layouts. No `make
-  signoff` of a964ad5 has run from an empty build folder; the commit changes only the view writer,
-  which no stage before the views reads.
+- The ECO stage does not give the same revision layout twice. In the second clean run one internal
+  net of the patch got another generated name, Metal4 held 122 of the 173 rerouted nets instead of
+  123, and setup and hold moved by 0.2 ps and 0.005 ps, while the base was byte-identical. Both
+  layouts pass every check, and release 2.0 is the first run's. The cause was not traced.
 - The detailed router of the metal-only revision also moved the wires of 26 nets that the ECO
   stage had not touched, two clock trunk nets, one clock gate's output and four nets of the
   balancing pads among them. The revision's clock tree was measured after it (make eco-clock-tree:
