@@ -12,7 +12,8 @@ FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/t
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
 .PHONY: synth floorplan global-place place cts global-route route gds ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture \
-  clock-parasitics clock-tree clock-tree-bad eco-clock-tree routed-picture signoff close release decks
+  clock-parasitics clock-tree clock-tree-bad eco-clock-tree routed-picture signoff close release decks \
+  power-breakdown
 
 # Synthesis
 synth:
@@ -145,6 +146,18 @@ clock-tree-bad: clock-parasitics
 	grep -q "clock_tree: FAIL: func slow pclk: insertion" build/backend/clock_tree_bad.log
 	grep -q "clock_tree: FAIL: func fast pclk: skew" build/backend/clock_tree_bad.log
 	echo "clock-tree-bad: pclk insertion and skew fail as they should"
+
+# Workload power by group, unit, clock cell, macro and gate, from the whole runs' power
+# checks of both revisions
+POWER_BREAKDOWN = openroad -python -exit scripts/power_breakdown.py
+power-breakdown:
+	mkdir -p build/power
+	$(POWER_BREAKDOWN) --odb $(CLOSE)/6_final.odb --instances build/signoff/full/power/instances.tsv \
+	  --activity build/signoff/full/activity/activity.tcl --report build/signoff/full/report.json \
+	  --registers build/power/registers_base.tsv | tee build/power/breakdown_base.txt
+	$(POWER_BREAKDOWN) --odb $(ECO)/6_final.odb --instances build/signoff/eco_full/power/instances.tsv \
+	  --activity build/signoff/eco_full/activity/activity.tcl --report build/signoff/eco_full/report.json \
+	  --registers build/power/registers_eco.tsv | tee build/power/breakdown_eco.txt
 
 # Picture of the routed layout
 routed-picture: close
