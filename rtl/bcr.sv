@@ -163,6 +163,7 @@ module bcr #(
     .wr_addr   (wr_addr[9:0]),
     .wr_data   (wr_data[59:0]),
     .rd_req    (rd_req[2:0]),
+    .rd_grant  (rd_grant[0]),
     .rd_addr   (rd_addr[29:0]),
     .rd_data   (rd_data[179:0])
   );
@@ -178,6 +179,7 @@ module bcr #(
     .wr_addr   (wr_addr[19:10]),
     .wr_data   (wr_data[119:60]),
     .rd_req    (rd_req[5:3]),
+    .rd_grant  (rd_grant[1]),
     .rd_addr   (rd_addr[59:30]),
     .rd_data   (rd_data[359:180])
   );
@@ -193,6 +195,7 @@ module bcr #(
     .wr_addr   (wr_addr[29:20]),
     .wr_data   (wr_data[179:120]),
     .rd_req    (rd_req[8:6]),
+    .rd_grant  (rd_grant[2]),
     .rd_addr   (rd_addr[89:60]),
     .rd_data   (rd_data[539:360])
   );
@@ -208,6 +211,7 @@ module bcr #(
     .wr_addr   (wr_addr[39:30]),
     .wr_data   (wr_data[239:180]),
     .rd_req    (rd_req[11:9]),
+    .rd_grant  (rd_grant[3]),
     .rd_addr   (rd_addr[119:90]),
     .rd_data   (rd_data[719:540])
   );
