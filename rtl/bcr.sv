@@ -44,6 +44,7 @@ module bcr #(
   logic [239:0] wr_data;
   logic [3:0]   wr_grant;
   logic [11:0]  rd_req;
+  logic [11:0]  rd_use;
   logic [119:0] rd_addr;
   logic [3:0]   rd_grant;
   logic [719:0] rd_data;
@@ -162,7 +163,7 @@ module bcr #(
     .wr_macro  (wr_macro[1:0]),
     .wr_addr   (wr_addr[9:0]),
     .wr_data   (wr_data[59:0]),
-    .rd_req    (rd_req[2:0]),
+    .rd_use    (rd_use[2:0]),
     .rd_grant  (rd_grant[0]),
     .rd_addr   (rd_addr[29:0]),
     .rd_data   (rd_data[179:0])
@@ -178,7 +179,7 @@ module bcr #(
     .wr_macro  (wr_macro[3:2]),
     .wr_addr   (wr_addr[19:10]),
     .wr_data   (wr_data[119:60]),
-    .rd_req    (rd_req[5:3]),
+    .rd_use    (rd_use[5:3]),
     .rd_grant  (rd_grant[1]),
     .rd_addr   (rd_addr[59:30]),
     .rd_data   (rd_data[359:180])
@@ -194,7 +195,7 @@ module bcr #(
     .wr_macro  (wr_macro[5:4]),
     .wr_addr   (wr_addr[29:20]),
     .wr_data   (wr_data[179:120]),
-    .rd_req    (rd_req[8:6]),
+    .rd_use    (rd_use[8:6]),
     .rd_grant  (rd_grant[2]),
     .rd_addr   (rd_addr[89:60]),
     .rd_data   (rd_data[539:360])
@@ -210,7 +211,7 @@ module bcr #(
     .wr_macro  (wr_macro[7:6]),
     .wr_addr   (wr_addr[39:30]),
     .wr_data   (wr_data[239:180]),
-    .rd_req    (rd_req[11:9]),
+    .rd_use    (rd_use[11:9]),
     .rd_grant  (rd_grant[3]),
     .rd_addr   (rd_addr[119:90]),
     .rd_data   (rd_data[719:540])
@@ -224,6 +225,7 @@ module bcr #(
     .line_start    (line_start),
     .line_number   (line_number),
     .rd_req        (rd_req),
+    .rd_use        (rd_use),
     .rd_addr       (rd_addr),
     .rd_grant      (rd_grant),
     .rd_data       (rd_data),

@@ -10,7 +10,7 @@ module bcr_ring #(
   input  logic [1:0]   wr_macro,
   input  logic [9:0]   wr_addr,
   input  logic [59:0]  wr_data,
-  input  logic [2:0]   rd_req,
+  input  logic [2:0]   rd_use,
   input  logic         rd_grant,
   input  logic [29:0]  rd_addr,
   output logic [179:0] rd_data
@@ -27,11 +27,12 @@ module bcr_ring #(
 
   // Route the granted write, else the granted read, to each macro
   // A refused read is repeated in the next cycle, so its other macros stay idle. rd_grant lies
-  // on the tracker's one-cycle loop, and this adds one gate after it to each enable pin.
+  // on the tracker's one-cycle loop, and this adds one gate after it to each enable pin. rd_use
+  // leaves out the macros whose rows no beat takes.
   always_comb begin
     for (int m = 0; m < 3; m++) begin
       write_select[m] = wr_req & wr_grant & (wr_macro == 2'(m));
-      enable[m] = write_select[m] | (rd_req[m] & rd_grant);
+      enable[m] = write_select[m] | (rd_use[m] & rd_grant);
       address[m] = write_select[m] ? wr_addr : rd_addr[10*m +: 10];
     end
   end

@@ -18,6 +18,7 @@ module bcr_tracker (
   input  logic [6:0]   shift_dy,
 
   output logic [11:0]  rd_req,
+  output logic [11:0]  rd_use,
   output logic [119:0] rd_addr,
   input  logic [3:0]   rd_grant,
   input  logic [119:0] reference_data,
@@ -91,6 +92,7 @@ module bcr_tracker (
   // Step of the band at the pointer, prepared a cycle ahead
   logic        head_fetch;
   logic [8:0]  head_request;
+  logic [8:0]  head_use;
   logic [29:0] head_address;
   logic [5:0]  head_select;
   logic [1:0]  head_slot;
@@ -116,6 +118,7 @@ module bcr_tracker (
   logic [1:0]  early_slot;
   logic        early_phase;
   logic [1:0]  early_base;
+  logic [1:0]  early_outer;
   logic        early_live;
   logic [2:0]  early_held;
   logic [23:0] early_reach;
@@ -134,6 +137,7 @@ module bcr_tracker (
   logic        next_early_fetch;
   logic [8:0]  next_early_lane;
   logic [1:0]  next_early_base;
+  logic [1:0]  next_early_outer;
   logic [2:0]  next_early_held;
   logic [23:0] next_early_reach;
   logic [1:0]  next_early_low_slot;
@@ -142,6 +146,7 @@ module bcr_tracker (
   logic        next_early_high_shift;
   logic [11:0] next_early_column;
   logic [8:0]  next_request;
+  logic [8:0]  next_use;
   logic [29:0] next_address;
   logic [5:0]  next_select;
   logic        next_ready;
@@ -204,7 +209,12 @@ module bcr_tracker (
     int          high_tile;
     int          oy_low;
     int          oy_high;
+    int          ox_low;
+    int          ox_high;
     int          base;
+    int          distance;
+    logic        low_touch;
+    logic        high_touch;
 
     n = latest;
     shift_ox = shift_table[n][beat[n][5:4]][6:5];
@@ -280,16 +290,34 @@ module bcr_tracker (
       index = base + 2 + i + (fetch_phase[n] ? 3 : 0);
       next_early_lane[3*i +: 3] = 3'((index > 7) ? 7 : index);
     end
+
+    // Find whether a beat of each tile column uses the word
+    // Word w spans columns 5w to 5w + 4, and a tile boundary at column 16 t lies within 7 columns
+    // after it or 2 before it. Beats left of the boundary reach the word while 16 t + ox + 1 >= 5w,
+    // and beats right of it while 16 t + ox <= 5w + 5.
+    ox_low = int'($signed(shift_table[n][low_tile % 4][6:5]));
+    ox_high = int'($signed(shift_table[n][high_tile % 4][6:5]));
+    distance = int'(fetch_column[n]) - 16 * high_tile;
+    low_touch = (low_tile == high_tile) || (distance <= ox_low + 1);
+    high_touch = (low_tile != high_tile) && (distance >= ox_high - 5);
+
+    // Keep row a for a user at the base offset and row a + 4 for one a row lower
+    next_early_outer[0] = (low_touch && (oy_low == base)) || (high_touch && (oy_high == base));
+    next_early_outer[1] = (low_touch && (oy_low == base + 1)) || (high_touch && (oy_high == base + 1));
   end
 
   // Map the following band's fetch rows to macros and addresses
   always_comb begin
     logic [2:0] lane_used;
+    logic [2:0] lane_needed;
     logic [1:0] lane_macro [3];
     logic [9:0] lane_base [3];
     logic [2:0] mask;
+    logic [2:0] use_mask;
     logic [9:0] address [3];
 
+    // Read row a in the first cycle and row a + 4 in the second only where a beat uses them
+    lane_needed = early_phase ? {1'b0, early_outer[1], 1'b1} : {2'b11, early_outer[0]};
     for (int i = 0; i < 3; i++) begin
       lane_used[i] = !(early_phase && (i == 2));
       lane_macro[i] = row_table[early_lane[3*i +: 3]][11:10];
@@ -298,17 +326,22 @@ module bcr_tracker (
     end
     for (int m = 0; m < 3; m++) begin
       mask[m] = 1'b0;
+      use_mask[m] = 1'b0;
       address[m] = 10'd0;
       for (int i = 2; i >= 0; i--) begin
         if (lane_used[i] && (lane_macro[i] == 2'(m))) begin
           mask[m] = 1'b1;
           address[m] = lane_base[i] + 10'(early_word);
         end
+        if (lane_used[i] && lane_needed[i] && (lane_macro[i] == 2'(m))) begin
+          use_mask[m] = 1'b1;
+        end
       end
       next_address[10*m +: 10] = address[m];
     end
     for (int k = 0; k < 3; k++) begin
       next_request[3*k +: 3] = (early_fetch && (following == 2'(k))) ? mask : 3'b000;
+      next_use[3*k +: 3] = (early_fetch && (following == 2'(k))) ? use_mask : 3'b000;
     end
 
     // Check every band's window for band 1's next beat
@@ -336,6 +369,7 @@ module bcr_tracker (
       go_rotation <= 1'b0;
       head_fetch <= 1'b0;
       head_request <= 9'd0;
+      head_use <= 9'd0;
       head_ready <= 1'b0;
       early_fetch <= 1'b0;
       early_live <= 1'b0;
@@ -354,6 +388,7 @@ module bcr_tracker (
       go_rotation <= 1'b0;
       head_fetch <= 1'b0;
       head_request <= 9'd0;
+      head_use <= 9'd0;
       head_ready <= 1'b0;
       early_fetch <= 1'b0;
       early_live <= 1'b0;
@@ -371,6 +406,7 @@ module bcr_tracker (
       pointer <= following;
       head_fetch <= early_fetch;
       head_request <= next_request;
+      head_use <= next_use;
       head_ready <= next_ready;
       early_fetch <= next_early_fetch;
       early_live <= active & (beat[0] < 11'd1024);
@@ -415,6 +451,7 @@ module bcr_tracker (
       early_slot <= fetch_slot[latest];
       early_phase <= fetch_phase[latest];
       early_base <= next_early_base;
+      early_outer <= next_early_outer;
       early_held <= next_early_held;
       early_reach <= next_early_reach;
       early_first <= beat[latest] == 11'd0;
@@ -549,8 +586,13 @@ module bcr_tracker (
   assign step_reference = reference_store[reference_head][12*beat_offset[0] +: 12];
 
   // Drive the ring reads
+  // rd_req flags every macro of the fetch's rows for the grant, and rd_use only those whose data a
+  // beat takes. A macro flagged but not used still refuses the read when its write meets it, so
+  // the stalls stay those of the reference tracker.
   always_comb begin
     rd_req = {head_request, 1'b0, reference_request & reference_address[10],
+              reference_request & ~reference_address[10]};
+    rd_use = {head_use, 1'b0, reference_request & reference_address[10],
               reference_request & ~reference_address[10]};
     rd_addr = {head_address, head_address, head_address, 10'd0, reference_address[9:0], reference_address[9:0]};
   end

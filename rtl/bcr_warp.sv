@@ -9,6 +9,7 @@ module bcr_warp (
   input  logic [15:0]  line_number,
 
   output logic [11:0]  rd_req,
+  output logic [11:0]  rd_use,
   output logic [119:0] rd_addr,
   input  logic [3:0]   rd_grant,
   // Ring 0 has no third macro, so its last 60 bits are unread.
@@ -194,6 +195,7 @@ module bcr_warp (
     .shift_dx        (shift_dx),
     .shift_dy        (shift_dy),
     .rd_req          (rd_req),
+    .rd_use          (rd_use),
     .rd_addr         (rd_addr),
     .rd_grant        (rd_grant),
     .reference_data  (rd_data[119:0]),

@@ -18,7 +18,24 @@ trace_one() {
   local name=$1 tracker=$2 dir=$out/$1
   [ -f "$tracker" ] || { echo "trace_match: $tracker is missing"; return 1; }
   mkdir -p "$dir"
-  local files=${rtl_files/rtl\/bcr_tracker.sv/$tracker}
+  local sources=$tracker
+
+  # Give a tracker without rd_use the candidate's ports, with every flagged macro enabled
+  # The reference tracker predates rd_use, and the rings then read all that rd_req flags, as it did.
+  if ! grep -q 'rd_use' "$tracker"; then
+    sed 's/^module bcr_tracker (/module bcr_tracker_without_use (/' "$tracker" > "$dir/bcr_tracker_without_use.sv"
+    {
+      sed -n '/^module bcr_tracker (/,/^);/p' "$candidate"
+      echo
+      echo '  bcr_tracker_without_use u_tracker (.*);'
+      echo
+      echo '  assign rd_use = rd_req;'
+      echo
+      echo 'endmodule'
+    } > "$dir/bcr_tracker_ports.sv"
+    sources="$dir/bcr_tracker_without_use.sv $dir/bcr_tracker_ports.sv"
+  fi
+  local files=${rtl_files/rtl\/bcr_tracker.sv/$sources}
   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 -DFUNCTIONAL \
     --top-module bcr_tb --Mdir "$dir/obj" -o bcr_tb $kit_files $files tb/bcr_tb.sv > "$dir/build.log" 2>&1 \
     || { echo "trace_match: build with $tracker failed"; return 1; }
