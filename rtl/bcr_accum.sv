@@ -89,7 +89,8 @@ module bcr_accum (
     logic reading;
     logic writing;
 
-    assign reading = issue && sum_pair[0] == 1'(b);
+    // Skip the read on line 0 of tile row 0, whose hand-over is zero and whose sum starts afresh
+    assign reading = issue && sum_pair[0] == 1'(b) && !(sum_first_line && sum_first_row);
     assign writing = write_valid && write_bank == 1'(b);
 
     assign bank_enable[b]  = reading | writing;
