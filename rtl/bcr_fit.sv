@@ -61,6 +61,7 @@ module bcr_fit (
   /* verilator lint_on UNUSEDSIGNAL */
   logic        fit_read;
   logic        fit_write;
+  logic        base_unused;
   logic [7:0]  fit_address;
   logic [7:0]  clear_address;
   logic        port_free;
@@ -176,7 +177,11 @@ module bcr_fit (
     endcase
   end
 
-  assign macro_enable  = shift_req | fit_read | fit_write;
+  // Skip the base read of a measurement without weight
+  // Its measurement enters the blend only multiplied by that zero weight, so the stale capture
+  // that the job then takes changes nothing.
+  assign base_unused   = state == BaseRead && job_weight == 8'd0;
+  assign macro_enable  = shift_req | (fit_read & ~base_unused) | fit_write;
   assign macro_write   = fit_write;
   assign macro_address = shift_req ? {shift_band, shift_column} : fit_address;
 
