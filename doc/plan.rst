@@ -482,6 +482,46 @@ of tile rows 0 and 1 are therefore zero after a core reset, and the measurements
 effect from tile row 2. Lines 0 to 2 of tile row 0 read rows above the first through the top-edge rule,
 which biases that first measurement slightly.
 
+Macro enables
+-------------
+
+A macro is enabled only in a cycle whose read or write is used, because a 1024x64 macro draws about
+92 pJ a read and 111 pJ a write at the typical corner. Every granted write is enabled. The reads
+below are the only ones made, and each is made in the cycle given above for its unit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - macros
+     - read enabled
+   * - ref_0, ref_1
+     - each granted reference read
+   * - ring macros of bands 1 to 3
+     - in a granted fetch cycle, the macros that hold a row that a beat of the line takes from the
+       fetched word
+   * - acc_0, acc_1
+     - each read-add-write, except on line 0 of tile row 0 after a core reset
+   * - fit
+     - each shift read of the warp; for a measurement of column c, the read of word c for its base
+       when the measurement's weight w >> 7 is not zero, and the read of the word that the job
+       writes
+
+A fetch still flags the macros of all the rows that it loads in that cycle (a, a + 1 and a + 2, then
+a + 3 and a + 4), and the grant and the stall follow those flags, so the tracker's timing does not
+depend on which of them are enabled. A refused read enables no macro. Rows a + 1 to a + 3 are taken
+by every beat that uses word w. Row a is taken only if such a beat has oy equal to the lower of the
+two tile columns' offsets, and row a + 4 only if one has oy one higher. A beat uses word w when one of
+its four support columns, clamped to 0 to 1,023, lies in 5w to 5w + 4. Where the top edge folds rows
+onto row 0, a macro is enabled when any of its rows is taken. A window row whose macro was not
+enabled holds stale data, which no beat reads.
+
+The fit reads a measurement's word twice, once for the base and again as the target of the
+following job, because it keeps no copy of the estimate between the two. The second read costs about
+0.03 mW on the sustained workload (192 reads per tile row). Holding the 48 bits of estimate, weight
+and current field of each band would take 144 registers and their gated clock, whose copies of the
+clock gate draw about as much, so the fit keeps the second read.
+
 Configuration, status and resets
 --------------------------------
 
