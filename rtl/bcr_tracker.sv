@@ -301,7 +301,7 @@ module bcr_tracker (
     low_touch = (low_tile == high_tile) || (distance <= ox_low + 1);
     high_touch = (low_tile != high_tile) && (distance >= ox_high - 5);
 
-    // Keep row a for a user at the base offset and row a + 4 for one a row lower
+    // Keep row a for a beat at the lower row offset and row a + 4 for a beat one row below it
     next_early_outer[0] = (low_touch && (oy_low == base)) || (high_touch && (oy_high == base));
     next_early_outer[1] = (low_touch && (oy_low == base + 1)) || (high_touch && (oy_high == base + 1));
   end
