@@ -15,6 +15,7 @@ saved against it. Builds and logs go to build/sram_accesses/.
 TEXT
 }
 
+command="scripts/sram_accesses.sh $*"
 before=""
 test=workload
 while [ $# -gt 0 ]; do
@@ -47,7 +48,7 @@ measure() {
   grep '^ACCESS ' "$dir/run.log" > "$dir/accesses.txt"
 }
 
-echo "sram_accesses: $test run of the working tree${before:+ and of $before}"
+echo "sram_accesses: $command: $test run of the working tree${before:+ and of $before}"
 failed=0
 if [ -n "$before" ]; then
   rm -rf "$out/before_tree"

@@ -208,7 +208,8 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 - The ECO stage finds the open clock gates near the arbiter by query, not from
   runs/clock_leaves.txt.
 - Surviving mutants. Four mutants of the last draw survive, and no input that the specification
-  allows in mode func shows them at a port (see Surviving mutants below). The tracker's next_ready
+  allows in mode func shows them at a port (see Surviving mutants below). The power release's RTL
+  adds two that change only a macro's enable, which the held testbench cannot see. The tracker's next_ready
   stuck at 1 rests on simulation and a hand argument: a bounded run on the tracker found an early
   band-1 step at beat 2 of a line as well as at beat 0, and a proof of the block's output against
   the mutant would need the ring, the warp and the output queue in two copies a rotation apart.
@@ -234,6 +235,15 @@ established as the last column says.
 | the tracker's readiness after band 1 stuck at 1 | Band 1 steps early only at beat 0 of a line, or at beat 2 when its shift is +1 in tile 0, and then by one rotation of three cycles. A fetch lands three cycles after it is issued, stalls hold the step at least as long as the landing, band 1's first word is fetched at most one rotation after band 3's, and band 1 fetches one phase per rotation, so the needed word has landed by the edge that starts the early step. An early step makes no beat later, so every beat still leaves at its slot. | simulation and a hand argument over the RTL, no proof. The nine bench runs give identical output in every cycle (115 early steps, 105 at beat 0 and 10 at beat 2, by a readiness monitor in copies of the RTL). A probe outside the repository drove 27.5 million cycles of cases with random and aimed input gaps, 94.7 million with free shift tables that bias band 1 to +1, and 593 million on the tracker alone with random read refusals, held beats, late line starts and resets: no output differed, no beat was late, and no early step missed its word (the smallest margin was 0 cycles). A bounded formal run on the tracker with the fit's answer time (proved on bcr_fit) found the beat-2 case, and k-induction fails on unreachable states of the fetch and shift counters. The argument also takes the fit's clamp of 32 between neighbouring columns from the RTL, and the cap of about three ring stalls at a line start from counting and measurement. |
 | u_fit's case match of blend step 0 inverted for weight_sum | weight_sum is read only in step 4, and the three weights cannot change during the blend, so the value loaded in step 3 equals the one of step 0. | k-induction proof at depth 80 on bcr_fit with free inputs and SRAM data, with undefined out-of-range reads set to 0 as a netlist fixes them (scripts/prove_survivors.sh). The bounded run from reset was undecided after 10 minutes. |
 
+The SRAM access measure of the power release leaves two more survivors (sign-off mutants on
+a005f37, 26 of 30 and 18 of 20 caught). Both only enable a macro in cycles whose read no beat
+uses, so they show in power alone, and every bench run passes with them in the mutants check.
+
+| mutant | why no port sees it |
+|---|---|
+| u_ring_1's third macro enable stuck at 1 (rtl/bcr_sram_1024x64.sv) | A landing takes the read-data register two cycles after its own read, so the extra reads change no window row that a beat takes. |
+| the tracker's lane term of next_use stuck at 1 (rtl/bcr_tracker.sv) | rd_use then equals rd_req, and the rings read every flagged macro as release 2.0 did. Grants and stalls follow rd_req either way. |
+
 Earlier draws left a sign bit held for exactly the cycles it flips (the class of the first row, and
 the same proof passes for refine_negative_x), stage-valid registers reloaded at every reset edge (the
 class of the second) and a read enable whose extra read is never used. That last mutant was not
@@ -255,6 +265,7 @@ off.
 | `make synth`, `make floorplan`, `make place` | the flow, each stage redone only when its inputs change |
 | `scripts/xcheck.sh` | four-state run in Icarus: no control output unknown after reset |
 | `scripts/trace_match.sh` | the reference tracker in tb/ against rtl/bcr_tracker.sv, cycle for cycle |
+| `scripts/sram_accesses.sh [--before REVISION]` | each macro's reads, used reads, writes and the specification's minimum per line on the workload, and the accesses saved against another commit's RTL |
 | `scripts/lanes_sweep.sh` | the sustained workload at 6, 7, 8 and 12 lanes |
 | `scripts/scan_shift.sh` | shifts a pattern through every scan chain of a netlist |
 | `make route`, `make gds` | the rest of the flow, to the routed base variant |
@@ -289,6 +300,7 @@ clone, `git checkout 9454e33` and then `make signoff` builds both with release 1
 | model/ | the bit-exact reference model, the scene generator and their tests |
 | tests/cases/ | generated scenes with their expected output (written by model/scenes.py) |
 | tests/proofs/ | formal tops and proof patches of the surviving mutants |
+| tests/sram_accesses/ | the SRAM access monitor bound into the design, and its table |
 | constraints/ | the SDC of modes func and shift |
 | flow/ | the flow configuration and its Tcl stages |
 | scripts/ | the project's own checks |
