@@ -69,11 +69,30 @@ module bcr_ring #(
     assign read_data[2] = '0;
   end
 
-  // Capture the macro outputs at the macro
+  // Capture the macro outputs at the macro, in the cycle after each read
   // Bits 63:60 are written as zero and never read back.
+  logic [2:0] read_issued;
+
   always_ff @(posedge clk) begin
-    for (int m = 0; m < 3; m++) begin
-      rd_data[60*m +: 60] <= read_data[m][59:0];
+    read_issued <= rd_req & ~write_select;
+  end
+
+  for (genvar m = 0; m < 3; m++) begin : capture
+    if (m < MACROS) begin : used
+      logic capture_clk;
+
+      bcr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (read_issued[m]),
+        .test_enable (test_mode),
+        .gated_clk   (capture_clk)
+      );
+
+      always_ff @(posedge capture_clk) begin
+        rd_data[60*m +: 60] <= read_data[m][59:0];
+      end
+    end else begin : unused
+      assign rd_data[60*m +: 60] = '0;
     end
   end
 
