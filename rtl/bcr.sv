@@ -252,6 +252,7 @@ module bcr #(
   ) u_outq (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .line_start  (line_start),
     .line_number (line_number),
     .beat_valid  (beat_valid),

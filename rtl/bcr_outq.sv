@@ -5,6 +5,7 @@ module bcr_outq #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        line_start,
   input  logic [15:0] line_number,
   input  logic        beat_valid,
@@ -61,9 +62,19 @@ module bcr_outq #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      entries[tail] <= {beat_sol, beat_data};
+  // Write each entry through its own clock gate
+  for (genvar e = 0; e < Depth; e++) begin : entry
+    logic entry_clk;
+
+    bcr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (beat_valid & (tail == 3'(e))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entries[e] <= {beat_sol, beat_data};
     end
   end
 
