@@ -123,6 +123,7 @@ module bcr #(
   bcr_ingest u_ingest (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .pix_valid   (pix_valid),
     .pix_sol     (pix_sol),
     .pix_band    (pix_band),

@@ -3,6 +3,7 @@
 module bcr_ingest (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         pix_valid,
   input  logic         pix_sol,
   input  logic [1:0]   pix_band,
@@ -90,24 +91,67 @@ module bcr_ingest (
   end
 
   // Check the tags against the count
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic band_error;
+  logic sol_error;
+  logic band_error_clk;
+  logic sol_error_clk;
+
+  assign band_error = take & locked & (port_band != band) & (band_errors != 8'hff);
+  assign sol_error = take & locked & (port_sol != first) & (sol_errors != 8'hff);
+
+  bcr_clock_gate u_band_error_gate (
+    .clk         (clk),
+    .enable      (band_error),
+    .test_enable (test_mode),
+    .gated_clk   (band_error_clk)
+  );
+
+  bcr_clock_gate u_sol_error_gate (
+    .clk         (clk),
+    .enable      (sol_error),
+    .test_enable (test_mode),
+    .gated_clk   (sol_error_clk)
+  );
+
+  always_ff @(posedge band_error_clk or negedge rst_n) begin
     if (!rst_n) begin
       band_errors <= 8'd0;
+    end else begin
+      band_errors <= band_errors + 8'd1;
+    end
+  end
+
+  always_ff @(posedge sol_error_clk or negedge rst_n) begin
+    if (!rst_n) begin
       sol_errors <= 8'd0;
-    end else if (take & locked) begin
-      if ((port_band != band) & (band_errors != 8'hff)) begin
-        band_errors <= band_errors + 8'd1;
-      end
-      if ((port_sol != first) & (sol_errors != 8'hff)) begin
-        sol_errors <= sol_errors + 8'd1;
-      end
+    end else begin
+      sol_errors <= sol_errors + 8'd1;
     end
   end
 
   // Count lines and step each band's row
+  logic line_step;
+  logic line_clk;
+
+  assign line_step = take & first & locked;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       line_start <= 1'b0;
+    end else begin
+      line_start <= take & first;
+    end
+  end
+
+  bcr_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_step),
+    .test_enable (test_mode),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
       line_number <= 16'd0;
       line_index <= 2'd0;
       reference_base <= 11'd0;
@@ -116,42 +160,50 @@ module bcr_ingest (
         row_base[b] <= 10'd0;
       end
     end else begin
-      line_start <= take & first;
-      if (take & first & locked) begin
-        line_number <= line_number + 16'd1;
-        if (line_index != 2'd3) begin
-          line_index <= line_index + 2'd1;
-        end
-        if (reference_base == 11'(8 * RowWords)) begin
-          reference_base <= 11'd0;
-        end else begin
-          reference_base <= reference_base + 11'(RowWords);
-        end
-        for (int b = 1; b < 4; b++) begin
-          if (line_index >= 2'(b)) begin
-            if (row_macro[b] == 2'd2) begin
-              row_macro[b] <= 2'd0;
-              row_base[b] <= (row_base[b] == 10'(3 * RowWords)) ? 10'd0 : row_base[b] + 10'(RowWords);
-            end else begin
-              row_macro[b] <= row_macro[b] + 2'd1;
-            end
+      line_number <= line_number + 16'd1;
+      if (line_index != 2'd3) begin
+        line_index <= line_index + 2'd1;
+      end
+      if (reference_base == 11'(8 * RowWords)) begin
+        reference_base <= 11'd0;
+      end else begin
+        reference_base <= reference_base + 11'(RowWords);
+      end
+      for (int b = 1; b < 4; b++) begin
+        if (line_index >= 2'(b)) begin
+          if (row_macro[b] == 2'd2) begin
+            row_macro[b] <= 2'd0;
+            row_base[b] <= (row_base[b] == 10'(3 * RowWords)) ? 10'd0 : row_base[b] + 10'(RowWords);
+          end else begin
+            row_macro[b] <= row_macro[b] + 2'd1;
           end
         end
       end
     end
   end
 
-  // Pack five pixels a word
+  // Pack five pixels a word, each slot through its own clock gate
   // Slot 4 of the row's last word is cleared so that the word is fully defined.
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      for (int j = 0; j < 5; j++) begin
-        if (take & (band == 2'(b)) & (offset == 3'(j))) begin
-          packer[b][12*j +: 12] <= port_data;
-        end
+  for (genvar b = 0; b < 4; b++) begin : pack
+    for (genvar j = 0; j < 5; j++) begin : slot
+      logic load;
+      logic slot_clk;
+
+      if (j == 4) begin : last
+        assign load = take & (band == 2'(b)) & word_done;
+      end else begin : inner
+        assign load = take & (band == 2'(b)) & (offset == 3'(j));
       end
-      if (take & (band == 2'(b)) & (word == 8'(RowWords - 1)) & (offset == 3'd3)) begin
-        packer[b][59:48] <= 12'd0;
+
+      bcr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_mode),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        packer[b][12*j +: 12] <= ((j < 4) | (offset == 3'd4)) ? port_data : 12'd0;
       end
     end
   end
@@ -170,24 +222,57 @@ module bcr_ingest (
     write_address = base + 11'(word);
   end
 
+  logic [3:0] request;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      request[b] = take & word_done & (band == 2'(b)) & (line_index >= 2'(b));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_req <= 4'd0;
-      wr_macro <= 8'd0;
-      wr_addr <= 40'd0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        if (take & word_done & (band == 2'(b)) & (line_index >= 2'(b))) begin
+        if (request[b]) begin
           wr_req[b] <= 1'b1;
-          if (b == 0) begin
-            wr_macro[1:0] <= {1'b0, write_address[10]};
-            wr_addr[9:0] <= write_address[9:0];
-          end else begin
-            wr_macro[2*b +: 2] <= row_macro[b];
-            wr_addr[10*b +: 10] <= write_address[9:0];
-          end
         end else if (wr_grant[b]) begin
           wr_req[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Load each ring's write address through its own clock gate
+  for (genvar b = 0; b < 4; b++) begin : address
+    logic address_clk;
+
+    bcr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (request[b]),
+      .test_enable (test_mode),
+      .gated_clk   (address_clk)
+    );
+
+    if (b == 0) begin : reference_ring
+      always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          wr_macro[1:0] <= 2'd0;
+          wr_addr[9:0] <= 10'd0;
+        end else begin
+          wr_macro[1:0] <= {1'b0, write_address[10]};
+          wr_addr[9:0] <= write_address[9:0];
+        end
+      end
+    end else begin : band_ring
+      always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          wr_macro[2*b +: 2] <= 2'd0;
+          wr_addr[10*b +: 10] <= 10'd0;
+        end else begin
+          wr_macro[2*b +: 2] <= row_macro[b];
+          wr_addr[10*b +: 10] <= write_address[9:0];
         end
       end
     end
