@@ -3,6 +3,7 @@
 module bcr_tracker (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   input  logic         line_begin,
   input  logic [3:0]   line_phase,
@@ -341,12 +342,7 @@ module bcr_tracker (
       early_live <= 1'b0;
       for (int k = 0; k < 3; k++) begin
         beat[k] <= 11'd0;
-        beat_word[k] <= 8'd0;
         beat_offset[k] <= 3'd0;
-        beat_slot[k] <= 2'd0;
-        fetch_word[k] <= 8'd0;
-        fetch_column[k] <= 11'd0;
-        fetch_slot[k] <= 2'd0;
         fetch_phase[k] <= 1'b0;
       end
     end else if (line_begin) begin
@@ -359,12 +355,7 @@ module bcr_tracker (
       early_live <= 1'b0;
       for (int k = 0; k < 3; k++) begin
         beat[k] <= 11'd0;
-        beat_word[k] <= 8'd0;
         beat_offset[k] <= 3'd0;
-        beat_slot[k] <= 2'd0;
-        fetch_word[k] <= 8'd0;
-        fetch_column[k] <= 11'd0;
-        fetch_slot[k] <= 2'd0;
         fetch_phase[k] <= 1'b0;
       end
     end else if (!stall) begin
@@ -383,8 +374,6 @@ module bcr_tracker (
         beat[pointer] <= beat[pointer] + 11'd1;
         if (beat_offset[pointer] == 3'd4) begin
           beat_offset[pointer] <= 3'd0;
-          beat_word[pointer] <= beat_word[pointer] + 8'd1;
-          beat_slot[pointer] <= (beat_slot[pointer] == 2'd2) ? 2'd0 : beat_slot[pointer] + 2'd1;
         end else begin
           beat_offset[pointer] <= beat_offset[pointer] + 3'd1;
         end
@@ -399,10 +388,61 @@ module bcr_tracker (
           fetch_phase[pointer] <= 1'b1;
         end else begin
           fetch_phase[pointer] <= 1'b0;
-          fetch_word[pointer] <= fetch_word[pointer] + 8'd1;
-          fetch_column[pointer] <= fetch_column[pointer] + 11'd5;
-          fetch_slot[pointer] <= (fetch_slot[pointer] == 2'd2) ? 2'd0 : fetch_slot[pointer] + 2'd1;
         end
+      end
+    end
+  end
+
+  // Step each band's word and fetch position through their own clock gates
+  for (genvar k = 0; k < 3; k++) begin : band
+    logic word_step;
+    logic fetch_step;
+    logic word_clk;
+    logic fetch_clk;
+
+    assign word_step = line_begin | (~stall & go & (pointer == 2'(k)) & (beat_offset[k] == 3'd4));
+    assign fetch_step = line_begin | (~stall & head_fetch & (pointer == 2'(k)) & fetch_phase[k]);
+
+    bcr_clock_gate u_word_gate (
+      .clk         (clk),
+      .enable      (word_step),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk)
+    );
+
+    bcr_clock_gate u_fetch_gate (
+      .clk         (clk),
+      .enable      (fetch_step),
+      .test_enable (test_mode),
+      .gated_clk   (fetch_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        beat_word[k] <= 8'd0;
+        beat_slot[k] <= 2'd0;
+      end else if (line_begin) begin
+        beat_word[k] <= 8'd0;
+        beat_slot[k] <= 2'd0;
+      end else begin
+        beat_word[k] <= beat_word[k] + 8'd1;
+        beat_slot[k] <= (beat_slot[k] == 2'd2) ? 2'd0 : beat_slot[k] + 2'd1;
+      end
+    end
+
+    always_ff @(posedge fetch_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fetch_word[k] <= 8'd0;
+        fetch_column[k] <= 11'd0;
+        fetch_slot[k] <= 2'd0;
+      end else if (line_begin) begin
+        fetch_word[k] <= 8'd0;
+        fetch_column[k] <= 11'd0;
+        fetch_slot[k] <= 2'd0;
+      end else begin
+        fetch_word[k] <= fetch_word[k] + 8'd1;
+        fetch_column[k] <= fetch_column[k] + 11'd5;
+        fetch_slot[k] <= (fetch_slot[k] == 2'd2) ? 2'd0 : fetch_slot[k] + 2'd1;
       end
     end
   end
@@ -447,11 +487,18 @@ module bcr_tracker (
   end
 
   // Line rows for the ring addresses
-  always_ff @(posedge clk) begin
-    if (line_begin) begin
-      for (int i = 0; i < 8; i++) begin
-        row_table[i] <= row_entry(line_phase, line_top, i);
-      end
+  logic table_clk;
+
+  bcr_clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (line_begin),
+    .test_enable (test_mode),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      row_table[i] <= row_entry(line_phase, line_top, i);
     end
   end
 
@@ -480,24 +527,46 @@ module bcr_tracker (
   end
 
   // Count landed words and keep each slot's row base
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic landed_clk;
+  logic slot_base_clk;
+
+  bcr_clock_gate u_landed_gate (
+    .clk         (clk),
+    .enable      (line_begin | (land_valid & land_phase)),
+    .test_enable (test_mode),
+    .gated_clk   (landed_clk)
+  );
+
+  bcr_clock_gate u_slot_base_gate (
+    .clk         (clk),
+    .enable      (~line_begin & land_valid & ~land_phase),
+    .test_enable (test_mode),
+    .gated_clk   (slot_base_clk)
+  );
+
+  always_ff @(posedge landed_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < 3; k++) begin
         landed[k] <= 8'd0;
-        for (int s = 0; s < 3; s++) begin
-          slot_base[k][s] <= 2'd0;
-        end
       end
     end else if (line_begin) begin
       for (int k = 0; k < 3; k++) begin
         landed[k] <= 8'd0;
       end
-    end else if (land_valid) begin
-      if (land_phase) begin
-        landed[land_band] <= landed[land_band] + 8'd1;
-      end else begin
-        slot_base[land_band][land_slot] <= land_base;
+    end else begin
+      landed[land_band] <= landed[land_band] + 8'd1;
+    end
+  end
+
+  always_ff @(posedge slot_base_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        for (int s = 0; s < 3; s++) begin
+          slot_base[k][s] <= 2'd0;
+        end
       end
+    end else begin
+      slot_base[land_band][land_slot] <= land_base;
     end
   end
 
@@ -540,9 +609,21 @@ module bcr_tracker (
   always_ff @(posedge clk) begin
     reference_flight_macro <= reference_address[10];
     reference_arrive_macro <= reference_flight_macro;
-    if (reference_arrive) begin
-      reference_store[reference_head ^ reference_count[0]] <= reference_arrive_macro ? reference_data[119:60]
-                                                                                     : reference_data[59:0];
+  end
+
+  // Store each arriving word through its entry's clock gate
+  for (genvar e = 0; e < 2; e++) begin : reference_entry
+    logic entry_clk;
+
+    bcr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reference_arrive & ((reference_head ^ reference_count[0]) == 1'(e))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      reference_store[e] <= reference_arrive_macro ? reference_data[119:60] : reference_data[59:0];
     end
   end
 
@@ -570,10 +651,6 @@ module bcr_tracker (
       answer_first_band <= 2'd0;
       answer_second <= 1'b0;
       answer_second_band <= 2'd0;
-      for (int k = 0; k < 3; k++) begin
-        shifts_asked[k] <= 7'd0;
-        shifts_held[k] <= 7'd0;
-      end
     end else begin
       ask_band <= (ask_band == 2'd2) ? 2'd0 : ask_band + 2'd1;
       shift_req <= ask_want & ~line_begin;
@@ -585,27 +662,74 @@ module bcr_tracker (
       answer_second_band <= answer_first_band;
       if (line_begin) begin
         ask_wait <= 2'd3;
-        for (int k = 0; k < 3; k++) begin
-          shifts_asked[k] <= 7'd0;
-          shifts_held[k] <= 7'd0;
-        end
-      end else begin
-        if (ask_wait != 2'd0) begin
-          ask_wait <= ask_wait - 2'd1;
-        end
-        if (ask_want) begin
-          shifts_asked[ask_band] <= shifts_asked[ask_band] + 7'd1;
-        end
-        if (answer_second & shift_valid) begin
-          shifts_held[answer_second_band] <= shifts_held[answer_second_band] + 7'd1;
-        end
+      end else if (ask_wait != 2'd0) begin
+        ask_wait <= ask_wait - 2'd1;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (answer_second & shift_valid & ~line_begin) begin
-      shift_table[answer_second_band][shifts_held[answer_second_band][1:0]] <= {shift_dy, shift_dx};
+  // Count the shifts asked and held through their own clock gates
+  logic asked_clk;
+  logic held_clk;
+
+  bcr_clock_gate u_asked_gate (
+    .clk         (clk),
+    .enable      (line_begin | ask_want),
+    .test_enable (test_mode),
+    .gated_clk   (asked_clk)
+  );
+
+  bcr_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (line_begin | (answer_second & shift_valid)),
+    .test_enable (test_mode),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge asked_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        shifts_asked[k] <= 7'd0;
+      end
+    end else if (line_begin) begin
+      for (int k = 0; k < 3; k++) begin
+        shifts_asked[k] <= 7'd0;
+      end
+    end else begin
+      shifts_asked[ask_band] <= shifts_asked[ask_band] + 7'd1;
+    end
+  end
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 3; k++) begin
+        shifts_held[k] <= 7'd0;
+      end
+    end else if (line_begin) begin
+      for (int k = 0; k < 3; k++) begin
+        shifts_held[k] <= 7'd0;
+      end
+    end else begin
+      shifts_held[answer_second_band] <= shifts_held[answer_second_band] + 7'd1;
+    end
+  end
+
+  // Write each band's shift entries through their own clock gates
+  for (genvar k = 0; k < 3; k++) begin : table_band
+    for (genvar j = 0; j < 4; j++) begin : table_entry
+      logic entry_clk;
+
+      bcr_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (answer_second & shift_valid & ~line_begin & (answer_second_band == 2'(k))
+                      & (shifts_held[k][1:0] == 2'(j))),
+        .test_enable (test_mode),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        shift_table[k][j] <= {shift_dy, shift_dx};
+      end
     end
   end
 

@@ -179,6 +179,8 @@ module bcr_warp (
     end
   end
 
+  // Connect test_mode through .*, because the cycle-exact trace match builds the warp with a
+  // reference tracker that has no test input.
   bcr_tracker u_tracker (
     .clk             (clk),
     .rst_n           (rst_n),
@@ -216,7 +218,8 @@ module bcr_warp (
     .step_fy         (step_fy),
     .step_corr_row   (step_corr_row),
     .step_corr_col   (step_corr_col),
-    .step_reference  (step_reference)
+    .step_reference  (step_reference),
+    .*
   );
 
   // Pick the landing band's ring, then each lane's macro
