@@ -154,28 +154,42 @@ module bcr_warp (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 2'd0;
-      line_count <= 16'd0;
-      row_phase <= 4'd0;
-      reference_base <= 11'd0;
-      early_lines <= 5'd0;
-      current_line <= 4'd0;
-      current_first_row <= 1'b0;
       row_start <= 1'b0;
       status_send <= 1'b0;
     end else begin
       pending <= pending + 2'(line_start & (line_number >= 16'd7)) - 2'(begin_line);
       status_send <= begin_line;
       row_start <= begin_line & (line_count[3:0] == 4'd0);
-      if (begin_line) begin
-        line_count <= line_count + 16'd1;
-        row_phase <= (row_phase == 4'd11) ? 4'd0 : row_phase + 4'd1;
-        reference_base <= (reference_base == 11'(8 * RowWords)) ? 11'd0 : reference_base + 11'(RowWords);
-        if (early_lines != 5'd16) begin
-          early_lines <= early_lines + 5'd1;
-        end
-        current_line <= line_count[3:0];
-        current_first_row <= early_lines < 5'd16;
+    end
+  end
+
+  // Step the line counters through their own clock gate
+  logic line_clk;
+
+  bcr_clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (begin_line),
+    .test_enable (test_mode),
+    .gated_clk   (line_clk)
+  );
+
+  always_ff @(posedge line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_count <= 16'd0;
+      row_phase <= 4'd0;
+      reference_base <= 11'd0;
+      early_lines <= 5'd0;
+      current_line <= 4'd0;
+      current_first_row <= 1'b0;
+    end else begin
+      line_count <= line_count + 16'd1;
+      row_phase <= (row_phase == 4'd11) ? 4'd0 : row_phase + 4'd1;
+      reference_base <= (reference_base == 11'(8 * RowWords)) ? 11'd0 : reference_base + 11'(RowWords);
+      if (early_lines != 5'd16) begin
+        early_lines <= early_lines + 5'd1;
       end
+      current_line <= line_count[3:0];
+      current_first_row <= early_lines < 5'd16;
     end
   end
 
@@ -444,14 +458,21 @@ module bcr_warp (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (step_issue && (step_band == 2'd0)) begin
-      seg_meta[seg_write] <= {step_x[3:0], step_x[9:4], current_line, current_first_row, step_reference[11:4]};
-    end
-  end
-
-  // Store each band's correlation pixels through the entry's clock gates
+  // Store each band's correlation pixels and the entry's place through the entry's clock gates
   for (genvar e = 0; e < 2; e++) begin : entry
+    logic meta_clk;
+
+    bcr_clock_gate u_meta_gate (
+      .clk         (clk),
+      .enable      (step_issue & (step_band == 2'd0) & (seg_write == 1'(e))),
+      .test_enable (test_mode),
+      .gated_clk   (meta_clk)
+    );
+
+    always_ff @(posedge meta_clk) begin
+      seg_meta[e] <= {step_x[3:0], step_x[9:4], current_line, current_first_row, step_reference[11:4]};
+    end
+
     for (genvar k = 0; k < 3; k++) begin : part
       logic load;
       logic gated_clk;
