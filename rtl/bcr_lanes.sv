@@ -235,11 +235,19 @@ module bcr_lanes #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      fill_sum    <= next_sum;
-      fill_square <= next_square;
-    end
+  // Sum the reference pixels of each accepted beat through their own clock gate
+  logic fill_clk;
+
+  bcr_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_mode),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
+    fill_sum    <= next_sum;
+    fill_square <= next_square;
   end
 
   // Write one beat's new column into the fill buffer, gated by beat
@@ -538,9 +546,19 @@ module bcr_lanes #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      queue_entry[queue_tail] <= {emit_pair, tree_tag.start ? segment_place : emit_place, emit_data};
+  // Write each queue entry through its own clock gate
+  for (genvar e = 0; e < QueueDepth; e++) begin : queue
+    logic entry_clk;
+
+    bcr_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (emit & (queue_tail == 1'(e))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_entry[e] <= {emit_pair, tree_tag.start ? segment_place : emit_place, emit_data};
     end
   end
 
