@@ -206,7 +206,8 @@ Needed columns do not move backwards, because x advances by one a beat and the c
 by at most one between tile columns. The window evicts a word column only when the current beat no
 longer needs it, and fetches a word well before any beat needs it. A fetch's data reaches the window
 three cycles after its first read, because the macro's read data is first captured in the read-data
-register at the macro and then written into the window.
+register at the macro and then written into the window. The read-data register loads only in the
+cycle after its macro takes a read, and holds its word in every other cycle.
 
 Grant and stall. In the base revision the input write always takes its slot. A fetch cycle that needs
 a macro that its band's write uses in the same cycle loses, and the tracker stalls. The whole step of
@@ -542,7 +543,11 @@ chains are inserted by the flow. test_mode turns every clock gate on through its
 bypasses the reset synchronizers and holds every SRAM's enable low. Clock gates are instantiated
 through bcr_clock_gate (sg13g2_slgcp_1) on the warp windows, its correlation entries and assembled
 beat, the segment buffers and lane registers, the accumulator's capture registers and pipeline, the
-normalizer and fit pipelines and the APB registers. The enable of each gate equals the load
+normalizer and fit pipelines and the APB registers. Registers that load rarely have gates of their
+own as well: the ingest's packer slots, write addresses, line counters and error counters, the
+rings' read-data registers, the tracker's shift table, reference store, row table and its word,
+fetch, landing and shift counters, the warp's line counters and entry places, the lanes' sum queue
+and reference sums, and the output queue's entries. The enable of each gate equals the load
 condition of the registers behind it.
 
 Unit boundaries
