@@ -124,6 +124,7 @@ module bcr #(
   bcr_ingest u_ingest (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .pix_valid   (pix_valid),
     .pix_sol     (pix_sol),
     .pix_band    (pix_band),
@@ -258,6 +259,7 @@ module bcr #(
   ) u_outq (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_mode   (test_mode),
     .line_start  (line_start),
     .line_number (line_number),
     .beat_valid  (beat_valid),
