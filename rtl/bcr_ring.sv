@@ -78,7 +78,7 @@ module bcr_ring #(
   logic [2:0] read_issued;
 
   always_ff @(posedge clk) begin
-    read_issued <= rd_req & ~write_select;
+    read_issued <= enable & ~write_select;
   end
 
   for (genvar m = 0; m < 3; m++) begin : capture
