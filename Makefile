@@ -89,7 +89,7 @@ check-floorplan: place
 check-floorplan-bad: place
 	$(CHECK) --odb $(RESULTS)/3_place.odb --damage tests/cases/floorplan_bad/damage.tcl \
 	  --sdc func=tests/cases/floorplan_bad/bcr_func_bad.sdc > build/flow/check_floorplan_bad.log 2>&1; test $$? -eq 1
-	for check in macros halos pins supply scan spares "constraints func"; do \
+	for check in macros halos pins supply scan spares "spare gates" "constraints func"; do \
 	  grep -q "check_floorplan: $$check: FAIL" build/flow/check_floorplan_bad.log || exit 1; \
 	  echo "check-floorplan-bad: $$check fails as it should"; \
 	done

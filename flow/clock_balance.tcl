@@ -292,7 +292,8 @@ proc bcr_balance::report {ports label} {
 # Move far sinks to a nearer leaf
 # The builder can leave single registers far from their driver, with a slow
 # clock slew. A register or gate farther than maxdist moves to the nearest leaf
-# buffer within maxdist that drives at most five sinks.
+# buffer within maxdist that drives at most five sinks. Leaf buffers below a
+# gate carry its gated clock, so they neither take nor give up a sink.
 proc bcr_balance::reattach_far {port maxdist} {
   variable block
   variable children
@@ -303,7 +304,7 @@ proc bcr_balance::reattach_far {port maxdist} {
   walk $port
   set leaves {}
   foreach node [array names children] {
-    if {[context $node] ne "buffer"} continue
+    if {[context $node] ne "buffer" || [string match clock_leaf_* [[$node getInst] getName]]} continue
     set leaf 1
     foreach child $children($node) {
       if {[info exists children($child)] && [context $child] eq "buffer"} { set leaf 0 }
@@ -317,6 +318,7 @@ proc bcr_balance::reattach_far {port maxdist} {
   set stranded {}
   foreach node [array names children] {
     set driver [$node getInst]
+    if {[context $node] ne "buffer" || [string match clock_leaf_* [$driver getName]]} continue
     lassign [$driver getLocation] dx dy
     foreach child $children($node) {
       if {[context $child] ni {register gate}} continue

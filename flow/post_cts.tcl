@@ -19,8 +19,8 @@ bcr_balance::report {clk pclk} "legalized"
 # Delay the clock of the lanes' tree_open registers
 # They end the lanes' deepest path (from u_lanes/product_pixel), which repair
 # cannot close, while paths from them keep ample setup slack. Each gate that
-# clocks only tree_open registers gets one delay cell, and the hold repair below
-# mends what that costs.
+# clocks only tree_open registers, through its leaf buffers, gets one delay cell,
+# and the hold repair below mends what that costs.
 set bcr_skewed {}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -29,11 +29,21 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} continue
   set count 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
-    if {![string match u_lanes/tree_open* [[$iterm getInst] getName]]} { set count -1; break }
-    incr count
+  set pending [list $net]
+  while {[llength $pending] && $count >= 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match sg13g2_antenna* $master]} continue
+      if {[string match sg13g2_buf* $master]} {
+        lappend pending [[$load findITerm X] getNet]
+        continue
+      }
+      if {![string match u_lanes/tree_open* [$load getName]]} { set count -1; break }
+      incr count
+    }
   }
   if {$count > 0} { lappend bcr_skewed $inst }
 }

@@ -373,6 +373,58 @@ def clock_domains(block):
     return domain
 
 
+def check_spare_gates(block, placed):
+    """Every spare flip-flop on a gate that clocks spares of its own group alone."""
+    if not placed:
+        print("check_floorplan: spare gates: not checked before the resize stage, which makes the clock gates")
+        return
+    failures = []
+    gate_of = {}
+    below = collections.defaultdict(list)
+    for port in ("clk", "pclk"):
+        pending = [(block.findBTerm(port).getNet(), None)]
+        while pending:
+            net, gate = pending.pop()
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                master = inst.getMaster().getName()
+                pin = iterm.getMTerm().getName()
+                if master.startswith(CLOCK_CELLS) and pin in ("A", "CLK"):
+                    output = next(i for i in inst.getITerms() if i.isOutputSignal())
+                    is_gate = master.startswith(("sg13g2_slgcp", "sg13g2_lgcp"))
+                    if output.getNet() is not None:
+                        pending.append((output.getNet(), inst.getName() if is_gate else gate))
+                elif pin == "CLK" and master.startswith("sg13g2_sdf"):
+                    gate_of[inst.getName()] = gate
+                    below[gate].append(inst.getName())
+    spares = 0
+    gates = set()
+    for name, gate in sorted(gate_of.items()):
+        match = SPARE_NAME.fullmatch(name)
+        if match is None:
+            continue
+        spares += 1
+        if gate is None:
+            failures.append(f"{name}: clocked from the trunk, planned a gate of its own group")
+            continue
+        gates.add(gate)
+    for gate in sorted(gates):
+        groups = set()
+        for name in below[gate]:
+            match = SPARE_NAME.fullmatch(name)
+            if match is None:
+                failures.append(f"{gate}: clocks spare flip-flops and the working register {name}")
+                continue
+            groups.add("arbiter" if match.group(1).startswith("arb") else match.group(1))
+        if len(groups) > 1:
+            failures.append(f"{gate}: clocks spares of the groups {', '.join(sorted(groups))}")
+    if not spares:
+        failures.append("no spare flip-flop found")
+    report("spare gates", failures, f"{spares} spare flip-flops on {len(gates)} gates that clock spares alone")
+
+
 def check_scan(block, chains_file, chain_count):
     """Chains traced in the netlist: count, clocks, ends and enables."""
     failures = []
@@ -754,6 +806,7 @@ def main():
         ("supply", lambda: check_supply(design, block)),
         ("scan", lambda: check_scan(block, args.chains, int(settings["BCR_CHAINS"]))),
         ("spares", lambda: check_spares(block, spare_plan(os.path.join(ROOT, args.spares)), settings, args.chains)),
+        ("spare gates", lambda: check_spare_gates(block, not args.global_placement)),
         ("constraints", lambda: check_constraints(os.path.abspath(args.odb), settings["SLOW_LIB_FILES"].split(),
                                                   sdc_files)),
     ]

@@ -57,3 +57,14 @@ set spare [find_by_pattern $block spare_arb*]
 set core [$block getCoreArea]
 lassign [$spare getLocation] x y
 $spare setLocation [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? $x + 300000 : $x - 300000}] $y
+
+# Clock a working register from a grid group's spare gate
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    set spare_clock [[$inst findITerm CLK] getNet]
+    break
+  }
+}
+set clock_pin [$register findITerm CLK]
+$clock_pin disconnect
+$clock_pin connect $spare_clock
