@@ -79,8 +79,23 @@ foreach inst [$block getInsts] {
   set gated [[$inst findITerm GCLK] getNet]
   set sinks [bcr_sinks $gated]
   if {![llength $sinks]} continue
+  # Keep the lanes' tree_open registers on copies of their own
+  # The tree stage delays the clock of the copies that clock only them (flow/post_cts.tcl).
+  set apart {}
+  set rest {}
+  foreach item $sinks {
+    if {[string match u_lanes/tree_open* [[[lindex $item 0] getInst] getName]]} {
+      lappend apart $item
+    } else {
+      lappend rest $item
+    }
+  }
+  set groups {}
+  foreach part [list $rest $apart] {
+    if {[llength $part]} { lappend groups {*}[bcr_gate_groups $part $gate_sinks $gate_span] }
+  }
   set index 0
-  foreach group [bcr_gate_groups $sinks $gate_sinks $gate_span] {
+  foreach group $groups {
     lassign [bcr_centre $group] x y
     if {$index == 0} {
       # The gate itself keeps the first group
