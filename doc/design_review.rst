@@ -7,7 +7,8 @@ every fix, and the last column names the test or run that covers it. Bench runs 
 plusargs (``test=boundary``) and scripts by their path.
 
 Rows R16 to R19 come from the later review of the spare cells, the metal-only arbitration revision
-and the clock-path slew limit.
+and the clock-path slew limit, and rows R20 to R23 from the review of the power recovery (its items
+R17 to R20).
 
 .. list-table::
    :header-rows: 1
@@ -199,3 +200,47 @@ and the clock-path slew limit.
        build the loop went from +3.896 ns to +2.179 ns in the dry run. In release 2.0's clean
        run it is +3.948 ns in the base and +2.014 ns in the revision, at slow on sign-off's
        extraction (``scripts/loop_slack.tcl``).
+   * - R20
+     - With groups of 16 to 32 registers within 100 to 150 um, the always-enabled gates would take
+       the cluster's spare flip-flops together with the tracker's and arbiter's own registers, and
+       each grid group's two with working ones. Closing the spares' gates in mode func would then
+       stop the tracker.
+     - serious
+     - Spare flip-flops leave the gate grouping. The cluster, each grid group and the pclk group get
+       always-enabled gates of their own (flow/clock_gates.tcl), and no spare shares a gate with a
+       working register.
+     - the spare-gate check of ``scripts/check_floorplan.py`` (``make check-floorplan``), whose
+       damaged copy clocks a working register from a grid group's spare gate and must fail there
+       (``make check-floorplan-bad``); the workload and the scan shift on the final layout. On the
+       development placement: 245 spare flip-flops on 112 gates that clock spares alone, and the
+       damaged copy fails the check.
+   * - R21
+     - A mutant that drops the used-access term of a macro enable only costs power: the data never
+       reach a port, so every output and the trace stay the same, and the held testbench cannot
+       catch it. The same holds for a clock gate's enable whose register keeps its load condition.
+     - serious
+     - The testbench, its scenes and its runs stay as they are. The project's models of the two
+       SRAM macros check every enable against the list of used accesses that the reference tracker
+       gives for each bench run (tests/used_accesses, scripts/used_accesses.py), inside sign-off's
+       own bench, gate simulation and mutants checks.
+     - sign-off's bench and mutants checks with the models in place, the faults of
+       ``tests/faults`` that re-enable unused reads, which must fail the bench, and release 2.0's
+       RTL, which fails the check on its refused and unused reads
+   * - R22
+     - The 240 clk spare flip-flops draw about 0.04 pJ a cycle each (1.04 mW in release 2.0's
+       breakdown), and gates of their own take back about 0.2 mW. The net is under a tenth of the
+       10 mW needed, and closing the gates is the one measure that changes what the metal-only
+       revision must do.
+     - minor
+     - The spare gates stay open unless the other measures fall short of the target, and the
+       measure is listed last.
+     - the power breakdown before and after each measure (runs/19_power_recovery.rst)
+   * - R23
+     - At slow, sg13g2_slgcp_1 takes about 0.28 ns, a buf_8 0.19 ns and a buf_4 0.20 ns. Balancing
+       ungated registers against gated ones by the number of buffer levels leaves a gate's delay
+       over a buffer's on each path, more than the 0.08 ns of skew margin that release 1.1 kept.
+     - minor
+     - Ungated registers stay behind always-enabled gates grouped as the gated ones, so every
+       register sits one gate and one leaf buffer below the trunk.
+     - ``make clock-tree`` and ``make eco-clock-tree`` (insertion, skew and clock-path slew at each
+       corner and mode) on the final layouts of both revisions

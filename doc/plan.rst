@@ -938,6 +938,90 @@ on the arbitration revision, and make signoff runs both. The same script measure
 skew, whose limits under Budgets (3.0 and 0.6 ns) stand. Both must hold again after the slew repair,
 because release 1.1 kept only 0.28 ns of margin on insertion delay and 0.08 ns on skew.
 
+Power
+-----
+
+The block must draw at most 89.5 mW on the sustained workload at the typical corner and the signed-off
+period, 10% below release 2.0's 99.51 mW. Power is sign-off's figure, with the activity of the
+workload run on the final netlist and the extracted parasitics. The workload, the testbench and its
+scenes are those of release 2.0, so the activity cannot fall by a lighter workload.
+
+Release 2.0's power broke down as follows (scripts/power_breakdown.py on its final layout, whose total
+equals sign-off's).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - group
+     - mW
+     - mainly
+   * - clock network
+     - 39.46
+     - 1,157 sg13g2_buf_16 in the trunk and its leaves (26.7), 3,966 gates of four registers (11.5)
+   * - registers
+     - 25.21
+     - about 4.3 uW for each register whose clock runs, even while it holds
+   * - combinational logic
+     - 18.14
+     - the warp and the lanes; placement's repair buffers 7.5
+   * - macros
+     - 16.70
+     - the accumulator banks 7.0, the band rings 8.2
+   * - total
+     - 99.51
+     -
+
+The measures come in the order of their yield, and each is judged at the tree stage with the
+workload's activity before a full run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - measure
+     - budget
+     - what changes
+   * - larger leaf groups
+     - 10 mW or more
+     - A gate copy clocks up to 24 registers within 250 um through leaf buffers of up to eight
+       registers within 120 um, and the tree builder takes buffers of sizes 2 to 8 under a size-16
+       root. Ungated registers stand behind always-enabled gates grouped the same way.
+   * - spare flip-flops apart
+     - none
+     - The cluster at the arbiter, each grid group and the pclk group get always-enabled gates of
+       their own, so no spare flip-flop shares a gate with a working register.
+   * - SRAM accesses
+     - 1.5 mW
+     - A macro is enabled only in a cycle whose access is used (Macro enables).
+   * - RTL clock gating
+     - 5 mW
+     - Register banks that load in under about a quarter of the cycles get RTL gates, whose enable
+       is the bank's load condition: the read-data registers, the output queue's entries, the
+       packer slots and write addresses, the tracker's tables and counters, the warp's entry places
+       and line counters, and the lanes' sum queue and fill sums.
+   * - sizing for power
+     - taken only if short
+     - Cells on paths with ample slack are made smaller after the tree.
+   * - spare gates closed
+     - 0.6 mW, taken only if short
+     - The spare flip-flops' gates are held closed in mode func, and the revision opens the gate of
+       each group that it uses.
+
+Group sizes. Every register sits one gate and one leaf buffer below the trunk, so gated and ungated
+registers reach their clock through the same kinds of cell, and no gate is balanced against a buffer
+(sg13g2_slgcp_1 takes about 0.28 ns at slow, a buf_4 about 0.2 ns). sg13g2_slgcp_1 is the only gate
+with a test enable and the weakest driver in the tree. Groups of 24 registers within 250 um load it
+with three or four leaf buffers and their wire, and keep the latest register at 2.5 ns at slow before
+balancing, 0.2 ns later than release 2.0's leaves. Wider groups (24 within 400 um, with leaves of six
+within 150 um) saved another 2 mW but loaded the gate with eight leaves and 400 um of wire, which took
+0.64 ns and put the latest register at 3.0 ns before balancing, the insertion limit. A leaf buffer of
+eight registers within 120 um keeps the clock pins well inside 150 ps at typical.
+
+Registers whose clock is delayed for a path (the lanes' tree_open registers, which end the lanes'
+deepest path) get gate copies of their own, so that the delay cell in front of such a copy reaches no
+other register.
+
 Verification
 ------------
 

@@ -1,0 +1,181 @@
+Power recovery: breakdown and measures
+======================================
+
+Release 2.0 draws 99.51 mW on the sustained workload at the typical corner, 5.5 mW more than release
+1.1, and the power release must bring that to 89.5 mW or less with function, limits, outline, names
+and the metal-only arbitration revision kept. This record breaks release 2.0's power down, sets a
+budget for each measure from the breakdown, and gives each measure's figure at the tree stage before
+any full run.
+
+Breakdown of release 2.0
+------------------------
+
+The breakdown (scripts/power_breakdown.py, ``make power-breakdown`` after ``make signoff``) reads the
+final layout and sign-off's own power table and workload activity, so its total is sign-off's. It
+was run on the base revision's final layout of the second clean ``make signoff`` of release 2.0
+(70cf27f, design inputs as a964ad5), whose power check gave 99.511 mW:
+
+.. code-block:: text
+
+   power_breakdown: power_mw 99.511 against sign-off's 99.511 (-0.00%), agrees
+   power_breakdown: clock_power_mw 39.462 against sign-off's 39.462 (-0.00%), agrees
+   power_breakdown: sequential_power_mw 25.208 against sign-off's 25.208 (+0.00%), agrees
+   power_breakdown: macro_power_mw 16.702 against sign-off's 16.702 (+0.00%), agrees
+   power_breakdown: combinational_power_mw 18.139 against sign-off's 18.139 (+0.00%), agrees
+
+The script fails when its total differs from sign-off's by more than 1%. It was seen failing on a copy
+of the power table with one accumulator bank's power doubled (``power_mw 103.009 against sign-off's
+99.511 (+3.52%), DIFFERS``, exit status 1).
+
+The clock network is every cell that the clock ports reach through buffers, inverters, delay cells
+and the clock pins of gates. Its nets are the switching power of those cells' outputs.
+
+===================  ========  =========  ======
+group                cells     mW         share
+===================  ========  =========  ======
+clock gates          4,008     8.579      8.6%
+clock buffers        1,311     17.664     17.8%
+clock nets                     13.219     13.3%
+registers            12,637    25.208     25.3%
+combinational logic            18.139     18.2%
+macros               14        16.702     16.8%
+total                          99.511
+===================  ========  =========  ======
+
+By unit (mW). The clock tree stands at the top level, and the spare cells are at the top level too.
+
+===========  ======  =======  =====  =========  =====  ======  ======
+unit         gates   buffers  nets   registers  logic  macros  total
+===========  ======  =======  =====  =========  =====  ======  ======
+(top)        3.093   17.626   12.592 1.047      1.814          36.172
+u_warp       2.278            0.075  11.996     11.146         25.495
+u_accum      0.319   0.007    0.193  1.398      0.528  6.999   9.444
+u_lanes      1.817            0.228  4.048      3.033          9.126
+u_ring_1                             0.671      0.127  2.915   3.713
+u_ring_2             0.007    0.010  0.692      0.213  2.706   3.628
+u_ring_3                             0.642      0.143  2.785   3.571
+u_ingest                             1.495      0.743          2.238
+u_outq                               1.772      0.220          1.992
+u_norm       0.727            0.065  0.628      0.104          1.524
+u_ring_0             0.015    0.020  0.415      0.025  1.007   1.482
+u_fit        0.293   0.008    0.036  0.280      0.042  0.290   0.948
+u_apb        0.051                   0.113                     0.165
+===========  ======  =======  =====  =========  =====  ======  ======
+
+The clock network by kind of cell, each with its output net's switching:
+
+==========================================  =====  ======
+kind                                        cells  mW
+==========================================  =====  ======
+leaf buffers of the trunk (sg13g2_buf_16)   854    16.802
+trunk buffers (sg13g2_buf_16)               303    9.876
+RTL gates and their copies (slgcp_1)        2,936  6.044
+always-enabled gates (slgcp_1)              1,030  5.463
+balancing, repair and delay cells           120    1.003
+pclk tree                                   65     0.274
+==========================================  =====  ======
+
+The tree builder took sg13g2_buf_16 for every buffer, whose 17.3 fF input pin (3.9 fF for buf_4) and
+internal power made the trunk and its leaves 26.7 mW, over a quarter of the block. Each leaf drove
+about 4.6 gate clock pins of 5 fF. The gates themselves, 3,966 copies of four registers, drew 11.5 mW.
+
+Macro accesses. The enables' duty over the workload run gives each macro's accesses per line of 4,096
+cycles. runs/19_sram_accesses.txt gives the same counts from an RTL simulation with the reads that are
+used and the specification's minimum.
+
+=============  ======  ======  ==========  ======
+macro          reads   used    minimum     mW
+=============  ======  ======  ==========  ======
+ref_0, ref_1   105.9,  all     as made     0.562,
+               82.5                        0.445
+ring 1 (each)  337.5   250.3   250.3       0.96
+               to      to      to          to
+               342.1   253.0   253.0       0.98
+ring 2 (each)  306.1   251.2   251.2       0.90
+               to      to      to          to
+               310.9   254.4   254.4       0.91
+ring 3 (each)  319.7   251.3   251.3       0.93
+               to      to      to          to
+               323.8   253.7   253.7
+acc_0, acc_1   823.3   813.0   813.0       3.50
+fit            198.5   196.3   187.4       0.290
+=============  ======  ======  ==========  ======
+
+Writes are at the minimum everywhere: 65.9 to 68.3 per band-ring macro, 117.6 and 87.2 on ring 0, 823.3
+per bank. The excess reads are a refused fetch's other macros (8 to 27 per macro and line), a fetch's
+outer rows that no beat takes (54 to 89), the banks' reads of unwritten words on line 0 of tile row
+0, and the fit's base reads of measurements without weight.
+
+Gates and registers. The RTL gates open in 0.01% (APB) to 80% (u_accum/u_pipe_gate) of cycles: the
+warp windows 1.5%, the lanes' beat gates 1.4%, the normalizer 5.8%, the lanes' rows 12.9%. Behind the
+always-enabled gates stood 3,424 registers drawing 14.321 mW. A register whose clock runs draws about
+4.3 uW on its clock pin even when it holds (the spare flip-flops, whose data never change, draw that
+alone). The largest banks that rarely change:
+
+============================================  =========  ============  =====
+bank (registers behind always-enabled gates)  registers  changes a     mW
+                                                         cycle
+============================================  =========  ============  =====
+u_outq/entries                                392        0.013         1.316
+spare flip-flops                              240        0             1.041
+u_ring_1, 2, 3 rd_data                        3 x 180    0.035         2.006
+u_ingest/wr_data                              240        0.024         0.815
+u_warp/u_tracker/shift_table                  168        0.0008        0.596
+u_lanes/queue_entry                           130        0.070         0.500
+u_ring_0/rd_data                              120        0.011         0.415
+u_warp/u_tracker/reference_store              120        0.011         0.396
+============================================  =========  ============  =====
+
+Budgets
+-------
+
+The target needs 10.0 mW. The budget of each measure follows from the group that it acts on.
+
+=====================  ==========================================  ==============
+measure                group it acts on in release 2.0             budget
+=====================  ==========================================  ==============
+larger leaf groups     clock network 39.46 mW, of which trunk and  at least 10 mW
+                       leaf buffers 26.7 and gates 11.5
+SRAM accesses          excess reads above the minimum, about       1.5 mW
+                       11,700 a line over the 14 macros
+RTL clock gating       registers behind always-enabled gates that  5 mW
+                       change in under 10% of cycles, about 6 mW
+sizing for power       combinational logic 18.1 mW, of which       judged, taken
+                       placement's repair buffers 7.5              if short
+spare gates closed     245 spare flip-flops, 1.04 mW               0.6 mW, taken
+                                                                   only if short
+=====================  ==========================================  ==============
+
+Larger leaf groups at the tree stage
+------------------------------------
+
+scripts/power_estimate.tcl estimates the workload power of a database before routing: it carries the
+finished layout's activity over by pin name, gives every gate copy its RTL gate's output activity and
+every pin below a gate that activity, and estimates parasitics from placement. On release 2.0's own
+tree-stage database it gives 98.9 mW and on its final layout 99.1 mW, against sign-off's 99.51.
+
+Each variant below was built from the same globally placed database (release 2.0's RTL) with the
+read-data register move, the gate script and the tree builder alone, then estimated. The latest sink
+is the latest register clock arrival at slow before balancing, against 2.46 ns for release 2.0's
+leaves.
+
+=========================================  =====  =======  =====  =====  =====  ========
+variant                                    gates  buffers  tree   clock  total  latest
+                                                  below    buf-   mW     mW     sink, ns
+                                                  gates    fers
+=========================================  =====  =======  =====  =====  =====  ========
+release 2.0's leaves and tree              4,008           1,192  38.2   98.1   2.46
+release 2.0's leaves, tree of buf_2 to 8   4,008           1,185  31.2   91.1   2.46
+24 within 400 um, leaves 6 within 150 um   908    2,886    432    16.9   76.9   3.02
+same, buf_2 leaves                         908    2,886    432    15.2   75.1   2.97
+24 within 250 um, leaves 6 within 100 um   1,322  3,439    530    19.3   79.4   2.54
+24 within 250 um, leaves 8 within 120 um   1,322  2,872    530    18.7   78.7   2.50
+32 within 300 um, leaves 8 within 120 um   1,064  2,787    457    17.1   77.1   2.62
+=========================================  =====  =======  =====  =====  =====  ========
+
+The wide groups loaded sg13g2_slgcp_1 with eight leaf buffers and up to 400 um of wire, which took
+0.64 ns at slow, and put the latest register at 3.02 ns before balancing, over the 3.0 ns insertion
+limit. The first run also put each spare group behind a single gate, and the cluster's gate drove
+leaves over all four of the arbiter's slices (0.82 ns); the spare groups are now split as the others.
+Groups of 24 within 250 um with leaves of eight within 120 um keep the latest register at 2.50 ns,
+0.2 ns over release 2.0's, for 19.4 mW less at the tree stage. That variant is the flow's.
