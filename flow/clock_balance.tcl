@@ -86,6 +86,15 @@ proc bcr_balance::pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Order pins by name
+# Pin handles name memory addresses, so any order taken from them can change
+# from one run to the next.
+proc bcr_balance::by_name {iterms} {
+  return [lsort -command {apply {{a b} {
+    string compare [bcr_balance::pin_name $a] [bcr_balance::pin_name $b]
+  }}} $iterms]
+}
+
 proc bcr_balance::arrival {iterm} {
   set value [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
   if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
@@ -303,7 +312,7 @@ proc bcr_balance::reattach_far {port maxdist} {
   set limit [expr {$maxdist * $units}]
   walk $port
   set leaves {}
-  foreach node [array names children] {
+  foreach node [by_name [array names children]] {
     if {[context $node] ne "buffer" || [string match clock_leaf_* [[$node getInst] getName]]} continue
     set leaf 1
     foreach child $children($node) {
@@ -316,7 +325,7 @@ proc bcr_balance::reattach_far {port maxdist} {
   }
   set moved 0
   set stranded {}
-  foreach node [array names children] {
+  foreach node [by_name [array names children]] {
     set driver [$node getInst]
     if {[context $node] ne "buffer" || [string match clock_leaf_* [$driver getName]]} continue
     lassign [$driver getLocation] dx dy

@@ -43,6 +43,15 @@ proc eco_name {name} {
   return [string map {[ \\[ ] \\]} $name]
 }
 
+# Order cells by name, once each
+# Cell handles name memory addresses, so an order taken from them changed from
+# one run to the next, and with it the spare buffer that each driver took.
+proc eco_by_name {insts} {
+  set named [dict create]
+  foreach inst $insts { dict set named [$inst getName] $inst }
+  return [lmap name [lsort [dict keys $named]] { dict get $named $name }]
+}
+
 proc eco_is_diode {inst} { string match sg13g2_antenna* [[$inst getMaster] getName] }
 proc eco_is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
 proc eco_is_flop {inst} { string match sg13g2_*df* [[$inst getMaster] getName] }
@@ -616,9 +625,9 @@ proc eco_insert {driver master label} {
   eco_connect [$buffer findITerm X] $net
   return $buffer
 }
-set output_nets [lsort -unique [dict values $outputs]]
+set output_nets [dict values $outputs]
 set drivers 0
-foreach inst [lsort -unique $used] {
+foreach inst [eco_by_name $used] {
   if {[eco_is_buffer $inst] || [eco_is_flop $inst]} continue
   set driver [$inst getFirstOutput]
   set net [$driver getNet]
@@ -645,7 +654,7 @@ eco_report "patched, new nets estimated"
 # Report the paths through the mapped cells, and the tracker's loop
 proc eco_new_pins {} {
   set pins {}
-  foreach inst [lsort -unique $::used] {
+  foreach inst [eco_by_name $::used] {
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
         lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
@@ -802,7 +811,7 @@ if {$added + $removed + $moved + $resized} { error "eco: the base's cells change
 # Record the cells used and the nets rerouted
 set record [open $::env(RESULTS_DIR)/eco_spares.tsv w]
 puts $record "instance\tmaster\tx_um\ty_um"
-foreach inst [lsort -unique $used] {
+foreach inst [eco_by_name $used] {
   lassign [$inst getLocation] x y
   puts $record [format "%s\t%s\t%.2f\t%.2f" [$inst getName] [[$inst getMaster] getName] \
     [expr {double($x) / $units}] [expr {double($y) / $units}]]
