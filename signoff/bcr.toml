@@ -23,11 +23,15 @@ gds = "build/flow/results/ihp-sg13g2/bcr/$variant/6_final.gds"
 [decks]
 extra_rules = false
 
+# Models that also check every enable against the used accesses of the run
+# (tests/cases/used_accesses, written by scripts/used_accesses.py)
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+model = ["tests/used_accesses/sram_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tests/used_accesses/sram_models.sv"]
 
 [[mode]]
 name = "func"
