@@ -33,6 +33,11 @@ model = ["tests/used_accesses/sram_models.sv"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tests/used_accesses/sram_models.sv"]
 
+# Ring macros enabled on every read request, used or not, as in release 2.0
+[[fault]]
+patch = "tests/faults/ring_read_enables.patch"
+fails = "bench"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bcr_func.sdc"]
