@@ -909,6 +909,72 @@ The arbitration revision is tested with the same runs on its patched sources, an
 case in which a ring's write waits and the ring's next write meets a read while fewer than four beats
 are queued.
 
+Used SRAM accesses. In sign-off's bench, gate simulation and mutants, each macro is simulated by the
+project's own model (tests/used_accesses/sram_models.sv), which behaves as the kit's model on every pin
+that the design drives. It also checks every edge at which its macro is enabled against a list of the
+reads and writes that the specification uses in that run, and fails the run on an enable outside the
+list and on a used access that is not enabled. It names the macro, the edge, the kind of access and the
+address, and says plainly when a run has no list (a run with other plusargs, or another case folder),
+in which case that run is not checked. Edge 1, before the core reset has acted, is not judged.
+
+The lists in tests/cases/used_accesses are written by scripts/used_accesses.py. It runs every bench run
+of design.json with the reference tracker in place of rtl/bcr_tracker.sv and a harness bound into the
+testbench, which classifies each access by the rules below. The script fails if a used access is not on
+the pins of the RTL that it simulates, or if an enable on the pins is explained by no rule. You run it
+again when a scene, the testbench or the timing of an access changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - access
+     - used when
+     - from
+   * - ring write
+     - the arbiter grants it
+     - Line rings, Ring arbitration
+   * - band 0 read
+     - it is granted outside a line start, so that the word reaches the prefetch buffer
+     - Ring-read tracker
+   * - fetch read, bands 1 to 3
+     - the fetch is granted for all its macros and lands in the window, for each macro whose row a
+       lane loads
+     - Ring-read tracker
+   * - accumulator read
+     - every read-add-write but those of line 0 of tile row 0 after a core reset, which read unwritten
+       words and hand over zeros marked invalid
+     - Accumulator banks
+   * - accumulator write
+     - three edges after its read, unless a core reset clears the pipeline first
+     - Accumulator banks
+   * - fit clear
+     - each of the 192 writes after the core reset ends, none while it is asserted
+     - Fit
+   * - fit job
+     - the base read, the state read and the write of each read-modify-write
+     - Fit
+   * - warp shift read
+     - the tracker takes the answer two cycles later, or a core reset comes first
+     - Unit boundaries (warp and fit)
+
+Release 2.0's RTL fails the check. It enables the other macros of a band whose fetch the arbiter
+refuses, reads tile row 0's unwritten accumulator words, and writes fit word 64 in every cycle of a core
+reset. On the sustained workload these are 11,515, 1,792 and 23 enables. The first one that the check
+meets is the fit's write at edge 2.
+
+RTL clock gates. The same approach does not serve the rule that a gate's enable equals the load
+condition of the registers behind it. The testbench sees only ports and the macros' models, and a gate
+is the kit's sg13g2_slgcp_1, whose model sign-off builds from its Liberty and whose copies in the final
+netlist do not keep the RTL gate's name. Its pins carry the enable and the clock, not the load
+condition, which is logic inside the unit that the reference model does not describe, so a list of
+expected enables could only come from the RTL under test. The rule is a property of the RTL's
+structure. The smallest check is a Yosys script on the RTL that, for each bcr_clock_gate instance,
+collects the flip-flops on its gated clock after opt_dff, takes a flip-flop without an enable of its own
+as loading in every open cycle, and proves with a SAT miter, by induction from reset where the
+combinational proof fails, that the gate's enable equals the OR of the flip-flops' own enables. By
+reading the RTL, release 2.0's u_fit_gate already breaks the rule: it is open in cycles in which no
+register behind it loads, for example the first cycle of a state read while no measurement arrives.
+
 Convergence. On a textured scene with a constant shift per band and decay 192, the applied shift
 must lie within 5/32 pixel of the true shift in every tile, and within 1/32 pixel on average, from
 tile row 8 on. The model's tests check this limit.

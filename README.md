@@ -220,6 +220,14 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 - A few abbreviated identifiers (step_corr_row, ref_pick, select_ref) keep their names, because
   sign-off's rtl check pairs registers by name and the names are frozen.
 - The scan chains stay within one clock each, so no lockup latch is needed.
+- Sign-off's bench, gate simulation and mutants now simulate the macros with the project's SRAM
+  models, which fail a run on every enable outside the run's used accesses and on every used access
+  that is not enabled (doc/plan.rst, Verification). Release 2.0's RTL fails them until the power
+  release's SRAM measure lands: on the sustained workload it enables 11,515 refused fetch reads, 1,792
+  reads of unwritten accumulator words and 23 fit writes in reset. Until then the fault
+  tests/faults/ring_read_enables.patch can catch nothing. The arbitration revision's sign-off keeps
+  the kit's models, because its arbiter grants ring reads and writes in other cycles and it has no
+  lists of its own.
 
 ## Surviving mutants
 
@@ -271,6 +279,7 @@ off.
 | `scripts/port_arcs.py LIB ...` | the ranges of the port arcs in Liberty views, as doc/integration.rst gives them |
 | `make decks` | the kit's whole DRC deck (main, extra and density rules) on both final layouts, outside make signoff (signoff/bcr_decks.toml) |
 | `scripts/prove_survivors.sh` | the k-induction proofs of the surviving mutants, and their wrong models, which must fail |
+| `scripts/used_accesses.py` | runs the bench runs of design.json with the reference tracker and writes each macro's used reads and writes to tests/cases/used_accesses, which the SRAM models check in sign-off's bench (doc/plan.rst, Verification) |
 | `openroad -exit scripts/loop_slack.tcl` | the tracker loop's setup slack through the read grants on a final layout and its extraction, with BCR_LIBS, BCR_ODB, BCR_SDC and BCR_SPEF set as for scripts/clock_arrivals.tcl |
 | `scripts/wire_digest.py` | a digest of each signal net's wiring (`openroad -python -exit scripts/wire_digest.py --odb X --out X.tsv`), and the nets that changed between two layouts (`python3 scripts/wire_digest.py --compare BASE.tsv REVISION.tsv`) |
 
@@ -287,7 +296,9 @@ clone, `git checkout 9454e33` and then `make signoff` builds both with release 1
 | rtl/ | the SystemVerilog RTL, one module per file; top module bcr |
 | tb/ | the testbench, the reference tracker and the four-state testbench |
 | model/ | the bit-exact reference model, the scene generator and their tests |
-| tests/cases/ | generated scenes with their expected output (written by model/scenes.py) |
+| tests/cases/ | generated scenes with their expected output (written by model/scenes.py), and the macros' used accesses of each bench run (written by scripts/used_accesses.py) |
+| tests/used_accesses/ | the SRAM models that check every enable against the used accesses, and the harness that classifies the accesses |
+| tests/faults/ | deliberate faults that sign-off's faults check plants |
 | tests/proofs/ | formal tops and proof patches of the surviving mutants |
 | constraints/ | the SDC of modes func and shift |
 | flow/ | the flow configuration and its Tcl stages |
