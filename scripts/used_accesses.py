@@ -27,6 +27,11 @@ MACROS = ["ref_0", "ref_1", "ring1_0", "ring1_1", "ring1_2", "ring2_0", "ring2_1
           "ring3_0", "ring3_1", "ring3_2", "acc_0", "acc_1", "fit"]
 KINDS = {"R": "read", "W": "write"}
 
+# Ring geometry of bands 1 to 3
+ROW_WORDS = 205
+LINE_BEATS = 1024
+TILE = 16
+
 # Shortest repeat worth a copy line, and how many earlier places are tried for one
 MIN_COPY = 3
 TRIED_PLACES = 64
@@ -43,10 +48,25 @@ def run_settings(plusargs):
     return (test[1] if test else "workload"), (int(seed[1]) if seed else 1)
 
 
+def reference_tracker():
+    """The reference tracker with the design's rd_use port, which enables every macro that rd_req flags."""
+    text = REFERENCE_TRACKER.read_text()
+    port = "  output logic [11:0]  rd_req,\n"
+    if text.count(port) != 1 or text.count("\nendmodule") != 1:
+        sys.exit(f"used_accesses: cannot add rd_use to {REFERENCE_TRACKER}")
+    text = text.replace(port, port + "  output logic [11:0]  rd_use,\n")
+    text = text.replace("\nendmodule", "\n  assign rd_use = rd_req;\n\nendmodule")
+    path = BUILD / "bcr_tracker_reference.sv"
+    path.write_text(text)
+    return path
+
+
 def build(design, jobs):
     """Verilate the bench with the reference tracker and the harness."""
-    files = [str(REFERENCE_TRACKER) if name == "rtl/bcr_tracker.sv" else name for name in design["files"]]
-    if str(REFERENCE_TRACKER) not in files:
+    BUILD.mkdir(parents=True, exist_ok=True)
+    tracker = str(reference_tracker())
+    files = [tracker if name == "rtl/bcr_tracker.sv" else name for name in design["files"]]
+    if tracker not in files:
         sys.exit("used_accesses: design.json names no rtl/bcr_tracker.sv to replace")
     kit = os.path.expandvars(KIT_SRAM)
     sources = ["tb/kit_cells.sv", f"{kit}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
@@ -55,7 +75,6 @@ def build(design, jobs):
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--timescale", "1ns/1ps",
                "-j", str(jobs), "-DFUNCTIONAL", "--top-module", design["bench"]["top"], "--Mdir", str(BUILD / "obj"),
                "-o", "bench", *sources]
-    BUILD.mkdir(parents=True, exist_ok=True)
     say(f"building {design['bench']['top']} with {REFERENCE_TRACKER} and {HARNESS}")
     with open(BUILD / "build.log", "w") as log:
         if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode:
@@ -77,18 +96,58 @@ def run(plusargs, period):
     return test, seed, events
 
 
+class Line:
+    """One output line of the tracker: its row, the shifts it took and the beats it issued."""
+
+    def __init__(self, edge, row):
+        self.edge = edge
+        self.row = row
+        self.shifts = {}
+        self.beats = {band: [] for band in (1, 2, 3)}
+        self.fetches = []
+        self.cut = False
+
+
 def read_events(path):
     """Used and unused accesses by the specification's rules, and what the pins did, from edge FIRST_EDGE on."""
     used, unused, pins, faults = {}, collections.defaultdict(list), {}, []
+    lines, line = [], None
     last_edge = 0
     with open(path) as log:
-        for line in log:
-            fields = line.split()
+        for text in log:
+            fields = text.split()
             if fields[0] == "E":
-                faults.append(line.strip())
+                faults.append(text.strip())
                 continue
             edge = int(fields[1])
             last_edge = max(last_edge, edge)
+
+            # Follow the lines, their shifts, beats and landing fetches
+            if fields[0] == "R":
+                if line:
+                    line.cut = True
+                line = None
+                continue
+            if fields[0] == "L":
+                line = Line(edge, int(fields[2]))
+                lines.append(line)
+                continue
+            if fields[0] in "SBF" and line is None:
+                faults.append(f"{text.strip()}: outside a line")
+                continue
+            if fields[0] == "S":
+                key = (int(fields[2]), int(fields[3]))
+                if key in line.shifts:
+                    faults.append(f"{text.strip()}: band {key[0]} takes tile column {key[1]} twice")
+                line.shifts[key] = (int(fields[4]), int(fields[5]))
+                continue
+            if fields[0] == "B":
+                line.beats[int(fields[2])].append(int(fields[3]))
+                continue
+            if fields[0] == "F":
+                line.fetches.append([int(field) for field in fields[1:]])
+                continue
+
             if edge < FIRST_EDGE:
                 continue
             key = (edge, fields[2])
@@ -101,7 +160,81 @@ def read_events(path):
                 unused[key].append((access, fields[5]))
             elif fields[0] == "A":
                 pins[key] = access
-    return used, unused, pins, faults, last_edge
+    if line:
+        line.cut = True
+
+    # Judge every landing fetch read by the rows that the beats of its line take
+    cut = 0
+    for line in lines:
+        cut += judge_fetches(line, used, unused, faults)
+    return used, unused, pins, faults, last_edge, len(lines), cut
+
+
+def word_rows(line, band, word, base):
+    """Row slots of word w (0 for row a, 4 for a + 4) that the beats of the line take (Warp)."""
+    slots = set()
+    for x in range(max(0, 5 * word - 3), min(LINE_BEATS - 1, 5 * word + 7) + 1):
+        dx, dy = line.shifts[(band, x // TILE)]
+        columns = [min(max(x + (dx >> 5) + j, 0), LINE_BEATS - 1) for j in (-1, 0, 1, 2)]
+        if any(column // 5 == word for column in columns):
+            slots.update((dy >> 5) + i + 1 - base for i in (-1, 0, 1, 2))
+    return slots
+
+
+def judge_fetches(line, used, unused, faults):
+    """Mark each macro of a landing fetch used when a beat takes one of its rows; returns 1 for a cut line."""
+
+    # Take every beat of a line that a core reset or the end of the run cut, as the tracker would have
+    # issued them; a whole line issues each beat once
+    whole = all(sorted(line.beats[band]) == list(range(LINE_BEATS)) for band in (1, 2, 3))
+    if not whole and not line.cut:
+        faults.append(f"line {line.row} at edge {line.edge} ends without issuing every beat")
+    rows = {}
+    for edge, band, phase, base, lanes, *rest in line.fetches:
+        select, address = rest[0:3], rest[3:6]
+        word = address[select[0]] % ROW_WORDS
+        if any(address[select[i]] % ROW_WORDS != word for i in range(lanes)):
+            faults.append(f"fetch of band {band} at edge {edge} reads several words")
+            continue
+
+        # Check the row base against the two tile columns that can use the word (Ring-read tracker)
+        low_tile = max(5 * word - 3, 0) // TILE
+        high_tile = min(5 * word + 7, LINE_BEATS - 1) // TILE
+        if any((band, tile) not in line.shifts for tile in range(low_tile, high_tile + 1)):
+            faults.append(f"fetch of band {band} word {word} at edge {edge} before its tile shifts")
+            continue
+        expected = min(line.shifts[(band, low_tile)][1] >> 5, line.shifts[(band, high_tile)][1] >> 5)
+        if base != expected:
+            faults.append(f"fetch of band {band} word {word} at edge {edge} has row base {base}, not {expected}")
+            continue
+        if (band, word) not in rows:
+            rows[(band, word)] = word_rows(line, band, word, base)
+        slots = rows[(band, word)]
+        if not slots <= set(range(5)):
+            faults.append(f"beats of band {band} word {word} on line {line.row} take rows outside the fetch")
+            continue
+
+        # Keep each macro whose row a beat takes, and check that it reads that row's word
+        taken = set()
+        for i in range(lanes):
+            slot = i + 3 * phase
+            if slot not in slots:
+                continue
+            row = max(line.row - 1 + base + slot, 0)
+            if select[i] != row % 3 or address[row % 3] != ROW_WORDS * ((row // 3) % 4) + word:
+                faults.append(f"fetch of band {band} at edge {edge} reads row {row} from the wrong word")
+            taken.add(select[i])
+        for macro in sorted(set(select[:lanes])):
+            key = (edge, MACROS[3 * band - 1 + macro])
+            if edge < FIRST_EDGE:
+                continue
+            if macro in taken:
+                if key in used:
+                    faults.append(f"two used accesses of {key[1]} at edge {edge}")
+                used[key] = (("R", address[macro]), "fetch_read")
+            else:
+                unused[key].append((("R", address[macro]), "fetch_row_unused"))
+    return 0 if whole else 1
 
 
 def compress(steps):
@@ -170,7 +303,7 @@ def write_list(path, test, seed, cases, period, used, last_edge):
 
 def judge(test, seed, events, cases, period):
     """Check the rules against the pins, count the unused enables and write the list."""
-    used, unused, pins, faults, last_edge = read_events(events)
+    used, unused, pins, faults, last_edge, lines, cut = read_events(events)
     if faults:
         sys.exit(f"used_accesses: {test} seed {seed}: {len(faults)} harness faults, first: {faults[0]}")
 
@@ -187,7 +320,8 @@ def judge(test, seed, events, cases, period):
     path = LISTS / f"{test}.seed{seed}.txt"
     write_list(path, test, seed, cases, period, used, last_edge)
     report = ", ".join(f"{rule} {count}" for rule, count in sorted(unused_by_rule.items())) or "none"
-    say(f"{test} seed {seed}: {len(used)} used accesses to edge {last_edge}, {len(missing)} of them not enabled, "
+    say(f"{test} seed {seed}: {lines} lines ({cut} cut by a reset or the run's end), "
+        f"{len(used)} used accesses to edge {last_edge}, {len(missing)} of them not enabled, "
         f"unused enables: {report}; {path} {path.stat().st_size} bytes")
     return missing, unused_by_rule, used_by_rule
 

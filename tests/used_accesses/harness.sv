@@ -36,6 +36,11 @@ module used_access_harness;
   logic [7:0] answer_address [AnswerDelay];
   logic reset_seen [AnswerDelay];
 
+  // Measurements waiting for their base read, as {band, column} and w >> 7
+  logic [7:0] waiting_address [$];
+  logic [7:0] waiting_weight [$];
+  logic reset_before;
+
   initial begin
     string path;
     path = "used_accesses.log";
@@ -52,12 +57,15 @@ module used_access_harness;
       answer_due[i] = 0;
       reset_seen[i] = 0;
     end
+    reset_before = 0;
   end
 
   final
     $fclose(log_file);
 
   // Write one access a line: U used, N unused by a rule, A on the macro's pins
+  // The other lines carry what the script needs to judge fetch reads: L a line's start and row,
+  // S a shift that the tracker takes, B an issued beat, F a landing fetch cycle, R a core reset.
   function automatic void note(input string kind, input int macro, input bit write, input logic [9:0] address,
                                input string rule);
     $fdisplay(log_file, "%s %0d %s %s %0d %s", kind, edge_number, Names[macro], write ? "W" : "R", address, rule);
@@ -117,7 +125,6 @@ module used_access_harness;
     logic [1:0] band;
     logic [2:0] requested;
     logic [2:0] landed;
-    logic [2:0] written;
     int lanes;
     int pair;
     int column;
@@ -134,7 +141,6 @@ module used_access_harness;
         note("A", m, pin_write[m], pin_address[m], "pins");
 
     // Ring writes are used when granted (Fairview-BCR specification, Line rings and Ring arbitration)
-    written = 3'b000;
     for (int b = 0; b < 4; b++) begin
       if (write_request[b] && write_grant[b]) begin
         int macro;
@@ -154,8 +160,19 @@ module used_access_harness;
         note("N", macro, 0, bcr_tb.dut.u_warp.u_tracker.reference_address[9:0], "reference_read_at_line_start");
     end
 
-    // Fetch reads of bands 1 to 3 are used when the fetch is granted and lands in the window, one read for
-    // each macro whose row a lane loads (Fairview-BCR specification, Ring-read tracker)
+    // Note each line start, core reset, issued beat and taken shift, by which the script judges fetch rows
+    if (core_reset && !reset_before)
+      $fdisplay(log_file, "R %0d", edge_number);
+    reset_before = core_reset;
+    if (bcr_tb.dut.u_warp.begin_line)
+      $fdisplay(log_file, "L %0d %0d", edge_number, bcr_tb.dut.u_warp.line_count);
+    if (bcr_tb.dut.u_warp.step_issue)
+      $fdisplay(log_file, "B %0d %0d %0d", edge_number, int'(bcr_tb.dut.u_warp.step_band) + 1,
+                bcr_tb.dut.u_warp.step_x);
+
+    // Fetch reads of bands 1 to 3 need a grant for all their macros and a landing in the window. The
+    // script then keeps the macros whose rows a beat of the line takes (Fairview-BCR specification, Warp
+    // and Ring-read tracker).
     band = bcr_tb.dut.u_warp.u_tracker.pointer;
     requested = 3'b000;
     if (band != 2'd3)
@@ -168,18 +185,22 @@ module used_access_harness;
       landed = 3'b000;
       for (int i = 0; i < lanes; i++)
         landed[bcr_tb.dut.u_warp.u_tracker.head_select[2*i +: 2]] = 1'b1;
+      if (requested != landed)
+        $fdisplay(log_file, "E %0d band %0d fetch request and landing lanes differ", edge_number, band + 1);
+      else if (lands)
+        $fdisplay(log_file, "F %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", edge_number, band + 1,
+                  bcr_tb.dut.u_warp.u_tracker.head_phase, $signed(bcr_tb.dut.u_warp.u_tracker.head_base), lanes,
+                  bcr_tb.dut.u_warp.u_tracker.head_select[1:0], bcr_tb.dut.u_warp.u_tracker.head_select[3:2],
+                  bcr_tb.dut.u_warp.u_tracker.head_select[5:4], bcr_tb.dut.u_warp.u_tracker.head_address[9:0],
+                  bcr_tb.dut.u_warp.u_tracker.head_address[19:10], bcr_tb.dut.u_warp.u_tracker.head_address[29:20]);
       for (int m = 0; m < 3; m++) begin
         int macro;
         logic [9:0] address;
         macro = 3 * (int'(band) + 1) - 1 + m;
         address = bcr_tb.dut.u_warp.u_tracker.head_address[10*m +: 10];
-        if (requested[m] != landed[m])
-          $fdisplay(log_file, "E %0d %s fetch request and landing lanes differ", edge_number, Names[macro]);
-        else if (requested[m] && lands)
-          note("U", macro, 0, address, "fetch_read");
-        else if (requested[m] && !read_grant[band + 1])
+        if (requested[m] && !lands && !read_grant[band + 1])
           note("N", macro, 0, address, "fetch_read_refused");
-        else if (requested[m])
+        else if (requested[m] && !lands)
           note("N", macro, 0, address, "fetch_read_not_landed");
       end
     end
@@ -209,18 +230,51 @@ module used_access_harness;
     write_bank[0] = bcr_tb.dut.u_accum.sum_pair[0];
     write_address[0] = 10'(14 * int'(bcr_tb.dut.u_accum.sum_column) + int'(bcr_tb.dut.u_accum.sum_pair) / 2);
 
-    // Fit accesses of its own: the clear after a core reset, and each job's reads and write
-    // (Fairview-BCR specification, Fit). Writes while the reset is asserted are not part of the clear.
+    // Fit accesses of its own: the clear after a core reset, and each job's reads and write (Fairview-BCR
+    // specification, Fit). Writes while the core reset is asserted are not part of the clear, since the
+    // clear after the reset writes every word again before any read.
     if (bcr_tb.dut.u_fit.fit_write && core_reset)
       note("N", 13, 1, {2'b00, bcr_tb.dut.u_fit.fit_address}, "fit_clear_in_reset");
+    else if (bcr_tb.dut.u_fit.fit_write && bcr_tb.dut.u_fit.state == bcr_tb.dut.u_fit.Clear)
+      note("U", 13, 1, {2'b00, bcr_tb.dut.u_fit.fit_address}, "fit_clear");
     else if (bcr_tb.dut.u_fit.fit_write)
-      note("U", 13, 1, {2'b00, bcr_tb.dut.u_fit.fit_address}, "fit_write");
-    if (bcr_tb.dut.u_fit.fit_read)
-      note("U", 13, 0, {2'b00, bcr_tb.dut.u_fit.fit_address}, "fit_read");
+      note("U", 13, 1, {2'b00, bcr_tb.dut.u_fit.fit_address}, "fit_job_write");
+
+    // A job's first read of its measurement's own word is the base, which the blend takes only through
+    // the weight w >> 7 from the normalizer's port; the other reads are targets, used by every job
+    if (bcr_tb.dut.u_fit.fit_read) begin
+      logic base;
+      base = waiting_address.size() != 0 && waiting_address[0] == bcr_tb.dut.u_fit.fit_address;
+      if (base != (bcr_tb.dut.u_fit.state == bcr_tb.dut.u_fit.BaseRead))
+        $fdisplay(log_file, "E %0d fit read of %0d taken as %s", edge_number, bcr_tb.dut.u_fit.fit_address,
+                  base ? "a base read" : "a target read");
+      if (base && waiting_weight[0] != 8'd0)
+        note("U", 13, 0, {2'b00, bcr_tb.dut.u_fit.fit_address}, "fit_base_read");
+      else if (base)
+        note("N", 13, 0, {2'b00, bcr_tb.dut.u_fit.fit_address}, "fit_base_read_unweighted");
+      else
+        note("U", 13, 0, {2'b00, bcr_tb.dut.u_fit.fit_address}, "fit_target_read");
+      if (base) begin
+        void'(waiting_address.pop_front());
+        void'(waiting_weight.pop_front());
+      end
+    end
+    if (core_reset) begin
+      waiting_address.delete();
+      waiting_weight.delete();
+    end else if (bcr_tb.dut.u_fit.meas_valid) begin
+      waiting_address.push_back({bcr_tb.dut.u_fit.meas_band, bcr_tb.dut.u_fit.meas_column});
+      waiting_weight.push_back(bcr_tb.dut.u_fit.meas_weight[14:7]);
+    end
 
     // Warp reads of the fit macro are used when the tracker takes the answer, or a core reset came first
     // (Fairview-BCR specification, Unit boundaries)
     if (answer_due[AnswerDelay-1]) begin
+      if (bcr_tb.dut.u_warp.u_tracker.answer_second && bcr_tb.dut.u_fit.shift_valid
+          && !bcr_tb.dut.u_warp.u_tracker.line_begin)
+        $fdisplay(log_file, "S %0d %0d %0d %0d %0d", edge_number, answer_address[AnswerDelay-1][7:6],
+                  answer_address[AnswerDelay-1][5:0], $signed(bcr_tb.dut.u_fit.shift_dx),
+                  $signed(bcr_tb.dut.u_fit.shift_dy));
       if (reset_seen[AnswerDelay-1] || core_reset
           || (bcr_tb.dut.u_warp.u_tracker.answer_second && bcr_tb.dut.u_fit.shift_valid
               && !bcr_tb.dut.u_warp.u_tracker.line_begin))
