@@ -33,9 +33,14 @@ model = ["tests/used_accesses/sram_models.sv"]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 model = ["tests/used_accesses/sram_models.sv"]
 
-# Ring macros enabled on every read request, used or not, as in release 2.0
+# Ring macros enabled on refused reads, as in release 2.0
 [[fault]]
 patch = "tests/faults/ring_read_enables.patch"
+fails = "bench"
+
+# Every row of a fetch read, whether or not a beat takes it
+[[fault]]
+patch = "tests/faults/fetch_row_enables.patch"
 fails = "bench"
 
 [[mode]]
