@@ -964,9 +964,12 @@ in which case that run is not checked. Edge 1, before the core reset has acted, 
 
 The lists in tests/cases/used_accesses are written by scripts/used_accesses.py. It runs every bench run
 of design.json with the reference tracker in place of rtl/bcr_tracker.sv and a harness bound into the
-testbench, which classifies each access by the rules below. The script fails if a used access is not on
-the pins of the RTL that it simulates, or if an enable on the pins is explained by no rule. You run it
-again when a scene, the testbench or the timing of an access changes.
+testbench. The reference tracker has no rd_use, the output by which the design's tracker marks the
+macros whose rows a beat takes. The script gives it one equal to rd_req, and the rings then enable every
+macro that a granted fetch flags. The harness notes each access with the signals that
+its rule needs, and the access is classified by the rules below. The script fails if a used access is
+not on the pins of the RTL that it simulates, or if an enable on the pins is explained by no rule. You
+run it again when a scene, the testbench or the timing of an access changes.
 
 .. list-table::
    :header-rows: 1
@@ -982,9 +985,9 @@ again when a scene, the testbench or the timing of an access changes.
      - it is granted outside a line start, so that the word reaches the prefetch buffer
      - Ring-read tracker
    * - fetch read, bands 1 to 3
-     - the fetch is granted for all its macros and lands in the window, for each macro whose row a
-       lane loads
-     - Ring-read tracker
+     - the fetch is granted for all its macros and lands in the window, and the macro holds a row that
+       a beat of the line takes from the fetched word
+     - Warp, Ring-read tracker, Macro enables
    * - accumulator read
      - every read-add-write but those of line 0 of tile row 0 after a core reset, which read unwritten
        words and hand over zeros marked invalid
@@ -994,18 +997,41 @@ again when a scene, the testbench or the timing of an access changes.
      - Accumulator banks
    * - fit clear
      - each of the 192 writes after the core reset ends, none while it is asserted
-     - Fit
-   * - fit job
-     - the base read, the state read and the write of each read-modify-write
+     - Fit, Macro enables
+   * - fit base read
+     - the measurement's weight w >> 7 is not zero
+     - Fit, Macro enables
+   * - fit target read and write
+     - every job
      - Fit
    * - warp shift read
      - the tracker takes the answer two cycles later, or a core reset comes first
      - Unit boundaries (warp and fit)
 
-Release 2.0's RTL fails the check. It enables the other macros of a band whose fetch the arbiter
-refuses, reads tile row 0's unwritten accumulator words, and writes fit word 64 in every cycle of a core
-reset. On the sustained workload these are 11,515, 1,792 and 23 enables. The first one that the check
-meets is the fit's write at edge 2.
+Fetch rows are judged from the beats, not from the tracker's rd_use. For a fetch of word w on line G,
+the script takes the applied shifts that the reference tracker took on that line and the beats that it
+issued. A beat uses word w when one of its support columns ix - 1 to ix + 2, clamped to 0 to 1,023,
+lies in 5w to 5w + 4, and it then takes rows iy - 1 to iy + 2 of the fetch. A macro's read is used when
+one of its lanes carries such a row. The script also checks that the tracker's row base is
+G - 1 + min(oy) over the two tile columns, that every row a beat takes lies within a to a + 4 and is
+read from its own word, and that a whole line issues each beat once. Where a core reset or the end of
+the run cuts a line, every beat of the line counts, because no RTL can foresee the reset. Shift reads
+get the same allowance.
+
+A fit job's base read is its first read of the measurement's own word. The harness takes the weight
+from the normalizer's port, not from the fit. The cycles of the fit's reads and writes are the fit's
+own, because this document gives no cycle for them.
+
+The power release's RTL meets every rule but one. On all nine runs its enables equal the lists except
+the fit's writes of word 64 in every cycle in which the core reset is asserted (23 on the sustained
+workload, 512 over the nine runs), so every run fails at edge 2. Those writes are not used, because the
+clear after the reset writes the word again before any read, and the fit must keep its macro idle while
+the core reset is asserted.
+
+Two deliberate faults must fail the bench. tests/faults/ring_read_enables.patch enables a ring's
+macros for a refused read, and tests/faults/fetch_row_enables.patch reads every row of a fetch. Sign-off's
+faults and mutants checks need a clean bench that passes, so they can count these only once the fit's
+writes in reset are gone.
 
 RTL clock gates. The same approach does not serve the rule that a gate's enable equals the load
 condition of the registers behind it. The testbench sees only ports and the macros' models, and a gate

@@ -208,8 +208,8 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 - The ECO stage finds the open clock gates near the arbiter by query, not from
   runs/clock_leaves.txt.
 - Surviving mutants. Four mutants of the last draw survive, and no input that the specification
-  allows in mode func shows them at a port (see Surviving mutants below). The power release's RTL
-  adds two that change only a macro's enable, which the held testbench cannot see. The tracker's next_ready
+  allows in mode func shows them at a port (see Surviving mutants below). The two that the power
+  release's RTL added, which change only a macro's enable, now fail the used-access check. The tracker's next_ready
   stuck at 1 rests on simulation and a hand argument: a bounded run on the tracker found an early
   band-1 step at beat 2 of a line as well as at beat 0, and a proof of the block's output against
   the mutant would need the ring, the warp and the output queue in two copies a rotation apart.
@@ -221,14 +221,18 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
 - A few abbreviated identifiers (step_corr_row, ref_pick, select_ref) keep their names, because
   sign-off's rtl check pairs registers by name and the names are frozen.
 - The scan chains stay within one clock each, so no lockup latch is needed.
-- Sign-off's bench, gate simulation and mutants now simulate the macros with the project's SRAM
-  models, which fail a run on every enable outside the run's used accesses and on every used access
-  that is not enabled (doc/plan.rst, Verification). Release 2.0's RTL fails them until the power
-  release's SRAM measure lands: on the sustained workload it enables 11,515 refused fetch reads, 1,792
-  reads of unwritten accumulator words and 23 fit writes in reset. Until then the fault
-  tests/faults/ring_read_enables.patch can catch nothing. The arbitration revision's sign-off keeps
-  the kit's models, because its arbiter grants ring reads and writes in other cycles and it has no
-  lists of its own.
+- Sign-off's bench, gate simulation and mutants simulate the macros with the project's SRAM models,
+  which fail a run on every enable outside the run's used accesses and on every used access that is
+  not enabled (doc/plan.rst, Verification). The lists take fetch rows from the beats that the
+  reference tracker issues and fit base reads from the measurement's weight. The power release's RTL
+  equals them on all nine runs except the fit's writes of word 64 while the core reset is asserted
+  (23 on the workload, 512 in all), so sign-off's bench fails on every run at edge 2 until the fit
+  keeps its macro idle in reset. Until then the faults and mutants checks cannot judge, since both
+  need a clean bench that passes. In a copy whose lists counted those writes as used, the bench
+  passed in 31 s, both faults in tests/faults failed it, and the mutants check caught 28 of 30 and
+  19 of 20. Its survivors were three of the four below, and the measure's two enable mutants were
+  caught. The arbitration revision's sign-off keeps the kit's models, because its arbiter grants
+  ring reads and writes in other cycles and it has no lists of its own.
 
 ## Surviving mutants
 
@@ -243,14 +247,11 @@ established as the last column says.
 | the tracker's readiness after band 1 stuck at 1 | Band 1 steps early only at beat 0 of a line, or at beat 2 when its shift is +1 in tile 0, and then by one rotation of three cycles. A fetch lands three cycles after it is issued, stalls hold the step at least as long as the landing, band 1's first word is fetched at most one rotation after band 3's, and band 1 fetches one phase per rotation, so the needed word has landed by the edge that starts the early step. An early step makes no beat later, so every beat still leaves at its slot. | simulation and a hand argument over the RTL, no proof. The nine bench runs give identical output in every cycle (115 early steps, 105 at beat 0 and 10 at beat 2, by a readiness monitor in copies of the RTL). A probe outside the repository drove 27.5 million cycles of cases with random and aimed input gaps, 94.7 million with free shift tables that bias band 1 to +1, and 593 million on the tracker alone with random read refusals, held beats, late line starts and resets: no output differed, no beat was late, and no early step missed its word (the smallest margin was 0 cycles). A bounded formal run on the tracker with the fit's answer time (proved on bcr_fit) found the beat-2 case, and k-induction fails on unreachable states of the fetch and shift counters. The argument also takes the fit's clamp of 32 between neighbouring columns from the RTL, and the cap of about three ring stalls at a line start from counting and measurement. |
 | u_fit's case match of blend step 0 inverted for weight_sum | weight_sum is read only in step 4, and the three weights cannot change during the blend, so the value loaded in step 3 equals the one of step 0. | k-induction proof at depth 80 on bcr_fit with free inputs and SRAM data, with undefined out-of-range reads set to 0 as a netlist fixes them (scripts/prove_survivors.sh). The bounded run from reset was undecided after 10 minutes. |
 
-The SRAM access measure of the power release leaves two more survivors (sign-off mutants on
-a005f37, 26 of 30 and 18 of 20 caught). Both only enable a macro in cycles whose read no beat
-uses, so they show in power alone, and every bench run passes with them in the mutants check.
-
-| mutant | why no port sees it |
-|---|---|
-| u_ring_1's third macro enable stuck at 1 (rtl/bcr_sram_1024x64.sv) | A landing takes the read-data register two cycles after its own read, so the extra reads change no window row that a beat takes. |
-| the tracker's lane term of next_use stuck at 1 (rtl/bcr_tracker.sv) | rd_use then equals rd_req, and the rings read every flagged macro as release 2.0 did. Grants and stalls follow rd_req either way. |
+The SRAM access measure of the power release left two more survivors (sign-off mutants on a005f37,
+26 of 30 and 18 of 20 caught): u_ring_1's third macro enable stuck at 1 (rtl/bcr_sram_1024x64.sv) and
+the tracker's lane term of next_use stuck at 1 (rtl/bcr_tracker.sv), which makes rd_use equal to
+rd_req. Both only enable a macro in cycles whose read no beat takes, so no port shows them. The
+used-access check fails both, and tests/faults/fetch_row_enables.patch keeps the second as a fault.
 
 Earlier draws left a sign bit held for exactly the cycles it flips (the class of the first row, and
 the same proof passes for refine_negative_x), stage-valid registers reloaded at every reset edge (the
@@ -290,7 +291,7 @@ off.
 | `scripts/port_arcs.py LIB ...` | the ranges of the port arcs in Liberty views, as doc/integration.rst gives them |
 | `make decks` | the kit's whole DRC deck (main, extra and density rules) on both final layouts, outside make signoff (signoff/bcr_decks.toml) |
 | `scripts/prove_survivors.sh` | the k-induction proofs of the surviving mutants, and their wrong models, which must fail |
-| `scripts/used_accesses.py` | runs the bench runs of design.json with the reference tracker and writes each macro's used reads and writes to tests/cases/used_accesses, which the SRAM models check in sign-off's bench (doc/plan.rst, Verification) |
+| `scripts/used_accesses.py` | runs the bench runs of design.json with the reference tracker and writes each macro's used reads and writes to tests/cases/used_accesses, which the SRAM models check in sign-off's bench; fetch rows come from the beats that the tracker issues (doc/plan.rst, Verification) |
 | `openroad -exit scripts/loop_slack.tcl` | the tracker loop's setup slack through the read grants on a final layout and its extraction, with BCR_LIBS, BCR_ODB, BCR_SDC and BCR_SPEF set as for scripts/clock_arrivals.tcl |
 | `scripts/wire_digest.py` | a digest of each signal net's wiring (`openroad -python -exit scripts/wire_digest.py --odb X --out X.tsv`), and the nets that changed between two layouts (`python3 scripts/wire_digest.py --compare BASE.tsv REVISION.tsv`) |
 
