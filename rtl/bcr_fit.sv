@@ -65,6 +65,7 @@ module bcr_fit (
   logic [7:0]  fit_address;
   logic [7:0]  clear_address;
   logic        port_free;
+  logic        running;
 
   // Read tags, one and two cycles after the read
   logic        read_1;
@@ -164,10 +165,20 @@ module bcr_fit (
     .read_data  (macro_read_data)
   );
 
+  // Hold the macro idle until the first edge after the core reset
+  // The state register rests in Clear during the reset, and the clear after it rewrites every word.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
+  end
+
   // Give the warp the port and hold the fit's own access
   assign port_free = ~shift_req;
   assign fit_read  = port_free && (state == BaseRead || state == StateRead);
-  assign fit_write = port_free && (state == Clear || state == Write);
+  assign fit_write = running && port_free && (state == Clear || state == Write);
 
   always_comb begin
     case (state)
