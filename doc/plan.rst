@@ -1038,6 +1038,98 @@ The arbitration revision is tested with the same runs on its patched sources, an
 case in which a ring's write waits and the ring's next write meets a read while fewer than four beats
 are queued.
 
+Used SRAM accesses. In sign-off's bench, gate simulation and mutants, each macro is simulated by the
+project's own model (tests/used_accesses/sram_models.sv), which behaves as the kit's model on every pin
+that the design drives. It also checks every edge at which its macro is enabled against a list of the
+reads and writes that the specification uses in that run, and fails the run on an enable outside the
+list and on a used access that is not enabled. It names the macro, the edge, the kind of access and the
+address, and says plainly when a run has no list (a run with other plusargs, or another case folder),
+in which case that run is not checked. Edge 1, before the core reset has acted, is not judged.
+
+The lists in tests/cases/used_accesses are written by scripts/used_accesses.py. It runs every bench run
+of design.json with the reference tracker in place of rtl/bcr_tracker.sv and a harness bound into the
+testbench. The reference tracker has no rd_use, the output by which the design's tracker marks the
+macros whose rows a beat takes. The script gives it one equal to rd_req, and the rings then enable every
+macro that a granted fetch flags. The harness notes each access with the signals that
+its rule needs, and the access is classified by the rules below. The script fails if a used access is
+not on the pins of the RTL that it simulates, or if an enable on the pins is explained by no rule. You
+run it again when a scene, the testbench or the timing of an access changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 52 24
+
+   * - access
+     - used when
+     - from
+   * - ring write
+     - the arbiter grants it
+     - Line rings, Ring arbitration
+   * - band 0 read
+     - it is granted outside a line start, so that the word reaches the prefetch buffer
+     - Ring-read tracker
+   * - fetch read, bands 1 to 3
+     - the fetch is granted for all its macros and lands in the window, and the macro holds a row that
+       a beat of the line takes from the fetched word
+     - Warp, Ring-read tracker, Macro enables
+   * - accumulator read
+     - every read-add-write but those of line 0 of tile row 0 after a core reset, which read unwritten
+       words and hand over zeros marked invalid
+     - Accumulator banks
+   * - accumulator write
+     - three edges after its read, unless a core reset clears the pipeline first
+     - Accumulator banks
+   * - fit clear
+     - each of the 192 writes after the core reset ends, none while it is asserted
+     - Fit, Macro enables
+   * - fit base read
+     - the measurement's weight w >> 7 is not zero
+     - Fit, Macro enables
+   * - fit target read and write
+     - every job
+     - Fit
+   * - warp shift read
+     - the tracker takes the answer two cycles later, or a core reset comes first
+     - Unit boundaries (warp and fit)
+
+Fetch rows are judged from the beats, not from the tracker's rd_use. For a fetch of word w on line G,
+the script takes the applied shifts that the reference tracker took on that line and the beats that it
+issued. A beat uses word w when one of its support columns ix - 1 to ix + 2, clamped to 0 to 1,023,
+lies in 5w to 5w + 4, and it then takes rows iy - 1 to iy + 2 of the fetch. A macro's read is used when
+one of its lanes carries such a row. The script also checks that the tracker's row base is
+G - 1 + min(oy) over the two tile columns, that every row a beat takes lies within a to a + 4 and is
+read from its own word, and that a whole line issues each beat once. Where a core reset or the end of
+the run cuts a line, every beat of the line counts, because no RTL can foresee the reset. Shift reads
+get the same allowance.
+
+A fit job's base read is its first read of the measurement's own word. The harness takes the weight
+from the normalizer's port, not from the fit. The cycles of the fit's reads and writes are the fit's
+own, because this document gives no cycle for them.
+
+The power release's RTL meets every rule but one. On all nine runs its enables equal the lists except
+the fit's writes of word 64 in every cycle in which the core reset is asserted (23 on the sustained
+workload, 512 over the nine runs), so every run fails at edge 2. Those writes are not used, because the
+clear after the reset writes the word again before any read, and the fit must keep its macro idle while
+the core reset is asserted.
+
+Two deliberate faults must fail the bench. tests/faults/ring_read_enables.patch enables a ring's
+macros for a refused read, and tests/faults/fetch_row_enables.patch reads every row of a fetch. Sign-off's
+faults and mutants checks need a clean bench that passes, so they can count these only once the fit's
+writes in reset are gone.
+
+RTL clock gates. The same approach does not serve the rule that a gate's enable equals the load
+condition of the registers behind it. The testbench sees only ports and the macros' models, and a gate
+is the kit's sg13g2_slgcp_1, whose model sign-off builds from its Liberty and whose copies in the final
+netlist do not keep the RTL gate's name. Its pins carry the enable and the clock, not the load
+condition, which is logic inside the unit that the reference model does not describe, so a list of
+expected enables could only come from the RTL under test. The rule is a property of the RTL's
+structure. The smallest check is a Yosys script on the RTL that, for each bcr_clock_gate instance,
+collects the flip-flops on its gated clock after opt_dff, takes a flip-flop without an enable of its own
+as loading in every open cycle, and proves with a SAT miter, by induction from reset where the
+combinational proof fails, that the gate's enable equals the OR of the flip-flops' own enables. By
+reading the RTL, release 2.0's u_fit_gate already breaks the rule: it is open in cycles in which no
+register behind it loads, for example the first cycle of a state read while no measurement arrives.
+
 Convergence. On a textured scene with a constant shift per band and decay 192, the applied shift
 must lie within 5/32 pixel of the true shift in every tile, and within 1/32 pixel on average, from
 tile row 8 on. The model's tests check this limit.
