@@ -198,18 +198,27 @@ for {set i 0} {$i < [llength $slices]} {incr i} {
   set cy [expr {$sy / [llength $slice]}]
   set made [bcr_spare_make arb$i [bcr_spare_cells [lindex $shares $i]] clk]
   set step_x [expr {12 * $site}]
-  set places {}
-  for {set y [expr {$cy - $reach}]} {$y <= $cy + $reach} {incr y $row} {
-    set odd [expr {(($y - $cy + $reach) / $row) % 2}]
-    for {set x [expr {$cx - $reach + $odd * $step_x / 2}]} {$x <= $cx + $reach} {incr x $step_x} {
-      set distance [expr {hypot($x - $cx, $y - $cy)}]
-      if {$distance > $reach || ![bcr_spare_free $x $y [expr {$x + $step_x}] [expr {$y + $row}] $macro_boxes $core]} continue
-      lappend places [list $distance $x $y]
+  # Widen the reach by rows where a macro's halo leaves too few places, up to a quarter more
+  set slice_reach $reach
+  while {1} {
+    set places {}
+    for {set y [expr {$cy - $slice_reach}]} {$y <= $cy + $slice_reach} {incr y $row} {
+      set odd [expr {(($y - $cy + $slice_reach) / $row) % 2}]
+      for {set x [expr {$cx - $slice_reach + $odd * $step_x / 2}]} {$x <= $cx + $slice_reach} {incr x $step_x} {
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$distance > $slice_reach || ![bcr_spare_free $x $y [expr {$x + $step_x}] [expr {$y + $row}] $macro_boxes $core]} continue
+        lappend places [list $distance $x $y]
+      }
     }
+    if {[llength $places] >= [llength $made] || $slice_reach + $row > 1.25 * $reach} break
+    incr slice_reach $row
   }
   set places [lsort -real -index 0 $places]
   if {[llength $places] < [llength $made]} {
     utl::error FLW 945 "spares: slice $i has [llength $places] places for [llength $made] cells"
+  }
+  if {$slice_reach > $reach} {
+    puts [format "spares: slice %d reaches %.1f um for room beside a macro" $i [expr {double($slice_reach) / $units}]]
   }
   foreach inst $made place $places {
     if {$inst eq ""} break
