@@ -30,50 +30,50 @@ of the power table with one accumulator bank's power doubled (``power_mw 103.009
 The clock network is every cell that the clock ports reach through buffers, inverters, delay cells
 and the clock pins of gates. Its nets are the switching power of those cells' outputs.
 
-===================  ========  =========  ======
-group                cells     mW         share
-===================  ========  =========  ======
-clock gates          4,008     8.579      8.6%
-clock buffers        1,311     17.664     17.8%
-clock nets                     13.219     13.3%
-registers            12,637    25.208     25.3%
-combinational logic            18.139     18.2%
-macros               14        16.702     16.8%
-total                          99.511
-===================  ========  =========  ======
+===================  ======  ======  =====
+group                cells   mW      share
+===================  ======  ======  =====
+clock gates          4,008   8.579   8.6%
+clock buffers        1,311   17.664  17.8%
+clock nets                   13.219  13.3%
+registers            12,637  25.208  25.3%
+combinational logic          18.139  18.2%
+macros               14      16.702  16.8%
+total                        99.511
+===================  ======  ======  =====
 
 By unit (mW). The clock tree stands at the top level, and the spare cells are at the top level too.
 
-===========  ======  =======  =====  =========  =====  ======  ======
-unit         gates   buffers  nets   registers  logic  macros  total
-===========  ======  =======  =====  =========  =====  ======  ======
-(top)        3.093   17.626   12.592 1.047      1.814          36.172
-u_warp       2.278            0.075  11.996     11.146         25.495
-u_accum      0.319   0.007    0.193  1.398      0.528  6.999   9.444
-u_lanes      1.817            0.228  4.048      3.033          9.126
-u_ring_1                             0.671      0.127  2.915   3.713
-u_ring_2             0.007    0.010  0.692      0.213  2.706   3.628
-u_ring_3                             0.642      0.143  2.785   3.571
-u_ingest                             1.495      0.743          2.238
-u_outq                               1.772      0.220          1.992
-u_norm       0.727            0.065  0.628      0.104          1.524
-u_ring_0             0.015    0.020  0.415      0.025  1.007   1.482
-u_fit        0.293   0.008    0.036  0.280      0.042  0.290   0.948
-u_apb        0.051                   0.113                     0.165
-===========  ======  =======  =====  =========  =====  ======  ======
+========  =====  =======  ======  =========  ======  ======  ======
+unit      gates  buffers  nets    registers  logic   macros  total
+========  =====  =======  ======  =========  ======  ======  ======
+(top)     3.093  17.626   12.592  1.047      1.814           36.172
+u_warp    2.278           0.075   11.996     11.146          25.495
+u_accum   0.319  0.007    0.193   1.398      0.528   6.999   9.444
+u_lanes   1.817           0.228   4.048      3.033           9.126
+u_ring_1                          0.671      0.127   2.915   3.713
+u_ring_2         0.007    0.010   0.692      0.213   2.706   3.628
+u_ring_3                          0.642      0.143   2.785   3.571
+u_ingest                          1.495      0.743           2.238
+u_outq                            1.772      0.220           1.992
+u_norm    0.727           0.065   0.628      0.104           1.524
+u_ring_0         0.015    0.020   0.415      0.025   1.007   1.482
+u_fit     0.293  0.008    0.036   0.280      0.042   0.290   0.948
+u_apb     0.051                   0.113                      0.165
+========  =====  =======  ======  =========  ======  ======  ======
 
 The clock network by kind of cell, each with its output net's switching:
 
-==========================================  =====  ======
-kind                                        cells  mW
-==========================================  =====  ======
-leaf buffers of the trunk (sg13g2_buf_16)   854    16.802
-trunk buffers (sg13g2_buf_16)               303    9.876
-RTL gates and their copies (slgcp_1)        2,936  6.044
-always-enabled gates (slgcp_1)              1,030  5.463
-balancing, repair and delay cells           120    1.003
-pclk tree                                   65     0.274
-==========================================  =====  ======
+=========================================  =====  ======
+kind                                       cells  mW
+=========================================  =====  ======
+leaf buffers of the trunk (sg13g2_buf_16)  854    16.802
+trunk buffers (sg13g2_buf_16)              303    9.876
+RTL gates and their copies (slgcp_1)       2,936  6.044
+always-enabled gates (slgcp_1)             1,030  5.463
+balancing, repair and delay cells          120    1.003
+pclk tree                                  65     0.274
+=========================================  =====  ======
 
 The tree builder took sg13g2_buf_16 for every buffer, whose 17.3 fF input pin (3.9 fF for buf_4) and
 internal power made the trunk and its leaves 26.7 mW, over a quarter of the block. Each leaf drove
@@ -83,23 +83,23 @@ Macro accesses. The enables' duty over the workload run gives each macro's acces
 cycles. runs/19_sram_accesses.txt gives the same counts from an RTL simulation with the reads that are
 used and the specification's minimum.
 
-=============  ======  ======  ==========  ======
-macro          reads   used    minimum     mW
-=============  ======  ======  ==========  ======
-ref_0, ref_1   105.9,  all     as made     0.562,
-               82.5                        0.445
-ring 1 (each)  337.5   250.3   250.3       0.96
-               to      to      to          to
-               342.1   253.0   253.0       0.98
-ring 2 (each)  306.1   251.2   251.2       0.90
-               to      to      to          to
-               310.9   254.4   254.4       0.91
-ring 3 (each)  319.7   251.3   251.3       0.93
-               to      to      to          to
-               323.8   253.7   253.7
-acc_0, acc_1   823.3   813.0   813.0       3.50
-fit            198.5   196.3   187.4       0.290
-=============  ======  ======  ==========  ======
+=============  ======  =====  =======  ======
+macro          reads   used   minimum  mW
+=============  ======  =====  =======  ======
+ref_0, ref_1   105.9,  all    as made  0.562,
+               82.5                    0.445
+ring 1 (each)  337.5   250.3  250.3    0.96
+               to      to     to       to
+               342.1   253.0  253.0    0.98
+ring 2 (each)  306.1   251.2  251.2    0.90
+               to      to     to       to
+               310.9   254.4  254.4    0.91
+ring 3 (each)  319.7   251.3  251.3    0.93
+               to      to     to       to
+               323.8   253.7  253.7
+acc_0, acc_1   823.3   813.0  813.0    3.50
+fit            198.5   196.3  187.4    0.290
+=============  ======  =====  =======  ======
 
 Writes are at the minimum everywhere: 65.9 to 68.3 per band-ring macro, 117.6 and 87.2 on ring 0, 823.3
 per bank. The excess reads are a refused fetch's other macros (8 to 27 per macro and line), a fetch's
@@ -112,39 +112,39 @@ always-enabled gates stood 3,424 registers drawing 14.321 mW. A register whose c
 4.3 uW on its clock pin even when it holds (the spare flip-flops, whose data never change, draw that
 alone). The largest banks that rarely change:
 
-============================================  =========  ============  =====
-bank (registers behind always-enabled gates)  registers  changes a     mW
+============================================  =========  =========  =====
+bank (registers behind always-enabled gates)  registers  changes a  mW
                                                          cycle
-============================================  =========  ============  =====
-u_outq/entries                                392        0.013         1.316
-spare flip-flops                              240        0             1.041
-u_ring_1, 2, 3 rd_data                        3 x 180    0.035         2.006
-u_ingest/wr_data                              240        0.024         0.815
-u_warp/u_tracker/shift_table                  168        0.0008        0.596
-u_lanes/queue_entry                           130        0.070         0.500
-u_ring_0/rd_data                              120        0.011         0.415
-u_warp/u_tracker/reference_store              120        0.011         0.396
-============================================  =========  ============  =====
+============================================  =========  =========  =====
+u_outq/entries                                392        0.013      1.316
+spare flip-flops                              240        0          1.041
+u_ring_1, 2, 3 rd_data                        3 x 180    0.035      2.006
+u_ingest/wr_data                              240        0.024      0.815
+u_warp/u_tracker/shift_table                  168        0.0008     0.596
+u_lanes/queue_entry                           130        0.070      0.500
+u_ring_0/rd_data                              120        0.011      0.415
+u_warp/u_tracker/reference_store              120        0.011      0.396
+============================================  =========  =========  =====
 
 Budgets
 -------
 
 The target needs 10.0 mW. The budget of each measure follows from the group that it acts on.
 
-=====================  ==========================================  ==============
-measure                group it acts on in release 2.0             budget
-=====================  ==========================================  ==============
-larger leaf groups     clock network 39.46 mW, of which trunk and  at least 10 mW
-                       leaf buffers 26.7 and gates 11.5
-SRAM accesses          excess reads above the minimum, about       1.5 mW
-                       11,700 a line over the 14 macros
-RTL clock gating       registers behind always-enabled gates that  5 mW
-                       change in under 10% of cycles, about 6 mW
-sizing for power       combinational logic 18.1 mW, of which       judged, taken
-                       placement's repair buffers 7.5              if short
-spare gates closed     245 spare flip-flops, 1.04 mW               0.6 mW, taken
-                                                                   only if short
-=====================  ==========================================  ==============
+==================  ==========================================  ==============
+measure             group it acts on in release 2.0             budget
+==================  ==========================================  ==============
+larger leaf groups  clock network 39.46 mW, of which trunk and  at least 10 mW
+                    leaf buffers 26.7 and gates 11.5
+SRAM accesses       excess reads above the minimum, about       1.5 mW
+                    11,700 a line over the 14 macros
+RTL clock gating    registers behind always-enabled gates that  5 mW
+                    change in under 10% of cycles, about 6 mW
+sizing for power    combinational logic 18.1 mW, of which       judged, taken
+                    placement's repair buffers 7.5              if short
+spare gates closed  245 spare flip-flops, 1.04 mW               0.6 mW, taken
+                                                                only if short
+==================  ==========================================  ==============
 
 Larger leaf groups at the tree stage
 ------------------------------------
@@ -159,19 +159,19 @@ read-data register move, the gate script and the tree builder alone, then estima
 is the latest register clock arrival at slow before balancing, against 2.46 ns for release 2.0's
 leaves.
 
-=========================================  =====  =======  =====  =====  =====  ========
-variant                                    gates  buffers  tree   clock  total  latest
-                                                  below    buf-   mW     mW     sink, ns
-                                                  gates    fers
-=========================================  =====  =======  =====  =====  =====  ========
-release 2.0's leaves and tree              4,008           1,192  38.2   98.1   2.46
-release 2.0's leaves, tree of buf_2 to 8   4,008           1,185  31.2   91.1   2.46
-24 within 400 um, leaves 6 within 150 um   908    2,886    432    16.9   76.9   3.02
-same, buf_2 leaves                         908    2,886    432    15.2   75.1   2.97
-24 within 250 um, leaves 6 within 100 um   1,322  3,439    530    19.3   79.4   2.54
-24 within 250 um, leaves 8 within 120 um   1,322  2,872    530    18.7   78.7   2.50
-32 within 300 um, leaves 8 within 120 um   1,064  2,787    457    17.1   77.1   2.62
-=========================================  =====  =======  =====  =====  =====  ========
+========================================  =====  =======  =====  =====  =====  ========
+variant                                   gates  buffers  tree   clock  total  latest
+                                                 below    buf-   mW     mW     sink, ns
+                                                 gates    fers
+========================================  =====  =======  =====  =====  =====  ========
+release 2.0's leaves and tree             4,008           1,192  38.2   98.1   2.46
+release 2.0's leaves, tree of buf_2 to 8  4,008           1,185  31.2   91.1   2.46
+24 within 400 um, leaves 6 within 150 um  908    2,886    432    16.9   76.9   3.02
+same, buf_2 leaves                        908    2,886    432    15.2   75.1   2.97
+24 within 250 um, leaves 6 within 100 um  1,322  3,439    530    19.3   79.4   2.54
+24 within 250 um, leaves 8 within 120 um  1,322  2,872    530    18.7   78.7   2.50
+32 within 300 um, leaves 8 within 120 um  1,064  2,787    457    17.1   77.1   2.62
+========================================  =====  =======  =====  =====  =====  ========
 
 The wide groups loaded sg13g2_slgcp_1 with eight leaf buffers and up to 400 um of wire, which took
 0.64 ns at slow, and put the latest register at 3.02 ns before balancing, over the 3.0 ns insertion
@@ -179,3 +179,84 @@ limit. The first run also put each spare group behind a single gate, and the clu
 leaves over all four of the arbiter's slices (0.82 ns); the spare groups are now split as the others.
 Groups of 24 within 250 um with leaves of eight within 120 um keep the latest register at 2.50 ns,
 0.2 ns over release 2.0's, for 19.4 mW less at the tree stage. That variant is the flow's.
+
+The flow's variant ran through the tree stage with its balancing and repair (release 2.0's RTL, at 8
+threads). The tree stage balanced clk to 2.140 to 2.511 ns (skew 0.371) once legalized, against
+2.009 to 2.311 ns for release 2.0, and the estimate of the finished tree-stage database is 81.8 mW,
+17.1 mW under release 2.0's tree stage:
+
+========================================  =====  ====
+clock network at the tree stage           cells  mW
+========================================  =====  ====
+leaf buffers below the gates (buf_4)      2,872  6.18
+trunk leaves and trunk (buf_4 to buf_16)  526    8.33
+balancing pads and repair buffers         393    3.21
+RTL gates and copies                      909    1.75
+always-enabled gates                      301    1.43
+spare flip-flops' gates                   112    0.46
+total clock network                              21.4
+========================================  =====  ====
+
+Its repair at global route stopped at -0.408 ns on u_lanes/tree_open[50]. The tree stage delays the
+clock of the gate copies that clock only the lanes' tree_open registers, and in groups of 24 those
+registers shared copies with the lane gate's other registers, so only 2 copies took the delay
+against 15 in release 2.0. The gate script now gives tree_open registers copies of their own
+(flow/clock_gates.tcl), which the integrated run below takes.
+
+SRAM accesses
+-------------
+
+The measure is specified under Macro enables in the specification. scripts/sram_accesses.sh runs the
+workload with a monitor bound into the design and counts each macro's reads, used reads and writes
+per line against the specification's minimum (runs/19_sram_accesses.txt, with release 2.0 as the
+reference). Every band-ring macro now reads 250.3 to 254.4 words a line, which is the minimum, where
+it read 306.1 to 342.1. The banks read 813.0 (823.3), and the fit 196.3 (198.5, minimum 187.4, since
+it reads a measurement's word again as the next job's target). At 92 pJ a read that saves 1.49 mW:
+0.30 mW of refused reads, 1.14 mW of outer rows that no beat takes, 0.05 mW of the banks' reads on
+line 0 of tile row 0 and 0.01 mW of the fit's base reads without weight.
+
+The used-access check (tests/used_accesses, scripts/used_accesses.py) then found one more kind of
+unused access: the fit wrote word 64 in every cycle of a core reset (23 writes on the workload, 512
+over the nine bench runs), since its state rests in Clear during the reset. The fit now keeps its
+macro idle until the first edge after the reset, and the clear that follows rewrites every word.
+
+RTL clock gating
+----------------
+
+77 RTL gates now clock 2,167 registers that stood behind always-enabled gates. Each enable is the
+bank's load condition in the RTL, and the load rates come from the workload in RTL simulation.
+
+=================================================  =============  =========  =========
+bank                                               gates x        load rate  estimate,
+                                                   registers                 uW
+=================================================  =============  =========  =========
+u_outq entries                                     8 x 49         2.9%       1,637
+ring read-data registers, rings 1 to 3             9 x 60         7.5-8.4%   2,139
+ring read-data registers, ring 0                   2 x 60         2.0-2.6%   504
+ingest packer slots                                20 x 12        5.0%       980
+ingest write addresses, line registers, counts     7 x 127 (all)  0-5%       540
+tracker shift table                                12 x 14        0.36%      720
+tracker reference store                            2 x 60         2.3%       504
+tracker row table and counters                  1  1 x 210 (all)  0.02-14%   852
+warp entry places and line counters                3 x 87 (all)   0.02-12%   351
+lanes sum queue and fill sums                      3 x 162 (all)  20-23%     553
+=================================================  =============  =========  =========
+
+The estimate is registers x 4.3 uW x (1 - load rate), about 8.8 mW, less about 0.7 mW for the new
+gates' copies. The final layout's power check gives the measured figure.
+
+ECO stage repeatability
+-----------------------
+
+Release 2.0's two clean runs built the same base byte for byte, and the same patch table and spare
+mapping input, but not the same revision: one generated net was eco__045_ in one and eco__005_ in
+the other, and the records of the spares used (eco_spares.tsv) listed the same cells in another
+order. The stage sorted its mapped cells with lsort on their handles, which name memory addresses,
+so the order in which drivers took spare buffers changed from run to run. It now visits them by
+name (flow/eco.tcl), and the clock balancing's far-sink move visits tree nodes by pin name for the
+same reason (flow/clock_balance.tcl).
+
+Two runs of the stage with the change, side by side from release 2.0's prepared ECO inputs
+(6_0_routed.odb, its extraction and patch table, at 4 threads each), wrote byte-identical
+6_1_fill.odb files, the same records of the spares used and of the 173 rerouted nets, and the same
+SDC. The GDS step was not run for them.
