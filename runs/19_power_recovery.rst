@@ -197,6 +197,11 @@ spare flip-flops' gates                   112    0.46
 total clock network                              21.4
 ========================================  =====  ====
 
+Sign-off's power check cannot run before routing (``extraction found no routed net``), but its
+workload simulation of the tree-stage netlist ran first and wrote that netlist's own activity. With
+it in place of release 2.0's carried-over activity, the estimate of the same database is 81.6 mW, so
+carrying the activity over by name moved the figure by 0.2 mW.
+
 Its repair at global route stopped at -0.408 ns on u_lanes/tree_open[50]. The tree stage delays the
 clock of the gate copies that clock only the lanes' tree_open registers, and in groups of 24 those
 registers shared copies with the lane gate's other registers, so only 2 copies took the delay
