@@ -265,3 +265,13 @@ Two runs of the stage with the change, side by side from release 2.0's prepared 
 (6_0_routed.odb, its extraction and patch table, at 4 threads each), wrote byte-identical
 6_1_fill.odb files, the same records of the spares used and of the 173 rerouted nets, and the same
 SDC. The GDS step was not run for them.
+
+Sizing for power
+----------------
+
+repair_timing -recover_power 100, with 0.3 ns of setup margin, on the tree-stage database of the new
+leaves (release 2.0's RTL) resized 1,343 cells of about 40,400 that it visited. The estimate with the
+netlist's own activity went from 81.6 to 81.5 mW, while the worst setup slack at placement's
+parasitics fell from +0.252 to +0.127 ns. 0.1 mW is not worth an eighth of a nanosecond on paths
+that close with +0.045 ns, so the measure is not taken.
+
