@@ -275,3 +275,30 @@ netlist's own activity went from 81.6 to 81.5 mW, while the worst setup slack at
 parasitics fell from +0.252 to +0.127 ns. 0.1 mW is not worth an eighth of a nanosecond on paths
 that close with +0.045 ns, so the measure is not taken.
 
+The integrated design at the tree stage
+---------------------------------------
+
+The power release's RTL (the SRAM enables, the 77 RTL gates and the fit's idle macro in reset) and
+the new leaves ran through the tree stage together. Sign-off's workload simulation of its placed
+netlist gave the activity for the estimate, as above.
+
+===================  ==============  ============  ======
+group, mW            release 2.0     integrated    change
+                     (final layout)  (tree stage)
+===================  ==============  ============  ======
+clock network        39.46           18.53         -20.93
+registers            25.21           19.71         -5.50
+combinational logic  18.14           17.38         -0.76
+macros               16.70           15.22         -1.48
+total                99.51           70.84         -28.67
+===================  ==============  ============  ======
+
+Release 2.0's own tree stage estimates 98.9 mW, 0.6 mW under its final layout, so the estimate
+stands about 18.6 mW under the 89.5 mW goal. Every band-ring macro reads 250.3 to 254.4 words a line
+in this activity, as the RTL simulation gave. The tree stage left 117 endpoints short of setup after
+its repair at global route, which the later stages repair, and balanced clk to 2.223 to 2.620 ns
+(skew 0.397) once legalized, 0.31 ns later than release 2.0's 2.311 ns. Release 2.0's latest
+register came out 0.33 ns later on the final extraction (2.643 ns), so the new leaves leave little
+of the 3.0 ns insertion limit. The latest registers are the lanes' tree_open registers behind their
+delay cell, and elsewhere a gate that drives several leaf buffers across its group.
+
