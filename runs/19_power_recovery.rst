@@ -302,3 +302,23 @@ register came out 0.33 ns later on the final extraction (2.643 ns), so the new l
 of the 3.0 ns insertion limit. The latest registers are the lanes' tree_open registers behind their
 delay cell, and elsewhere a gate that drives several leaf buffers across its group.
 
+Three variants of the leaves were built on the integrated design's globally placed database with the
+gate script and the tree builder alone (no balancing or repair), to see what moves the latest
+register:
+
+=====================================  ========  ======
+leaves                                 latest,   total,
+                                       ns, slow  mW
+=====================================  ========  ======
+24 within 250 um, leaves of 8 (buf_4)  2.614     67.5
+the same with buf_8 leaves             2.689     69.8
+16 within 200 um, leaves of 8 (buf_4)  2.573     69.2
+=====================================  ========  ======
+
+A stronger leaf loads the gate more than it gains below it, and smaller groups take 0.04 ns for 1.7
+mW. The trunk reaches the gates' clock pins at about 1.9 ns in every variant, as release 2.0's trunk
+of buf_16 did. A buf_16 at the clk port, driving the 1.25 mm wire to a buf_8 root (the tree builder
+skips a net driven by its own root cell, CTS-0105), made the latest register 0.48 ns later: the wire
+then hangs on the buffer instead of the port's driver. The flow keeps
+groups of 24 within 250 um, and the final extraction decides whether the insertion limit holds.
+
