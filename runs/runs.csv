@@ -48,3 +48,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 18_release_2_0,signoff_arbitration_revision_release_2.0,0.037,0,0.024,,0,1695660
 18_release_2_0,whole_drc_deck_base,,,,,236,
 18_release_2_0,whole_drc_deck_arbitration_revision,,,,,236,
+19_power_recovery,global_route_integrated_power_release,-0.197,-2.372,-0.109,,,1587210
