@@ -32,7 +32,7 @@ ECO_RUN = $(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl BCR_BASE_CH
 # Revision in metal on the closed base
 eco: close eco-source
 	$(STAGE) eco $(ECO)/6_final.gds "$(STAMPS)/close.sha256 $(ECO_SOURCE)/design.json $(ECO_RTL) \
-	  flow/eco.tcl flow/close_repair.tcl flow/spares.tsv eco/spare_synth.py eco/patch_table.py \
+	  flow/eco.tcl flow/eco_route.py flow/close_repair.tcl flow/spares.tsv eco/spare_synth.py eco/patch_table.py \
 	  scripts/rerouted_layers.py flow/route.mk" \
 	  sh -c '$(ECO_PREPARE) && \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco run && \

@@ -129,7 +129,7 @@ proc eco_tap {root place} {
   return $best
 }
 
-# Record the base's cells, masters and places, then open an incremental route
+# Record the base's cells, masters and places
 # Fill stays, because no cell moves.
 set before [dict create]
 foreach net [$block getNets] { dict set before [$net getName] 1 }
@@ -138,8 +138,6 @@ foreach inst [$block getInsts] {
   dict set places [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 eco_report "base, routed"
-source $::env(FASTROUTE_TCL)
-global_route -start_incremental
 
 # Read the patch table (eco/patch_table.py on the spare mapping)
 set table [open $::env(RESULTS_DIR)/arbiter_patch.tsv]
@@ -733,21 +731,138 @@ if {[info exists ::env(BCR_ECO_DRY)] && $::env(BCR_ECO_DRY)} {
   exit
 }
 
+# Route the given nets in a scratch session with every other net held
+# The detailed router moves untouched nets' wires, fixed or not, so the scratch
+# session reads the patched DEF, turns every other signal net into special
+# wiring, routes the given nets, and hands their wires back here. It starts
+# from the DEF, because sign-off's closing notes (ECOs) report that the same
+# steps crash on a database read from an .odb file.
+proc eco_scratch_route {nets jumpers} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set stem [file join $::env(OBJECTS_DIR) eco_route]
+  set handle [open $stem.nets w]
+  foreach net $nets { puts $handle [$net getName] }
+  close $handle
+  write_def $stem.def
+  set command [list $::env(OPENROAD_EXE) -threads $::env(NUM_CORES) -python -exit $::env(BCR_ROOT)/flow/eco_route.py --def $stem.def \
+    --nets $stem.nets --routes $stem.routes --drc $::env(REPORTS_DIR)/5_route_drc.rpt]
+  if {$jumpers} { lappend command --jumpers }
+  puts "eco: routing [llength $nets] nets in a scratch session"
+  exec {*}$command >@ stdout 2>@ stderr
+
+  # Encode each wire again, skipping the point that a branch repeats
+  set handle [open $stem.routes]
+  set count 0
+  set encoder ""
+  while {[gets $handle line] >= 0} {
+    set fields [split $line \t]
+    lassign $fields kind id a b c d
+    if {$kind eq "net"} {
+      if {$encoder ne ""} { $encoder end }
+      set net [$block findNet $id]
+      if {$net eq "NULL"} { error "eco: the scratch session routed $id, which is not in the layout" }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      set encoder [odb::dbWireEncoder]
+      $encoder begin [odb::dbWire_create $net]
+      set branch 0
+      incr count
+      continue
+    }
+    set made ""
+    set repeated $branch
+    set branch 0
+    switch -- $kind {
+      path { $encoder newPath [$tech findLayer $a] $b }
+      junction { $encoder newPath $a $b; set branch 1 }
+      short { $encoder newPathShort $a [$tech findLayer $b] $c; set branch 1 }
+      vwire { $encoder newPathVirtualWire $a [$tech findLayer $b] $c; set branch 1 }
+      point {
+        if {$repeated} continue
+        set made [expr {$c eq "" ? [$encoder addPoint $a $b] : [$encoder addPoint $a $b $c]}]
+      }
+      techvia { set made [$encoder addTechVia [$tech findVia $a]] }
+      via { set made [$encoder addVia [$block findVia $a]] }
+      rect { $encoder addRect $a $b $c $d }
+      default { error "eco: $stem.routes: $line" }
+    }
+    if {$made ne "" && $made != $id} { error "eco: the wire of [$net getName] differs from the scratch session's at $line" }
+  }
+  if {$encoder ne ""} { $encoder end }
+  close $handle
+  puts "eco: wires of $count nets taken from the scratch session"
+}
+
+# List the nets that the detailed router's violations name
+proc eco_violation_nets {} {
+  set names {}
+  if {![file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} { return $names }
+  set handle [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  set count 0
+  while {[gets $handle line] >= 0} {
+    if {[string match "violation type*" $line]} { incr count }
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach word [lrange [split [string trim $line]] 1 end] {
+      if {[string match net:* $word]} { lappend names [string range $word 4 end] }
+    }
+  }
+  close $handle
+  if {$count && ![llength $names]} { error "eco: $count routing violations name no net" }
+  return [lsort -unique $names]
+}
+
+# Route, then free what the held wires block
+# Where the changed nets cannot be routed clean past the held wires, the nets
+# of each violation are routed again with everything else held: a changed net
+# as it is, and a held net freed from the hold and recorded in eco_freed.tsv.
+# A clock net is freed only when a second pass names it again, so that the
+# nets around it try first to pass it.
+set freed [dict create]
+proc eco_route {nets jumpers} {
+  set block [ord::get_db_block]
+  set routed [dict create]
+  set clocks [dict create]
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    foreach net $nets { dict set routed [$net getName] 1 }
+    eco_scratch_route $nets $jumpers
+    set named [eco_violation_nets]
+    puts "eco: pass $pass, [llength $named] nets named in the detailed router's violations"
+    if {![llength $named]} return
+    set nets {}
+    foreach name $named {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco: the router's report names $name, which is not in the layout" }
+      if {![dict exists $routed $name] && ![dict exists $::touched $name]} {
+        if {[$net getSigType] eq "CLOCK" && ![dict exists $clocks $name]} {
+          dict set clocks $name $pass
+          puts "eco: $name is a clock net and stays held in this pass"
+          continue
+        }
+        dict set ::freed $name $pass
+        puts "eco: $name freed from the hold in pass $pass"
+      }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend nets $net
+    }
+  }
+  error "eco: violations left after four passes on [eco_violation_nets]"
+}
+
 # Reroute every net whose pins changed
 set rerouted {}
-foreach name [dict keys $touched] {
+foreach name [lsort [dict keys $touched]] {
   set net [$block findNet $name]
   if {$net eq "NULL" || [$net isSpecial]} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   lappend rerouted $net
 }
 puts "eco: [llength $rerouted] nets with changed pins, their wires destroyed"
-global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+eco_route $rerouted 0
 
 # Mend antennas with placed spare diodes, then jumpers
-# The nearest free diode joins each violating net, whose wire is routed again.
+# The free diode nearest a violating pin joins its net, whose wire is routed
+# again. A diode beside another load of a long net protects no layer that
+# reaches the pin only through higher metal.
 proc eco_antenna_nets {} {
   set file $::env(REPORTS_DIR)/eco_antennas.log
   set count [check_antennas -report_file $file]
@@ -755,8 +870,11 @@ proc eco_antenna_nets {} {
   set text [read $handle]
   close $handle
   set names {}
+  set ::eco_antenna_pins [dict create]
   foreach line [split $text \n] {
     if {[regexp {^\s*[Nn]et:?\s+(\S+)} $line -> name]} { lappend names $name }
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} continue
+    if {[string match *VIOLATED* $line]} { dict lappend ::eco_antenna_pins $name $pin }
   }
   set names [lsort -unique $names]
   if {$count > 0 && ![llength $names]} { error "eco: check_antennas found $count nets, and $file names none" }
@@ -765,21 +883,35 @@ proc eco_antenna_nets {} {
 set rounds 0
 set diodes 0
 while {[llength [set violating [eco_antenna_nets]]] && $rounds < 3} {
+  set nets {}
   foreach name $violating {
     set net [$block findNet $name]
     if {$net eq "NULL"} { error "eco: antenna report names $name, which is not in the layout" }
-    set diode [eco_take sg13g2_antennanp {*}[lmap iterm [eco_loads $net] { eco_xy $iterm }]]
+    set targets {}
+    foreach pin [lsort -unique [dict get $::eco_antenna_pins $name]] {
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} { error "eco: antenna report names pin $pin, which is not in the layout" }
+      lappend targets [eco_xy [$inst findITerm [string range $pin [expr {$slash + 1}] end]]]
+    }
+    set diode [eco_take sg13g2_antennanp {*}$targets]
     if {$diode eq ""} { error "eco: no free spare diode for $name; the stage adds no cell" }
     eco_connect [$diode findITerm A] $net
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend nets $net
     incr diodes
   }
-  detailed_route {*}$route_args
+  eco_route $nets 0
   incr rounds
 }
-if {[llength [eco_antenna_nets]]} {
-  repair_antennas -jumper_only
-  detailed_route {*}$route_args
+if {[llength [set violating [eco_antenna_nets]]]} {
+  set nets {}
+  foreach name $violating {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend nets $net
+  }
+  eco_route $nets 1
 }
 set violating [eco_antenna_nets]
 puts "eco: $diodes spare diodes joined in $rounds rounds, [llength $violating] nets still over the antenna rule"
@@ -823,6 +955,13 @@ foreach name [lsort [dict keys $touched]] {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { puts $record $name }
 }
 close $record
+
+# Record the untouched nets that were freed from the hold
+set record [open $::env(RESULTS_DIR)/eco_freed.tsv w]
+puts $record "net\tpass"
+foreach name [lsort [dict keys $freed]] { puts $record "$name\t[dict get $freed $name]" }
+close $record
+puts "eco: [dict size $freed] untouched nets freed from the hold"
 
 # Record the chains for the shift test
 # The spare flip-flops keep their scan connections, so the chains are the base's.
