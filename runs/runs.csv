@@ -48,3 +48,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 18_release_2_0,signoff_arbitration_revision_release_2.0,0.037,0,0.024,,0,1695660
 18_release_2_0,whole_drc_deck_base,,,,,236,
 18_release_2_0,whole_drc_deck_arbitration_revision,,,,,236,
+20_eco_hold,eco_stage_held_release_2_0_base,,,,,0,

@@ -174,11 +174,14 @@ stands. At 52% utilization counting the macros and an aspect ratio of 1.5:1, the
   net of the patch got another generated name, Metal4 held 122 of the 173 rerouted nets instead of
   123, and setup and hold moved by 0.2 ps and 0.005 ps, while the base was byte-identical. Both
   layouts pass every check, and release 2.0 is the first run's. The cause was not traced.
-- The detailed router of the metal-only revision also moved the wires of 26 nets that the ECO
-  stage had not touched, two clock trunk nets, one clock gate's output and four nets of the
-  balancing pads among them. The revision's clock tree was measured after it (make eco-clock-tree:
-  slew and skew as the base's, insertion at most 1 ps later), but the stage cannot yet hold
-  untouched nets in place.
+- The detailed router of release 2.0's metal-only revision also moved the wires of 26 nets that
+  the ECO stage had not touched, two clock trunk nets, one clock gate's output and four nets of the
+  balancing pads among them. The stage now routes the changed nets in a scratch session with every
+  other net held as special wiring, and frees only the held nets that the router's violations name
+  (runs/20_eco_hold.rst). On release 2.0's base a full hold leaves 27 violations at the patch's
+  pins, and 15 untouched nets are freed, one clock gate's output among them, where the stage
+  before moved 19, nine of them clock nets. That layout has not yet been through sign-off or a
+  second run.
 - The pixel inputs' arcs in the views spread wider than in release 1.1: pix_data[8], [10] and [11]
   reach their port registers about 0.5 ns later than the other bits (their setup arcs lie near
   -0.3 ns at slow, the others' near -0.8 ns). Sign-off's port checks pass with them, and the
