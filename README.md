@@ -78,10 +78,14 @@ only checks that need no layout.
   final layout.
 - The metal-only revision has not been rebuilt on the new base, and the repeatability of the ECO
   stage was shown on release 2.0's base only.
-- The detailed router of the revision still moves nets that the ECO stage did not touch (26 in
-  release 2.0, two clock trunks among them).
-- Sizing for power has not been judged. The spare flip-flops' gates stay open (the last measure,
-  taken only if the others fall short).
+- The ECO stage cannot hold every untouched net. It now routes the changed nets in a scratch session
+  with every other net held as special wiring, and frees only the held nets that the router's
+  violations name (runs/20_eco_hold.rst). On release 2.0's base a full hold leaves 27 Metal2
+  violations at the patch's pins, and the stage frees 15 untouched nets, one clock gate's output
+  among them, where the stage before moved 19, nine of them clock nets (26 in release 2.0's clean
+  run). That layout has not been through sign-off or a second run.
+- Sizing for power was judged at the tree stage and not taken (0.1 mW for 0.125 ns of setup). The
+  spare flip-flops' gates stay open (the last measure, taken only if the others fall short).
 - The RTL clock gates have no check of their own that each enable equals its bank's load condition.
   Two kinds of their mutants cannot show at a port (a read-data capture enable or an ingest address
   enable stuck at 1): if drawn, only sign-off's equivalence proof can set them aside.
