@@ -322,3 +322,44 @@ skips a net driven by its own root cell, CTS-0105), made the latest register 0.4
 then hangs on the buffer instead of the port's driver. The flow keeps
 groups of 24 within 250 um, and the final extraction decides whether the insertion limit holds.
 
+The integrated design, routed
+-----------------------------
+
+The integrated flow ran on through global route, detailed routing and the GDS (its routed base
+variant, before the closing stage). Sign-off's power, clocks and slack checks ran on that layout
+(``signoff run signoff/bcr.toml -D variant=base --only power,slack,clocks``), with its own
+extraction and its own workload simulation of the routed netlist:
+
+.. code-block:: text
+
+   PASS  clocks       13 of 13 items passed, 421 s
+   PASS  power        4 of 4 items passed, 751 s
+   figures: power_mw=71.406 period_ns=10 setup_slack_ns=-0.39946 hold_slack_ns=-0.072711
+
+The breakdown of that layout agrees with sign-off's figures in every group:
+
+===================  ===========  ===============  ======
+group, mW            release 2.0  release 3.0      change
+                     (final)      (routed, before
+                                  closing)
+===================  ===========  ===============  ======
+clock gates          8.58         2.65             -5.93
+clock buffers        17.66        9.30             -8.36
+clock nets           13.22        7.05             -6.17
+registers            25.21        19.75            -5.46
+combinational logic  18.14        17.40            -0.74
+macros               16.70        15.24            -1.46
+total                99.51        71.41            -28.10
+===================  ===========  ===============  ======
+
+The tree-stage estimate (70.84 mW) was 0.8% under this figure. By unit, the clock tree at the top
+level went from 36.17 to 19.60 mW, the warp from 25.50 to 22.36, the rings from 12.39 to 9.37, the
+ingest from 2.24 to 1.09 and the output queue from 1.99 to 1.01 mW.
+
+This layout is not the final one. The closing stage repairs its setup (-0.399 ns at slow, 26
+endpoints, u_warp/u_tracker/step_band[1] to u_warp/s1_support[20], the same worst path as release
+2.0's) and hold (-0.073 ns, u_ingest/wr_data[168] to a ring macro's data pin), and balances the
+clock (sign-off's mean clk arrival 2.557 ns at slow against 2.194 in release 2.0's final layout;
+skew 0.887 ns before balancing). Its first run stopped at the legalization after the repairs
+(DPL-0033, two overlaps), and was started again with the placement check's list of cells.
+
