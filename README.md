@@ -43,8 +43,10 @@ landed (runs/19_power_recovery.rst, specification sections Power and Macro enabl
   sign-off's bench, gate simulation and mutants, with two faults that it must catch;
 - a repeatable ECO stage: two runs from release 2.0's prepared base wrote byte-identical databases.
 
-No layout of the release 3.0 design has been signed off yet, so the release 3.0 column below holds
-only checks that need no layout.
+No layout of the release 3.0 design has been signed off yet. Its routed layout, before the closing
+stage that repairs timing and balances the clock, draws 71.41 mW by sign-off's own power check
+(runs/19_power_recovery.rst); the release 3.0 column gives that layout's figures where a check ran
+on it, and otherwise checks that need no layout.
 
 | target | specification | release 2.0, base | release 2.0, revision | release 3.0 so far | run |
 |---|---|---|---|---|---|
@@ -57,14 +59,14 @@ only checks that need no layout.
 | tracker trace match | identical, cycle for cycle | 81,920 beats | 81,920 beats | 81,920 beats | scripts/trace_match.sh |
 | lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | met | met | met | scripts/lanes_sweep.sh |
 | no unknown control output after reset | none | none | none | none in 16,384 beats | scripts/xcheck.sh |
-| power, workload, typical corner | at most 89.5 mW from release 3.0 | 99.51 mW | 99.52 mW | not measured on a layout; 81.8 mW estimated at the tree stage with release 2.0's RTL | sign-off power; scripts/power_estimate.tcl |
+| power, workload, typical corner | at most 89.5 mW from release 3.0 | 99.51 mW | 99.52 mW | 71.41 mW on the routed layout before the closing stage | sign-off power (runs/19_power_recovery.rst) |
 | final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv | gatesim 20 of 20, equiv | not run | sign-off gatesim, equiv, rtl |
 | scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8 | not run | scripts/scan_shift.sh |
 | cells added, moved or resized by the revision | at most 250 (0 for metal only) | | 0 | not run | sign-off frozen and goals |
 | die area | at most 9,660,000 um2 | 9,647,840 um2 | the same | the same outline | sign-off goals |
-| setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | not run | sign-off slack |
-| hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | not run | sign-off slack |
-| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.51 ns latest, 0.371 ns at the tree stage (release 2.0's RTL) | make clock-tree |
+| setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | -0.399 ns before the closing stage | sign-off slack |
+| hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | -0.073 ns before the closing stage | sign-off slack |
+| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.620 ns latest, 0.397 ns at the tree stage; mean 2.557 ns on the routed layout (2.194 in release 2.0) | make clock-tree, sign-off clocks |
 | clock-path slew | at most 0.5 ns | 0.379 ns | 0.379 ns | not run | make clock-tree |
 | static IR drop | at most 2% | 0.101% | the same | not run | sign-off ir |
 | DRC, LVS, routing, antennas | clean | pass | pass | not run | sign-off |
