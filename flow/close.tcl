@@ -221,16 +221,19 @@ if {[info exists ::env(BCR_CLOSE_DRY)] && $::env(BCR_CLOSE_DRY)} {
 
 # Legalize, then destroy the wires of changed nets
 # The spare cells are locked meanwhile, so that they keep the places that the
-# plan gives them and their routed ties stay as they are.
+# plan gives them and their routed ties stay as they are. Spare flip-flops stay
+# free, because the repair may size one up for its scan output, and a locked one
+# then overlaps its locked neighbour.
 set spares_held {}
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend spares_held $inst
 }
 detailed_placement
 foreach inst $spares_held { $inst setPlacementStatus PLACED }
-check_placement
+check_placement -verbose
 set after [bcr_close_signatures]
 set touched 0
 dict for {name items} $after {
