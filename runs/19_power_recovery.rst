@@ -361,5 +361,40 @@ endpoints, u_warp/u_tracker/step_band[1] to u_warp/s1_support[20], the same wors
 2.0's) and hold (-0.073 ns, u_ingest/wr_data[168] to a ring macro's data pin), and balances the
 clock (sign-off's mean clk arrival 2.557 ns at slow against 2.194 in release 2.0's final layout;
 skew 0.887 ns before balancing). Its first run stopped at the legalization after the repairs
-(DPL-0033, two overlaps), and was started again with the placement check's list of cells.
+(DPL-0033, two overlaps), and was started again with the placement check's list of cells:
+
+.. code-block:: text
+
+   [WARNING DPL-0005] Overlap check failed (2).
+    spare_arb1_69 (sg13g2_sdfrbpq_2) overlaps spare_arb1_103 (sg13g2_buf_8)
+    spare_g7_0_tie4 (sg13g2_tiehi) overlaps spare_g7_0_11 (sg13g2_sdfrbpq_2)
+
+The repair had sized two spare flip-flops up for their scan outputs while every spare was locked.
+Spare flip-flops now stay free during that legalization (flow/close.tcl), as they are during the tree
+stage and the repairs.
+
+Clock insertion delay misses its limit
+--------------------------------------
+
+scripts/clock_tree.py on the routed layout before closing, with sign-off's extraction, reads clk at
+2.342 to 3.273 ns at slow (skew 0.931 ns), and 349 registers over the 3.0 ns limit, the latest
+u_accum/g_bank[1].captured[55]. The same script on release 2.0's routed layout before its closing
+stage reads 2.031 to 2.638 ns, with its latest register in the same bank. The closing stage's first
+steps on the new layout (clock-net slew repair, then the balancing pads) gave:
+
+.. code-block:: text
+
+   clock_balance: clk extracted: 12563 sinks, 2.342 to 3.193 ns (skew 0.851)
+   clock_balance: clk padded, new nets estimated: 12563 sinks, 2.649 to 3.193 ns (skew 0.544)
+
+Skew then meets its 0.6 ns limit, but the latest register stays 0.19 ns over the insertion limit,
+0.55 ns later than in release 2.0. The tree stage had estimated the latest register only 0.31 ns
+later than release 2.0's (2.620 against 2.311 ns legalized), so the tree stage's wire model
+underrates the new leaves: the gate copies' and leaf buffers' nets, and the trunk's smaller
+buffers, read slower on the extraction. This layout therefore cannot be released, although its
+power is far under the goal. The next run must bring the latest register under 3.0 ns, for which
+the candidates are a trunk of larger buffers (about 3 mW at the tree stage's figures), shorter gate
+and leaf nets, and routing the clock nets on the upper metals, each to be judged on an extraction,
+since the tree stage's estimate missed by 0.24 ns here.
+
 

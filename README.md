@@ -66,7 +66,7 @@ on it, and otherwise checks that need no layout.
 | die area | at most 9,660,000 um2 | 9,647,840 um2 | the same | the same outline | sign-off goals |
 | setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | -0.399 ns before the closing stage | sign-off slack |
 | hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | -0.073 ns before the closing stage | sign-off slack |
-| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.620 ns latest, 0.397 ns at the tree stage; mean 2.557 ns on the routed layout (2.194 in release 2.0) | make clock-tree, sign-off clocks |
+| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | fails: 3.273 ns, 0.931 ns on the routed layout; 3.193 ns, 0.544 ns after the closing stage's slew repair and pads | scripts/clock_tree.py, closing stage |
 | clock-path slew | at most 0.5 ns | 0.379 ns | 0.379 ns | not run | make clock-tree |
 | static IR drop | at most 2% | 0.101% | the same | not run | sign-off ir |
 | DRC, LVS, routing, antennas | clean | pass | pass | not run | sign-off |
@@ -74,10 +74,14 @@ on it, and otherwise checks that need no layout.
 
 ## What is open
 
-- Release 3.0 is not signed off. Its integrated design (the RTL measures, the new leaves and the
-  fixes above) has not yet been laid out to the end; `make signoff`, `make release`, `make decks`
-  and the views of both revisions are still to run, and the power goal is still to be shown on a
-  final layout.
+- Release 3.0 is not signed off. Its integrated design has been routed and its closing stage was
+  running at this commit; `make signoff`, `make release`, `make decks` and the views of both
+  revisions are still to run, and the power goal is still to be shown on a final layout.
+- Clock insertion misses its 3.0 ns limit with the new leaves. On the routed layout, with
+  sign-off's extraction, clk reaches its latest register at 3.273 ns at slow, and 3.193 ns after the
+  closing stage's slew repair (release 2.0: 2.638 and 2.643 ns). The tree stage had estimated only
+  0.31 ns more than release 2.0. The next run needs a faster trunk or shorter gate and leaf nets,
+  judged on an extraction (runs/19_power_recovery.rst).
 - The metal-only revision has not been rebuilt on the new base, and the repeatability of the ECO
   stage was shown on release 2.0's base only.
 - The ECO stage cannot hold every untouched net. It now routes the changed nets in a scratch session
