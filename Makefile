@@ -13,7 +13,7 @@ FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/t
 
 .PHONY: synth floorplan global-place place cts global-route route gds ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture \
   clock-parasitics clock-tree clock-tree-bad eco-clock-tree routed-picture signoff close release decks \
-  power-breakdown
+  power-breakdown gate-check
 
 # Synthesis
 synth:
@@ -108,6 +108,10 @@ ci-floorplan-bad: global-place
 	  echo "ci-floorplan-bad: $$check fails as it should"; \
 	done
 
+# RTL clock gates against their registers' loads, on every bench run
+gate-check:
+	python3 scripts/gate_check.py -j 3
+
 # Checks of every landing
 ci:
 	scripts/ci.sh
@@ -185,7 +189,7 @@ signoff: close
 	$(MAKE) --no-print-directory clock-tree || status=1; \
 	echo "signoff: scripts/scan_shift.sh on the close variant's 6_final.odb"; \
 	SCAN_ODB=$(CLOSE)/6_final.odb scripts/scan_shift.sh || status=1; \
-	for check in scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh \
+	for check in scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh scripts/gate_check.py \
 	    build/eco/src/scripts/xcheck.sh build/eco/src/scripts/trace_match.sh \
 	    build/eco/src/scripts/lanes_sweep.sh; do \
 	  echo "signoff: $$check"; $$check || status=1; \
