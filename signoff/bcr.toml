@@ -43,6 +43,24 @@ fails = "bench"
 patch = "tests/faults/fetch_row_enables.patch"
 fails = "bench"
 
+# Ring read-data registers loaded in every cycle
+[[fault]]
+patch = "tests/faults/capture_enable_high.patch"
+command = "make gate-check"
+says = "gate_check: FAIL: u_ring_1.capture[0].used.u_gate: open in"
+
+# Ring write addresses loaded in every cycle
+[[fault]]
+patch = "tests/faults/address_enable_high.patch"
+command = "make gate-check"
+says = "gate_check: FAIL: u_ingest.address[1].u_gate: open in"
+
+# Start-of-line error counter without its load for a missing pix_sol
+[[fault]]
+patch = "tests/faults/sol_error_load.patch"
+command = "make gate-check"
+says = "gate_check: FAIL: u_ingest.u_sol_error_gate: lost loads"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bcr_func.sdc"]
