@@ -61,6 +61,12 @@ patch = "tests/faults/sol_error_load.patch"
 command = "make gate-check"
 says = "gate_check: FAIL: u_ingest.u_sol_error_gate: lost loads"
 
+# Fit's job registers closed in the cycle that takes the job
+[[fault]]
+patch = "tests/faults/fit_gate_pop.patch"
+command = "make gate-check"
+says = "gate_check: FAIL: u_fit.u_fit_gate: lost loads, closed in"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/bcr_func.sdc"]
