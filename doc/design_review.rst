@@ -222,10 +222,13 @@ R17 to R20).
      - The testbench, its scenes and its runs stay as they are. The project's models of the two
        SRAM macros check every enable against the list of used accesses that the reference tracker
        gives for each bench run (tests/used_accesses, scripts/used_accesses.py), inside sign-off's
-       own bench, gate simulation and mutants checks.
+       own bench, gate simulation and mutants checks. A project check holds every RTL clock gate to
+       the loads of the registers behind it on the same runs (specification, section
+       Verification).
      - sign-off's bench and mutants checks with the models in place, the faults of
        ``tests/faults`` that re-enable unused reads, which must fail the bench, and release 2.0's
-       RTL, which fails the check on its refused and unused reads
+       RTL, which fails the check on its refused and unused reads; ``make gate-check``, which four
+       faults of ``tests/faults`` must fail, two of them capture and address enables tied high
    * - R22
      - The 240 clk spare flip-flops draw about 0.04 pJ a cycle each (1.04 mW in release 2.0's
        breakdown), and gates of their own take back about 0.2 mW. The net is under a tenth of the

@@ -588,7 +588,7 @@ own as well: the ingest's packer slots, write addresses, line counters and error
 rings' read-data registers, the tracker's shift table, reference store, row table and its word,
 fetch, landing and shift counters, the warp's line counters and entry places, the lanes' sum queue
 and reference sums, and the output queue's entries. The enable of each gate equals the load
-condition of the registers behind it.
+condition of the registers behind it, which the clock gate check holds (Verification).
 
 Unit boundaries
 ---------------
@@ -1117,18 +1117,75 @@ macros for a refused read, and tests/faults/fetch_row_enables.patch reads every 
 faults and mutants checks need a clean bench that passes, so they can count these only once the fit's
 writes in reset are gone.
 
-RTL clock gates. The same approach does not serve the rule that a gate's enable equals the load
-condition of the registers behind it. The testbench sees only ports and the macros' models, and a gate
-is the kit's sg13g2_slgcp_1, whose model sign-off builds from its Liberty and whose copies in the final
-netlist do not keep the RTL gate's name. Its pins carry the enable and the clock, not the load
-condition, which is logic inside the unit that the reference model does not describe, so a list of
-expected enables could only come from the RTL under test. The rule is a property of the RTL's
-structure. The smallest check is a Yosys script on the RTL that, for each bcr_clock_gate instance,
-collects the flip-flops on its gated clock after opt_dff, takes a flip-flop without an enable of its own
-as loading in every open cycle, and proves with a SAT miter, by induction from reset where the
-combinational proof fails, that the gate's enable equals the OR of the flip-flops' own enables. By
-reading the RTL, release 2.0's u_fit_gate already breaks the rule: it is open in cycles in which no
-register behind it loads, for example the first cycle of a state read while no measurement arrives.
+RTL clock gates. Every bcr_clock_gate must be open in each cycle in which a register behind it takes
+a new value, and should be closed in the others. The used-access approach does not serve this rule.
+The testbench sees only the ports and the macros' models, sign-off builds the gate's model from its
+Liberty, and a model of the gate would see its enable and clock but not the registers behind it. The
+rule is therefore checked by a project script, scripts/gate_check.py (make gate-check), which runs the
+bench runs of design.json outside sign-off.
+
+The script elaborates the RTL with Yosys as sign-off's mutants check reads it (read_slang, proc, then
+opt_dff, which splits out a register's own enable), and takes as a gate's bank every flip-flop on its
+gated clock. It fails if a gated clock reaches anything else. For each gate it adds to the netlist the
+gate's enable and three terms that come from the bank, not from the enable: a register would take a
+new value at the edge (D differs from Q where the register's own enable allows a load), some register
+is enabled, and a register with an enable of its own would take a new value. A monitor
+(tests/gate_check/monitor.sv) is bound into the testbench and counts these at every edge of the gate's
+clock outside the bank's reset and test mode. Every run must pass on this netlist.
+
+Most banks keep no load condition of their own in the RTL, because the gate replaced it. A packer slot
+or a read-data register takes whatever its input carries when the gate opens, and an ungated copy of
+it would take its input in every cycle. A packer slot must hold its pixel while the stream moves on,
+so for these banks the rule cannot be judged cycle by cycle against the ungated register. The counts
+are held instead to tests/cases/gate_check/ceilings.tsv, which the script writes with --write from an
+RTL that passes the bench. The figures are summed over the nine runs, and the simulation is deterministic,
+so each bound is the figure itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - count per gate
+     - bound
+     - fails on
+   * - openings in which a register takes a new value
+     - at least
+     - an enable that misses a load term
+   * - closed cycles in which a register with an enable of its own would take a new value
+     - at most
+     - the same, cycle by cycle where the bound is zero
+   * - openings
+     - at most
+     - an enable tied high, or with an extra term
+   * - openings in which no register changes
+     - at most
+     - a needless load
+
+The closed-cycle count is zero on the four gates whose registers keep a load condition of their own
+(the accumulator's and normalizer's pipelines, the fit and the lanes' rows). The two line gates keep
+only part of it inside the gated process (counters that stop at their last value), so their counts
+stand as ceilings. An opening in which no register changes is idle when no register behind the gate
+is enabled, and otherwise reloads an unchanged value, which depends on the data. The report
+(build/gate_check/report.tsv) lists each gate's registers and counts. When a change of the RTL moves
+a figure, you read the report, write the file again and commit it with the change.
+
+Four deliberate faults must fail the check in sign-off's faults check.
+tests/faults/capture_enable_high.patch ties the rings' read-data enables high, and
+tests/faults/address_enable_high.patch the ingest's write-address enables, neither of which shows at a
+port. tests/faults/sol_error_load.patch drops the start-of-line error counter's load for a line whose
+first pixel lacks pix_sol, and tests/faults/fit_gate_pop.patch drops the fit's gate term for taking a
+job.
+
+The power release's RTL passes, with one gate that breaks the rule. u_fit.u_fit_gate opens in 5,418
+cycles of the nine runs (1,012 of 16,384 openings on the sustained workload) in which no register
+behind it is enabled. In these cycles a job only issues a macro access or waits for one. 961 of the
+1,012 are the cycle of a job's target read (state StateRead), and the other 51 fall in the wait and
+write states. The RTL is kept as it is, and the miss stands in signoff/pending.
+
+u_warp.u_tracker.u_slot_base_gate opens on every landing of a fetch's first phase, which is its bank's
+load condition, but rewrites an unchanged row base in 187,287 of its 194,880 openings, because a
+slot's row base changes only when the whole-row part of a tile's dy changes. Its 18 registers would
+need a compare to avoid that, and the check holds the gate to its figures.
 
 Convergence. On a textured scene with a constant shift per band and decay 192, the applied shift
 must lie within 5/32 pixel of the true shift in every tile, and within 1/32 pixel on average, from

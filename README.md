@@ -41,6 +41,9 @@ landed (runs/19_power_recovery.rst, specification sections Power and Macro enabl
   their load rates);
 - a bench check of every macro enable against the used accesses of the reference tracker, inside
   sign-off's bench, gate simulation and mutants, with two faults that it must catch;
+- a check of all 132 RTL clock gates (the 77 new ones and the 55 of release 2.0) against the loads of
+  the registers behind them on every bench run, with four faults that it must catch
+  (scripts/gate_check.py, specification section Verification);
 - a repeatable ECO stage: two runs from release 2.0's prepared base wrote byte-identical databases.
 
 No layout of the release 3.0 design has been signed off yet. Its routed layout, before the closing
@@ -54,6 +57,7 @@ on it, and otherwise checks that need no layout.
 | longest intra-line output gap | at most 3 cycles (revision) | 3 | 3 | 3 (base) | sign-off bench |
 | bench against the reference model | every beat | 13 of 13 | 14 of 14 | 13 of 13, with the used-access check | sign-off bench |
 | every macro enable is a used access | each bench run | not checked | not checked | 9 of 9 runs | sign-off bench with tests/used_accesses |
+| every RTL clock gate within its committed loads, openings and needless openings | each bench run | not checked | not checked | 132 of 132 gates on 9 runs; one gate opens with no register enabled (below) | scripts/gate_check.py |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | the same | 28 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.71%, 99.26% | 99.71%, 99.27% | 99.72%, 99.44% | sign-off coverage |
 | tracker trace match | identical, cycle for cycle | 81,920 beats | 81,920 beats | 81,920 beats | scripts/trace_match.sh |
@@ -92,9 +96,19 @@ on it, and otherwise checks that need no layout.
   run). That layout has not been through sign-off or a second run.
 - Sizing for power was judged at the tree stage and not taken (0.1 mW for 0.125 ns of setup). The
   spare flip-flops' gates stay open (the last measure, taken only if the others fall short).
-- The RTL clock gates have no check of their own that each enable equals its bank's load condition.
-  Two kinds of their mutants cannot show at a port (a read-data capture enable or an ingest address
-  enable stuck at 1): if drawn, only sign-off's equivalence proof can set them aside.
+- u_fit.u_fit_gate opens in 5,418 cycles over the nine bench runs in which no register behind it is
+  enabled (1,012 on the sustained workload), so its enable is wider than its bank's load condition.
+  The RTL is left as it is, and the miss stands in signoff/pending. The clock gate check holds the
+  gate to that figure.
+- Most gated banks have no load condition of their own in the RTL, since the gate replaced it, so
+  the clock gate check holds each gate to committed counts of its loads and openings, and judges
+  cycle by cycle only the four gates whose registers keep their own condition. It runs outside
+  sign-off's bench, so sign-off's mutants check still cannot catch a gate enable stuck at 1 that no
+  port shows (a read-data capture enable or an ingest address enable). If such a mutant is drawn,
+  only its proof can set it aside. Two of the check's faults are of that kind.
+- u_warp.u_tracker.u_slot_base_gate rewrites an unchanged row base in 187,287 of its 194,880
+  openings. Its enable is the bank's load condition, and avoiding the rewrites would need a compare
+  on its 18 registers.
 - The used-access lists take the fit's and the accumulator's access cycles from the RTL's own
   sequencing, since the specification gives no cycle for them, and the arbitration revision's
   sign-off keeps the kit's SRAM models, since it has no lists of its own.
@@ -125,7 +139,7 @@ off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, scene check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check on a damaged copy, the revision's bench, the trace match, the proofs of the surviving mutants and the lane sweep |
+| `make ci` | the test command: model tests, scene check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check on a damaged copy, the revision's bench, the trace match, the proofs of the surviving mutants, the lane sweep and the clock gate check |
 | `scripts/run_bench.sh [RUN ...]` | builds and runs the testbench in Verilator outside sign-off |
 | `python3 model/bcr_model.py tests/cases/NAME` | checks a case's expected output against the reference model |
 | `python3 model/scenes.py --all` | regenerates every case in tests/cases |
@@ -137,6 +151,7 @@ off.
 | `make power-breakdown` | after `make signoff`, the workload power of both revisions by group, unit, clock cell, macro access and gate duty, checked against sign-off's figures |
 | `openroad -exit scripts/power_estimate.tcl` | the workload power of a database before routing, with a finished layout's activity (POWER_ODB, POWER_SDC, POWER_LIBS, POWER_ACTIVITY, POWER_OUT) |
 | `scripts/lanes_sweep.sh` | the sustained workload at 6, 7, 8 and 12 lanes |
+| `make gate-check` | every RTL clock gate against the loads of the registers behind it, on every bench run of the elaborated RTL, held to tests/cases/gate_check/ceilings.tsv (`scripts/gate_check.py --write` writes it); about 100 s on three threads |
 | `scripts/scan_shift.sh` | shifts a pattern through every scan chain of a netlist |
 | `make route`, `make gds` | the rest of the flow, to the routed base variant |
 | `make close` | the closing stage on the routed layout (flow/close.tcl, flow/close_repair.tcl): scan port buffers, SRAM pin buffers, slew, capacitance and fanout by rule, clock pads, setup and hold on sign-off's parasitics, routing again; the base revision's final layout is this close variant |
@@ -171,8 +186,9 @@ then `make signoff` builds both revisions with that release's flow and writes th
 | rtl/ | the SystemVerilog RTL, one module per file; top module bcr |
 | tb/ | the testbench, the reference tracker and the four-state testbench |
 | model/ | the bit-exact reference model, the scene generator and their tests |
-| tests/cases/ | generated scenes with their expected output (written by model/scenes.py), and the macros' used accesses of each bench run (written by scripts/used_accesses.py) |
+| tests/cases/ | generated scenes with their expected output (written by model/scenes.py), the macros' used accesses of each bench run (written by scripts/used_accesses.py), and the clock gates' committed figures (written by scripts/gate_check.py) |
 | tests/used_accesses/ | the SRAM models that check every enable against the used accesses, and the harness that classifies the accesses |
+| tests/gate_check/ | the monitor that counts each clock gate's openings in the bench |
 | tests/faults/ | deliberate faults that sign-off's faults check plants |
 | tests/proofs/ | formal tops and proof patches of the surviving mutants |
 | tests/sram_accesses/ | the SRAM access monitor bound into the design, and its table |
