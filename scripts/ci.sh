@@ -47,6 +47,7 @@ step eco_bench bash -c 'make --no-print-directory eco-source && build/eco/src/sc
 step trace_match scripts/trace_match.sh
 step survivors scripts/prove_survivors.sh
 step lanes_sweep scripts/lanes_sweep.sh
+step gate_check make --no-print-directory gate-check
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
