@@ -43,7 +43,7 @@ landed (runs/19_power_recovery.rst, specification sections Power and Macro enabl
   sign-off's bench, gate simulation and mutants, with two faults that it must catch;
 - a check of all 132 RTL clock gates (the 77 new ones and the 55 of release 2.0) against the loads of
   the registers behind them on every bench run, with four faults that it must catch
-  (scripts/gate_check.py, specification section Verification);
+  (scripts/gate_check.py, runs/21_gate_check.rst, specification section Verification);
 - a repeatable ECO stage: two runs from release 2.0's prepared base wrote byte-identical databases.
 
 No layout of the release 3.0 design has been signed off yet. Its routed layout, before the closing
