@@ -174,7 +174,7 @@ def instrument(netlist, module, gates):
         lines.append(f"  wire [{count - 1}:0] gate_check_{net};")
     for i, gate in enumerate(gates):
         pins = gate["cell"]["connections"]
-        change, enabled, held, reset = [], [], [], []
+        change, enabled, held, reset = [], [], ["1'b0"], ["1'b0"]
         for flop in gate["flops"]:
             flop_pins = flop["connections"]
             differs = f"({names.expression(flop_pins['D'])} != {names.expression(flop_pins['Q'])})"
@@ -185,9 +185,11 @@ def instrument(netlist, module, gates):
                 held.append(change[-1])
             else:
                 change.append(differs)
-                enabled = ["1'b1"]
+                enabled.append("1'b1")
             if "ARST" in flop_pins:
                 reset.append(f"({names.expression(flop_pins['ARST'])} == 1'b{parameter(flop, 'ARST_POLARITY')})")
+
+        # Take a register without an enable of its own as enabled in every cycle
         if "1'b1" in enabled:
             enabled = ["1'b1"]
         lines.append(f"  // {gate['name']}")
@@ -195,8 +197,8 @@ def instrument(netlist, module, gates):
                      f"{names.expression(pins['SCE'])};")
         lines.append(f"  assign gate_check_change[{i}] = {' || '.join(change)};")
         lines.append(f"  assign gate_check_enabled[{i}] = {' || '.join(enabled)};")
-        lines.append(f"  assign gate_check_held[{i}] = {' || '.join(held) or chr(48)};")
-        lines.append(f"  assign gate_check_reset[{i}] = {' || '.join(reset) or chr(48)};")
+        lines.append(f"  assign gate_check_held[{i}] = {' || '.join(held)};")
+        lines.append(f"  assign gate_check_reset[{i}] = {' || '.join(reset)};")
         registers = [bit for flop in gate["flops"] for bit in flop["connections"]["Q"]]
         gate["registers"] = len(registers)
         gate["names"] = names.register(registers)
