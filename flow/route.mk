@@ -16,8 +16,7 @@ export POST_CTS_TCL = $(BCR_ROOT)/flow/post_cts.tcl
 # the flow's own arguments, so each one is repeated here.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 6 \
   -sink_clustering_max_diameter 60 -macro_clustering_size 6 -macro_clustering_max_diameter 60 \
-  -distance_between_buffers 600 -balance_levels -dont_use_dummy_load -clk_nets "clk pclk" \
-  -buf_list "sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8" -root_buf sg13g2_buf_16
+  -distance_between_buffers 600 -balance_levels -dont_use_dummy_load -clk_nets "clk pclk"
 
 # Tree builder's slew target, in ns, under the constraints' 0.5 ns clock-path limit
 export BCR_CTS_MAX_SLEW = 0.4
