@@ -37,6 +37,7 @@ proc bcr_centre {group} {
 # always-enabled groups reach their registers through the same kinds of cell.
 set ::bcr_leaves 0
 proc bcr_hang_leaves {gated group} {
+  if {$::env(BCR_LEAF_BUFFER) eq ""} return
   set block [ord::get_db_block]
   set leaf_master [[ord::get_db] findMaster $::env(BCR_LEAF_BUFFER)]
   set leaf_span [expr {$::env(BCR_LEAF_SPAN) * [$block getDbUnitsPerMicron]}]
@@ -191,4 +192,8 @@ foreach clock {clk pclk} {
 global_connect
 puts "clock_gates: $gates gates, $copies copies, at most $gate_sinks registers within $::env(BCR_GATE_SPAN) um on each"
 puts "clock_gates: $open_gates always-enabled gates for working registers, $spare_gates for spare flip-flops"
-puts "clock_gates: $::bcr_leaves leaf buffers ($::env(BCR_LEAF_BUFFER)) of at most $::env(BCR_LEAF_SINKS) registers within $::env(BCR_LEAF_SPAN) um"
+if {$::env(BCR_LEAF_BUFFER) eq ""} {
+  puts "clock_gates: no leaf buffers, every gate drives its registers"
+} else {
+  puts "clock_gates: $::bcr_leaves leaf buffers ($::env(BCR_LEAF_BUFFER)) of at most $::env(BCR_LEAF_SINKS) registers within $::env(BCR_LEAF_SPAN) um"
+}

@@ -60,16 +60,16 @@ export PDN_TCL = $(BCR_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 export PRE_RESIZE_TCL = $(BCR_ROOT)/flow/pre_resize.tcl
 
-# Clock gate copies and their leaf buffers
-# A copy clocks up to 24 registers within 250 um through leaf buffers of up to
-# eight registers within 120 um, so every register sits one gate and one buffer
-# below the trunk. Larger or wider groups load sg13g2_slgcp_1 until the latest
-# register passes 2.6 ns at the tree stage.
-export BCR_GATE_SINKS = 24
-export BCR_GATE_SPAN = 250
+# Clock gate copies
+# A copy clocks up to eight registers within 120 um directly, Liberty's fanout
+# limit. Larger groups needed a leaf buffer below the gate, and sg13g2_slgcp_1
+# driving those buffers put the latest register over 3.0 ns on the extraction.
+# An empty BCR_LEAF_BUFFER leaves the leaf buffers out.
+export BCR_GATE_SINKS = 8
+export BCR_GATE_SPAN = 120
 export BCR_LEAF_SINKS = 8
 export BCR_LEAF_SPAN = 120
-export BCR_LEAF_BUFFER = sg13g2_buf_4
+export BCR_LEAF_BUFFER =
 
 # Turn off the routability pass, which reads the macro rows as overflow and only
 # spreads cells
