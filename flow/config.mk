@@ -60,16 +60,17 @@ export PDN_TCL = $(BCR_ROOT)/flow/pdn.tcl
 export PLACE_DENSITY = 0.60
 export PRE_RESIZE_TCL = $(BCR_ROOT)/flow/pre_resize.tcl
 
-# Clock gate copies
-# A copy clocks up to eight registers within 120 um directly, Liberty's fanout
-# limit. Larger groups needed a leaf buffer below the gate, and sg13g2_slgcp_1
-# driving those buffers put the latest register over 3.0 ns on the extraction.
-# An empty BCR_LEAF_BUFFER leaves the leaf buffers out.
+# Clock gate copies and their leaf buffers
+# A copy clocks up to eight registers within 120 um through one leaf buffer beside
+# it. sg13g2_slgcp_1 driving eight registers itself gave 242 ps of clock-pin slew at
+# typical, over the 150 ps limit, and driving three leaf buffers across 250 um it
+# put the latest register over 3.0 ns on the extraction. An empty BCR_LEAF_BUFFER
+# leaves the leaf buffers out.
 export BCR_GATE_SINKS = 8
 export BCR_GATE_SPAN = 120
 export BCR_LEAF_SINKS = 8
 export BCR_LEAF_SPAN = 120
-export BCR_LEAF_BUFFER =
+export BCR_LEAF_BUFFER = sg13g2_buf_4
 
 # Turn off the routability pass, which reads the macro rows as overflow and only
 # spreads cells
