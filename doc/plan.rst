@@ -984,9 +984,9 @@ workload's activity before a full run.
      - what changes
    * - larger leaf groups
      - 10 mW or more
-     - A gate copy clocks up to 24 registers within 250 um through leaf buffers of up to eight
-       registers within 120 um, and the tree builder takes buffers of sizes 2 to 8 under a size-16
-       root. Ungated registers stand behind always-enabled gates grouped the same way.
+     - A gate copy clocks up to eight registers within 120 um through one sg13g2_buf_4 leaf
+       buffer beside it, and the tree builder buffers the trunk with its own sg13g2_buf_16.
+       Ungated registers stand behind always-enabled gates grouped the same way.
    * - spare flip-flops apart
      - none
      - The cluster at the arbiter, each grid group and the pclk group get always-enabled gates of
@@ -1008,15 +1008,20 @@ workload's activity before a full run.
      - The spare flip-flops' gates are held closed in mode func, and the revision opens the gate of
        each group that it uses.
 
-Group sizes. Every register sits one gate and one leaf buffer below the trunk, so gated and ungated
-registers reach their clock through the same kinds of cell, and no gate is balanced against a buffer
-(sg13g2_slgcp_1 takes about 0.28 ns at slow, a buf_4 about 0.2 ns). sg13g2_slgcp_1 is the only gate
-with a test enable and the weakest driver in the tree. Groups of 24 registers within 250 um load it
-with three or four leaf buffers and their wire, and keep the latest register at 2.5 ns at slow before
-balancing, 0.2 ns later than release 2.0's leaves. Wider groups (24 within 400 um, with leaves of six
-within 150 um) saved another 2 mW but loaded the gate with eight leaves and 400 um of wire, which took
-0.64 ns and put the latest register at 3.0 ns before balancing, the insertion limit. A leaf buffer of
-eight registers within 120 um keeps the clock pins well inside 150 ps at typical.
+Group sizes. Every register sits one gate and one leaf buffer below the tree builder's leaves, so
+gated and ungated registers reach their clock through the same kinds of cell, and no gate is
+balanced against a buffer. sg13g2_slgcp_1 is the only gate with a test enable and the weakest driver
+in the tree, and Liberty limits every clock driver to eight loads. The gate therefore drives one
+leaf buffer at a few microns, and the buffer drives the group's eight registers within 120 um. Such a
+leaf kept every clock pin at 70 ps or less at typical on the routed layout, against the 150 ps limit.
+
+Two other sizes were built and routed. A gate that drove three leaf buffers across 250 um (groups of
+24) took 0.37 ns, and its leaf buffer 0.31 ns more behind the gate's 0.32 ns of slew, so the latest
+register came to 3.08 to 3.27 ns at slow on the extraction, over the 3.0 ns insertion limit. A gate
+that drove its eight registers itself met insertion (2.62 ns after the closing stage) but gave them
+242 ps of clock slew at typical, over the 150 ps limit. The trunk keeps the tree builder's
+sg13g2_buf_16, since a trunk of buf_2 to buf_8 reached the same gate 0.38 ns later than release
+2.0's.
 
 Registers whose clock is delayed for a path (the lanes' tree_open registers, which end the lanes'
 deepest path) get gate copies of their own, so that the delay cell in front of such a copy reaches no

@@ -398,3 +398,86 @@ and leaf nets, and routing the clock nets on the upper metals, each to be judged
 since the tree stage's estimate missed by 0.24 ns here.
 
 
+
+Three attempts at the insertion delay
+-------------------------------------
+
+The routed extraction was read stage by stage on the latest register's path (clock port to
+u_accum/g_bank[1].captured[55], slow). Its gate copy took 0.371 ns to drive its three leaf buffers,
+and the leaf buffer 0.313 ns more with 0.316 ns of slew at its input. Coupling was 71% of the gate
+copy's net capacitance (24 of 34 fF) and 64% of the longest trunk net's (180 of 280 fF). A balancing
+pad that the tree stage had put on a trunk branch, early at that stage, added 0.189 ns. Each attempt
+below was built from the same global placement and judged on sign-off's extraction of its routed
+layout. The tree-stage and global-route figures are the closing stage's balancing estimates before
+pads (``clock_balance: clk legalized`` and ``clk global route``), and power is the tree-stage estimate
+with the integrated netlist's own workload activity.
+
+=================================  ==========  ======  ==========  ===================  ==========
+attempt                            tree stage  global  extraction  clock-pin slew at    power, mW
+                                   latest, ns  route,  latest, ns  typical (limit 150)
+                                               ns
+=================================  ==========  ======  ==========  ===================  ==========
+landed: gates of 24 within 250 um  2.620       3.689   3.273       70 ps                70.8
+on three buf_4 leaves, trunk of                        (3.193 with
+buf_2 to buf_8                                         slew repair)
+1: the same with the tree          2.507       3.601   3.078       not run              73.8
+builder's buf_16 trunk
+2: 1 with every clock net at       2.507       3.601   stopped     not run              not run
+twice the spacing
+3: gates of eight within 120 um    2.284       3.359   2.616 with  242 ps, 6,500 of     78.6
+driving their registers, buf_16                        slew repair 12,660 pins over     (routed
+trunk                                                                                   78.97)
+=================================  ==========  ======  ==========  ===================  ==========
+
+.. code-block:: text
+
+   attempt 1: clock_tree: FAIL: func slow clk: insertion 3.078 ns at u_accum/g_bank[1].captured[55]$_DFF_P_/CLK
+   attempt 3: clock_balance: clk extracted: 12563 sinks, 1.974 to 2.616 ns (skew 0.642)
+   attempt 3: fail slew/func/typ_1p20V_25C: 241.66 ps (at most 150), u_norm/g_divide[7].remainder_in[29]$_DFF_P_/CLK; 6500 of 12660 pins over
+   attempt 3: figures: power_mw=78.974 period_ns=10 setup_slack_ns=-0.49948 hold_slack_ns=-0.22334
+
+The tree builder's own trunk (attempt 1) took 0.195 ns off the latest register for 3.0 mW, which is
+not enough. Twice the spacing for every clock net on Metal2 to Metal5 (attempt 2, 5,182 nets) aimed
+at the coupling. Its detailed routing took about three times as long per iteration as attempt 1's,
+with 6,412 violations after the second iteration against 3,206, and it was stopped there to leave
+the session's time for attempt 3, so its effect on the extraction was not measured. Attempt 3 took
+the leaf buffers out and met insertion with 0.38 ns to spare, but sg13g2_slgcp_1 cannot drive eight
+registers inside the 150 ps clock-pin slew that sign-off holds at typical, which the leaf buffers of
+the landed design kept at 70 ps.
+
+The flow now puts one sg13g2_buf_4 leaf buffer beside each gate copy of up to eight registers within
+120 um, with the buf_16 trunk. The gate then drives a single buffer input at a few microns, and the
+buffer gives the registers the same slew as the landed leaves. Built with the gate script and the
+tree builder alone on the globally placed database (no balancing or repair, placement estimate,
+slow), the variants compare as follows:
+
+==============================================  ==========  =====  ======  ======
+leaves                                          latest, ns  gates  leaves  buf_16
+==============================================  ==========  =====  ======  ======
+24 within 250 um on three buf_4 (landed)        2.501       1,329  2,905   525
+eight within 120 um, gate drives registers      2.210       2,644  none    824
+eight within 120 um, one buf_4 beside the gate  2.228       2,644  2,644   824
+16 within 170 um on two buf_4                   2.293       1,842  2,753   664
+eight within 120 um, one buf_2 beside the gate  2.236       2,644  2,644   824
+==============================================  ==========  =====  ======  ======
+
+One buf_4 beside each gate was expected to cost about 5.7 mW over attempt 3, by the landed leaves'
+2.15 uW each. Groups of 16 on two leaves would save
+about 5 mW more, but load the gate with two leaves and their wire again, the case in which the tree
+stage underrated the extraction most. A buf_2 leaf would save about 2 mW, but it drives eight
+registers with half the strength, and its slew was not measured.
+
+The flow's tree stage with these leaves (2,615 gates with 2,615 leaf buffers, 132 RTL gates with
+2,133 copies, 237 always-enabled gates for working registers and 113 for spare flip-flops) gave:
+
+.. code-block:: text
+
+   clock_balance: clk legalized: 12563 sinks, 1.844 to 2.231 ns (skew 0.387)
+   clock_balance: clk global route: 12563 sinks, 2.479 to 3.304 ns (skew 0.825)
+
+That is 0.05 ns under attempt 3 at both stages, which came to 2.616 ns on its extraction. The
+tree-stage estimate of its power is 80.8 mW (clock network 28.3 mW), 2.2 mW over attempt 3's. At
+typical, the placement estimate puts 3 of 12,674 clock pins over 150 ps, all at macros (worst
+236.8 ps at u_ring_2/third.u_sram_2/u_macro/A_CLK), where attempt 3's tree stage had 7,329 pins over
+(249.6 ps) and the landed structure's 5 macro pins (522 ps) that its routed layout no longer had
+(69.6 ps).

@@ -31,10 +31,11 @@ landed (runs/19_power_recovery.rst, specification sections Power and Macro enabl
 - a breakdown of release 2.0's power by group, unit, clock cell, macro access and gate duty, whose
   total equals sign-off's (scripts/power_breakdown.py), and an estimate of power before routing
   (scripts/power_estimate.tcl);
-- larger leaf groups: gate copies of up to 24 registers driving leaf buffers of up to eight, the
-  ungated registers grouped the same way, spare flip-flops on gates of their own, and a tree of
-  buf_2 to buf_8 under a buf_16 root. With release 2.0's RTL the tree stage estimates 81.8 mW against
-  98.9 mW for release 2.0's tree stage;
+- larger leaf groups: gate copies of up to eight registers within 120 um, each driving one buf_4
+  leaf buffer beside it, the ungated registers grouped the same way, spare flip-flops on gates of
+  their own, and the tree builder's buf_16 trunk (about 2,600 gates, against 3,966 in release 2.0).
+  The first structure, gates of 24 on three leaf buffers, missed the 3.0 ns insertion limit, and
+  gates that drove eight registers themselves missed the 150 ps clock-pin slew at typical;
 - SRAM enables only for used accesses, which brings every band-ring macro to the specification's
   minimum of reads (about 1.5 mW at 92 pJ a read), and the fit's macro idle in a core reset;
 - 77 RTL clock gates for 2,167 registers that load in under a quarter of the cycles (about 8 mW by
@@ -46,10 +47,13 @@ landed (runs/19_power_recovery.rst, specification sections Power and Macro enabl
   (scripts/gate_check.py, runs/21_gate_check.rst, specification section Verification);
 - a repeatable ECO stage: two runs from release 2.0's prepared base wrote byte-identical databases.
 
-No layout of the release 3.0 design has been signed off yet. Its routed layout, before the closing
-stage that repairs timing and balances the clock, draws 71.41 mW by sign-off's own power check
-(runs/19_power_recovery.rst); the release 3.0 column gives that layout's figures where a check ran
-on it, and otherwise checks that need no layout.
+No layout of the release 3.0 design has been signed off yet. Three routed layouts were judged on
+sign-off's extraction (runs/19_power_recovery.rst, Three attempts at the insertion delay). The
+first structure drew 71.41 mW by sign-off's power check on its routed layout, but its latest register
+came to 3.273 ns at slow. Gates of eight without leaf buffers came to 2.616 ns after the closing
+stage's slew repair and drew 78.97 mW on their routed layout, but their clock pins reached 242 ps of
+slew at typical. The release 3.0 column below gives the figures of the layout named in each row, or
+checks that need no layout.
 
 | target | specification | release 2.0, base | release 2.0, revision | release 3.0 so far | run |
 |---|---|---|---|---|---|
