@@ -481,3 +481,41 @@ typical, the placement estimate puts 3 of 12,674 clock pins over 150 ps, all at 
 236.8 ps at u_ring_2/third.u_sram_2/u_macro/A_CLK), where attempt 3's tree stage had 7,329 pins over
 (249.6 ps) and the landed structure's 5 macro pins (522 ps) that its routed layout no longer had
 (69.6 ps).
+
+The routed layout with these leaves was built with the flow of c16a8cd. Its build folder kept the
+integrated design's synthesis, floorplan and global placement, whose stage records were written
+again by hand, because flow/config.mk, an input of every stage, changed only in the clock gate
+settings that the placement stage alone reads. A clean make signoff builds every stage. Before the
+closing stage, that layout gave in sign-off's power, clocks and slack checks (``signoff run signoff/bcr.toml -D variant=base --only power,slack,clocks``):
+
+.. code-block:: text
+
+   PASS  clocks       13 of 13 items passed, 356 s
+   PASS  power        4 of 4 items passed, 713 s
+   figures: power_mw=81.177 period_ns=10 setup_slack_ns=-0.62916 hold_slack_ns=-0.068155
+
+=====================  ===========  =========================  =========================
+group, mW              release 2.0  first structure, routed    gates of eight on one
+                       (final)                                 leaf, routed
+=====================  ===========  =========================  =========================
+clock network          39.46        19.01                      28.70
+registers              25.21        19.75                      19.76
+combinational logic    18.14        17.40                      17.48
+macros                 16.70        15.24                      15.24
+total                  99.51        71.41                      81.18
+=====================  ===========  =========================  =========================
+
+The worst clock-pin slew at typical is 70.9 ps. The tree-stage estimate (80.8 mW) was 0.5% under
+sign-off's figure. The closing stage's first steps on sign-off's extraction then gave:
+
+.. code-block:: text
+
+   close: clock slew round 3: 0 clock nets with a pin over 0.42 ns
+   clock_balance: clk extracted: 12563 sinks, 1.865 to 2.577 ns (skew 0.712)
+   clock_balance: clk padded, new nets estimated: 12563 sinks, 2.042 to 2.577 ns (skew 0.536)
+
+So the latest register is 0.42 ns inside the insertion limit, and the pads bring skew within 0.6
+ns. Setup before closing is -0.629 ns at slow on four endpoints (1.158 ns in all), on the same
+tracker path as before (u_warp/u_tracker/step_band[1] to u_warp/s1_support[20]), against -0.399 ns
+for the first structure, and hold is -0.068 ns at a ring macro's data pin. The closing stage was
+running at this record, so neither margin is known after it yet.

@@ -51,3 +51,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 19_power_recovery,global_route_integrated_power_release,-0.197,-2.372,-0.109,,,1587210
 20_eco_hold,eco_stage_held_release_2_0_base,,,,,0,
 19_power_recovery,routed_integrated_power_release_signoff_subset,-0.399,-3.054,-0.073,,,
+19_power_recovery,routed_gates_of_eight_signoff_subset,-0.499,-2.448,-0.223,,,
+19_power_recovery,routed_gates_of_eight_on_one_leaf_signoff_subset,-0.629,-1.158,-0.068,,,

@@ -47,13 +47,15 @@ landed (runs/19_power_recovery.rst, specification sections Power and Macro enabl
   (scripts/gate_check.py, runs/21_gate_check.rst, specification section Verification);
 - a repeatable ECO stage: two runs from release 2.0's prepared base wrote byte-identical databases.
 
-No layout of the release 3.0 design has been signed off yet. Three routed layouts were judged on
-sign-off's extraction (runs/19_power_recovery.rst, Three attempts at the insertion delay). The
-first structure drew 71.41 mW by sign-off's power check on its routed layout, but its latest register
-came to 3.273 ns at slow. Gates of eight without leaf buffers came to 2.616 ns after the closing
-stage's slew repair and drew 78.97 mW on their routed layout, but their clock pins reached 242 ps of
-slew at typical. The release 3.0 column below gives the figures of the layout named in each row, or
-checks that need no layout.
+No layout of the release 3.0 design has been signed off yet. Its routed layout with the present
+leaves (the flow of c16a8cd, from the integrated design's global placement), before the closing stage, draws 81.18 mW by sign-off's own power check, passes sign-off's
+clocks check (13 of 13, clock-pin slew 70.9 ps at typical), and reaches its latest register at
+2.577 ns at slow on sign-off's extraction after the closing stage's slew repair. Its setup (-0.629
+ns) and hold (-0.068 ns) are those before the closing stage. Two other structures were routed and
+judged first (runs/19_power_recovery.rst, Three attempts at the insertion delay): gates of 24 on
+three leaf buffers drew 71.41 mW but came to 3.273 ns, and gates of eight without leaf buffers came
+to 2.616 ns but reached 242 ps of clock-pin slew at typical. The release 3.0 column below gives the
+present layout's figures where a check ran on it, and otherwise checks that need no layout.
 
 | target | specification | release 2.0, base | release 2.0, revision | release 3.0 so far | run |
 |---|---|---|---|---|---|
@@ -67,29 +69,28 @@ checks that need no layout.
 | tracker trace match | identical, cycle for cycle | 81,920 beats | 81,920 beats | 81,920 beats | scripts/trace_match.sh |
 | lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | met | met | met | scripts/lanes_sweep.sh |
 | no unknown control output after reset | none | none | none | none in 16,384 beats | scripts/xcheck.sh |
-| power, workload, typical corner | at most 89.5 mW from release 3.0 | 99.51 mW | 99.52 mW | 71.41 mW on the routed layout before the closing stage | sign-off power (runs/19_power_recovery.rst) |
+| power, workload, typical corner | at most 89.5 mW from release 3.0 | 99.51 mW | 99.52 mW | 81.18 mW on the routed layout before the closing stage | sign-off power (runs/19_power_recovery.rst) |
 | final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv | gatesim 20 of 20, equiv | not run | sign-off gatesim, equiv, rtl |
 | scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8 | not run | scripts/scan_shift.sh |
 | cells added, moved or resized by the revision | at most 250 (0 for metal only) | | 0 | not run | sign-off frozen and goals |
 | die area | at most 9,660,000 um2 | 9,647,840 um2 | the same | the same outline | sign-off goals |
-| setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | -0.399 ns before the closing stage | sign-off slack |
-| hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | -0.073 ns before the closing stage | sign-off slack |
-| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | fails: 3.273 ns, 0.931 ns on the routed layout; 3.193 ns, 0.544 ns after the closing stage's slew repair and pads | scripts/clock_tree.py, closing stage |
-| clock-path slew | at most 0.5 ns | 0.379 ns | 0.379 ns | not run | make clock-tree |
+| setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | -0.629 ns before the closing stage | sign-off slack |
+| hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | -0.068 ns before the closing stage | sign-off slack |
+| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.577 ns, 0.536 ns after the closing stage's slew repair and pads, by its own estimate of the pads (slow) | closing stage on sign-off's extraction; make clock-tree not run |
+| clock-path slew | at most 0.5 ns; 150 ps at clock pins, typical | 0.379 ns | 0.379 ns | every pin at 0.42 ns or less after the closing stage's slew repair (slow); 70.9 ps at clock pins, typical, before it | closing stage; sign-off clocks |
 | static IR drop | at most 2% | 0.101% | the same | not run | sign-off ir |
 | DRC, LVS, routing, antennas | clean | pass | pass | not run | sign-off |
 | sign-off verdict | SIGNOFF PASS | PASS, 29 | PASS, 30 | not run | make signoff |
 
 ## What is open
 
-- Release 3.0 is not signed off. Its integrated design has been routed and its closing stage was
-  running at this commit; `make signoff`, `make release`, `make decks` and the views of both
-  revisions are still to run, and the power goal is still to be shown on a final layout.
-- Clock insertion misses its 3.0 ns limit with the new leaves. On the routed layout, with
-  sign-off's extraction, clk reaches its latest register at 3.273 ns at slow, and 3.193 ns after the
-  closing stage's slew repair (release 2.0: 2.638 and 2.643 ns). The tree stage had estimated only
-  0.31 ns more than release 2.0. The next run needs a faster trunk or shorter gate and leaf nets,
-  judged on an extraction (runs/19_power_recovery.rst).
+- Release 3.0 is not signed off. The closing stage of the present layout was running at this
+  commit; `make signoff`, `make release`, `make decks` and the views of both revisions are still to
+  run, and the power goal is still to be shown on a final layout.
+- Setup before the closing stage is -0.629 ns at slow (four endpoints on the tracker path that
+  release 2.0's closing stage also repaired), 0.23 ns worse than with the first structure.
+- Clock nets at twice the spacing, aimed at the coupling that made up most of the gate nets'
+  capacitance, were not judged: their detailed routing was stopped after two iterations for time.
 - The metal-only revision has not been rebuilt on the new base, and the repeatability of the ECO
   stage was shown on release 2.0's base only.
 - The ECO stage cannot hold every untouched net. It now routes the changed nets in a scratch session
