@@ -77,27 +77,33 @@ set_output_delay {*}$apb -max 5.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb -min 0.0 [get_ports {scan_out[7]}]
 
 # Core reset
-# rst_n is asserted asynchronously and released through the core's reset
-# synchronizer, so it gets a bound of the core period less the pixel budget and
-# no hold check.
+# rst_n is asserted asynchronously and released through a reset synchronizer in
+# each domain that it resets: the core's, and the APB domain's for the receiving
+# side of the status handshake. It gets a bound of the core period less the pixel
+# budget and no hold check.
 set_max_delay 6.0 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # APB reset
-# presetn is released through the APB domain's reset synchronizer, so it gets a
-# bound of the APB period less the APB budget and no hold check.
+# presetn is asserted asynchronously and released through a reset synchronizer
+# in each domain that it resets: the APB domain's, and the core's for the
+# receiving side of the configuration handshake. It gets a bound of the APB
+# period less the APB budget and no hold check.
 set_max_delay 24.0 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # Configuration from pclk to clk
-# Configuration words are held in pclk registers and taken by clk only after a
-# toggle has passed a two-flop synchronizer, so these paths are bounded by one
-# core period and have no hold check.
+# The configuration word is held in pclk registers that have no reset and change
+# only at the edge that flips the toggle. clk takes it only on a change of the
+# toggle after its two-flop synchronizer, at least two clk edges after that edge,
+# so these paths are bounded by one core period and have no hold check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Status from clk to pclk
-# Status words are taken by pclk only after a toggle has passed a synchronizer
-# into pclk, so they get the same bound and no hold check.
+# The status word is held in clk registers that have no reset and change only at
+# the edge that flips the toggle. pclk takes it only on a change of the toggle
+# after its two-flop synchronizer, so these paths get the same bound and no hold
+# check.
 set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

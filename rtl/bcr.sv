@@ -37,6 +37,8 @@ module bcr #(
 
   logic         core_rst_n;
   logic         apb_rst_n;
+  logic         core_rst_pclk_n;
+  logic         apb_rst_clk_n;
 
   logic [3:0]   wr_req;
   logic [7:0]   wr_macro;
@@ -118,6 +120,21 @@ module bcr #(
     .rst_n      (presetn),
     .test_mode  (test_mode),
     .rst_n_sync (apb_rst_n)
+  );
+
+  // Release each reset on the other clock too, for the handshake it owns
+  bcr_reset_sync u_core_reset_pclk (
+    .clk        (pclk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (core_rst_pclk_n)
+  );
+
+  bcr_reset_sync u_apb_reset_clk (
+    .clk        (clk),
+    .rst_n      (presetn),
+    .test_mode  (test_mode),
+    .rst_n_sync (apb_rst_clk_n)
   );
 
   // Take pixels and pack ring words
@@ -360,6 +377,8 @@ module bcr #(
     .rst_n              (core_rst_n),
     .pclk               (pclk),
     .presetn            (apb_rst_n),
+    .core_rst_pclk_n    (core_rst_pclk_n),
+    .apb_rst_clk_n      (apb_rst_clk_n),
     .test_mode          (test_mode),
     .apb_psel           (apb_psel),
     .apb_penable        (apb_penable),

@@ -5,6 +5,8 @@ module bcr_apb (
   input  logic        rst_n,
   input  logic        pclk,
   input  logic        presetn,
+  input  logic        core_rst_pclk_n,
+  input  logic        apb_rst_clk_n,
   input  logic        test_mode,
 
   input  logic        apb_psel,
@@ -56,7 +58,9 @@ module bcr_apb (
   logic        scratch_enable;
 
   logic [15:0] config_value;
+  logic [15:0] config_read;
   logic [31:0] scratch_value;
+  logic        config_send;
   logic        config_toggle;
   logic        config_sent;
   logic        config_gated_clk;
@@ -67,7 +71,6 @@ module bcr_apb (
   logic                   status_toggle;
   logic                   status_toggle_seen;
   logic                   status_toggle_last;
-  logic [2:0]             apb_startup;
   logic                   status_take;
   logic                   status_enable;
   logic                   status_gated_clk;
@@ -91,10 +94,13 @@ module bcr_apb (
   assign config_write  = access & apb_pwrite & hit_config;
   assign scratch_write = access & apb_pwrite & hit_scratch;
 
-  // Open the gates during reset.
+  // Send the configuration on every write and at the first edge after reset
+  assign config_send = config_write | (presetn & ~config_sent);
+
+  // Open the SCRATCH gate during reset.
   // A gated register whose clock never ticks sees no reset edge in simulation
   // when the reset is low from time zero, so it would stay unknown.
-  assign config_enable  = config_write | ~presetn;
+  assign config_enable  = config_send;
   assign scratch_enable = scratch_write | ~presetn;
 
   // Respond in the access phase only
@@ -102,13 +108,16 @@ module bcr_apb (
   assign apb_pslverr = access & (apb_pwrite ? ~hit_writable : ~hit_any);
   assign apb_prdata  = (access & ~apb_pwrite) ? read_value : 32'h0;
 
+  // CONFIG reads its reset value until the first send after reset loads it
+  assign config_read = config_sent ? config_value : ConfigReset;
+
   // Select read data
   always_comb begin
     read_value = 32'h0;
     if (aligned) begin
       case (apb_paddr[11:2])
         AddressId:      read_value = IdValue;
-        AddressConfig:  read_value = {16'h0, config_value};
+        AddressConfig:  read_value = {16'h0, config_read};
         AddressStatus:  read_value = {15'h0, status_view[16:0]};
         AddressErrors:  read_value = {16'h0, status_view[32:17]};
         AddressActive:  read_value = {16'h0, status_view[48:33]};
@@ -133,12 +142,14 @@ module bcr_apb (
     .gated_clk   (scratch_gated_clk)
   );
 
-  // Write CONFIG
-  always_ff @(posedge config_gated_clk or negedge presetn) begin
-    if (!presetn) begin
-      config_value <= ConfigReset;
-    end else begin
+  // Hold CONFIG for the core.
+  // It has no reset: presetn would change it at any instant, also while the
+  // core takes it. It changes only at a send, together with the toggle.
+  always_ff @(posedge config_gated_clk) begin
+    if (config_write) begin
       config_value <= apb_pwdata[15:0];
+    end else begin
+      config_value <= ConfigReset;
     end
   end
 
@@ -151,45 +162,44 @@ module bcr_apb (
     end
   end
 
-  // Send the configuration on every write and once after reset
+  // Flip the configuration toggle at every send
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       config_toggle <= 1'b0;
       config_sent   <= 1'b0;
     end else begin
       config_sent <= 1'b1;
-      if (config_write || !config_sent) begin
+      if (config_send) begin
         config_toggle <= ~config_toggle;
       end
     end
   end
 
-  // Receive the status toggle
+  // Receive the status toggle.
+  // The status handshake belongs to the core, so rst_n clears it on both
+  // sides and presetn leaves it running.
   bcr_sync u_status_sync (
     .clk   (pclk),
-    .rst_n (presetn),
+    .rst_n (core_rst_pclk_n),
     .d     (status_toggle),
     .q     (status_toggle_seen)
   );
 
-  // Count the synchronizer fill after reset
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      apb_startup        <= 3'b000;
+  always_ff @(posedge pclk or negedge core_rst_pclk_n) begin
+    if (!core_rst_pclk_n) begin
       status_toggle_last <= 1'b0;
     end else begin
-      apb_startup        <= {apb_startup[1:0], 1'b1};
       status_toggle_last <= status_toggle_seen;
     end
   end
 
-  // Take the status once the synchronizer is full, then on every change.
-  // The first take does not wait for a change because a reset may leave
-  // the toggle equal to its last seen value.
-  assign status_take = (apb_startup[1] & ~apb_startup[2])
-                     | (apb_startup[2] & (status_toggle_seen != status_toggle_last));
+  // Take the status on every change of the synchronized toggle
+  assign status_take = status_toggle_seen != status_toggle_last;
 
-  assign status_enable = status_take | ~presetn;
+  // Clear the view at pclk edges while the core is in reset.
+  // The clear is synchronous, so a read never sees the view change within
+  // its access phase.
+  assign status_enable = status_take | ~core_rst_pclk_n;
 
   bcr_clock_gate u_status_gate (
     .clk         (pclk),
@@ -198,8 +208,8 @@ module bcr_apb (
     .gated_clk   (status_gated_clk)
   );
 
-  always_ff @(posedge status_gated_clk or negedge presetn) begin
-    if (!presetn) begin
+  always_ff @(posedge status_gated_clk) begin
+    if (!core_rst_pclk_n) begin
       status_view <= '0;
     end else begin
       status_view <= status_held;
@@ -217,36 +227,46 @@ module bcr_apb (
   logic        held_enable;
   logic        held_gated_clk;
 
-  // Receive the configuration toggle
+  // Receive the configuration toggle.
+  // The configuration handshake belongs to the APB side, so presetn clears it
+  // on both sides and rst_n leaves it running.
   bcr_sync u_config_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (apb_rst_clk_n),
     .d     (config_toggle),
     .q     (config_toggle_seen)
   );
 
-  // Count the synchronizer fill after reset
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      core_startup       <= 4'b0000;
+  always_ff @(posedge clk or negedge apb_rst_clk_n) begin
+    if (!apb_rst_clk_n) begin
       config_toggle_last <= 1'b0;
     end else begin
-      core_startup       <= {core_startup[2:0], 1'b1};
       config_toggle_last <= config_toggle_seen;
     end
   end
 
-  // Take the configuration once the synchronizer is full, then on every change
-  assign config_take = (core_startup[1] & ~core_startup[2])
-                     | (core_startup[2] & (config_toggle_seen != config_toggle_last));
+  // Take the configuration on every change of the synchronized toggle
+  assign config_take = config_toggle_seen != config_toggle_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Use the reset configuration at clk edges while the APB side is in reset.
+  // The load is synchronous, so the core's logic never sees it change between
+  // edges.
+  always_ff @(posedge clk) begin
+    if (!apb_rst_clk_n) begin
       decay    <= ConfigReset[7:0];
       conf_min <= ConfigReset[15:8];
     end else if (config_take) begin
       decay    <= config_value[7:0];
       conf_min <= config_value[15:8];
+    end
+  end
+
+  // Count edges after reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_startup <= 4'b0000;
+    end else begin
+      core_startup <= {core_startup[2:0], 1'b1};
     end
   end
 
@@ -261,10 +281,10 @@ module bcr_apb (
     end
   end
 
-  // Send once after reset, after the first take has landed, then every line
+  // Send once at the fourth edge after reset, then at every line start
   assign send = send_pending | (core_startup[2] & ~core_startup[3]);
 
-  assign held_enable = send | ~rst_n;
+  assign held_enable = send;
 
   bcr_clock_gate u_held_gate (
     .clk         (clk),
@@ -273,12 +293,11 @@ module bcr_apb (
     .gated_clk   (held_gated_clk)
   );
 
-  always_ff @(posedge held_gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      status_held <= '0;
-    end else begin
-      status_held <= {conf_min, decay, status_sol_errors, status_band_errors, status_locked, status_line_count};
-    end
+  // Hold the status for the APB side.
+  // It has no reset: rst_n would change it at any instant, also while the APB
+  // side takes it. It changes only at a send, together with the toggle.
+  always_ff @(posedge held_gated_clk) begin
+    status_held <= {conf_min, decay, status_sol_errors, status_band_errors, status_locked, status_line_count};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -57,19 +57,19 @@ reason = "scan flops, chains and lockup latches are inserted after synthesis"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.config_toggle", "u_apb.status_toggle"]
-reason = "each side flips its toggle once its held data is stable, and the other side samples it through bcr_sync"
+reason = "each side flips its toggle at the edge that changes its held word, and the other side samples it through bcr_sync; the reset that owns a handshake clears it on both sides"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.config_value", "u_apb.status_held"]
-reason = "held data, taken only on the edge after the synchronized toggle changes, and unchanged for 80 ns after a write or a send"
+reason = "held data with no reset, changed only at the edge that flips its toggle and then unchanged for at least 80 ns; the other side takes it only on a change of the synchronized toggle, two or three of its clock edges later"
 
 # Resets
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "each reset is asserted at once and released through bcr_reset_sync in its own domain"
+reason = "each reset is asserted at once and released through bcr_reset_sync in each domain that it resets"
 
 # Resets in test mode
 [[crossing]]
