@@ -60,9 +60,8 @@ module bcr_apb (
   logic [15:0] config_value;
   logic [15:0] config_read;
   logic [31:0] scratch_value;
-  logic        config_send;
   logic        config_toggle;
-  logic        config_sent;
+  logic        config_written;
   logic        config_gated_clk;
   logic        scratch_gated_clk;
 
@@ -94,13 +93,10 @@ module bcr_apb (
   assign config_write  = access & apb_pwrite & hit_config;
   assign scratch_write = access & apb_pwrite & hit_scratch;
 
-  // Send the configuration on every write and at the first edge after reset
-  assign config_send = config_write | (presetn & ~config_sent);
-
   // Open the SCRATCH gate during reset.
   // A gated register whose clock never ticks sees no reset edge in simulation
   // when the reset is low from time zero, so it would stay unknown.
-  assign config_enable  = config_send;
+  assign config_enable  = config_write;
   assign scratch_enable = scratch_write | ~presetn;
 
   // Respond in the access phase only
@@ -108,8 +104,8 @@ module bcr_apb (
   assign apb_pslverr = access & (apb_pwrite ? ~hit_writable : ~hit_any);
   assign apb_prdata  = (access & ~apb_pwrite) ? read_value : 32'h0;
 
-  // CONFIG reads its reset value until the first send after reset loads it
-  assign config_read = config_sent ? config_value : ConfigReset;
+  // CONFIG reads its reset value until the first write after reset
+  assign config_read = config_written ? config_value : ConfigReset;
 
   // Select read data
   always_comb begin
@@ -144,13 +140,9 @@ module bcr_apb (
 
   // Hold CONFIG for the core.
   // It has no reset: presetn would change it at any instant, also while the
-  // core takes it. It changes only at a send, together with the toggle.
+  // core takes it. It changes only at a write, together with the toggle.
   always_ff @(posedge config_gated_clk) begin
-    if (config_write) begin
-      config_value <= apb_pwdata[15:0];
-    end else begin
-      config_value <= ConfigReset;
-    end
+    config_value <= apb_pwdata[15:0];
   end
 
   // Write SCRATCH
@@ -162,16 +154,16 @@ module bcr_apb (
     end
   end
 
-  // Flip the configuration toggle at every send
+  // Flip the configuration toggle at every write.
+  // presetn clears the core's copy to the reset value, so nothing is sent
+  // after reset, and two sends are always a whole transfer apart.
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
-      config_toggle <= 1'b0;
-      config_sent   <= 1'b0;
-    end else begin
-      config_sent <= 1'b1;
-      if (config_send) begin
-        config_toggle <= ~config_toggle;
-      end
+      config_toggle  <= 1'b0;
+      config_written <= 1'b0;
+    end else if (config_write) begin
+      config_toggle  <= ~config_toggle;
+      config_written <= 1'b1;
     end
   end
 
