@@ -68,11 +68,12 @@ R17 to R20).
      - ``scripts/xcheck.sh`` (four-state Icarus run with SRAM contents unknown, no control output
        unknown after reset) and bench ``test=core_reset``
    * - R7
-     - Two APB writes take the configuration toggle 0, 1, 0, then rst_n alone clears the core's
-       last-seen toggle to 0, so the core runs on defaults while APB reads back the programmed value.
+     - Two APB writes took the configuration toggle 0, 1, 0, then rst_n alone cleared the core's
+       last-seen toggle to 0, so the core ran on defaults while APB read back the programmed value.
      - high
-     - After its reset, each side sends once and takes once, and the specification states the
-       outcome.
+     - Each handshake belongs to one reset, which clears it on both sides through a reset
+       synchronizer on each clock, and the other reset leaves it running. Every take waits for a
+       change of the synchronized toggle. The specification states the outcome.
      - bench ``test=reset_min`` (each reset alone and together, after even and odd write counts and in
        each cycle of a transfer), ``test=core_reset``, ``test=apb_reset``
    * - R8
@@ -136,12 +137,14 @@ R17 to R20).
      - ``model/test_model.py`` (the edge case peaks at the true offset), and the bench runs against
        the model
    * - R15
-     - rst_n low for 10 ns clears the core's status toggle, and the send after reset sets it again
-       within 40 ns. Both can fall between two pclk edges, and software then keeps reading the old
+     - rst_n low for 10 ns cleared the core's status toggle, and the send after reset set it again
+       within 40 ns. Both could fall between two pclk edges, and software then kept reading the old
        status.
      - high
-     - rst_n stays low for at least four pclk periods (160 ns) while pclk runs, and presetn for two.
-       The specification gives both lengths.
+     - rst_n also clears the status receiver and the registers' view through a reset synchronizer on
+       pclk, and pclk runs whenever clk runs. The specification gives the minimum lengths. rst_n
+       stays low for 160 ns (four pclk periods), and at least two clk periods, and presetn for two
+       pclk periods.
      - bench ``test=reset_min`` (both resets at their minimum lengths, alone and together, in each
        cycle of a transfer)
    * - R16

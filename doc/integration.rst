@@ -38,8 +38,8 @@ tree and pins are frozen between the two, the pins, the outline and the port bud
    * - output timing
      - a beat leaves late only where a tracker stall meets an empty output queue, most often at the
        start of a line, which makes a gap longer than three idle cycles
-     - late beats and long gaps are rarer. On the sustained workload no two consecutive beats of a
-       line may be more than three idle cycles apart.
+     - late beats and long gaps are rarer. On the sustained workload (specification, Verification)
+       no two consecutive beats of a line may be more than three idle cycles apart.
 
 Neither revision has back-pressure. Your receiver must take each beat in the cycle in which out_valid
 is high, whatever the gap before it, and it receives the same data from both.
@@ -73,7 +73,7 @@ block. You therefore need no phase relation between the clocks.
    * - APB
      - pclk
      - 40 ns (25 MHz)
-     - the APB register file and its side of the two handshakes
+     - the APB register file and its side of the two handshakes. pclk must run whenever clk runs.
    * - shift
      - clk and pclk
      - 50 ns (20 MHz)
@@ -153,8 +153,9 @@ Resets
 ------
 
 Each clock has a separate active-low reset. Both are asserted asynchronously and released through a
-two-flop synchronizer in their domain, and a domain leaves reset on the second rising edge of its
-clock after the reset input rises. The resets may be asserted together or in any order.
+two-flop reset synchronizer on each clock, four synchronizers in all. A domain leaves reset on the
+second rising edge of its clock after the reset input rises. The resets may be asserted together or
+in any order.
 
 .. list-table::
    :header-rows: 1
@@ -166,16 +167,17 @@ clock after the reset input rises. The resets may be asserted together or in any
      - effect
    * - rst_n
      - clk
-     - 160 ns (four pclk periods) while pclk runs, and at least two clk periods
-     - clears the core. The core then takes the configuration last written over APB.
+     - 160 ns (four pclk periods), and at least two clk periods
+     - clears the core and the status handshake. The core keeps the configuration that it uses.
    * - presetn
      - pclk
      - 80 ns (two pclk periods)
-     - clears CONFIG and SCRATCH. The core then runs on the default configuration.
+     - clears CONFIG, SCRATCH and the configuration handshake. The core then runs on the default
+       configuration.
 
-The minimum lengths are needed by the configuration and status handshakes. A shorter pulse can leave
-the other side unaware of the reset. The ingest takes no pixel and the APB slave takes no transfer
-until the synchronizer of its domain has released.
+The minimum lengths hold for both clocks, because each reset reaches a reset synchronizer on clk and
+on pclk. The ingest takes no pixel and the APB slave takes no transfer until the synchronizer of its
+domain has released.
 
 Port timing
 -----------
@@ -394,11 +396,11 @@ the chains are inserted by the flow, the RTL ties scan_out to zero and leaves sc
      - 1
      - every chain shifts at 20 MHz from scan_in[i] to scan_out[i]
 
-test_mode is a static pin. While it is high, every clock gate is held open, both reset synchronizers
-are bypassed so that rst_n and presetn act directly on the registers, and the enable of every SRAM
-is held low so that shifting cannot read or write a macro. The BIST ports of the macros are tied
-inactive inside the block and are not brought out. The SRAMs therefore cannot be tested from the
-block's ports.
+test_mode is a static pin. While it is high, every clock gate is held open, all four reset
+synchronizers are bypassed so that rst_n and presetn act directly on the registers, and the enable
+of every SRAM is held low so that shifting cannot read or write a macro. The BIST ports of the macros
+are tied inactive inside the block and are not brought out. The SRAMs therefore cannot be tested
+from the block's ports.
 
 Power
 -----

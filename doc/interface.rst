@@ -27,7 +27,8 @@ Ports
      - in
      - 1
      - async
-     - core reset, active low, asserted asynchronously, released through a two-flop synchronizer
+     - core reset, active low, asserted asynchronously, released through a two-flop synchronizer on
+       each clock
    * - pix_valid
      - in
      - 1
@@ -72,7 +73,8 @@ Ports
      - in
      - 1
      - async
-     - APB reset, active low, asserted asynchronously, released through a two-flop synchronizer
+     - APB reset, active low, asserted asynchronously, released through a two-flop synchronizer on
+       each clock
    * - apb_psel, apb_penable, apb_pwrite
      - in
      - 1
@@ -92,7 +94,7 @@ Ports
      - out
      - 32
      - pclk
-     - read data, valid in the access phase, zero otherwise
+     - read data in the access phase of a read, zero otherwise
    * - apb_pready
      - out
      - 1
@@ -149,8 +151,8 @@ of every beat is given by the specification and the reference model.
 Both revisions give the same beats with the same data. They differ only in the cycle in which a late
 beat leaves. The arbitration revision lets ring reads win while the output queue is low, which is
 when a tracker stall can delay a beat. Late beats and gaps longer than the slot spacing are therefore
-rarer. On the sustained workload at LANES of 7 or more, the arbitration revision leaves at most three
-idle cycles between two consecutive beats of a line.
+rarer. On the sustained workload (specification, Verification) at LANES of 7 or more, the arbitration
+revision leaves at most three idle cycles between two consecutive beats of a line.
 
 APB
 ---
@@ -184,19 +186,19 @@ Addresses are byte addresses.
    * - 0x008
      - STATUS
      - RO
-     - 0
-     - Bits 15:0 count the output lines started since the core reset, modulo 65,536. Bit 16 is set
-       while the ingest is locked. Bits 31:17 are zero.
+     - 0 (rst_n)
+     - Bits 15:0 count the output lines begun since the core reset, modulo 65,536. The send that
+       begins line G carries G + 1. Bit 16 is set while the ingest is locked. Bits 31:17 are zero.
    * - 0x00C
      - ERRORS
      - RO
-     - 0
+     - 0 (rst_n)
      - Bits 7:0 count band tag errors and bits 15:8 start-of-line errors, each saturating at 255.
        Bits 31:16 are zero.
    * - 0x010
      - ACTIVE
      - RO
-     - 0
+     - 0 (rst_n)
      - Bits 15:0 hold the configuration that the core reports in use ({conf_min, decay}), as last
        sent with the status. Bits 31:16 are zero.
    * - 0x014
@@ -205,13 +207,17 @@ Addresses are byte addresses.
      - 0
      - Bits 31:0 are free for software and have no effect on the core.
 
-STATUS, ERRORS and ACTIVE show the status that the core last sent. The core sends at the start of
-every output line and once after its reset. These registers therefore lag the core by up to one line
-period plus the synchronizer (three pclk cycles).
+STATUS, ERRORS and ACTIVE show the status that the core last sent. The core sends when it begins
+output line G, after pixel 0 of input line G + 7 is taken and before edge E + 64 (E as in Output
+stream), and once at the fourth clk edge after it leaves reset. They take each send within three pclk
+cycles (the first after a core reset as Resets gives it) and hold it until the next send, which can be
+many line periods away when no output line starts.
 
 An address that is not listed, an address with apb_paddr[1:0] other than 0, or a write to a read-only
 register gives apb_pslverr = 1 and changes nothing, and such a read returns zero. While presetn is low
 or its synchronizer has not released, no transfer is taken, and apb_prdata and apb_pslverr are zero.
+The first transfer taken after presetn is one whose access phase ends at P1, the third rising pclk
+edge after presetn rises, or later.
 
 Shared resources and their outcomes
 -----------------------------------
@@ -253,8 +259,8 @@ Shared resources and their outcomes
      - The order is free. The read returns either the previous or the new status, not a mix of
        the two.
    * - rst_n against presetn
-     - The order is free. Whichever reset came last, the core uses the configuration that CONFIG
-       reads back once both sides are out of reset and the handshake has settled (at most 200 ns).
+     - The order is free. Each reset clears only the handshake that it owns and leaves the other
+       running, so each has the outcome that it has alone (see Resets).
 
 Resets
 ------
@@ -267,17 +273,22 @@ Resets
      - what it clears
      - afterwards
    * - rst_n alone
-     - 160 ns (four pclk periods) while pclk runs, and two clk periods
-     - Every core register, the ingest lock, the line and error counts, the accumulator's validity,
-       the fit's parity, a write request that waits and the arbiter's wait counts and flags. The fit
-       then clears its 192 words.
-     - The core takes CONFIG as last written. The first output line starts 7 lines after the ingest
-       locks again, and STATUS counts from zero.
+     - 160 ns (four pclk periods), and at least two clk periods
+     - The core (the ingest lock, the line and error counts, the accumulator's validity, the fit's
+       parity, a write request that waits and the arbiter's wait counts and flags) and the status
+       handshake on both sides. The fit then clears its 192 words.
+     - The core keeps its configuration and takes every CONFIG write. The first output line starts 7
+       lines after the ingest locks again, and STATUS counts from zero. STATUS, ERRORS and ACTIVE
+       read zero from the first rising pclk edge after rst_n falls until they take the core's first
+       send after its reset, at the fifth rising pclk edge after rst_n rises.
    * - presetn alone
      - 80 ns (two pclk periods)
-     - CONFIG and SCRATCH to their reset values, and the APB side of both handshakes.
-     - The core takes the default CONFIG. STATUS shows the core's current status at once, because
-       the APB side takes the held status after its reset.
+     - CONFIG and SCRATCH to their reset values, and the configuration handshake on both sides.
+     - CONFIG reads 0x0000_00C0 in every access from P1 on until a write. The core uses decay 192
+       and conf_min 0 from the first rising clk edge after presetn falls until it takes the
+       configuration that the APB side sends at P1 (a write that ends at P1 included), by the fourth
+       rising clk edge after P1. STATUS, ERRORS and ACTIVE show the status that the core last sent
+       in every access, the first one included.
    * - both
      - as above, in any order and overlap
      - Both sides.

@@ -539,7 +539,7 @@ Configuration, status and resets
      - everything but the APB registers
    * - pclk
      - pclk
-     - 25 MHz (40 ns), asynchronous to clk
+     - 25 MHz (40 ns), asynchronous to clk. pclk must run whenever clk runs.
      - APB registers
    * - shift
      - clk and pclk
@@ -548,34 +548,45 @@ Configuration, status and resets
 
 The modes are func (test_mode = 0, scan_en = 0) and shift (test_mode = 1, scan_en = 1). Each domain has
 a separate active-low reset (rst_n for clk, presetn for pclk). Each reset is asserted asynchronously
-and released through a two-flop synchronizer in its domain, and the domain leaves reset on the second
-rising edge of its clock after the reset input rises. No port accepts a transfer while the logic behind
-it is in reset. The ingest ignores pixels until then, and APB transfers are not taken while presetn is
-low.
+and released through a two-flop reset synchronizer in each domain that it reaches. rst_n reaches the
+core in clk and the status receiver in pclk (u_core_reset_pclk). presetn reaches the APB side in pclk
+and the configuration receiver in clk (u_apb_reset_clk). A synchronizer releases on the second rising
+edge of its clock after the reset input rises. No port accepts a transfer while the logic behind it is
+in reset. The ingest ignores pixels until the core's synchronizer releases, and APB transfers are not
+taken while presetn is low or its synchronizer has not released.
 
 Configuration crosses from pclk to clk as held data qualified by a toggle, and status crosses back the
-same way. The sender changes its held data and flips its toggle. The receiver synchronizes the toggle
-through two flops and takes the held data when the synchronized toggle differs from the last one it
-took. After its reset, each side sends once (flips its toggle with fresh data) and takes once (takes
-the held data unconditionally). The core and the registers therefore agree whichever reset came last.
-Because the core takes first and sends after, its first status after a reset carries the
-configuration that it took.
+same way. The held data has no reset. The sender changes it only at a send, at the same edge at which
+it flips its toggle. The receiver synchronizes the toggle through two flops and takes the held data
+only when the synchronized toggle differs from the last one it took, so every take loads a word that
+has been stable for at least one period of the receiving clock.
 
-* After rst_n alone, the core returns to the default configuration and then takes the held
-  configuration, which is the last value written over APB. The APB side takes the core's first status
-  after reset.
-* After presetn alone, the registers return to their reset values and send them, and the core takes
-  the default configuration. The APB side takes the core's current status.
+Each handshake belongs to one reset, which clears it on both sides and leaves the other handshake
+running. The configuration handshake belongs to presetn. It consists of CONFIG's held word
+(config_value) and its toggle in pclk, and of the receiver and the core's copy {conf_min, decay} in
+clk. The status handshake belongs to rst_n. It consists of the held status (status_held) and its
+toggle in clk, and of the receiver and the view that STATUS, ERRORS and ACTIVE read in pclk.
 
-The held configuration changes only on an APB write. Two writes are at least two pclk periods (80 ns)
-apart, which is longer than the core's synchronizer and take (at most 30 ns). The held status changes
-only when the core sends, at the start of every output line and once after a core reset.
+The APB side sends at the pclk edge that ends each CONFIG write's access phase, and once at the first
+pclk edge after its synchronizer releases (P1), when it sends the reset value unless a write ends at
+that edge. Any two of these sends are at least one pclk period (40 ns) apart, which is longer than the
+core's synchronizer and take (three clk cycles). The core sends when it begins an output line and
+once after it leaves reset, and each status that it sends carries the configuration in use.
 
-Minimum reset lengths. rst_n must stay low for at least four pclk periods (160 ns) while pclk runs,
-and for at least two clk periods. The APB side then samples the cleared status toggle before the
-core's first send after reset, and a short reset cannot hide that send. presetn must stay low for
-at least two pclk periods (80 ns), so that the core samples the cleared configuration toggle. Both
-resets may be asserted together or in any order.
+* After presetn alone, CONFIG and SCRATCH return to their reset values. The core loads the reset
+  configuration at every clk edge while its copy of presetn is asserted, and then takes the APB
+  side's send at P1. The status view is not touched, so every access returns the status that the core
+  last sent.
+* After rst_n alone, the core keeps its configuration and goes on taking every write. The view is
+  cleared at every pclk edge while the pclk copy of rst_n is asserted, and then takes the core's first
+  send after its reset. The held status itself is not cleared.
+
+The register timings of each case are given in Fairview-BCR interface (Resets).
+
+Minimum reset lengths. rst_n must stay low for at least four pclk periods (160 ns), and at least two
+clk periods. presetn must stay low for at least two pclk periods (80 ns). The lengths hold for both
+clocks, because each reset reaches a reset synchronizer on clk and on pclk. Both resets may be
+asserted together or in any order.
 
 Scan is full scan with eight chains (scan_in[7:0], scan_out[7:0]), seven on clk and one on pclk, with a
 lockup latch wherever a chain changes clock, and no chain ends on a synchronizer's first stage. The
@@ -632,7 +643,7 @@ except where the APB side is named.
      - configuration in use in the core
    * - ingest, warp to apb
      - status: line count (16), locked, band errors (8), start-of-line errors (8)
-     - sent at every output line start and once after a core reset
+     - sent when the warp begins an output line and once after a core reset
 
 Floorplan
 ---------
@@ -1033,7 +1044,9 @@ Verification
 The reference model (model/) is bit-exact to this document on every output beat and every
 measurement. The scene generator writes scenes of known per-band, per-tile shifts into tests/cases/,
 with the model's expected output. The testbench drives the RTL with those scenes and checks every
-beat against the model. Its runs cover the sustained workload at the full input rate, shifts that
+beat against the model. The sustained workload is the project's scene of 87 input lines back to back
+at the full input rate (80 output lines), with per-band shifts varying smoothly within 1.2 pixels,
+decay 192 and conf_min 0. The runs cover the sustained workload, shifts that
 cross a whole pixel between tiles and take the largest step (R1), a shift ramp across a rounding
 boundary between tile rows (R4), each reset alone in mid-traffic, an access in the first cycle after
 each reset, both resets at their minimum length alone and together and in each cycle of a transfer,
