@@ -285,10 +285,9 @@ Resets
      - 80 ns (two pclk periods)
      - CONFIG and SCRATCH to their reset values, and the configuration handshake on both sides.
      - CONFIG reads 0x0000_00C0 in every access from P1 on until a write. The core uses decay 192
-       and conf_min 0 from the first rising clk edge after presetn falls until it takes the
-       configuration that the APB side sends at P1 (a write that ends at P1 included), by the fourth
-       rising clk edge after P1. STATUS, ERRORS and ACTIVE show the status that the core last sent
-       in every access, the first one included.
+       and conf_min 0 from the first rising clk edge after presetn falls until it takes the next
+       CONFIG write. STATUS, ERRORS and ACTIVE show the status that the core last sent in every
+       access, the first one included.
    * - both
      - as above, in any order and overlap
      - Both sides.

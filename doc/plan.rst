@@ -567,15 +567,14 @@ running. The configuration handshake belongs to presetn. It consists of CONFIG's
 clk. The status handshake belongs to rst_n. It consists of the held status (status_held) and its
 toggle in clk, and of the receiver and the view that STATUS, ERRORS and ACTIVE read in pclk.
 
-The APB side sends at the pclk edge that ends each CONFIG write's access phase, and once at the first
-pclk edge after its synchronizer releases (P1), when it sends the reset value unless a write ends at
-that edge. Any two of these sends are at least one pclk period (40 ns) apart, which is longer than the
-core's synchronizer and take (three clk cycles). The core sends when it begins an output line and
-once after it leaves reset, and each status that it sends carries the configuration in use.
+The APB side sends only at the pclk edge that ends a CONFIG write's access phase. Two writes are at
+least two pclk periods (80 ns) apart, which is longer than the core's synchronizer and take (at most
+four clk cycles). The core sends when it begins an output line and once after it leaves reset, and
+each status that it sends carries the configuration in use.
 
 * After presetn alone, CONFIG and SCRATCH return to their reset values. The core loads the reset
-  configuration at every clk edge while its copy of presetn is asserted, and then takes the APB
-  side's send at P1. The status view is not touched, so every access returns the status that the core
+  configuration at every clk edge while its copy of presetn is asserted, and keeps it until it takes
+  the next write. The status view is not touched, so every access returns the status that the core
   last sent.
 * After rst_n alone, the core keeps its configuration and goes on taking every write. The view is
   cleared at every pclk edge while the pclk copy of rst_n is asserted, and then takes the core's first
