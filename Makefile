@@ -58,13 +58,15 @@ gds: route
 
 # Closing stage on sign-off's parasitics of the routed base
 # A second, smaller pass (flow/mend.tcl) repairs what the stage's own reroute left, on
-# the closed layout's extraction.
+# the closed layout's extraction. Nets that sign-off's extraction of the routed base finds
+# open are listed by scripts/open_nets.py and routed again in the stage.
 CLOSE = build/flow/results/ihp-sg13g2/bcr/close
 close: gds
 	$(STAGE) close $(CLOSE)/6_final.gds "$(STAMPS)/gds.sha256 flow/close.tcl flow/close_repair.tcl flow/clock_balance.tcl \
-	  flow/mend.tcl flow/route.mk" \
+	  flow/mend.tcl flow/route.mk scripts/open_nets.py" \
 	  sh -c 'mkdir -p $(CLOSE) && rm -f $(CLOSE)/6_1_fill.odb $(CLOSE)/6_1_fill.sdc $(CLOSE)/6_0_routed* && \
-	  signoff run signoff/bcr.toml -D variant=base --only parasitics -j $(NUM_CORES) --out build/signoff/close_parasitics && \
+	  { signoff run signoff/bcr.toml -D variant=base --only parasitics -j $(NUM_CORES) --out build/signoff/close_parasitics; \
+	    python3 scripts/open_nets.py build/signoff/close_parasitics/report.json > $(CLOSE)/6_0_routed_open.txt; } && \
 	  cp build/signoff/close_parasitics/parasitics/slow_1p08V_125C.spef $(CLOSE)/6_0_routed_slow.spef && \
 	  cp build/signoff/close_parasitics/parasitics/fast_1p32V_m40C.spef $(CLOSE)/6_0_routed_fast.spef && \
 	  for x in odb sdc; do cp $(RESULTS)/6_final.$$x $(CLOSE)/6_0_routed.$$x; done && \

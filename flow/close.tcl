@@ -244,6 +244,28 @@ dict for {name items} $after {
 }
 puts "close: [dict size $after] nets, $touched with changed pins or places, their wires destroyed"
 
+# Route again the nets that sign-off's extraction found open
+# The detailed router can start a branch inside another segment of its net, and
+# the extraction then leaves the branch's pin unconnected. Reconnecting a pin
+# makes the incremental global route take the net up again.
+set open_list $::env(RESULTS_DIR)/6_0_routed_open.txt
+set reopened 0
+if {[file exists $open_list]} {
+  set channel [open $open_list]
+  foreach name [split [string trim [read $channel]] "\n"] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { utl::error FLW 960 "close: open net $name is not in the design" }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr reopened
+  }
+  close $channel
+}
+puts "close: $reopened nets that sign-off's extraction found open, their wires destroyed"
+
 # Route again
 global_route -end_incremental
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -verbose 1]
