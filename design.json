@@ -63,7 +63,9 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=apb",
-      "+test=input_errors"
+      "+test=input_errors",
+      "+test=apb_release",
+      "+test=handshake_sweep"
     ]
   },
   "spec": "doc/plan.rst",

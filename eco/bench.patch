@@ -1,36 +1,39 @@
 --- a/design.json
 +++ b/design.json
-@@ -63,7 +63,8 @@
-       "+test=reset_min +seed=1",
-       "+test=reset_min +seed=2",
+@@ -65,7 +65,8 @@
        "+test=apb",
--      "+test=input_errors"
-+      "+test=input_errors",
+       "+test=input_errors",
+       "+test=apb_release",
+-      "+test=handshake_sweep"
++      "+test=handshake_sweep",
 +      "+test=arbitration"
      ]
    },
    "spec": "doc/plan.rst",
 --- a/scripts/run_bench.sh
 +++ b/scripts/run_bench.sh
-@@ -9,7 +9,9 @@
+@@ -9,8 +9,10 @@
  
  Builds tb/bcr_tb.sv against the RTL named in design.json with Verilator and runs
  the selected runs from the project root. A RUN is a test name (workload) or a
--test and seed (reset_min:2). With no RUN, every run of the bench is made.
+-test and seed (reset_min:2). With no RUN, every run of the bench is made. The
+-handshake take checks of tb/bcr_handshake_check.sv are bound into every run.
 +test and seed (reset_min:2). With no RUN, every run of design.json's bench is
 +made, and the arbiter bench's run, arbiter. The arbitration checks of
-+tb/bcr_arbiter_check.sv are bound into every run.
++tb/bcr_arbiter_check.sv and the handshake take checks of tb/bcr_handshake_check.sv
++are bound into every run of bcr_tb.
  --plusargs adds arguments to every run (+trace, +errors=N, +cases=DIR). Logs go to
  build/bench/logs/.
  TEXT
-@@ -47,25 +49,51 @@
+@@ -48,28 +50,51 @@
    period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
  fi
  
 -# Default run list, as in design.json
 +# Default run list: design.json's bench, then the arbiter bench
  if [ ${#runs[@]} -eq 0 ]; then
--  runs=(workload boundary ramp core_reset apb_reset reset_min:1 reset_min:2 apb input_errors)
+-  runs=(workload boundary ramp core_reset apb_reset reset_min:1 reset_min:2 apb input_errors apb_release
+-    handshake_sweep)
 +  runs=($(python3 -c '
 +import json, re
 +for entry in json.load(open("design.json"))["bench"]["plusargs"]:
@@ -44,15 +47,16 @@
  out=build/bench
  mkdir -p "$out/logs"
  
--# Build
-+# Build, with the arbitration checks bound to the arbiter
-+# Sign-off's bench may not reach inside the design, so design.json leaves the checks out.
+-# Build, with the handshake take checks bound to the register file
++# Build, with the arbitration checks bound to the arbiter and the handshake take checks to the register file
+ # Sign-off's bench may not reach inside the design, so design.json leaves the checks out.
  echo "run_bench: building bcr_tb"
  start=$(date +%s)
  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 -DFUNCTIONAL \
--  --top-module bcr_tb --Mdir "$out/obj" -o bcr_tb $kit_files $rtl_files tb/bcr_tb.sv > "$out/logs/build.log" 2>&1 || {
+-  --top-module bcr_tb --Mdir "$out/obj" -o bcr_tb $kit_files $rtl_files tb/bcr_tb.sv tb/bcr_handshake_check.sv \
+-  > "$out/logs/build.log" 2>&1 || {
 +  --top-module bcr_tb --Mdir "$out/obj" -o bcr_tb $kit_files $rtl_files tb/bcr_tb.sv tb/bcr_arbiter_check.sv \
-+  > "$out/logs/build.log" 2>&1 || {
++  tb/bcr_handshake_check.sv > "$out/logs/build.log" 2>&1 || {
    tail -30 "$out/logs/build.log"
    echo "run_bench: build failed"
    exit 1
@@ -79,7 +83,7 @@
  # Run the selected runs, a few at a time
  run_one() {
    local run="$1" test seed args log
-@@ -77,7 +105,11 @@
+@@ -81,7 +106,11 @@
    fi
    log="build/bench/logs/${run/:/_}.log"
    local begin=$(date +%s.%N)
@@ -175,10 +179,10 @@
 +
 +endpackage
 +
- module bcr_tb;
- 
-   // Line geometry
-@@ -40,6 +117,13 @@
+ // What the handshake take checks saw, where they are bound to the register file
+ // Sign-off builds the bench without them, because its bench may not reach inside the design and a
+ // netlist has no register file to bind to. There bound stays low, and the runs check the ports alone.
+@@ -68,6 +145,13 @@
  
    localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
  
@@ -192,15 +196,15 @@
    // Ports
    logic clk;
    logic rst_n;
-@@ -150,6 +234,7 @@
+@@ -178,6 +262,7 @@
  
    // Failure and end of run
    function automatic void finish_run();
 +    report_arbitration();
+     report_handshakes();
      $display("[%s] %0d errors, %0d cycles, %0d core resets, %0d APB resets", test_name, error_count, cycle,
               core_resets, apb_resets);
-     if (error_count == 0)
-@@ -169,6 +254,35 @@
+@@ -198,6 +283,35 @@
        finish_run();
    endfunction
  
@@ -233,10 +237,10 @@
 +      fail(bcr_arbiter_watch::messages.pop_front());
 +  end
 +
-   // Watchdog
-   always @(posedge clk) begin
-     if (cycle > watchdog_limit) begin
-@@ -399,6 +513,12 @@
+   // Report what the handshake take checks saw
+   function automatic void report_handshakes();
+     if (!bcr_handshake_watch::bound) begin
+@@ -447,6 +561,12 @@
    int quota_sol [MAX_LINES];
    bit wrong_first_sol [MAX_LINES];
    bit wrong_first_band [MAX_LINES];
@@ -249,7 +253,7 @@
  
    function automatic void clear_injection();
      for (int line = 0; line < MAX_LINES; line++) begin
-@@ -406,9 +526,20 @@
+@@ -454,9 +574,20 @@
        quota_sol[line] = 0;
        wrong_first_sol[line] = 0;
        wrong_first_band[line] = 0;
@@ -270,7 +274,7 @@
    function automatic void present(input longint edge_number, input bit valid, input bit sol, input logic [1:0] band,
                                    input logic [11:0] data, input bit from_case, input int line, input int pixel);
      pix_valid = valid;
-@@ -425,12 +556,22 @@
+@@ -473,12 +604,22 @@
    endfunction
  
    function automatic bit take_gap(input longint edge_number);
@@ -293,7 +297,7 @@
      if (gap_per_mille > 0 && pixel_random_below(1000) < gap_per_mille) begin
        if (pixel_random_below(1000) < long_gap_per_mille)
          gap_remaining = 20 + pixel_random_below(80);
-@@ -507,6 +648,7 @@
+@@ -555,6 +696,7 @@
        stream_line = 0;
        stream_pixel = 0;
        last_pixel0_edge = -NEVER;
@@ -301,7 +305,7 @@
      end
      if (edge_number >= junk_first_edge && edge_number <= junk_last_edge)
        present(edge_number, 1, 1, 2'd0, pixels[0], 0, 0, 0);
-@@ -989,6 +1131,7 @@
+@@ -1037,6 +1179,7 @@
      stream_line = 0;
      stream_pixel = 0;
      last_pixel0_edge = -NEVER;
@@ -309,7 +313,7 @@
      @(posedge clk);
      stream_on = 1;
    endtask
-@@ -1468,6 +1611,208 @@
+@@ -1516,6 +1659,208 @@
      print_figures(0);
    endtask
  
@@ -516,17 +520,17 @@
 +  endtask
 +
    // ---------------------------------------------------------------------------
-   // Main sequence
+   // Status reads right after an APB reset, and the handshakes across each reset's release
  
-@@ -1493,6 +1838,7 @@
-       pclk_period = seed % 2 == 1 ? 40.13 : 39.91;
+@@ -1923,6 +2268,7 @@
+       pclk_period = 40.13;
  
      // Initialise every bench variable
 +    bcr_arbiter_watch::clear();
+     bcr_handshake_watch::clear();
      error_count = 0;
      first_error = "";
-     cycle = 0;
-@@ -1539,6 +1885,11 @@
+@@ -1970,6 +2316,11 @@
      gap_per_mille = 0;
      long_gap_per_mille = 0;
      gap_remaining = 0;
@@ -538,15 +542,15 @@
      junk_before_lock = 0;
      min_line_cycles = LINE_PIXELS;
      last_pixel0_edge = -NEVER;
-@@ -1600,6 +1951,8 @@
+@@ -2039,6 +2390,8 @@
        test_apb();
      else if (test_name == "input_errors")
        test_input_errors();
 +    else if (test_name == "arbitration")
 +      test_arbitration();
-     else
-       fail($sformatf("unknown test %s", test_name));
-     #(1000.0);
+     else if (test_name == "apb_release")
+       test_apb_release();
+     else if (test_name == "handshake_sweep")
 --- /dev/null
 +++ b/tb/bcr_arbiter_check.sv
 @@ -0,0 +1,176 @@

@@ -9,7 +9,8 @@ usage: scripts/run_bench.sh [-j JOBS] [--rtl "FILES"] [--plusargs "ARGS"] [RUN .
 
 Builds tb/bcr_tb.sv against the RTL named in design.json with Verilator and runs
 the selected runs from the project root. A RUN is a test name (workload) or a
-test and seed (reset_min:2). With no RUN, every run of the bench is made.
+test and seed (reset_min:2). With no RUN, every run of the bench is made. The
+handshake take checks of tb/bcr_handshake_check.sv are bound into every run.
 --plusargs adds arguments to every run (+trace, +errors=N, +cases=DIR). Logs go to
 build/bench/logs/.
 TEXT
@@ -49,17 +50,20 @@ fi
 
 # Default run list, as in design.json
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=(workload boundary ramp core_reset apb_reset reset_min:1 reset_min:2 apb input_errors)
+  runs=(workload boundary ramp core_reset apb_reset reset_min:1 reset_min:2 apb input_errors apb_release
+    handshake_sweep)
 fi
 
 out=build/bench
 mkdir -p "$out/logs"
 
-# Build
+# Build, with the handshake take checks bound to the register file
+# Sign-off's bench may not reach inside the design, so design.json leaves the checks out.
 echo "run_bench: building bcr_tb"
 start=$(date +%s)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 -DFUNCTIONAL \
-  --top-module bcr_tb --Mdir "$out/obj" -o bcr_tb $kit_files $rtl_files tb/bcr_tb.sv > "$out/logs/build.log" 2>&1 || {
+  --top-module bcr_tb --Mdir "$out/obj" -o bcr_tb $kit_files $rtl_files tb/bcr_tb.sv tb/bcr_handshake_check.sv \
+  > "$out/logs/build.log" 2>&1 || {
   tail -30 "$out/logs/build.log"
   echo "run_bench: build failed"
   exit 1
