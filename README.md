@@ -62,7 +62,7 @@ present layout's figures where a check ran on it, and otherwise checks that need
 | line period at LANES = 8 | 4,096 cycles | 4,096, no late beat | 4,096, no late beat | 4,096, no late beat | sign-off bench (test=workload) |
 | longest intra-line output gap | at most 3 cycles (revision) | 3 | 3 | 3 (base) | sign-off bench |
 | bench against the reference model | every beat | 13 of 13 | 14 of 14 | 13 of 13, with the used-access check | sign-off bench |
-| every macro enable is a used access | each bench run | not checked | not checked | 9 of 9 runs | sign-off bench with tests/used_accesses |
+| every macro enable is a used access | each bench run | not checked | not checked | 11 of 11 runs | sign-off bench with tests/used_accesses |
 | every RTL clock gate within its committed loads, openings and needless openings | each bench run | not checked | not checked | 132 of 132 gates on 9 runs, one of them open while no register behind it is enabled (below) | scripts/gate_check.py |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | the same | 28 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.71%, 99.26% | 99.71%, 99.27% | 99.72%, 99.44% | sign-off coverage |
