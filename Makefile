@@ -191,7 +191,7 @@ signoff: close
 	$(MAKE) --no-print-directory clock-tree || status=1; \
 	echo "signoff: scripts/scan_shift.sh on the close variant's 6_final.odb"; \
 	SCAN_ODB=$(CLOSE)/6_final.odb scripts/scan_shift.sh || status=1; \
-	for check in scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh scripts/gate_check.py \
+	for check in scripts/run_bench.sh scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh scripts/gate_check.py \
 	    build/eco/src/scripts/xcheck.sh build/eco/src/scripts/trace_match.sh \
 	    build/eco/src/scripts/lanes_sweep.sh; do \
 	  echo "signoff: $$check"; $$check || status=1; \

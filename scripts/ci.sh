@@ -43,6 +43,7 @@ step early signoff run signoff/bcr.toml --early build/flow/results/ihp-sg13g2/bc
   --out build/signoff/early
 step floorplan_bad make ci-floorplan-bad
 step xcheck scripts/xcheck.sh
+step bench_checks scripts/run_bench.sh -j 4
 step eco_bench bash -c 'make --no-print-directory eco-source && build/eco/src/scripts/run_bench.sh -j 4'
 step trace_match scripts/trace_match.sh
 step survivors scripts/prove_survivors.sh

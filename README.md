@@ -144,7 +144,7 @@ off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, scene check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check on a damaged copy, the revision's bench, the trace match, the proofs of the surviving mutants, the lane sweep and the clock gate check |
+| `make ci` | the test command: model tests, scene check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check on a damaged copy, the bench with its bound checks, the revision's bench, the trace match, the proofs of the surviving mutants, the lane sweep and the clock gate check |
 | `scripts/run_bench.sh [RUN ...]` | builds and runs the testbench in Verilator outside sign-off |
 | `python3 model/bcr_model.py tests/cases/NAME` | checks a case's expected output against the reference model |
 | `python3 model/scenes.py --all` | regenerates every case in tests/cases |
