@@ -75,7 +75,10 @@ R17 to R20).
        synchronizer on each clock, and the other reset leaves it running. Every take waits for a
        change of the synchronized toggle. The specification states the outcome.
      - bench ``test=reset_min`` (each reset alone and together, after even and odd write counts and in
-       each cycle of a transfer), ``test=core_reset``, ``test=apb_reset``
+       each cycle of a transfer), ``test=core_reset``, ``test=apb_reset``, ``test=apb_release`` (reads
+       from the first access after presetn in traffic), ``test=handshake_sweep`` (a send across
+       presetn's release and a write across rst_n's release), and the take check that
+       ``scripts/run_bench.sh`` binds to the register file in every run
    * - R8
      - Four 784 um macros and two turned 336 um columns need 3,811 um in a 3,490 um core, and the
        turned macros block the corner macros' pin edges.

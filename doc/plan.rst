@@ -1049,7 +1049,14 @@ decay 192 and conf_min 0. The runs cover the sustained workload, shifts that
 cross a whole pixel between tiles and take the largest step (R1), a shift ramp across a rounding
 boundary between tile rows (R4), each reset alone in mid-traffic, an access in the first cycle after
 each reset, both resets at their minimum length alone and together and in each cycle of a transfer,
-APB access, and input errors and gaps. The table in Design review gives the test for each finding.
+APB access, and input errors and gaps. Two runs hold the handshakes across a reset's release. One
+reads STATUS, ERRORS, ACTIVE and CONFIG from the first access after each of 105 presetn pulses in
+traffic and compares each read with the status that the core last sent. The other sweeps the core's
+first send after a core reset across presetn's release, and a CONFIG write across rst_n's release, in
+steps of 2.5 ns. In every run that scripts/run_bench.sh builds, a check bound to the register file
+fails any take of a held word that changed less than one period of the taking clock before it.
+Sign-off's bench checks the ports alone, since it cannot reach inside the design. The table in Design
+review gives the test for each finding.
 
 The arbitration revision is tested with the same runs on its patched sources, and needs in addition a
 case in which a ring's write waits and the ring's next write meets a read while fewer than four beats
