@@ -43,6 +43,12 @@ sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 kit_files="tb/kit_cells.sv $sram_models/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
 kit_files="$kit_files $sram_models/RM_IHPSG13_1P_1024x64_c2_bm_bist.v $sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
 
+# Compile without optimization
+# Every test task is copied into the one process that runs the tests, and at -Os
+# the compiler took over half an hour on the arbitration revision's copy of it,
+# against about a minute at -O0. The runs are short, so their speed matters less.
+export CXXFLAGS="${CXXFLAGS:-} -O0"
+
 period=10
 if [ -f design.json ]; then
   period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
