@@ -50,6 +50,11 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -ve
 bcr_close_estimate_new $before
 repair_timing -hold -hold_margin 0.05 -verbose
 bcr_close_estimate_new $before
+
+# Mend capacitance, slew and fanout on the extraction
+# The closing stage mends them before its reroute, which can lengthen a net past
+# its limit, and the hold buffers here add load.
+bcr_close_electrical "mend: electrical" $before 3
 bcr_close_report "repaired, new nets estimated"
 
 # Legalize the new and resized cells alone
