@@ -124,9 +124,39 @@ proc eco_tap {root place} {
     }
   }
   if {$best eq ""} {
-    error "eco: no net of the tree of [$root getName] can take another load"
+    set best [eco_open_room $root $place]
   }
   return $best
+}
+
+# Open room on a tree whose every net is at the fanout limit
+# The tree's load nearest to the place moves behind a free buf_4 that takes its
+# slot, and the buffer's new net then has room for the patch.
+set ::eco_rooms 0
+proc eco_open_room {root place} {
+  set moved ""
+  foreach net [eco_tree $root] {
+    foreach iterm [eco_loads $net] {
+      set inst [$iterm getInst]
+      if {[eco_is_buffer $inst] || [dict exists $::patch_insts $inst]} continue
+      set distance [eco_distance [eco_xy $iterm] $place]
+      if {$moved eq "" || $distance < $moved_distance} {
+        set moved $iterm
+        set moved_net $net
+        set moved_distance $distance
+      }
+    }
+  }
+  if {$moved eq ""} { error "eco: no net of the tree of [$root getName] can take another load" }
+  set buffer [eco_take sg13g2_buf_4 [eco_xy $moved] $place]
+  if {$buffer eq ""} { error "eco: no free buf_4 to open room on the tree of [$root getName]; the stage adds no cell" }
+  set net [odb::dbNet_create [ord::get_db_block] "[$root getName]_eco_room_[incr ::eco_rooms]"]
+  eco_connect [$buffer findITerm X] $net
+  eco_connect $moved $net
+  eco_connect [$buffer findITerm A] $moved_net
+  puts [format "eco: %s (buf_4) takes %s/%s off the full tree of %s" [$buffer getName] \
+    [[$moved getInst] getName] [[$moved getMTerm] getName] [$root getName]]
+  return $net
 }
 
 # Record the base's cells, masters and places
