@@ -39,3 +39,43 @@ handshake running, so no take after a reset needs to be unconditional.
 
 The RTL is in 480d1bc and cec1789. The second commit drops a send of the reset value at P1, which
 could have been followed by a write one pclk period later, while the core was still taking it.
+
+Tests
+-----
+
+Two bench runs and a bound check hold the mend (specification, Verification):
+
+- ``test=apb_release`` pulses presetn 105 times while the short case streams with tag errors, and
+  reads STATUS, ERRORS, ACTIVE and CONFIG from the access that ends at P1 or P2 on. Each read is held
+  to the status that the core last sent. It checks ports only, so it also runs on netlists.
+- ``test=handshake_sweep`` puts the core's first send after a core reset at 65 offsets around P3 of
+  an APB reset (-101.25 to +58.75 ns), and a CONFIG write at 48 offsets around the third clk edge
+  after a core reset (-58.75 to +58.75 ns), in steps of 2.5 ns, with pclk at 40.13 ns.
+- tb/bcr_handshake_check.sv, bound to bcr_apb by scripts/run_bench.sh, fails any take of
+  u_apb.status_held or u_apb.config_value whose word changed less than one period of the taking
+  clock before it. Sign-off's bench may not reach inside the design, so it runs in the project's own
+  bench builds (CI and make signoff) and not in sign-off's bench, gate simulation or mutants.
+
+On the RTL of 929963b (development runs of scripts/run_bench.sh with the old RTL):
+
+.. code-block:: text
+
+   apb_release: APB reset released at 328269.00 ns, access phase ending at P1 (pclk edge 8210 at
+     328386.10 ns): STATUS reads 00000000, expected 00010001
+   handshake_sweep: status take at the pclk edge at 138193.755 ns loads u_apb.status_held 38.755 ns
+     after it changed to 0018000000000, less than one pclk period (40.130 ns)
+
+Without the error limit, apb_release read zero 130 times (48 at P1, 38 at P2, 44 at P3), and
+handshake_sweep failed 16 status takes and 4 configuration takes. With the check bound, reset_min
+seeds 1 and 2 also failed on the old RTL (configuration takes 3.0 and 7.2 ns after a change).
+
+On the mended RTL all eleven runs pass, and the shortest time from a held word's change to its take
+is 80.6 ns for status and 20.1 ns for configuration (scripts/run_bench.sh). The nine existing runs'
+used-access lists came out byte for byte the same, so their stimulus is unchanged. In CI of 220e272
+(fresh clone, empty HOME, run locally), sign-off's design, bench, coverage and mutants passed, with
+the same three survivors as before (the proved ones), and ``make gate-check`` passed on figures
+written again for the eleven runs.
+
+The arbitration revision's copy of the bench took over half an hour to compile at the compiler's
+-Os, because every test task is copied into the one process that runs the tests. scripts/run_bench.sh
+now compiles at -O0 (about a minute), and its runs take about 100 s instead of 5 s.

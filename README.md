@@ -19,43 +19,42 @@ runs/release_history.md the status of each earlier release as it was signed off.
 
 ## Status
 
-Release 2.0 (commit a964ad5) is the signed-off release. One `make signoff` from an empty build
+Release 2.0 (commit a964ad5) is the last signed-off release. One `make signoff` from an empty build
 folder gave SIGNOFF PASS for the base (29 checks) and for the metal-only arbitration revision (30
 checks, no cell added, moved or resized), with every project check, and `make release` and
 `make decks` passed on both (runs/18_release_2_0.rst). It draws 99.51 mW on the sustained workload.
 
-Release 3.0, the power release, is in progress on this branch. Its locked goal is at most 89.5 mW on
-the same workload, with function, limits, outline, names and the metal-only revision kept. What has
-landed (runs/19_power_recovery.rst, specification sections Power and Macro enables):
+Release 2.0's register file has two faults in its status and configuration handshakes, in both
+revisions (runs/22_status_crossing.rst). After presetn, reads of STATUS, ERRORS and ACTIVE return
+zero in the accesses that end at the first three pclk edges after the release, and the first take
+after each reset loads the other clock's held word without a toggle change behind it, so it can
+load a word whose bits are changing. The pixel data is not affected.
 
-- a breakdown of release 2.0's power by group, unit, clock cell, macro access and gate duty, whose
-  total equals sign-off's (scripts/power_breakdown.py), and an estimate of power before routing
-  (scripts/power_estimate.tcl);
-- larger leaf groups: gate copies of up to eight registers within 120 um, each driving one buf_4
-  leaf buffer beside it, the ungated registers grouped the same way, spare flip-flops on gates of
-  their own, and the tree builder's buf_16 trunk (about 2,600 gates, against 3,966 in release 2.0).
-  The first structure, gates of 24 on three leaf buffers, missed the 3.0 ns insertion limit, and
-  gates that drove eight registers themselves missed the 150 ps clock-pin slew at typical;
-- SRAM enables only for used accesses, which brings every band-ring macro to the specification's
-  minimum of reads (about 1.5 mW at 92 pJ a read), and the fit's macro idle in a core reset;
-- 77 RTL clock gates for 2,167 registers that load in under a quarter of the cycles (about 8 mW by
-  their load rates);
-- a bench check of every macro enable against the used accesses of the reference tracker, inside
-  sign-off's bench, gate simulation and mutants, with two faults that it must catch;
-- a check of all 132 RTL clock gates (the 77 new ones and the 55 of release 2.0) against the loads of
-  the registers behind them on every bench run, with four faults that it must catch
-  (scripts/gate_check.py, runs/21_gate_check.rst, specification section Verification);
-- a repeatable ECO stage: two runs from release 2.0's prepared base wrote byte-identical databases.
+This branch holds the mend of those faults, on top of the power work that followed release 2.0
+(runs/19_power_recovery.rst; its locked goal is at most 89.5 mW). What is closed:
 
-No layout of the release 3.0 design has been signed off yet. Its routed layout with the present
-leaves (the flow of c16a8cd, from the integrated design's global placement), before the closing stage, draws 81.18 mW by sign-off's own power check, passes sign-off's
-clocks check (13 of 13, clock-pin slew 70.9 ps at typical), and reaches its latest register at
-2.577 ns at slow on sign-off's extraction after the closing stage's slew repair. Its setup (-0.629
-ns) and hold (-0.068 ns) are those before the closing stage. Two other structures were routed and
-judged first (runs/19_power_recovery.rst, Three attempts at the insertion delay): gates of 24 on
-three leaf buffers drew 71.41 mW but came to 3.273 ns, and gates of eight without leaf buffers came
-to 2.616 ns but reached 242 ps of clock-pin slew at typical. The release 3.0 column below gives the
-present layout's figures where a check ran on it, and otherwise checks that need no layout.
+- The mend (480d1bc, cec1789). Each handshake belongs to one reset, which clears it on both sides
+  through a reset synchronizer on each clock, and every take waits for a toggle change. The held
+  words have no reset and change only with their toggle. The specification, interface, integration
+  notes and review state the new behaviour, with its timing in clock edges.
+- Its tests. test=apb_release and test=handshake_sweep, and a take check bound to the register
+  file, fail on the RTL before the mend and pass on it (runs/22_status_crossing.rst, Tests).
+- Sign-off's function checks on the mended RTL: design, bench (11 runs), coverage and mutants pass
+  in CI, with the same three proved survivors.
+
+What is open is the layout that carries the mend. It has had one clean flow run and one make
+signoff (below), which found three faults of the flow, each now mended in the scripts:
+
+- A net that sign-off's extraction found open stopped the closing stage. The stage now routes such
+  nets again (bc64438).
+- Sign-off's electrical check failed on the closed base at one pin, 304.9 fF against 300 fF at the
+  slow corner. The mend stage now mends capacitance, slew and fanout on its own extraction
+  (e5ccf1a).
+- The ECO stage stopped because every net of one input's buffer tree was at the fanout limit. It now
+  moves one load behind a free spare buffer (2919d54).
+
+The layout with all three fixes has not yet had a whole sign-off run. The column below gives the
+first layout's figures (make signoff at 3013b8f), and its run record gives the rest.
 
 | target | specification | release 2.0, base | release 2.0, revision | release 3.0 so far | run |
 |---|---|---|---|---|---|
