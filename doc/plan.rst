@@ -1130,11 +1130,8 @@ A fit job's base read is its first read of the measurement's own word. The harne
 from the normalizer's port, not from the fit. The cycles of the fit's reads and writes are the fit's
 own, because this document gives no cycle for them.
 
-The power release's RTL meets every rule but one. On all nine runs its enables equal the lists except
-the fit's writes of word 64 in every cycle in which the core reset is asserted (23 on the sustained
-workload, 512 over the nine runs), so every run fails at edge 2. Those writes are not used, because the
-clear after the reset writes the word again before any read, and the fit must keep its macro idle while
-the core reset is asserted.
+The RTL meets every rule: on all eleven runs its enables equal the lists. The fit keeps its macro idle
+while the core reset is asserted, and the clear after the reset writes every word before any read.
 
 Two deliberate faults must fail the bench. tests/faults/ring_read_enables.patch enables a ring's
 macros for a refused read, and tests/faults/fetch_row_enables.patch reads every row of a fetch. Sign-off's
@@ -1162,7 +1159,7 @@ or a read-data register takes whatever its input carries when the gate opens, an
 it would take its input in every cycle. A packer slot must hold its pixel while the stream moves on,
 so for these banks the rule cannot be judged cycle by cycle against the ungated register. The counts
 are held instead to tests/cases/gate_check/ceilings.tsv, which the script writes with --write from an
-RTL that passes the bench. The figures are summed over the nine runs, and the simulation is deterministic,
+RTL that passes the bench. The figures are summed over the eleven runs, and the simulation is deterministic,
 so each bound is the figure itself.
 
 .. list-table::
@@ -1200,8 +1197,8 @@ port. tests/faults/sol_error_load.patch drops the start-of-line error counter's 
 first pixel lacks pix_sol, and tests/faults/fit_gate_pop.patch drops the fit's gate term for taking a
 job.
 
-The power release's RTL passes, with one gate that breaks the rule. u_fit.u_fit_gate opens in 5,418
-cycles of the nine runs (1,012 of 16,384 openings on the sustained workload) in which no register
+The RTL passes, with one gate that breaks the rule. u_fit.u_fit_gate opens in 5,625
+cycles of the eleven runs (1,012 of 16,384 openings on the sustained workload) in which no register
 behind it is enabled. In these cycles a job only issues a macro access or waits for one. 961 of the
 1,012 are the cycle of a job's target read (state StateRead), and the other 51 fall in the wait and
 write states. The RTL is kept as it is, and the miss stands in signoff/pending.

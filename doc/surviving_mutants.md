@@ -6,7 +6,7 @@ fourth rows of the table below, each proved by scripts/prove_survivors.sh. The t
 earlier draws.
 
 
-Each survivor was rebuilt by hand in a copy of the RTL, where it passed all nine bench runs with
+Each survivor was rebuilt in a copy of the RTL, where it passed the nine bench runs of that time with
 output identical to the real design's in every cycle. The reason that no port sees it was then
 established as the last column says.
 
