@@ -79,3 +79,27 @@ written again for the eleven runs.
 The arbitration revision's copy of the bench took over half an hour to compile at the compiler's
 -Os, because every test task is copied into the one process that runs the tests. scripts/run_bench.sh
 now compiles at -O0 (about a minute), and its runs take about 100 s instead of 5 s.
+
+Layout
+------
+
+First layout (make signoff at 3013b8f, NUM_CORES = 8, from an empty build folder). Synthesis to
+placement took about 25 minutes, the tree 23 and detailed routing 23, with 0 violations. On
+sign-off's extraction of the routed base, setup was +0.091 ns and hold -0.188 ns, with clk
+insertion 2.149 to 2.814 ns at slow (0.664 ns of skew, 0.538 ns by the closing stage's estimate of
+its pads). Sign-off's extraction found one net open (u_ring_0/u_sram_1/_8__share_8_net, at a
+T-junction), which stopped the closing stage; the stage now routes such nets again
+(scripts/open_nets.py reads the nets from sign-off's report, bc64438). With that, the closing and
+mend stages ended at +0.130 ns of setup and +0.050 ns of hold by their own estimate.
+
+In that run's base sign-off, lock, design, size, structure, bench, placement, antenna, grid,
+coverage, crossings, equiv, parasitics, slack and corners passed. Electrical failed at one pin,
+u_ring_0/rd_data[50]$_DFF_P_/Q, with 304.9 fF against 300 fF at the slow corner in both modes; the
+mend stage's hold repair had loaded it after the closing stage's electrical repair. Worst setup was
++0.1305 ns (func, slow) and worst hold +0.0476 ns (func, fast) and +0.0502 ns (shift). The mend
+stage now repairs capacitance, slew and fanout after its hold repair (e5ccf1a). The run was not
+completed: the ECO stage stopped with "no net of the tree of wr_macro[3] can take another load",
+since every net of that input's buffer tree was at Liberty's fanout limit of 8. The stage now moves
+the nearest load of a full tree behind a free spare buf_4 (2919d54). On that base it opened room on
+the trees of wr_macro[3] and wr_macro[7], with 0 cells added, removed, moved or resized, and freed 15
+untouched nets; that test run was not taken to sign-off.
