@@ -40,7 +40,8 @@ This branch holds the mend of those faults, on top of the power work that follow
 - Its tests. test=apb_release and test=handshake_sweep, and a take check bound to the register
   file, fail on the RTL before the mend and pass on it (runs/22_status_crossing.rst, Tests).
 - Sign-off's function checks on the mended RTL: design, bench (11 runs), coverage and mutants pass
-  in CI, with the same three proved survivors.
+  in CI, with the same three proved survivors. The whole of `make ci` passed on 4f57486 in a fresh
+  clone with an empty HOME, run locally (every step; function and flow 1,003 s).
 
 What is open is the layout that carries the mend. It has had one clean flow run and one make
 signoff (below), which found three faults of the flow, each now mended in the scripts:
@@ -53,29 +54,31 @@ signoff (below), which found three faults of the flow, each now mended in the sc
 - The ECO stage stopped because every net of one input's buffer tree was at the fanout limit. It now
   moves one load behind a free spare buffer (2919d54).
 
-The layout with all three fixes has not yet had a whole sign-off run. The column below gives the
-first layout's figures (make signoff at 3013b8f), and its run record gives the rest.
+The layout with all three fixes has not yet had a whole sign-off run. A second `make signoff` from
+an empty build folder (4f57486, the same design and flow as this commit) was still running at this
+commit (runs/22_status_crossing.rst, Layout). The column below gives the first layout's figures
+(make signoff at 3013b8f, base revision).
 
-| target | specification | release 2.0, base | release 2.0, revision | release 3.0 so far | run |
+| target | specification | release 2.0, base | release 2.0, revision | first layout of the mend, base (3013b8f) | run |
 |---|---|---|---|---|---|
 | line period at LANES = 8 | 4,096 cycles | 4,096, no late beat | 4,096, no late beat | 4,096, no late beat | sign-off bench (test=workload) |
 | longest intra-line output gap | at most 3 cycles (revision) | 3 | 3 | 3 (base) | sign-off bench |
-| bench against the reference model | every beat | 13 of 13 | 14 of 14 | 13 of 13, with the used-access check | sign-off bench |
+| bench against the reference model | every beat | 13 of 13 | 14 of 14 | 15 of 15, with the used-access check | sign-off bench |
 | every macro enable is a used access | each bench run | not checked | not checked | 11 of 11 runs | sign-off bench with tests/used_accesses |
-| every RTL clock gate within its committed loads, openings and needless openings | each bench run | not checked | not checked | 132 of 132 gates on 9 runs, one of them open while no register behind it is enabled (below) | scripts/gate_check.py |
+| every RTL clock gate within its committed loads, openings and needless openings | each bench run | not checked | not checked | 132 of 132 gates on 11 runs, one of them open while no register behind it is enabled (below) | scripts/gate_check.py |
 | mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | the same | 28 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 99.71%, 99.26% | 99.71%, 99.27% | 99.72%, 99.44% | sign-off coverage |
 | tracker trace match | identical, cycle for cycle | 81,920 beats | 81,920 beats | 81,920 beats | scripts/trace_match.sh |
 | lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | met | met | met | scripts/lanes_sweep.sh |
 | no unknown control output after reset | none | none | none | none in 16,384 beats | scripts/xcheck.sh |
-| power, workload, typical corner | at most 89.5 mW from release 3.0 | 99.51 mW | 99.52 mW | 81.18 mW on the routed layout before the closing stage | sign-off power (runs/19_power_recovery.rst) |
+| power, workload, typical corner | at most 89.5 mW from release 3.0 | 99.51 mW | 99.52 mW | not reached; 81.18 mW on the power work's routed layout before its closing stage | sign-off power (runs/19_power_recovery.rst) |
 | final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv | gatesim 20 of 20, equiv | not run | sign-off gatesim, equiv, rtl |
 | scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8 | not run | scripts/scan_shift.sh |
 | cells added, moved or resized by the revision | at most 250 (0 for metal only) | | 0 | not run | sign-off frozen and goals |
 | die area | at most 9,660,000 um2 | 9,647,840 um2 | the same | the same outline | sign-off goals |
-| setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | -0.629 ns before the closing stage | sign-off slack |
-| hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | -0.068 ns before the closing stage | sign-off slack |
-| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.577 ns, 0.536 ns after the closing stage's slew repair and pads, by its own estimate of the pads (slow) | closing stage on sign-off's extraction; make clock-tree not run |
+| setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | +0.1305 ns (func) | sign-off slack |
+| hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | +0.0476 ns (func, fast), +0.0502 ns (shift) | sign-off slack |
+| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.814 ns, 0.664 ns on the routed base before the closing stage (slow) | sign-off's extraction of the routed base; make clock-tree not run |
 | clock-path slew | at most 0.5 ns; 150 ps at clock pins, typical | 0.379 ns | 0.379 ns | every pin at 0.42 ns or less after the closing stage's slew repair (slow); 70.9 ps at clock pins, typical, before it | closing stage; sign-off clocks |
 | static IR drop | at most 2% | 0.101% | the same | not run | sign-off ir |
 | DRC, LVS, routing, antennas | clean | pass | pass | not run | sign-off |
