@@ -103,3 +103,14 @@ since every net of that input's buffer tree was at Liberty's fanout limit of 8. 
 the nearest load of a full tree behind a free spare buf_4 (2919d54). On that base it opened room on
 the trees of wr_macro[3] and wr_macro[7], with 0 cells added, removed, moved or resized, and freed 15
 untouched nets; that test run was not taken to sign-off.
+
+Second layout (make signoff at 4f57486, NUM_CORES = 8, from an empty build folder, started at
+02:58 on a fresh machine). The flow gave the same figures as the first where its inputs were the
+same: the closing stage found the same open net on sign-off's extraction, routed it again, and ended
+at +0.091 ns of setup and +0.050 ns of hold by its own estimate. The mend stage then found 15 pins over
+an electrical limit or within its margin, sized 13 drivers up and added one buffer, leaving none, and
+ended at +0.130 ns of setup and +0.050 ns of hold by its own estimate, with 170 nets routed again to 0
+violations. Times on this machine: synthesis to placement 21 minutes, the tree 42, global routing 27,
+detailed routing 58 (with one antenna round), the closing stage 75 and the mend stage 50. The flow
+thus took about five and a half hours, and sign-off of both revisions was still to run when this
+record was written; make signoff of both revisions does not fit in one working session here.

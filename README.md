@@ -54,10 +54,13 @@ signoff (below), which found three faults of the flow, each now mended in the sc
 - The ECO stage stopped because every net of one input's buffer tree was at the fanout limit. It now
   moves one load behind a free spare buffer (2919d54).
 
-The layout with all three fixes has not yet had a whole sign-off run. A second `make signoff` from
-an empty build folder (4f57486, the same design and flow as this commit) was still running at this
-commit (runs/22_status_crossing.rst, Layout). The column below gives the first layout's figures
-(make signoff at 3013b8f, base revision).
+The layout with all three fixes has not yet had a sign-off run. A second `make signoff` from an
+empty build folder (4f57486, the same design and flow as this commit) had finished the base's
+closing and mend stages at this commit: the mend stage left no pin over an electrical limit, at
++0.130 ns of setup and +0.050 ns of hold by its own estimate. Both revisions' sign-off runs, the
+revision's ECO stage, `make release` and the views were still to run (runs/22_status_crossing.rst,
+Layout). The flow alone took about five and a half hours on this machine. The column below gives
+the first layout's figures (make signoff at 3013b8f, base revision).
 
 | target | specification | release 2.0, base | release 2.0, revision | first layout of the mend, base (3013b8f) | run |
 |---|---|---|---|---|---|
@@ -86,14 +89,19 @@ commit (runs/22_status_crossing.rst, Layout). The column below gives the first l
 
 ## What is open
 
-- Release 3.0 is not signed off. The closing stage of the present layout was running at this
-  commit; `make signoff`, `make release`, `make decks` and the views of both revisions are still to
-  run, and the power goal is still to be shown on a final layout.
-- Setup before the closing stage is -0.629 ns at slow (four endpoints on the tracker path that
-  release 2.0's closing stage also repaired), 0.23 ns worse than with the first structure.
+- Release 3.0 is not signed off. No layout that carries the status crossing mend has a whole
+  sign-off run; `make signoff`, `make release`, `make decks` and the views of both revisions are
+  still to run on it, and the power goal is still to be shown on a final layout. make signoff of
+  both revisions from an empty build folder takes longer than one working session on this machine.
+- On sign-off's extraction of the routed base, before the closing stage, the first layout of the
+  mend had +0.091 ns of setup and -0.188 ns of hold, and clk skew of 0.664 ns at slow (0.538 ns with
+  the closing stage's pads by its own estimate); the closing and mend stages carry the hold and skew
+  repair.
 - Clock nets at twice the spacing, aimed at the coupling that made up most of the gate nets'
   capacitance, were not judged: their detailed routing was stopped after two iterations for time.
-- The metal-only revision has not been rebuilt on the new base, and the repeatability of the ECO
+- The metal-only revision has not been signed off on the new base. The ECO stage ran once on the
+  first layout of the mend, through routing, with 0 cells added, removed, moved or resized and two
+  room openings on full input trees (wr_macro[3] and wr_macro[7]); the repeatability of the ECO
   stage was shown on release 2.0's base only.
 - The ECO stage cannot hold every untouched net. It now routes the changed nets in a scratch session
   with every other net held as special wiring, and frees only the held nets that the router's
