@@ -114,3 +114,7 @@ violations. Times on this machine: synthesis to placement 21 minutes, the tree 4
 detailed routing 58 (with one antenna round), the closing stage 75 and the mend stage 50. The flow
 thus took about five and a half hours, and sign-off of both revisions was still to run when this
 record was written; make signoff of both revisions does not fit in one working session here.
+
+The base's whole sign-off run of that make signoff started at about 08:25. At 08:35, lock, design,
+size, structure and antenna had passed and the other checks were running; the ECO stage of the
+revision was running beside it.
