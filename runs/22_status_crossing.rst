@@ -118,3 +118,65 @@ record was written; make signoff of both revisions does not fit in one working s
 The base's whole sign-off run of that make signoff started at about 08:25. At 08:35, lock, design,
 size, structure and antenna had passed and the other checks were running; the ECO stage of the
 revision was running beside it.
+
+Sign-off of the second layout
+-----------------------------
+
+``make signoff NUM_CORES=8`` ran again at 60f2542 from 09:29 on the next day, in the second
+layout's build folder, which had survived. Every flow stage reported its inputs unchanged; the base's
+whole run and the revision's ECO stage started at once.
+
+- ECO stage: the tracker loop patched and repaired through 18 loads of rd_grant, 162 nets with
+  changed pins routed again (0 violations after three passes), one spare diode joined, "0 cells
+  added, 0 removed, 0 moved, 0 resized", 15 untouched nets freed from the hold.
+- Revision, whole run: SIGNOFF PASS, 30 passed (gatesim 24 of 24, frozen 10 of 10, bench 16 of 16),
+  setup +0.1308 ns, hold +0.040955 ns, 82.511 mW, eco_cells_changed 0.
+- Base, whole run: SIGNOFF FAIL, 29 passed, failed gatesim (16 of 22). Electrical passed (19 of 19),
+  setup +0.12999 ns, hold +0.041188 ns, 82.496 mW, IR drop 0.159%, coverage 99.72% / 99.44%,
+  mutants 28 of 30 and 19 of 20 with the same three survivors.
+
+The six failing gatesim items were reset_min seeds 1 and 2 and input_errors, on both netlists, each
+under the second seed and the all-ones start and not under the first seed:
+
+.. code-block:: text
+
+   fail synth/test=reset_min,seed=1: fails from seed2, ones: BENCH FAIL used accesses: ref_0 enabled for a write of address 0 at edge 131, which no used access needs
+   fail synth/test=input_errors: fails from seed2, ones: BENCH FAIL used accesses: ref_0 not enabled for the used write of address 4 at edge 221
+
+Every macro access of the failing runs lay one edge before or after its listed edge, and the runs
+ended 28 and 136 clk edges apart from the passing ones. The RTL bench built by sign-off gave 69
+used-access failures under +verilator+rand+reset+2 +verilator+seed+2, so the netlist was not the
+cause. A gate-level build of the synthesis netlist that printed every flip-flop at each clk edge
+showed the port registers of the ingest (port_data, port_sol, port_band, port_valid) differing
+between the two starts from the first edges, that is, the bench drove other pixels. The bench's clk
+had no initial value, and start_clocks set it to 0 at time 0: from a start of 1 that is a falling
+edge, on which the pixel driver presented a gap and drew once more from the pixel stream's random
+sequence, so the gap and junk pattern, the ingest's lock and every access moved. The used-access
+lists are recorded from a zero start. Release 2.0 had no used-access check, so the shift was not
+seen there.
+
+32ecc52 starts clk and pclk low in their declarations. With that bench, reset_min seed 1 under the
+second seed's start, reset_min seed 2 under the all-ones start and input_errors under the second
+seed's start pass in RTL with no used-access failure. The simulations that start from zero (sign-off's
+RTL bench, scripts/run_bench.sh, the clock gate check) see no change. The base's whole run on that
+bench started at 14:40 (build/signoff/full2) and had passed lock, design, size, structure and bench
+(15 of 15) when this record was written.
+
+The project's own checks in that make signoff:
+
+.. code-block:: text
+
+   check_floorplan: spares: FAIL (1807 spares and 500 ties in 111 groups, 108 on the 250 um grid within 35.5 um of their points, 245 flip-flops, cluster within 57.1 um of u_arbiter, pclk group within 18.0 um of u_apb)
+     spare_arb1_60: at (512.6, 1659.4) um, 57.1 um from the nearest u_arbiter cell, limit 50 um
+     spare_arb1_145: at (467.0, 1708.6) um, 50.5 um from the nearest u_arbiter cell, limit 50 um
+   clock_tree: func slow clk: 12565 sinks, insertion 2.274 to 2.938 ns (limit 3.0), skew 0.664 ns (limit 0.6): FAIL
+   clock_tree: func slow: 24936 tree pins, worst slew 0.391 ns (limit 0.5): pass
+   clock_tree: func fast clk: 12565 sinks, insertion 0.987 to 1.345 ns (limit 3.0), skew 0.358 ns (limit 0.6): pass
+   clock_tree: FAIL: func slow clk: skew 0.664 ns from spare_g2_1_11/CLK to u_fit/target_column[1]$_SDFFCE_PN1P_/CLK
+   scan_shift: 8 passed, 0 failed
+   gate_check: PASS: 132 gates, each within its figures in tests/cases/gate_check/ceilings.tsv, and every run passes
+
+The bench with its bound checks, xcheck, trace match and the lane sweep passed on the base, and
+xcheck and trace match on the revision (its lane sweep was running at this record). The skew and
+the spare distances are misses of the second layout that have not been worked on; make release,
+make decks and the views have not run on it.

@@ -43,60 +43,70 @@ This branch holds the mend of those faults, on top of the power work that follow
   in CI, with the same three proved survivors. The whole of `make ci` passed on 4f57486 in a fresh
   clone with an empty HOME, run locally (every step; function and flow 1,003 s).
 
-What is open is the layout that carries the mend. It has had one clean flow run and one make
-signoff (below), which found three faults of the flow, each now mended in the scripts:
+What is open is the layout that carries the mend. Its first make signoff (3013b8f) found three
+faults of the flow, each mended in the scripts: the closing stage now routes again the nets that
+sign-off's extraction finds open (bc64438), the mend stage repairs capacitance, slew and fanout on
+its own extraction (e5ccf1a), and the ECO stage opens room on a full input buffer tree with a free
+spare buffer (2919d54).
 
-- A net that sign-off's extraction found open stopped the closing stage. The stage now routes such
-  nets again (bc64438).
-- Sign-off's electrical check failed on the closed base at one pin, 304.9 fF against 300 fF at the
-  slow corner. The mend stage now mends capacitance, slew and fanout on its own extraction
-  (e5ccf1a).
-- The ECO stage stopped because every net of one input's buffer tree was at the fanout limit. It now
-  moves one load behind a free spare buffer (2919d54).
+The second layout (flow from an empty build folder at 4f57486, whose design and flow equal this
+commit's; `make signoff` finished in the same build folder at 60f2542) gave, in its whole sign-off
+runs (runs/22_status_crossing.rst, Sign-off of the second layout):
 
-The layout with all three fixes has not yet had a sign-off run. A second `make signoff` from an
-empty build folder (4f57486, the same design and flow as this commit) had finished the base's
-closing and mend stages at this commit: the mend stage left no pin over an electrical limit, at
-+0.130 ns of setup and +0.050 ns of hold by its own estimate. Both revisions' sign-off runs, the
-revision's ECO stage, `make release` and the views were still to run (runs/22_status_crossing.rst,
-Layout). The flow alone took about five and a half hours on this machine. The column below gives
-the first layout's figures (make signoff at 3013b8f, base revision).
+- Arbitration revision: SIGNOFF PASS, 30 passed, with 0 cells added, removed, moved or resized by
+  the ECO stage.
+- Base: SIGNOFF FAIL, 29 passed, failed gatesim (16 of 22). The failing items were a fault of the
+  bench, not of the netlist: under gate-level simulation's second seed and all-ones start the
+  bench's clk started at 1, so the pixel driver ran on a falling edge at time 0, drew once more
+  from the stream's random sequence, and every macro access moved by an edge against the
+  used-access lists. The bench now starts both clocks low in their declarations (32ecc52); the
+  failing run passes with that bench in RTL under the same starts. The base's whole run on that
+  bench was under way at this commit, and no other input of it changed.
+- Project checks: the floorplan check failed on two spares of the arbiter's cluster (57.1 and
+  50.5 um from the nearest arbiter cell, limit 50 um), and the clock tree check on clk skew at slow
+  (0.664 ns, limit 0.6 ns). Scan shift (8 of 8), the bench with its bound checks, xcheck, trace
+  match, lane sweep and the clock gate check passed on the base, and xcheck and trace match on the
+  revision.
 
-| target | specification | release 2.0, base | release 2.0, revision | first layout of the mend, base (3013b8f) | run |
+`make release`, `make decks` and the views have not run on this layout. The table's new column
+gives the second layout's figures.
+
+| target | specification | release 2.0, base | release 2.0, revision | second layout of the mend, base / revision (make signoff at 60f2542) | run |
 |---|---|---|---|---|---|
 | line period at LANES = 8 | 4,096 cycles | 4,096, no late beat | 4,096, no late beat | 4,096, no late beat | sign-off bench (test=workload) |
-| longest intra-line output gap | at most 3 cycles (revision) | 3 | 3 | 3 (base) | sign-off bench |
-| bench against the reference model | every beat | 13 of 13 | 14 of 14 | 15 of 15, with the used-access check | sign-off bench |
-| every macro enable is a used access | each bench run | not checked | not checked | 11 of 11 runs | sign-off bench with tests/used_accesses |
+| longest intra-line output gap | at most 3 cycles (revision) | 3 | 3 | 3 / 3 | sign-off bench |
+| bench against the reference model | every beat | 13 of 13 | 14 of 14 | 15 of 15 / 16 of 16, with the used-access check | sign-off bench |
+| every macro enable is a used access | each bench run | not checked | not checked | 11 of 11 runs (base) | sign-off bench with tests/used_accesses |
 | every RTL clock gate within its committed loads, openings and needless openings | each bench run | not checked | not checked | 132 of 132 gates on 11 runs, one of them open while no register behind it is enabled (below) | scripts/gate_check.py |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | the same | 28 of 30, 19 of 20 | sign-off mutants |
-| coverage | 90% of lines and branches | 99.71%, 99.26% | 99.71%, 99.27% | 99.72%, 99.44% | sign-off coverage |
-| tracker trace match | identical, cycle for cycle | 81,920 beats | 81,920 beats | 81,920 beats | scripts/trace_match.sh |
-| lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | met | met | met | scripts/lanes_sweep.sh |
-| no unknown control output after reset | none | none | none | none in 16,384 beats | scripts/xcheck.sh |
-| power, workload, typical corner | at most 89.5 mW from release 3.0 | 99.51 mW | 99.52 mW | not reached; 81.18 mW on the power work's routed layout before its closing stage | sign-off power (runs/19_power_recovery.rst) |
-| final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv | gatesim 20 of 20, equiv | not run | sign-off gatesim, equiv, rtl |
-| scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8 | not run | scripts/scan_shift.sh |
-| cells added, moved or resized by the revision | at most 250 (0 for metal only) | | 0 | not run | sign-off frozen and goals |
-| die area | at most 9,660,000 um2 | 9,647,840 um2 | the same | the same outline | sign-off goals |
-| setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | +0.1305 ns (func) | sign-off slack |
-| hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | +0.0476 ns (func, fast), +0.0502 ns (shift) | sign-off slack |
-| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.814 ns, 0.664 ns on the routed base before the closing stage (slow) | sign-off's extraction of the routed base; make clock-tree not run |
-| clock-path slew | at most 0.5 ns; 150 ps at clock pins, typical | 0.379 ns | 0.379 ns | every pin at 0.42 ns or less after the closing stage's slew repair (slow); 70.9 ps at clock pins, typical, before it | closing stage; sign-off clocks |
-| static IR drop | at most 2% | 0.101% | the same | not run | sign-off ir |
-| DRC, LVS, routing, antennas | clean | pass | pass | not run | sign-off |
-| sign-off verdict | SIGNOFF PASS | PASS, 29 | PASS, 30 | not run | make signoff |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | the same | 28 of 30, 19 of 20 (base) | sign-off mutants |
+| coverage | 90% of lines and branches | 99.71%, 99.26% | 99.71%, 99.27% | 99.72%, 99.44% (base) | sign-off coverage |
+| tracker trace match | identical, cycle for cycle | 81,920 beats | 81,920 beats | 81,920 beats, both | scripts/trace_match.sh |
+| lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | met | met | met (base) | scripts/lanes_sweep.sh |
+| no unknown control output after reset | none | none | none | none in 16,384 beats, both | scripts/xcheck.sh |
+| power, workload, typical corner | at most 89.5 mW from release 3.0 | 99.51 mW | 99.52 mW | 82.50 mW / 82.51 mW | sign-off power (runs/19_power_recovery.rst) |
+| final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv | gatesim 20 of 20, equiv | gatesim 16 of 22 (bench fault, above) / 24 of 24; equiv and rtl pass on both | sign-off gatesim, equiv, rtl |
+| scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8 | 8 of 8 (base) | scripts/scan_shift.sh |
+| cells added, moved or resized by the revision | at most 250 (0 for metal only) | | 0 | 0 | sign-off frozen and goals |
+| die area | at most 9,660,000 um2 | 9,647,840 um2 | the same | 9,617,660 um2, both | sign-off goals |
+| setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | +0.1300 ns / +0.1308 ns | sign-off slack |
+| hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | +0.0412 ns / +0.0410 ns | sign-off slack |
+| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.938 ns, 0.664 ns (base, slow, func): skew over its limit | sign-off's extraction of the routed base; make clock-tree not run |
+| clock-path slew | at most 0.5 ns; 150 ps at clock pins, typical | 0.379 ns | 0.379 ns | 0.391 ns (base, slow); sign-off clocks pass on both | closing stage; sign-off clocks |
+| static IR drop | at most 2% | 0.101% | the same | 0.159% (base) | sign-off ir |
+| DRC, LVS, routing, antennas | clean | pass | pass | pass / pass | sign-off |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 | PASS, 30 | FAIL, 29 passed (gatesim) / PASS, 30 | make signoff |
 
 ## What is open
 
-- Release 3.0 is not signed off. No layout that carries the status crossing mend has a whole
-  sign-off run; `make signoff`, `make release`, `make decks` and the views of both revisions are
-  still to run on it, and the power goal is still to be shown on a final layout. make signoff of
-  both revisions from an empty build folder takes longer than one working session on this machine.
-- On sign-off's extraction of the routed base, before the closing stage, the first layout of the
-  mend had +0.091 ns of setup and -0.188 ns of hold, and clk skew of 0.664 ns at slow (0.538 ns with
-  the closing stage's pads by its own estimate); the closing and mend stages carry the hold and skew
-  repair.
+- Release 3.0 is not signed off. The base's whole run on the mended bench (32ecc52), `make
+  release`, `make decks` and the views of both revisions are still to run on the second layout.
+  make signoff of both revisions from an empty build folder takes longer than one working session
+  on this machine (flow about five and a half hours, sign-off of both revisions about three more).
+- The second layout misses two of the project's own targets: clk skew 0.664 ns at slow against
+  0.6 ns (make clock-tree; the earliest sink is a spare flip-flop, spare_g2_1_11, the latest
+  u_fit/target_column[1]), and two spares of the arbiter's cluster 57.1 and 50.5 um from the nearest
+  arbiter cell against 50 um (make check-floorplan). Sign-off's own clocks check passes
+  (clock_skew_ns 0.690 in its figures), and neither has been worked on.
 - Clock nets at twice the spacing, aimed at the coupling that made up most of the gate nets'
   capacitance, were not judged: their detailed routing was stopped after two iterations for time.
 - The metal-only revision has not been signed off on the new base. The ECO stage ran once on the
@@ -111,7 +121,7 @@ the first layout's figures (make signoff at 3013b8f, base revision).
   run). That layout has not been through sign-off or a second run.
 - Sizing for power was judged at the tree stage and not taken (0.1 mW for 0.125 ns of setup). The
   spare flip-flops' gates stay open (the last measure, taken only if the others fall short).
-- u_fit.u_fit_gate opens in 5,418 cycles over the nine bench runs in which no register behind it is
+- u_fit.u_fit_gate opens in 5,625 cycles over the eleven bench runs in which no register behind it is
   enabled (1,012 on the sustained workload), so its enable is wider than its bank's load condition.
   The RTL is left as it is, and the miss stands in signoff/pending. The clock gate check holds the
   gate to that figure.
