@@ -158,7 +158,11 @@ seen there.
 32ecc52 starts clk and pclk low in their declarations. With that bench, reset_min seed 1 under the
 second seed's start, reset_min seed 2 under the all-ones start and input_errors under the second
 seed's start pass in RTL with no used-access failure. The simulations that start from zero (sign-off's
-RTL bench, scripts/run_bench.sh, the clock gate check) see no change. The base's whole run on that
+RTL bench, scripts/run_bench.sh, the clock gate check) see no change. Outside sign-off, the gate-level
+benches of both netlists of that run (synthesis and final), built by sign-off's own command with
+the mended bench, passed all six failing items (reset_min seeds 1 and 2 and input_errors, each under
+the second seed's and the all-ones start) with no used-access failure; that is evidence only, and
+gatesim's verdict needs the whole run. The base's whole run on that
 bench started at 14:40 (build/signoff/full2) and had passed lock, design, size, structure and bench
 (15 of 15) when this record was written.
 
