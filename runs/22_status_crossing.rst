@@ -163,8 +163,10 @@ benches of both netlists of that run (synthesis and final), built by sign-off's 
 the mended bench, passed all six failing items (reset_min seeds 1 and 2 and input_errors, each under
 the second seed's and the all-ones start) with no used-access failure; that is evidence only, and
 gatesim's verdict needs the whole run. The base's whole run on that
-bench started at 14:40 (build/signoff/full2) and had passed lock, design, size, structure and bench
-(15 of 15) when this record was written.
+bench started at 14:40 (build/signoff/full2) and passed lock, design, size, structure, bench (15 of
+15), crossings, coverage, equiv and grid; after about ten minutes the kernel's out-of-memory killer
+stopped it (exit status 137), while the gate-level runs below and the views of make signoff ran
+beside it. It is still to run.
 
 The project's own checks in that make signoff:
 

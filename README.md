@@ -61,7 +61,8 @@ runs (runs/22_status_crossing.rst, Sign-off of the second layout):
   from the stream's random sequence, and every macro access moved by an edge against the
   used-access lists. The bench now starts both clocks low in their declarations (32ecc52); the
   failing run passes with that bench in RTL under the same starts. The base's whole run on that
-  bench was under way at this commit, and no other input of it changed.
+  bench, started beside other runs, was stopped by the kernel's out-of-memory killer after
+  grid (exit status 137), and is still to run; no other input of it changed.
 - Project checks: the floorplan check failed on two spares of the arbiter's cluster (57.1 and
   50.5 um from the nearest arbiter cell, limit 50 um), and the clock tree check on clk skew at slow
   (0.664 ns, limit 0.6 ns). Scan shift (8 of 8), the bench with its bound checks, xcheck, trace
