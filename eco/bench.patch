@@ -194,8 +194,8 @@
 +  localparam int RESET_SEARCH_LINES = 16;
 +
    // Ports
-   logic clk;
-   logic rst_n;
+   // The clocks start low, so that no clock edge falls at time 0 whatever value
+   // the simulator gives a variable at power-up: the pixel driver would then draw
 @@ -178,6 +262,7 @@
  
    // Failure and end of run
