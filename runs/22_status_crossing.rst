@@ -183,6 +183,76 @@ The project's own checks in that make signoff:
    gate_check: PASS: 132 gates, each within its figures in tests/cases/gate_check/ceilings.tsv, and every run passes
 
 The bench with its bound checks, xcheck, trace match and the lane sweep passed on the base, and
-xcheck and trace match on the revision (its lane sweep was running at this record). The skew and
-the spare distances are misses of the second layout that have not been worked on; make release,
-make decks and the views have not run on it.
+xcheck, trace match and the lane sweep (4 of 4) on the revision. The revision's clock tree and scan
+shift did not run in that make signoff: the bench fix had reached the working tree by then, and
+eco/bench.patch no longer applied to it, so make eco-source stopped them (the same fault failed CI
+on 32ecc52). fbf36e7 mends the patch's context.
+
+Whole runs on the mended bench
+------------------------------
+
+At fbf36e7, in the second layout's build folder, which had survived again, each revision's whole
+run ran at 8 threads, one after the other, with the kit's whole DRC deck of the base beside them at
+4 threads; the deck's out-of-memory score was raised, so that the kernel would stop it and not a
+sign-off run.
+
+- Base (``signoff run signoff/bcr.toml -j 8 --record``, build/signoff/full3, 15:55 to 17:19):
+  SIGNOFF PASS, 30 passed (faults among them). gatesim 22 of 22, bench 15 of 15, electrical 19 of
+  19, setup +0.129995 ns, hold +0.041188 ns, 82.496 mW, IR drop 0.159%, coverage 99.72% / 99.44%,
+  mutants 28 of 30 and 19 of 20 with the same three survivors, clock_skew_ns 0.690.
+- Revision (``signoff run signoff/bcr_eco.toml -j 8 --record``, build/signoff/eco_full3, 17:19 to
+  18:35): SIGNOFF PASS, 30 passed. gatesim 24 of 24, frozen 10 of 10, bench 16 of 16, setup
+  +0.130802 ns, hold +0.040955 ns, 82.511 mW, eco_cells_changed 0.
+
+Every figure that --record writes equals the earlier runs' in runs/signoff.csv, which is unchanged.
+``make ci`` passed in a fresh clone of fbf36e7 with an empty HOME, run locally beside these runs
+(12 of 12 steps; function and flow 1,896 s).
+
+The two misses of the project's own targets
+-------------------------------------------
+
+Both were read on the second layout's files in its build folder (the final base database, sign-off's
+extraction of it from make clock-tree, and the placement databases); none of the attempts below
+made a layout.
+
+Clock skew. make clock-tree gives clk 2.274 to 2.939 ns at slow in the func mode (0.664 ns against
+0.6 ns). Every one of the 57 sinks over 2.874 ns (the earliest sink plus 0.6 ns) is a register of
+u_fit behind clkbuf_5_27_0_clk, which sits at (2421, 885) um, while its loads' leaves lie near
+y = 1420 um, about 530 um away: the tree builder's two level-7 buffers beside it, and three copies of
+them (clock_close_slew_5 to 7) that the closing stage's clock-slew repair placed beside the leaves.
+The copies' inputs arrive at 2.092 to 2.094 ns against 1.968 to 1.971 ns at the level-7 buffers.
+The closing stage balanced clk to 2.276 to 2.814 ns (skew 0.538 ns) with every new net estimated by
+its half-perimeter capacitance alone (bcr_close_estimate_new); that estimate has no wire resistance,
+so the three 530 um input nets of the copies came out about 0.125 ns slower once routed and
+extracted, and the latest sinks with them. The early end (2.274 to 2.339 ns, 123 sinks) is spread
+over the ingest, output queue, warp and spare flip-flops.
+
+One attempt was judged on estimates only: the closing stage's padding (flow/clock_balance.tcl,
+subtrees of at most 32 sinks) run on the final base with sign-off's extraction, as the mend stage
+would run it, with a window of 0.55 ns below the latest sink. In five rounds it placed 39 delay
+buffers and resized 21 leaf buffers, and estimated 2.345 to 2.939 ns (skew 0.593 ns) with the worst
+hold at slow down to -0.014 ns. The margin under 0.6 ns is smaller than the estimate's error seen
+above, and it costs hold, so it was not taken. A fix of the cause belongs in the closing stage: the
+slew copies' input nets need a delay estimate with wire resistance, or the copies a place that
+leaves the long wire on a strong driver's output, and the mend stage a check of the skew on its own
+extraction.
+
+Spare distances. The spares of the arbiter's second slice (8 arbiter cells near (450, 1658) um)
+lay within 40 um of the slice after the spare step (3_3_place_gp.odb; spare_arb1_60 at
+(470.4, 1667.0) um). Detailed placement then moved spare_arb1_60 by 42 um, to (512.6, 1659.4) um.
+Its largest moves cluster at the two arbiter slices (138 and 91 cells moved over 20 um), because
+each slice's 178 spares and ties land on cells already placed at the placement density, and the
+lattice that places them puts wide cells (flip-flops, delay cells, multiplexers) at a 5.76 um step,
+so that spares overlap one another until legalization spreads them. Two attempts, each on the
+second layout's 3_3_place_gp.odb followed by detailed placement alone:
+
+- An incremental global placement with every spare held. OpenROAD skips it when every cell is
+  placed (GPL-0156). With the 1,092 cells within 60 um of the cluster unplaced and the spares and
+  arbiter cells held, the farthest arbiter spare came to 34.0 um, but the half-perimeter wire
+  length rose from 4.77e6 um to 1.07e7 um. Without the arbiter cells held, one spare ended 633 um
+  from the arbiter. Rejected.
+- The spares held through detailed placement: the placement check fails on 63 overlaps of spares
+  with one another. Detailed placement alone on the same database leaves the farthest at 50.3 um.
+
+The next attempt is a lattice that packs each slice's spares by their widths, clear of the tap
+cells, with the spares held through the later placement steps; it needs a new layout.

@@ -43,36 +43,35 @@ This branch holds the mend of those faults, on top of the power work that follow
   in CI, with the same three proved survivors. The whole of `make ci` passed on 4f57486 in a fresh
   clone with an empty HOME, run locally (every step; function and flow 1,003 s).
 
-What is open is the layout that carries the mend. Its first make signoff (3013b8f) found three
-faults of the flow, each mended in the scripts: the closing stage now routes again the nets that
-sign-off's extraction finds open (bc64438), the mend stage repairs capacitance, slew and fanout on
-its own extraction (e5ccf1a), and the ECO stage opens room on a full input buffer tree with a free
-spare buffer (2919d54).
+The layout that carries the mend is the second layout: the flow from an empty build folder at
+4f57486, whose design and flow equal this commit's. Its first make signoff (3013b8f, the first
+layout) found three faults of the flow, each mended in the scripts: the closing stage now routes
+again the nets that sign-off's extraction finds open (bc64438), the mend stage repairs capacitance,
+slew and fanout on its own extraction (e5ccf1a), and the ECO stage opens room on a full input
+buffer tree with a free spare buffer (2919d54).
 
-The second layout (flow from an empty build folder at 4f57486, whose design and flow equal this
-commit's; `make signoff` finished in the same build folder at 60f2542) gave, in its whole sign-off
-runs (runs/22_status_crossing.rst, Sign-off of the second layout):
+Sign-off of the second layout (runs/22_status_crossing.rst, Sign-off of the second layout, and
+Whole runs on the mended bench):
 
-- Arbitration revision: SIGNOFF PASS, 30 passed, with 0 cells added, removed, moved or resized by
-  the ECO stage.
-- Base: SIGNOFF FAIL, 29 passed, failed gatesim (16 of 22). The failing items were a fault of the
-  bench, not of the netlist: under gate-level simulation's second seed and all-ones start the
-  bench's clk started at 1, so the pixel driver ran on a falling edge at time 0, drew once more
-  from the stream's random sequence, and every macro access moved by an edge against the
-  used-access lists. The bench now starts both clocks low in their declarations (32ecc52); the
-  failing run passes with that bench in RTL under the same starts. The base's whole run on that
-  bench, started beside other runs, was stopped by the kernel's out-of-memory killer after
-  grid (exit status 137), and is still to run; no other input of it changed.
-- Project checks: the floorplan check failed on two spares of the arbiter's cluster (57.1 and
-  50.5 um from the nearest arbiter cell, limit 50 um), and the clock tree check on clk skew at slow
-  (0.664 ns, limit 0.6 ns). Scan shift (8 of 8), the bench with its bound checks, xcheck, trace
-  match, lane sweep and the clock gate check passed on the base, and xcheck and trace match on the
-  revision.
+- Both revisions: SIGNOFF PASS, 30 passed each, in whole runs at fbf36e7 in the layout's build
+  folder (`signoff run ... --record`, build/signoff/full3 and eco_full3). The ECO stage added,
+  removed, moved or resized no cell. An earlier base run (make signoff at 60f2542) had failed
+  gatesim on a fault of the bench, not of the netlist: the bench's clk had no initial value, so
+  under gate-level simulation's second seed and all-ones start a falling edge at time 0 shifted the
+  pixel stream against the used-access lists. Both clocks now start low (32ecc52), and gatesim
+  passes 22 of 22 on the base and 24 of 24 on the revision.
+- Project checks of make signoff at 60f2542 (no input of theirs changed since): scan shift (8 of
+  8), the bench with its bound checks, xcheck, trace match, lane sweep and the clock gate check
+  passed on the base, and xcheck, trace match and lane sweep on the revision. Two failed, both
+  targets of the project's own and not of the lock: clk skew 0.664 ns at slow against 0.6 ns (make
+  clock-tree), and two spares of the arbiter's cluster 57.1 and 50.5 um from the nearest arbiter
+  cell against 50 um (make check-floorplan). Their causes are below, under What is open.
+- `make ci` passed in a fresh clone of fbf36e7 with an empty HOME, run locally (12 of 12 steps).
 
-`make release`, `make decks` and the views have not run on this layout. The table's new column
-gives the second layout's figures.
+The release runs (`make release`), the kit's whole DRC deck (`make decks`), the views and the
+revision's clock tree and scan shift had not finished at this commit.
 
-| target | specification | release 2.0, base | release 2.0, revision | second layout of the mend, base / revision (make signoff at 60f2542) | run |
+| target | specification | release 2.0, base | release 2.0, revision | second layout of the mend, base / revision (whole runs at fbf36e7, project checks of make signoff at 60f2542) | run |
 |---|---|---|---|---|---|
 | line period at LANES = 8 | 4,096 cycles | 4,096, no late beat | 4,096, no late beat | 4,096, no late beat | sign-off bench (test=workload) |
 | longest intra-line output gap | at most 3 cycles (revision) | 3 | 3 | 3 / 3 | sign-off bench |
@@ -85,41 +84,47 @@ gives the second layout's figures.
 | lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | met | met | met (base) | scripts/lanes_sweep.sh |
 | no unknown control output after reset | none | none | none | none in 16,384 beats, both | scripts/xcheck.sh |
 | power, workload, typical corner | at most 89.5 mW from release 3.0 | 99.51 mW | 99.52 mW | 82.50 mW / 82.51 mW | sign-off power (runs/19_power_recovery.rst) |
-| final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv | gatesim 20 of 20, equiv | gatesim 16 of 22 (bench fault, above) / 24 of 24; equiv and rtl pass on both | sign-off gatesim, equiv, rtl |
+| final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv | gatesim 20 of 20, equiv | gatesim 22 of 22 / 24 of 24; equiv and rtl pass on both | sign-off gatesim, equiv, rtl |
 | scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8 | 8 of 8 (base) | scripts/scan_shift.sh |
 | cells added, moved or resized by the revision | at most 250 (0 for metal only) | | 0 | 0 | sign-off frozen and goals |
 | die area | at most 9,660,000 um2 | 9,647,840 um2 | the same | 9,617,660 um2, both | sign-off goals |
 | setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | +0.1300 ns / +0.1308 ns | sign-off slack |
 | hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | +0.0412 ns / +0.0410 ns | sign-off slack |
-| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.938 ns, 0.664 ns (base, slow, func): skew over its limit | sign-off's extraction of the routed base; make clock-tree not run |
+| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.938 ns, 0.664 ns (base, slow, func): skew over its limit | make clock-tree |
 | clock-path slew | at most 0.5 ns; 150 ps at clock pins, typical | 0.379 ns | 0.379 ns | 0.391 ns (base, slow); sign-off clocks pass on both | closing stage; sign-off clocks |
 | static IR drop | at most 2% | 0.101% | the same | 0.159% (base) | sign-off ir |
 | DRC, LVS, routing, antennas | clean | pass | pass | pass / pass | sign-off |
-| sign-off verdict | SIGNOFF PASS | PASS, 29 | PASS, 30 | FAIL, 29 passed (gatesim) / PASS, 30 | make signoff |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 | PASS, 30 | PASS, 30 / PASS, 30 | whole runs (signoff run --record) |
 
 ## What is open
 
-- Release 3.0 is not signed off. The base's whole run on the mended bench (32ecc52), `make
-  release`, `make decks` and the views of both revisions are still to run on the second layout.
-  make signoff of both revisions from an empty build folder takes longer than one working session
-  on this machine (flow about five and a half hours, sign-off of both revisions about three more).
-- The second layout misses two of the project's own targets: clk skew 0.664 ns at slow against
-  0.6 ns (make clock-tree; the earliest sink is a spare flip-flop, spare_g2_1_11, the latest
-  u_fit/target_column[1]), and two spares of the arbiter's cluster 57.1 and 50.5 um from the nearest
-  arbiter cell against 50 um (make check-floorplan). Sign-off's own clocks check passes
-  (clock_skew_ns 0.690 in its figures), and neither has been worked on.
+- Release 3.0 is not released: `make release`, `make decks`, the views, make eco-clock-tree and
+  make eco-scan are still to finish on the second layout.
+- The second layout misses two of the project's own targets (not the lock's; sign-off's clocks
+  check passes, with clock_skew_ns 0.690 in its figures). Neither has a fix in a layout yet
+  (runs/22_status_crossing.rst, The two misses of the project's own targets):
+  - clk skew 0.664 ns at slow against 0.6 ns (make clock-tree, 2.274 to 2.938 ns). All 57 sinks
+    over the limit are u_fit registers behind one level-5 tree buffer about 530 um from its leaves,
+    whose three slew copies the closing stage placed beside the leaves. The stage estimates new nets
+    by capacitance alone, so those long input nets came out about 0.125 ns slower once routed than
+    its balancing assumed (0.538 ns estimated). Padding the early subtrees on the extraction was
+    judged on estimates only: 0.593 ns, with hold down to -0.014 ns at slow, not taken.
+  - spares spare_arb1_60 and spare_arb1_145 57.1 and 50.5 um from the nearest arbiter cell against
+    50 um (make check-floorplan). Detailed placement moved them by up to 42 um, because each slice's
+    178 spares and ties land on cells already placed and overlap one another on their lattice.
+    Neither an incremental global placement (wire length more than doubled) nor holding the spares
+    through detailed placement (63 overlaps) served; a lattice that packs by cell width is next.
 - Clock nets at twice the spacing, aimed at the coupling that made up most of the gate nets'
   capacitance, were not judged: their detailed routing was stopped after two iterations for time.
-- The metal-only revision has not been signed off on the new base. The ECO stage ran once on the
-  first layout of the mend, through routing, with 0 cells added, removed, moved or resized and two
-  room openings on full input trees (wr_macro[3] and wr_macro[7]); the repeatability of the ECO
-  stage was shown on release 2.0's base only.
+- The ECO stage ran once on the second layout (0 cells added, removed, moved or resized, 162 nets
+  routed again, 15 untouched nets freed from the hold), and its layout passed sign-off; its
+  repeatability was shown on release 2.0's base only.
 - The ECO stage cannot hold every untouched net. It now routes the changed nets in a scratch session
   with every other net held as special wiring, and frees only the held nets that the router's
   violations name (runs/20_eco_hold.rst). On release 2.0's base a full hold leaves 27 Metal2
   violations at the patch's pins, and the stage frees 15 untouched nets, one clock gate's output
   among them, where the stage before moved 19, nine of them clock nets (26 in release 2.0's clean
-  run). That layout has not been through sign-off or a second run.
+  run).
 - Sizing for power was judged at the tree stage and not taken (0.1 mW for 0.125 ns of setup). The
   spare flip-flops' gates stay open (the last measure, taken only if the others fall short).
 - u_fit.u_fit_gate opens in 5,625 cycles over the eleven bench runs in which no register behind it is
