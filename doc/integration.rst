@@ -84,7 +84,7 @@ so that the registers at the pixel and output ports balance with the detector in
 compressor. Balance your registers that exchange data with bcr to the mean arrival below, because
 the port budgets are counted from it.
 
-The figures below are those of release 2.0. They come from the base
+The figures below are those of release 3.0. They come from the base
 revision's views (scripts/write_views.sh, as ``make views-base`` runs it), with the sign-off
 extraction at each corner and no driving cell on the clock ports. Each figure is the late arrival at
 the clock pins of the registers and SRAM macros, with the 5% sign-off derate. The skew is the latest
@@ -92,8 +92,8 @@ less the earliest.
 
 Two sets of clk figures are given for this block, and they differ by the clock port's driver. These
 figures and the Liberty views have no driving cell on clk, because your chip's timing adds its own
-clock driver to the views' arcs. The README's clock insertion figures (clk 2.100 to 2.643 ns at slow
-in release 2.0, from scripts/clock_tree.py) keep the constraints' sg13g2_buf_4 on the clock
+clock driver to the views' arcs. The README's clock insertion figures (clk 2.274 to 2.938 ns at slow
+in release 3.0, from scripts/clock_tree.py) keep the constraints' sg13g2_buf_4 on the clock
 ports, as sign-off times the block, and so arrive about 0.27 ns later. The port budgets and the
 stand-alone constraints below are counted from arrivals with that driver. Balance your registers to
 the stand-alone constraints' figures when you drive clk as a sg13g2_buf_4 does, and otherwise to the
@@ -112,42 +112,42 @@ figures that your timing of the views gives with your own driver. Do not mix the
      - skew
    * - clk
      - slow
-     - 12,540
-     - 1.831 ns
-     - 2.035 ns
-     - 2.374 ns
-     - 0.543 ns
+     - 12,565
+     - 2.006 ns
+     - 2.238 ns
+     - 2.672 ns
+     - 0.665 ns
    * - clk
      - fast
-     - 12,540
-     - 0.824 ns
-     - 0.968 ns
-     - 1.175 ns
-     - 0.351 ns
+     - 12,565
+     - 0.916 ns
+     - 1.065 ns
+     - 1.274 ns
+     - 0.358 ns
    * - pclk
      - slow
      - 111
-     - 1.875 ns
-     - 1.962 ns
-     - 2.020 ns
-     - 0.146 ns
+     - 1.983 ns
+     - 2.056 ns
+     - 2.123 ns
+     - 0.140 ns
    * - pclk
      - fast
      - 111
-     - 0.803 ns
-     - 0.856 ns
-     - 0.888 ns
-     - 0.085 ns
+     - 0.858 ns
+     - 0.889 ns
+     - 0.922 ns
+     - 0.064 ns
 
 The Liberty views carry the same tree without the derate, as min_clock_tree_path and
-max_clock_tree_path arcs on clk (1.744 and 2.261 ns at slow, 0.785 and 1.119 ns at fast).
+max_clock_tree_path arcs on clk (1.911 and 2.544 ns at slow, 0.872 and 1.214 ns at fast).
 The sinks include the spare flip-flops (240 on clk and 5 on pclk), which hang on the tree's
 leaves so that a later metal-only revision can use them.
 
 In the arbitration revision the clocks have the base's sinks, because the nine flip-flops that it
-uses are spares already on the leaves. Its clk arrivals are 1.832, 2.035 and 2.375 ns at slow (skew
-0.543 ns) and equal the base's at fast, pclk differs by at most 1 ps, and its clock tree arcs equal
-the base's.
+uses are spares already on the leaves. Its clk arrivals are 2.007, 2.239 and 2.672 ns at slow (skew
+0.666 ns) and 0.916, 1.066 and 1.275 ns at fast, pclk's equal the base's, and its clock tree arcs
+differ from the base's by at most 1 ps.
 
 Resets
 ------
@@ -241,7 +241,7 @@ is left of the pclk period after both 16 ns budgets and the 1.0 ns uncertainty, 
 apb_pready is tied high.
 
 The Liberty views give the arcs at the clock pins and therefore include the insertion delay. In the
-base revision of release 2.0 they span the ranges below, over all bits and both edges, with
+base revision of release 3.0 they span the ranges below, over all bits and both edges, with
 an output's delay read from its load table at the load given (scripts/port_arcs.py on the two
 Liberty views). The arbitration revision's ranges differ from these by at most 1 ps.
 
@@ -255,32 +255,32 @@ Liberty views). The arbitration revision's ranges differ from these by at most 1
      - fast
    * - pix_*
      - setup to clk
-     - -1.046 to -0.272 ns
-     - -0.556 to -0.248 ns
+     - -1.206 to -0.501 ns
+     - -0.645 to -0.419 ns
    * - pix_*
      - hold to clk
-     - 0.381 to 1.151 ns
-     - 0.285 to 0.592 ns
+     - 0.578 to 1.314 ns
+     - 0.447 to 0.682 ns
    * - out_*
      - clk to output, 30 fF
-     - 2.565 to 3.043 ns
-     - 1.212 to 1.416 ns
+     - 2.612 to 3.294 ns
+     - 1.246 to 1.462 ns
    * - APB inputs
      - setup to pclk
-     - -1.375 to 4.305 ns
-     - -0.615 to 1.336 ns
+     - -1.308 to 2.675 ns
+     - -0.603 to 0.819 ns
    * - APB inputs
      - hold to pclk
-     - -1.401 to 1.482 ns
-     - -0.273 to 0.652 ns
+     - -0.828 to 1.436 ns
+     - -0.162 to 0.648 ns
    * - apb_prdata, apb_pslverr
      - pclk to output, 15 fF
-     - 3.175 to 5.568 ns
-     - 1.332 to 2.117 ns
+     - 3.529 to 6.371 ns
+     - 1.446 to 2.373 ns
    * - apb_prdata, apb_pslverr
      - from an APB input, 15 fF
-     - 0.765 to 5.553 ns
-     - 0.307 to 1.832 ns
+     - 0.677 to 5.087 ns
+     - 0.269 to 1.710 ns
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -291,7 +291,7 @@ budget above plus the clock arrival at one register, the one whose arrival lies 
 arrival of all the clock's registers at that corner. That is the register from which sign-off counts
 the budgets. An input delay adds the arrival to the budget, and an output delay subtracts it. The
 early arrival is used for -min and the late one for -max, as STA uses a reference register's arrival.
-The figures are those of release 2.0's base revision, with the sign-off
+The figures are those of release 3.0's base revision, with the sign-off
 extraction and the sg13g2_buf_4 driver on the clock ports.
 
 .. list-table::
@@ -307,46 +307,46 @@ extraction and the sg13g2_buf_4 driver on the clock ports.
      - out_* output -min
    * - clk
      - slow
-     - 2.085 ns
-     - 2.304 ns
-     - 6.304 ns
-     - 2.696 ns
-     - -2.085 ns
+     - 2.267 ns
+     - 2.506 ns
+     - 6.506 ns
+     - 2.494 ns
+     - -2.267 ns
    * - clk
      - fast
-     - 0.939 ns
-     - 1.038 ns
-     - 5.038 ns
-     - 3.962 ns
-     - -0.939 ns
+     - 1.028 ns
+     - 1.136 ns
+     - 5.136 ns
+     - 3.864 ns
+     - -1.028 ns
    * - pclk
      - slow
-     - 1.975 ns
-     - 2.183 ns
-     - 18.183 ns (APB)
-     - 13.817 ns (APB)
-     - -1.975 ns
+     - 2.072 ns
+     - 2.290 ns
+     - 18.290 ns (APB)
+     - 13.710 ns (APB)
+     - -2.072 ns
    * - pclk
      - fast
-     - 0.833 ns
-     - 0.920 ns
-     - 16.920 ns (APB)
-     - 15.080 ns (APB)
-     - -0.833 ns
+     - 0.862 ns
+     - 0.953 ns
+     - 16.953 ns (APB)
+     - 15.047 ns (APB)
+     - -0.862 ns
    * - shift
      - slow
-     - 2.084 ns
-     - 2.303 ns
-     - 22.303 ns
-     - 17.697 ns
-     - -2.084 ns
+     - 2.265 ns
+     - 2.504 ns
+     - 22.504 ns
+     - 17.496 ns
+     - -2.265 ns
    * - shift
      - fast
-     - 0.938 ns
-     - 1.037 ns
-     - 21.037 ns
-     - 18.963 ns
-     - -0.938 ns
+     - 1.027 ns
+     - 1.135 ns
+     - 21.135 ns
+     - 18.865 ns
+     - -1.027 ns
 
 In the arbitration revision the reference registers differ and the arrivals are up to 3 ps
 earlier. clk arrives early and late at 2.165 and 2.393 ns at slow and at 0.962 and 1.063 ns at fast,
@@ -448,10 +448,9 @@ Metal fill
 
 The block carries no fill shapes, so you must fill over it in the chip. The kit's whole DRC deck
 (make decks, with its main, extra and density rules) found no marker in the main and extra rules on
-either revision of release 2.0. Every maximum density rule passed, as did the Activ and GatPoly
-rules in windows. The minimum density rules below failed, with the same figures in both revisions
-to within 0.01 point and 600 um2 a layer. The windows are 800 x 800 um, stepped by 400 um, 54 over
-the block.
+the base of release 3.0. Every maximum density rule passed, as did the Activ and GatPoly rules in
+windows. The minimum density rules below failed. The windows are 800 x 800 um, stepped by 400 um,
+54 over the block.
 
 .. list-table::
    :header-rows: 1
@@ -465,51 +464,51 @@ the block.
      - windows under 25%
    * - Activ
      - AFil.g
-     - 31.35%
+     - 31.32%
      - 35%
-     - 352,362 um2
+     - 354,127 um2
      - none
    * - Metal1
      - M1.j, M1Fil.h
-     - 25.81%
+     - 25.78%
      - 35%
-     - 886,160 um2
-     - 27, lowest 17.8%
+     - 887,232 um2
+     - 28, lowest 17.9%
    * - Metal2
      - M2.j, M2Fil.h
-     - 17.54%
+     - 17.48%
      - 35%
-     - 1,684,187 um2
-     - 50, lowest 6.4%
+     - 1,685,400 um2
+     - 50, lowest 5.9%
    * - Metal3
      - M3.j, M3Fil.h
-     - 20.80%
+     - 20.76%
      - 35%
-     - 1,369,760 um2
-     - 48, lowest 7.6%
+     - 1,369,326 um2
+     - 49, lowest 7.7%
    * - Metal4
      - M4.j, M4Fil.h
-     - 20.59%
+     - 20.88%
      - 35%
-     - 1,389,802 um2
-     - 49, lowest 6.3%
+     - 1,357,588 um2
+     - 49, lowest 7.4%
    * - Metal5
      - M5.j, M5Fil.h
-     - 10.64%
+     - 10.93%
      - 35%
-     - 2,350,375 um2
-     - 54, lowest 1.9%
+     - 2,315,171 um2
+     - 54, lowest 2.3%
    * - TopMetal1
      - TM1.c
-     - 5.74%
+     - 5.75%
      - 25%
-     - 1,857,890 um2
+     - 1,851,167 um2
      - not checked in windows
    * - TopMetal2
      - TM2.c
      - 0%
      - 25%
-     - 2,411,960 um2
+     - 2,404,414 um2
      - not checked in windows
 
 The area to add is what brings the layer to its minimum over the whole block. Add Activ and GatPoly
@@ -519,13 +518,13 @@ The LEF blocks Metal1 to TopMetal1 over the whole outline, so a fill step that h
 adds nothing there. Fill the merged GDS instead, with the block's own shapes as the keep-out and the
 kit's fill spacing, and leave the SRAM macros' outlines empty. Note that the kit's filler script
 (libs.tech/klayout/tech/scripts) fills only inside a seal ring. The figures are the base's,
-from make decks on release 2.0's final GDS (runs/18_release_2_0.rst, Whole DRC deck). Release 1.1's
-came within 0.2 point of them.
+from make decks on release 3.0's final GDS (runs/22_status_crossing.rst, Release runs, deck and
+views). Release 2.0's came within 0.3 point of them on every layer.
 
 Outline and pins
 ----------------
 
-The outline is a rectangle of 3,792.48 x 2,543.94 um with its long side east-west. Pins are placed by
+The outline is a rectangle of 3,786.24 x 2,540.16 um with its long side east-west. Pins are placed by
 function on three edges, on whole routing tracks.
 
 .. list-table::
