@@ -53,3 +53,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 19_power_recovery,routed_integrated_power_release_signoff_subset,-0.399,-3.054,-0.073,,,
 19_power_recovery,routed_gates_of_eight_signoff_subset,-0.499,-2.448,-0.223,,,
 19_power_recovery,routed_gates_of_eight_on_one_leaf_signoff_subset,-0.629,-1.158,-0.068,,,
+22_status_crossing,signoff_second_layout_base,0.129995,,0.041188,,0,1663103
+22_status_crossing,signoff_second_layout_revision,0.130802,,0.040955,,0,1663103

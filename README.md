@@ -10,7 +10,7 @@ macros. Two revisions ship: the base revision, and the arbitration revision, whi
 rule by which the ring arbiter grants a ring write or a tracker read that meet, and is made in metal
 alone on the base's routed layout.
 
-![Routed layout (base revision of release 2.0, close variant, drawn by flow/picture.py as make routed-picture runs it)](runs/routed.png)
+![Routed layout (base revision of the second layout of the mend, close variant, drawn by flow/picture.py as make routed-picture runs it)](runs/routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the notes for
 chip integration in doc/integration.rst, the design review in doc/design_review.rst and the surviving
@@ -44,11 +44,13 @@ This branch holds the mend of those faults, on top of the power work that follow
   clone with an empty HOME, run locally (every step; function and flow 1,003 s).
 
 The layout that carries the mend is the second layout: the flow from an empty build folder at
-4f57486, whose design and flow equal this commit's. Its first make signoff (3013b8f, the first
-layout) found three faults of the flow, each mended in the scripts: the closing stage now routes
-again the nets that sign-off's extraction finds open (bc64438), the mend stage repairs capacitance,
-slew and fanout on its own extraction (e5ccf1a), and the ECO stage opens room on a full input
-buffer tree with a free spare buffer (2919d54).
+4f57486, whose design and flow equal this commit's. The mend was laid out by that new run of the
+whole flow and not by an ECO, so no ECO script or patch of the mend exists; eco/ holds only the
+arbitration revision's patches, which the flow runs at this commit. The mend's first make signoff
+(3013b8f, the first layout) found three faults of the flow, each mended in the scripts: the closing
+stage now routes again the nets that sign-off's extraction finds open (bc64438), the mend stage
+repairs capacitance, slew and fanout on its own extraction (e5ccf1a), and the ECO stage opens room
+on a full input buffer tree with a free spare buffer (2919d54).
 
 Sign-off of the second layout (runs/22_status_crossing.rst, Sign-off of the second layout, and
 Whole runs on the mended bench):
@@ -62,9 +64,10 @@ Whole runs on the mended bench):
   passes 22 of 22 on the base and 24 of 24 on the revision.
 - Project checks of make signoff at 60f2542 (no input of theirs changed since): scan shift (8 of
   8), the bench with its bound checks, xcheck, trace match, lane sweep and the clock gate check
-  passed on the base, and xcheck, trace match and lane sweep on the revision. Two failed, both
+  passed on the base, and xcheck, trace match and lane sweep on the revision; the revision's scan
+  shift (make eco-scan, 8 of 8) ran later at fbf36e7. Two failed, both
   targets of the project's own and not of the lock: clk skew 0.664 ns at slow against 0.6 ns (make
-  clock-tree), and two spares of the arbiter's cluster 57.1 and 50.5 um from the nearest arbiter
+  clock-tree; 0.664 ns in the revision too, make eco-clock-tree at fbf36e7), and two spares of the arbiter's cluster 57.1 and 50.5 um from the nearest arbiter
   cell against 50 um (make check-floorplan). Their causes are below, under What is open.
 - `make ci` passed in a fresh clone of fbf36e7 with an empty HOME, run locally (12 of 12 steps).
 
@@ -85,13 +88,13 @@ revision's clock tree and scan shift had not finished at this commit.
 | no unknown control output after reset | none | none | none | none in 16,384 beats, both | scripts/xcheck.sh |
 | power, workload, typical corner | at most 89.5 mW from release 3.0 | 99.51 mW | 99.52 mW | 82.50 mW / 82.51 mW | sign-off power (runs/19_power_recovery.rst) |
 | final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv | gatesim 20 of 20, equiv | gatesim 22 of 22 / 24 of 24; equiv and rtl pass on both | sign-off gatesim, equiv, rtl |
-| scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8 | 8 of 8 (base) | scripts/scan_shift.sh |
+| scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8 | 8 of 8 / 8 of 8 | scripts/scan_shift.sh (make eco-scan for the revision) |
 | cells added, moved or resized by the revision | at most 250 (0 for metal only) | | 0 | 0 | sign-off frozen and goals |
 | die area | at most 9,660,000 um2 | 9,647,840 um2 | the same | 9,617,660 um2, both | sign-off goals |
 | setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | +0.1300 ns / +0.1308 ns | sign-off slack |
 | hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | +0.0412 ns / +0.0410 ns | sign-off slack |
-| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.938 ns, 0.664 ns (base, slow, func): skew over its limit | make clock-tree |
-| clock-path slew | at most 0.5 ns; 150 ps at clock pins, typical | 0.379 ns | 0.379 ns | 0.391 ns (base, slow); sign-off clocks pass on both | closing stage; sign-off clocks |
+| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.938 ns, 0.664 ns / 2.939 ns, 0.664 ns (slow, func): skew over its limit | make clock-tree, make eco-clock-tree |
+| clock-path slew | at most 0.5 ns; 150 ps at clock pins, typical | 0.379 ns | 0.379 ns | 0.391 ns / 0.390 ns (slow); sign-off clocks pass on both | make clock-tree, make eco-clock-tree; sign-off clocks |
 | static IR drop | at most 2% | 0.101% | the same | 0.159% (base) | sign-off ir |
 | DRC, LVS, routing, antennas | clean | pass | pass | pass / pass | sign-off |
 | sign-off verdict | SIGNOFF PASS | PASS, 29 | PASS, 30 | PASS, 30 / PASS, 30 | whole runs (signoff run --record) |
