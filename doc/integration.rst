@@ -470,7 +470,7 @@ windows. The minimum density rules below failed. The windows are 800 x 800 um, s
      - none
    * - Metal1
      - M1.j, M1Fil.h
-     - 25.78%
+     - 25.77%
      - 35%
      - 887,232 um2
      - 28, lowest 17.9%

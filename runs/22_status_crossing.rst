@@ -211,7 +211,8 @@ Every figure that --record writes equals the earlier runs' in runs/signoff.csv, 
 Release runs, deck and views
 ----------------------------
 
-In the same build folder at bae83b5 (its design, flow and checks equal fbf36e7's):
+In the same build folder, from 18:35 (the commits made meanwhile, fbf36e7 to bae83b5, change only
+records and documents):
 
 - ``make views NUM_CORES=4`` (18:35 to 19:16): both revisions' views written and read back; every
   stand-alone SDC times 164 of 167 ports with the views alone, each slack within 0.1 ps of the
@@ -221,13 +222,15 @@ In the same build folder at bae83b5 (its design, flow and checks equal fbf36e7's
   clock-tree slew 0.390 ns.
 - Base, ``signoff run signoff/bcr.toml --release -j 8`` (build/signoff/release_base, 18:35 to
   19:53): SIGNOFF PASS, 31 passed, record 18 of 18 against runs/signoff.csv.
-- Revision, signoff run signoff/bcr_eco.toml --release: running at this record (from 19:53).
+- Revision, ``signoff run signoff/bcr_eco.toml --release -j 8`` (build/signoff/release_eco, 19:53
+  to 21:12): SIGNOFF PASS, 31 passed, record 19 of 19 against runs/signoff.csv.
 - The kit's whole DRC deck of the base (signoff/bcr_decks.toml --only drc, 4 threads, 16:12 to
   19:24, 11,457 s beside the whole runs): the main and the six extra parts found no marker, and the
   GDS matched the database; the 13 minimum density rules failed with 238 markers (8 global, 230 in
   windows), as in release 2.0, since the block carries no fill. Activ 31.32%, GatPoly 24.51%, Metal1
   25.77%, Metal2 17.48%, Metal3 20.76%, Metal4 20.88%, Metal5 10.93%, TopMetal1 5.75%, TopMetal2 0%.
-- The revision's whole DRC deck: running at this record (from 19:24).
+- The revision's whole DRC deck (``make decks``' second command, from 19:24) had not finished at
+  this record; its main rules are those of the revision's whole runs, whose drc check passed.
 
 The two misses of the project's own targets
 -------------------------------------------

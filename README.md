@@ -19,10 +19,18 @@ runs/release_history.md the status of each earlier release as it was signed off.
 
 ## Status
 
-Release 2.0 (commit a964ad5) is the last signed-off release. One `make signoff` from an empty build
-folder gave SIGNOFF PASS for the base (29 checks) and for the metal-only arbitration revision (30
-checks, no cell added, moved or resized), with every project check, and `make release` and
-`make decks` passed on both (runs/18_release_2_0.rst). It draws 99.51 mW on the sustained workload.
+Release 3.0, the mend below on the power release's design, has both revisions signed off on one
+layout: SIGNOFF PASS in the whole runs (30 passed each) and in the release runs (31 each) of the
+second layout of the mend, built by the flow of 4f57486 from an empty build folder and signed off at
+fbf36e7, whose design and flow equal 4f57486's. Two of the project's own targets are missed on that
+layout, clk skew and two spares' distance from the arbiter (What is open), and the revision's whole
+DRC deck had not finished at this commit.
+
+Release 2.0 (commit a964ad5) was signed off before it. One `make signoff` from an empty build folder
+gave SIGNOFF PASS for the base (29 checks) and for the metal-only arbitration revision (30 checks,
+no cell added, moved or resized), with every project check; `make release` passed on both, and `make
+decks` found nothing but the minimum density rules (runs/18_release_2_0.rst). It draws 99.51 mW on
+the sustained workload.
 
 Release 2.0's register file has two faults in its status and configuration handshakes, in both
 revisions (runs/22_status_crossing.rst). After presetn, reads of STATUS, ERRORS and ACTIVE return
@@ -71,8 +79,12 @@ Whole runs on the mended bench):
   cell against 50 um (make check-floorplan). Their causes are below, under What is open.
 - `make ci` passed in a fresh clone of fbf36e7 with an empty HOME, run locally (12 of 12 steps).
 
-The release runs (`make release`), the kit's whole DRC deck (`make decks`), the views and the
-revision's clock tree and scan shift had not finished at this commit.
+Release runs, deck and views (runs/22_status_crossing.rst, Release runs, deck and views): the
+base's release run passed (SIGNOFF PASS, 31 passed, its record 18 of 18), the views of both
+revisions were written and read back, and the kit's whole deck found no marker in the base's main
+and extra rules; only the minimum density rules fail, as in release 2.0, since the block carries no
+fill (the integration notes give the fill to add). The revision's release run passed too (SIGNOFF
+PASS, 31 passed, record 19 of 19). make eco-scan (8 of 8) and make eco-clock-tree ran in the same build folder.
 
 | target | specification | release 2.0, base | release 2.0, revision | second layout of the mend, base / revision (whole runs at fbf36e7, project checks of make signoff at 60f2542) | run |
 |---|---|---|---|---|---|
@@ -101,8 +113,8 @@ revision's clock tree and scan shift had not finished at this commit.
 
 ## What is open
 
-- Release 3.0 is not released: `make release`, `make decks`, the views, make eco-clock-tree and
-  make eco-scan are still to finish on the second layout.
+- The kit's whole DRC deck of the revision (make decks' second command) had not finished at this
+  commit; the base's found nothing but the minimum density rules.
 - The second layout misses two of the project's own targets (not the lock's; sign-off's clocks
   check passes, with clock_skew_ns 0.690 in its figures). Neither has a fix in a layout yet
   (runs/22_status_crossing.rst, The two misses of the project's own targets):
