@@ -873,6 +873,13 @@ drive the tracker-loop nets, and the buf_1 and delay cells are for hold repair. 
 holds a buf_8 as well, so that a signal that the revision takes from a distant register (the queue
 count from the output queue) can be driven from a spare beside that register.
 
+Detailed placement can push a spare off its lattice place, since the lattice places cells of several
+widths over cells already placed. The places that count are the final layout's, which the revision
+uses: make check-floorplan measures the spares' distances there, and the trim stage moves each
+arbiter spare or tie that lies more than 40 um from the nearest arbiter cell to 20 um from it, leaves
+the legal site to detailed placement with every other cell locked, and fails if a spare then lies
+more than 50 um away.
+
 The pclk group holds five flip-flops on pclk. The register file lies on both sides of a macro, so its
 centroid can fall on the macro. The group is therefore placed at the u_apb cell nearest the centroid
 that has room beside it, a block 40 um wide and two rows high that is clear of every macro's halo by 5
@@ -940,6 +947,17 @@ The closing stage then checks the slew of every clock net on sign-off's extracti
 nets over its own target before it places the balancing pads, so that the pads balance the repaired
 tree, and checks them once more after the pads. That target lies under 0.5 ns to leave the arbitration
 revision some room, because the revision changes only metal and cannot repair a clock pin.
+
+The closing stage places a slew copy of a buffer halfway to the loads that it takes over, and judges
+its balance with the new nets loaded by their capacitance alone. A copy that lands hundreds of microns
+from its driver therefore leaves a long input net that is slower once routed than the stage assumed,
+and every sink behind that driver arrives late. The trim stage (flow/trim.tcl, make trim) follows the
+closing stage on sign-off's extraction of the closed layout. It takes each clk sink that arrives more
+than 0.55 ns after the earliest, walks its clock path, and moves every slew copy on those nets that lies
+more than 200 um from its driver to beside the driver, where the copy drives the long wire itself. The
+subtree behind the driver then arrives earlier and its registers launch earlier, so the stage routes the
+changed nets, extracts the result with sign-off and repairs hold and setup on that extraction
+(flow/mend.tcl, as after the closing stage). Every later step reads the trim stage's layout.
 
 The script scripts/clock_tree.py reads the slew at every pin of both trees on the final layout, with
 sign-off's extraction, at each corner and in each mode. It fails at every pin over the limit that the

@@ -11,9 +11,9 @@ views_goal := $(.DEFAULT_GOAL)
 
 .PHONY: views views-base views-eco
 
-# Write the base revision's views from the close variant
-views-base: close
-	$(VIEWS_WRITE) base close
+# Write the base revision's views from the trim variant
+views-base: trim
+	$(VIEWS_WRITE) base trim
 
 # Write the arbitration revision's views from the eco variant
 views-eco: eco

@@ -549,9 +549,20 @@ def nearest(inst, cells):
     return min(math.hypot(x - cx, y - cy) for cx, cy in cells)
 
 
-def check_spares(block, plan, settings, chains_file):
-    """Spare groups: mix, places, ties, clocks and chains."""
+def check_spares(block, plan, settings, chains_file, place_block=None):
+    """Spare groups: mix, places, ties, clocks and chains.
+
+    With place_block, the places are measured on that database (the final layout)
+    and everything else on block."""
     failures = []
+    place_block = place_block or block
+
+    def located(inst):
+        found = place_block.findInst(inst.getName())
+        if found is None:
+            failures.append(f"{inst.getName()}: not in the database of the places")
+            return inst
+        return found
     units = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
 
@@ -636,7 +647,7 @@ def check_spares(block, plan, settings, chains_file):
             continue
         if not clear(x, y):
             failures.append(f"{group}: grid point {where(x, y)} is not clear of the macros' halos")
-        for inst in cells[group] + ties[group]:
+        for inst in map(located, cells[group] + ties[group]):
             distance = nearest(inst, [(x, y)]) / units
             farthest = max(farthest, distance)
             if distance > GRID_REACH:
@@ -651,8 +662,8 @@ def check_spares(block, plan, settings, chains_file):
     # Check distances to u_arbiter and u_apb
     largest = {}
     for kind, prefix, limit in (("arbiter", "u_arbiter/", ARBITER_REACH), ("apb", "u_apb/", APB_REACH)):
-        own = [inst.getLocation() for inst in block.getInsts() if inst.getName().startswith(prefix)]
-        spares = [inst for group in groups if spare_kind(group) == kind for inst in cells[group] + ties[group]]
+        own = [inst.getLocation() for inst in place_block.getInsts() if inst.getName().startswith(prefix)]
+        spares = [located(inst) for group in groups if spare_kind(group) == kind for inst in cells[group] + ties[group]]
         if not own or not spares:
             failures.append(f"{kind}: {len(own)} cells of {prefix.rstrip('/')}, {len(spares)} spares")
             continue
@@ -773,6 +784,7 @@ def main():
     parser.add_argument("--sdc", action="append", default=[], metavar="MODE=FILE")
     parser.add_argument("--damage", help="Tcl applied to the database before the checks")
     parser.add_argument("--global-placement", action="store_true", help="cells are not legalized yet")
+    parser.add_argument("--places", help="final layout, on which the spares' places are measured")
     args = parser.parse_args()
 
     print(f"check_floorplan: {args.odb}")
@@ -793,6 +805,13 @@ def main():
         if outcome:
             raise RuntimeError(f"{args.damage} failed: {outcome}")
 
+    place_block = None
+    if args.places:
+        print(f"check_floorplan: spares' places measured on {args.places}")
+        place_db = odb.dbDatabase.create()
+        odb.read_db(place_db, args.places)
+        place_block = place_db.getChip().getBlock()
+
     floorplan = args.floorplan or os.path.join(os.path.dirname(args.odb), "2_1_floorplan.odb")
     floorplan_db = odb.dbDatabase.create()
     odb.read_db(floorplan_db, floorplan)
@@ -805,7 +824,8 @@ def main():
         ("layers", lambda: check_layers(block, settings)),
         ("supply", lambda: check_supply(design, block)),
         ("scan", lambda: check_scan(block, args.chains, int(settings["BCR_CHAINS"]))),
-        ("spares", lambda: check_spares(block, spare_plan(os.path.join(ROOT, args.spares)), settings, args.chains)),
+        ("spares", lambda: check_spares(block, spare_plan(os.path.join(ROOT, args.spares)), settings, args.chains,
+                                            place_block)),
         ("spare gates", lambda: check_spare_gates(block, not args.global_placement)),
         ("constraints", lambda: check_constraints(os.path.abspath(args.odb), settings["SLOW_LIB_FILES"].split(),
                                                   sdc_files)),

@@ -7,10 +7,11 @@ design = "design.json"
 # registers unpaired; alone, on the same layout, it passed in 1,000 s.
 patience = 5
 
-# Final layout of the close variant
-# -D variant=base judges the routed layout before the closing stage.
+# Final layout of the trim variant
+# -D variant=close judges the closed layout before the trim stage, and -D variant=base
+# the routed layout before the closing stage.
 [vars]
-variant = "close"
+variant = "trim"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/bcr/base/1_2_yosys.v"
