@@ -11,7 +11,7 @@ RTL = $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".jo
 FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/tracks.tcl flow/fastroute.tcl \
   flow/macro_place.tcl flow/tapcell.tcl flow/pdn.tcl
 
-.PHONY: synth floorplan global-place place cts global-route route gds trim check-floorplan-places-bad ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture \
+.PHONY: synth floorplan global-place place cts global-route route gds trim final check-floorplan-places-bad ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture \
   clock-parasitics clock-tree clock-tree-bad eco-clock-tree routed-picture signoff close release decks \
   power-breakdown gate-check
 
@@ -87,8 +87,8 @@ close: gds
 # on late sinks' paths, and the arbiter spares that placement left past their reach,
 # then routes the nets that changed. The copies speed up the late subtree, whose
 # registers then launch earlier, so the mend pass (flow/mend.tcl) follows on the
-# trimmed layout's own extraction and repairs hold and setup there. Every later
-# target reads this variant.
+# trimmed layout's own extraction and repairs hold and setup there. The hold stage
+# (make final) follows.
 TRIM = build/flow/results/ihp-sg13g2/bcr/trim
 include flow/trim.mk
 trim: close
@@ -102,7 +102,7 @@ trim: close
 	  $(FLOW) FLOW_VARIANT=trim RUN_SCRIPT=$(CURDIR)/flow/trim.tcl RUN_LOG_NAME_STEM=6_0_trim run && \
 	  test -f $(TRIM)/6_1_fill.odb -a -f $(TRIM)/6_1_fill.sdc && \
 	  $(FLOW) FLOW_VARIANT=trim do-6_report do-gds && \
-	  signoff run signoff/bcr.toml --only parasitics -j $(NUM_CORES) --out build/signoff/trim_mend_parasitics && \
+	  signoff run signoff/bcr.toml -D variant=trim --only parasitics -j $(NUM_CORES) --out build/signoff/trim_mend_parasitics && \
 	  cp build/signoff/trim_mend_parasitics/parasitics/slow_1p08V_125C.spef $(TRIM)/6_0_mend_slow.spef && \
 	  cp build/signoff/trim_mend_parasitics/parasitics/fast_1p32V_m40C.spef $(TRIM)/6_0_mend_fast.spef && \
 	  cp $(TRIM)/6_final.odb $(TRIM)/6_0_mend.odb && cp $(TRIM)/6_1_fill.sdc $(TRIM)/6_0_mend.sdc && \
@@ -111,12 +111,32 @@ trim: close
 	  test -f $(TRIM)/6_1_fill.odb -a -f $(TRIM)/6_1_fill.sdc && \
 	  $(FLOW) FLOW_VARIANT=trim do-6_report do-gds'
 
+# Hold at the fast corner alone, on sign-off's extraction of the trimmed base
+# flow/fast_hold.tcl repairs hold in each mode with only the fast corner loaded, then
+# legalizes the new cells and routes their nets. Every later target reads this variant.
+FINAL = build/flow/results/ihp-sg13g2/bcr/final
+FAST_HOLD = $(FLOW) FLOW_VARIANT=final RUN_SCRIPT=$(CURDIR)/flow/fast_hold.tcl CORNERS= LIB_FILES="$(FAST_LIBS)" \
+  BCR_HOLD_MARGIN=0.05
+final: trim
+	$(STAGE) final $(FINAL)/6_final.gds "$(STAMPS)/trim.sha256 flow/fast_hold.tcl flow/close_repair.tcl \
+	  constraints/bcr_func.sdc constraints/bcr_shift.sdc" \
+	  sh -c 'mkdir -p $(FINAL) && rm -f $(FINAL)/6_1_fill.odb $(FINAL)/6_1_fill.sdc $(FINAL)/6_0_* && \
+	  signoff run signoff/bcr.toml -D variant=trim --only parasitics -j $(NUM_CORES) --out build/signoff/final_parasitics && \
+	  cp build/signoff/final_parasitics/parasitics/fast_1p32V_m40C.spef $(FINAL)/6_0_hold_fast.spef && \
+	  cp $(TRIM)/6_final.odb $(FINAL)/6_0_hold.odb && \
+	  cp constraints/bcr_func.sdc $(FINAL)/6_0_hold_func.sdc && cp constraints/bcr_shift.sdc $(FINAL)/6_0_hold_shift.sdc && \
+	  $(FAST_HOLD) BCR_HOLD_PASS=func RUN_LOG_NAME_STEM=6_0_hold_func run && \
+	  mv $(FINAL)/6_1_fill.odb $(FINAL)/6_0_hold_repaired.odb && \
+	  $(FAST_HOLD) BCR_HOLD_PASS=shift RUN_LOG_NAME_STEM=6_0_hold_shift run && \
+	  test -f $(FINAL)/6_1_fill.odb && cp $(TRIM)/6_1_fill.sdc $(FINAL)/6_1_fill.sdc && \
+	  $(FLOW) FLOW_VARIANT=final do-6_report do-gds'
+
 # Floorplan and scan targets on the placed database
 # The spares' places are measured on the final layout, which the revision uses.
 CHECK = openroad -python -exit scripts/check_floorplan.py --floorplan $(RESULTS)/2_1_floorplan.odb \
   --chains $(RESULTS)/scan_chains.tsv --config flow/config.mk
-check-floorplan: place trim
-	$(CHECK) --odb $(RESULTS)/3_place.odb --places $(TRIM)/6_final.odb
+check-floorplan: place final
+	$(CHECK) --odb $(RESULTS)/3_place.odb --places $(FINAL)/6_final.odb
 
 # The same check with the places of the closed base before the trim stage, where two
 # arbiter spares lie past 50 um, which must fail
@@ -175,11 +195,11 @@ picture: place
 FAST_LIBS = $(shell $(FLOW) print-FAST_LIB_FILES | grep '^FAST_LIB_FILES: ' | sed 's/^FAST_LIB_FILES: //')
 # Extract each corner with sign-off
 CLOCK_SPEF = build/signoff/clock_parasitics/parasitics
-CLOCK_TREE = python3 scripts/clock_tree.py --odb $(TRIM)/6_final.odb \
+CLOCK_TREE = python3 scripts/clock_tree.py --odb $(FINAL)/6_final.odb \
   --spef slow=$(CLOCK_SPEF)/slow_1p08V_125C.spef --spef fast=$(CLOCK_SPEF)/fast_1p32V_m40C.spef \
   --mode func=constraints/bcr_func.sdc --mode shift=constraints/bcr_shift.sdc \
   --corner "slow=$(SLOW_LIBS)" --corner "fast=$(FAST_LIBS)"
-clock-parasitics: trim
+clock-parasitics: final
 	signoff run signoff/bcr.toml --only parasitics -j $(NUM_CORES) --out build/signoff/clock_parasitics
 clock-tree: clock-parasitics
 	$(CLOCK_TREE) --work build/backend/clock_tree --leaves runs/clock_leaves.txt
@@ -197,7 +217,7 @@ clock-tree-bad: clock-parasitics
 POWER_BREAKDOWN = openroad -python -exit scripts/power_breakdown.py
 power-breakdown:
 	mkdir -p build/power
-	$(POWER_BREAKDOWN) --odb $(TRIM)/6_final.odb --instances build/signoff/full/power/instances.tsv \
+	$(POWER_BREAKDOWN) --odb $(FINAL)/6_final.odb --instances build/signoff/full/power/instances.tsv \
 	  --activity build/signoff/full/activity/activity.tcl --report build/signoff/full/report.json \
 	  --registers build/power/registers_base.tsv | tee build/power/breakdown_base.txt
 	$(POWER_BREAKDOWN) --odb $(ECO)/6_final.odb --instances build/signoff/eco_full/power/instances.tsv \
@@ -205,8 +225,8 @@ power-breakdown:
 	  --registers build/power/registers_eco.tsv | tee build/power/breakdown_eco.txt
 
 # Picture of the routed layout
-routed-picture: trim
-	printf 'read_db $(TRIM)/6_final.odb\nwrite_def build/flow/6_final_picture.def\n' > build/flow/write_routed_def.tcl
+routed-picture: final
+	printf 'read_db $(FINAL)/6_final.odb\nwrite_def build/flow/6_final_picture.def\n' > build/flow/write_routed_def.tcl
 	openroad -no_init -exit build/flow/write_routed_def.tcl
 	klayout -zz -r flow/picture.py -rd def_file=build/flow/6_final_picture.def -rd lefs="$(LEFS)" \
 	  -rd shown="Metal2 Metal3 Metal4 Metal5 TopMetal1" \
@@ -217,7 +237,7 @@ routed-picture: trim
 # The ECO stage runs beside the base's run, and the base's project checks beside the
 # revision's. Each check runs even when an earlier one fails, and the target fails at
 # the end.
-signoff: trim
+signoff: final
 	status=0; mkdir -p build/signoff; \
 	echo "signoff: the base revision's whole run, log in build/signoff/full.log"; \
 	signoff run signoff/bcr.toml -j $(NUM_CORES) --record --out build/signoff/full > build/signoff/full.log 2>&1 & base=$$!; \
@@ -228,8 +248,8 @@ signoff: trim
 	signoff run signoff/bcr_eco.toml -j $(NUM_CORES) --record --out build/signoff/eco_full > build/signoff/eco_full.log 2>&1 & revision=$$!; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory clock-tree || status=1; \
-	echo "signoff: scripts/scan_shift.sh on the trim variant's 6_final.odb"; \
-	SCAN_ODB=$(TRIM)/6_final.odb scripts/scan_shift.sh || status=1; \
+	echo "signoff: scripts/scan_shift.sh on the final variant's 6_final.odb"; \
+	SCAN_ODB=$(FINAL)/6_final.odb scripts/scan_shift.sh || status=1; \
 	for check in scripts/run_bench.sh scripts/xcheck.sh scripts/trace_match.sh scripts/lanes_sweep.sh scripts/gate_check.py \
 	    build/eco/src/scripts/xcheck.sh build/eco/src/scripts/trace_match.sh \
 	    build/eco/src/scripts/lanes_sweep.sh; do \
@@ -252,7 +272,7 @@ release:
 # The extra and density rules are left out of make signoff, as a release leaves them out at
 # this size, so they run here on a configuration of their own.
 DECKS_ECO = -D revision=eco -D synth=eco -D design=build/eco/design.json
-decks: trim eco
+decks: final eco
 	signoff run signoff/bcr_decks.toml --only drc -j $(NUM_CORES) --out build/signoff/decks_base
 	signoff run signoff/bcr_decks.toml $(DECKS_ECO) --only drc -j $(NUM_CORES) --out build/signoff/decks_eco
 

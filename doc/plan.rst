@@ -957,7 +957,14 @@ than 0.55 ns after the earliest, walks its clock path, and moves every slew copy
 more than 200 um from its driver to beside the driver, where the copy drives the long wire itself. The
 subtree behind the driver then arrives earlier and its registers launch earlier, so the stage routes the
 changed nets, extracts the result with sign-off and repairs hold and setup on that extraction
-(flow/mend.tcl, as after the closing stage). Every later step reads the trim stage's layout.
+(flow/mend.tcl, as after the closing stage).
+
+The closing, mend and trim stages time both corners in one session, where the fast corner can read
+hold later than sign-off does, so a hold miss at fast can stay hidden from them. The hold stage
+(flow/fast_hold.tcl, make final) therefore follows the trim stage on sign-off's extraction of its
+layout with only the fast corner loaded. It repairs hold in the func mode and then in the shift mode,
+each as a whole pass that legalizes the new cells with every other cell locked and routes their nets.
+Every later step reads the hold stage's layout.
 
 The script scripts/clock_tree.py reads the slew at every pin of both trees on the final layout, with
 sign-off's extraction, at each corner and in each mode. It fails at every pin over the limit that the

@@ -24,14 +24,14 @@ ECO_PREPARE = mkdir -p $(ECO) && rm -f $(ECO)/6_1_fill.odb $(ECO)/6_1_fill.sdc $
   signoff run signoff/bcr.toml --only parasitics -j $(NUM_CORES) --out build/signoff/eco_parasitics && \
   cp build/signoff/eco_parasitics/parasitics/slow_1p08V_125C.spef $(ECO)/6_0_routed_slow.spef && \
   cp build/signoff/eco_parasitics/parasitics/fast_1p32V_m40C.spef $(ECO)/6_0_routed_fast.spef && \
-  cp $(TRIM)/6_final.odb $(ECO)/6_0_routed.odb && cp $(TRIM)/6_1_fill.sdc $(ECO)/6_0_routed.sdc
+  cp $(FINAL)/6_final.odb $(ECO)/6_0_routed.odb && cp $(FINAL)/6_1_fill.sdc $(ECO)/6_0_routed.sdc
 ECO_RUN = $(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/eco.tcl BCR_BASE_CHAINS=$(CURDIR)/$(RESULTS)/scan_chains.tsv \
   BCR_ECO_DRIVE_SPAN=120 BCR_ECO_LONG_SPAN=300 BCR_ECO_BUFFER_REACH=30 \
   BCR_ECO_HOLD_ROOM=1.0
 
-# Revision in metal on the closed and trimmed base
-eco: trim eco-source
-	$(STAGE) eco $(ECO)/6_final.gds "$(STAMPS)/trim.sha256 $(ECO_SOURCE)/design.json $(ECO_RTL) \
+# Revision in metal on the final base
+eco: final eco-source
+	$(STAGE) eco $(ECO)/6_final.gds "$(STAMPS)/final.sha256 $(ECO_SOURCE)/design.json $(ECO_RTL) \
 	  flow/eco.tcl flow/eco_route.py flow/close_repair.tcl flow/spares.tsv eco/spare_synth.py eco/patch_table.py \
 	  scripts/rerouted_layers.py flow/route.mk" \
 	  sh -c '$(ECO_PREPARE) && \
@@ -43,7 +43,7 @@ eco: trim eco-source
 	    --nets $(ECO)/eco_rerouted.txt --out $(ECO)/eco_rerouted.tsv'
 
 # The same patch as a dry run, stopped before routing, for the tracker loop's slack
-eco-dry: trim eco-source
+eco-dry: final eco-source
 	sh -c '$(ECO_PREPARE) && BCR_ECO_DRY=1 $(ECO_RUN) RUN_LOG_NAME_STEM=6_0_eco_dry run'
 
 # Scan shift simulation of the revision through every chain

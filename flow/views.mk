@@ -11,9 +11,9 @@ views_goal := $(.DEFAULT_GOAL)
 
 .PHONY: views views-base views-eco
 
-# Write the base revision's views from the trim variant
-views-base: trim
-	$(VIEWS_WRITE) base trim
+# Write the base revision's views from the final variant
+views-base: final
+	$(VIEWS_WRITE) base final
 
 # Write the arbitration revision's views from the eco variant
 views-eco: eco

@@ -7,11 +7,12 @@ design = "design.json"
 # registers unpaired; alone, on the same layout, it passed in 1,000 s.
 patience = 5
 
-# Final layout of the trim variant
-# -D variant=close judges the closed layout before the trim stage, and -D variant=base
-# the routed layout before the closing stage.
+# Final layout of the final variant (the hold stage after the trim stage)
+# -D variant=trim judges the trimmed layout before the hold stage, -D variant=close the
+# closed layout before the trim stage, and -D variant=base the routed layout before the
+# closing stage.
 [vars]
-variant = "trim"
+variant = "final"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/bcr/base/1_2_yosys.v"

@@ -12,7 +12,7 @@ patience = 5
 
 # -D revision=eco with -D design=build/eco/design.json takes the arbitration revision
 [vars]
-revision = "trim"
+revision = "final"
 synth = "base"
 design = "design.json"
 

@@ -21,7 +21,7 @@ gds = "build/flow/results/ihp-sg13g2/bcr/eco/6_final.gds"
 # stay empty for the chip. Everything below Metal1 belongs to the cells, which
 # base_layers holds with their places and masters.
 [frozen]
-start = "build/flow/results/ihp-sg13g2/bcr/trim/6_final.odb"
+start = "build/flow/results/ihp-sg13g2/bcr/final/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the revision changes only the signal metal and vias, reusing spare cells placed in the base"
