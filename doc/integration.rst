@@ -90,6 +90,12 @@ extraction at each corner and no driving cell on the clock ports. Each figure is
 the clock pins of the registers and SRAM macros, with the 5% sign-off derate. The skew is the latest
 less the earliest.
 
+Every release 3.0 figure in these notes comes from its second layout. Release 3.0 is not yet signed
+off: its final layout adds the trim and hold stages to that layout, which move four clock-tree
+buffers and add hold buffers, and its views have not been written. scripts/clock_tree.py gives clk
+2.277 to 2.815 ns at slow on the final layout (README, Status), against 2.274 to 2.938 ns on the
+second layout. The figures here will be replaced from the final layout's views.
+
 Two sets of clk figures are given for this block, and they differ by the clock port's driver. These
 figures and the Liberty views have no driving cell on clk, because your chip's timing adds its own
 clock driver to the views' arcs. The README's clock insertion figures (clk 2.274 to 2.938 ns at slow

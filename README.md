@@ -10,7 +10,7 @@ macros. Two revisions ship: the base revision, and the arbitration revision, whi
 rule by which the ring arbiter grants a ring write or a tracker read that meet, and is made in metal
 alone on the base's routed layout.
 
-![Routed layout (base revision of the second layout of the mend, close variant, drawn by flow/picture.py as make routed-picture runs it)](runs/routed.png)
+![Routed layout (base revision of the fourth layout of the mend, final variant, drawn by flow/picture.py as make routed-picture runs it)](runs/routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the notes for
 chip integration in doc/integration.rst, the design review in doc/design_review.rst and the surviving
@@ -19,12 +19,38 @@ runs/release_history.md the status of each earlier release as it was signed off.
 
 ## Status
 
-Release 3.0, the mend below on the power release's design, has both revisions signed off on one
-layout: SIGNOFF PASS in the whole runs (30 passed each) and in the release runs (31 each) of the
-second layout of the mend, built by the flow of 4f57486 from an empty build folder and signed off at
-fbf36e7, whose design and flow equal 4f57486's. Two of the project's own targets are missed on that
-layout, clk skew and two spares' distance from the arbiter (What is open), and the revision's whole
-DRC deck had not finished at this commit.
+**Release 3.0 is not signed off.** Its design (the mend below on the power release's design) is
+final; its layout is not. The second layout of the mend (the flow of 4f57486 from an empty build
+folder) passed sign-off in both revisions but missed two of the project's own targets, which make
+signoff's own checks judge: clk skew 0.664 ns against 0.6 ns (make clock-tree), and two arbiter
+spares 57.1 and 50.5 um from the arbiter against 50 um (make check-floorplan). Two stages now follow
+the closing stage on the routed database (runs/23_trim_stage.rst):
+
+- The trim stage (flow/trim.tcl, make trim, e2a389e) moves the closing-stage clock copies that hang
+  far from their drivers on late sinks' paths beside those drivers, and the arbiter spares past 40 um
+  toward the arbiter, routes the changed nets again and repairs hold and setup on its own extraction.
+  On its layout (the third), make clock-tree's script gives clk 2.277 to 2.815 ns at slow, skew
+  0.538 ns, and scripts/check_floorplan.py, as make check-floorplan runs it, passes 11 of 11, with
+  every arbiter spare within 49.2 um.
+- The base's whole run on the third layout (make signoff at e2a389e) failed one check, slack: hold
+  -0.016 ns at the fast corner in the func mode and -0.006 ns in the shift mode, on three endpoints.
+  The trim stage's mend pass times both corners in one session, where the fast corner reads hold
+  later than sign-off, and did not see them. 29 checks passed, gatesim 22 of 22 among them.
+- The hold stage (flow/fast_hold.tcl, make final) repairs hold with only the fast corner loaded, in
+  each mode, and its layout (the fourth) is what every later target reads.
+
+On the fourth layout (make final at 446c0bc; runs/23_trim_stage.rst), run alone in the layout's
+build folder: sign-off's parasitics, slack (39 of 39), electrical, clocks, antenna and placement
+checks pass (`signoff run --only ...`, build/signoff/final_check), with hold +0.0502 ns at fast in
+both modes and setup +0.1236 ns at slow; make clock-tree passes (clk 2.277 to 2.815 ns at slow, skew
+0.538 ns; worst tree slew 0.481 ns), and make check-floorplan passes (11 of 11, the arbiter's
+cluster within 49.2 um). The whole sign-off runs of both revisions, the ECO stage on this base, the
+revision's checks, the views, make release and make decks have not run on it, so **neither revision
+of release 3.0 is signed off**; the next step is one `make signoff` (about 3 hours from this build
+folder; from an empty one, add the flow's 5.5 hours and the trim and hold stages' 1.5 hours).
+
+`make ci` passed in a fresh clone of e2a389e with an empty HOME, run locally (12 of 12 steps; the
+later commits change the stages after the closing stage, which CI does not run, and documents).
 
 Release 2.0 (commit a964ad5) was signed off before it. One `make signoff` from an empty build folder
 gave SIGNOFF PASS for the base (29 checks) and for the metal-only arbitration revision (30 checks,
@@ -51,8 +77,9 @@ This branch holds the mend of those faults, on top of the power work that follow
   in CI, with the same three proved survivors. The whole of `make ci` passed on 4f57486 in a fresh
   clone with an empty HOME, run locally (every step; function and flow 1,003 s).
 
-The layout that carries the mend is the second layout: the flow from an empty build folder at
-4f57486, whose design and flow equal this commit's. The mend was laid out by that new run of the
+The layouts that carry the mend start from the second layout: the flow from an empty build folder at
+4f57486, whose design and flow up to the closing stage equal this commit's; the third and fourth
+layouts add the trim and hold stages on its closed database. The mend was laid out by that new run of the
 whole flow and not by an ECO, so no ECO script or patch of the mend exists; eco/ holds only the
 arbitration revision's patches, which the flow runs at this commit. The mend's first make signoff
 (3013b8f, the first layout) found three faults of the flow, each mended in the scripts: the closing
@@ -60,8 +87,8 @@ stage now routes again the nets that sign-off's extraction finds open (bc64438),
 repairs capacitance, slew and fanout on its own extraction (e5ccf1a), and the ECO stage opens room
 on a full input buffer tree with a free spare buffer (2919d54).
 
-Sign-off of the second layout (runs/22_status_crossing.rst, Sign-off of the second layout, and
-Whole runs on the mended bench):
+Sign-off of the second layout, which the later layouts replace (runs/22_status_crossing.rst, Sign-off
+of the second layout, and Whole runs on the mended bench):
 
 - Both revisions: SIGNOFF PASS, 30 passed each, in whole runs at fbf36e7 in the layout's build
   folder (`signoff run ... --record`, build/signoff/full3 and eco_full3). The ECO stage added,
@@ -76,15 +103,19 @@ Whole runs on the mended bench):
   shift (make eco-scan, 8 of 8) ran later at fbf36e7. Two failed, both
   targets of the project's own and not of the lock: clk skew 0.664 ns at slow against 0.6 ns (make
   clock-tree; 0.664 ns in the revision too, make eco-clock-tree at fbf36e7), and two spares of the arbiter's cluster 57.1 and 50.5 um from the nearest arbiter
-  cell against 50 um (make check-floorplan). Their causes are below, under What is open.
+  cell against 50 um (make check-floorplan). Their causes and the stages that mend them are in
+  runs/23_trim_stage.rst.
 - `make ci` passed in a fresh clone of fbf36e7 with an empty HOME, run locally (12 of 12 steps).
 
-Release runs, deck and views (runs/22_status_crossing.rst, Release runs, deck and views): the
-base's release run passed (SIGNOFF PASS, 31 passed, its record 18 of 18), the views of both
+Release runs, deck and views of the second layout (runs/22_status_crossing.rst, Release runs, deck
+and views), none of which has run on the third or fourth layout: the base's release run passed (SIGNOFF PASS, 31 passed, its record 18 of 18), the views of both
 revisions were written and read back, and the kit's whole deck found no marker in the base's main
 and extra rules; only the minimum density rules fail, as in release 2.0, since the block carries no
 fill (the integration notes give the fill to add). The revision's release run passed too (SIGNOFF
 PASS, 31 passed, record 19 of 19). make eco-scan (8 of 8) and make eco-clock-tree ran in the same build folder.
+
+The table gives the second layout's figures; the third and fourth layouts' are in the text above and
+in runs/23_trim_stage.rst.
 
 | target | specification | release 2.0, base | release 2.0, revision | second layout of the mend, base / revision (whole runs at fbf36e7, project checks of make signoff at 60f2542) | run |
 |---|---|---|---|---|---|
@@ -113,22 +144,24 @@ PASS, 31 passed, record 19 of 19). make eco-scan (8 of 8) and make eco-clock-tre
 
 ## What is open
 
-- The kit's whole DRC deck of the revision (make decks' second command) had not finished at this
-  commit; the base's found nothing but the minimum density rules.
-- The second layout misses two of the project's own targets (not the lock's; sign-off's clocks
-  check passes, with clock_skew_ns 0.690 in its figures). Neither has a fix in a layout yet
-  (runs/22_status_crossing.rst, The two misses of the project's own targets):
-  - clk skew 0.664 ns at slow against 0.6 ns (make clock-tree, 2.274 to 2.938 ns). All 57 sinks
-    over the limit are u_fit registers behind one level-5 tree buffer about 530 um from its leaves,
-    whose three slew copies the closing stage placed beside the leaves. The stage estimates new nets
-    by capacitance alone, so those long input nets came out about 0.125 ns slower once routed than
-    its balancing assumed (0.538 ns estimated). Padding the early subtrees on the extraction was
-    judged on estimates only: 0.593 ns, with hold down to -0.014 ns at slow, not taken.
-  - spares spare_arb1_60 and spare_arb1_145 57.1 and 50.5 um from the nearest arbiter cell against
-    50 um (make check-floorplan). Detailed placement moved them by up to 42 um, because each slice's
-    178 spares and ties land on cells already placed and overlap one another on their lattice.
-    Neither an incremental global placement (wire length more than doubled) nor holding the spares
-    through detailed placement (63 overlaps) served; a lattice that packs by cell width is next.
+- **Release 3.0 is not signed off**: the fourth layout (the final variant) has had only the checks
+  listed under Status. Its whole sign-off runs, the revision made on it by the ECO stage, make
+  signoff's project checks, make views, make release and make decks are still to run. The third
+  layout's base run (make signoff at e2a389e) failed slack on hold at fast, which the hold stage
+  mends; that make signoff was stopped during the revision's run.
+- The trim stage's copies raise the worst clock-tree slew to 0.481 ns at slow (0.391 ns before),
+  under the 0.5 ns limit but over the closing stage's own 0.42 ns target, at the two level-7 buffers
+  that clock_close_slew_1 now reaches across 520 um. The revision changes no clock net.
+- The causes behind the trim stage stay in the earlier stages: the closing stage still estimates
+  its new nets by capacitance alone and places slew copies halfway to their loads, and the spare
+  lattice still overlaps wide cells, so detailed placement moves spares. The trim stage mends the
+  result on the routed database; a lattice packed by cell width and an estimate with resistance are
+  not built. make check-floorplan measures the spares' places on the final layout; on the placed
+  database two still lie past 50 um (57.1 and 50.5 um).
+- The closing, mend and trim stages time both corners in one session, where the fast corner can
+  read hold later than sign-off; the hold stage covers this after them, and those stages still
+  report their own hold figures from that session.
+- The revision's whole DRC deck on the second layout never finished (the session ended during it).
 - Clock nets at twice the spacing, aimed at the coupling that made up most of the gate nets'
   capacitance, were not judged: their detailed routing was stopped after two iterations for time.
 - The ECO stage ran once on the second layout (0 cells added, removed, moved or resized, 162 nets
@@ -200,9 +233,12 @@ off.
 | `make gate-check` | every RTL clock gate against the loads of the registers behind it, on every bench run of the elaborated RTL, held to tests/cases/gate_check/ceilings.tsv (`scripts/gate_check.py --write` writes it); about 100 s on three threads |
 | `scripts/scan_shift.sh` | shifts a pattern through every scan chain of a netlist |
 | `make route`, `make gds` | the rest of the flow, to the routed base variant |
-| `make close` | the closing stage on the routed layout (flow/close.tcl, flow/close_repair.tcl): scan port buffers, SRAM pin buffers, slew, capacitance and fanout by rule, clock pads, setup and hold on sign-off's parasitics, routing again; the base revision's final layout is this close variant |
+| `make close` | the closing stage on the routed layout (flow/close.tcl, flow/close_repair.tcl): scan port buffers, SRAM pin buffers, slew, capacitance and fanout by rule, clock pads, setup and hold on sign-off's parasitics, routing again |
+| `make trim` | the trim stage on the closed layout (flow/trim.tcl, flow/trim.mk): closing-stage clock copies far from their drivers on late sinks' paths moved beside the drivers, arbiter spares past 40 um moved toward the arbiter, the changed nets routed again, then the mend pass on its own extraction |
+| `make final` | the hold stage on the trimmed layout (flow/fast_hold.tcl): hold repaired with only the fast corner loaded, in the func and then the shift mode; the base revision's final layout is this final variant |
+| `make check-floorplan`, `make check-floorplan-places-bad` | the floorplan, pins, scan, spare and constraint checks on the placed database, with the spares' places measured on the final layout; the second on the closed layout's places, where spares lie past 50 um, must fail |
 | `make eco-source` | the arbitration revision's sources: rtl/, tb/ and the rest copied to build/eco/src with eco/*.patch applied |
-| `make eco` | the arbitration revision on the close variant, in metal alone (flow/eco.tcl): the revised arbiter mapped onto spare cells and the base arbiter's released cells, spare buffers, delay cells and diodes for timing and antennas, the changed nets routed again, and no cell added, moved or resized; the revision's final layout is this eco variant |
+| `make eco` | the arbitration revision on the final variant, in metal alone (flow/eco.tcl): the revised arbiter mapped onto spare cells and the base arbiter's released cells, spare buffers, delay cells and diodes for timing and antennas, the changed nets routed again, and no cell added, moved or resized; the revision's final layout is this eco variant |
 | `make eco-dry` | the same patch on the closed base, stopped before routing, with the tracker loop's slack before and after it |
 | `make clock-tree`, `make eco-clock-tree` | clock insertion delay, skew and the slew at every clock-tree pin of each revision on sign-off's extraction, at each corner and mode |
 | `make eco-scan` | the scan shift through every chain of the revision |
