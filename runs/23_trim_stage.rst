@@ -144,8 +144,9 @@ make final at 446c0bc, NUM_CORES = 8, in the same build folder (04:05 to 04:31):
 Checks on the fourth layout (the final variant), run alone in the same build folder:
 
 - `signoff run signoff/bcr.toml --only parasitics,slack,electrical,clocks,routing,antenna,placement`
-  (build/signoff/final_check): parasitics, slack (39 of 39), electrical (19 of 19), clocks (13 of
-  13), antenna and placement passed. Worst hold +0.0502 ns at fast in both modes (+0.1119 ns at
+  (build/signoff/final_check, 04:31 to 04:48): SIGNOFF PARTIAL with 7 passed: parasitics, slack
+  (39 of 39), electrical (19 of 19), clocks (13 of 13), routing (6 of 6), antenna and placement.
+  Its figures: cell area 1,663,600 um2, wire length 7,040,800 um. Worst hold +0.0502 ns at fast in both modes (+0.1119 ns at
   slow, +0.0879 ns at typical, func), worst setup +0.1236 ns at slow, func.
 - make clock-tree: PASS. clk 2.277 to 2.815 ns at slow, func (skew 0.538 ns), 0.987 to 1.351 ns at
   fast (0.364 ns); pclk 0.140 and 0.064 ns; worst tree slew 0.481 ns at slow. runs/clock_leaves.txt

@@ -40,8 +40,9 @@ the closing stage on the routed database (runs/23_trim_stage.rst):
   each mode, and its layout (the fourth) is what every later target reads.
 
 On the fourth layout (make final at 446c0bc; runs/23_trim_stage.rst), run alone in the layout's
-build folder: sign-off's parasitics, slack (39 of 39), electrical, clocks, antenna and placement
-checks pass (`signoff run --only ...`, build/signoff/final_check), with hold +0.0502 ns at fast in
+build folder: sign-off's parasitics, slack (39 of 39), electrical, clocks, routing, antenna and
+placement checks pass (`signoff run --only ...`, build/signoff/final_check, SIGNOFF PARTIAL with 7
+passed), with hold +0.0502 ns at fast in
 both modes and setup +0.1236 ns at slow; make clock-tree passes (clk 2.277 to 2.815 ns at slow, skew
 0.538 ns; worst tree slew 0.481 ns), and make check-floorplan passes (11 of 11, the arbiter's
 cluster within 49.2 um). The whole sign-off runs of both revisions, the ECO stage on this base, the
