@@ -13,7 +13,7 @@ FLOORPLAN_TCL = flow/floorplan.tcl flow/floorplan_table.tcl flow/pins.tcl flow/t
 
 .PHONY: synth floorplan global-place place cts global-route route gds trim final check-floorplan-places-bad ci-flow check-floorplan check-floorplan-bad ci-floorplan-bad ci paths picture \
   clock-parasitics clock-tree clock-tree-bad eco-clock-tree routed-picture signoff close release decks \
-  power-breakdown gate-check
+  power-breakdown gate-check check-extractions check-extractions-bad
 
 # Synthesis
 synth:
@@ -73,7 +73,7 @@ close: gds
 	  $(FLOW) FLOW_VARIANT=close RUN_SCRIPT=$(CURDIR)/flow/close.tcl RUN_LOG_NAME_STEM=6_0_close run && \
 	  test -f $(CLOSE)/6_1_fill.odb -a -f $(CLOSE)/6_1_fill.sdc && \
 	  $(FLOW) FLOW_VARIANT=close do-6_report do-gds && \
-	  signoff run signoff/bcr.toml --only parasitics -j $(NUM_CORES) --out build/signoff/mend_parasitics && \
+	  signoff run signoff/bcr.toml -D variant=close --only parasitics -j $(NUM_CORES) --out build/signoff/mend_parasitics && \
 	  cp build/signoff/mend_parasitics/parasitics/slow_1p08V_125C.spef $(CLOSE)/6_0_mend_slow.spef && \
 	  cp build/signoff/mend_parasitics/parasitics/fast_1p32V_m40C.spef $(CLOSE)/6_0_mend_fast.spef && \
 	  cp $(CLOSE)/6_final.odb $(CLOSE)/6_0_mend.odb && cp $(CLOSE)/6_1_fill.sdc $(CLOSE)/6_0_mend.sdc && \
@@ -169,6 +169,21 @@ ci-floorplan-bad: global-place
 	  echo "ci-floorplan-bad: $$check fails as it should"; \
 	done
 
+# Every extraction of an earlier layout names its variant, so that an empty build folder,
+# which has no later stage's layout, builds as a full one does
+EXTRACTION_FILES = Makefile eco/layout.mk flow/views.mk flow/region.mk flow/trim.mk scripts/write_views.sh
+check-extractions:
+	python3 scripts/check_extractions.py $(EXTRACTION_FILES)
+
+# The same check on the closing stage's recipe without its variant, which must fail
+check-extractions-bad:
+	mkdir -p build/ci
+	python3 scripts/check_extractions.py tests/cases/extractions_bad/close.mk > build/ci/check_extractions_bad.log 2>&1; \
+	  test $$? -eq 1
+	grep -q "check_extractions: FAIL: tests/cases/extractions_bad/close.mk:5 (build/signoff/mend_parasitics): extraction without -D variant" \
+	  build/ci/check_extractions_bad.log
+	echo "check-extractions-bad: the extraction without its variant fails as it should"
+
 # RTL clock gates against their registers' loads, on every bench run
 gate-check:
 	python3 scripts/gate_check.py -j 3
@@ -200,7 +215,7 @@ CLOCK_TREE = python3 scripts/clock_tree.py --odb $(FINAL)/6_final.odb \
   --mode func=constraints/bcr_func.sdc --mode shift=constraints/bcr_shift.sdc \
   --corner "slow=$(SLOW_LIBS)" --corner "fast=$(FAST_LIBS)"
 clock-parasitics: final
-	signoff run signoff/bcr.toml --only parasitics -j $(NUM_CORES) --out build/signoff/clock_parasitics
+	signoff run signoff/bcr.toml -D variant=final --only parasitics -j $(NUM_CORES) --out build/signoff/clock_parasitics
 clock-tree: clock-parasitics
 	$(CLOCK_TREE) --work build/backend/clock_tree --leaves runs/clock_leaves.txt
 

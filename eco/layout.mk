@@ -21,7 +21,7 @@ ECO_PREPARE = mkdir -p $(ECO) && rm -f $(ECO)/6_1_fill.odb $(ECO)/6_1_fill.sdc $
     --liberty $(word 1,$(SLOW_LIBS)) --out $(ECO)/arbiter_spares.v && \
   python3 eco/patch_table.py --base $(RESULTS)/1_2_yosys.v --revision $(ECO)/1_2_yosys.v \
     --patch-netlist $(ECO)/arbiter_spares.v $(foreach library,$(SLOW_LIBS),--liberty $(library)) --out $(ECO)/arbiter_patch.tsv && \
-  signoff run signoff/bcr.toml --only parasitics -j $(NUM_CORES) --out build/signoff/eco_parasitics && \
+  signoff run signoff/bcr.toml -D variant=final --only parasitics -j $(NUM_CORES) --out build/signoff/eco_parasitics && \
   cp build/signoff/eco_parasitics/parasitics/slow_1p08V_125C.spef $(ECO)/6_0_routed_slow.spef && \
   cp build/signoff/eco_parasitics/parasitics/fast_1p32V_m40C.spef $(ECO)/6_0_routed_fast.spef && \
   cp $(FINAL)/6_final.odb $(ECO)/6_0_routed.odb && cp $(FINAL)/6_1_fill.sdc $(ECO)/6_0_routed.sdc

@@ -24,6 +24,7 @@ step() {
   fi
 }
 
+step extractions bash -c 'make --no-print-directory check-extractions && make --no-print-directory check-extractions-bad'
 step model python3 -m pytest -q -p no:cacheprovider model/
 step scenes python3 model/scenes.py --check
 
