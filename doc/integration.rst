@@ -24,7 +24,7 @@ tree and pins are frozen between the two, the pins, the outline and the port bud
      - base revision
      - arbitration revision
    * - flow variant and target
-     - close, ``make views-base``
+     - final, ``make views-base``
      - eco, ``make views-eco``
    * - views
      - build/views/base/

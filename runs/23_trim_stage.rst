@@ -96,7 +96,8 @@ build/signoff/trim_check, the same command as make clock-tree):
 pclk: 2.214 to 2.354 ns at slow (0.140 ns). The worst slew rose from 0.391 to 0.481 ns, at
 clkbuf_7_111__f_clk/A and clkbuf_7_110__f_clk/A, which clock_close_slew_1 now reaches across 520 um.
 It stays under the 0.5 ns limit but over the closing stage's own 0.42 ns target, which leaves the
-revision room; the revision changes no clock net.
+revision room. The revision's ECO stage moves no clock cell, but routes three clock leaf nets
+again (make signoff from an empty build folder, below).
 
 Whole run of the third layout, and the hold miss
 ------------------------------------------------
@@ -160,3 +161,78 @@ Not run on the fourth layout: the whole sign-off runs of both revisions (so gate
 equiv, power, ir and the rest have not judged it), the ECO stage and the revision's checks, the
 project checks of make signoff on the netlists (scan shift), make views, make release and make decks.
 The fourth layout is not signed off.
+
+make signoff from an empty build folder
+---------------------------------------
+
+make signoff, NUM_CORES = 8, from an empty build folder on a new machine, with the closing
+stage's second extraction naming the close variant (21d3be2; before it, the stage extracted the
+default final variant, which an empty build folder does not have, and make signoff stopped in the
+closing stage). The run began at 21:54.
+
+Flow, each stage's end (the stamps under build/flow/stamps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+   * - synth
+     - 21:58
+   * - floorplan
+     - 21:59
+   * - global-place
+     - 22:02
+   * - place
+     - 22:09
+   * - cts
+     - 22:33
+   * - global-route
+     - 22:45
+   * - route
+     - 23:18
+   * - gds
+     - 23:23
+   * - close
+     - 00:37
+   * - trim
+     - 01:31
+   * - final
+     - 02:02
+
+The flow thus took 4 h 08 min from an empty folder. The closing stage's extraction of the closed
+layout (build/signoff/mend_parasitics, -D variant=close) passed 3 of 3 in 160 s, where the stage
+had stopped before. The later stages' logs give the same figures as their runs above, which made
+the third and fourth layouts: the trim stage read clk at 2.274 to 2.962 ns on the closed layout's extraction
+and took 136 late sinks, the same four far copies (600.7, 685.3, 651.0 and 565.3 um from their
+drivers) and 35 of 356 arbiter spares and ties past 40 um; the hold stage read hold -0.0160 ns at
+fast before repair at u_ring_1/third.u_sram_2/u_macro/A_ADDR[8], inserted 6 hold buffers in the
+func pass to +0.0502 ns on its estimate, legalized 13 new cells, routed 26 nets again with one antenna diode, and found
+no hold violation in the shift pass.
+
+The ECO stage then made the arbitration revision on the fourth layout, beside the base's whole
+run: 0 cells added, removed, moved or resized, 7 spare buffers driving long or output nets,
+one spare diode joined, and 13 untouched nets freed from the hold because the router's violations
+name them, three of them clock leaf nets (clknet_leaf_96_clk, clock_leaf_2670_net and
+clock_leaf_2672_net), which it routes again. The stage ended at 02:27.
+
+The base's whole run (build/signoff/full, from 02:02, beside the ECO stage) ended at 02:52:
+SIGNOFF PASS bcr, 30 passed (not applicable: frozen, rebuilt, levels, record). Its figures, which
+it wrote to runs/signoff.csv: setup +0.12357 ns at slow, hold +0.050189 ns, 82.6 mW on the
+workload at typical, cell area 1,663,600 um2, wire length 7,040,800 um, 72,915 synthesized cells,
+57,627 timed endpoints. Static IR drop 0.159% (1.91 mV, VSS) and 0.123% (VDD); coverage 99.72% of
+lines and 99.44% of branches; mutants 28 of 30 caught and 19 of 20 in control; gatesim 22 of 22;
+bench 15 of 15; drc 3 of 3 (590 rules, 2,193 s); lvs 11 of 11 (416,879 instances, 93,140 nets,
+171 ports); rtl 7 of 7 (2,752 s).
+
+Beside the revision's whole run (build/signoff/eco_full, from 02:52), make signoff's project checks
+on the base passed: make check-floorplan (11 passed, 0 failed; the arbiter's cluster within
+49.2 um), make clock-tree (clk 2.277 to 2.815 ns at slow, func, skew 0.538 ns; worst tree slew
+0.481 ns at slow, 0.363 ns at fast), scripts/scan_shift.sh on the final layout (8 passed, 0
+failed), the bench's eleven runs with their bound checks, xcheck (16,384 beats, no unknown),
+trace match (81,920 beats identical), the lane sweep (4,608 cycles at 6 lanes, 4,096 at 7, 8 and
+12) and the clock gate check (132 gates), and then the revision's xcheck. At 03:25, when this
+record was written and the session's time for landing ran out, the revision's whole run had
+passed 22 checks and failed none, and had not ended; the revision's trace match and lane sweep,
+make eco-clock-tree, make eco-scan and make views had not run. That make signoff was then stopped,
+so it has no exit status and neither revision has a sign-off from it.

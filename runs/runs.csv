@@ -57,3 +57,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 22_status_crossing,signoff_second_layout_revision,0.130802,,0.040955,,0,1663103
 23_trim_stage,signoff_third_layout_base,0.123487,,-0.01603,,0,1663350
 23_trim_stage,final_check_fourth_layout_base,0.12357,,0.050189,,,1663600
+23_trim_stage,signoff_fourth_layout_base_empty_folder,0.12357,,0.050189,,0,1663600

@@ -2,19 +2,19 @@ name,figure,value
 bcr,bench_late_beats,0
 bcr,bench_line_cycles,4096
 bcr,bench_max_gap,3
-bcr,cell_area_um2,1.6631e+06
+bcr,cell_area_um2,1.66357e+06
 bcr,core_area_um2,9.33095e+06
 bcr,die_area_um2,9.61766e+06
 bcr,excepted_endpoints,2038
 bcr,exceptions,14
-bcr,hold_slack_ns,0.041188
+bcr,hold_slack_ns,0.050189
 bcr,max_delays_ns,70
 bcr,period_ns,10
-bcr,power_mw,82.4965
-bcr,setup_slack_ns,0.129995
+bcr,power_mw,82.597
+bcr,setup_slack_ns,0.12357
 bcr,synth_cells,72915
 bcr,timed_endpoints,57627
-bcr,wire_length_um,7.03721e+06
+bcr,wire_length_um,7.04078e+06
 bcr_eco,bench_late_beats,0
 bcr_eco,bench_line_cycles,4096
 bcr_eco,bench_max_gap,3

@@ -45,10 +45,22 @@ placement checks pass (`signoff run --only ...`, build/signoff/final_check, SIGN
 passed), with hold +0.0502 ns at fast in
 both modes and setup +0.1236 ns at slow; make clock-tree passes (clk 2.277 to 2.815 ns at slow, skew
 0.538 ns; worst tree slew 0.481 ns), and make check-floorplan passes (11 of 11, the arbiter's
-cluster within 49.2 um). The whole sign-off runs of both revisions, the ECO stage on this base, the
-revision's checks, the views, make release and make decks have not run on it, so **neither revision
-of release 3.0 is signed off**; the next step is one `make signoff` (about 3 hours from this build
-folder; from an empty one, add the flow's 5.5 hours and the trim and hold stages' 1.5 hours).
+cluster within 49.2 um). A make signoff at a640c2d in that build folder gave SIGNOFF PASS, 30
+passed, in the base's whole run (build/signoff/full: setup +0.1236 ns, hold +0.0502 ns, 82.60 mW),
+but the folder was lost with its machine before the revision's whole run and the later checks
+were read, so none of that run's figures stands here.
+
+make signoff from an empty build folder, with the closing stage's fix of 21d3be2, built the whole
+flow to the fourth layout in 4 h 08 min, its stages giving the same figures as before, and the
+ECO stage's revision on it (0 cells added, removed, moved or resized). In it the base's whole run
+gave SIGNOFF PASS, 30 passed (build/signoff/full: setup +0.12357 ns, hold +0.050189 ns, 82.6 mW,
+written to runs/signoff.csv), and the base's project checks passed (make check-floorplan 11 of 11,
+make clock-tree with clk skew 0.538 ns, scan shift 8 of 8, the bench, xcheck, trace match, lane
+sweep, clock gate check). It was stopped during the revision's whole run, which had passed 22
+checks and failed none (runs/23_trim_stage.rst, make signoff from an empty build folder). So
+**neither revision of release 3.0 is signed off**: the revision's whole run and checks and the views
+are still to pass, in one make signoff from an empty build folder that ends with exit status 0
+(about 4 hours of flow and 2 hours of sign-off on eight threads).
 
 `make ci` passed in a fresh clone of e2a389e with an empty HOME, run locally (12 of 12 steps; the
 later commits change the stages after the closing stage, which CI does not run, and documents).
@@ -145,14 +157,20 @@ in runs/23_trim_stage.rst.
 
 ## What is open
 
-- **Release 3.0 is not signed off**: the fourth layout (the final variant) has had only the checks
-  listed under Status. Its whole sign-off runs, the revision made on it by the ECO stage, make
-  signoff's project checks, make views, make release and make decks are still to run. The third
-  layout's base run (make signoff at e2a389e) failed slack on hold at fast, which the hold stage
-  mends; that make signoff was stopped during the revision's run.
+- **Release 3.0 is not signed off**: make signoff from an empty build folder has not yet ended at
+  this commit. Its flow, the ECO stage, the closing stage's extraction that had stopped it, the
+  base's whole run (SIGNOFF PASS, 30 passed) and the base's project checks pass
+  (runs/23_trim_stage.rst); the revision's whole run, its project checks (trace match, lane sweep,
+  make eco-clock-tree, make eco-scan) and make views are still to end, and make release and make
+  decks to run. runs/signoff.csv holds the fourth layout's figures for the base and the second
+  layout's for the revision.
+  The third layout's base run (make signoff at e2a389e) failed slack on hold at fast, which the
+  hold stage mends.
 - The trim stage's copies raise the worst clock-tree slew to 0.481 ns at slow (0.391 ns before),
   under the 0.5 ns limit but over the closing stage's own 0.42 ns target, at the two level-7 buffers
-  that clock_close_slew_1 now reaches across 520 um. The revision changes no clock net.
+  that clock_close_slew_1 now reaches across 520 um. The revision's ECO stage frees three clock
+  leaf nets from its hold and routes them again (clknet_leaf_96_clk, clock_leaf_2670_net and
+  clock_leaf_2672_net), since its router's violations name them.
 - The causes behind the trim stage stay in the earlier stages: the closing stage still estimates
   its new nets by capacitance alone and places slew copies halfway to their loads, and the spare
   lattice still overlaps wide cells, so detailed placement moves spares. The trim stage mends the
@@ -219,7 +237,7 @@ off.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, scene check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check on a damaged copy, the bench with its bound checks, the revision's bench, the trace match, the proofs of the surviving mutants, the lane sweep and the clock gate check |
+| `make ci` | the test command: the extraction check, model tests, scene check, `signoff run --only lock,design,bench,mutants,coverage`, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check on a damaged copy, the bench with its bound checks, the revision's bench, the trace match, the proofs of the surviving mutants, the lane sweep and the clock gate check |
 | `scripts/run_bench.sh [RUN ...]` | builds and runs the testbench in Verilator outside sign-off |
 | `python3 model/bcr_model.py tests/cases/NAME` | checks a case's expected output against the reference model |
 | `python3 model/scenes.py --all` | regenerates every case in tests/cases |
@@ -231,6 +249,7 @@ off.
 | `make power-breakdown` | after `make signoff`, the workload power of both revisions by group, unit, clock cell, macro access and gate duty, checked against sign-off's figures |
 | `openroad -exit scripts/power_estimate.tcl` | the workload power of a database before routing, with a finished layout's activity (POWER_ODB, POWER_SDC, POWER_LIBS, POWER_ACTIVITY, POWER_OUT) |
 | `scripts/lanes_sweep.sh` | the sustained workload at 6, 7, 8 and 12 lanes |
+| `make check-extractions`, `make check-extractions-bad` | every extraction that a stage, a project check or scripts/write_views.sh asks of signoff/bcr.toml names its layout's variant (-D variant), since the configuration's default is the last stage's layout, which an empty build folder does not have yet; the second runs it on a recipe without its variant (tests/cases/extractions_bad), which must fail |
 | `make gate-check` | every RTL clock gate against the loads of the registers behind it, on every bench run of the elaborated RTL, held to tests/cases/gate_check/ceilings.tsv (`scripts/gate_check.py --write` writes it); about 100 s on three threads |
 | `scripts/scan_shift.sh` | shifts a pattern through every scan chain of a netlist |
 | `make route`, `make gds` | the rest of the flow, to the routed base variant |
