@@ -84,7 +84,7 @@ so that the registers at the pixel and output ports balance with the detector in
 compressor. Balance your registers that exchange data with bcr to the mean arrival below, because
 the port budgets are counted from it.
 
-The figures below are those of release 3.0. They come from the base
+The figures below are those of release 3.0's second layout. They come from the base
 revision's views (scripts/write_views.sh, as ``make views-base`` runs it), with the sign-off
 extraction at each corner and no driving cell on the clock ports. Each figure is the late arrival at
 the clock pins of the registers and SRAM macros, with the 5% sign-off derate. The skew is the latest
@@ -94,13 +94,14 @@ Every release 3.0 figure in these notes comes from its second layout. Release 3.
 off: its final layout adds the trim and hold stages to that layout, which move four clock-tree
 buffers and add hold buffers, and its views have not been written. scripts/clock_tree.py gives clk
 2.277 to 2.815 ns at slow on the final layout (README, Status), against 2.274 to 2.938 ns on the
-second layout. The figures here will be replaced from the final layout's views.
+second layout. The figures here will be replaced from the final layout's views once make views has
+written them.
 
 Two sets of clk figures are given for this block, and they differ by the clock port's driver. These
 figures and the Liberty views have no driving cell on clk, because your chip's timing adds its own
-clock driver to the views' arcs. The README's clock insertion figures (clk 2.274 to 2.938 ns at slow
-in release 3.0, from scripts/clock_tree.py) keep the constraints' sg13g2_buf_4 on the clock
-ports, as sign-off times the block, and so arrive about 0.27 ns later. The port budgets and the
+clock driver to the views' arcs. scripts/clock_tree.py's figures (clk 2.274 to 2.938 ns at slow on
+the second layout) keep the constraints' sg13g2_buf_4 on the clock ports, as sign-off times the
+block, and so arrive about 0.27 ns later than the views' figures of the same layout. The port budgets and the
 stand-alone constraints below are counted from arrivals with that driver. Balance your registers to
 the stand-alone constraints' figures when you drive clk as a sg13g2_buf_4 does, and otherwise to the
 figures that your timing of the views gives with your own driver. Do not mix the two sets.
@@ -247,7 +248,7 @@ is left of the pclk period after both 16 ns budgets and the 1.0 ns uncertainty, 
 apb_pready is tied high.
 
 The Liberty views give the arcs at the clock pins and therefore include the insertion delay. In the
-base revision of release 3.0 they span the ranges below, over all bits and both edges, with
+base revision of release 3.0's second layout they span the ranges below, over all bits and both edges, with
 an output's delay read from its load table at the load given (scripts/port_arcs.py on the two
 Liberty views). The arbitration revision's ranges differ from these by at most 1 ps.
 
@@ -297,7 +298,7 @@ budget above plus the clock arrival at one register, the one whose arrival lies 
 arrival of all the clock's registers at that corner. That is the register from which sign-off counts
 the budgets. An input delay adds the arrival to the budget, and an output delay subtracts it. The
 early arrival is used for -min and the late one for -max, as STA uses a reference register's arrival.
-The figures are those of release 3.0's base revision, with the sign-off
+The figures are those of the base revision of release 3.0's second layout, with the sign-off
 extraction and the sg13g2_buf_4 driver on the clock ports.
 
 .. list-table::
@@ -454,8 +455,8 @@ Metal fill
 
 The block carries no fill shapes, so you must fill over it in the chip. The kit's whole DRC deck
 (make decks, with its main, extra and density rules) found no marker in the main and extra rules on
-the base of release 3.0. Every maximum density rule passed, as did the Activ and GatPoly rules in
-windows. The minimum density rules below failed. The windows are 800 x 800 um, stepped by 400 um,
+the base of release 3.0's second layout. Every maximum density rule passed, as did the Activ and
+GatPoly rules in windows. The minimum density rules below failed. The windows are 800 x 800 um, stepped by 400 um,
 54 over the block.
 
 .. list-table::
@@ -524,8 +525,9 @@ The LEF blocks Metal1 to TopMetal1 over the whole outline, so a fill step that h
 adds nothing there. Fill the merged GDS instead, with the block's own shapes as the keep-out and the
 kit's fill spacing, and leave the SRAM macros' outlines empty. Note that the kit's filler script
 (libs.tech/klayout/tech/scripts) fills only inside a seal ring. The figures are the base's,
-from make decks on release 3.0's final GDS (runs/22_status_crossing.rst, Release runs, deck and
-views). Release 2.0's came within 0.3 point of them on every layer.
+from make decks on release 3.0's second layout (runs/22_status_crossing.rst, Release runs, deck and
+views); make decks has not finished on the final layout. Release 2.0's came within 0.3 point of
+them on every layer.
 
 Outline and pins
 ----------------

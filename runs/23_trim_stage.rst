@@ -236,3 +236,109 @@ record was written and the session's time for landing ran out, the revision's wh
 passed 22 checks and failed none, and had not ended; the revision's trace match and lane sweep,
 make eco-clock-tree, make eco-scan and make views had not run. That make signoff was then stopped,
 so it has no exit status and neither revision has a sign-off from it.
+
+make signoff again in the same build folder
+-------------------------------------------
+
+The build folder of that run survived into the next session, and make signoff was run again in it
+(NUM_CORES = 8, the inputs of 183886a). A first start, at 04:03, was stopped at 05:35 by a restart
+of the session's tools; the second began at 05:37. Every flow stage and the ECO stage found their
+inputs unchanged and kept their layouts, so it judged the same fourth layout and the same revision.
+
+- The base's whole run (build/signoff/full, 05:37 to about 06:34): SIGNOFF PASS bcr, 30 passed,
+  every figure equal to the earlier run's in runs/signoff.csv (setup +0.12357 ns, hold
+  +0.050189 ns, 82.597 mW). Coverage 99.72% of lines and 99.44% of branches; mutants 28 of 30
+  caught and 19 of 20 in control; static IR drop 0.159% (VSS) and 0.123% (VDD); gatesim 22 of 22;
+  bench 15 of 15; lvs 11 of 11 (416,879 instances, 93,140 nets, 171 ports); drc 3 of 3 (590
+  rules); rtl 7 of 7 (3,024 s); clocks pass (its clock_skew figure 0.572 ns, clock slew 68.3 ps
+  at typical).
+- The revision's whole run (build/signoff/eco_full, about 06:34 to 07:36): SIGNOFF PASS bcr_eco, 30
+  passed. Its figures, written to runs/signoff.csv: setup +0.124104 ns at slow, hold +0.048491 ns,
+  82.611 mW, no cell changed (eco_cells_changed 0), cell area 1,663,570 um2, wire length
+  7,047,190 um, 72,970 synthesized cells, 57,663 timed endpoints. Coverage 99.725% and 99.446%;
+  mutants 27 of 30 and 18 of 20; static IR drop 0.159% and 0.123%; gatesim 24 of 24; bench 16 of
+  16; frozen 10 of 10 (0 cells added, 0 resized, 0 moved, one counted as removed, below; 205 nets
+  routed again); lvs 11 of 11 (93,139 nets); drc 3 of 3; rtl 7 of 7 (3,584 s); goals 5 of 5;
+  clocks pass (clock_skew 0.576 ns, clock slew 68.9 ps at typical).
+- The base's project checks beside it passed: make check-floorplan (11 of 11, the arbiter's
+  cluster within 49.2 um), make clock-tree (clk 2.277 to 2.815 ns at slow, skew 0.538 ns; 0.987
+  to 1.351 ns at fast, skew 0.364 ns; pclk skew 0.140 and 0.064 ns; worst tree slew 0.481 ns at
+  slow and 0.363 ns at fast), scan shift (8 of 8), the bench's eleven runs (BENCH PASS), xcheck
+  (16,384 beats, no unknown), trace match (81,920 beats identical), the lane sweep (4,608, 4,096,
+  4,096 and 4,096 cycles) and the clock gate check (132 gates), and then the revision's xcheck.
+
+The frozen check counts one cell as removed: spare_arb0_tie33, a tie cell of the arbiter's cluster
+that the revision leaves placed with no net connected. The start and final layouts list the same
+416,879 instances, in the DEF and in the netlist.
+
+The last reading of the run, at 08:00, found the revision's trace match running. The session ended
+before make signoff did, so this make signoff has no exit status either, and its build folder was
+lost with the machine. Beside it, the revision's whole DRC deck
+(make decks' second run, at four threads) was stopped by the kernel for memory in its extra0 part
+after 6,321 s, with no marker in its other main and extra parts and 238 density markers; its
+rerun, and a release run of the base, were started and lost with the machine. make eco-clock-tree,
+make eco-scan, make views, make release and make decks have thus still not run on the fourth
+layout.
+
+make signoff from an empty build folder on a slower machine
+-----------------------------------------------------------
+
+Both build folders above were lost with their machines. make signoff, NUM_CORES = 8, was started
+again at 06:33 in a fresh clone of 183886a with an empty build folder, on a new machine of 15 cores
+(Intel Xeon at 2.00 GHz) and 47 GB. Each stage took 1.6 to 2.7 times as long as in the run from an
+empty build folder above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - ended
+     - minutes
+     - minutes in the run above
+   * - synth
+     - 06:41
+     - 8
+     - 4
+   * - floorplan
+     - 06:43
+     - 2
+     - 1
+   * - global-place
+     - 06:51
+     - 8
+     - 3
+   * - place
+     - 07:02
+     - 11
+     - 7
+   * - cts
+     - 07:48
+     - 46
+     - 24
+   * - global-route
+     - 08:07
+     - 19
+     - 12
+   * - route
+     - 09:24
+     - 77
+     - 33
+   * - gds
+     - 09:35
+     - 11
+     - 5
+
+At that pace the flow alone takes about eight hours, which is longer than the session, and the
+whole runs, which follow it, cannot start within it. When this record was written at 11:00 the
+closing stage (make close, from 09:35; 74 minutes in the run above) was routing in its first
+pass. The run is left to go on in its build folder, whose stage stamps let a later make signoff
+there take up from the first stage without one.
+
+Outside make signoff, on the revision's patched sources of 183886a (make eco-source in a second
+fresh clone, then build/eco/src/scripts/trace_match.sh and build/eco/src/scripts/lanes_sweep.sh,
+which make signoff runs after the revision's xcheck):
+
+- trace match: 81,920 beats identical, cycle for cycle (both benches BENCH PASS), 07:07 to 08:50,
+  most of it compiling the two benches.
+- lane sweep: 4,608 cycles a line at 6 lanes and 4,096 at 7, 8 and 12, each BENCH PASS, 08:50 to
+  10:44.

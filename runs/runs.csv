@@ -58,3 +58,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 23_trim_stage,signoff_third_layout_base,0.123487,,-0.01603,,0,1663350
 23_trim_stage,final_check_fourth_layout_base,0.12357,,0.050189,,,1663600
 23_trim_stage,signoff_fourth_layout_base_empty_folder,0.12357,,0.050189,,0,1663600
+23_trim_stage,signoff_fourth_layout_revision_same_folder,0.124104,,0.048491,,0,1663570

@@ -10,7 +10,7 @@ macros. Two revisions ship: the base revision, and the arbitration revision, whi
 rule by which the ring arbiter grants a ring write or a tracker read that meet, and is made in metal
 alone on the base's routed layout.
 
-![Routed layout (base revision of the fourth layout of the mend, final variant, drawn by flow/picture.py as make routed-picture runs it)](runs/routed.png)
+![Routed layout (base revision of release 3.0's final layout, the final variant, drawn by flow/picture.py as make routed-picture runs it)](runs/routed.png)
 
 The specification is doc/plan.rst, the ports and registers are in doc/interface.rst, the notes for
 chip integration in doc/integration.rst, the design review in doc/design_review.rst and the surviving
@@ -19,158 +19,92 @@ runs/release_history.md the status of each earlier release as it was signed off.
 
 ## Status
 
-**Release 3.0 is not signed off.** Its design (the mend below on the power release's design) is
-final; its layout is not. The second layout of the mend (the flow of 4f57486 from an empty build
-folder) passed sign-off in both revisions but missed two of the project's own targets, which make
-signoff's own checks judge: clk skew 0.664 ns against 0.6 ns (make clock-tree), and two arbiter
-spares 57.1 and 50.5 um from the arbiter against 50 um (make check-floorplan). Two stages now follow
-the closing stage on the routed database (runs/23_trim_stage.rst):
+**Release 3.0 is not signed off.** No make signoff of its final layout has ended, so none has an
+exit status. The last layout that finished its whole sign-off is release 2.0's (commit a964ad5): a
+make signoff of 70cf27f from an empty build folder ended with exit status 0 on it, with both
+revisions signed off (runs/release_history.md).
 
-- The trim stage (flow/trim.tcl, make trim, e2a389e) moves the closing-stage clock copies that hang
-  far from their drivers on late sinks' paths beside those drivers, and the arbiter spares past 40 um
-  toward the arbiter, routes the changed nets again and repairs hold and setup on its own extraction.
-  On its layout (the third), make clock-tree's script gives clk 2.277 to 2.815 ns at slow, skew
-  0.538 ns, and scripts/check_floorplan.py, as make check-floorplan runs it, passes 11 of 11, with
-  every arbiter spare within 49.2 um.
-- The base's whole run on the third layout (make signoff at e2a389e) failed one check, slack: hold
-  -0.016 ns at the fast corner in the func mode and -0.006 ns in the shift mode, on three endpoints.
-  The trim stage's mend pass times both corners in one session, where the fast corner reads hold
-  later than sign-off, and did not see them. 29 checks passed, gatesim 22 of 22 among them.
-- The hold stage (flow/fast_hold.tcl, make final) repairs hold with only the fast corner loaded, in
-  each mode, and its layout (the fourth) is what every later target reads.
+Release 3.0's design, constraints and flow are those of 183886a. Its layout, the final variant, is
+the flow's from synthesis to routing, followed on the routed database by the closing stage (make
+close), the trim stage (make trim) and the hold stage (make final); the ECO stage (make eco) makes
+the arbitration revision on it in metal alone (runs/23_trim_stage.rst). What has run on that layout
+(runs/23_trim_stage.rst, make signoff again in the same build folder): make signoff from an empty
+build folder at 183886a's inputs built it and the revision, and a second make signoff in the same
+build folder gave SIGNOFF PASS in both whole runs, with 30 checks each, and passed every project
+check of the base and the revision's xcheck. The table below gives those runs' figures.
 
-On the fourth layout (make final at 446c0bc; runs/23_trim_stage.rst), run alone in the layout's
-build folder: sign-off's parasitics, slack (39 of 39), electrical, clocks, routing, antenna and
-placement checks pass (`signoff run --only ...`, build/signoff/final_check, SIGNOFF PARTIAL with 7
-passed), with hold +0.0502 ns at fast in
-both modes and setup +0.1236 ns at slow; make clock-tree passes (clk 2.277 to 2.815 ns at slow, skew
-0.538 ns; worst tree slew 0.481 ns), and make check-floorplan passes (11 of 11, the arbiter's
-cluster within 49.2 um). A make signoff at a640c2d in that build folder gave SIGNOFF PASS, 30
-passed, in the base's whole run (build/signoff/full: setup +0.1236 ns, hold +0.0502 ns, 82.60 mW),
-but the folder was lost with its machine before the revision's whole run and the later checks
-were read, so none of that run's figures stands here.
+Still to pass on the final layout, each a row in signoff/pending: make eco-clock-tree, make
+eco-scan and make views, with which make signoff ends, and then make release and make decks. Each
+make signoff so far was stopped before it reached them. On the latest machine each flow stage took
+1.6 to 2.7 times as long as in the run record, so the flow alone would take about eight hours there.
 
-make signoff from an empty build folder, with the closing stage's fix of 21d3be2, built the whole
-flow to the fourth layout in 4 h 08 min, its stages giving the same figures as before, and the
-ECO stage's revision on it (0 cells added, removed, moved or resized). In it the base's whole run
-gave SIGNOFF PASS, 30 passed (build/signoff/full: setup +0.12357 ns, hold +0.050189 ns, 82.6 mW,
-written to runs/signoff.csv), and the base's project checks passed (make check-floorplan 11 of 11,
-make clock-tree with clk skew 0.538 ns, scan shift 8 of 8, the bench, xcheck, trace match, lane
-sweep, clock gate check). It was stopped during the revision's whole run, which had passed 22
-checks and failed none (runs/23_trim_stage.rst, make signoff from an empty build folder). So
-**neither revision of release 3.0 is signed off**: the revision's whole run and checks and the views
-are still to pass, in one make signoff from an empty build folder that ends with exit status 0
-(about 4 hours of flow and 2 hours of sign-off on eight threads).
+Release 3.0 is the mend of release 2.0's status and configuration handshakes, on top of the power
+work that followed release 2.0 (runs/19_power_recovery.rst; its locked goal is at most 89.5 mW).
+Release 2.0's register file has two faults in those handshakes, in both revisions
+(runs/22_status_crossing.rst): after presetn, reads of STATUS, ERRORS and ACTIVE return zero in the
+accesses that end at the first three pclk edges after the release, and the first take after each
+reset loads the other clock's held word without a toggle change behind it, so it can load a word
+whose bits are changing. The pixel data is not affected. In release 3.0 each handshake belongs to
+one reset, which clears it on both sides through a reset synchronizer on each clock, and every take
+waits for a toggle change (480d1bc, cec1789); the held words have no reset and change only with
+their toggle. test=apb_release and test=handshake_sweep, and a take check bound to the register
+file, fail on the RTL before the mend and pass on it (runs/22_status_crossing.rst, Tests). The mend
+was laid out by the whole flow and not by an ECO, so no ECO script or patch of the mend exists;
+eco/ holds only the arbitration revision's patches and make fragments, which make signoff runs at
+183886a.
 
-`make ci` passed in a fresh clone of e2a389e with an empty HOME, run locally (12 of 12 steps; the
-later commits change the stages after the closing stage, which CI does not run, and documents).
+`make ci` passed on 183886a in the landing's CI (1,636 s).
 
-Release 2.0 (commit a964ad5) was signed off before it. One `make signoff` from an empty build folder
-gave SIGNOFF PASS for the base (29 checks) and for the metal-only arbitration revision (30 checks,
-no cell added, moved or resized), with every project check; `make release` passed on both, and `make
-decks` found nothing but the minimum density rules (runs/18_release_2_0.rst). It draws 99.51 mW on
-the sustained workload.
+| target | specification | base revision | arbitration revision | run |
+|---|---|---|---|---|
+| line period at LANES = 8 | 4,096 cycles | 4,096, no late beat | 4,096, no late beat | sign-off bench (test=workload) |
+| longest intra-line output gap | at most 3 cycles (revision) | 3 | 3 | sign-off bench and goals |
+| bench against the reference model | every beat | 15 of 15 | 16 of 16 | sign-off bench |
+| every macro enable is a used access | each bench run | 11 of 11 runs | not checked: the revision's sign-off keeps the kit's SRAM models | scripts/run_bench.sh with tests/used_accesses |
+| every RTL clock gate within its committed loads, openings and needless openings | each bench run | 132 of 132 gates on 11 runs, one open while no register behind it is enabled (What is open) | not run | scripts/gate_check.py |
+| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | 27 of 30, 18 of 20 | sign-off mutants |
+| coverage | 90% of lines and branches | 99.72%, 99.44% | 99.725%, 99.446% | sign-off coverage |
+| tracker trace match | identical, cycle for cycle | 81,920 beats | 81,920 beats (outside make signoff) | scripts/trace_match.sh |
+| lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | met | met (outside make signoff) | scripts/lanes_sweep.sh |
+| no unknown control output after reset | none | none in 16,384 beats | none in 16,384 beats | scripts/xcheck.sh |
+| power, workload, typical corner | at most 89.5 mW | 82.60 mW | 82.61 mW | sign-off power |
+| final netlist in simulation and by proof | bench passes, equal to synthesis and RTL | gatesim 22 of 22; equiv and rtl pass | gatesim 24 of 24; equiv and rtl pass | sign-off gatesim, equiv, rtl |
+| scan chains | eight, each returns its pattern | 8 of 8 | not run (make eco-scan) | scripts/scan_shift.sh |
+| cells added, moved or resized by the revision | at most 250 (0 for metal only) | | 0 | sign-off frozen and goals |
+| die area | at most 9,660,000 um2 | 9,617,660 um2 | 9,617,660 um2 | sign-off goals |
+| setup, slow corner | 0 or better | +0.1236 ns | +0.1241 ns | sign-off slack |
+| hold, every mode and corner | 0 or better | +0.0502 ns | +0.0485 ns | sign-off slack |
+| clock insertion, skew (clk at slow, func) | at most 3.0 ns, within 0.6 ns | 2.815 ns, 0.538 ns | not run (make eco-clock-tree) | make clock-tree, make eco-clock-tree |
+| clock-path slew | at most 0.5 ns | 0.481 ns (slow); sign-off clocks pass | sign-off clocks pass; tree pins not read (make eco-clock-tree) | make clock-tree; sign-off clocks |
+| static IR drop | at most 2% | 0.159% | 0.159% | sign-off ir |
+| DRC, LVS, routing, antennas | clean | pass | pass | sign-off drc, lvs, routing, antenna |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 | PASS, 30 | whole runs (signoff run --record) |
 
-Release 2.0's register file has two faults in its status and configuration handshakes, in both
-revisions (runs/22_status_crossing.rst). After presetn, reads of STATUS, ERRORS and ACTIVE return
-zero in the accesses that end at the first three pclk edges after the release, and the first take
-after each reset loads the other clock's held word without a toggle change behind it, so it can
-load a word whose bits are changing. The pixel data is not affected.
-
-This branch holds the mend of those faults, on top of the power work that followed release 2.0
-(runs/19_power_recovery.rst; its locked goal is at most 89.5 mW). What is closed:
-
-- The mend (480d1bc, cec1789). Each handshake belongs to one reset, which clears it on both sides
-  through a reset synchronizer on each clock, and every take waits for a toggle change. The held
-  words have no reset and change only with their toggle. The specification, interface, integration
-  notes and review state the new behaviour, with its timing in clock edges.
-- Its tests. test=apb_release and test=handshake_sweep, and a take check bound to the register
-  file, fail on the RTL before the mend and pass on it (runs/22_status_crossing.rst, Tests).
-- Sign-off's function checks on the mended RTL: design, bench (11 runs), coverage and mutants pass
-  in CI, with the same three proved survivors. The whole of `make ci` passed on 4f57486 in a fresh
-  clone with an empty HOME, run locally (every step; function and flow 1,003 s).
-
-The layouts that carry the mend start from the second layout: the flow from an empty build folder at
-4f57486, whose design and flow up to the closing stage equal this commit's; the third and fourth
-layouts add the trim and hold stages on its closed database. The mend was laid out by that new run of the
-whole flow and not by an ECO, so no ECO script or patch of the mend exists; eco/ holds only the
-arbitration revision's patches, which the flow runs at this commit. The mend's first make signoff
-(3013b8f, the first layout) found three faults of the flow, each mended in the scripts: the closing
-stage now routes again the nets that sign-off's extraction finds open (bc64438), the mend stage
-repairs capacitance, slew and fanout on its own extraction (e5ccf1a), and the ECO stage opens room
-on a full input buffer tree with a free spare buffer (2919d54).
-
-Sign-off of the second layout, which the later layouts replace (runs/22_status_crossing.rst, Sign-off
-of the second layout, and Whole runs on the mended bench):
-
-- Both revisions: SIGNOFF PASS, 30 passed each, in whole runs at fbf36e7 in the layout's build
-  folder (`signoff run ... --record`, build/signoff/full3 and eco_full3). The ECO stage added,
-  removed, moved or resized no cell. An earlier base run (make signoff at 60f2542) had failed
-  gatesim on a fault of the bench, not of the netlist: the bench's clk had no initial value, so
-  under gate-level simulation's second seed and all-ones start a falling edge at time 0 shifted the
-  pixel stream against the used-access lists. Both clocks now start low (32ecc52), and gatesim
-  passes 22 of 22 on the base and 24 of 24 on the revision.
-- Project checks of make signoff at 60f2542 (no input of theirs changed since): scan shift (8 of
-  8), the bench with its bound checks, xcheck, trace match, lane sweep and the clock gate check
-  passed on the base, and xcheck, trace match and lane sweep on the revision; the revision's scan
-  shift (make eco-scan, 8 of 8) ran later at fbf36e7. Two failed, both
-  targets of the project's own and not of the lock: clk skew 0.664 ns at slow against 0.6 ns (make
-  clock-tree; 0.664 ns in the revision too, make eco-clock-tree at fbf36e7), and two spares of the arbiter's cluster 57.1 and 50.5 um from the nearest arbiter
-  cell against 50 um (make check-floorplan). Their causes and the stages that mend them are in
-  runs/23_trim_stage.rst.
-- `make ci` passed in a fresh clone of fbf36e7 with an empty HOME, run locally (12 of 12 steps).
-
-Release runs, deck and views of the second layout (runs/22_status_crossing.rst, Release runs, deck
-and views), none of which has run on the third or fourth layout: the base's release run passed (SIGNOFF PASS, 31 passed, its record 18 of 18), the views of both
-revisions were written and read back, and the kit's whole deck found no marker in the base's main
-and extra rules; only the minimum density rules fail, as in release 2.0, since the block carries no
-fill (the integration notes give the fill to add). The revision's release run passed too (SIGNOFF
-PASS, 31 passed, record 19 of 19). make eco-scan (8 of 8) and make eco-clock-tree ran in the same build folder.
-
-The table gives the second layout's figures; the third and fourth layouts' are in the text above and
-in runs/23_trim_stage.rst.
-
-| target | specification | release 2.0, base | release 2.0, revision | second layout of the mend, base / revision (whole runs at fbf36e7, project checks of make signoff at 60f2542) | run |
-|---|---|---|---|---|---|
-| line period at LANES = 8 | 4,096 cycles | 4,096, no late beat | 4,096, no late beat | 4,096, no late beat | sign-off bench (test=workload) |
-| longest intra-line output gap | at most 3 cycles (revision) | 3 | 3 | 3 / 3 | sign-off bench |
-| bench against the reference model | every beat | 13 of 13 | 14 of 14 | 15 of 15 / 16 of 16, with the used-access check | sign-off bench |
-| every macro enable is a used access | each bench run | not checked | not checked | 11 of 11 runs (base) | sign-off bench with tests/used_accesses |
-| every RTL clock gate within its committed loads, openings and needless openings | each bench run | not checked | not checked | 132 of 132 gates on 11 runs, one of them open while no register behind it is enabled (below) | scripts/gate_check.py |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | the same | 28 of 30, 19 of 20 (base) | sign-off mutants |
-| coverage | 90% of lines and branches | 99.71%, 99.26% | 99.71%, 99.27% | 99.72%, 99.44% (base) | sign-off coverage |
-| tracker trace match | identical, cycle for cycle | 81,920 beats | 81,920 beats | 81,920 beats, both | scripts/trace_match.sh |
-| lane counts 6, 7, 8 and 12 | 4,608 cycles at 6, else 4,096 | met | met | met (base) | scripts/lanes_sweep.sh |
-| no unknown control output after reset | none | none | none | none in 16,384 beats, both | scripts/xcheck.sh |
-| power, workload, typical corner | at most 89.5 mW from release 3.0 | 99.51 mW | 99.52 mW | 82.50 mW / 82.51 mW | sign-off power (runs/19_power_recovery.rst) |
-| final netlist in simulation and by proof | bench passes, equal to synthesis | gatesim 18 of 18, equiv | gatesim 20 of 20, equiv | gatesim 22 of 22 / 24 of 24; equiv and rtl pass on both | sign-off gatesim, equiv, rtl |
-| scan chains | eight, each returns its pattern | 8 of 8 | 8 of 8 | 8 of 8 / 8 of 8 | scripts/scan_shift.sh (make eco-scan for the revision) |
-| cells added, moved or resized by the revision | at most 250 (0 for metal only) | | 0 | 0 | sign-off frozen and goals |
-| die area | at most 9,660,000 um2 | 9,647,840 um2 | the same | 9,617,660 um2, both | sign-off goals |
-| setup, slow corner | 0 or better | +0.045 ns | +0.037 ns | +0.1300 ns / +0.1308 ns | sign-off slack |
-| hold, every mode and corner | 0 or better | +0.024 ns | +0.024 ns | +0.0412 ns / +0.0410 ns | sign-off slack |
-| clock insertion, skew | at most 3.0 ns, within 0.6 ns | 2.643 ns, 0.542 ns (slow) | the same | 2.938 ns, 0.664 ns / 2.939 ns, 0.664 ns (slow, func): skew over its limit | make clock-tree, make eco-clock-tree |
-| clock-path slew | at most 0.5 ns; 150 ps at clock pins, typical | 0.379 ns | 0.379 ns | 0.391 ns / 0.390 ns (slow); sign-off clocks pass on both | make clock-tree, make eco-clock-tree; sign-off clocks |
-| static IR drop | at most 2% | 0.101% | the same | 0.159% (base) | sign-off ir |
-| DRC, LVS, routing, antennas | clean | pass | pass | pass / pass | sign-off |
-| sign-off verdict | SIGNOFF PASS | PASS, 29 | PASS, 30 | PASS, 30 / PASS, 30 | whole runs (signoff run --record) |
+The figures are those of the whole runs and project checks of the second make signoff in the final
+layout's build folder (runs/23_trim_stage.rst), whose whole runs wrote them to runs/signoff.csv. The
+revision's trace match and lane sweep are runs of its patched sources at 183886a (make eco-source,
+then build/eco/src/scripts/trace_match.sh and lanes_sweep.sh) outside make signoff. Release 2.0's
+figures are in runs/release_history.md.
 
 ## What is open
 
-- **Release 3.0 is not signed off**: make signoff from an empty build folder has not yet ended at
-  this commit. Its flow, the ECO stage, the closing stage's extraction that had stopped it, the
-  base's whole run (SIGNOFF PASS, 30 passed) and the base's project checks pass
-  (runs/23_trim_stage.rst); the revision's whole run, its project checks (trace match, lane sweep,
-  make eco-clock-tree, make eco-scan) and make views are still to end, and make release and make
-  decks to run. runs/signoff.csv holds the fourth layout's figures for the base and the second
-  layout's for the revision.
-  The third layout's base run (make signoff at e2a389e) failed slack on hold at fast, which the
-  hold stage mends.
-- The trim stage's copies raise the worst clock-tree slew to 0.481 ns at slow (0.391 ns before),
-  under the 0.5 ns limit but over the closing stage's own 0.42 ns target, at the two level-7 buffers
-  that clock_close_slew_1 now reaches across 520 um. The revision's ECO stage frees three clock
-  leaf nets from its hold and routes them again (clknet_leaf_96_clk, clock_leaf_2670_net and
-  clock_leaf_2672_net), since its router's violations name them.
+- **Release 3.0 is not signed off** (Status). make eco-clock-tree, make eco-scan and make views
+  have not run on the final layout, nor have make release and make decks, and no make signoff of it
+  has ended. The views, and so the integration notes' clock and port figures, are still the second
+  layout's, which the final layout replaces. The revision's whole DRC deck, run beside a whole run,
+  was stopped by the kernel for memory in its extra0 part, with no marker in its other main and
+  extra parts.
+- In the shift mode one tester clock drives both trees, and the clk and pclk sinks together spread
+  0.601 ns at slow on the final layout (2.214 to 2.815 ns), 1 ps over the specification's skew.
+  make clock-tree judges each clock of the func mode and records the shift mode, whose hold sign-off
+  times and passes; no check holds the shift clock's spread to 0.6 ns.
+- The frozen check of the revision counts one cell as removed, spare_arb0_tie33, a tie cell of the
+  arbiter's cluster that the revision leaves placed with no net connected. The start and final
+  layouts list the same 416,879 instances, in the DEF and in the netlist, and the revision's goal
+  of no changed cell passes.
+- The trim stage's copies raise the worst clock-tree slew to 0.481 ns at slow, under the 0.5 ns
+  limit but over the closing stage's own 0.42 ns target, at the two level-7 buffers that
+  clock_close_slew_1 reaches across 520 um.
 - The causes behind the trim stage stay in the earlier stages: the closing stage still estimates
   its new nets by capacitance alone and places slew copies halfway to their loads, and the spare
   lattice still overlaps wide cells, so detailed placement moves spares. The trim stage mends the
@@ -180,13 +114,13 @@ in runs/23_trim_stage.rst.
 - The closing, mend and trim stages time both corners in one session, where the fast corner can
   read hold later than sign-off; the hold stage covers this after them, and those stages still
   report their own hold figures from that session.
-- The revision's whole DRC deck on the second layout never finished (the session ended during it).
 - Clock nets at twice the spacing, aimed at the coupling that made up most of the gate nets'
   capacitance, were not judged: their detailed routing was stopped after two iterations for time.
-- The ECO stage ran once on the second layout (0 cells added, removed, moved or resized, 162 nets
-  routed again, 15 untouched nets freed from the hold), and its layout passed sign-off; its
-  repeatability was shown on release 2.0's base only.
-- The ECO stage cannot hold every untouched net. It now routes the changed nets in a scratch session
+- The ECO stage ran once on the final layout (0 cells added, removed, moved or resized; 13
+  untouched nets freed from its hold, three of them clock leaf nets, clknet_leaf_96_clk,
+  clock_leaf_2670_net and clock_leaf_2672_net, which it routes again); its repeatability was shown
+  on release 2.0's base only.
+- The ECO stage cannot hold every untouched net. It routes the changed nets in a scratch session
   with every other net held as special wiring, and frees only the held nets that the router's
   violations name (runs/20_eco_hold.rst). On release 2.0's base a full hold leaves 27 Metal2
   violations at the patch's pins, and the stage frees 15 untouched nets, one clock gate's output
@@ -197,7 +131,7 @@ in runs/23_trim_stage.rst.
 - u_fit.u_fit_gate opens in 5,625 cycles over the eleven bench runs in which no register behind it is
   enabled (1,012 on the sustained workload), so its enable is wider than its bank's load condition.
   The RTL is left as it is, and the miss stands in signoff/pending. The clock gate check holds the
-  gate to that figure.
+  gate to that figure. The check runs on the base's RTL only.
 - Most gated banks have no load condition of their own in the RTL, since the gate replaced it, so
   the clock gate check holds each gate to committed counts of its loads and openings, and judges
   cycle by cycle only the four gates whose registers keep their own condition. It runs outside
@@ -210,10 +144,7 @@ in runs/23_trim_stage.rst.
 - The used-access lists take the fit's and the accumulator's access cycles from the RTL's own
   sequencing, since the specification gives no cycle for them, and the arbitration revision's
   sign-off keeps the kit's SRAM models, since it has no lists of its own.
-- The pixel inputs pix_data[8], [10] and [11] took a second hold delay cell in release 2.0's
-  global-route repair, and reach their port registers about 0.5 ns later than the other bits.
 - The spares are 2.8% of the cells against about 1.5% in the plan.
-- Release 2.0's setup margin is +0.045 ns in the base and +0.037 ns in the revision.
 - The block carries no metal fill, so the kit's density rules fail on it until the chip adds the
   fill that the integration notes give.
 - The stand-alone SDCs cannot hold a reference arrival where a bound ignores clock latency, so the
