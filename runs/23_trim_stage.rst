@@ -327,12 +327,15 @@ empty build folder above:
      - 09:35
      - 11
      - 5
+   * - close
+     - 12:01
+     - 146
+     - 74
 
 At that pace the flow alone takes about eight hours, which is longer than the session, and the
-whole runs, which follow it, cannot start within it. When this record was written at 11:00 the
-closing stage (make close, from 09:35; 74 minutes in the run above) was routing in its first
-pass. The run is left to go on in its build folder, whose stage stamps let a later make signoff
-there take up from the first stage without one.
+whole runs, which follow it, cannot start within it. The trim stage began at 12:01 (54 minutes in
+the run above), and the run was stopped during it. Its build folder keeps the stage stamps, which
+let a later make signoff there take up from the trim stage.
 
 Outside make signoff, on the revision's patched sources of 183886a (make eco-source in a second
 fresh clone, then build/eco/src/scripts/trace_match.sh and build/eco/src/scripts/lanes_sweep.sh,
